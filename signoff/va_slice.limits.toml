@@ -1,0 +1,22 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 48000
+
+[limits]
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture", "mbist"]
+period_ns = 8.0
+uncertainty_ns = [0.05, 0.24]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.24]
