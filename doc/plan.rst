@@ -1,0 +1,462 @@
+Chipinge-VA design plan
+=======================
+
+Chipinge-VA is laid out as a long east-west strip. Its west region holds all
+the top-level logic of ``chipinge_va``, and four identical hardened partitions
+(``va_slice``, instances ``u_slice0`` to ``u_slice3`` from west to east) each
+compute one quarter of the depth of every output step. Input beats enter at
+the north edge of the west region and travel east from partition to partition,
+and the voxels travel back west to the output pins on the south edge of the
+west region. No top-level bus runs along the strip.
+
+The ports, the voxel arithmetic, the registers and the partition chains are
+defined in Chipinge-VA interface, which this page does not repeat.
+
+Units
+-----
+
+=====  =======================  ================================================
+Level  Unit                     Function
+=====  =======================  ================================================
+top    stream distributor       Registers ``s_axis_*``, separates configuration
+                                beats from line beats, copies the registration
+                                band into the patch memories, counts window
+                                credits and drives ``s_axis_tready``
+top    block matcher            Keeps the frame A patch (reference) and the
+                                frame B patch (search) in two 256x32 SRAMs,
+                                finds the best lateral shift of each depth
+                                block and fits drift and tilt with fixed weights
+top    configuration decoder    Executes commands, holds every register, sends
+                                writes and corrections down the configuration
+                                chain and queues replies
+top    output merger            Takes the return chain from ``u_slice0``,
+                                inserts replies at step boundaries and
+                                registers ``m_axis_*``
+top    TAP and BIST controller  TAP on ``tck``, BIST sequencer on ``clk`` and
+                                the BIST engine of the two matcher SRAMs
+slice  input stage              Entry register of the forward chain, keeps the
+                                words of its own depth quarter and writes them
+                                into the window
+slice  window                   Four 512x64 SRAMs holding 30 lines of each frame
+slice  tap stage                Reads the line pairs and depth words that the
+                                lanes need, ahead of use
+slice  lanes                    ``LANES`` copies of the interpolation and
+                                compounding datapath
+slice  output stage             Voxel FIFO and return-chain multiplexer
+slice  BIST engine              March engine on the BIST ports of the four
+                                window SRAMs
+=====  =======================  ================================================
+
+Every SRAM, clock gate, synchronizer and lockup latch is instantiated through
+a wrapper module of its own.
+
+Slice pipeline
+--------------
+
+Input stage
+~~~~~~~~~~~
+
+The forward chain is registered once where it enters the slice, and that
+register drives ``fwd_out_*`` on the east edge. From the same register the
+input stage picks the 33 words that belong to its depth quarter, which are its
+own 32 words and the first word of the quarter to the east. The overlap word
+lets the lanes interpolate between the last sample of the quarter and the next
+one without asking a neighbour. ``u_slice3`` has no east neighbour and keeps
+32 words.
+
+Window
+~~~~~~
+
+The window has one SRAM for each frame and line parity. Each SRAM is divided
+into 15 slots of 33 words (495 of its 512 words), so each frame has 30 line
+slots. Line ``n`` always lands in slot ``(n div 2) mod 15`` of the SRAM of its
+parity, and the exact address is given in Chipinge-VA interface, Partition
+chains. Because the two lines that one interpolation needs (``l`` and
+``l + 1``) always have different parity, one read from each SRAM of a frame
+delivers both.
+
+While step ``c`` is computed the lanes use lines ``c - 14`` to ``c + 14`` of
+both frames, which is 29 lines. The thirtieth slot receives the next line, so
+the input can keep arriving while a step is computed. The credit rule that
+protects the slots is in Chipinge-VA interface, Window credits.
+
+Tap stage
+~~~~~~~~~
+
+A depth group of eight samples uses one lateral offset per frame, so the tap
+stage reads one word from each of the four SRAMs per depth group. It keeps the
+current and the next word of every SRAM, so that the axial neighbour
+``z + 1`` across a word boundary needs no second read.
+
+Lanes
+~~~~~
+
+There are ``LANES`` lanes (set in the package, default 3, range 1 to 3, never
+overridden at an instance). A lane accepts one depth position per cycle. It
+derives the line and fraction of both frames from the corrections in use,
+interpolates each frame and compounds the two with the four planes' weights,
+so one position gives one voxel of each plane. Eight positions therefore fill
+four output beats. The lanes are pipelined so that every stage holds at most
+one 8x8 multiply and add.
+
+Output stage
+~~~~~~~~~~~~
+
+Voxel beats wait in a small FIFO. The return-chain multiplexer sends the
+slice's own 128 beats of a step and then forwards the east neighbour's beats
+from the skid buffer at the east edge. Slices therefore drain in depth order,
+``u_slice0`` first.
+
+BIST engine
+~~~~~~~~~~~
+
+Each slice has its own March engine on the BIST ports of its four SRAMs, and
+the top has one for the two matcher SRAMs. An engine records the first failing
+read and reports it back on the return chain. The algorithm and the rule for
+the first failure are in Chipinge-VA interface, Memory BIST.
+
+Memories
+--------
+
+=====  ==========================================  ===============  ==============================
+Level  Macros                                      Size (um)        Use
+=====  ==========================================  ===============  ==============================
+slice  4 x ``RM_IHPSG13_1P_512x64_c2_bm_bist``     784.48 x 191.34  Window, one macro per frame
+                                                                    and line parity
+top    2 x ``RM_IHPSG13_1P_256x32_c2_bm_bist``     416.64 x 118.78  Matcher reference (frame A)
+                                                                    and search (frame B) patches
+=====  ==========================================  ===============  ==============================
+
+A patch is at most 8 lines of 16 beats, and every beat is written as two
+32-bit halves, so each 256-word matcher SRAM is exactly full. The SRAM takes
+one half per cycle, which is why the distributor accepts at most one beat every
+second cycle inside the patch band.
+
+The same rules apply at the pins of all 18 macros:
+
+* Address, enables, write data, bit mask and the BIST inputs are driven by
+  negative-edge registers placed at the pin edge. The macro's input hold time
+  is long (see Budgets), and launching half a cycle early meets it without
+  delay cells.
+* Read data goes straight into a rising-edge flip-flop placed along the pin
+  edge, with no logic in between, because the read path leaves only about
+  0.64 ns for wire and local skew.
+* ``A_DLY`` is tied high, the setting that the macro's datasheet recommends.
+* Each macro's clock pin is on the same leaf branch as its capture flip-flops.
+
+Streams
+-------
+
+A lateral step brings 256 input beats (one line of each frame) and produces
+512 voxel beats. The voxel beats are ordered by depth group and then by plane,
+which matches the order in which the slices drain. Replies are inserted only
+between steps. The exact formats are in Chipinge-VA interface, Input stream
+and Output stream.
+
+Registration
+------------
+
+The block matcher sends each pass's frame B correction down the configuration
+chain. A slice starts the steps of a pass only when it holds the corrections
+tagged with that pass, so the order is an interlock and the loop's latency
+affects throughput only.
+
+Loop budget
+~~~~~~~~~~~
+
+The loop runs from the cycle in which the last best shift is decided to the
+cycle in which the new correction is in use in all four slices.
+
+================================================  ======
+Stage                                             Cycles
+================================================  ======
+Line fit and sum with frame A's correction        4
+Configuration decoder output register             1
+Configuration chain, one register in each slice   4
+Correction register in the slice                  1
+Margin                                            2
+Total budget                                      12
+================================================  ======
+
+The design takes 10 cycles when no configuration write is in the chain. A
+write already in the chain goes ahead of the correction and adds its own
+cycles. The registration-loop assertion in the RTL measures the loop in every
+simulation.
+
+Each chain is registered exactly once per slice, at its entry edge, and that
+register drives the far-edge port across about 1.3 mm of buffered wire, timed
+as a port budget. A second register at the exit edge would put seven chain
+registers in the loop (two in each of the first three slices and one in
+``u_slice3``), and the loop would take 4 + 1 + 7 + 1 = 13 cycles.
+
+Matcher deadline
+~~~~~~~~~~~~~~~~
+
+Step 0 of a pass can start once line 14 of frame B has arrived. With ``P`` = 8
+the last patch line is line 7, and lines 8 to 14 of both frames follow it. On
+the first pass after reset the input is not held back by the output, so a
+line pair takes about 256 cycles and the seven pairs take about 1,792 cycles.
+The matcher must therefore finish within 1,700 cycles of the last patch line,
+which leaves room for the loop and for the start of step 0.
+
+Once the output sets the pace, a step takes about 512 cycles and the lanes run
+about L = 15 steps behind the input, so the matcher has
+(L - P) x 512 = 7 x 512 = 3,584 cycles. Note that a pass drains before the
+next one starts (Chipinge-VA interface, Pass boundary), so every pass starts
+with an empty window, and the 1,700-cycle figure is the one that governs.
+
+Throughput
+----------
+
+The output link carries one beat per cycle, and a step has 512 voxel beats,
+so a step cannot take fewer than 512 cycles. The target of 600 cycles per
+step leaves 88 cycles for turnaround, replies and SRAM write bursts.
+
+The link takes the slices one after another in depth order and the output
+FIFO is small, so each slice must keep up with the link by itself. A lane
+fills four beats every eight cycles, so:
+
+* with 3 lanes a slice produces 1.5 beats per cycle and never starves the
+  link,
+* with 2 lanes it produces 1 beat per cycle,
+* with 1 lane it produces 0.5 beats per cycle, and a step takes about 1,024
+  cycles.
+
+Each window SRAM is single-port. It serves one read per depth group (33 per
+step) and, every second step, one line write. A line is written as a burst of
+33 words on consecutive cycles, during which that SRAM cannot be read. With 3
+lanes a slice covers its 256 depth positions in about 86 cycles, so even then
+the reads fill under 40% of each SRAM's cycles. The tap stage prefetches and
+the output FIFO is sized so that a write burst never idles the link.
+
+``LANES`` is set at first synthesis. Among the values that meet 600 cycles per
+step (2 and 3), the one whose slice cell count comes nearest 24,000 is chosen,
+and a tie keeps 3. The workload run of the top-level testbench prints
+``FIGURE step_cycles N``, the mean cycles per step over at least 16 steps
+after the pipeline has filled, and the goal is at most 600.
+
+Clocks
+------
+
+=========  ==================================  ======  =====================
+Clock      Source                              Period  Modes
+=========  ==================================  ======  =====================
+``clk``    North edge, centre of the strip     8 ns    func, capture, mbist
+``clk``    Same port and tree                  20 ns   shift
+``tck``    West edge, asynchronous to ``clk``  50 ns   all
+=========  ==================================  ======  =====================
+
+Timing uses an uncertainty of 240 ps for setup and 50 ps for hold, with 5% OCV.
+Skew within ``clk``, across both levels, must stay within 0.8 ns. The ``clk``
+trunk runs in the north band and drops into each slice's clock pin and into
+the west region. No useful skew is planned.
+
+The only crossings are between ``tck`` and ``clk``. The BIST start level and
+the BIST done level each cross through a two-stage synchronizer, and the
+results are held stable while done is high, so they are sampled without a
+synchronizer.
+
+Resets
+------
+
+``rst_n`` and ``tap_trst_n`` are described in Chipinge-VA interface, Resets.
+Each has one synchronizer, at the top. The synchronized core reset reaches
+every slice through the north band as a timed net, so all slices leave reset
+in the same cycle.
+
+A core reset alone clears the whole ``clk`` domain and leaves the TAP and the
+last BIST result readable. A TAP reset alone returns the TAP to
+Test-Logic-Reset and leaves the ``clk`` domain running, including a BIST run.
+
+The minimum lengths follow from the synchronizers. ``rst_n`` needs 4 cycles of
+``clk``, two for the synchronizer stages and the rest as margin.
+``tap_trst_n`` clears the TAP asynchronously, so one cycle of ``tck`` is
+enough while ``tck`` runs, and any length will do while it is stopped.
+
+Modes
+-----
+
+=======  ===========  =============  =====================  ======================================
+Mode     ``clk``      ``scan_mode``  ``scan_en``            Use
+=======  ===========  =============  =====================  ======================================
+func     8 ns         0              0                      Normal operation
+shift    20 ns        1              timed as a live input  Every chain shifts
+capture  8 ns         1              0                      At-speed capture
+mbist    8 ns         0              0                      BIST engines drive the SRAM BIST ports
+=======  ===========  =============  =====================  ======================================
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west
+edge, all clocked by ``clk``. Every slice splits its scan flip-flops into 32
+segments of equal length, 16 outbound (west to east) and 16 return (east to
+west), and each segment ends in a lockup latch. A chain therefore crosses the
+four slices twice, turning back through the loopback in the east margin, and
+the chains match in length by construction.
+
+The top's scan flip-flops form 16 further equal segments at the chain tails,
+after the return segments of ``u_slice0``. Each ends in a rising-edge
+flip-flop beside its ``scan_out`` pin. A lockup latch there would launch at
+the falling edge, 10 ns into the 20 ns shift cycle, and with insertion delay
+it would miss the 11.76 ns (20 - 8.0 - 0.24) that the output budget allows.
+
+Within every segment the negative-edge flip-flops (the SRAM input registers)
+come first, right after the lockup latch or port that starts the segment.
+Every cell then takes one position per shift cycle, whereas a negative-edge
+flip-flop between rising-edge ones would pass its bit on within the same
+cycle. Segments are stitched
+in placement order after global placement.
+
+The TAP controller and its registers on ``tck`` stay off the chains, so the
+TAP works in every mode. No chain ends on the first stage of a synchronizer.
+
+Targets for the chains:
+
+* Chain lengths within 2% of each other.
+* Scan wiring under 4% of the total signal wirelength.
+* A scan-cell map exported from the final databases of both levels.
+
+The map gives, for every scan cell, its chain, its position in the chain, its
+instance name and its placed location in die coordinates. With it you can turn
+failing scan cells from many dies into locations on the die and find defects
+that cluster by layout (volume diagnosis).
+
+Memory BIST
+~~~~~~~~~~~
+
+BIST runs on all 18 SRAMs at once at 125 MHz. The TAP starts a run, and the
+start travels down the configuration chain. Slice results come back on the
+return chain. Macro numbers, TAP instructions and result fields are in
+Chipinge-VA interface, Memory BIST.
+
+Floorplan
+---------
+
+The block is a 5:1 strip, its long side running east to west, between the
+frame-store DMA on the north and the volume writer on the south.
+
+First sizes
+~~~~~~~~~~~
+
+The first floorplan assumes about 2,500 scan flip-flops and 21,500 other cells
+per slice. A scan flip-flop takes 69 um2, so the flip-flops take 0.17 mm2, and
+the other cells (about 9.7 um2 on average) take 0.21 mm2, about 0.38 mm2 in all.
+The four window SRAMs take 4 x 784.48 x 191.34 um = 0.600 mm2. At 62%
+utilization a slice needs (0.38 + 0.600) / 0.62 = 1.58 mm2, which is
+1.33 x 1.19 mm.
+
+Along the strip the first sizes add up to 0.65 + 4 x 1.33 + 3 x 0.03 + 0.02 =
+6.08 mm, and across it to 1.19 + 0.025 = 1.215 mm. The first floorplan takes
+the die as about 6.05 x 1.21 mm (about 7.35 mm2), which leaves the west
+region about 30 um narrower than its first size. The top keeps about 0.92 mm2
+at 60%. Scan flip-flop count dominates the area, so the count at first
+synthesis decides the outline.
+
+===========  ===============================  =========================================
+Region       First size                       Contents
+===========  ===============================  =========================================
+west region  about 0.65 mm wide, full height  Distributor under the input pins, merger
+                                              over the output pins, TAP and BIST
+                                              controller beside the west-edge pins,
+                                              matcher and its two SRAMs between them
+north band   about 25 um over the slices      ``clk`` trunk, synchronized reset,
+                                              ``scan_en``, ``scan_mode``, credits and
+                                              their repeaters
+slices       four of about 1.33 x 1.19 mm,    ``u_slice0`` to ``u_slice3``
+             all in one orientation
+channels     30 um between slices             Chain hops, no standard cells
+east margin  about 20 um                      Scan loopback and tie cells of
+                                              ``u_slice3``
+===========  ===============================  =========================================
+
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline is set from the first synthesized and placed cell counts at RTL
+freeze, at the target utilizations, and is given here once it has been set.
+Until then the first sizes above apply.
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The four SRAMs form a column on the west side of the slice, with their pin
+edges facing two horizontal channels. From south to north the column holds
+frame A even (mirrored), the lower channel, frame A odd, frame B even
+(mirrored), the upper channel and frame B odd. The read-capture and
+negative-edge input registers are placed along the pin edges, and the data
+runs east along the channels to the lanes in the logic column on the east
+side. The forward and return chains cross the slice in the rows above and
+below the SRAM column, away from the SRAM channels.
+
+Utilization is 62% in a slice (cells, taps and macros over the slice's core)
+and 60% at the top (top-level cells and macros over the die less the slice
+footprints and channels). A project script measures both.
+
+Pins
+~~~~
+
+``s_axis_*`` are on the north edge above the west region and ``m_axis_*`` on
+the south edge below it. ``scan_*``, ``tck``, ``tap_*`` and ``rst_n`` are on
+the west edge, and ``clk`` is on the north edge at the centre. The partition
+ports and their edges are in Chipinge-VA interface, Partition ports. The pin
+order towards both neighbours is an integration deliverable.
+
+Power
+-----
+
+Each slice routes Metal1 to Metal5 and carries its grid on Metal5
+(horizontal) and TopMetal1 (vertical), with its supply pins on TopMetal1. The
+Metal5 straps cross the SRAMs' Metal4 supply pins. The top routes up to
+TopMetal1 and has its own Metal5 and TopMetal1 grid over the west region and
+the north band. TopMetal2 belongs to the chip.
+
+Two VDD and two VSS TopMetal2 rails of the chip run east to west over the
+block, at a quarter and at three quarters of its height. Each rail is tapped
+at five points, the centre of the west region and the centre of each slice,
+and the taps land on TopMetal1 through TopVia2. Every slice therefore has two
+taps per supply at the same place relative to its own outline. The north band
+lies under neither rail, so its straps tie into every slice's TopMetal1
+supply stripes along the slice's north edge and are fed at every slice.
+
+Sign-off of each level feeds its grid only at the tap points. The IR limit of
+2% per rail holds at 1.25 times the heavier of full-throughput functional
+operation and scan shift with random fill. The drops of the two levels add,
+so the limit is shared as 1.5% for the slice and 0.5% for the top. Sign-off
+simulates the functional workload without the factor, and there the shares
+become 1.5 / 1.25 = 1.2% for the slice and 0.5 / 1.25 = 0.4% for the top. The
+scan-shift load and the 1.25 factor are checked by a project script.
+
+Budgets
+-------
+
+=============================  ===============================  ==========================================
+Item                           Figure                           Consequence
+=============================  ===============================  ==========================================
+512x64 SRAM read, slow corner  6.47 ns clock to data out at a   8.0 - 0.24 - 6.79 - 0.33 (scan flip-flop
+                               small load, 6.79 ns with OCV     setup) leaves about 0.64 ns for wire and
+                                                                local skew, so data out goes straight
+                                                                into a flip-flop at the pin edge
+SRAM input hold                About 1.05 ns at the slow        A rising-edge launch misses hold by about
+                               corner and 0.41 ns at the fast   0.7 ns, and delay cells on about 360 pins
+                               one on ``A_DIN``, 0.85 ns on     per slice would break the hold-buffer
+                               ``A_ADDR``                       limit. A negative-edge launch gives about
+                                                                3 ns of hold margin and, with the macro's
+                                                                negative setup time, about 3.5 ns of
+                                                                setup margin
+256x32 SRAM read, slow corner  5.13 ns                          About 2 ns spare, so at most one gate
+                                                                before the capture flip-flop
+Input stream                   4.0 ns external of 8.0 ns        First register within about 200 um of the
+                                                                pins
+Output stream                  3.6 ns external of 8.0 ns        ``m_axis_*`` driven straight from
+                                                                flip-flops
+Cells                          About 24,000 per slice and       Counted at first synthesis, where
+                               24,000 at the top                ``LANES`` is chosen. The ceilings are
+                                                                twice these estimates
+Clock skew                     0.8 ns across both levels        Measured by the project's flat timing
+                                                                script
+Hold buffers                   Under 2% of cell area            Measured by a project script
+=============================  ===============================  ==========================================
