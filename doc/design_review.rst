@@ -1,0 +1,168 @@
+Chipinge-VA design review
+=========================
+
+The design plan was reviewed before any design work by reviewers who had only
+the requirements and the plan. They covered ordinary operation, limits,
+errors and mode changes, and the budgets. They worked concrete cases through
+the plan step by step, recomputed its budgets and reported only faults that
+they could show with a failing case. The plan was then fixed for every
+finding that showed a fault, and Chipinge-VA design plan states the fixed
+version. For the one risk that no case showed to fail, the table gives the
+reason for leaving the plan as it is. No covering
+test or run has been made yet, so every entry in the last column is marked
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - With a register at both edges of every slice, a correction passes seven
+       chain registers (two in each of ``u_slice0`` to ``u_slice2`` and one in
+       ``u_slice3``). The registration loop then takes 4 + 1 + 7 + 1 = 13
+       cycles against a budget of 12.
+     - serious
+     - Every chain is registered once per slice, at its entry edge, and that
+       register drives the far-edge port. The loop takes 10 cycles, with 2 of
+       margin.
+     - Planned: the registration-loop assertion in the RTL, run in
+       ``+test=registration`` with and without a configuration write in the
+       chain. Not yet run.
+   * - 2
+     - A correction that reaches past the window reads a wrong line with no
+       sign of it. A drift of 0.05 lines per pair reaches 14.2 lines after 284
+       pairs, and a tilt of 0.014 lines per sample gives 14.3 lines at
+       z = 1023. The lane then reads the slot that still holds line c - 15.
+     - serious
+     - The shift of each frame, \|drift\| + \|tilt\| x 1023, is limited to 13
+       lines. A correction beyond it saturates and sets the sticky
+       ``STATUS.saturated``, which a read returns.
+     - Planned: ``+test=limits`` with shifts of +13, -13, +14 and -14 lines at
+       z = 0 and z = 1023 against the model, checking the sticky bit. Not yet
+       run.
+   * - 3
+     - Nothing restarts registration between sweeps. The first pass of a new
+       sweep builds on the last correction of the previous sweep (for example
+       6 lines), and every voxel is shifted by it.
+     - serious
+     - ``CONTROL.restart`` makes the next pass start again from
+       ``CORR_BASE``, which the host leaves at zero.
+     - Planned: ``+test=registration`` with two sweeps back to back, the
+       second starting from zero correction. Not yet run.
+   * - 4
+     - The matcher budget assumed 600-cycle steps. Steady steps take about 512
+       cycles, and on the first pass after reset a line pair arrives every 256
+       cycles, so only about 1,792 cycles follow the last patch line.
+     - minor
+     - The matcher must finish within 1,700 cycles of the last patch line.
+     - Planned: ``+test=registration`` on the first pass after reset, with an
+       assertion that each pass's corrections reach the slices before their
+       lanes would start. Not yet run.
+   * - 5
+     - A 64-bit patch beat needs two writes to a 32-bit matcher SRAM, so the
+       SRAM falls 16 writes behind on every patch line.
+     - minor
+     - Inside the patch band the distributor accepts at most one beat every
+       second cycle.
+     - Planned: ``+test=workload``, with the match checked against the model
+       on every pass, and its step figure. Not yet run.
+   * - 6
+     - A 33-word line write keeps its SRAM from being read for 33 cycles. That
+       could idle the output link for about 20 cycles twice a step, 40 of the
+       88 spare cycles.
+     - minor
+     - The tap stage prefetches, and the output FIFO covers a write burst.
+     - Planned: ``FIGURE step_cycles`` of ``+test=workload``, at most 600. Not
+       yet run.
+   * - 7
+     - A core reset after a failing BIST run clears the results on the ``clk``
+       side while the ``tck`` side still shows done, so the TAP can read
+       ``fail`` 0 with ``done`` 1.
+     - serious
+     - The TAP keeps its own copies of done and the results on ``tck``. They
+       are captured when the synchronized done rises and are cleared only by
+       a new start or a TAP reset.
+     - Planned: ``+test=resets`` with a core reset after a failing run (the
+       TAP still reads the failure), a core reset during a run (the TAP reads
+       not done), and each reset in every cycle of the done crossing. Not yet
+       run.
+   * - 8
+     - Chains that end in a lockup latch of ``u_slice0`` launch ``scan_out``
+       at the falling edge, 10 ns into the 20 ns shift cycle. With insertion
+       and latch delay this misses the 11.76 ns that the 8 ns output budget
+       allows.
+     - serious
+     - The top's segments sit at the chain tails, each ending in a
+       rising-edge flip-flop beside its ``scan_out`` pin.
+     - Planned: shift-mode output timing in sign-off at both corners, and the
+       scan shift simulation through every chain. Not yet run.
+   * - 9
+     - A pass shorter than ``P`` never completes its patch, so its lanes wait
+       for ever. A pass of 10 lines lets the next pass's patch overwrite the
+       matcher SRAMs during the search.
+     - serious
+     - The patch closes when the next pass starts. The distributor holds
+       ``s_axis_tready`` low at a pass's first beat until the matcher has
+       released the patch SRAMs.
+     - Planned: ``+test=limits`` with passes of ``P`` - 1, ``P`` and 14 lines.
+       Not yet run.
+   * - 10
+     - BIST started during traffic leaves its results queued behind voxels,
+       and it overwrites window lines that are still counted as held.
+     - minor
+     - Starting BIST holds ``s_axis_tready`` low and drops the voxels in
+       flight. Traffic resumes only after a core reset, which leaves the TAP's
+       results intact.
+     - Planned: ``+test=bist_traffic`` with BIST started during traffic, then
+       a core reset, then traffic with correct output. Not yet run.
+   * - 11
+     - A slice of 1.26 x 1.10 mm cannot reach 62%. Its four SRAMs take 0.600
+       of its 0.859 mm2 budget, which leaves 10.8 um2 per cell, while a scan
+       flip-flop takes 69 um2. With 2,500 scan flip-flops the utilization is
+       about 71%.
+     - serious
+     - The first floorplan was enlarged to slices of about 1.33 x 1.19 mm, a
+       west region of about 0.65 mm and a die of about 6.05 x 1.21 mm. The
+       outline is set from measured area at RTL freeze.
+     - Planned: first synthesis counts (runs/) and the utilization script on
+       the first placement. Not yet run.
+   * - 12
+     - SRAM input hold is about 1.05 ns at the slow corner and 0.41 ns at the
+       fast one. A rising-edge launch misses it by about 0.77 ns, and delay
+       cells on about 360 pins per slice exceed the 2% hold-buffer limit.
+     - serious
+     - The functional and BIST inputs of every SRAM are launched from
+       negative-edge registers at the pin edge, and the scan segments put
+       these flip-flops first.
+     - Planned: hold at the SRAM pins in sign-off (every mode, both corners)
+       and the hold-buffer area script. Not yet run.
+   * - 13
+     - The north band lies under neither TopMetal2 rail. Fed only from the
+       west region along Metal5, it drops more than the top's 0.5% share.
+     - serious
+     - The band's straps tie into every slice's TopMetal1 supply stripes
+       along the slice's north edge.
+     - Planned: top-level IR drop with the taps as sources, per rail. Not yet
+       run.
+   * - 14
+     - The rule that takes the ``LANES`` value nearest 24,000 cells per slice
+       could pick 1 lane, which takes about 1,024 cycles per step.
+     - serious
+     - ``LANES`` is chosen only among the values that meet 600 cycles per
+       step (2 and 3).
+     - Planned: first synthesis counts (runs/) at 2 and 3 lanes, and the step
+       figure of ``+test=workload``. Not yet run.
+   * - 15
+     - Every chain crosses every slice twice, about 180 mm of scan wiring in
+       all, which puts the 4% wirelength limit at risk. No case showed it to
+       fail.
+     - risk
+     - None. Crossing twice is what balances the chains by construction, so
+       the structure is kept and the wirelength is measured.
+     - Planned: scan wirelength script on the first routed database. Not yet
+       run.
