@@ -399,9 +399,11 @@ Registration loop
 ~~~~~~~~~~~~~~~~~
 
 From the cycle in which the matcher decides the last best shift of a pass, the
-new frame B correction is in use in every partition within 10 cycles, and
-within 12 when no configuration write is in the configuration chain. A
-configuration write already in the chain goes ahead of the correction.
+new frame B correction is in use in every partition 10 cycles later, against a
+limit of 12. A correction takes priority over configuration writes that wait
+in the decoder, and a write already in the configuration chain moves ahead of
+it without stalling it, so the figure is the same with or without a write in
+the chain.
 
 Patch band
 ~~~~~~~~~~
@@ -442,8 +444,8 @@ Resets
 synchronizer, so the logic leaves reset on the second rising edge of ``clk``
 after ``rst_n`` rises. While the core is in reset, ``s_axis_tready`` and
 ``m_axis_tvalid`` are low. The first beat offered in the first cycle after the
-logic leaves reset is accepted. The four-cycle minimum covers the synchronizer
-and one cycle of margin. A core reset in mid-stream drops every beat not yet
+logic leaves reset is accepted. The four-cycle minimum covers the two synchronizer
+stages and two cycles of margin. A core reset in mid-stream drops every beat not yet
 taken on the output and every partial pass. The next input beat after the
 reset must start a new pass.
 
