@@ -178,10 +178,11 @@ Margin                                            2
 Total budget                                      12
 ================================================  ======
 
-The design takes 10 cycles when no configuration write is in the chain. A
-write already in the chain goes ahead of the correction and adds its own
-cycles. The registration-loop assertion in the RTL measures the loop in every
-simulation.
+The design takes 10 cycles. The decoder sends a correction ahead of any
+configuration write that waits for the chain, and a write already in the
+chain moves on without stalling the correction behind it, so a configuration
+packet in flight does not lengthen the loop. The registration-loop assertion
+in the RTL measures the loop in every simulation.
 
 Each chain is registered exactly once per slice, at its entry edge, and that
 register drives the far-edge port across about 1.3 mm of buffered wire, timed
