@@ -282,7 +282,8 @@ Registers
 ---------
 
 Registers are 32 bits wide. Reads return the value last written, not the copy
-in use, except where the table says otherwise.
+in use, except where the table says otherwise. Bits outside the fields are
+not stored and read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -359,7 +360,10 @@ in use, except where the table says otherwise.
 
 ``CORR_A``, ``CORR_B`` and ``MATCH`` are updated when the corrections of a pass
 are known, which is at the pass's first line for ``CORR_A`` and when its match
-ends (or its patch closes with fewer than five lines) for the others.
+ends for the others. Without a match (``P`` 0, or fewer than five lines) they
+are updated when the patch closes, which for ``P`` 0 is the pass's first line,
+and ``MATCH`` reads 0. ``STATUS.matching`` is high from the close of the patch
+until the frame B correction has been sent.
 
 When writes take effect
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -368,7 +372,8 @@ When writes take effect
 buffered. A write takes effect at the start of the next pass, so every step of
 a pass uses one set of values. A write that arrives while a pass is being
 output changes nothing in that pass. Two writes to one register before a pass
-starts leave the later value. ``CORR_BASE`` is read when a restart is applied.
+starts leave the later value. ``CORR_BASE`` is read when a restart is applied, at the first line of the
+next pass.
 ``CONTROL.restart`` applies to the next pass that starts after the write.
 ``CONTROL.end_pass`` takes effect before the command that follows it. An
 ``end_pass`` with no pass open does nothing.
