@@ -1,0 +1,12 @@
+# Chipinge-VA functional mode
+
+set clk_period 8.0
+
+# Hold scan off
+set_case_analysis 0 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+# Scan ports carry no data at 8 ns, so they keep only a nominal budget.
+set scan_budget 1.0
+
+source [file join [file dirname [info script]] common.sdc]

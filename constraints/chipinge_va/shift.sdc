@@ -1,0 +1,10 @@
+# Chipinge-VA scan shift mode
+
+set clk_period 20.0
+
+# Hold scan mode, leave scan_en live
+set_case_analysis 1 [get_ports scan_mode]
+
+set scan_budget 8.0
+
+source [file join [file dirname [info script]] common.sdc]

@@ -1,0 +1,9 @@
+# va_slice scan capture mode
+
+set clk_period 8.0
+
+# Hold scan mode, capture
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] common.sdc]

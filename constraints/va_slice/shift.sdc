@@ -1,0 +1,8 @@
+# va_slice scan shift mode
+
+set clk_period 20.0
+
+# Hold scan mode, leave scan_en live
+set_case_analysis 1 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] common.sdc]
