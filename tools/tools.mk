@@ -1,0 +1,42 @@
+# Synthesis rules
+
+SYNTH_TOOL ?= gatesyn
+SYNTH_PACKAGE := rtl/va_pkg.sv
+SYNTH_RTL := $(SYNTH_PACKAGE) $(filter-out $(SYNTH_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Run one synthesis: top, netlist, report folder, SDC, RTL files
+define synth_run
+	@mkdir -p $(dir $(2)) $(3)
+	@echo "synth: $(1) into $(2), log in $(3)/synth.log"
+	@$(SYNTH_TOOL) --run-record $(3)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) $(5) >$(3)/synth.log 2>&1; \
+	status=$$?; \
+	grep -E '^(synth:|ERROR|Warning|Note: \[FLOW-04[0-2]\])' $(3)/synth.log; \
+	if [ $$status -ne 0 ]; then rm -f $(2); echo "synth: $(1) failed with status $$status"; fi; \
+	exit $$status
+endef
+
+.PHONY: synth synth-va_slice synth-chipinge_va synth-va_slice-lanes2
+
+synth: synth-va_slice synth-chipinge_va
+
+synth-va_slice: build/va_slice/synth.v
+
+synth-chipinge_va: build/chipinge_va/synth.v
+
+build/va_slice/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/va_slice/*.sdc)
+	$(call synth_run,va_slice,$@,build/synth/va_slice,constraints/va_slice/func.sdc,$(SYNTH_RTL))
+
+build/chipinge_va/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/chipinge_va/*.sdc)
+	$(call synth_run,chipinge_va,$@,build/synth/chipinge_va,constraints/chipinge_va/func.sdc,$(SYNTH_RTL))
+
+# Slice at two lanes, for the cell count that sets LANES
+build/synth/lanes2/va_pkg.sv: $(SYNTH_PACKAGE)
+	@mkdir -p $(@D)
+	sed -E 's/(localparam int LANES = )[0-9]+;/\12;/' $< >$@
+	grep -q 'localparam int LANES = 2;' $@
+
+synth-va_slice-lanes2: build/synth/lanes2/synth.v
+
+build/synth/lanes2/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) build/synth/lanes2/va_pkg.sv $(wildcard constraints/va_slice/*.sdc)
+	$(call synth_run,va_slice,$@,build/synth/lanes2,constraints/va_slice/func.sdc,build/synth/lanes2/va_pkg.sv $(filter-out $(SYNTH_PACKAGE),$(SYNTH_RTL)))
