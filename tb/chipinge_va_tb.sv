@@ -1,0 +1,1215 @@
+// Chipinge-VA top-level testbench
+`timescale 1ns/1ps
+
+module chipinge_va_tb;
+
+  // sizes
+  localparam int BEATS_MAX = 1 << 17;
+  localparam int REPLIES_MAX = 1 << 12;
+  localparam int STEPS_MAX = 1 << 10;
+  localparam int STEP_BEATS = 512;
+  localparam int STALL_CYCLES = 60000;
+  localparam int ERRORS_SHOWN = 20;
+
+  // TAP states
+  localparam logic [3:0] TLR = 4'd0;
+  localparam logic [3:0] RTI = 4'd1;
+  localparam logic [3:0] SEL_DR = 4'd2;
+  localparam logic [3:0] CAP_DR = 4'd3;
+  localparam logic [3:0] SHIFT_DR = 4'd4;
+  localparam logic [3:0] EXIT1_DR = 4'd5;
+  localparam logic [3:0] PAUSE_DR = 4'd6;
+  localparam logic [3:0] EXIT2_DR = 4'd7;
+  localparam logic [3:0] UPD_DR = 4'd8;
+  localparam logic [3:0] SEL_IR = 4'd9;
+  localparam logic [3:0] CAP_IR = 4'd10;
+  localparam logic [3:0] SHIFT_IR = 4'd11;
+  localparam logic [3:0] EXIT1_IR = 4'd12;
+  localparam logic [3:0] PAUSE_IR = 4'd13;
+  localparam logic [3:0] EXIT2_IR = 4'd14;
+  localparam logic [3:0] UPD_IR = 4'd15;
+
+  // TAP instructions and values
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h1C5A_0C0B;
+  localparam int BIST_MIN_CYCLES = 5120;
+  localparam int BIST_MAX_CYCLES = 20000;
+
+  // injected faults
+  localparam logic [4:0] FAULT_MACRO = 5'd6;
+  localparam logic [8:0] FAULT_ADDRESS = 9'h1A5;
+  localparam logic [5:0] FAULT_BIT = 6'd37;
+  localparam logic [4:0] MATCHER_MACRO = 5'd17;
+  localparam logic [8:0] MATCHER_ADDRESS = 9'h03C;
+  localparam logic [5:0] MATCHER_BIT = 6'd5;
+
+  // clocks and resets
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic tck = 1'b0;
+  logic tap_trst_n = 1'b0;
+  real clk_half_ns = 4.0;
+  real tck_half_ns = 25.0;
+  real tck_phase_ns = 1.3;
+
+  // input stream
+  logic [63:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+  logic s_axis_tlast = 1'b0;
+  logic [1:0] s_axis_tuser = '0;
+
+  // output stream
+  logic [63:0] m_axis_tdata;
+  logic m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  logic m_axis_tlast;
+  logic [1:0] m_axis_tuser;
+
+  // scan and TAP
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic tap_tms = 1'b1;
+  logic tap_tdi = 1'b0;
+  logic tap_tdo;
+
+  chipinge_va dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tuser(s_axis_tuser),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tuser(m_axis_tuser),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .tck(tck),
+    .tap_trst_n(tap_trst_n),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo)
+  );
+
+  // run settings
+  string test_name = "";
+  int seed = 1;
+  int errors = 0;
+  bit finished = 1'b0;
+  longint cycle = 0;
+  longint watchdog_cycles = 2000000;
+
+  // case vectors
+  logic [67:0] case_in [BEATS_MAX];
+  logic [67:0] case_out [BEATS_MAX];
+  logic [67:0] case_rep [REPLIES_MAX];
+  int case_in_count = 0;
+
+  // stimulus and expected streams
+  logic [66:0] stim [BEATS_MAX];
+  int stim_count = 0;
+  logic [66:0] expect_out [BEATS_MAX];
+  int expect_out_count = 0;
+  logic [66:0] expect_rep [REPLIES_MAX];
+  int expect_rep_count = 0;
+
+  // driver state
+  bit drive_on = 1'b0;
+  int stim_next = 0;
+  int stim_taken = 0;
+  int gap_left = 0;
+  int gap_percent = 0;
+  int gap_long_per_mille = 0;
+  longint last_input_cycle = 0;
+
+  // output ready policy
+  int ready_percent = 100;
+  int hold_per_mille = 0;
+  int hold_max = 0;
+  int hold_left = 0;
+
+  // monitor state
+  bit check_on = 1'b0;
+  int out_seen = 0;
+  int rep_seen = 0;
+  int step_beat = 0;
+  int mismatches = 0;
+  longint last_output_cycle = 0;
+  longint step_end_cycle [STEPS_MAX];
+  bit m_pending = 1'b0;
+  logic [66:0] m_pending_beat = '0;
+
+  // reset checks
+  int high_edges = 0;
+  bit reset_checks_armed = 1'b0;
+  bit first_accept_check = 1'b0;
+
+  // BIST quiet window
+  bit quiet_request = 1'b0;
+  bit quiet_active = 1'b0;
+  bit quiet_held = 1'b0;
+
+  // TAP tracking
+  logic [3:0] tap_state = TLR;
+  bit tap_checks_armed = 1'b0;
+  realtime last_tck_fall = 0.0;
+  longint update_cycle = 0;
+  longint capture_cycle = 0;
+  event tap_update;
+
+  // codes that select BYPASS
+  logic [3:0] bypass_codes [4] = '{4'b1111, 4'b0000, 4'b0101, 4'b1110};
+
+  // random streams
+  logic [31:0] drive_random = 32'h1;
+  logic [31:0] ready_random = 32'h2;
+  logic [31:0] test_random = 32'h3;
+
+  function automatic logic [31:0] xorshift(input logic [31:0] value);
+    logic [31:0] next;
+    next = value;
+    next = next ^ (next << 13);
+    next = next ^ (next >> 17);
+    next = next ^ (next << 5);
+    return next;
+  endfunction
+
+  function automatic int draw_drive(input int range);
+    drive_random = xorshift(drive_random);
+    return int'(drive_random % range);
+  endfunction
+
+  function automatic int draw_ready(input int range);
+    ready_random = xorshift(ready_random);
+    return int'(ready_random % range);
+  endfunction
+
+  function automatic int draw_test(input int range);
+    test_random = xorshift(test_random);
+    return int'(test_random % range);
+  endfunction
+
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (!finished && errors <= ERRORS_SHOWN) begin
+      $display("ERROR %0t ns cycle %0d: %s", $time, cycle, message);
+    end
+  endtask
+
+  // clocks
+  initial begin
+    real period;
+    if (!$value$plusargs("period_ns=%f", period)) begin
+      period = 8.0;
+    end
+    clk_half_ns = period / 2.0;
+    forever #(clk_half_ns) clk = ~clk;
+  end
+
+  initial begin
+    #(tck_phase_ns);
+    forever #(tck_half_ns) tck = ~tck;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle > watchdog_cycles && !finished) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", watchdog_cycles));
+      finish_bench();
+    end
+  end
+
+  // count rising edges since rst_n rose; the core leaves reset on the second
+  function automatic int edges_now();
+    return rst_n ? high_edges + 1 : 0;
+  endfunction
+
+  always @(posedge clk) begin
+    if (edges_now() < 1000) begin
+      high_edges <= edges_now();
+    end
+  end
+
+  // input driver
+  always @(posedge clk) begin
+    bit taken;
+    bit slot_free;
+    taken = s_axis_tvalid && s_axis_tready;
+    slot_free = !s_axis_tvalid || s_axis_tready;
+    if (taken) begin
+      stim_taken = stim_taken + 1;
+      last_input_cycle = cycle;
+    end
+    if (!rst_n) begin
+      s_axis_tvalid <= 1'b0;
+    end else if (slot_free) begin
+      if (drive_on && edges_now() >= 2 && stim_next < stim_count && gap_left == 0) begin
+        {s_axis_tuser, s_axis_tlast, s_axis_tdata} <= stim[stim_next];
+        s_axis_tvalid <= 1'b1;
+        stim_next = stim_next + 1;
+        gap_left = next_gap();
+      end else begin
+        s_axis_tvalid <= 1'b0;
+        if (gap_percent > 0) begin
+          s_axis_tdata <= {drive_random, xorshift(drive_random)};
+          s_axis_tlast <= drive_random[7];
+          s_axis_tuser <= drive_random[9:8];
+        end
+        if (drive_on && edges_now() >= 2 && gap_left > 0) begin
+          gap_left = gap_left - 1;
+        end
+      end
+    end
+  end
+
+  function automatic int next_gap();
+    if (gap_percent == 0) begin
+      return 0;
+    end
+    if (gap_long_per_mille > 0 && draw_drive(1000) < gap_long_per_mille) begin
+      return 20 + draw_drive(400);
+    end
+    if (draw_drive(100) < gap_percent) begin
+      return 1 + draw_drive(4);
+    end
+    return 0;
+  endfunction
+
+  // output ready
+  always @(posedge clk) begin
+    if (hold_left > 0) begin
+      hold_left = hold_left - 1;
+      m_axis_tready <= 1'b0;
+    end else if (hold_per_mille > 0 && draw_ready(1000) < hold_per_mille) begin
+      hold_left = 1 + draw_ready(hold_max);
+      m_axis_tready <= 1'b0;
+    end else begin
+      m_axis_tready <= draw_ready(100) < ready_percent;
+    end
+  end
+
+  // output monitor
+  always @(posedge clk) begin
+    logic [66:0] beat;
+    int edges;
+    edges = edges_now();
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+
+    // core held in reset
+    if (reset_checks_armed && edges <= 2) begin
+      if (s_axis_tready !== 1'b0) begin
+        fail($sformatf("s_axis_tready is %b while the core is in reset (edge %0d after release)", s_axis_tready, edges));
+      end
+      if (m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("m_axis_tvalid is %b while the core is in reset (edge %0d after release)", m_axis_tvalid, edges));
+      end
+    end
+    if (first_accept_check && edges == 3) begin
+      first_accept_check = 1'b0;
+      if (!(s_axis_tvalid && s_axis_tready === 1'b1)) begin
+        fail("the beat offered in the first cycle after reset was not accepted");
+      end
+    end
+
+    // held beat must stay
+    if (rst_n && m_pending) begin
+      if (m_axis_tvalid !== 1'b1) begin
+        fail("m_axis_tvalid fell before the beat was taken");
+      end else if (beat !== m_pending_beat) begin
+        fail($sformatf("m_axis beat changed while held: %h to %h", m_pending_beat, beat));
+      end
+    end
+    m_pending = rst_n && edges >= 3 && m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    m_pending_beat = beat;
+
+    // no traffic after a BIST start
+    if (quiet_request && !quiet_active) begin
+      quiet_active = 1'b1;
+      quiet_held = m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1;
+    end else if (quiet_active) begin
+      if (s_axis_tready !== 1'b0) begin
+        fail("s_axis_tready is high after a BIST start");
+      end
+      if (m_axis_tvalid !== 1'b0 && !quiet_held) begin
+        fail("m_axis_tvalid is high after a BIST start");
+      end
+      if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+        quiet_held = 1'b0;
+      end
+    end
+    if (!quiet_request) begin
+      quiet_active = 1'b0;
+    end
+
+    // step position
+    if (!rst_n) begin
+      step_beat = 0;
+    end
+
+    // compare taken beats
+    if (rst_n && edges >= 3 && m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      last_output_cycle = cycle;
+      if (m_axis_tuser[0] === 1'b1) begin
+        if (step_beat != 0) begin
+          fail($sformatf("reply beat %0d inside a step, after voxel beat %0d of the step", rep_seen, step_beat - 1));
+        end
+        if (check_on) begin
+          if (rep_seen >= expect_rep_count) begin
+            fail($sformatf("extra reply beat %h", beat));
+          end else if (beat !== expect_rep[rep_seen]) begin
+            mismatch("reply", rep_seen, expect_rep[rep_seen], beat);
+          end
+        end
+        rep_seen = rep_seen + 1;
+      end else begin
+        if (check_on) begin
+          if (out_seen >= expect_out_count) begin
+            fail($sformatf("extra voxel beat %h", beat));
+          end else if (beat !== expect_out[out_seen]) begin
+            mismatch("voxel", out_seen, expect_out[out_seen], beat);
+          end
+        end
+        if (m_axis_tlast === 1'b1 && out_seen / STEP_BEATS < STEPS_MAX) begin
+          step_end_cycle[out_seen / STEP_BEATS] = cycle;
+        end
+        out_seen = out_seen + 1;
+        step_beat = step_beat == STEP_BEATS - 1 ? 0 : step_beat + 1;
+      end
+    end
+  end
+
+  task automatic mismatch(input string stream, input int index, input logic [66:0] expected, input logic [66:0] seen);
+    mismatches = mismatches + 1;
+    fail($sformatf("%s beat %0d (step %0d, beat %0d) expected tuser %b tlast %b data %h, got tuser %b tlast %b data %h",
+                   stream, index, index / STEP_BEATS, index % STEP_BEATS, expected[66:65], expected[64], expected[63:0],
+                   seen[66:65], seen[64], seen[63:0]));
+  endtask
+
+  // TAP state tracking
+  function automatic logic [3:0] tap_next(input logic [3:0] state, input logic tms);
+    case (state)
+      TLR: return tms ? TLR : RTI;
+      RTI: return tms ? SEL_DR : RTI;
+      SEL_DR: return tms ? SEL_IR : CAP_DR;
+      CAP_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: return tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: return tms ? UPD_DR : PAUSE_DR;
+      PAUSE_DR: return tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: return tms ? UPD_DR : SHIFT_DR;
+      UPD_DR: return tms ? SEL_DR : RTI;
+      SEL_IR: return tms ? TLR : CAP_IR;
+      CAP_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: return tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: return tms ? UPD_IR : PAUSE_IR;
+      PAUSE_IR: return tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: return tms ? UPD_IR : SHIFT_IR;
+      default: return tms ? SEL_DR : RTI;
+    endcase
+  endfunction
+
+  always @(posedge tck or negedge tap_trst_n) begin
+    if (!tap_trst_n) begin
+      tap_state <= TLR;
+    end else begin
+      if (tap_checks_armed && tap_state != SHIFT_DR && tap_state != SHIFT_IR && tap_tdo !== 1'b0) begin
+        fail($sformatf("tap_tdo is %b outside Shift-DR and Shift-IR (state %0d)", tap_tdo, tap_state));
+      end
+      tap_state <= tap_next(tap_state, tap_tms);
+    end
+  end
+
+  always @(negedge tck) begin
+    last_tck_fall = $realtime;
+  end
+
+  // TDO may move only on a falling tck edge or with the TAP reset
+  always @(tap_tdo) begin
+    if (tap_checks_armed && tap_trst_n && $realtime != last_tck_fall) begin
+      fail("tap_tdo changed away from a falling tck edge");
+    end
+  end
+
+  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    logic [3:0] state;
+    @(negedge tck);
+    state = tap_state;
+    if (state == UPD_DR) begin
+      update_cycle = cycle;
+      -> tap_update;
+    end
+    tap_tms = tms;
+    tap_tdi = tdi;
+    @(posedge tck);
+    tdo = tap_tdo;
+    if (state == CAP_DR) begin
+      capture_cycle = cycle;
+    end
+  endtask
+
+  task automatic tap_reset_by_tms();
+    logic tdo;
+    repeat (5) tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // read the state only at falling edges, where it is settled
+  task automatic tap_to_idle();
+    logic [3:0] state;
+    do begin
+      @(negedge tck);
+      state = tap_state;
+      tap_tms = state != RTI && state != TLR;
+    end while (state != RTI);
+  endtask
+
+  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
+    logic tdo;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 3, code[i], tdo);
+      captured[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_load_ir(input logic [3:0] code);
+    logic [3:0] captured;
+    tap_ir(code, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    end
+  endtask
+
+  task automatic tap_dr(input int length, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+    end
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_pulse_reset();
+    @(negedge tck);
+    tap_trst_n = 1'b0;
+    @(negedge tck);
+    tap_trst_n = 1'b1;
+  endtask
+
+  task automatic tap_read_idcode(input string where);
+    logic [63:0] value;
+    tap_dr(32, 64'h0, value);
+    if (value[31:0] !== IDCODE) begin
+      fail($sformatf("%s: IDCODE read %h, expected %h", where, value[31:0], IDCODE));
+    end
+  endtask
+
+  task automatic bist_write_ctrl(input logic [21:0] control);
+    logic [63:0] ignored;
+    tap_dr(22, {42'h0, control}, ignored);
+  endtask
+
+  task automatic bist_read_status(output logic [21:0] status);
+    logic [63:0] value;
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_dr(22, 64'h0, value);
+    status = value[21:0];
+    tap_load_ir(IR_MBIST_CTRL);
+  endtask
+
+  function automatic logic [21:0] bist_control(input bit inject, input logic [4:0] macro, input logic [8:0] address, input logic [5:0] bit_index);
+    return {bit_index, address, macro, inject, 1'b0};
+  endfunction
+
+  function automatic logic [21:0] bist_failure(input logic [4:0] macro, input logic [8:0] address, input logic [5:0] bit_index);
+    return {bit_index, address, macro, 1'b1, 1'b1};
+  endfunction
+
+  // align tck with clk so that every trial sees the same phase
+  task automatic tap_align();
+    do begin
+      @(negedge tck);
+    end while ($rtoi(($realtime - tck_phase_ns) / (2.0 * tck_half_ns)) % 4 != 1);
+  endtask
+
+  // start a run from MBIST_CTRL already selected
+  task automatic bist_start(input logic [21:0] control);
+    bist_write_ctrl(control & ~22'h1);
+    tap_align();
+    bist_write_ctrl(control | 22'h1);
+  endtask
+
+  // poll done with one-bit scans of MBIST_STATUS
+  task automatic bist_wait_done(output longint done_at, output longint last_not_done);
+    logic [63:0] value;
+    longint start;
+    start = update_cycle;
+    done_at = -1;
+    last_not_done = 0;
+    tap_load_ir(IR_MBIST_STATUS);
+    while (done_at < 0 && cycle - start < BIST_MAX_CYCLES) begin
+      tap_dr(1, 64'h0, value);
+      if (value[0] === 1'b1) begin
+        done_at = capture_cycle - start;
+      end else begin
+        last_not_done = capture_cycle - start;
+      end
+    end
+    tap_load_ir(IR_MBIST_CTRL);
+    if (done_at < 0) begin
+      fail($sformatf("BIST not done %0d cycles after start", BIST_MAX_CYCLES));
+    end else if (done_at < BIST_MIN_CYCLES) begin
+      fail($sformatf("BIST done after %0d cycles, faster than a March C- pass over 512 words", done_at));
+    end else begin
+      $display("BIST done seen %0d cycles after start (not done at %0d)", done_at, last_not_done);
+    end
+  endtask
+
+  task automatic bist_expect(input string where, input logic [21:0] expected);
+    logic [21:0] status;
+    bist_read_status(status);
+    if (status !== expected) begin
+      fail($sformatf("%s: MBIST_STATUS %h, expected %h", where, status, expected));
+    end else begin
+      $display("%s: MBIST_STATUS %h as expected", where, status);
+    end
+  endtask
+
+  // case files
+  localparam int VECTORS_IN = 0;
+  localparam int VECTORS_OUT = 1;
+  localparam int VECTORS_REPLY = 2;
+
+  task automatic read_vectors(input string path, input int kind, output int count);
+    int file;
+    int depth;
+    file = $fopen(path, "r");
+    count = -1;
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      count = 0;
+      return;
+    end
+    $fclose(file);
+    depth = kind == VECTORS_REPLY ? REPLIES_MAX : BEATS_MAX;
+    case (kind)
+      VECTORS_IN: begin
+        for (int i = 0; i < depth; i++) case_in[i] = '0;
+        $readmemh(path, case_in);
+        for (int i = depth - 1; i >= 0; i--) if (case_in[i][67]) count = i;
+      end
+      VECTORS_OUT: begin
+        for (int i = 0; i < depth; i++) case_out[i] = '0;
+        $readmemh(path, case_out);
+        for (int i = depth - 1; i >= 0; i--) if (case_out[i][67]) count = i;
+      end
+      default: begin
+        for (int i = 0; i < depth; i++) case_rep[i] = '0;
+        $readmemh(path, case_rep);
+        for (int i = depth - 1; i >= 0; i--) if (case_rep[i][67]) count = i;
+      end
+    endcase
+    if (count < 0) begin
+      fail($sformatf("%s has no end-of-file marker within %0d beats", path, depth));
+      count = 0;
+    end
+  endtask
+
+  // load a case into the stimulus and the expected streams
+  task automatic load_case(input string name, input int extra_per_cent);
+    string folder;
+    int out_count;
+    int rep_count;
+    logic [31:0] shadow [2:4];
+    folder = {"tests/cases/", name, "/"};
+    read_vectors({folder, "in.hex"}, VECTORS_IN, case_in_count);
+    read_vectors({folder, "out.hex"}, VECTORS_OUT, out_count);
+    read_vectors({folder, "rep.hex"}, VECTORS_REPLY, rep_count);
+    for (int i = 0; i < out_count; i++) begin
+      expect_out[i] = case_out[i][66:0];
+    end
+    for (int i = 0; i < rep_count; i++) begin
+      expect_rep[i] = case_rep[i][66:0];
+    end
+    expect_out_count = out_count;
+    expect_rep_count = rep_count;
+
+    // copy the input, adding packets that change nothing after some lines
+    shadow[2] = 32'h0;
+    shadow[3] = 32'h2060_A0E0;
+    shadow[4] = 32'hE0A0_6020;
+    stim_count = 0;
+    for (int i = 0; i < case_in_count; i++) begin
+      logic [67:0] beat;
+      beat = case_in[i];
+      stim[stim_count] = beat[66:0];
+      stim_count = stim_count + 1;
+      if (beat[65] && beat[63:56] == 8'h01 && beat[55:48] >= 8'h02 && beat[55:48] <= 8'h04) begin
+        shadow[beat[50:48]] = beat[31:0];
+      end
+      if (extra_per_cent > 0 && !beat[65] && beat[64] && i < case_in_count - 1 && draw_test(100) < extra_per_cent) begin
+        int length;
+        length = 1 + draw_test(6);
+        for (int k = 0; k < length; k++) begin
+          logic [7:0] opcode;
+          logic [7:0] address;
+          logic [31:0] data;
+          if (draw_test(2) == 0) begin
+            address = 8'(2 + draw_test(3));
+            opcode = 8'h01;
+            data = shadow[address[2:0]];
+          end else begin
+            opcode = 8'(draw_test(256));
+            if (opcode == 8'h01 || opcode == 8'h02) begin
+              opcode = 8'h00;
+            end
+            address = 8'(draw_test(256));
+            data = xorshift(test_random);
+          end
+          stim[stim_count] = {2'b01, k == length - 1, opcode, address, 16'(draw_test(65536)), data};
+          stim_count = stim_count + 1;
+        end
+      end
+    end
+    $display("case %s: %0d input beats (%0d with added packets), %0d voxel beats, %0d replies",
+             name, case_in_count, stim_count, expect_out_count, expect_rep_count);
+  endtask
+
+  // traffic control, called between clock edges
+  task automatic set_traffic(input int gaps, input int long_gaps, input int ready, input int holds, input int hold_length);
+    gap_percent = gaps;
+    gap_long_per_mille = long_gaps;
+    ready_percent = ready;
+    hold_per_mille = holds;
+    hold_max = hold_length;
+  endtask
+
+  task automatic start_traffic();
+    @(negedge clk);
+    stim_next = 0;
+    stim_taken = 0;
+    gap_left = 0;
+    out_seen = 0;
+    rep_seen = 0;
+    mismatches = 0;
+    last_input_cycle = cycle;
+    last_output_cycle = cycle;
+    check_on = 1'b1;
+    drive_on = 1'b1;
+  endtask
+
+  task automatic stop_traffic();
+    @(negedge clk);
+    drive_on = 1'b0;
+    check_on = 1'b0;
+  endtask
+
+  // stop offering and checking before the stimulus is replaced
+  task automatic halt_traffic();
+    @(negedge clk);
+    drive_on = 1'b0;
+    check_on = 1'b0;
+  endtask
+
+  // assert rst_n across a number of rising clk edges and release it between
+  // edges, optionally with tap_trst_n for one tck period; the loaded case is
+  // offered from the first cycle out of reset when asked
+  task automatic core_reset(input int edges, input bit start_after, input bit with_tap);
+    @(negedge clk);
+    drive_on = 1'b0;
+    check_on = 1'b0;
+    rst_n = 1'b0;
+    if (with_tap) begin
+      tap_trst_n = 1'b0;
+    end
+    fork
+      begin
+        if (with_tap) begin
+          #(2.0 * tck_half_ns);
+          tap_trst_n = 1'b1;
+        end
+      end
+      begin
+        repeat (edges) @(negedge clk);
+        rst_n = 1'b1;
+        if (start_after) begin
+          stim_next = 0;
+          stim_taken = 0;
+          gap_left = 0;
+          out_seen = 0;
+          rep_seen = 0;
+          mismatches = 0;
+          last_input_cycle = cycle;
+          last_output_cycle = cycle;
+          check_on = 1'b1;
+          drive_on = 1'b1;
+          first_accept_check = stim_count > 0;
+        end
+      end
+    join
+  endtask
+
+  function automatic bit traffic_complete();
+    return stim_taken >= stim_count && out_seen >= expect_out_count && rep_seen >= expect_rep_count;
+  endfunction
+
+  // wait for a case to finish and check that nothing more comes out
+  task automatic finish_traffic(input string label);
+    bit stalled;
+    stalled = 1'b0;
+    while (!traffic_complete() && !stalled) begin
+      @(negedge clk);
+      if (cycle - last_input_cycle > STALL_CYCLES && cycle - last_output_cycle > STALL_CYCLES) begin
+        stalled = 1'b1;
+      end
+    end
+    repeat (600) @(negedge clk);
+    if (stalled) begin
+      fail($sformatf("%s: stalled with %0d of %0d input beats taken, %0d of %0d voxel beats and %0d of %0d replies out",
+                     label, stim_taken, stim_count, out_seen, expect_out_count, rep_seen, expect_rep_count));
+    end
+    $display("%s: %0d input beats, %0d voxel beats, %0d replies, %0d mismatches",
+             label, stim_taken, out_seen, rep_seen, mismatches);
+    drive_on = 1'b0;
+    check_on = 1'b0;
+  endtask
+
+  task automatic wait_until_out(input int beats);
+    while (out_seen < beats && cycle - last_output_cycle < STALL_CYCLES) begin
+      @(negedge clk);
+    end
+    if (out_seen < beats) begin
+      fail($sformatf("output stalled at voxel beat %0d, waiting for %0d", out_seen, beats));
+    end
+  endtask
+
+  task automatic wait_until_in(input int beats);
+    while (stim_taken < beats && cycle - last_input_cycle < STALL_CYCLES) begin
+      @(negedge clk);
+    end
+    if (stim_taken < beats) begin
+      fail($sformatf("input stalled at beat %0d, waiting for %0d", stim_taken, beats));
+    end
+  endtask
+
+  // reset, then play a case from the first cycle out of reset
+  task automatic play_case(input string name, input int extra_per_cent);
+    load_case(name, extra_per_cent);
+    core_reset(4, 1'b1, 1'b0);
+    finish_traffic(name);
+  endtask
+
+  // read STATUS through the stream right after a reset
+  task automatic stream_status_check(input string label, input logic [15:0] tag);
+    stim[0] = {2'b01, 1'b1, 8'h02, 8'h08, tag, 32'h0};
+    stim_count = 1;
+    expect_out_count = 0;
+    expect_rep[0] = {2'b01, 1'b1, 8'h02, 8'h08, tag, 32'h0};
+    expect_rep_count = 1;
+    repeat (20) @(negedge clk);
+    start_traffic();
+    finish_traffic(label);
+  endtask
+
+  // workload figure: cycles between step ends, from step 2 of each pass on
+  task automatic report_step_cycles();
+    longint total;
+    int count;
+    int steps;
+    total = 0;
+    count = 0;
+    steps = expect_out_count / STEP_BEATS;
+    for (int s = 2; s < steps && s < STEPS_MAX; s++) begin
+      if (!expect_out[s * STEP_BEATS][66] && !expect_out[(s - 1) * STEP_BEATS][66]) begin
+        total = total + (step_end_cycle[s] - step_end_cycle[s - 1]);
+        count = count + 1;
+      end
+    end
+    if (count < 16) begin
+      fail($sformatf("only %0d steps measured for the step figure, 16 needed", count));
+    end
+    if (count > 0) begin
+      $display("step figure over %0d steps: %0d cycles in all", count, total);
+      $display("FIGURE step_cycles %0d", (total + count / 2) / count);
+    end
+  endtask
+
+  // runs
+  task automatic run_workload();
+    set_traffic(0, 0, 100, 0, 0);
+    load_case("workload", 0);
+    watchdog_cycles = 2 * expect_out_count + 200000;
+    core_reset(4, 1'b1, 1'b0);
+    finish_traffic("workload");
+    report_step_cycles();
+  endtask
+
+  task automatic run_config();
+    set_traffic(30, 4, 70, 3, 1500);
+    play_case("config", 0);
+  endtask
+
+  task automatic run_registration();
+    set_traffic(25, 2, 80, 1, 300);
+    play_case("sweeps", 60);
+    play_case("short_passes", 60);
+  endtask
+
+  task automatic run_limits();
+    set_traffic(20, 2, 75, 1, 300);
+    play_case("limits", 0);
+  endtask
+
+  task automatic run_bist();
+    logic [3:0] captured;
+    logic [63:0] value;
+    longint done_at;
+    longint not_done;
+
+    // IDCODE after TAP reset and after five TMS cycles
+    tap_read_idcode("after tap_trst_n");
+    tap_ir(IR_BYPASS, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("Capture-IR gave %b, expected 0001", captured));
+    end
+    tap_reset_by_tms();
+    tap_read_idcode("after five TMS cycles");
+    tap_load_ir(IR_IDCODE);
+    tap_read_idcode("after loading IDCODE");
+
+    // BYPASS and unused codes
+    foreach (bypass_codes[i]) begin
+      logic [3:0] code;
+      logic [15:0] pattern;
+      code = bypass_codes[i];
+      pattern = 16'(draw_test(65536)) | 16'h8001;
+      tap_load_ir(code);
+      tap_dr(16, {48'h0, pattern}, value);
+      if (value[15:0] !== {pattern[14:0], 1'b0}) begin
+        fail($sformatf("IR %b: shifted %h, got %h, expected a one-bit delay", code, pattern, value[15:0]));
+      end
+    end
+
+    // MBIST_CTRL read back
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_write_ctrl(22'h2A_5A5A & ~22'h1);
+    tap_dr(22, {42'h0, 22'h2A_5A5A & ~22'h1}, value);
+    if (value[21:0] !== (22'h2A_5A5A & ~22'h1)) begin
+      fail($sformatf("MBIST_CTRL read %h, expected %h", value[21:0], 22'h2A_5A5A & ~22'h1));
+    end
+    tap_dr(22, 64'h0, value);
+    bist_expect("before any run", 22'h0);
+
+    // clean run
+    bist_start(22'h0);
+    bist_wait_done(done_at, not_done);
+    bist_expect("clean run", 22'h1);
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is high after a BIST run without a core reset");
+    end
+
+    // fault in a window SRAM
+    bist_start(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+    bist_wait_done(done_at, not_done);
+    bist_expect("fault in macro 6", bist_failure(FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+
+    // fault in the matcher's search SRAM
+    bist_start(bist_control(1'b1, MATCHER_MACRO, MATCHER_ADDRESS, MATCHER_BIT));
+    bist_wait_done(done_at, not_done);
+    bist_expect("fault in macro 17", bist_failure(MATCHER_MACRO, MATCHER_ADDRESS, MATCHER_BIT));
+
+    // top address and bit of several macros
+    for (int macro = 0; macro < 18; macro++) begin
+      logic [5:0] bit_index;
+      logic [8:0] address;
+      bit_index = macro >= 16 ? 6'd31 : 6'd63;
+      address = macro >= 16 ? 9'h0FF : 9'h1FF;
+      if (macro % 5 == 0 || macro == 16) begin
+        bist_start(bist_control(1'b1, 5'(macro), address, bit_index));
+        bist_wait_done(done_at, not_done);
+        bist_expect($sformatf("fault in macro %0d", macro), bist_failure(5'(macro), address, bit_index));
+      end
+    end
+
+    // traffic comes back after a core reset
+    set_traffic(20, 0, 80, 0, 0);
+    play_case("reset_after", 0);
+    bist_expect("after core reset", bist_failure(5'd16, 9'h0FF, 6'd31));
+  endtask
+
+  task automatic run_bist_traffic();
+    longint done_at;
+    longint not_done;
+
+    // BIST while traffic flows
+    set_traffic(20, 2, 70, 1, 200);
+    load_case("config", 0);
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_write_ctrl(22'h0);
+    core_reset(4, 1'b1, 1'b0);
+    wait_until_out(STEP_BEATS + 180);
+    fork
+      bist_start(22'h0);
+      begin
+        @(tap_update);
+        @(tap_update);
+        repeat (64) @(negedge clk);
+        quiet_request = 1'b1;
+      end
+    join
+    $display("BIST started after %0d voxel beats and %0d input beats", out_seen, stim_taken);
+    bist_wait_done(done_at, not_done);
+    bist_expect("run started in traffic", 22'h1);
+    @(negedge clk);
+    quiet_request = 1'b0;
+    $display("traffic held: %0d voxel beats and %0d input beats, %0d mismatches", out_seen, stim_taken, mismatches);
+    play_case("reset_after", 0);
+
+    // failure survives a core reset
+    bist_start(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+    bist_wait_done(done_at, not_done);
+    core_reset(4, 1'b0, 1'b0);
+    bist_expect("core reset after a failing run", bist_failure(FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+
+    // core reset during a run
+    bist_start(22'h0);
+    repeat (2500) @(negedge clk);
+    core_reset(4, 1'b0, 1'b0);
+    repeat (BIST_MIN_CYCLES) @(negedge clk);
+    bist_expect("core reset during a run", 22'h0);
+    play_case("reset_after", 0);
+  endtask
+
+  // one BIST start with a core reset a given number of cycles after the update
+  task automatic bist_reset_trial(input logic [21:0] control, input int delay, input int settle, output logic [21:0] status);
+    fork
+      bist_start(control);
+      begin
+        @(tap_update);
+        @(tap_update);
+        repeat (delay) @(posedge clk);
+        core_reset(4, 1'b0, 1'b0);
+      end
+    join
+    repeat (settle) @(negedge clk);
+    bist_read_status(status);
+  endtask
+
+  task automatic run_resets();
+    logic [63:0] value;
+    logic [21:0] status;
+    logic [21:0] failure;
+    longint done_at;
+    longint not_done;
+    int low;
+    int high;
+    int first_done;
+    int captured;
+    int aborted;
+
+    // TAP keeps its registers through a core reset
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_write_ctrl(22'h15_A5A4);
+
+    // core reset in mid-step
+    set_traffic(25, 0, 75, 1, 200);
+    load_case("config", 0);
+    core_reset(4, 1'b1, 1'b0);
+    wait_until_out(STEP_BEATS + STEP_BEATS / 2 + draw_test(64));
+    $display("core reset at voxel beat %0d, input beat %0d", out_seen, stim_taken);
+    halt_traffic();
+    load_case("reset_after", 0);
+    core_reset(4, 1'b1, 1'b0);
+    finish_traffic("reset_after, after a reset in mid-step");
+    tap_dr(22, {42'h0, 22'h15_A5A4}, value);
+    if (value[21:0] !== 22'h15_A5A4) begin
+      fail($sformatf("MBIST_CTRL read %h after a core reset, expected 15a5a4", value[21:0]));
+    end
+
+    // core reset in the registration band of the first pass
+    load_case("config", 0);
+    core_reset(4, 1'b1, 1'b0);
+    wait_until_in(3 * 128 + 40 + draw_test(40));
+    $display("core reset at input beat %0d, voxel beat %0d", stim_taken, out_seen);
+    halt_traffic();
+    load_case("reset_after", 0);
+    core_reset(4, 1'b1, 1'b0);
+    finish_traffic("reset_after, after a reset in the patch band");
+
+    // TAP reset alone in mid-shift, traffic unaffected
+    load_case("reset_after", 0);
+    core_reset(4, 1'b1, 1'b0);
+    begin
+      logic tdo;
+      tap_to_idle();
+      tap_step(1'b1, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      tap_step(1'b0, 1'b0, tdo);
+      repeat (9) tap_step(1'b0, 1'b1, tdo);
+      tap_pulse_reset();
+    end
+    tap_read_idcode("after a TAP reset in mid-shift");
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_dr(22, 64'h0, value);
+    if (value[21:0] !== 22'h0) begin
+      fail($sformatf("MBIST_CTRL read %h after a TAP reset, expected 0", value[21:0]));
+    end
+    finish_traffic("reset_after, with a TAP reset in mid-shift");
+
+    // both resets together at their minimum lengths
+    load_case("config", 0);
+    core_reset(4, 1'b1, 1'b0);
+    wait_until_out(STEP_BEATS / 3);
+    halt_traffic();
+    load_case("reset_after", 0);
+    core_reset(4, 1'b1, 1'b1);
+    tap_read_idcode("after both resets");
+    finish_traffic("reset_after, after both resets");
+
+    // core reset at each cycle of the start crossing
+    tap_load_ir(IR_MBIST_CTRL);
+    for (int delay = 0; delay < 16; delay++) begin
+      bist_reset_trial(22'h0, delay, 40, status);
+      if (status !== 22'h0) begin
+        fail($sformatf("core reset %0d cycles after the start update: MBIST_STATUS %h, expected 0", delay, status));
+      end
+      stream_status_check($sformatf("STATUS after a reset %0d cycles into the start crossing", delay), 16'(delay));
+    end
+
+    // core reset in the middle of a run
+    bist_reset_trial(22'h0, 2500, BIST_MIN_CYCLES, status);
+    if (status !== 22'h0) begin
+      fail($sformatf("core reset in mid-run: MBIST_STATUS %h, expected 0", status));
+    end
+    stream_status_check("STATUS after a reset in mid-run", 16'h00AA);
+
+    // find when done reaches the TAP
+    failure = bist_failure(FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT);
+    bist_start(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+    bist_wait_done(done_at, not_done);
+    core_reset(4, 1'b0, 1'b0);
+    low = int'(not_done) - 24;
+    high = int'(done_at) + 2;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      bist_reset_trial(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT), middle, 80, status);
+      if (status === failure) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    first_done = high;
+    $display("earliest core reset that leaves the result: %0d cycles after the start update", first_done);
+
+    // core reset at each cycle of the done crossing
+    captured = 0;
+    aborted = 0;
+    for (int delay = first_done - 22; delay <= first_done + 2; delay++) begin
+      bist_reset_trial(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT), delay, 80, status);
+      if (status === failure) begin
+        captured = captured + 1;
+      end else if (status === 22'h0) begin
+        aborted = aborted + 1;
+      end else begin
+        fail($sformatf("core reset %0d cycles after the start update: MBIST_STATUS %h, expected 0 or %h",
+                       delay, status, failure));
+      end
+    end
+    $display("done crossing: %0d resets left the result, %0d aborted the run", captured, aborted);
+
+    // failure persists after a reset well after the run
+    bist_reset_trial(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT), first_done + 60, 80, status);
+    if (status !== failure) begin
+      fail($sformatf("core reset after the run: MBIST_STATUS %h, expected %h", status, failure));
+    end
+
+    // TAP reset during a run: not captured, core stays held
+    bist_start(22'h0);
+    repeat (2000) @(negedge clk);
+    tap_pulse_reset();
+    repeat (BIST_MIN_CYCLES) @(negedge clk);
+    tap_load_ir(IR_MBIST_CTRL);
+    bist_expect("TAP reset during a run", 22'h0);
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is high after a BIST run without a core reset");
+    end
+    set_traffic(20, 0, 80, 0, 0);
+    play_case("reset_after", 0);
+  endtask
+
+  // end of run
+  task automatic finish_bench();
+    @(negedge clk);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    finished = 1'b1;
+    $finish;
+  endtask
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    drive_random = xorshift(32'h9E37_79B9 ^ 32'(seed));
+    ready_random = xorshift(32'h7F4A_7C15 ^ (32'(seed) << 8));
+    test_random = xorshift(32'h85EB_CA6B ^ (32'(seed) << 16));
+    $display("test %s, seed %0d", test_name, seed);
+
+    // power-on reset of both domains
+    rst_n = 1'b0;
+    tap_trst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    reset_checks_armed = 1'b1;
+    @(negedge tck);
+    tap_trst_n = 1'b1;
+    tap_checks_armed = 1'b1;
+
+    case (test_name)
+      "workload": run_workload();
+      "config": run_config();
+      "registration": run_registration();
+      "limits": run_limits();
+      "resets": run_resets();
+      "bist": run_bist();
+      "bist_traffic": run_bist_traffic();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule
