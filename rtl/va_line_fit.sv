@@ -1,0 +1,202 @@
+// Drift and tilt line fit
+module va_line_fit
+  import va_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        clear,
+  input  logic        shift_valid,
+  input  logic        shift_final,
+  input  logic [2:0]  shift_block,
+  input  logic [2:0]  shift_value,
+  input  logic [6:0]  start_beat,
+
+  input  logic        base_request,
+  input  logic [31:0] correction_in,
+
+  output logic        result_valid,
+  output logic        result_base,
+  output logic [31:0] result_correction,
+  output logic        result_saturated
+);
+
+  localparam int SHIFT_WEIGHT = 3121;
+  localparam logic signed [16:0] TILT_HIGH = 17'(TILT_LIMIT);
+  localparam logic signed [16:0] TILT_LOW = -17'(TILT_LIMIT);
+  localparam logic signed [25:0] LIMIT_NUMERATOR = 26'(SHIFT_LIMIT * 256 + 255);
+
+  // stage 1: accumulate the weighted shifts
+  logic signed [19:0] block_weight;
+  logic signed [19:0] weight_term;
+  logic signed [19:0] weighted_sum;
+  logic signed [5:0]  shift_sum;
+  logic signed [15:0] drift_a;
+  logic signed [15:0] tilt_a;
+  logic               fit_valid;
+  logic               fit_base;
+
+  always_comb begin
+    case (shift_block)
+      3'd0: block_weight = 20'(-7 * SHIFT_WEIGHT);
+      3'd1: block_weight = 20'(-5 * SHIFT_WEIGHT);
+      3'd2: block_weight = 20'(-3 * SHIFT_WEIGHT);
+      3'd3: block_weight = 20'(-1 * SHIFT_WEIGHT);
+      3'd4: block_weight = 20'(1 * SHIFT_WEIGHT);
+      3'd5: block_weight = 20'(3 * SHIFT_WEIGHT);
+      3'd6: block_weight = 20'(5 * SHIFT_WEIGHT);
+      default: block_weight = 20'(7 * SHIFT_WEIGHT);
+    endcase
+  end
+
+  always_comb begin
+    case (shift_value)
+      3'b001: weight_term = block_weight;
+      3'b010: weight_term = block_weight <<< 1;
+      3'b111: weight_term = -block_weight;
+      3'b110: weight_term = -(block_weight <<< 1);
+      default: weight_term = 20'sd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weighted_sum <= 20'sd0;
+      shift_sum <= 6'sd0;
+      fit_valid <= 1'b0;
+      fit_base <= 1'b0;
+      drift_a <= 16'sd0;
+      tilt_a <= 16'sd0;
+    end else begin
+      if (clear || base_request) begin
+        weighted_sum <= 20'sd0;
+        shift_sum <= 6'sd0;
+      end else if (shift_valid) begin
+        weighted_sum <= weighted_sum + weight_term;
+        shift_sum <= shift_sum + 6'(signed'(shift_value));
+      end
+      fit_valid <= base_request || (shift_valid && shift_final);
+      fit_base <= base_request;
+      if (base_request || (shift_valid && shift_final)) begin
+        drift_a <= correction_in[15:0];
+        tilt_a <= correction_in[31:16];
+      end
+    end
+  end
+
+  // stage 2: relative tilt and its depth lever
+  logic signed [13:0] tilt_relative;
+  logic signed [11:0] lever;
+  logic signed [24:0] lever_product;
+  logic signed [16:0] tilt_raw;
+  logic signed [16:0] drift_shift;
+  logic signed [15:0] drift_a2;
+  logic               lever_valid;
+  logic               lever_base;
+
+  assign tilt_relative = 14'(weighted_sum >>> 6);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lever <= 12'sd127;
+    end else begin
+      lever <= signed'({1'b0, start_beat, 4'b0000}) + 12'sd127;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lever_valid <= 1'b0;
+      lever_base <= 1'b0;
+      lever_product <= 25'sd0;
+      tilt_raw <= 17'sd0;
+      drift_shift <= 17'sd0;
+      drift_a2 <= 16'sd0;
+    end else begin
+      lever_valid <= fit_valid;
+      lever_base <= fit_base;
+      if (fit_valid) begin
+        lever_product <= tilt_relative * lever;
+        tilt_raw <= 17'(tilt_a) + 17'(tilt_relative);
+        drift_shift <= 17'(shift_sum) <<< 5;
+        drift_a2 <= drift_a;
+      end
+    end
+  end
+
+  // stage 3: drift sum and tilt limit
+  logic signed [16:0] drift_raw;
+  logic signed [16:0] tilt_abs_raw;
+  logic signed [15:0] tilt_limited;
+  logic [9:0]         tilt_abs;
+  logic               tilt_changed;
+  logic               limit_valid;
+  logic               limit_base;
+
+  assign tilt_abs_raw = (tilt_raw < 0) ? -tilt_raw : tilt_raw;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_valid <= 1'b0;
+      limit_base <= 1'b0;
+      drift_raw <= 17'sd0;
+      tilt_limited <= 16'sd0;
+      tilt_abs <= 10'd0;
+      tilt_changed <= 1'b0;
+    end else begin
+      limit_valid <= lever_valid;
+      limit_base <= lever_base;
+      if (lever_valid) begin
+        drift_raw <= 17'(drift_a2) + drift_shift - 17'(lever_product >>> 9);
+        if (tilt_raw > TILT_HIGH) begin
+          tilt_limited <= 16'(TILT_HIGH);
+        end else if (tilt_raw < TILT_LOW) begin
+          tilt_limited <= 16'(TILT_LOW);
+        end else begin
+          tilt_limited <= 16'(tilt_raw);
+        end
+        tilt_abs <= (tilt_abs_raw > TILT_HIGH) ? 10'(TILT_LIMIT) : tilt_abs_raw[9:0];
+        tilt_changed <= (tilt_abs_raw > TILT_HIGH);
+      end
+    end
+  end
+
+  // stage 4: drift limit
+  // The limit 3328 - ((|T| * 1023) >> 8) is compared as 256 * D against
+  // 852223 - 1023 * |T|, which avoids a subtraction before the compare.
+  logic signed [25:0] limit_numerator;
+  logic signed [25:0] drift_scaled;
+  logic signed [16:0] drift_limit;
+  logic               drift_high;
+  logic               drift_low;
+
+  assign limit_numerator = LIMIT_NUMERATOR - signed'(26'(tilt_abs)) * 26'sd1023;
+  assign drift_scaled = 26'(drift_raw) <<< 8;
+  assign drift_limit = 17'(limit_numerator >>> 8);
+  assign drift_high = drift_scaled > limit_numerator;
+  assign drift_low = drift_scaled + limit_numerator < 26'sd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+      result_base <= 1'b0;
+      result_correction <= 32'd0;
+      result_saturated <= 1'b0;
+    end else begin
+      result_valid <= limit_valid;
+      result_base <= limit_base;
+      if (limit_valid) begin
+        result_correction[31:16] <= tilt_limited;
+        if (drift_high) begin
+          result_correction[15:0] <= 16'(drift_limit);
+        end else if (drift_low) begin
+          result_correction[15:0] <= 16'(-drift_limit);
+        end else begin
+          result_correction[15:0] <= 16'(drift_raw);
+        end
+        result_saturated <= tilt_changed || drift_high || drift_low;
+      end
+    end
+  end
+
+endmodule
