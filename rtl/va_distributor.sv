@@ -216,7 +216,7 @@ module va_distributor
       fwd_first <= 1'b0;
       fwd_end <= 1'b0;
     end else begin
-      fwd_valid <= send_line || start_pass;
+      fwd_valid <= send_line || start_pass || send_end;
       fwd_last <= line_done;
       fwd_frame <= frame && !start_pass;
       fwd_first <= start_pass;
