@@ -40,3 +40,9 @@ synth-va_slice-lanes2: build/synth/lanes2/synth.v
 
 build/synth/lanes2/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) build/synth/lanes2/va_pkg.sv $(wildcard constraints/va_slice/*.sdc)
 	$(call synth_run,va_slice,$@,build/synth/lanes2,constraints/va_slice/func.sdc,build/synth/lanes2/va_pkg.sv $(filter-out $(SYNTH_PACKAGE),$(SYNTH_RTL)))
+
+# Layout rules
+PNR ?= laypnr -exit
+PNR_THREADS ?= 4
+LAYOUT_VIEWER ?= openroad -exit
+PYTHON ?= python3
