@@ -547,31 +547,19 @@ module chipinge_va
     .fail_count(patch_bist_fail_count)
   );
 
-  // Registration loop: from the last best shift of a pass to the new frame B
-  // correction in use in all four slices, against the limit of 12 cycles.
-  logic       loop_open;
-  logic [4:0] loop_cycles;
-  logic [3:0] loop_loaded;
-  logic [3:0] loop_loaded_now;
+  // Registration loop: the new frame B correction must be in use in every
+  // slice within 12 cycles of the cycle that holds the last best shift. The
+  // check lives in assertions alone, so synthesis keeps no logic for it.
+  property loop_within_budget(logic loaded);
+    @(posedge clk) disable iff (!core_rst_n)
+      $past($past(shift_valid && shift_final, 6), 6) |->
+        loaded || $past(loaded, 1) || $past(loaded, 2) || $past(loaded, 3) || $past(loaded, 4) || $past(loaded, 5) ||
+        $past(loaded || $past(loaded, 1) || $past(loaded, 2) || $past(loaded, 3) || $past(loaded, 4) || $past(loaded, 5), 6);
+  endproperty
 
-  assign loop_loaded_now = loop_loaded | {u_slice3.correction_loaded, u_slice2.correction_loaded, u_slice1.correction_loaded, u_slice0.correction_loaded};
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      loop_open <= 1'b0;
-      loop_cycles <= 5'd0;
-      loop_loaded <= 4'd0;
-    end else if (shift_valid && shift_final) begin
-      loop_open <= 1'b1;
-      loop_cycles <= 5'd1;
-      loop_loaded <= 4'd0;
-    end else if (loop_open) begin
-      loop_open <= (loop_loaded_now != 4'hF);
-      loop_cycles <= loop_cycles + 5'd1;
-      loop_loaded <= loop_loaded_now;
-    end
-  end
-
-  registration_loop : assert property (@(posedge clk) disable iff (!core_rst_n) loop_open |-> (loop_loaded_now == 4'hF) || (loop_cycles < 5'd12));
+  registration_loop_slice0 : assert property (loop_within_budget(u_slice0.correction_loaded));
+  registration_loop_slice1 : assert property (loop_within_budget(u_slice1.correction_loaded));
+  registration_loop_slice2 : assert property (loop_within_budget(u_slice2.correction_loaded));
+  registration_loop_slice3 : assert property (loop_within_budget(u_slice3.correction_loaded));
 
 endmodule
