@@ -49,9 +49,10 @@ set_output_delay {*}$core -max 5.5 [get_ports credit]
 set_output_delay {*}$core -min 0.0 [get_ports credit]
 
 # Partition number
-# slice_id is tied to a constant at each instance in the top, so no path from it ever switches.
-set_input_delay {*}$core 0.0 [get_ports slice_id*]
-set_false_path -from [get_ports slice_id*]
+# slice_id is tied to a constant at each instance in the top, so it is timed as an early input and needs no
+# exception.
+set_input_delay {*}$core -max 1.0 [get_ports slice_id*]
+set_input_delay {*}$core -min 0.0 [get_ports slice_id*]
 
 # Scan controls
 set_input_delay {*}$core -max [expr {0.6 * $clk_period}] [get_ports {scan_en scan_mode}]
