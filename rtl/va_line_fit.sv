@@ -27,7 +27,30 @@ module va_line_fit
   localparam logic signed [25:0] LIMIT_NUMERATOR = 26'(SHIFT_LIMIT * 256 + 255);
 
   // stage 1: accumulate the weighted shifts
-  logic signed [19:0] block_weight;
+  typedef logic signed [19:0] term_table_t [64];
+
+  // Build (2k - 7) * 3121 * s for every block k and 3-bit shift code s, so
+  // that the accumulation needs one table look-up and one adder.
+  function automatic term_table_t build_terms();
+    term_table_t table_out;
+    for (int block = 0; block < 8; block++) begin
+      for (int code = 0; code < 8; code++) begin
+        int shift;
+        case (code)
+          1: shift = 1;
+          2: shift = 2;
+          6: shift = -2;
+          7: shift = -1;
+          default: shift = 0;
+        endcase
+        table_out[8 * block + code] = 20'((2 * block - 7) * SHIFT_WEIGHT * shift);
+      end
+    end
+    return table_out;
+  endfunction
+
+  localparam term_table_t WEIGHT_TERMS = build_terms();
+
   logic signed [19:0] weight_term;
   logic signed [19:0] weighted_sum;
   logic signed [5:0]  shift_sum;
@@ -36,28 +59,7 @@ module va_line_fit
   logic               fit_valid;
   logic               fit_base;
 
-  always_comb begin
-    case (shift_block)
-      3'd0: block_weight = 20'(-7 * SHIFT_WEIGHT);
-      3'd1: block_weight = 20'(-5 * SHIFT_WEIGHT);
-      3'd2: block_weight = 20'(-3 * SHIFT_WEIGHT);
-      3'd3: block_weight = 20'(-1 * SHIFT_WEIGHT);
-      3'd4: block_weight = 20'(1 * SHIFT_WEIGHT);
-      3'd5: block_weight = 20'(3 * SHIFT_WEIGHT);
-      3'd6: block_weight = 20'(5 * SHIFT_WEIGHT);
-      default: block_weight = 20'(7 * SHIFT_WEIGHT);
-    endcase
-  end
-
-  always_comb begin
-    case (shift_value)
-      3'b001: weight_term = block_weight;
-      3'b010: weight_term = block_weight <<< 1;
-      3'b111: weight_term = -block_weight;
-      3'b110: weight_term = -(block_weight <<< 1);
-      default: weight_term = 20'sd0;
-    endcase
-  end
+  assign weight_term = WEIGHT_TERMS[{shift_block, shift_value}];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -84,13 +86,13 @@ module va_line_fit
     end
   end
 
-  // stage 2: relative tilt and its depth lever
+  // stage 2: relative tilt, its depth lever in two halves, and the sums with frame A
   logic signed [13:0] tilt_relative;
-  logic signed [11:0] lever;
-  logic signed [24:0] lever_product;
+  logic [11:0]        lever;
+  logic signed [20:0] lever_low;
+  logic signed [20:0] lever_high;
   logic signed [16:0] tilt_raw;
-  logic signed [16:0] drift_shift;
-  logic signed [15:0] drift_a2;
+  logic signed [16:0] drift_sum;
   logic               lever_valid;
   logic               lever_base;
 
@@ -98,9 +100,9 @@ module va_line_fit
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lever <= 12'sd127;
+      lever <= 12'd127;
     end else begin
-      lever <= signed'({1'b0, start_beat, 4'b0000}) + 12'sd127;
+      lever <= {1'b0, start_beat, 4'b0000} + 12'd127;
     end
   end
 
@@ -108,24 +110,28 @@ module va_line_fit
     if (!rst_n) begin
       lever_valid <= 1'b0;
       lever_base <= 1'b0;
-      lever_product <= 25'sd0;
+      lever_low <= 21'sd0;
+      lever_high <= 21'sd0;
       tilt_raw <= 17'sd0;
-      drift_shift <= 17'sd0;
-      drift_a2 <= 16'sd0;
+      drift_sum <= 17'sd0;
     end else begin
       lever_valid <= fit_valid;
       lever_base <= fit_base;
       if (fit_valid) begin
-        lever_product <= tilt_relative * lever;
+        lever_low <= tilt_relative * signed'({1'b0, lever[5:0]});
+        lever_high <= tilt_relative * signed'({1'b0, lever[11:6]});
         tilt_raw <= 17'(tilt_a) + 17'(tilt_relative);
-        drift_shift <= 17'(shift_sum) <<< 5;
-        drift_a2 <= drift_a;
+        drift_sum <= 17'(drift_a) + (17'(shift_sum) <<< 5);
       end
     end
   end
 
   // stage 3: drift sum and tilt limit
+  // D_A + 32 S1 - ((T * lever) >>> 9) is formed as one sum of three terms
+  // shifted right by 9. The 511 turns the floor of the product into the
+  // ceiling that its subtraction needs.
   logic signed [16:0] drift_raw;
+  logic signed [25:0] drift_scaled_sum;
   logic signed [16:0] tilt_abs_raw;
   logic signed [15:0] tilt_limited;
   logic [9:0]         tilt_abs;
@@ -133,6 +139,7 @@ module va_line_fit
   logic               limit_valid;
   logic               limit_base;
 
+  assign drift_scaled_sum = {drift_sum, 9'h1FF} - (26'(lever_high) <<< 6) - 26'(lever_low);
   assign tilt_abs_raw = (tilt_raw < 0) ? -tilt_raw : tilt_raw;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -147,7 +154,7 @@ module va_line_fit
       limit_valid <= lever_valid;
       limit_base <= lever_base;
       if (lever_valid) begin
-        drift_raw <= 17'(drift_a2) + drift_shift - 17'(lever_product >>> 9);
+        drift_raw <= 17'(drift_scaled_sum >>> 9);
         if (tilt_raw > TILT_HIGH) begin
           tilt_limited <= 16'(TILT_HIGH);
         end else if (tilt_raw < TILT_LOW) begin

@@ -80,50 +80,74 @@ module va_output_merger (
   end
 
   // choose the next output beat, replies only between steps
-  logic load;
-  logic in_step;
-  logic send_reply;
-  logic send_voxel;
+  logic        push_ready;
+  logic        in_step;
+  logic        send_reply;
+  logic        send_voxel;
+  logic        push;
+  logic [63:0] push_data;
+  logic        push_last;
+  logic [1:0]  push_user;
 
-  assign load = !m_axis_tvalid || m_axis_tready;
-  assign send_reply = load && !in_step && reply_valid;
-  assign send_voxel = load && !send_reply && head_valid && !head_bist && !bist_mode;
-  assign reply_ready = load && !in_step;
+  assign send_reply = push_ready && !in_step && reply_valid;
+  assign send_voxel = push_ready && !send_reply && head_valid && !head_bist && !bist_mode;
+  assign reply_ready = push_ready && !in_step;
   assign result_valid = head_valid && head_bist;
   assign result_data = head_data;
   assign pop = send_voxel || (head_valid && (head_bist || bist_mode));
+  assign push = send_reply || send_voxel;
+  assign push_data = send_reply ? reply_data : head_data;
+  assign push_last = send_reply || head_last;
+  assign push_user = send_reply ? 2'b01 : {head_first, 1'b0};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      in_step <= 1'b0;
+    end else if (bist_mode) begin
+      in_step <= 1'b0;
+    end else if (send_voxel) begin
+      in_step <= !head_last;
+    end
+  end
+
+  // Output register with a skid behind it, so that m_axis_tready only enables
+  // these registers and never reaches the choice above.
+  logic        out_skid_valid;
+  logic [63:0] out_skid_data;
+  logic        out_skid_last;
+  logic [1:0]  out_skid_user;
+  logic        out_load;
+  logic        out_skid_next;
+
+  assign out_load = !m_axis_tvalid || m_axis_tready;
+  assign out_skid_next = !out_load && (out_skid_valid || push);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      push_ready <= 1'b0;
+      out_skid_valid <= 1'b0;
       m_axis_tvalid <= 1'b0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 2'b00;
-      in_step <= 1'b0;
     end else begin
-      if (send_reply) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= 1'b1;
-        m_axis_tuser <= 2'b01;
-      end else if (send_voxel) begin
-        m_axis_tvalid <= 1'b1;
-        m_axis_tlast <= head_last;
-        m_axis_tuser <= {head_first, 1'b0};
-      end else if (m_axis_tready) begin
-        m_axis_tvalid <= 1'b0;
-      end
-      if (bist_mode) begin
-        in_step <= 1'b0;
-      end else if (send_voxel) begin
-        in_step <= !head_last;
+      push_ready <= !out_skid_next;
+      out_skid_valid <= out_skid_next;
+      if (out_load) begin
+        m_axis_tvalid <= out_skid_valid || push;
+        m_axis_tlast <= out_skid_valid ? out_skid_last : push_last;
+        m_axis_tuser <= out_skid_valid ? out_skid_user : push_user;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (send_reply) begin
-      m_axis_tdata <= reply_data;
-    end else if (send_voxel) begin
-      m_axis_tdata <= head_data;
+    if (out_load) begin
+      m_axis_tdata <= out_skid_valid ? out_skid_data : push_data;
+    end
+    if (!out_skid_valid && push) begin
+      out_skid_data <= push_data;
+      out_skid_last <= push_last;
+      out_skid_user <= push_user;
     end
   end
 
