@@ -89,9 +89,9 @@ module va_output_merger (
   logic        push_last;
   logic [1:0]  push_user;
 
-  assign send_reply = push_ready && !in_step && reply_valid;
+  assign send_reply = push_ready && !in_step && reply_valid && !bist_mode;
   assign send_voxel = push_ready && !send_reply && head_valid && !head_bist && !bist_mode;
-  assign reply_ready = push_ready && !in_step;
+  assign reply_ready = push_ready && !in_step && !bist_mode;
   assign result_valid = head_valid && head_bist;
   assign result_data = head_data;
   assign pop = send_voxel || (head_valid && (head_bist || bist_mode));
@@ -111,7 +111,8 @@ module va_output_merger (
   end
 
   // Output register with a skid behind it, so that m_axis_tready only enables
-  // these registers and never reaches the choice above.
+  // these registers and never reaches the choice above. A BIST start drops the
+  // skid beat, and only a beat already on the port waits to be taken.
   logic        out_skid_valid;
   logic [63:0] out_skid_data;
   logic        out_skid_last;
@@ -120,7 +121,7 @@ module va_output_merger (
   logic        out_skid_next;
 
   assign out_load = !m_axis_tvalid || m_axis_tready;
-  assign out_skid_next = !out_load && (out_skid_valid || push);
+  assign out_skid_next = !out_load && !bist_mode && (out_skid_valid || push);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -133,7 +134,7 @@ module va_output_merger (
       push_ready <= !out_skid_next;
       out_skid_valid <= out_skid_next;
       if (out_load) begin
-        m_axis_tvalid <= out_skid_valid || push;
+        m_axis_tvalid <= (out_skid_valid && !bist_mode) || push;
         m_axis_tlast <= out_skid_valid ? out_skid_last : push_last;
         m_axis_tuser <= out_skid_valid ? out_skid_user : push_user;
       end
