@@ -59,7 +59,7 @@ module va_slice_bist (
   logic [5:0]  fail_bit;
   logic [12:0] fail_count;
 
-  assign inject_here = setup[0] && setup[5:4] == 2'b00 && setup[3:2] == slice_id;
+  assign inject_here = setup[0] && !setup[5] && setup[4:3] == slice_id;
   assign inject_memory = setup[2:1];
   assign inject_address = setup[14:6];
   assign inject_bit = setup[20:15];
