@@ -203,7 +203,7 @@ module chipinge_va_tb;
   task automatic fail(input string message);
     errors = errors + 1;
     if (!finished && errors <= ERRORS_SHOWN) begin
-      $display("ERROR %0t ns cycle %0d: %s", $time, cycle, message);
+      $display("ERROR at %0.1f ns, cycle %0d: %s", $realtime, cycle, message);
     end
   endtask
 
@@ -1195,6 +1195,7 @@ module chipinge_va_tb;
     tap_trst_n = 1'b0;
     repeat (6) @(negedge clk);
     reset_checks_armed = 1'b1;
+    rst_n = 1'b1;
     @(negedge tck);
     tap_trst_n = 1'b1;
     tap_checks_armed = 1'b1;
