@@ -60,11 +60,15 @@ report_checks -path_count 10 > $reports/paths.txt
 report_check_types > $reports/design_rules.txt
 
 # Count cells, buffers and ties apart, flip-flops and area
-set counts [dict create cells 0 buffers 0 ties 0 inverters 0 flops 0 latches 0 macros 0 area 0.0 macro_area 0.0]
+set counts [dict create cells 0 buffers 0 ties 0 inverters 0 flops 0 latches 0 macros 0 blocks 0 area 0.0 macro_area 0.0]
 foreach cell [get_cells *] {
     set master [get_property $cell ref_name]
+    if {$master eq "va_slice"} {
+        dict incr counts blocks
+        continue
+    }
     set area [get_property $cell area]
-    if {[get_property $cell is_macro] || ![string match sg13g2_* $master]} {
+    if {![string match sg13g2_* $master]} {
         dict incr counts macros
         dict set counts macro_area [expr {[dict get $counts macro_area] + $area}]
         continue
@@ -86,7 +90,7 @@ foreach cell [get_cells *] {
 }
 dict set counts logic_cells [expr {[dict get $counts cells] - [dict get $counts buffers] - [dict get $counts ties]}]
 set summary [open $reports/counts.txt w]
-foreach key {cells logic_cells buffers ties inverters flops latches macros area macro_area} {
+foreach key {cells logic_cells buffers ties inverters flops latches macros blocks area macro_area} {
     set value [dict get $counts $key]
     if {[string match *area $key]} { set value [format %.1f $value] }
     puts $summary "$key $value"
