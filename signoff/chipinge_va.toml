@@ -12,3 +12,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched in layout"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chipinge_va/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chipinge_va/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/chipinge_va/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/chipinge_va/mbist.sdc"]
