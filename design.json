@@ -2,17 +2,29 @@
   "top": "chipinge_va",
   "files": [
     "rtl/va_pkg.sv",
+    "rtl/chipinge_va.sv",
     "rtl/va_bist_controller.sv",
     "rtl/va_clock_gate.sv",
     "rtl/va_config_decoder.sv",
     "rtl/va_distributor.sv",
     "rtl/va_line_fit.sv",
     "rtl/va_matcher.sv",
+    "rtl/va_output_merger.sv",
     "rtl/va_patch_bist.sv",
     "rtl/va_reset_sync.sv",
+    "rtl/va_slice.sv",
+    "rtl/va_slice_bist.sv",
+    "rtl/va_slice_config.sv",
+    "rtl/va_slice_input.sv",
+    "rtl/va_slice_lane.sv",
+    "rtl/va_slice_lanes.sv",
+    "rtl/va_slice_output.sv",
+    "rtl/va_slice_tap.sv",
+    "rtl/va_slice_window.sv",
     "rtl/va_sram_256x32.sv",
     "rtl/va_sram_512x64.sv",
-    "rtl/va_sync.sv"
+    "rtl/va_sync.sv",
+    "rtl/va_tap.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 30,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -8,8 +8,9 @@ module chipinge_va_tb;
   localparam int REPLIES_MAX = 1 << 12;
   localparam int STEPS_MAX = 1 << 10;
   localparam int STEP_BEATS = 512;
-  localparam int STALL_CYCLES = 60000;
-  localparam int ERRORS_SHOWN = 20;
+  localparam int STALL_CYCLES = 20000;
+  localparam int STATUS_STALL_CYCLES = 3000;
+  localparam int ERRORS_SHOWN = 60;
 
   // TAP states
   localparam logic [3:0] TLR = 4'd0;
@@ -780,12 +781,12 @@ module chipinge_va_tb;
   endfunction
 
   // wait for a case to finish and check that nothing more comes out
-  task automatic finish_traffic(input string label);
+  task automatic finish_traffic(input string label, input int stall_limit = STALL_CYCLES);
     bit stalled;
     stalled = 1'b0;
     while (!traffic_complete() && !stalled) begin
       @(negedge clk);
-      if (cycle - last_input_cycle > STALL_CYCLES && cycle - last_output_cycle > STALL_CYCLES) begin
+      if (cycle - last_input_cycle > stall_limit && cycle - last_output_cycle > stall_limit) begin
         stalled = 1'b1;
       end
     end
@@ -834,7 +835,7 @@ module chipinge_va_tb;
     expect_rep_count = 1;
     repeat (20) @(negedge clk);
     start_traffic();
-    finish_traffic(label);
+    finish_traffic(label, STATUS_STALL_CYCLES);
   endtask
 
   // workload figure: cycles between step ends, from step 2 of each pass on
