@@ -1,0 +1,19 @@
+Runs
+====
+
+Every run of the flow that decided something has a record beside this file,
+and the table below gives its main figures, newest last. Slack is the worst
+setup slack at the slow corner in the func mode, TNS its total over all
+endpoints, and hold the worst hold slack at the fast corner, all in ns. Area is
+the standard-cell area without the SRAMs, in um2. A dash marks a figure that
+the stage does not give.
+
+=================  ============================  ===========  =======  ======  ====  ========  =====  =======
+Run                Level                         Stage        WNS      TNS     Hold  Overflow  DRC    Area
+=================  ============================  ===========  =======  ======  ====  ========  =====  =======
+`synth-first`_     ``va_slice``, ``LANES`` = 3   synthesis    -0.92    -94.1   --    --        --     448,747
+`synth-first`_     ``va_slice``, ``LANES`` = 2   synthesis    -1.12    -52.2   --    --        --     377,335
+`synth-first`_     ``chipinge_va``               synthesis    -0.74    -4.4    --    --        --     202,017
+=================  ============================  ===========  =======  ======  ====  ========  =====  =======
+
+.. _synth-first: synth-first.rst
