@@ -931,6 +931,11 @@ module chipinge_va_tb;
     bist_start(22'h0);
     bist_wait_done(done_at, not_done);
     bist_expect("clean run", 22'h1);
+
+    // MBIST_STATUS ignores what is shifted in
+    tap_load_ir(IR_MBIST_STATUS);
+    tap_dr(22, {42'h0, 22'h3F_FFFF}, value);
+    bist_expect("after shifting ones into MBIST_STATUS", 22'h1);
     if (s_axis_tready !== 1'b0) begin
       fail("s_axis_tready is high after a BIST run without a core reset");
     end
