@@ -490,6 +490,7 @@ module chipinge_va
   va_bist_controller u_bist_controller (
     .clk(clk),
     .rst_n(core_rst_n),
+    .tap_rst_n(tap_trst_n),
     .start_request(tap_bist_start),
     .inject_request(tap_bist_inject),
     .inject_macro_request(tap_bist_macro),

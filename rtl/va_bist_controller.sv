@@ -2,6 +2,7 @@
 module va_bist_controller (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        tap_rst_n,
 
   input  logic        start_request,
   input  logic        inject_request,
@@ -45,9 +46,12 @@ module va_bist_controller (
   logic start_previous;
   logic start_rise;
 
+  // The start synchronizer is reset with the TAP, not with the core, so that
+  // a start bit left high in MBIST_CTRL is not taken as a new rising level
+  // after a core reset. Its input is low whenever the TAP is in reset.
   va_sync u_start_sync (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(tap_rst_n),
     .d(start_request),
     .q(start_level)
   );
@@ -61,7 +65,7 @@ module va_bist_controller (
   // the two synchronizer cycles when the start edge samples them here.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_previous <= 1'b0;
+      start_previous <= 1'b1;
       bist_mode <= 1'b0;
       chain_request <= 1'b0;
       inject <= 1'b0;

@@ -102,6 +102,11 @@ module va_tap
   logic        done_level;
   logic        done_previous;
   logic        armed;
+  logic [1:0]  confirm;
+  logic        held_fail;
+  logic [4:0]  held_macro;
+  logic [8:0]  held_address;
+  logic [5:0]  held_bit;
   logic        result_done;
   logic        result_fail;
   logic [4:0]  result_macro;
@@ -131,12 +136,21 @@ module va_tap
   assign start_written = write_control && data_shift[0] && !control[0];
 
   // Capture results only for a run started since the last TAP reset, so a
-  // done level left over from before the reset is never taken as new.
+  // done level left over from before the reset is never taken as new. The
+  // results are sampled when done rises and kept only if done is still high
+  // two cycles later: a core reset clears them together with done, and the
+  // synchronizer would otherwise pass on a done that the reset has already
+  // removed.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 22'd0;
       done_previous <= 1'b0;
       armed <= 1'b0;
+      confirm <= 2'd0;
+      held_fail <= 1'b0;
+      held_macro <= 5'd0;
+      held_address <= 9'd0;
+      held_bit <= 6'd0;
       result_done <= 1'b0;
       result_fail <= 1'b0;
       result_macro <= 5'd0;
@@ -149,18 +163,33 @@ module va_tap
       end
       if (start_written) begin
         armed <= 1'b1;
+        confirm <= 2'd0;
         result_done <= 1'b0;
         result_fail <= 1'b0;
         result_macro <= 5'd0;
         result_address <= 9'd0;
         result_bit <= 6'd0;
-      end else if (armed && done_level && !done_previous) begin
-        armed <= 1'b0;
-        result_done <= 1'b1;
-        result_fail <= bist_fail;
-        result_macro <= bist_fail_macro;
-        result_address <= bist_fail_address;
-        result_bit <= bist_fail_bit;
+      end else if (armed && (confirm == 2'd0) && done_level && !done_previous) begin
+        confirm <= 2'd2;
+        held_fail <= bist_fail;
+        held_macro <= bist_fail_macro;
+        held_address <= bist_fail_address;
+        held_bit <= bist_fail_bit;
+      end else if (confirm != 2'd0) begin
+        if (!done_level) begin
+          armed <= 1'b0;
+          confirm <= 2'd0;
+        end else if (confirm == 2'd1) begin
+          armed <= 1'b0;
+          confirm <= 2'd0;
+          result_done <= 1'b1;
+          result_fail <= held_fail;
+          result_macro <= held_macro;
+          result_address <= held_address;
+          result_bit <= held_bit;
+        end else begin
+          confirm <= confirm - 2'd1;
+        end
       end
     end
   end
