@@ -1,0 +1,143 @@
+# Shared flow procedures
+
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+set corner_names {slow fast}
+set corner_libs(slow) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set corner_libs(fast) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set corner_libs(typ) $pdk_ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_corner(slow) slow_1p08V_125C
+set macro_corner(fast) fast_1p32V_m55C
+set macro_corner(typ) typ_1p20V_25C
+
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+} else {
+  set_thread_count 4
+}
+
+proc stage_file {stage ext} {
+  return $::build_dir/$stage.$ext
+}
+
+# Read technology, cells and macro views for the given corners
+proc read_libraries {corners} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  foreach lef $::macro_lefs {
+    read_lef $lef
+  }
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+    foreach corner $corners {
+      read_liberty -corner $corner $::corner_libs($corner)
+      foreach lib [macro_libs $corner] {
+        read_liberty -corner $corner $lib
+      }
+    }
+  } else {
+    set corner [lindex $corners 0]
+    read_liberty $::corner_libs($corner)
+    foreach lib [macro_libs $corner] {
+      read_liberty $lib
+    }
+  }
+}
+
+proc macro_libs {corner} {
+  set libs {}
+  foreach pattern $::macro_lib_patterns {
+    lappend libs [string map [list %CORNER% $::macro_corner($corner)] $pattern]
+  }
+  return $libs
+}
+
+# Apply constraints and wire values
+proc apply_constraints {sdc} {
+  read_sdc $sdc
+  source $::platform_dir/setRC.tcl
+  set_dont_use $::dont_use_cells
+}
+
+# Load a saved stage into a fresh session
+proc load_stage {stage} {
+  read_libraries $::corner_names
+  read_db [stage_file $stage odb]
+  apply_constraints $::sdc_file
+}
+
+# Save a stage as database and DEF
+proc save_stage {stage} {
+  file mkdir $::build_dir
+  write_db [stage_file $stage odb]
+  write_def [stage_file $stage def]
+  puts "saved $stage in $::build_dir"
+}
+
+proc design_area {} {
+  set area 0.0
+  set dbu [[ord::get_db_block] getDefUnits]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+  return $area
+}
+
+proc snap {value pitch} {
+  return [expr {round(double($value) / $pitch) * $pitch}]
+}
+
+# Tracks on the cells' grid, and the top layers at their own pitch
+proc make_flow_tracks {} {
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+  }
+  make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
+  make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+}
+
+# Place ports along one edge, one per pitch, in the order given
+proc place_edge_pins {ports edge start pitch layer} {
+  set die [[ord::get_db_block] getDieArea]
+  set dbu [[ord::get_db_block] getDefUnits]
+  set position $start
+  foreach port $ports {
+    switch $edge {
+      west { set location [list 0 $position] }
+      east { set location [list [expr {double([$die xMax]) / $dbu}] $position] }
+      south { set location [list $position 0] }
+      north { set location [list $position [expr {double([$die yMax]) / $dbu}]] }
+    }
+    place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+    set position [expr {$position + $pitch}]
+  }
+  return $position
+}
+
+proc port_bits {pattern} {
+  set names {}
+  foreach port [get_ports $pattern] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# Report slow-corner setup timing of a placed or routed stage
+proc report_stage_timing {stage} {
+  file mkdir $::build_dir/reports
+  set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
+  set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
+  puts [format "timing %s: worst setup slack %.3f ns, TNS %.2f ns" $stage $wns $tns]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::build_dir/reports/$stage.setup.rpt
+  report_design_area
+  set report [open $::build_dir/reports/$stage.summary w]
+  puts $report [format "wns_ns %.3f\ntns_ns %.2f" $wns $tns]
+  close $report
+}

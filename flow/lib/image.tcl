@@ -1,0 +1,18 @@
+# Layout picture
+
+set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach lef [split $::env(IMAGE_LEFS)] {
+  if {$lef != ""} {
+    read_lef $lef
+  }
+}
+read_def $::env(IMAGE_DEF)
+
+# Draw cells and supply layers, without signal wires
+save_image -width 2000 \
+  -display_option [list Nets/Signal false] \
+  -display_option [list Nets/Clock false] \
+  -display_option [list "Instances/Physical/Fill cell" false] \
+  $::env(IMAGE_PNG)

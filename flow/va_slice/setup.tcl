@@ -1,0 +1,67 @@
+# va_slice settings
+
+set design va_slice
+source [file dirname [info script]]/../lib/flow.tcl
+
+# Inputs
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/va_slice"}]
+set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/va_slice/synth.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/va_slice/func.sdc"}]
+
+set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set macro_lefs [list $pdk_ref/sg13g2_sram/lef/$sram_master.lef]
+set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.lib]
+
+# Floorplan
+set utilization 0.62
+set row_height 3.78
+set site_width 0.48
+set core_margin_x [expr {10 * $site_width}]
+set core_margin_y [expr {2 * $row_height}]
+
+# The slice height is chosen so that the top comes out as a 5:1 strip. The
+# top's own area (cells and macros over 60%) is its last measured value.
+set strip_aspect 5.0
+set top_free_area 920000.0
+set north_band 25.0
+set slice_channel 30.0
+
+# SRAM column, south to north, each pin edge facing a channel
+set sram_frames {
+  a_even MX
+  a_odd R0
+  b_even MX
+  b_odd R0
+}
+set sram_pattern(a_even) {u_window\W+g_memory\W+0\W+u_sram\W+u_macro$}
+set sram_pattern(a_odd) {u_window\W+g_memory\W+1\W+u_sram\W+u_macro$}
+set sram_pattern(b_even) {u_window\W+g_memory\W+2\W+u_sram\W+u_macro$}
+set sram_pattern(b_odd) {u_window\W+g_memory\W+3\W+u_sram\W+u_macro$}
+set channel_rows 18
+set sram_gap_rows 2
+
+# Pins
+set pin_pitch 0.84
+set pin_layer_side Metal3
+set pin_layer_north Metal2
+set west_north_ports {fwd_in_* cfg_in_* scan_in_o*}
+set west_south_ports {ret_out_* scan_out_r*}
+set east_port_map {fwd_in_ fwd_out_ cfg_in_ cfg_out_ ret_out_ ret_in_ scan_in_o scan_out_o scan_out_r scan_in_r}
+set north_ports {clk rst_n scan_en scan_mode slice_id* credit}
+set north_pitch 4.8
+
+# Routing
+set min_route_layer Metal2
+set max_route_layer Metal5
+
+# Power grid
+set rail_width 0.44
+set strap_width 1.8
+set strap_pitch 30.24
+set stripe_width 4.0
+set stripe_pitch 50.4
+set sram_strap_pitch 15.12
+set rail_pair_offset 15.0
+
+# Placement
+set place_density 0.70
