@@ -76,6 +76,8 @@ module va_slice_tap (
   logic        address_last_group;
   logic        address_word_end;
   logic        address_new_line;
+  logic [7:0]  address_line_a;
+  logic [7:0]  address_line_b;
   logic        address_load;
   logic        address_take;
 
@@ -239,12 +241,7 @@ module va_slice_tap (
     second_next[1] = slot_word(slot_odd_a, offset_group, 1'b1);
     second_next[2] = slot_word(slot_even_b, offset_group, 1'b1);
     second_next[3] = slot_word(slot_odd_b, offset_group, 1'b1);
-    new_line_next = offset_group == 5'd0;
-    for (int q = 0; q < 4; q++) begin
-      if (first_next[q] != address_second[q]) begin
-        new_line_next = 1'b1;
-      end
-    end
+    new_line_next = offset_group == 5'd0 || line_a != address_line_a || line_b != address_line_b;
   end
 
   // Slot of step slot plus a half-line step of -7 to 7, modulo 15
@@ -294,6 +291,8 @@ module va_slice_tap (
       address_last_group <= 1'b0;
       address_word_end <= 1'b0;
       address_new_line <= 1'b0;
+      address_line_a <= '0;
+      address_line_b <= '0;
     end else begin
       if (address_load) begin
         address_valid <= 1'b1;
@@ -310,6 +309,8 @@ module va_slice_tap (
         address_last_group <= offset_last;
         address_word_end <= offset_group == 5'd31 && slice_id == 2'd3;
         address_new_line <= new_line_next;
+        address_line_a <= line_a;
+        address_line_b <= line_b;
       end else if (address_take) begin
         address_valid <= 1'b0;
       end
