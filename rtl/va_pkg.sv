@@ -2,7 +2,7 @@
 package va_pkg;
 
   // sizing
-  localparam int LANES = 3;
+  localparam int LANES = 2;
 
   // stream geometry
   localparam int BEATS_PER_LINE = 128;
