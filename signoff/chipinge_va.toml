@@ -28,3 +28,25 @@ sdc = ["constraints/chipinge_va/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/chipinge_va/mbist.sdc"]
+
+# Ports beyond the locked budgets
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "tck"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.0]
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 20

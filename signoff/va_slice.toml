@@ -4,9 +4,6 @@ design = "designs/va_slice.json"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in_o*", "scan_out_o*", "scan_in_r*", "scan_out_r*"]
@@ -28,3 +25,95 @@ sdc = ["constraints/va_slice/capture.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/va_slice/mbist.sdc"]
+
+# Partition port budgets: a chain register drives the far-edge port across the slice
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_8"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["shift"]
+input_ns = [0.0, 12.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out_*"
+modes = ["shift"]
+output_ns = [0.0, 12.0]
+load_ff = 10
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_mode"
+input_ns = [0.0, 4.8]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_in_*"
+input_ns = [0.0, 1.2]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out_*"
+output_ns = [0.0, 4.8]
+load_ff = 10
+
+[[timing.port]]
+name = "fwd_*"
+input_ns = [0.5, 4.5]
+output_ns = [-0.5, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "cfg_*"
+input_ns = [0.5, 4.5]
+output_ns = [-0.5, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ret_in_*"
+input_ns = [0.5, 4.5]
+output_ns = [0.0, 6.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "ret_out_*"
+input_ns = [0.0, 1.5]
+output_ns = [-0.5, 3.5]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 4.5]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "credit"
+output_ns = [0.0, 5.5]
+load_ff = 10
+
+[[timing.port]]
+name = "slice_id*"
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_4"
