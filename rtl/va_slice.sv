@@ -277,7 +277,7 @@ module va_slice (
   // Matcher deadline: in a pass of 15 lines or more, step 0 never waits for its corrections
   a_step_zero_corrected : assert property (
     @(posedge clk) disable iff (!rst_n)
-    step_zero_lines_ready |-> correction_ready
+    !step_zero_lines_ready || correction_ready
   );
 
 endmodule
