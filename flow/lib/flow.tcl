@@ -52,7 +52,7 @@ proc read_libraries {corners} {
 proc macro_libs {corner} {
   set libs {}
   foreach pattern $::macro_lib_patterns {
-    lappend libs [string map [list %CORNER% $::macro_corner($corner)] $pattern]
+    lappend libs [string map [list %CORNER% $::macro_corner($corner) %VIEW% $corner] $pattern]
   }
   return $libs
 }

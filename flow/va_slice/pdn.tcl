@@ -1,6 +1,7 @@
 # va_slice power grid
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/taps.tcl
 
 read_libraries slow
 read_db [stage_file floorplan odb]
@@ -52,14 +53,8 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # Report where the chip's rails land. The slices stand on the strip's south
-# edge under the north band, and each rail pair has VDD below VSS.
+# edge under the north band.
 set strip_height [expr {double([[$block getDieArea] yMax]) / $dbu + $north_band}]
-set vdd_x [expr {$core_left + $stripe_offset + floor(($vdd_tap_x - $core_left) / $stripe_pitch) * $stripe_pitch}]
-set vss_x [expr {$vdd_x + $stripe_pitch / 2}]
-foreach fraction {0.25 0.75} {
-  set rail_y [expr {$strip_height * $fraction}]
-  puts [format "tap VDD TopMetal1 %.2f %.2f" $vdd_x [expr {$rail_y - $rail_pair_offset}]]
-  puts [format "tap VSS TopMetal1 %.2f %.2f" $vss_x [expr {$rail_y + $rail_pair_offset}]]
-}
+report_taps slice [list [expr {$die_width / 2}]] $strip_height $rail_pair_offset
 
 save_stage pdn

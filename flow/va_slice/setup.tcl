@@ -22,7 +22,7 @@ set core_margin_y [expr {2 * $row_height}]
 # The slice height is chosen so that the top comes out as a 5:1 strip. The
 # top's own area (cells and macros over 60%) is its last measured value.
 set strip_aspect 5.0
-set top_free_area 920000.0
+set top_free_area 561048.0
 set north_band 25.0
 set slice_channel 30.0
 

@@ -1,0 +1,33 @@
+# va_slice abstract and timing views
+
+source [file dirname [info script]]/setup.tcl
+
+set corner $::env(CORNER)
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
+set view_dir $build_dir/views
+file mkdir $view_dir
+
+# Load one corner only, so that the view keeps that corner's delays
+read_libraries $corner
+read_db [stage_file $view_stage odb]
+
+# Ignore the input drivers while the constraints are read, because the model
+# would count the clock port's driver into every arc
+rename set_driving_cell set_driving_cell_kept
+proc set_driving_cell {args} {}
+apply_constraints $sdc_file
+rename set_driving_cell {}
+rename set_driving_cell_kept set_driving_cell
+
+if {$view_stage in {place pdn floorplan}} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
+
+write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+}
+puts "views: $corner from $view_stage"
