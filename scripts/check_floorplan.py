@@ -302,10 +302,14 @@ def check_top(check, layout, settings, sizes, placed):
     free = die_area - sum(area_of(k) for k in keepouts)
     used = sum(area_of(placed_box(c, sizes)) for c in others)
     check_utilization(check, "top", used, free, float(settings["utilization"]), placed, 0.08)
+    west_box = (layout.die[0], layout.die[1], west, layout.die[3])
+    west_cells = sum(area_of(placed_box(c, sizes)) for c in others if c["status"] and overlap(placed_box(c, sizes), west_box))
+    print("note west region holds %.0f um2 of cells and macros, %.1f%% of its %.0f um2"
+          % (west_cells, 100 * west_cells / area_of(west_box), area_of(west_box)))
     aspect = (layout.die[2] - layout.die[0]) / (layout.die[3] - layout.die[1])
     check.rule("strip aspect", 4.8 <= aspect <= 5.2, "%.2f : 1" % aspect)
 
-    sides = {"north": settings["north_ports"].split(), "south": settings["south_ports"].split(),
+    sides = {"north": settings["north_ports"].split() + [settings["clock_port"]], "south": settings["south_ports"].split(),
              "west": settings["west_ports"].split()}
     check_pin_sides(check, layout, sides)
     clk = [p for p in layout.pins if p["name"] == "clk"]

@@ -1,0 +1,120 @@
+# chipinge_va floorplan
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../scan/swap_flops.tcl
+
+# Read the netlist
+read_libraries slow
+read_verilog $netlist_file
+link_design $design
+apply_constraints $sdc_file
+
+# Swap in scan flops, all but the TAP's registers on tck
+set excluded {}
+foreach cell [all_registers -clock $scan_excluded_clock -cells] {
+  lappend excluded [[sta::sta_to_db_inst $cell] getName]
+}
+swap_scan_flops scan_en $excluded
+
+# Measure the top's own area
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set slices {}
+set srams {}
+set top_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp $slice_pattern [$inst getName]]} {
+    lappend slices $inst
+    continue
+  }
+  if {[$master isBlock]} {
+    lappend srams $inst
+  }
+  set top_area [expr {$top_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+set free_area [expr {$top_area / $utilization}]
+puts [format "area: top cells and macros %.0f um2, free area %.0f um2 at %.0f%%" \
+  $top_area $free_area [expr {100 * $utilization}]]
+
+# Size the strip: slices on the south edge under the north band, the west
+# region and east margin taking what the top's area needs
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+set die_height [expr {$slice_height + $north_band}]
+set die_width [expr {($free_area + 4 * $slice_width * $slice_height + 3 * $slice_channel * $slice_height) / $die_height}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set west_width [expr {$die_width - 4 * $slice_width - 3 * $slice_channel - $east_margin}]
+puts [format "die %.2f x %.2f um (%.2f : 1), west region %.2f um, slices %.2f x %.2f um" \
+  $die_width $die_height [expr {$die_width / $die_height}] $west_width $slice_width $slice_height]
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+make_flow_tracks
+
+# Place the slices west to east, same orientation, 30 um apart
+set x $west_width
+foreach inst $slices {
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] 0
+  $inst setPlacementStatus FIRM
+  puts [format "slice %s at (%.2f, 0.00)" [$inst getName] $x]
+  set x [expr {$x + $slice_width + $slice_channel}]
+}
+
+# Stack the matcher SRAMs on the east side of the west region
+set sram_master_obj [[ord::get_db] findMaster $sram_master]
+set sram_width [expr {double([$sram_master_obj getHeight]) / $dbu}]
+set sram_height [expr {double([$sram_master_obj getWidth]) / $dbu}]
+set sram_x [expr {floor(($west_width - $sram_halo - $sram_width) / $site_width) * $site_width}]
+set sram_y [expr {round(($die_height - 2 * $sram_height - $sram_gap) / 2 / $row_height) * $row_height + $core_margin}]
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams] {
+  place_macro -macro_name [$inst getName] -location [list $sram_x $sram_y] -orientation $sram_orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "sram %s %s at (%.2f, %.2f)" [$inst getName] $sram_orient $sram_x $sram_y]
+  set sram_y [expr {$sram_y + $sram_height + $sram_gap}]
+}
+
+# Cut the rows under the macros and keep cells out of the slice channels
+cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+set x [expr {$west_width + $slice_width}]
+for {set channel 0} {$channel < 3} {incr channel} {
+  create_blockage -region [list $x 0 [expr {$x + $slice_channel}] $slice_height]
+  set x [expr {$x + $slice_width + $slice_channel}]
+}
+
+# Place the stream pins over the west region, the test and TAP pins on the
+# west edge and the clock at the centre of the north edge
+proc ports_of {patterns} {
+  set ports {}
+  foreach pattern $patterns {
+    lappend ports {*}[port_bits $pattern]
+  }
+  return $ports
+}
+set north_list [ports_of $north_ports]
+set start [snap [expr {$west_width / 2 - [llength $north_list] * $pin_pitch / 2}] $site_width]
+place_edge_pins $north_list north $start $pin_pitch $pin_layer_vertical
+set south_list [ports_of $south_ports]
+set start [snap [expr {$west_width / 2 - [llength $south_list] * $pin_pitch / 2}] $site_width]
+place_edge_pins $south_list south $start $pin_pitch $pin_layer_vertical
+set west_list [ports_of $west_ports]
+set start [expr {floor(($die_height / 2 - [llength $west_list] * $pin_pitch / 2) / 0.42) * 0.42}]
+place_edge_pins $west_list west $start $pin_pitch $pin_layer_horizontal
+place_edge_pins [list $clock_port] north [snap [expr {$die_width / 2}] $site_width] 0 $pin_layer_vertical
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getFirstPinPlacementStatus] == "NONE"} {
+    puts "unplaced pin [$bterm getName]"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  error "floorplan: $unplaced pins left unplaced"
+}
+
+save_stage floorplan

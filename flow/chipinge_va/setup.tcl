@@ -1,0 +1,60 @@
+# chipinge_va settings
+
+set design chipinge_va
+source [file dirname [info script]]/../lib/flow.tcl
+
+# Inputs
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/chipinge_va"}]
+set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "build/chipinge_va/synth.v"}]
+set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/chipinge_va/func.sdc"}]
+set slice_views build/va_slice/views
+
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set macro_lefs [list $pdk_ref/sg13g2_sram/lef/$sram_master.lef $slice_views/va_slice.lef]
+set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.lib $slice_views/va_slice_%VIEW%.lib]
+
+# Floorplan
+set utilization 0.60
+set row_height 3.78
+set site_width 0.48
+set core_margin 4.8
+set north_band 25.0
+set slice_channel 30.0
+set east_margin 20.0
+set slice_pattern {^u_slice[0-3]$}
+
+# Matcher SRAMs, turned so that their pins face west into the matcher logic,
+# stacked on the east side of the west region
+set sram_orient R270
+set sram_gap 30.0
+set sram_halo 1.92
+
+# Pins
+set pin_pitch 0.96
+set north_ports {s_axis_*}
+set south_ports {m_axis_*}
+set west_ports {rst_n scan_en scan_mode tck tap_* scan_in* scan_out*}
+set clock_port clk
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+
+# TAP registers on tck stay off the chains, all of them in the TAP
+set scan_excluded_clock tck
+set scan_excluded {u_tap.*}
+
+# Routing
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+
+# Placement
+set place_density 0.70
+
+# Power grid
+set rail_width 0.44
+set stripe_width 4.0
+set stripe_pitch 50.4
+set strap_width 1.8
+set strap_pitch 30.24
+set band_strap_width 3.0
+set sram_stripe_pitch 15.12
+set rail_pair_offset 15.0
