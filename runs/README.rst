@@ -8,12 +8,15 @@ endpoints, and hold the worst hold slack at the fast corner, all in ns. Area is
 the standard-cell area without the SRAMs, in um2. A dash marks a figure that
 the stage does not give.
 
-=================  ============================  ===========  =======  ======  ====  ========  =====  =======
-Run                Level                         Stage        WNS      TNS     Hold  Overflow  DRC    Area
-=================  ============================  ===========  =======  ======  ====  ========  =====  =======
-`synth-first`_     ``va_slice``, ``LANES`` = 3   synthesis    -0.92    -94.1   --    --        --     448,747
-`synth-first`_     ``va_slice``, ``LANES`` = 2   synthesis    -1.12    -52.2   --    --        --     377,335
-`synth-first`_     ``chipinge_va``               synthesis    -0.74    -4.4    --    --        --     202,017
-=================  ============================  ===========  =======  ======  ====  ========  =====  =======
+=================  ============================  ===========  =======  ======  ======  ========  =====  =======
+Run                Level                         Stage        WNS      TNS     Hold    Overflow  DRC    Area
+=================  ============================  ===========  =======  ======  ======  ========  =====  =======
+`synth-first`_     ``va_slice``, ``LANES`` = 3   synthesis    -0.92    -94.1   --      --        --     448,747
+`synth-first`_     ``va_slice``, ``LANES`` = 2   synthesis    -1.12    -52.2   --      --        --     377,335
+`synth-first`_     ``chipinge_va``               synthesis    -0.74    -4.4    --      --        --     202,017
+`place-first`_     ``va_slice``                  placement    +0.19    0.00    -0.33   --        --     535,302
+`place-first`_     ``chipinge_va``               placement    +1.00    0.00    +0.07   --        --     254,315
+=================  ============================  ===========  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
+.. _place-first: place-first.rst

@@ -133,11 +133,12 @@ proc report_stage_timing {stage} {
   file mkdir $::build_dir/reports
   set wns [expr {[sta::worst_slack_cmd max] * 1e9}]
   set tns [expr {[sta::total_negative_slack_cmd max] * 1e9}]
-  puts [format "timing %s: worst setup slack %.3f ns, TNS %.2f ns" $stage $wns $tns]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e9}]
+  puts [format "timing %s: worst setup slack %.3f ns, TNS %.2f ns, worst hold slack %.3f ns" $stage $wns $tns $hold]
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3 > $::build_dir/reports/$stage.setup.rpt
   report_design_area
   set report [open $::build_dir/reports/$stage.summary w]
-  puts $report [format "wns_ns %.3f\ntns_ns %.2f" $wns $tns]
+  puts $report [format "wns_ns %.3f\ntns_ns %.2f\nhold_ns %.3f" $wns $tns $hold]
   close $report
 }
