@@ -14,11 +14,13 @@ def digest(path):
         return hashlib.sha256(stream.read()).hexdigest()
 
 
-def source_commit(record, depth):
-    """Return the newest commit whose files match every repository input of a run record."""
+def source_commit(record, netlist_digest, depth):
+    """Return the newest commit whose files match every repository input of a run record that wrote the netlist."""
     with open(record) as stream:
-        inputs = json.load(stream).get("inputs", [])
-    files = {item["path"]: item["sha256"] for item in inputs if not os.path.isabs(item["path"])}
+        run = json.load(stream)
+    if not any(item.get("sha256") == netlist_digest for item in run.get("outputs", [])):
+        return None
+    files = {item["path"]: item["sha256"] for item in run.get("inputs", []) if not os.path.isabs(item["path"])}
     if not files:
         return None
     commits = subprocess.run(["git", "log", f"-{depth}", "--format=%h"], capture_output=True, text=True, check=True).stdout.split()
@@ -41,16 +43,19 @@ def main():
     arguments = parser.parse_args()
 
     head = subprocess.run(["git", "rev-parse", "--short", "HEAD"], capture_output=True, text=True).stdout.strip()
-    print(f"netlist: testbench commit {head or 'unknown'}")
+    changed = subprocess.run(["git", "status", "--porcelain", "tests/netlist", "tools"], capture_output=True, text=True).stdout.strip()
+    print(f"netlist: testbench commit {head or 'unknown'}{', with local changes' if changed else ''}")
     for netlist in arguments.netlists:
         if not os.path.isfile(netlist):
             sys.exit(f"netlist: {netlist} is missing")
-        level = os.path.basename(os.path.dirname(netlist))
+        # The run record of build/LEVEL/STAGE.v is build/STAGE/LEVEL/run.json.
+        level_folder = os.path.dirname(netlist)
         stage = os.path.splitext(os.path.basename(netlist))[0]
-        record = os.path.join("build", stage, level, "run.json")
-        commit = source_commit(record, arguments.depth) if os.path.isfile(record) else None
+        record = os.path.join(os.path.dirname(level_folder), stage, os.path.basename(level_folder), "run.json")
+        netlist_digest = digest(netlist)
+        commit = source_commit(record, netlist_digest, arguments.depth) if os.path.isfile(record) else None
         origin = f"built from the files of commit {commit}" if commit else "source commit unknown"
-        print(f"netlist: {netlist} sha256 {digest(netlist)[:16]}, {origin}")
+        print(f"netlist: {netlist} sha256 {netlist_digest[:16]}, {origin}")
 
 
 if __name__ == "__main__":
