@@ -3,7 +3,7 @@
 include tools/tools.mk
 
 LEVELS := va_slice chipinge_va
-STAGES := floorplan pdn place
+STAGES := floorplan pdn place clock
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
@@ -17,7 +17,7 @@ define pnr_stage
 	@echo "flow: $(1) $(2), log in build/$(1)/logs/$(2).log"
 	@THREADS=$(PNR_THREADS) $(PNR) flow/$(1)/$(2).tcl >build/$(1)/logs/$(2).log 2>&1; \
 	status=$$?; \
-	grep -E '^(area|die|sram|slice|pins|scan swap|tap|timing|Design area|\[ERROR)' build/$(1)/logs/$(2).log; \
+	grep -E '^(area|die|sram|slice|pins|scan swap|tap|timing|clock|band|fence|Design area|\[ERROR)' build/$(1)/logs/$(2).log; \
 	if [ $$status -ne 0 ]; then echo "flow: $(1) $(2) failed with status $$status"; fi; \
 	exit $$status
 endef
@@ -36,6 +36,9 @@ build/%/pdn.odb: build/%/floorplan.odb flow/%/pdn.tcl
 
 build/%/place.odb: build/%/pdn.odb flow/%/place.tcl
 	$(call pnr_stage,$*,place)
+
+build/%/clock.odb: build/%/place.odb flow/%/clock.tcl
+	$(call pnr_stage,$*,clock)
 
 build/chipinge_va/floorplan.odb: $(SLICE_VIEWS)
 

@@ -65,3 +65,9 @@ set rail_pair_offset 15.0
 
 # Placement
 set place_density 0.70
+
+# Clock tree
+set cts_cluster_size 6
+set cts_max_skew 0.15
+set hold_margin 0.1
+set sram_clock_pins {A_CLK A_BIST_CLK}
