@@ -135,8 +135,8 @@ module va_output_merger (
       out_skid_valid <= out_skid_next;
       if (out_load) begin
         m_axis_tvalid <= (out_skid_valid && !bist_mode) || push;
-        m_axis_tlast <= out_skid_valid ? out_skid_last : push_last;
-        m_axis_tuser <= out_skid_valid ? out_skid_user : push_user;
+        m_axis_tlast <= out_skid_valid ? out_skid_last : push && push_last;
+        m_axis_tuser <= out_skid_valid ? out_skid_user : push_user & {2{push}};
       end
     end
   end
