@@ -43,18 +43,20 @@ build/%/clock.odb: build/%/place.odb flow/%/clock.tcl
 build/chipinge_va/floorplan.odb: $(SLICE_VIEWS)
 
 # Slice abstract and timing views, one session a corner
+SLICE_VIEW_STAGE ?= clock
+
 views-va_slice: $(SLICE_VIEWS)
 
-build/va_slice/views/va_slice.lef: build/va_slice/place.odb flow/va_slice/views.tcl
+build/va_slice/views/va_slice.lef: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl
 	@mkdir -p build/va_slice/views build/va_slice/logs
-	CORNER=slow THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_slow.log 2>&1
+	CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_slow.log 2>&1
 
 build/va_slice/views/va_slice_slow.lib: build/va_slice/views/va_slice.lef
 	@test -f $@
 
-build/va_slice/views/va_slice_%.lib: build/va_slice/place.odb flow/va_slice/views.tcl
+build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl
 	@mkdir -p build/va_slice/views build/va_slice/logs
-	CORNER=$* THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
+	CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
 
 # Pictures of the placed levels
 images: build/va_slice/place.png build/chipinge_va/place.png

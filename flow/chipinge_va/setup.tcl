@@ -58,3 +58,9 @@ set strap_pitch 30.24
 set band_strap_width 3.0
 set sram_stripe_pitch 15.12
 set rail_pair_offset 15.0
+
+# Clock tree
+set cts_cluster_size 6
+set cts_max_skew 0.15
+set hold_margin 0.1
+set sram_clock_pins {A_CLK A_BIST_CLK}

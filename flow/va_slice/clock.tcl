@@ -1,48 +1,18 @@
 # va_slice clock tree
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/clock.tcl
 
 load_stage place
 set_routing_layers -signal $min_route_layer-$max_route_layer
-set block [ord::get_db_block]
 
-# Take the SRAM clock pins off the clock, so that the tree builder does not
-# balance them as a macro tree of their own
-set srams {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $sram_master} {
-    lappend srams $inst
-    foreach pin $sram_clock_pins {
-      [$inst findITerm $pin] disconnect
-    }
-  }
-}
+set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 
 # Build the tree. Clusters of six leave room on each SRAM's leaf for its two
 # clock pins under the fanout limit of eight.
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
 
-# Hang each SRAM's clock pins on the least loaded leaf that clocks its
-# read-data capture flops
-foreach inst $srams {
-  regexp {^(.*[./])[^./]+$} [$inst getName] -> prefix
-  set leaf ""
-  foreach flop [$block getInsts] {
-    if {[string first ${prefix}rdata [$flop getName]] == 0} {
-      set net [[$flop findITerm CLK] getNet]
-      if {$leaf == "" || [$net getITermCount] < [$leaf getITermCount]} {
-        set leaf $net
-      }
-    }
-  }
-  if {$leaf == ""} {
-    error "clock: no capture flops under $prefix"
-  }
-  foreach pin $sram_clock_pins {
-    [$inst findITerm $pin] connect $leaf
-  }
-  puts "clock: [$inst getName] on [$leaf getName], [$leaf getITermCount] pins"
-}
+hang_sram_clocks $srams $sram_clock_pins
 set_propagated_clock [all_clocks]
 
 # Read the constraints again behind the tree, so that port delays count from

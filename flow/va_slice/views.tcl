@@ -3,7 +3,8 @@
 source [file dirname [info script]]/setup.tcl
 
 set corner $::env(CORNER)
-set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "place"}]
+set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "clock"}]
+set tree_built [expr {$view_stage ni {floorplan pdn place}}]
 set view_dir $build_dir/views
 file mkdir $view_dir
 
@@ -13,17 +14,20 @@ read_db [stage_file $view_stage odb]
 
 # Ignore the input drivers while the constraints are read, because the model
 # would count the clock port's driver into every arc
+set ::clock_tree_built $tree_built
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 apply_constraints $sdc_file
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-if {$view_stage in {place pdn floorplan}} {
-  estimate_parasitics -placement
-} else {
+if {$tree_built} {
   set_propagated_clock [all_clocks]
+}
+if {$view_stage in {route eco}} {
   estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
 }
 
 write_timing_model -library_name ${design}_$corner $view_dir/${design}_$corner.lib

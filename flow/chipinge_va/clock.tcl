@@ -1,0 +1,37 @@
+# chipinge_va clock tree
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/clock.tcl
+
+load_stage place
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+set srams [detach_sram_clocks $sram_master $sram_clock_pins]
+
+# Build the tree. Clusters of six leave room on each SRAM's leaf for its two
+# clock pins under the fanout limit of eight.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+
+hang_sram_clocks $srams $sram_clock_pins
+set_propagated_clock [all_clocks]
+
+# Read the constraints again behind the tree, so that port delays count from
+# the registers' mean clock arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+apply_constraints $sdc_file
+set_propagated_clock [all_clocks]
+
+# Repair limits, setup and hold; hold into the SRAMs keeps 0.1 ns in hand
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew
+report_check_types -max_fanout -max_slew -max_capacitance -violators
+report_stage_timing clock
+save_stage clock
