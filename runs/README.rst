@@ -16,7 +16,10 @@ Run                Level                         Stage        WNS      TNS     H
 `synth-first`_     ``chipinge_va``               synthesis    -0.74    -4.4    --      --        --     202,017
 `place-first`_     ``va_slice``                  placement    +0.19    0.00    -0.33   --        --     535,302
 `place-first`_     ``chipinge_va``               placement    +1.00    0.00    +0.07   --        --     254,315
+`clock-first`_     ``va_slice``                  clock tree   +0.16    0.00    +0.10   --        --     575,203
+`clock-first`_     ``chipinge_va``               clock tree   -0.07    -0.07   +0.10   --        --     266,317
 =================  ============================  ===========  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst
+.. _clock-first: clock-first.rst
