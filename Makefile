@@ -1,6 +1,7 @@
 # Chipinge-VA build
 
 include tools/tools.mk
+include tools/sim.mk
 
 LEVELS := va_slice chipinge_va
 STAGES := floorplan pdn place clock
