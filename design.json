@@ -71,7 +71,8 @@
       "+test=bist",
       "+test=bist_traffic +seed=5",
       "+test=config +seed=11",
-      "+test=registration +seed=12"
+      "+test=registration +seed=12",
+      "+test=replies"
     ]
   },
   "spec": "doc/interface.rst",

@@ -516,6 +516,74 @@ module chipinge_va_tb;
     tap_step(1'b0, 1'b0, tdo);
   endtask
 
+  // DR scan split by a stay in Pause-DR, left through Exit2-DR to Update-DR
+  task automatic tap_dr_paused(input int length, input int split, input logic [63:0] data_in, output logic [63:0] data_out);
+    logic tdo;
+    data_out = '0;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == split - 1 || i == length - 1, data_in[i], tdo);
+      data_out[i] = tdo;
+      if (i == split - 1) begin
+        repeat (3) tap_step(1'b0, 1'b1, tdo);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_step(1'b0, 1'b1, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // IR scan split the same way
+  task automatic tap_ir_paused(input logic [3:0] code, output logic [3:0] captured);
+    logic tdo;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    for (int i = 0; i < 4; i++) begin
+      tap_step(i == 1 || i == 3, code[i], tdo);
+      captured[i] = tdo;
+      if (i == 1) begin
+        repeat (2) tap_step(1'b0, 1'b1, tdo);
+        tap_step(1'b1, 1'b1, tdo);
+        tap_step(1'b0, 1'b1, tdo);
+      end
+    end
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  // Capture, Exit1 and Update with no shift in between
+  task automatic tap_dr_empty();
+    logic tdo;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
+  task automatic tap_ir_empty();
+    logic tdo;
+    tap_to_idle();
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b1, 1'b0, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b1, 1'b1, tdo);
+    tap_step(1'b0, 1'b0, tdo);
+  endtask
+
   task automatic tap_pulse_reset();
     @(negedge tck);
     tap_trst_n = 1'b0;
@@ -838,6 +906,48 @@ module chipinge_va_tb;
     finish_traffic(label, STATUS_STALL_CYCLES);
   endtask
 
+  // sixteen reads with the output held: eight replies wait, then the input stops
+  task automatic reply_backpressure();
+    localparam int READS = 16;
+    int taken_held;
+    for (int i = 0; i < READS; i++) begin
+      logic [7:0] address;
+      logic [31:0] value;
+      logic [15:0] tag;
+      address = 8'(i % 4 == 3 ? 8'h05 : (i % 4 == 2 ? 8'h03 : (i % 4 == 1 ? 8'h10 + 8'(i) : 8'h00)));
+      value = address == 8'h00 ? 32'h5641_0100 : (address == 8'h03 ? 32'h2060_A0E0 : (address == 8'h05 ? 32'h0000_3808 : 32'h0));
+      tag = 16'hB000 + 16'(i * 37);
+      stim[i] = {2'b01, i == READS - 1, 8'h02, address, tag, 32'h0};
+      expect_rep[i] = {2'b01, 1'b1, 8'h02, address, tag, value};
+    end
+    stim_count = READS;
+    expect_out_count = 0;
+    expect_rep_count = READS;
+    set_traffic(0, 0, 0, 0, 0);
+    core_reset(4, 1'b1, 1'b0);
+    repeat (100) @(negedge clk);
+    taken_held = stim_taken;
+    repeat (200) @(negedge clk);
+    if (stim_taken != taken_held) begin
+      fail($sformatf("read beats still taken with the output held: %0d, then %0d", taken_held, stim_taken));
+    end
+    $display("output held: %0d of %0d read beats taken, s_axis_tready %b", taken_held, READS, s_axis_tready);
+
+    // Allow two commands in the entry registers and two replies that have left the
+    // queue for the output register and its skid, so at most 12 beats are taken.
+    if (taken_held < 8 || taken_held > 12) begin
+      fail($sformatf("%0d read beats taken with m_axis_tready low, expected 8 to 12", taken_held));
+    end
+    if (s_axis_tready !== 1'b0) begin
+      fail("s_axis_tready is high with eight replies held");
+    end
+    if (rep_seen != 0) begin
+      fail($sformatf("%0d replies taken with m_axis_tready low", rep_seen));
+    end
+    set_traffic(0, 0, 60, 0, 0);
+    finish_traffic("reply back-pressure", STATUS_STALL_CYCLES);
+  endtask
+
   // workload figure: cycles between step ends, from step 2 of each pass on
   task automatic report_step_cycles();
     longint total;
@@ -874,6 +984,10 @@ module chipinge_va_tb;
   task automatic run_config();
     set_traffic(30, 4, 70, 3, 1500);
     play_case("config", 0);
+  endtask
+
+  task automatic run_replies();
+    reply_backpressure();
   endtask
 
   task automatic run_registration();
@@ -926,6 +1040,37 @@ module chipinge_va_tb;
     end
     tap_dr(22, 64'h0, value);
     bist_expect("before any run", 22'h0);
+
+    // scans through Pause-DR and Pause-IR
+    tap_load_ir(IR_MBIST_CTRL);
+    tap_dr_paused(22, 9, {42'h0, 22'h1B_3C96}, value);
+    if (value[21:0] !== 22'h0) begin
+      fail($sformatf("paused MBIST_CTRL scan shifted out %h, expected 0", value[21:0]));
+    end
+    tap_dr(22, {42'h0, 22'h1B_3C96}, value);
+    if (value[21:0] !== 22'h1B_3C96) begin
+      fail($sformatf("MBIST_CTRL read %h after a paused scan, expected 1b3c96", value[21:0]));
+    end
+
+    // Update-DR straight from Capture-DR keeps the register
+    tap_dr_empty();
+    tap_dr(22, 64'h0, value);
+    if (value[21:0] !== 22'h1B_3C96) begin
+      fail($sformatf("MBIST_CTRL read %h after an empty scan, expected 1b3c96", value[21:0]));
+    end
+
+    // Update-IR straight from Capture-IR selects IDCODE
+    tap_load_ir(IR_BYPASS);
+    tap_ir_empty();
+    tap_read_idcode("after an empty IR scan");
+    tap_ir_paused(IR_MBIST_CTRL, captured);
+    if (captured !== 4'b0001) begin
+      fail($sformatf("paused Capture-IR gave %b, expected 0001", captured));
+    end
+    tap_dr(22, 64'h0, value);
+    if (value[21:0] !== 22'h0) begin
+      fail($sformatf("MBIST_CTRL read %h after a paused IR scan, expected 0", value[21:0]));
+    end
 
     // clean run
     bist_start(22'h0);
@@ -1027,6 +1172,29 @@ module chipinge_va_tb;
     bist_read_status(status);
   endtask
 
+  // in scan mode rst_n reaches the core without the synchronizer
+  task automatic scan_mode_reset();
+    @(negedge clk);
+    halt_traffic();
+    reset_checks_armed = 1'b0;
+    scan_mode = 1'b1;
+    rst_n = 1'b0;
+    #1;
+    if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+      fail($sformatf("scan mode reset: s_axis_tready %b, m_axis_tvalid %b while rst_n is low", s_axis_tready, m_axis_tvalid));
+    end
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    #1;
+    if (s_axis_tready !== 1'b1) begin
+      fail("scan mode reset: s_axis_tready is not high at once when rst_n rises");
+    end
+    repeat (4) @(negedge clk);
+    scan_mode = 1'b0;
+    repeat (4) @(negedge clk);
+    reset_checks_armed = 1'b1;
+  endtask
+
   task automatic run_resets();
     logic [63:0] value;
     logic [21:0] status;
@@ -1057,6 +1225,9 @@ module chipinge_va_tb;
     if (value[21:0] !== 22'h15_A5A4) begin
       fail($sformatf("MBIST_CTRL read %h after a core reset, expected 15a5a4", value[21:0]));
     end
+
+    // scan mode bypass of the reset synchronizer
+    scan_mode_reset();
 
     // core reset in the registration band of the first pass
     load_case("config", 0);
@@ -1209,6 +1380,7 @@ module chipinge_va_tb;
     case (test_name)
       "workload": run_workload();
       "config": run_config();
+      "replies": run_replies();
       "registration": run_registration();
       "limits": run_limits();
       "resets": run_resets();
