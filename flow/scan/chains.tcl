@@ -1,0 +1,237 @@
+# Scan chain procedures
+
+proc box_center {object} {
+  set box [$object getBBox]
+  set dbu [[ord::get_db_block] getDefUnits]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list iterm $iterm]
+    }
+  }
+  return {}
+}
+
+# Trace a clock pin back through buffers, inverters and clock gates to its
+# port: returns {port inversions}, or {} where other logic drives it
+proc clock_source {iterm} {
+  set inversions 0
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver == {}} {
+      return {}
+    }
+    if {[lindex $driver 0] == "port"} {
+      return [list [lindex $driver 1] $inversions]
+    }
+    set inst [[lindex $driver 1] getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $master]} {
+      incr inversions
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp_} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# Take the drivers of a scan output port off its net: the buffers and tie
+# cells that synthesis used to hold the port low
+proc free_output_port {bterm} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+    return $net
+  }
+  set removed 0
+  set pending {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend pending [$iterm getInst]
+    }
+  }
+  while {[llength $pending] > 0} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^sg13g2_(buf_|inv_|tiehi|tielo)} $master]} {
+      error "scan: [$bterm getName] is driven by [$inst getName] ($master), not by a tie"
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] != "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+    foreach input $inputs {
+      set loads 0
+      foreach iterm [$input getITerms] {
+        if {![$iterm isOutputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$input getBTerms]] == 0} {
+        foreach iterm [$input getITerms] {
+          lappend pending [$iterm getInst]
+        }
+        odb::dbNet_destroy $input
+      }
+    }
+  }
+  return $net
+}
+
+# Order items {name {x y}} between two fixed points: nearest neighbour,
+# then 2-opt moves that stay inside one group, so the groups keep their order
+proc order_groups {first groups last} {
+  set path [list [list {} $first]]
+  set bounds {}
+  set here $first
+  foreach group $groups {
+    set low [llength $path]
+    set rest $group
+    while {[llength $rest] > 0} {
+      set best 0
+      set best_distance 1e30
+      set index 0
+      foreach item $rest {
+        set d [distance $here [lindex $item 1]]
+        if {$d < $best_distance} {
+          set best_distance $d
+          set best $index
+        }
+        incr index
+      }
+      set item [lindex $rest $best]
+      set rest [lreplace $rest $best $best]
+      lappend path $item
+      set here [lindex $item 1]
+    }
+    lappend bounds [list $low [expr {[llength $path] - 1}]]
+  }
+  lappend path [list {} $last]
+
+  set xs {}
+  set ys {}
+  set order {}
+  set index 0
+  foreach item $path {
+    lappend xs [lindex $item 1 0]
+    lappend ys [lindex $item 1 1]
+    lappend order $index
+    incr index
+  }
+
+  foreach bound $bounds {
+    lassign $bound low high
+    for {set pass 0} {$pass < 50} {incr pass} {
+      set improved 0
+      for {set i $low} {$i < $high} {incr i} {
+        set a [lindex $order [expr {$i - 1}]]
+        set ax [lindex $xs $a]
+        set ay [lindex $ys $a]
+        for {set j [expr {$i + 1}]} {$j <= $high} {incr j} {
+          set b [lindex $order $i]
+          set c [lindex $order $j]
+          set e [lindex $order [expr {$j + 1}]]
+          set bx [lindex $xs $b]
+          set by [lindex $ys $b]
+          set cx [lindex $xs $c]
+          set cy [lindex $ys $c]
+          set ex [lindex $xs $e]
+          set ey [lindex $ys $e]
+          set gain [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey) \
+            - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $ex) - abs($by - $ey)}]
+          if {$gain > 1e-6} {
+            set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
+            set improved 1
+          }
+        }
+      }
+      if {!$improved} {
+        break
+      }
+    }
+  }
+
+  set result {}
+  foreach index [lrange $order 1 end-1] {
+    lappend result [lindex $path $index]
+  }
+  return $result
+}
+
+proc path_length {first items last} {
+  set length 0.0
+  set here $first
+  foreach item $items {
+    set length [expr {$length + [distance $here [lindex $item 1]]}]
+    set here [lindex $item 1]
+  }
+  return [expr {$length + [distance $here $last]}]
+}
+
+# Split a count into parts of equal size, the first ones one larger
+proc split_count {total parts} {
+  set sizes {}
+  set base [expr {$total / $parts}]
+  set extra [expr {$total % $parts}]
+  for {set i 0} {$i < $parts} {incr i} {
+    lappend sizes [expr {$base + ($i < $extra ? 1 : 0)}]
+  }
+  return $sizes
+}
+
+proc q_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_scan_q]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc connect_pin {iterm net} {
+  if {[$iterm getNet] != "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc place_beside {inst point} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  $inst setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+proc tie_net {name master pin point} {
+  set block [ord::get_db_block]
+  set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  [$tie findITerm $pin] connect $net
+  place_beside $tie $point
+  return $net
+}
