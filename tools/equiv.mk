@@ -1,0 +1,91 @@
+# Equivalence rules
+
+EQUIV_TOOL ?= eqcheck
+EQUIV_REFERENCE_TOOL ?= gatesyn ref
+EQUIV_THREADS ?= 4
+EQUIV_WALL ?= 300
+EQUIV_DIR := build/equiv
+EQUIV_FLOW_DIR ?= build
+EQUIV_RTL ?= $(SYNTH_RTL)
+PNR ?= laypnr -exit
+PYTHON ?= python3
+
+# Libraries and ports of each level
+EQUIV_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+EQUIV_CELLS := $(EQUIV_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+EQUIV_LIBS_va_slice := $(EQUIV_CELLS) $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_LIBS_chipinge_va := $(EQUIV_CELLS) $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+EQUIV_BLACKBOXES_va_slice :=
+EQUIV_BLACKBOXES_chipinge_va := va_slice
+EQUIV_SCAN_OUTPUTS_va_slice := scan_out_o scan_out_r
+EQUIV_SCAN_OUTPUTS_chipinge_va := scan_out
+
+# Netlist of a level: final.v, else place.v written from place.odb, else
+# synth.v. A name given on the command line holds for both levels, and a
+# name STAGE.v that the flow has only as STAGE.odb is written from the database.
+EQUIV_NETLIST_NAME ?= $(if $(wildcard $(EQUIV_FLOW_DIR)/$(1)/final.v),final.v,$(if $(wildcard $(EQUIV_FLOW_DIR)/$(1)/place.odb),place.v,synth.v))
+equiv_name = $(strip $(call EQUIV_NETLIST_NAME,$(1)))
+equiv_written = $(if $(wildcard $(EQUIV_FLOW_DIR)/$(1)/$(2)),,$(wildcard $(EQUIV_FLOW_DIR)/$(1)/$(basename $(2)).odb))
+equiv_netlist = $(if $(call equiv_written,$(1),$(2)),$(EQUIV_DIR)/$(1)/$(2),$(EQUIV_FLOW_DIR)/$(1)/$(2))
+
+equiv_comma := ,
+equiv_liberty = $(subst ' ','$(equiv_comma) ',$(patsubst %,'%',$(EQUIV_LIBS_$(1))))
+
+# Write a stage netlist from the flow's database: level, stage
+define equiv_write
+	@mkdir -p $(EQUIV_DIR)/$(1)
+	@echo "equiv: writing $(EQUIV_DIR)/$(1)/$(2).v from $(EQUIV_FLOW_DIR)/$(1)/$(2).odb"
+	@EQUIV_DATABASE=$(EQUIV_FLOW_DIR)/$(1)/$(2).odb EQUIV_NETLIST=$(EQUIV_DIR)/$(1)/$(2).v \
+	  $(PNR) tools/equiv/write_netlist.tcl >$(EQUIV_DIR)/$(1)/write_$(2).log 2>&1 || \
+	  { tail -5 $(EQUIV_DIR)/$(1)/write_$(2).log; echo "equiv: $(1) $(2).v could not be written"; exit 1; }
+endef
+
+# Prove one netlist against the RTL: level, netlist, run folder, pass or fail expected.
+# The checker refuses paths through the build link and inputs in its working
+# folder, so it runs in the real folder with its inputs in in/.
+define equiv_run
+	@test -f $(2) || { echo "equiv: $(1) netlist $(2) is missing"; exit 1; }
+	@rm -rf $(3)/in $(3)/report.json $(3)/eqcheck.log
+	@mkdir -p $(3)/in
+	@echo "equiv: $(1) $(2) against the RTL, log in $(3)/equiv.log"
+	@newer=$$(find $(EQUIV_RTL) -newer $(firstword $(wildcard $(EQUIV_FLOW_DIR)/$(1)/$(basename $(notdir $(2))).odb) $(2)) | tr '\n' ' '); \
+	if [ -n "$$newer" ]; then echo "equiv: note, $(1) RTL changed after the netlist was built: $$newer"; fi
+	@$(EQUIV_REFERENCE_TOOL) --top $(1) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES_$(1))) \
+	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS_$(1))) --threads $(EQUIV_THREADS) \
+	  -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(EQUIV_RTL) >$(3)/reference.log 2>&1 || \
+	  { tail -5 $(3)/reference.log; echo "equiv: $(1) reference failed"; exit 1; }
+	@$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/net.v --top $(1) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS_$(1)))
+	@if [ -d build/synth/$(1)/stages ]; then cp -r build/synth/$(1)/stages $(3)/in/stages; hints=keep; else hints=drop; fi; \
+	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" \
+	  $$([ $$hints = drop ] && echo "-e /^hints:/d") tools/equiv/$(1).yaml >$(3)/job.yaml
+	@start=$$(date +%s); \
+	cd "$$(readlink -f $(3))" || exit 1; \
+	timeout $$(($(EQUIV_WALL) + 60)) $(EQUIV_TOOL) --config job.yaml >equiv.log 2>&1; \
+	status=$$?; \
+	seconds=$$(($$(date +%s) - start)); \
+	grep -E 'Verdict|Found difference|diagnosis: suspect' equiv.log | sed -e 's/^\[[^]]*\] \[[a-z]*\] \[[a-z]*\] /equiv: /' | head -8; \
+	echo "$(1) $(2) status $$status in $$seconds s" >result.txt; \
+	case "$(4):$$status" in \
+	  pass:0) echo "equiv: $(1) $(2) PASS in $$seconds s";; \
+	  fail:1) echo "equiv: $(1) $(2) PASS, the bad netlist was found not equivalent in $$seconds s";; \
+	  pass:1) echo "equiv: $(1) $(2) FAIL, not equivalent ($$seconds s)"; exit 1;; \
+	  fail:0) echo "equiv: $(1) $(2) FAIL, the bad netlist passed ($$seconds s)"; exit 1;; \
+	  *:124) echo "equiv: $(1) $(2) FAIL, time-out after $$seconds s"; exit 1;; \
+	  *) echo "equiv: $(1) $(2) FAIL, no verdict (status $$status, $$seconds s)"; exit 1;; \
+	esac
+endef
+
+.PHONY: equiv equiv-va_slice equiv-chipinge_va
+.NOTPARALLEL: equiv
+
+equiv: equiv-va_slice equiv-chipinge_va
+
+# Rules of each level. A synthesized netlist is made first where it is the
+# one chosen, but a layout stage is taken as the flow left it.
+define equiv_level
+equiv-$(1): $(filter build/$(1)/synth.v,$(call equiv_netlist,$(1),$(call equiv_name,$(1))))
+	$$(if $$(call equiv_written,$(1),$$(call equiv_name,$(1))),$$(call equiv_write,$(1),$$(basename $$(call equiv_name,$(1)))))
+	$$(call equiv_run,$(1),$$(call equiv_netlist,$(1),$$(call equiv_name,$(1))),$(EQUIV_DIR)/$(1)/$$(basename $$(call equiv_name,$(1))),pass)
+endef
+
+$(foreach level,va_slice chipinge_va,$(eval $(call equiv_level,$(level))))
