@@ -75,8 +75,8 @@ define equiv_run
 	esac
 endef
 
-.PHONY: equiv equiv-va_slice equiv-chipinge_va
-.NOTPARALLEL: equiv
+.PHONY: equiv equiv-va_slice equiv-chipinge_va equiv-selftest
+.NOTPARALLEL: equiv equiv-selftest
 
 equiv: equiv-va_slice equiv-chipinge_va
 
@@ -89,3 +89,14 @@ equiv-$(1): $(filter build/$(1)/synth.v,$(call equiv_netlist,$(1),$(call equiv_n
 endef
 
 $(foreach level,va_slice chipinge_va,$(eval $(call equiv_level,$(level))))
+
+# The slice netlist must pass as synthesized and fail with the gate before
+# the credit register turned into its complement
+EQUIV_SELFTEST_REGISTER ?= u_lanes.credit
+
+equiv-selftest: build/va_slice/synth.v
+	$(call equiv_run,va_slice,build/va_slice/synth.v,$(EQUIV_DIR)/va_slice/synth,pass)
+	@mkdir -p $(EQUIV_DIR)/selftest
+	@$(PYTHON) tools/equiv/swap_gate.py build/va_slice/synth.v $(EQUIV_DIR)/selftest/va_slice_swapped.v \
+	  --lib $(EQUIV_CELLS) --register $(EQUIV_SELFTEST_REGISTER)
+	$(call equiv_run,va_slice,$(EQUIV_DIR)/selftest/va_slice_swapped.v,$(EQUIV_DIR)/selftest/va_slice,fail)
