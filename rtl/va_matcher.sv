@@ -309,7 +309,11 @@ module va_matcher (
         if (tag_sad[2:0] == 3'd4) begin
           shift_block <= tag_sad[5:3];
           shift_value <= decided_shift;
-          match_shifts[3 * tag_sad[5:3] +: 3] <= decided_shift;
+          for (int index = 0; index < 8; index++) begin
+            if (tag_sad[5:3] == index[2:0]) begin
+              match_shifts[3 * index +: 3] <= decided_shift;
+            end
+          end
         end
       end
     end

@@ -50,7 +50,3 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
-
-[[mutants.keep]]
-module = "va_matcher"
-reason = "The mutant model writes the variable part-select into match_shifts with a negative base, which the simulator reads as zero, so MATCH keeps only block 0 even with no mutant on"
