@@ -45,11 +45,9 @@ endef
 # folder, so it runs in the real folder with its inputs in in/.
 define equiv_run
 	@test -f $(2) || { echo "equiv: $(1) netlist $(2) is missing"; exit 1; }
-	@rm -rf $(3)/in $(3)/report.json $(3)/eqcheck.log
+	@rm -rf $(3)/in $(3)/report.json $(3)/eqcheck.log $(3)/result.txt
 	@mkdir -p $(3)/in
 	@echo "equiv: $(1) $(2) against the RTL, log in $(3)/equiv.log"
-	@newer=$$(find $(EQUIV_RTL) -newer $(firstword $(wildcard $(EQUIV_FLOW_DIR)/$(1)/$(basename $(notdir $(2))).odb) $(2)) | tr '\n' ' '); \
-	if [ -n "$$newer" ]; then echo "equiv: note, $(1) RTL changed after the netlist was built: $$newer"; fi
 	@$(EQUIV_REFERENCE_TOOL) --top $(1) $(addprefix --lib ,$(EQUIV_LIBS_$(1))) $(addprefix --blackbox ,$(EQUIV_BLACKBOXES_$(1))) \
 	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS_$(1))) --threads $(EQUIV_THREADS) \
 	  -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(EQUIV_RTL) >$(3)/reference.log 2>&1 || \
