@@ -27,7 +27,8 @@ Results
 -------
 
 All times are wall-clock on four threads, on a shared machine. The current RTL
-is that of commit ``f95ffb3``.
+is that of commit ``f95ffb3``. After the matcher change of ``0ad3ecd`` both
+levels were synthesized and proved again (13 s and 3 s), with the same result.
 
 ================  ================================  ==========  ================================  ======
 Level             Netlist                           RTL         Result                            Time
