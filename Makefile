@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 
 LEVELS := va_slice chipinge_va
 STAGES := floorplan pdn place clock
