@@ -235,3 +235,115 @@ proc tie_net {name master pin point} {
   place_beside $tie $point
   return $net
 }
+
+# Remove the scan enable's buffers and inverters and return every load they
+# fed, hung on the port's own net. The tree that timing repair left ran
+# through chains of single-drive buffers, because the enable is a constant
+# in the functional mode.
+proc flatten_enable_tree {port} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  set cells {}
+  set leaves {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    if {[llength [$net getBTerms]] > 0 && $net != $root} {
+      error "scan: the scan enable reaches port [[lindex [$net getBTerms] 0] getName] through a buffer"
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf_|inv_)} $master]} {
+        set output [expr {[string match sg13g2_inv_* $master] ? "Y" : "X"}]
+        lappend cells $inst
+        lappend pending [list [[$inst findITerm $output] getNet] [expr {$parity ^ [string match sg13g2_inv_* $master]}]]
+      } else {
+        if {$parity} {
+          error "scan: [$inst getName] takes the inverted scan enable"
+        }
+        lappend leaves $iterm
+      }
+    }
+  }
+  foreach iterm $leaves {
+    connect_pin $iterm $root
+  }
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net != "NULL"} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  puts "scan enable tree: [llength $cells] buffers and inverters removed"
+  return $leaves
+}
+
+# Split items {object {x y}} at the median of their longer side until every
+# group holds at most the given number
+proc bisect {items size} {
+  if {[llength $items] <= $size} {
+    return [list $items]
+  }
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1 0]
+    lappend ys [lindex $item 1 1]
+  }
+  set xs [lsort -real $xs]
+  set ys [lsort -real $ys]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -real -index [list 1 $axis] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
+}
+
+# Build a buffer tree by location from a port's net to the given input pins
+proc build_enable_tree {port iterms fanout leaf_master branch_master} {
+  set block [ord::get_db_block]
+  set root [[$block findBTerm $port] getNet]
+  set sinks {}
+  foreach iterm $iterms {
+    lappend sinks [list $iterm [box_center [$iterm getInst]]]
+  }
+  set count 0
+  set level 0
+  set master $leaf_master
+  while {[llength $sinks] > $fanout} {
+    set next {}
+    foreach group [bisect $sinks $fanout] {
+      set x 0.0
+      set y 0.0
+      foreach sink $group {
+        set x [expr {$x + [lindex $sink 1 0] / [llength $group]}]
+        set y [expr {$y + [lindex $sink 1 1] / [llength $group]}]
+      }
+      incr count
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${port}_tree_$count]
+      set net [odb::dbNet_create $block ${port}_tree_${count}_net]
+      connect_pin [$buffer findITerm X] $net
+      foreach sink $group {
+        connect_pin [lindex $sink 0] $net
+      }
+      place_beside $buffer [list $x $y]
+      lappend ::scan_nets $net
+      lappend ::scan_insts $buffer
+      lappend next [list [$buffer findITerm A] [list $x $y]]
+    }
+    set sinks $next
+    set master $branch_master
+    incr level
+  }
+  foreach sink $sinks {
+    connect_pin [lindex $sink 0] $root
+  }
+  return [list $count $level]
+}

@@ -14,6 +14,7 @@ set sync_first_stage {(^|\.)u_\w*sync\.meta\$}
 set lockup_master sg13g2_dllrq_1
 set hop_buffer_master sg13g2_buf_2
 set hop_limit 100.0
+set enable_fanout 8
 set chain_count 16
 
 # Define the segments: start, end, lockup latch and whether the segment
@@ -291,8 +292,12 @@ close $report
 puts [format "scan stitch: %d segments, %d flops, %d lockup latches, %d hop buffers, %.1f mm of scan path" \
   [llength $segments] $flop_count $lockups $hop_buffers [expr {$total_length / 1000.0}]]
 
-# Repair only the scan-only nets and the scan enable tree, because a full
-# repair resizes the placement's timing buffers and lost 1.5 ns at the top
+# Rebuild the scan enable tree by location, then repair only the tree and
+# the scan-only nets, because a full repair resizes the placement's timing
+# buffers and lost 1.5 ns at the top
+set enable_loads [flatten_enable_tree scan_en]
+lassign [build_enable_tree scan_en $enable_loads $enable_fanout sg13g2_buf_4 sg13g2_buf_8] tree_count tree_levels
+puts "scan enable tree: $tree_count buffers in $tree_levels levels for [llength $enable_loads] loads"
 set free {}
 foreach net $scan_nets {
   dict set free $net 1
