@@ -1,0 +1,159 @@
+# Layout checks: flat timing across the levels, hold-buffer area, IR drop
+
+include tools/activity.mk
+
+CHECK_STAGE ?= clock
+CHECK_DIR := build/checks/$(CHECK_STAGE)
+CHECK_LEVELS := va_slice chipinge_va
+CHECK_MODES := func shift capture mbist
+CHECK_CORNERS := slow fast
+CHECK_THREADS ?= 4
+CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+# Limits
+FLAT_SKEW_LIMIT ?= 0.8
+HOLD_LIMIT_PCT ?= 2.0
+IR_SCALE ?= 1.25
+IR_LIMITS ?= va_slice=1.5 chipinge_va=0.5
+
+# Max RC at the slow corner and min RC at the fast one, about the
+# platform's nominal extraction rules
+RC_SCALE_slow := 1.12
+RC_SCALE_fast := 0.88
+
+.PHONY: checks check-databases check-flat-timing check-flat-timing-selftest check-hold-area check-hold-area-selftest \
+        check-ir check-ir-selftest
+
+checks: check-flat-timing check-hold-area check-ir
+
+# Netlist and nominal parasitics of each level
+CHECK_SPEFS := $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level).spef)
+CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level).v)
+
+# The layout databases are read, never made here: a rule on them would start
+# the flow. A level is redone when its database is newer than its parasitics.
+$(CHECK_SPEFS): $(CHECK_DIR)/%.spef: scripts/level_parasitics.tcl check-databases
+	@test -f build/$*/$(CHECK_STAGE).odb || { echo "checks: no build/$*/$(CHECK_STAGE).odb"; exit 1; }
+	@if [ ! $@ -nt build/$*/$(CHECK_STAGE).odb ] || [ ! $@ -nt scripts/level_parasitics.tcl ]; then \
+	  mkdir -p $(CHECK_DIR)/logs; \
+	  echo "checks: netlist and parasitics of $* at $(CHECK_STAGE), log in $(CHECK_DIR)/logs/$*_parasitics.log"; \
+	  CHECK_LEVEL=$* CHECK_STAGE=$(CHECK_STAGE) CHECK_OUT=$(CHECK_DIR) THREADS=$(CHECK_THREADS) \
+	    $(PNR) scripts/level_parasitics.tcl >$(CHECK_DIR)/logs/$*_parasitics.log 2>&1 || \
+	    { echo "checks: parasitics of $* failed"; rm -f $@; exit 1; }; \
+	  grep -E '^(parasitics:|Found)' $(CHECK_DIR)/logs/$*_parasitics.log; \
+	fi
+
+$(CHECK_NETLISTS): $(CHECK_DIR)/%.v: $(CHECK_DIR)/%.spef
+	@test -f $@
+
+# Corner parasitics
+$(foreach corner,$(CHECK_CORNERS),$(eval \
+  $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)_$(corner).spef): \
+    $(CHECK_DIR)/%_$(corner).spef: $(CHECK_DIR)/%.spef scripts/spef_scale.py ; \
+	$$(PYTHON) scripts/spef_scale.py $$< $(RC_SCALE_$(corner)) $$@))
+
+FLAT_INPUTS := $(CHECK_NETLISTS) \
+               $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/$(level)_$(corner).spef))
+
+# Run flat timing in one mode and corner: mode, corner, report folder, more settings
+define flat_run
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_VIEWS=$(CHECK_DIR) FLAT_REPORTS=$(3) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	  THREADS=$(CHECK_THREADS) $(4) $(PNR) scripts/flat_timing.tcl >$(3)/$(1)_$(2).log 2>&1
+endef
+
+# Flat timing of every mode and corner
+check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(CHECK_DIR)/flat
+	@rm -f $(CHECK_DIR)/flat/*.summary
+	@status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    echo "check-flat-timing: $$mode $$corner, log in $(CHECK_DIR)/flat/$${mode}_$$corner.log"; \
+	    $(call flat_run,$$mode,$$corner,$(CHECK_DIR)/flat) || status=1; \
+	    grep -E '^flat: .*(skew|PASS|FAIL)' $(CHECK_DIR)/flat/$${mode}_$$corner.log | tail -3; \
+	    test -f $(CHECK_DIR)/flat/$${mode}_$$corner.summary || { echo "check-flat-timing: $$mode $$corner did not finish"; status=1; }; \
+	  done; \
+	done; \
+	printf '%-8s %-5s %9s %10s %9s %10s %7s  %s\n' mode corner setup_wns setup_tns hold_wns hold_tns skew failures; \
+	for summary in $(CHECK_DIR)/flat/*.summary; do \
+	  awk '{value[$$1] = $$2} END {printf "%-8s %-5s %9s %10s %9s %10s %7s  %s\n", value["mode"], value["corner"], \
+	    value["setup_wns_ns"], value["setup_tns_ns"], value["hold_wns_ns"], value["hold_tns_ns"], value["skew_ns"], value["failures"]}' $$summary; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
+	echo "check-flat-timing: PASS"
+
+# The check must fail on a slice whose first clock tree branch is driven by
+# the smallest buffer
+check-flat-timing-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl
+	@mkdir -p $(CHECK_DIR)/selftest
+	@sed -E 's/^( *)sg13g2_buf_[0-9]+ (clkbuf_1_0_0_clk) /\1sg13g2_buf_1 \2 /' $(CHECK_DIR)/va_slice.v >$(CHECK_DIR)/selftest/va_slice_weak_tree.v
+	@grep -q 'sg13g2_buf_1 clkbuf_1_0_0_clk ' $(CHECK_DIR)/selftest/va_slice_weak_tree.v || \
+	  { echo "check-flat-timing-selftest: FAIL, no clock branch clkbuf_1_0_0_clk to weaken"; exit 1; }
+	@echo "check-flat-timing-selftest: expecting a skew failure with clkbuf_1_0_0_clk as sg13g2_buf_1 in every slice"
+	@if $(call flat_run,func,slow,$(CHECK_DIR)/selftest,FLAT_SLICE_NETLIST=$(CHECK_DIR)/selftest/va_slice_weak_tree.v); then \
+	  echo "check-flat-timing-selftest: FAIL, the weak tree passed"; exit 1; fi
+	@grep -E '^flat: .*skew' $(CHECK_DIR)/selftest/func_slow.log
+	@grep -q '^flat: func slow FAIL: .*skew' $(CHECK_DIR)/selftest/func_slow.log || \
+	  { echo "check-flat-timing-selftest: FAIL, no skew failure"; exit 1; }
+	@echo "check-flat-timing-selftest: PASS, the weak tree failed on skew"
+
+# Hold-buffer area by level and over the whole chip
+check-hold-area: scripts/hold_area.py
+	@for level in $(CHECK_LEVELS); do \
+	  test -f build/$$level/$(CHECK_STAGE).def || { echo "check-hold-area: no build/$$level/$(CHECK_STAGE).def"; exit 1; }; \
+	done
+	$(PYTHON) scripts/hold_area.py --lef $(CELL_LEF) --limit-pct $(HOLD_LIMIT_PCT) \
+	  $(foreach level,$(CHECK_LEVELS),--level $(level) build/$(level)/$(CHECK_STAGE).def)
+
+# The check must fail on a small slice with hold buffers and delay cells
+check-hold-area-selftest: scripts/hold_area.py tests/cases/hold_area/bad_slice.def
+	@mkdir -p build/checks/selftest
+	@echo "check-hold-area-selftest: expecting a failure on tests/cases/hold_area/bad_slice.def"
+	@if $(PYTHON) scripts/hold_area.py --lef $(CELL_LEF) --limit-pct $(HOLD_LIMIT_PCT) \
+	    --level va_slice tests/cases/hold_area/bad_slice.def >build/checks/selftest/hold_area.log; then \
+	  echo "check-hold-area-selftest: FAIL, the bad layout passed"; exit 1; fi
+	@grep -q '^va_slice .* 5 .* FAIL$$' build/checks/selftest/hold_area.log || \
+	  { echo "check-hold-area-selftest: FAIL, the five hold cells were not all counted"; cat build/checks/selftest/hold_area.log; exit 1; }
+	@echo "check-hold-area-selftest: PASS, five hold cells found and the slice failed"
+
+# Workload activity of each level: the top alone, and the busiest slice
+$(ACTIVITY_DIR)/va_slice.tcl: $(ACTIVITY_SAIF) scripts/saif_activity.py
+	$(PYTHON) scripts/saif_activity.py $< chipinge_va_tb/dut $@ --exclude 'u_slice[0-9]' --heaviest
+
+$(ACTIVITY_DIR)/chipinge_va.tcl: $(ACTIVITY_SAIF) scripts/saif_activity.py
+	$(PYTHON) scripts/saif_activity.py $< chipinge_va_tb/dut $@ --exclude 'u_slice[0-9]'
+
+# Run one level and load: level, load, output folder, more settings
+define ir_run
+	IR_LEVEL=$(1) IR_STAGE=$(CHECK_STAGE) IR_LOAD=$(2) IR_OUT=$(3) IR_SPEF=$(CHECK_DIR)/$(1).spef \
+	  IR_ACTIVITY=$(ACTIVITY_DIR)/$(1).tcl THREADS=$(CHECK_THREADS) $(4) $(PNR) scripts/ir_load.tcl >$(3)/$(1)_$(2).log 2>&1
+endef
+
+# IR drop of each level at the workload and at scan shift with random fill
+check-ir: $(CHECK_SPEFS) $(foreach level,$(CHECK_LEVELS),$(ACTIVITY_DIR)/$(level).tcl) scripts/ir_load.tcl scripts/ir_check.py
+	@mkdir -p $(CHECK_DIR)/ir
+	@rm -f $(CHECK_DIR)/ir/*.summary
+	@for level in $(CHECK_LEVELS); do \
+	  for load in func shift; do \
+	    echo "check-ir: $$level $$load, log in $(CHECK_DIR)/ir/$${level}_$$load.log"; \
+	    $(call ir_run,$$level,$$load,$(CHECK_DIR)/ir) || echo "check-ir: $$level $$load failed"; \
+	    grep -E '^ir: .*(draws|take)' $(CHECK_DIR)/ir/$${level}_$$load.log; \
+	  done; \
+	done
+	$(PYTHON) scripts/ir_check.py $(CHECK_DIR)/ir --scale $(IR_SCALE) $(foreach limit,$(IR_LIMITS),--limit $(limit))
+
+# The check must fail on a slice whose stripes under the rail taps are gone
+check-ir-selftest: $(CHECK_DIR)/va_slice.spef $(ACTIVITY_DIR)/va_slice.tcl scripts/ir_load.tcl tests/cases/check_ir/remove_tap_stripes.tcl
+	@mkdir -p $(CHECK_DIR)/selftest
+	@test -f build/va_slice/$(CHECK_STAGE).odb || { echo "check-ir-selftest: no build/va_slice/$(CHECK_STAGE).odb"; exit 1; }
+	@SELFTEST_SOURCE=build/va_slice/$(CHECK_STAGE).odb SELFTEST_TARGET=$(CHECK_DIR)/selftest/va_slice_no_taps.odb \
+	  $(PNR) tests/cases/check_ir/remove_tap_stripes.tcl >$(CHECK_DIR)/selftest/remove_tap_stripes.log 2>&1 || \
+	  { echo "check-ir-selftest: FAIL, the bad grid was not written"; exit 1; }
+	@grep '^selftest:' $(CHECK_DIR)/selftest/remove_tap_stripes.log
+	@echo "check-ir-selftest: expecting a failure on the slice without its tap stripes"
+	@if $(call ir_run,va_slice,func,$(CHECK_DIR)/selftest,IR_DB=$(CHECK_DIR)/selftest/va_slice_no_taps.odb); then \
+	  echo "check-ir-selftest: FAIL, the grid without taps passed"; exit 1; fi
+	@grep -q 'ir: no VDD stripe within' $(CHECK_DIR)/selftest/va_slice_func.log || \
+	  { echo "check-ir-selftest: FAIL, no missing tap reported"; tail -3 $(CHECK_DIR)/selftest/va_slice_func.log; exit 1; }
+	@grep 'ir: no VDD stripe' $(CHECK_DIR)/selftest/va_slice_func.log
+	@echo "check-ir-selftest: PASS, the grid without taps failed"
