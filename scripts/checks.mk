@@ -69,7 +69,7 @@ check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	for mode in $(CHECK_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
 	    echo "check-flat-timing: $$mode $$corner, log in $(CHECK_DIR)/flat/$${mode}_$$corner.log"; \
-	    $(call flat_run,$$mode,$$corner,$(CHECK_DIR)/flat) || status=1; \
+	    $(call flat_run,$${mode},$${corner},$(CHECK_DIR)/flat) || status=1; \
 	    grep -E '^flat: .*(skew|PASS|FAIL)' $(CHECK_DIR)/flat/$${mode}_$$corner.log | tail -3; \
 	    test -f $(CHECK_DIR)/flat/$${mode}_$$corner.summary || { echo "check-flat-timing: $$mode $$corner did not finish"; status=1; }; \
 	  done; \
@@ -82,20 +82,29 @@ check-flat-timing: $(FLAT_INPUTS) scripts/flat_timing.tcl
 	if [ $$status -ne 0 ]; then echo "check-flat-timing: FAIL"; exit 1; fi; \
 	echo "check-flat-timing: PASS"
 
-# The check must fail on a slice whose first clock tree branch is driven by
-# the smallest buffer
-check-flat-timing-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl
-	@mkdir -p $(CHECK_DIR)/selftest
-	@sed -E 's/^( *)sg13g2_buf_[0-9]+ (clkbuf_1_0_0_clk) /\1sg13g2_buf_1 \2 /' $(CHECK_DIR)/va_slice.v >$(CHECK_DIR)/selftest/va_slice_weak_tree.v
-	@grep -q 'sg13g2_buf_1 clkbuf_1_0_0_clk ' $(CHECK_DIR)/selftest/va_slice_weak_tree.v || \
-	  { echo "check-flat-timing-selftest: FAIL, no clock branch clkbuf_1_0_0_clk to weaken"; exit 1; }
-	@echo "check-flat-timing-selftest: expecting a skew failure with clkbuf_1_0_0_clk as sg13g2_buf_1 in every slice"
-	@if $(call flat_run,func,slow,$(CHECK_DIR)/selftest,FLAT_SLICE_NETLIST=$(CHECK_DIR)/selftest/va_slice_weak_tree.v); then \
-	  echo "check-flat-timing-selftest: FAIL, the weak tree passed"; exit 1; fi
-	@grep -E '^flat: .*skew' $(CHECK_DIR)/selftest/func_slow.log
-	@grep -q '^flat: func slow FAIL: .*skew' $(CHECK_DIR)/selftest/func_slow.log || \
+# The check must fail on a slice with one branch below its clock root built
+# from the smallest buffer, and must see that branch's registers late: its
+# skew must exceed that of the unchanged slices by SELFTEST_SKEW_RISE
+SELFTEST_SKEW_RISE ?= 0.3
+
+check-flat-timing-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/check_flat_timing/weaken_branch.py
+	@mkdir -p $(CHECK_DIR)/selftest/good $(CHECK_DIR)/selftest/bad
+	$(PYTHON) tests/cases/check_flat_timing/weaken_branch.py $(CHECK_DIR)/va_slice.v $(CHECK_DIR)/selftest/va_slice_weak_branch.v
+	@echo "check-flat-timing-selftest: the unchanged slices, log in $(CHECK_DIR)/selftest/good/func_slow.log"
+	@$(call flat_run,func,slow,$(CHECK_DIR)/selftest/good) || true
+	@test -f $(CHECK_DIR)/selftest/good/func_slow.summary || { echo "check-flat-timing-selftest: FAIL, the unchanged run did not finish"; exit 1; }
+	@echo "check-flat-timing-selftest: expecting a skew failure from the weak branch in every slice"
+	@if $(call flat_run,func,slow,$(CHECK_DIR)/selftest/bad,FLAT_SLICE_NETLIST=$(CHECK_DIR)/selftest/va_slice_weak_branch.v); then \
+	  echo "check-flat-timing-selftest: FAIL, the weak branch passed"; exit 1; fi
+	@grep -E '^flat: .*(clock arrival|skew)' $(CHECK_DIR)/selftest/bad/func_slow.log
+	@grep -q '^flat: func slow FAIL: .*skew' $(CHECK_DIR)/selftest/bad/func_slow.log || \
 	  { echo "check-flat-timing-selftest: FAIL, no skew failure"; exit 1; }
-	@echo "check-flat-timing-selftest: PASS, the weak tree failed on skew"
+	@good=$$(awk '$$1 == "skew_ns" {print $$2}' $(CHECK_DIR)/selftest/good/func_slow.summary); \
+	bad=$$(awk '$$1 == "skew_ns" {print $$2}' $(CHECK_DIR)/selftest/bad/func_slow.summary); \
+	echo "check-flat-timing-selftest: skew $$good ns unchanged, $$bad ns with the weak branch"; \
+	awk -v good=$$good -v bad=$$bad -v rise=$(SELFTEST_SKEW_RISE) 'BEGIN {exit !(bad >= good + rise)}' || \
+	  { echo "check-flat-timing-selftest: FAIL, skew rose by less than $(SELFTEST_SKEW_RISE) ns"; exit 1; }
+	@echo "check-flat-timing-selftest: PASS, the weak branch failed on skew"
 
 # Hold-buffer area by level and over the whole chip
 check-hold-area: scripts/hold_area.py
@@ -136,7 +145,7 @@ check-ir: $(CHECK_SPEFS) $(foreach level,$(CHECK_LEVELS),$(ACTIVITY_DIR)/$(level
 	@for level in $(CHECK_LEVELS); do \
 	  for load in func shift; do \
 	    echo "check-ir: $$level $$load, log in $(CHECK_DIR)/ir/$${level}_$$load.log"; \
-	    $(call ir_run,$$level,$$load,$(CHECK_DIR)/ir) || echo "check-ir: $$level $$load failed"; \
+	    $(call ir_run,$${level},$${load},$(CHECK_DIR)/ir) || echo "check-ir: $$level $$load failed"; \
 	    grep -E '^ir: .*(draws|take)' $(CHECK_DIR)/ir/$${level}_$$load.log; \
 	  done; \
 	done
