@@ -12,6 +12,7 @@
     "rtl/va_output_merger.sv",
     "rtl/va_patch_bist.sv",
     "rtl/va_reset_sync.sv",
+    "rtl/va_scan_enable.sv",
     "rtl/va_slice.sv",
     "rtl/va_slice_bist.sv",
     "rtl/va_slice_config.sv",
@@ -83,7 +84,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/chipinge_va/config.mk",
+    "config": "flow/chipinge_va/setup.tcl",
     "sdc": [
       "constraints/chipinge_va/func.sdc"
     ]

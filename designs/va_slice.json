@@ -39,6 +39,7 @@
       "rtl/va_output_merger.sv",
       "rtl/va_patch_bist.sv",
       "rtl/va_reset_sync.sv",
+      "rtl/va_scan_enable.sv",
       "rtl/va_sram_256x32.sv",
       "rtl/va_sync.sv",
       "rtl/va_tap.sv",
@@ -71,7 +72,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/va_slice/config.mk",
+    "config": "flow/va_slice/setup.tcl",
     "sdc": [
       "constraints/va_slice/func.sdc"
     ]

@@ -39,6 +39,16 @@ module chipinge_va
     .rst_n_out(core_rst_n)
   );
 
+  // registered scan enable
+  logic scan_enable;
+
+  va_scan_enable u_scan_enable (
+    .clk(clk),
+    .rst_n(core_rst_n),
+    .scan_en_in(scan_en),
+    .scan_en_out(scan_enable)
+  );
+
   // The block counts beats, so the input tlast is not needed.
   logic unused_tlast;
 
@@ -90,7 +100,7 @@ module chipinge_va
   va_slice u_slice0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_mode(scan_mode),
     .slice_id(2'd0),
     .credit(credit[0]),
@@ -133,7 +143,7 @@ module chipinge_va
   va_slice u_slice1 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_mode(scan_mode),
     .slice_id(2'd1),
     .credit(credit[1]),
@@ -176,7 +186,7 @@ module chipinge_va
   va_slice u_slice2 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_mode(scan_mode),
     .slice_id(2'd2),
     .credit(credit[2]),
@@ -219,7 +229,7 @@ module chipinge_va
   va_slice u_slice3 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .scan_mode(scan_mode),
     .slice_id(2'd3),
     .credit(credit[3]),
@@ -329,7 +339,7 @@ module chipinge_va
   va_matcher u_matcher (
     .clk(clk),
     .rst_n(core_rst_n),
-    .scan_en(scan_en),
+    .scan_en(scan_enable),
     .patch_write_valid(patch_write_valid),
     .patch_write_search(patch_write_search),
     .patch_write_addr(patch_write_addr),

@@ -4,6 +4,11 @@ design = "designs/va_slice.json"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# The slice is tested where it stands in the top's bench, which holds the
+# matcher's memories too
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in_o*", "scan_out_o*", "scan_in_r*", "scan_out_r*"]
@@ -34,7 +39,7 @@ driver = "sg13g2_buf_8"
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 12.0]
+input_ns = [0.0, 5.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
@@ -57,7 +62,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.0, 4.8]
+input_ns = [0.0, 2.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

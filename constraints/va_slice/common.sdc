@@ -55,7 +55,11 @@ set_input_delay {*}$core -max 1.0 [get_ports slice_id*]
 set_input_delay {*}$core -min 0.0 [get_ports slice_id*]
 
 # Scan controls
-set_input_delay {*}$core -max [expr {0.6 * $clk_period}] [get_ports {scan_en scan_mode}]
+# scan_en comes from a register at the top and must reach the falling-edge
+# flip-flops half a shift cycle later, so a quarter of the period is left to the
+# top's tree.
+set_input_delay {*}$core -max [expr {0.25 * $clk_period}] [get_ports scan_en]
+set_input_delay {*}$core -max [expr {0.6 * $clk_period}] [get_ports scan_mode]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
 
 # Scan segments
