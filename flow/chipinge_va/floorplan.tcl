@@ -14,7 +14,20 @@ set excluded {}
 foreach cell [all_registers -clock $scan_excluded_clock -cells] {
   lappend excluded [[sta::sta_to_db_inst $cell] getName]
 }
-swap_scan_flops scan_en $excluded
+
+# Keep the scan enable register plain, and let it drive every SCE pin
+set enable_net ""
+foreach cell [get_cells -quiet u_scan_enable*] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[$inst findITerm Q] != "NULL"} {
+    lappend excluded [$inst getName]
+    set enable_net [[[$inst findITerm Q] getNet] getName]
+  }
+}
+if {$enable_net eq ""} {
+  error "no scan enable register (u_scan_enable) in the netlist"
+}
+swap_scan_flops $enable_net $excluded
 
 # Measure the top's own area
 set block [ord::get_db_block]

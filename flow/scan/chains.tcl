@@ -240,9 +240,8 @@ proc tie_net {name master pin point} {
 # fed, hung on the port's own net. The tree that timing repair left ran
 # through chains of single-drive buffers, because the enable is a constant
 # in the functional mode.
-proc flatten_enable_tree {port} {
+proc flatten_enable_tree {root} {
   set block [ord::get_db_block]
-  set root [[$block findBTerm $port] getNet]
   set cells {}
   set leaves {}
   set pending [list [list $root 0]]
@@ -306,10 +305,9 @@ proc bisect {items size} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 
-# Build a buffer tree by location from a port's net to the given input pins
-proc build_enable_tree {port iterms fanout leaf_master branch_master} {
+# Build a buffer tree by location from a root net to the given input pins
+proc build_enable_tree {root port iterms fanout leaf_master branch_master} {
   set block [ord::get_db_block]
-  set root [[$block findBTerm $port] getNet]
   set sinks {}
   foreach iterm $iterms {
     lappend sinks [list $iterm [box_center [$iterm getInst]]]

@@ -295,14 +295,21 @@ puts [format "scan stitch: %d segments, %d flops, %d lockup latches, %d hop buff
 # Rebuild the scan enable tree by location, then repair only the tree and
 # the scan-only nets, because a full repair resizes the placement's timing
 # buffers and lost 1.5 ns at the top
-set enable_loads [flatten_enable_tree scan_en]
-lassign [build_enable_tree scan_en $enable_loads $enable_fanout sg13g2_buf_4 sg13g2_buf_8] tree_count tree_levels
+# Root the tree at the top's scan enable register, or at the slice's port
+set enable_root [[$block findBTerm scan_en] getNet]
+foreach inst [$block getInsts] {
+  if {[string match u_scan_enable* [$inst getName]] && [$inst findITerm Q] != "NULL"} {
+    set enable_root [[$inst findITerm Q] getNet]
+  }
+}
+set enable_loads [flatten_enable_tree $enable_root]
+lassign [build_enable_tree $enable_root scan_en $enable_loads $enable_fanout sg13g2_buf_4 sg13g2_buf_8] tree_count tree_levels
 puts "scan enable tree: $tree_count buffers in $tree_levels levels for [llength $enable_loads] loads"
 set free {}
 foreach net $scan_nets {
   dict set free $net 1
 }
-set tree_nets [list [[$block findBTerm scan_en] getNet]]
+set tree_nets [list $enable_root]
 set tree_insts {}
 for {set i 0} {$i < [llength $tree_nets]} {incr i} {
   set net [lindex $tree_nets $i]
@@ -340,7 +347,7 @@ check_placement
 # Report the scan enable tree
 set tree_buffers 0
 set largest 0
-set nets [list [[$block findBTerm scan_en] getNet]]
+set nets [list $enable_root]
 while {[llength $nets] > 0} {
   set net [lindex $nets 0]
   set nets [lrange $nets 1 end]

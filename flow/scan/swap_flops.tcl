@@ -1,16 +1,19 @@
 # Scan flop swap
 
 # Swap every reset flop for its scan twin, except the given instances.
-# SCE joins the scan enable port. SCD is held on the flop's own Q until the
+# SCE joins the scan enable net. SCD is held on the flop's own Q until the
 # chains are stitched after placement, so that the placer sees one short local
 # load per flop, as in the stitched chain.
-proc swap_scan_flops {enable_port excluded} {
+proc swap_scan_flops {enable excluded} {
   set db [ord::get_db]
   set block [ord::get_db_block]
-  set enable_net [[$block findBTerm $enable_port] getNet]
+  set enable_net [$block findNet $enable]
   if {$enable_net == "NULL"} {
-    set enable_net [odb::dbNet_create $block ${enable_port}_net]
-    [$block findBTerm $enable_port] connect $enable_net
+    set enable_net [[$block findBTerm $enable] getNet]
+  }
+  if {$enable_net == "NULL"} {
+    set enable_net [odb::dbNet_create $block ${enable}_net]
+    [$block findBTerm $enable] connect $enable_net
   }
   array set skip {}
   foreach name $excluded {
