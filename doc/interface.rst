@@ -83,7 +83,9 @@ All stream ports are synchronous to ``clk``. ``tck`` is asynchronous to ``clk``.
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - Scan shift enable. It is registered once inside, so the chains shift
+       from the first rising edge after the one that samples it high, and
+       capture from the first edge after the one that samples it low
    * - ``scan_mode``
      - in
      - 1
