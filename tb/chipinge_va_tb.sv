@@ -1155,6 +1155,37 @@ module chipinge_va_tb;
     repeat (BIST_MIN_CYCLES) @(negedge clk);
     bist_expect("core reset during a run", 22'h0);
     play_case("reset_after", 0);
+
+    // BIST started around the first match, with a fault in u_slice0
+    bist_during_match();
+  endtask
+
+  // The start lands before, during and after the match of the first pass, so
+  // a frame B correction can follow the start message down the chain.
+  task automatic bist_during_match();
+    longint done_at;
+    longint not_done;
+    for (int trial = 0; trial < 6; trial++) begin
+      logic [4:0] macro;
+      logic [8:0] address;
+      logic [5:0] bit_index;
+      macro = 5'(trial % 4);
+      address = 9'h0C3 + 9'(trial * 61);
+      bit_index = 6'(5 + trial * 11);
+      set_traffic(0, 0, 100, 0, 0);
+      load_case("reset_after", 0);
+      tap_load_ir(IR_MBIST_CTRL);
+      bist_write_ctrl(22'h0);
+      core_reset(4, 1'b1, 1'b0);
+      wait_until_in(1650 + trial * 150);
+      $display("BIST start requested at input beat %0d", stim_taken);
+      bist_start(bist_control(1'b1, macro, address, bit_index));
+      bist_wait_done(done_at, not_done);
+      halt_traffic();
+      bist_expect($sformatf("fault in macro %0d, start near the match (trial %0d)", macro, trial),
+                  bist_failure(macro, address, bit_index));
+    end
+    play_case("reset_after", 0);
   endtask
 
   // one BIST start with a core reset a given number of cycles after the update
