@@ -18,13 +18,15 @@ set supply [expr {double("$volts_whole.$volts_part")}]
 file mkdir $out_dir
 set prefix $out_dir/${level}_$load
 
-# Read the load's constraints behind the tree, and the level's parasitics
+# Read the load's constraints behind the tree, and the level's parasitics.
+# The flow's wire values are left out, so that the grid keeps the kit's
+# resistances.
 set modes {func func shift shift}
 if {![dict exists $modes $load]} {
   error "ir: load $load is neither func nor shift"
 }
 set ::clock_tree_built [expr {$stage ni {floorplan pdn place}}]
-apply_constraints constraints/$level/[dict get $modes $load].sdc
+read_sdc constraints/$level/[dict get $modes $load].sdc
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
