@@ -44,9 +44,24 @@ with_output_to_variable text {report_parasitic_annotation}
 regexp {Found ([0-9]+) unannotated} $text -> missing
 puts "flat: $mode $corner, [llength [get_cells *]] top cells, $missing drivers without parasitics"
 
-# Constraints of the mode, read behind the tree
+# Constraints of the mode, read behind the tree. Port budgets count from the
+# mean clock arrival at the top's own registers, as when the top is timed with
+# the slices' views, so the slices' registers are hidden from that mean while
+# the constraints are read.
 set ::clock_tree_built 1
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  set found {}
+  foreach object [all_registers_flat {*}$args] {
+    if {![regexp {^u_slice[0-9]/} [get_full_name $object]]} {
+      lappend found $object
+    }
+  }
+  return $found
+}
 read_sdc constraints/chipinge_va/$mode.sdc
+rename all_registers {}
+rename all_registers_flat all_registers
 set_propagated_clock [all_clocks]
 
 # Slack
