@@ -18,7 +18,7 @@ Run                Level                         Stage        WNS      TNS     H
 `place-first`_     ``chipinge_va``               placement    +1.00    0.00    +0.07   --        --     254,315
 `clock-first`_     ``va_slice``                  clock tree   +0.16    0.00    +0.10   --        --     575,203
 `clock-first`_     ``chipinge_va``               clock tree   -0.07    -0.07   +0.10   --        --     266,317
-`checks-clock`_    flat, both levels             clock tree   -1.83    -2330   -0.08   --        --     2,177,512
+`checks-clock`_    flat, both levels             clock tree   -1.83    -2913   -0.09   --        --     2,186,555
 =================  ============================  ===========  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst

@@ -3,8 +3,8 @@ Layout checks after the clock tree
 
 The project's own layout checks were run on the clock-tree databases by
 ``make CHECK_STAGE=clock check-flat-timing check-hold-area check-ir`` with the
-scripts of this commit. The slice database is the first one at ``LANES`` = 2
-(3,666 registers on ``clk``). The top database was placed and given its tree
+scripts of this commit. The slice database is one of the first at ``LANES`` = 2
+(3,698 registers on ``clk``). The top database was placed and given its tree
 against the earlier slice views, at ``LANES`` = 3, so the slices' clock latency
 that its tree allows for is not that of the slice timed here.
 
@@ -18,33 +18,40 @@ Flat timing
 -----------
 
 The top netlist, four copies of the slice netlist with their own parasitics,
-and each mode's constraints of the top. Slack and skew are in ns. Skew is the
-spread of the ``clk`` arrival over every register and SRAM clock pin of both
-levels, each arrival taken midway between early and late.
+and each mode's constraints of the top. Port budgets count from the mean clock
+arrival at the top's own registers, as when the top is timed with the slices'
+views. Slack and skew are in ns. Skew is the spread of the ``clk`` arrival over
+every register and SRAM clock pin of both levels, each arrival taken midway
+between early and late.
 
 ========  ======  =========  ==========  ========  ========  =====
 Mode      Corner  Setup WNS  Setup TNS   Hold WNS  Hold TNS  Skew
 ========  ======  =========  ==========  ========  ========  =====
-func      slow    -1.825     -2,330.2    -0.145    -5.75     1.330
-func      fast    +1.823     0.0         -0.081    -3.91     0.550
-shift     slow    -11.614    -24,177.3   -0.505    -14.37    1.330
-shift     fast    -3.512     -5,485.2    -0.329    -15.32    0.550
-capture   slow    -3.268     -21,809.1   -0.145    -5.75     1.330
-capture   fast    +1.823     0.0         -0.081    -3.91     0.550
-mbist     slow    -1.825     -2,330.2    -0.145    -5.75     1.330
-mbist     fast    +1.823     0.0         -0.081    -3.91     0.550
+func      slow    -1.825     -2,913.4    -0.013    -0.05     1.353
+func      fast    +1.577     0.0         -0.087    -3.04     0.558
+shift     slow    -11.668    -25,858.9   -0.020    -0.10     1.353
+shift     fast    -3.509     -5,751.3    -0.152    -3.95     0.558
+capture   slow    -3.924     -28,265.1   -0.013    -0.05     1.353
+capture   fast    +1.577     0.0         -0.087    -3.04     0.558
+mbist     slow    -1.825     -2,913.4    -0.013    -0.05     1.353
+mbist     fast    +1.577     0.0         -0.087    -3.04     0.558
 ========  ======  =========  ==========  ========  ========  =====
 
 At the slow corner the top's registers are clocked 2.84 to 3.43 ns after the
-edge and the slices' 2.10 to 2.92 ns, so the skew limit of 0.8 ns is missed
-between the levels rather than inside a slice. The worst setup paths seen:
+edge and the slices' 2.08 to 2.99 ns, so the skew limit of 0.8 ns is missed
+between the levels rather than inside a slice. The worst paths:
 
 * Shift mode: ``scan_en`` reaches the slices' falling-edge SRAM pin registers
   through a chain of ``rebuffer`` inverters and single-drive buffers across the
-  strip, 32.8 ns after the edge.
-* Func mode: the synchronized reset misses recovery at the slice registers
-  (``u_reset_sync.held`` to ``u_slice2/u_tap.held_word``, -0.56 ns), behind the
-  north band's buffers.
+  strip (-11.67 ns at the slow corner). The top database predates the
+  register that now drives the slices' scan enable.
+* Capture mode: ``rst_n`` misses its one-period bound at the slices' registers
+  (-3.92 ns at ``u_slice0/u_lanes.credit``).
+* Func mode: top paths from ``u_line_fit`` into ``u_config_decoder`` (-1.83
+  ns), which the flow's own report, with placement estimates, shows as met.
+* Hold: inside each slice, between the window's falling-edge pin registers
+  (``pin_din[20]`` to ``pin_din[27]``, -0.087 ns at the fast corner), and in
+  shift mode from ``scan_en`` (-0.15 ns).
 
 Hold-buffer area
 ----------------
@@ -55,9 +62,9 @@ delay cell (``sg13g2_dlygate*``). Cell area leaves out fill, decap and SRAMs.
 ===================  =======  ================  ==========  ===============  ======
 Level                Cells    Cell area (um2)   Hold cells  Hold area (um2)  Share
 ===================  =======  ================  ==========  ===============  ======
-``va_slice``         28,911   477,789.6         222         3,304.0          0.69%
+``va_slice``         29,164   480,050.3         255         3,759.4          0.78%
 ``chipinge_va``      14,207   266,353.9         159         1,787.2          0.67%
-Whole chip           129,851  2,177,512.2       1,047       15,003.3         0.69%
+Whole chip           130,863  2,186,555.2       1,179       16,824.9         0.77%
 ===================  =======  ================  ==========  ===============  ======
 
 All are under the limit of 2%.
@@ -67,7 +74,7 @@ IR drop
 
 Static drop at the typical corner, scaled by 1.25, with each level fed only at
 the chip's rail taps. The functional load is the testbench's workload run on
-the RTL, mapped onto the netlist's registers by name (3,660 of 3,666 in the
+the RTL, mapped onto the netlist's registers by name (3,660 of 3,698 in the
 slice, from its busiest copy ``u_slice0``, and 2,450 of 2,452 at the top). The
 scan-shift load has every scan flip-flop and input toggle with probability 0.5
 in each 20 ns cycle. The top is judged on its own cells: each slice's current
@@ -76,8 +83,8 @@ is drawn from the slice's own taps, and is judged in the slice.
 ===============  =====  ==========  ======================  ======================  =====
 Level            Load   Power (mW)  VDD drop (mV, x1.25 %)  VSS drop (mV, x1.25 %)  Limit
 ===============  =====  ==========  ======================  ======================  =====
-``va_slice``     func   32.06       24.8 (2.58%)            23.7 (2.46%)            1.5%
-``va_slice``     shift  73.56       55.8 (5.81%)            56.7 (5.91%)            1.5%
+``va_slice``     func   31.78       24.0 (2.50%)            23.7 (2.47%)            1.5%
+``va_slice``     shift  74.05       56.3 (5.86%)            57.0 (5.94%)            1.5%
 ``chipinge_va``  func   13.63       277.4 (28.9%)           7.2 (0.75%)             0.5%
 ``chipinge_va``  shift  21.62       1,642.9 (171%)          107.1 (11.2%)           0.5%
 ===============  =====  ==========  ======================  ======================  =====
