@@ -17,7 +17,7 @@ IR_SCALE ?= 1.25
 IR_LIMITS ?= va_slice=1.5 chipinge_va=0.5
 
 # Max RC at the slow corner and min RC at the fast one, about the
-# platform's nominal extraction rules
+# platform's nominal extraction rules, as the flow scales its own
 RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
 
@@ -26,9 +26,33 @@ RC_SCALE_fast := 0.88
 
 checks: check-flat-timing check-hold-area check-ir
 
-# Netlist and nominal parasitics of each level
+# Netlist and parasitics of each level: nominal ones for power, and each
+# corner's for timing
 CHECK_SPEFS := $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level).spef)
 CHECK_NETLISTS := $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level).v)
+CHECK_CORNER_SPEFS := $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/$(level)_$(corner).spef))
+
+# Copy a file of the flow when it is newer: source, copy
+define copy_newer
+	@test -f $(1) || { echo "checks: no $(1)"; exit 1; }
+	@if [ ! $(2) -nt $(1) ]; then mkdir -p $(dir $(2)); cp $(1) $(2); echo "checks: $(2) from $(1)"; fi
+endef
+
+ifeq ($(CHECK_STAGE),final)
+
+# The flow writes the routed netlist and the extracted parasitics itself
+$(CHECK_NETLISTS): $(CHECK_DIR)/%.v: check-databases
+	$(call copy_newer,build/$*/final.v,$@)
+
+$(CHECK_SPEFS): $(CHECK_DIR)/%.spef: check-databases
+	$(call copy_newer,build/$*/final_typ.spef,$@)
+
+$(foreach corner,$(CHECK_CORNERS),$(eval \
+  $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)_$(corner).spef): \
+    $(CHECK_DIR)/%_$(corner).spef: check-databases ; \
+	$$(call copy_newer,build/$$*/final_$(corner).spef,$$@)))
+
+else
 
 # The layout databases are read, never made here: a rule on them would start
 # the flow. A level is redone when its database is newer than its parasitics.
@@ -46,14 +70,15 @@ $(CHECK_SPEFS): $(CHECK_DIR)/%.spef: scripts/level_parasitics.tcl check-database
 $(CHECK_NETLISTS): $(CHECK_DIR)/%.v: $(CHECK_DIR)/%.spef
 	@test -f $@
 
-# Corner parasitics
+# Max RC at the slow corner and min RC at the fast one
 $(foreach corner,$(CHECK_CORNERS),$(eval \
   $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)_$(corner).spef): \
     $(CHECK_DIR)/%_$(corner).spef: $(CHECK_DIR)/%.spef scripts/spef_scale.py ; \
 	$$(PYTHON) scripts/spef_scale.py $$< $(RC_SCALE_$(corner)) $$@))
 
-FLAT_INPUTS := $(CHECK_NETLISTS) \
-               $(foreach level,$(CHECK_LEVELS),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/$(level)_$(corner).spef))
+endif
+
+FLAT_INPUTS := $(CHECK_NETLISTS) $(CHECK_CORNER_SPEFS)
 
 # Run flat timing in one mode and corner: mode, corner, report folder, more settings
 define flat_run
