@@ -110,7 +110,7 @@ load_ff = 10
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.0, 4.5]
+input_ns = [0.0, 3.5]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]

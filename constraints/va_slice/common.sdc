@@ -42,8 +42,9 @@ set_output_delay {*}$core -min 0.0 [get_ports ret_in_ready]
 
 # North band
 # The synchronized reset and the credit cross up to 5 mm of the north band between the west region and a slice,
-# so both leave most of the cycle to the top.
-set_input_delay {*}$core -max 4.5 [get_ports rst_n]
+# so both leave most of the cycle to the top. The reset keeps 4 ns inside, because its tree reaches every one of
+# the slice's 4,000 registers and the routed slice missed recovery by 1.3 ns at 4.5 ns.
+set_input_delay {*}$core -max 3.5 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
 set_output_delay {*}$core -max 5.5 [get_ports credit]
 set_output_delay {*}$core -min 0.0 [get_ports credit]
