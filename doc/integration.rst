@@ -206,11 +206,11 @@ mode.
 The first stitching of the placed layout (run record First scan stitching)
 gives chains of 1,110 to 1,113 shift cycles (1,118 to 1,121 cells with 8
 lockup latches each), 0.27% apart. The slice has since gone from three lanes
-to two, so the final chains will be shorter. Take the lengths for your patterns from
-the scan-cell map of the final databases, whose columns are described in
-Scan chains in the layout, Scan-cell map. The bit in the cell at position
-``p`` of a chain of ``L`` positions leaves ``scan_out`` after ``L - 1 - p``
-shift cycles.
+to two, so the final chains will be shorter. Take the lengths for your
+patterns from the scan-cell map of the final databases, whose columns are
+described in Scan chains in the layout, Scan-cell map. The bit in the cell at
+position ``p`` of a chain of ``L`` positions leaves ``scan_out`` after
+``L - 1 - p`` shift cycles.
 
 Memory BIST
 -----------
