@@ -594,6 +594,12 @@ which run east to west.
      - 1
      - north
      - One-cycle pulse when the lanes finish reading a step
+   * - ``correction_loaded``
+     - out
+     - 1
+     - north
+     - One-cycle pulse when a pass's frame B correction is in use. The top
+       leaves it unconnected and its registration-loop assertion watches it
    * - ``fwd_in_valid``, ``fwd_in_data``, ``fwd_in_last``, ``fwd_in_frame``,
        ``fwd_in_first``, ``fwd_in_end``
      - in

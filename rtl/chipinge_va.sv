@@ -76,6 +76,7 @@ module chipinge_va
   logic [15:0] scan_outbound [SLICES + 1];
   logic [15:0] scan_return [SLICES + 1];
   logic [3:0]  credit;
+  logic [3:0]  correction_loaded;
 
   // u_slice3 returns nothing from the east, and its scan segments turn back there
   assign ret_valid[SLICES] = 1'b0;
@@ -104,6 +105,7 @@ module chipinge_va
     .scan_mode(scan_mode),
     .slice_id(2'd0),
     .credit(credit[0]),
+    .correction_loaded(correction_loaded[0]),
     .fwd_in_valid(fwd_valid[0]),
     .fwd_in_data(fwd_data[0]),
     .fwd_in_last(fwd_last[0]),
@@ -147,6 +149,7 @@ module chipinge_va
     .scan_mode(scan_mode),
     .slice_id(2'd1),
     .credit(credit[1]),
+    .correction_loaded(correction_loaded[1]),
     .fwd_in_valid(fwd_valid[1]),
     .fwd_in_data(fwd_data[1]),
     .fwd_in_last(fwd_last[1]),
@@ -190,6 +193,7 @@ module chipinge_va
     .scan_mode(scan_mode),
     .slice_id(2'd2),
     .credit(credit[2]),
+    .correction_loaded(correction_loaded[2]),
     .fwd_in_valid(fwd_valid[2]),
     .fwd_in_data(fwd_data[2]),
     .fwd_in_last(fwd_last[2]),
@@ -233,6 +237,7 @@ module chipinge_va
     .scan_mode(scan_mode),
     .slice_id(2'd3),
     .credit(credit[3]),
+    .correction_loaded(correction_loaded[3]),
     .fwd_in_valid(fwd_valid[3]),
     .fwd_in_data(fwd_data[3]),
     .fwd_in_last(fwd_last[3]),
@@ -568,9 +573,9 @@ module chipinge_va
         $past(loaded || $past(loaded, 1) || $past(loaded, 2) || $past(loaded, 3) || $past(loaded, 4) || $past(loaded, 5), 6);
   endproperty
 
-  registration_loop_slice0 : assert property (loop_within_budget(u_slice0.correction_loaded));
-  registration_loop_slice1 : assert property (loop_within_budget(u_slice1.correction_loaded));
-  registration_loop_slice2 : assert property (loop_within_budget(u_slice2.correction_loaded));
-  registration_loop_slice3 : assert property (loop_within_budget(u_slice3.correction_loaded));
+  registration_loop_slice0 : assert property (loop_within_budget(correction_loaded[0]));
+  registration_loop_slice1 : assert property (loop_within_budget(correction_loaded[1]));
+  registration_loop_slice2 : assert property (loop_within_budget(correction_loaded[2]));
+  registration_loop_slice3 : assert property (loop_within_budget(correction_loaded[3]));
 
 endmodule

@@ -6,6 +6,7 @@ module va_slice (
   input  logic        scan_mode,
   input  logic [1:0]  slice_id,
   output logic        credit,
+  output logic        correction_loaded,
 
   input  logic        fwd_in_valid,
   input  logic [63:0] fwd_in_data,
@@ -65,7 +66,6 @@ module va_slice (
   logic [15:0] drift_b;
   logic [15:0] tilt_b;
   logic        correction_ready;
-  logic        correction_loaded;
   logic        bist_start;
   logic        bist_mode;
   logic [20:0] bist_setup;
@@ -103,10 +103,10 @@ module va_slice (
   logic        bist_done;
   logic [47:0] bist_result;
 
-  // Scan segments are stitched in layout, and the top-level testbench watches correction_loaded
+  // Scan segments are stitched in layout
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_mode, scan_in_o, scan_in_r, correction_loaded};
+  assign unused_scan = ^{scan_en, scan_mode, scan_in_o, scan_in_r};
   assign scan_out_o = '0;
   assign scan_out_r = '0;
 

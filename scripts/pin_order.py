@@ -28,6 +28,7 @@ PLANS = {
         ("scan_mode", "north"),
         ("slice_id", "north"),
         ("credit", "north"),
+        ("correction_loaded", "north"),
         ("fwd_in_*", "west"),
         ("fwd_out_*", "east"),
         ("cfg_in_*", "west"),

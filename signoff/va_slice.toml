@@ -119,6 +119,11 @@ output_ns = [0.0, 5.5]
 load_ff = 10
 
 [[timing.port]]
+name = "correction_loaded"
+output_ns = [0.0, 5.5]
+load_ff = 10
+
+[[timing.port]]
 name = "slice_id*"
 input_ns = [0.0, 1.0]
 driver = "sg13g2_buf_4"

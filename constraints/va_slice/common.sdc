@@ -46,8 +46,8 @@ set_output_delay {*}$core -min 0.0 [get_ports ret_in_ready]
 # the slice's 4,000 registers and the routed slice missed recovery by 1.3 ns at 4.5 ns.
 set_input_delay {*}$core -max 3.5 [get_ports rst_n]
 set_input_delay {*}$core -min 0.0 [get_ports rst_n]
-set_output_delay {*}$core -max 5.5 [get_ports credit]
-set_output_delay {*}$core -min 0.0 [get_ports credit]
+set_output_delay {*}$core -max 5.5 [get_ports {credit correction_loaded}]
+set_output_delay {*}$core -min 0.0 [get_ports {credit correction_loaded}]
 
 # Partition number
 # slice_id is tied to a constant at each instance in the top, so it is timed as an early input and needs no
