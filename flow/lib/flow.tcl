@@ -2,7 +2,8 @@
 
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set tech_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+# Technology LEF of the flow platform, whose via rule names the sign-off reads
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 
 set corner_names {slow fast}

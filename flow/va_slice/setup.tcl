@@ -9,7 +9,8 @@ set netlist_file [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST)
 set sdc_file [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : "constraints/va_slice/func.sdc"}]
 
 set sram_master RM_IHPSG13_1P_512x64_c2_bm_bist
-set macro_lefs [list $pdk_ref/sg13g2_sram/lef/$sram_master.lef]
+# The platform copy of the SRAM view is the one the sign-off reads
+set macro_lefs [list $platform_dir/lef/$sram_master.lef]
 set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.lib]
 
 # Floorplan
@@ -47,7 +48,7 @@ set pin_layer_north Metal2
 set west_north_ports {fwd_in_* cfg_in_* scan_in_o*}
 set west_south_ports {ret_out_* scan_out_r*}
 set east_port_map {fwd_in_ fwd_out_ cfg_in_ cfg_out_ ret_out_ ret_in_ scan_in_o scan_out_o scan_out_r scan_in_r}
-set north_ports {clk rst_n scan_en scan_mode slice_id* credit}
+set north_ports {clk rst_n scan_en scan_mode slice_id* credit correction_loaded}
 set north_pitch 4.8
 
 # Routing
