@@ -5,27 +5,27 @@ include tools/sim.mk
 include tools/equiv.mk
 
 LEVELS := va_slice chipinge_va
-STAGES := floorplan pdn place clock
+STAGES := floorplan pdn place scan clock grt route final
 FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
 SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 SLICE_VIEWS := build/va_slice/views/va_slice.lef \
                $(foreach corner,slow typ fast,build/va_slice/views/va_slice_$(corner).lib)
 
-# Run one flow stage: level, stage
+# Run one flow stage: level, stage, and the script if not the level's own
 define pnr_stage
 	@mkdir -p build/$(1)/logs build/$(1)/reports
 	@rm -f build/$(1)/$(2).odb build/$(1)/$(2).def
 	@echo "flow: $(1) $(2), log in build/$(1)/logs/$(2).log"
-	@THREADS=$(PNR_THREADS) $(PNR) flow/$(1)/$(2).tcl >build/$(1)/logs/$(2).log 2>&1; \
+	@FLOW_LEVEL=$(1) THREADS=$(PNR_THREADS) $(PNR) $(if $(3),$(3),flow/$(1)/$(2).tcl) >build/$(1)/logs/$(2).log 2>&1; \
 	status=$$?; \
-	grep -E '^(area|die|sram|slice|pins|scan swap|tap|timing|clock|band|fence|Design area|\[ERROR)' build/$(1)/logs/$(2).log; \
-	if [ $$status -ne 0 ]; then echo "flow: $(1) $(2) failed with status $$status"; fi; \
+	grep -E '^(area|die|sram|slice|pins|scan|tap|ties|captures|fences|timing|clock|band|fence|blockage|reset|diodes|check|route|final|Design area|Error|\[ERROR)' build/$(1)/logs/$(2).log; \
+	if [ $$status -ne 0 ]; then rm -f build/$(1)/$(2).odb; echo "flow: $(1) $(2) failed with status $$status"; fi; \
 	exit $$status
 endef
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
-        views-va_slice images check-floorplan check-floorplan-selftest
+        views-va_slice views gds images check-floorplan check-floorplan-selftest
 
 # Stages
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
@@ -39,13 +39,30 @@ build/%/pdn.odb: build/%/floorplan.odb flow/%/pdn.tcl
 build/%/place.odb: build/%/pdn.odb flow/%/place.tcl
 	$(call pnr_stage,$*,place)
 
-build/%/clock.odb: build/%/place.odb flow/%/clock.tcl
+build/%/scan.odb: build/%/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl
+	$(call pnr_stage,$*,scan,flow/scan/stitch.tcl)
+
+build/%/clock.odb: build/%/scan.odb flow/%/clock.tcl
 	$(call pnr_stage,$*,clock)
+
+build/%/grt.odb: build/%/clock.odb flow/%/grt.tcl
+	$(call pnr_stage,$*,grt)
+
+build/%/route.odb: build/%/grt.odb flow/%/route.tcl
+	$(call pnr_stage,$*,route)
+
+# The final stage also writes final.def, final.v and a SPEF per corner
+build/%/final.odb: build/%/route.odb flow/%/final.tcl
+	$(call pnr_stage,$*,final)
+
+build/%/final.def build/%/final.v: build/%/final.odb
+	@test -f $@
 
 build/chipinge_va/floorplan.odb: $(SLICE_VIEWS)
 
-# Slice abstract and timing views, one session a corner
-SLICE_VIEW_STAGE ?= clock
+# Slice abstract and timing views, one session a corner, from the final
+# slice. SLICE_VIEW_STAGE=clock lets the top start on an earlier slice.
+SLICE_VIEW_STAGE ?= final
 
 views-va_slice: $(SLICE_VIEWS)
 
@@ -59,6 +76,55 @@ build/va_slice/views/va_slice_slow.lib: build/va_slice/views/va_slice.lef
 build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl
 	@mkdir -p build/va_slice/views build/va_slice/logs
 	CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
+
+# GDS of each level: the routed DEF with the kit's cells and SRAMs, and for
+# the top the slice's own GDS
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+SRAM_va_slice := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_chipinge_va := RM_IHPSG13_1P_256x32_c2_bm_bist
+BLOCK_LEFS_chipinge_va := build/va_slice/views/va_slice.lef
+BLOCK_GDS_chipinge_va := build/va_slice/final.gds
+
+gds: build/va_slice/final.gds build/chipinge_va/final.gds
+
+build/chipinge_va/final.gds: build/va_slice/final.gds
+
+build/%/final.gds: build/%/final.def scripts/gds_merge.py
+	@echo "gds: $*, log in build/$*/logs/gds.log"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $< --top $* --map $(LAYER_MAP) \
+	  $(foreach lef,$(KIT_LEFS) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_$*).lef $(BLOCK_LEFS_$*),--lef $(lef)) \
+	  $(foreach gds,$(BLOCK_GDS_$*) $(KIT_GDS) $(KIT_REF)/sg13g2_sram/gds/$(SRAM_$*).gds,--gds $(gds)) \
+	  --out $@ >build/$*/logs/gds.log 2>&1 || { tail -5 build/$*/logs/gds.log; rm -f $@; exit 1; }
+	@tail -1 build/$*/logs/gds.log
+
+# Hand-off views of both levels: GDS, netlist, SPEF per corner and the
+# constraints, and the slice's abstract and timing views
+VIEW_CORNERS := slow typ fast
+
+views: $(foreach level,$(LEVELS),build/views/$(level)/$(level).gds) $(foreach corner,$(VIEW_CORNERS),build/views/va_slice/va_slice_$(corner).lib)
+
+define level_views
+build/views/$(1)/$(1).gds: build/$(1)/final.gds build/$(1)/final.def
+	@echo "views: $(1) into $$(@D)"
+	@mkdir -p $$(@D)
+	cp build/$(1)/final.gds $$@
+	cp build/$(1)/final.v $$(@D)/$(1).v
+	$$(foreach corner,$$(VIEW_CORNERS),cp build/$(1)/final_$$(corner).spef $$(@D)/$(1)_$$(corner).spef;)
+	cp constraints/$(1)/*.sdc $$(@D)/
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
+
+build/views/va_slice/va_slice.lef: build/va_slice/views/va_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/views/va_slice/va_slice_%.lib: build/va_slice/views/va_slice_%.lib build/views/va_slice/va_slice.lef
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Pictures of the placed levels
 images: build/va_slice/place.png build/chipinge_va/place.png

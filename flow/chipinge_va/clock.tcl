@@ -3,7 +3,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/clock.tcl
 
-load_stage place
+load_stage scan
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 set srams [detach_sram_clocks $sram_master $sram_clock_pins]

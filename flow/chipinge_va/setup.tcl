@@ -43,11 +43,20 @@ set scan_excluded_clock tck
 set scan_excluded {u_tap.*}
 
 # Routing
+# Outputs get a slew limit of the flow's own, so that repair buffers the
+# long wires to the pins
+set port_max_transition 0.5
 set min_route_layer Metal2
 set max_route_layer TopMetal1
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set diode_master sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Placement
 set place_density 0.70
+set slice_reset_pins {u_slice*/rst_n}
+set reset_trunk_cell sg13g2_buf_8
 
 # Power grid
 set rail_width 0.44
@@ -63,4 +72,7 @@ set rail_pair_offset 15.0
 set cts_cluster_size 6
 set cts_max_skew 0.15
 set hold_margin 0.1
+set setup_margin 0.2
+set routed_setup_margin 0.3
+set routed_hold_margin 0.05
 set sram_clock_pins {A_CLK A_BIST_CLK}

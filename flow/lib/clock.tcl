@@ -36,6 +36,13 @@ proc hang_sram_clocks {srams pins} {
     foreach pin $pins {
       [$inst findITerm $pin] connect $leaf
     }
+
+    # Size the leaf's driver for the SRAM's clock pins, which the tree builder
+    # did not see
+    set driver [[$leaf getFirstOutput] getInst]
+    if {[regexp {^sg13g2_(buf|inv)_(\d+)$} [[$driver getMaster] getName] -> kind size] && $size < 8} {
+      $driver swapMaster [[ord::get_db] findMaster sg13g2_${kind}_8]
+    }
     puts "clock: [$inst getName] on [$leaf getName], [$leaf getITermCount] pins"
   }
 }

@@ -14,6 +14,10 @@ set macro_corner(slow) slow_1p08V_125C
 set macro_corner(fast) fast_1p32V_m55C
 set macro_corner(typ) typ_1p20V_25C
 
+# Extraction rules, and the capacitance scale of each corner about them
+set rcx_rules $platform_dir/IHP_rcx_patterns.rules
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 if {[info exists ::env(THREADS)]} {
@@ -58,11 +62,64 @@ proc macro_libs {corner} {
   return $libs
 }
 
-# Apply constraints and wire values
+# Apply constraints and wire values. A constraint whose objects match
+# nothing fails the stage.
 proc apply_constraints {sdc} {
-  read_sdc $sdc
+  tee -variable ::sdc_log [list read_sdc $sdc]
+  set unmatched {}
+  foreach line [split $::sdc_log \n] {
+    if {[regexp {\[WARNING STA-\d+\] (.*(not found|does nothing).*)$} $line -> text]} {
+      lappend unmatched $text
+    }
+  }
+  flow_check sdc $unmatched
+  if {[info exists ::port_max_transition]} {
+    set_max_transition $::port_max_transition [all_outputs]
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
+}
+
+# Rows of signoff/pending that name this level's flow checks, as patterns
+proc pending_rows {} {
+  set rows {}
+  if {![file exists signoff/pending]} {
+    return $rows
+  }
+  set file [open signoff/pending]
+  foreach line [split [read $file] \n] {
+    set key [lindex [split [string trim $line]] 0]
+    set parts [split $key :]
+    if {[lindex $parts 1] == "flow" && [string match [lindex $parts 0] $::design]} {
+      lappend rows [join [lrange $parts 2 end] :]
+    }
+  }
+  close $file
+  return $rows
+}
+
+# Fail the stage on a flow check's items, unless signoff/pending lists them as
+# NAME:flow:CHECK or NAME:flow:CHECK:ITEM (ITEM may hold *)
+proc flow_check {check items} {
+  set rows [pending_rows]
+  set open {}
+  foreach item $items {
+    set listed 0
+    foreach row $rows {
+      if {$row == $check || [string match $row $check:$item]} {
+        set listed 1
+      }
+    }
+    if {$listed} {
+      puts "check $check: pending $item"
+    } else {
+      lappend open $item
+    }
+  }
+  if {[llength $open] > 0} {
+    error "check $check failed on [llength $open] item(s): [lrange $open 0 9]"
+  }
+  puts "check $check: passed ([llength $items] pending)"
 }
 
 # Load a saved stage into a fresh session

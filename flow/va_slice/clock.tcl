@@ -2,15 +2,17 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/clock.tcl
+source [file dirname [info script]]/../lib/fences.tcl
 
-load_stage place
+load_stage scan
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
 set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 
 # Build the tree. Clusters of six leave room on each SRAM's leaf for its two
-# clock pins under the fanout limit of eight.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+# clock pins under the fanout limit of eight. The smallest buffers are left
+# out: in the channels they gave 0.4 ns edges and 1 ns of skew.
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
 
 hang_sram_clocks $srams $sram_clock_pins
 set_propagated_clock [all_clocks]
@@ -27,6 +29,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+join_fences
 detailed_placement
 check_placement
 

@@ -88,8 +88,19 @@ set column_right [expr {$core_margin_x + double([[[ord::get_db] findMaster $sram
 # Cut the rows under the SRAMs
 cut_rows -halo_width_x 1.0 -halo_width_y 1.0
 
+# Keep cells out of the strips above and below the column. The SRAMs close
+# Metal2 to Metal4, so a cell there that drives a channel routes across an
+# SRAM, which even a lane of 14 um along the west edge showed.
+set core_top [expr {$core_margin_y + $core_height}]
+create_blockage -region [list $core_margin_x $column_top [expr {$column_right + 1.0}] $core_top]
+create_blockage -region [list $core_margin_x $core_margin_y [expr {$column_right + 1.0}] $column_bottom]
+puts [format "blockage: strips over x %.2f to %.2f, above y %.2f and below y %.2f" \
+  $core_margin_x $column_right $column_top $column_bottom]
+
 # Fence each SRAM's interface flops into the half channel at its pin edge,
-# because read data has about 0.6 ns left for wire after the macro
+# because read data has about 0.6 ns left for wire after the macro. The fence
+# is inclusive, so that clock leaves and tie cells can join the flops there
+# rather than reach them across an SRAM.
 set half_channel [expr {floor($channel_rows / 2) * $row_height}]
 foreach {frame orient} $sram_frames {
   set macro_name [$sram_inst($frame) getName]
@@ -100,7 +111,7 @@ foreach {frame orient} $sram_frames {
     set low [expr {$sram_y($frame) - $half_channel}]
   }
   set region [odb::dbRegion_create $block fence_$frame]
-  $region setRegionType EXCLUSIVE
+  $region setRegionType INCLUSIVE
   odb::dbBox_create $region [expr {round($core_margin_x * $dbu)}] [expr {round($low * $dbu)}] \
     [expr {round($column_right * $dbu)}] [expr {round(($low + $half_channel) * $dbu)}]
   set members 0

@@ -38,11 +38,11 @@ set sram_pattern(a_even) {u_window\W+g_memory\W+0\W+u_sram\W+u_macro$}
 set sram_pattern(a_odd) {u_window\W+g_memory\W+1\W+u_sram\W+u_macro$}
 set sram_pattern(b_even) {u_window\W+g_memory\W+2\W+u_sram\W+u_macro$}
 set sram_pattern(b_odd) {u_window\W+g_memory\W+3\W+u_sram\W+u_macro$}
-set channel_rows 18
+set channel_rows 34
 set sram_gap_rows 2
 
 # Pins
-set pin_pitch 0.84
+set pin_pitch 0.42
 set pin_layer_side Metal3
 set pin_layer_north Metal2
 set west_north_ports {fwd_in_* cfg_in_* scan_in_o*}
@@ -52,8 +52,15 @@ set north_ports {clk rst_n scan_en scan_mode slice_id* credit correction_loaded}
 set north_pitch 4.8
 
 # Routing
+# Outputs get a slew limit of the flow's own, so that repair buffers the
+# long wires to the pins
+set port_max_transition 0.5
 set min_route_layer Metal2
 set max_route_layer Metal5
+set layer_adjustments {Metal2 0.3 Metal3 0.05 Metal4 0.1 Metal5 0.05}
+set diode_master sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Power grid
 set rail_width 0.44
@@ -70,5 +77,9 @@ set place_density 0.70
 # Clock tree
 set cts_cluster_size 6
 set cts_max_skew 0.15
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.1
+set setup_margin 0.2
+set routed_setup_margin 0.3
+set routed_hold_margin 0.05
 set sram_clock_pins {A_CLK A_BIST_CLK}

@@ -2,6 +2,9 @@
 
 source [file dirname [info script]]/setup.tcl
 
+# The flow's own slew limit on outputs stays out of the views
+unset -nocomplain port_max_transition
+
 set corner $::env(CORNER)
 set view_stage [expr {[info exists ::env(VIEW_STAGE)] ? $::env(VIEW_STAGE) : "clock"}]
 set tree_built [expr {$view_stage ni {floorplan pdn place}}]
@@ -24,7 +27,9 @@ rename set_driving_cell_kept set_driving_cell
 if {$tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {$view_stage in {route eco}} {
+if {$view_stage == "final"} {
+  read_spef $build_dir/final_$corner.spef
+} elseif {$view_stage in {grt route}} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

@@ -1,0 +1,4 @@
+# chipinge_va final checks and views
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/final.tcl

@@ -1,0 +1,4 @@
+# chipinge_va detailed route
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/detail_route.tcl

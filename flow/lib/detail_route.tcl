@@ -1,0 +1,31 @@
+# Detailed route of a level, sourced after its settings
+
+source [file dirname [info script]]/route.tcl
+
+set ::clock_tree_built 1
+load_stage grt
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_route_layer-$max_route_layer
+
+# Route on the saved guides
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+set violations [drc_items $build_dir/reports/route_drc.rpt]
+puts "route: [llength $violations] router violations"
+report_stage_timing route_first
+
+# Repair on extracted wires with margin, since sign-off reads the slow
+# corner with 12% more capacitance than the rules give
+repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
+  -extract_args [list -ext_model_file $rcx_rules]
+
+# Fill the rows with plain fillers only: the decap cells break Metal1
+# spacing (M1.b) next to some cells
+filler_placement $fill_cells
+global_connect
+check_placement
+save_stage route
+
+drt::check_drc -output_file $build_dir/reports/route_drc.rpt
+set violations [drc_items $build_dir/reports/route_drc.rpt]
+puts "route: [llength $violations] router violations after repair and fill"
+flow_check drc $violations
