@@ -3,6 +3,10 @@
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
+include scripts/checks.mk
+include scripts/handoff.mk
+include scripts/scan.mk
+include ci.mk
 
 LEVELS := va_slice chipinge_va
 STAGES := floorplan pdn place scan clock grt route final

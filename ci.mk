@@ -1,0 +1,50 @@
+# Continuous integration
+
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+CI_LEVELS := va_slice chipinge_va
+
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
+
+ci: ci-model ci-function ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
+	@echo "ci: every step passed"
+
+# Check the reference model
+ci-model:
+	@echo "ci: reference model tests"
+	$(PYTHON) -m pytest -q model/test_model.py
+
+# Run the function checks of both levels
+ci-function:
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: function checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out build/ci/function-$$level || exit 1; \
+	done
+
+# Build both levels at full size through detailed routing and the final views
+ci-flow:
+	@echo "ci: layout flow of both levels"
+	$(MAKE) final-va_slice
+	$(MAKE) final-chipinge_va
+
+# Hold each placed level's constraints and taps to the limits
+ci-early:
+	@for level in $(CI_LEVELS); do \
+	  echo "ci: early sign-off of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --early build/$$level/place.def -j $(SIGNOFF_JOBS) \
+	    --out build/ci/early-$$level || exit 1; \
+	done
+
+# Hold the layout to the floorplan and scan targets
+ci-layout-checks:
+	$(MAKE) check-floorplan check-floorplan-selftest
+	$(MAKE) check-scan-selftest check-scan-pending pin-order-selftest
+
+# Simulate the latest netlists
+ci-netlist:
+	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist sim-scan-netlist
+
+# Prove the latest netlist of the flow equal to the RTL
+ci-equiv:
+	$(MAKE) -k equiv

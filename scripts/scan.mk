@@ -1,0 +1,51 @@
+# Scan-cell map and chain checks
+
+SCAN_STAGE ?= $(if $(wildcard build/chipinge_va/final.def),final,scan)
+SCAN_DEFS = build/chipinge_va/$(SCAN_STAGE).def --block build/va_slice/$(SCAN_STAGE).def --lef build/va_slice/views/va_slice.lef
+SCAN_MAP = build/scan/scan_map_$(SCAN_STAGE).csv
+
+.PHONY: scan-map check-scan check-scan-pending check-scan-selftest
+
+# Export the scan-cell map of both levels
+scan-map:
+	@mkdir -p build/scan
+	$(PYTHON) scripts/scan_map.py $(SCAN_DEFS) -o $(SCAN_MAP)
+
+# Check balance, order, ends and scan wiring against the map
+check-scan: scan-map
+	$(PYTHON) scripts/check_chains.py $(SCAN_DEFS) --map $(SCAN_MAP)
+
+# Accept only the failing rules that signoff/pending lists as scan_RULE
+check-scan-pending: scan-map
+	@$(PYTHON) scripts/check_chains.py $(SCAN_DEFS) --map $(SCAN_MAP) >build/scan/check_$(SCAN_STAGE).log; \
+	cat build/scan/check_$(SCAN_STAGE).log; \
+	status=0; \
+	for rule in $$(sed -n 's/^\([a-z_]*\): FAIL.*/\1/p' build/scan/check_$(SCAN_STAGE).log); do \
+	  [ "$$rule" = check ] && continue; \
+	  if grep -q "^scan_$$rule " signoff/pending; then echo "check-scan: $$rule is pending"; \
+	  else echo "check-scan: $$rule fails and is not pending"; status=1; fi; \
+	done; \
+	grep -q '^check: ' build/scan/check_$(SCAN_STAGE).log || { echo "check-scan: no verdict"; status=1; }; \
+	exit $$status
+
+# The check must pass the good case and fail each rule listed for the bad ones
+SCAN_CASES := tests/cases/scan
+SCAN_CASE_ARGS := --lef $(SCAN_CASES)/mini_slice.lef --chains 2
+
+check-scan-selftest:
+	@mkdir -p build/scan
+	@echo "check-scan-selftest: expecting a pass on $(SCAN_CASES)/good_top.def"
+	@$(PYTHON) scripts/scan_map.py $(SCAN_CASES)/good_top.def --block $(SCAN_CASES)/good_slice.def $(SCAN_CASE_ARGS) -o build/scan/good_map.csv
+	@$(PYTHON) scripts/check_chains.py $(SCAN_CASES)/good_top.def --block $(SCAN_CASES)/good_slice.def $(SCAN_CASE_ARGS) --map build/scan/good_map.csv >build/scan/selftest_good.log || \
+	  { cat build/scan/selftest_good.log; echo "check-scan-selftest: FAIL, the good case failed"; exit 1; }
+	@echo "check-scan-selftest: expecting failures on $(SCAN_CASES)/bad_top.def and broken_top.def"
+	@if $(PYTHON) scripts/check_chains.py $(SCAN_CASES)/bad_top.def --block $(SCAN_CASES)/bad_slice.def $(SCAN_CASE_ARGS) --map build/scan/good_map.csv >build/scan/selftest_bad.log; then \
+	  echo "check-scan-selftest: FAIL, the bad case passed"; exit 1; fi
+	@if $(PYTHON) scripts/check_chains.py $(SCAN_CASES)/broken_top.def --block $(SCAN_CASES)/good_slice.def $(SCAN_CASE_ARGS) >build/scan/selftest_broken.log; then \
+	  echo "check-scan-selftest: FAIL, the broken case passed"; exit 1; fi
+	@for case in bad broken; do \
+	  while read -r rule; do \
+	    grep -q "^$$rule: FAIL" build/scan/selftest_$$case.log || { echo "check-scan-selftest: FAIL, no '$$rule' failure on $$case"; exit 1; }; \
+	  done <$(SCAN_CASES)/$$case.expect; \
+	done
+	@echo "check-scan-selftest: PASS, every expected rule failed"
