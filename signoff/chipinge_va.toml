@@ -1,11 +1,23 @@
 include = "signoff/chipinge_va.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/chipinge_va/synth.v"
+def = "build/chipinge_va/final.def"
+gds = "build/chipinge_va/final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# The hardened slice, by its views from the final slice layout
+[[macro]]
+name = "va_slice"
+lef = "build/va_slice/views/va_slice.lef"
+gds = "build/va_slice/final.gds"
+lib = { slow = "build/va_slice/views/va_slice_slow.lib", typical = "build/va_slice/views/va_slice_typ.lib", fast = "build/va_slice/views/va_slice_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

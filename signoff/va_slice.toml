@@ -1,6 +1,11 @@
 include = "signoff/va_slice.limits.toml"
 design = "designs/va_slice.json"
 
+[files]
+synth = "build/va_slice/synth.v"
+def = "build/va_slice/final.def"
+gds = "build/va_slice/final.gds"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
