@@ -8,9 +8,12 @@ the plan step by step, recomputed its budgets and reported only faults that
 they could show with a failing case. The plan was then fixed for every
 finding that showed a fault, and Chipinge-VA design plan states the fixed
 version. For the one risk that no case showed to fail, the table gives the
-reason for leaving the plan as it is. No covering
-test or run has been made yet, so every entry in the last column is marked
-planned.
+reason for leaving the plan as it is.
+
+The last column names the test or run that now covers each finding, with its
+result. The runs named ``+test=...`` are those of the top-level testbench,
+which passes at both levels in sign-off's bench check. Where nothing has run
+yet, the entry says so.
 
 .. list-table::
    :header-rows: 1
@@ -20,7 +23,7 @@ planned.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Covered by, and result
    * - 1
      - With a register at both edges of every slice, a correction passes seven
        chain registers (two in each of ``u_slice0`` to ``u_slice2`` and one in
@@ -30,9 +33,9 @@ planned.
      - Every chain is registered once per slice, at its entry edge, and that
        register drives the far-edge port. The loop takes 10 cycles, with 2 of
        margin.
-     - Planned: the registration-loop assertion in the RTL, run in
-       ``+test=registration`` with and without a configuration write in the
-       chain. Not yet run.
+     - The registration-loop assertion in the RTL holds in every run,
+       including ``+test=registration`` (seeds 2 and 12), which puts
+       configuration writes among the line beats. Passed.
    * - 2
      - A correction that reaches past the window reads a wrong line with no
        sign of it. A drift of 0.05 lines per pair reaches 14.2 lines after 284
@@ -42,9 +45,9 @@ planned.
      - The shift of each frame, \|drift\| + \|tilt\| x 1023, is limited to 13
        lines. A correction beyond it saturates and sets the sticky
        ``STATUS.saturated``, which a read returns.
-     - Planned: ``+test=limits`` with shifts of +13, -13, +14 and -14 lines at
-       z = 0 and z = 1023 against the model, checking the sticky bit. Not yet
-       run.
+     - ``+test=limits`` (seed 3): drift and tilt shifts of +13, -13, +14 and
+       -14 lines against the model, with the sticky bit read and cleared
+       after each pass. Passed.
    * - 3
      - Nothing restarts registration between sweeps. The first pass of a new
        sweep builds on the last correction of the previous sweep (for example
@@ -52,33 +55,35 @@ planned.
      - serious
      - ``CONTROL.restart`` makes the next pass start again from
        ``CORR_BASE``, which the host leaves at zero.
-     - Planned: ``+test=registration`` with two sweeps back to back, the
-       second starting from zero correction. Not yet run.
+     - ``+test=registration``: two sweeps back to back, with
+       ``CONTROL.restart`` written during the last pass of the first. The
+       second sweep starts again from zero correction, as the model does.
+       Passed.
    * - 4
      - The matcher budget assumed 600-cycle steps. Steady steps take about 512
        cycles, and on the first pass after reset a line pair arrives every 256
        cycles, so only about 1,792 cycles follow the last patch line.
      - minor
      - The matcher must finish within 1,700 cycles of the last patch line.
-     - Planned: ``+test=registration`` on the first pass after reset, with an
-       assertion that each pass's corrections reach the slices before their
-       lanes would start. Not yet run.
+     - The matcher deadline assertion in the slice holds in every run,
+       including the first pass after reset of ``+test=workload`` and
+       ``+test=registration``. Passed.
    * - 5
      - A 64-bit patch beat needs two writes to a 32-bit matcher SRAM, so the
        SRAM falls 16 writes behind on every patch line.
      - minor
      - Inside the patch band the distributor accepts at most one beat every
        second cycle.
-     - Planned: ``+test=workload``, with the match checked against the model
-       on every pass, and its step figure. Not yet run.
+     - Every run compares the voxels and replies, match results included,
+       with the model. ``+test=workload`` passed.
    * - 6
      - A 33-word line write keeps its SRAM from being read for 33 cycles. That
        could idle the output link for about 20 cycles twice a step, 40 of the
        88 spare cycles.
      - minor
      - The tap stage prefetches, and the output FIFO covers a write burst.
-     - Planned: ``FIGURE step_cycles`` of ``+test=workload``, at most 600. Not
-       yet run.
+     - ``FIGURE step_cycles`` of ``+test=workload`` is 549, against 600.
+       Passed.
    * - 7
      - A core reset after a failing BIST run clears the results on the ``clk``
        side while the ``tck`` side still shows done, so the TAP can read
@@ -87,10 +92,10 @@ planned.
      - The TAP keeps its own copies of done and the results on ``tck``. They
        are captured when the synchronized done rises and are cleared only by
        a new start or a TAP reset.
-     - Planned: ``+test=resets`` with a core reset after a failing run (the
-       TAP still reads the failure), a core reset during a run (the TAP reads
-       not done), and each reset in every cycle of the done crossing. Not yet
-       run.
+     - ``+test=bist_traffic`` (seed 5): a core reset after a failing run (the
+       TAP still reads the failure) and during a run (the TAP reads not
+       done). ``+test=resets`` (seed 4): a core reset at every cycle of the
+       start crossing and across the done crossing. Passed.
    * - 8
      - Chains that end in a lockup latch of ``u_slice0`` launch ``scan_out``
        at the falling edge, 10 ns into the 20 ns shift cycle. With insertion
@@ -99,8 +104,9 @@ planned.
      - serious
      - The top's segments sit at the chain tails, each ending in a
        rising-edge flip-flop beside its ``scan_out`` pin.
-     - Planned: shift-mode output timing in sign-off at both corners, and the
-       scan shift simulation through every chain. Not yet run.
+     - Planned, and not run yet: shift-mode output timing in sign-off at both
+       corners, and the scan shift simulation on the stitched netlists. The
+       first stitching ends every chain on a rising-edge flip-flop.
    * - 9
      - A pass shorter than ``P`` never completes its patch, so its lanes wait
        for ever. A pass of 10 lines lets the next pass's patch overwrite the
@@ -109,8 +115,8 @@ planned.
      - The patch closes when the next pass starts. The distributor holds
        ``s_axis_tready`` low at a pass's first beat until the matcher has
        released the patch SRAMs.
-     - Planned: ``+test=limits`` with passes of ``P`` - 1, ``P`` and 14 lines.
-       Not yet run.
+     - ``+test=registration``, whose short-pass case has passes of 7 (``P`` -
+       1), 8 (``P``) and 14 lines, then 4 and 5, against the model. Passed.
    * - 10
      - BIST started during traffic leaves its results queued behind voxels,
        and it overwrites window lines that are still counted as held.
@@ -118,8 +124,9 @@ planned.
      - Starting BIST holds ``s_axis_tready`` low and drops the voxels in
        flight. Traffic resumes only after a core reset, which leaves the TAP's
        results intact.
-     - Planned: ``+test=bist_traffic`` with BIST started during traffic, then
-       a core reset, then traffic with correct output. Not yet run.
+     - ``+test=bist_traffic``: BIST started during traffic, then a core
+       reset, then traffic with correct output, and six starts around the
+       first match. Passed.
    * - 11
      - A slice of 1.26 x 1.10 mm cannot reach 62%. Its four SRAMs take 0.600
        of its 0.859 mm2 budget, which leaves 10.8 um2 per cell, while a scan
@@ -129,8 +136,9 @@ planned.
      - The first floorplan was enlarged to slices of about 1.33 x 1.19 mm, a
        west region of about 0.65 mm and a die of about 6.05 x 1.21 mm. The
        outline is set from measured area at RTL freeze.
-     - Planned: first synthesis counts (runs/) and the utilization script on
-       the first placement. Not yet run.
+     - First synthesis: 31,219 cells a slice at ``LANES`` = 3 and 24,468 at
+       2. The utilization script on the first placement gives 62.0% in the
+       slice and 60.0% at the top. The outline is not frozen yet.
    * - 12
      - SRAM input hold is about 1.05 ns at the slow corner and 0.41 ns at the
        fast one. A rising-edge launch misses it by about 0.77 ns, and delay
@@ -139,24 +147,30 @@ planned.
      - The functional and BIST inputs of every SRAM are launched from
        negative-edge registers at the pin edge, and the scan segments put
        these flip-flops first.
-     - Planned: hold at the SRAM pins in sign-off (every mode, both corners)
-       and the hold-buffer area script. Not yet run.
+     - Hold-buffer script on the clock-tree databases: 0.77% of cell area.
+       Before routing, hold misses by up to 0.09 ns at the fast corner
+       between the window's falling-edge pin registers. Hold at the SRAM pins
+       in sign-off has not been run.
    * - 13
      - The north band lies under neither TopMetal2 rail. Fed only from the
        west region along Metal5, it drops more than the top's 0.5% share.
      - serious
      - The band's straps tie into every slice's TopMetal1 supply stripes
        along the slice's north edge.
-     - Planned: top-level IR drop with the taps as sources, per rail. Not yet
-       run.
+     - The project's IR script on the clock-tree databases, an estimate
+       before routing, is over the limits at both levels. At the top the
+       worst drop is in the east margin and the east end of the band, whose
+       cells reach the grid only over Metal1 rails. Top-level IR in sign-off
+       has not been run.
    * - 14
      - The rule that takes the ``LANES`` value nearest 24,000 cells per slice
        could pick 1 lane, which takes about 1,024 cycles per step.
      - serious
      - ``LANES`` is chosen only among the values that meet 600 cycles per
        step (2 and 3).
-     - Planned: first synthesis counts (runs/) at 2 and 3 lanes, and the step
-       figure of ``+test=workload``. Not yet run.
+     - First synthesis at 3 and 2 lanes (31,219 and 24,468 cells), so
+       ``LANES`` is 2. ``+test=workload`` gives 549 cycles per step.
+       Passed.
    * - 15
      - Every chain crosses every slice twice, about 180 mm of scan wiring in
        all, which puts the 4% wirelength limit at risk. No case showed it to
@@ -164,5 +178,6 @@ planned.
      - risk
      - None. Crossing twice is what balances the chains by construction, so
        the structure is kept and the wirelength is measured.
-     - Planned: scan wirelength script on the first routed database. Not yet
-       run.
+     - First scan stitching, by placement estimate: scan wiring is 5.73% of
+       all signal wiring, over the 4% limit, so the risk is real. The
+       measurement on a routed database has not been run.
