@@ -91,13 +91,13 @@ current and the next word of every SRAM, so that the axial neighbour
 Lanes
 ~~~~~
 
-There are ``LANES`` lanes (set in the package, default 3, range 1 to 3, never
-overridden at an instance). A lane accepts one depth position per cycle. It
-derives the line and fraction of both frames from the corrections in use,
-interpolates each frame and compounds the two with the four planes' weights,
-so one position gives one voxel of each plane. Eight positions therefore fill
-four output beats. The lanes are pipelined so that every stage holds at most
-one 8x8 multiply and add.
+There are ``LANES`` lanes (set in the package, 2 since first synthesis, range 1
+to 3, never overridden at an instance). A lane accepts one depth position per
+cycle. It derives the line and fraction of both frames from the corrections in
+use, interpolates each frame and compounds the two with the four planes'
+weights, so one position gives one voxel of each plane. Eight positions
+therefore fill four output beats. The lanes are pipelined so that every stage
+holds at most one 8x8 multiply and add.
 
 Output stage
 ~~~~~~~~~~~~
@@ -181,8 +181,12 @@ Total budget                                      12
 The design takes 10 cycles. The decoder sends a correction ahead of any
 configuration write that waits for the chain, and a write already in the
 chain moves on without stalling the correction behind it, so a configuration
-packet in flight does not lengthen the loop. The registration-loop assertion
-in the RTL measures the loop in every simulation.
+packet in flight does not lengthen the loop.
+
+Each slice pulses its ``correction_loaded`` output on the north edge for one
+cycle when a pass's frame B correction is in use. The top leaves the four
+ports unconnected, and its registration-loop assertion watches them, so the
+loop is measured in every simulation of the top.
 
 Each chain is registered exactly once per slice, at its entry edge, and that
 register drives the far-edge port across about 1.3 mm of buffered wire, timed
@@ -232,9 +236,11 @@ the output FIFO is sized so that a write burst never idles the link.
 
 ``LANES`` is set at first synthesis. Among the values that meet 600 cycles per
 step (2 and 3), the one whose slice cell count comes nearest 24,000 is chosen,
-and a tie keeps 3. The workload run of the top-level testbench prints
-``FIGURE step_cycles N``, the mean cycles per step over at least 16 steps
-after the pipeline has filled, and the goal is at most 600.
+and a tie keeps 3. First synthesis counted 31,219 cells in the slice at 3 lanes
+and 24,468 at 2, so ``LANES`` is 2. The workload run of the top-level
+testbench prints ``FIGURE step_cycles N``, the mean cycles per step over at
+least 16 steps after the pipeline has filled, and the goal is at most 600. At 2
+lanes it prints 549.
 
 Clocks
 ------
@@ -304,6 +310,15 @@ after the return segments of ``u_slice0``. Each ends in a rising-edge
 flip-flop beside its ``scan_out`` pin. A lockup latch there would launch at
 the falling edge, 10 ns into the 20 ns shift cycle, and with insertion delay
 it would miss the 11.76 ns (20 - 8.0 - 0.24) that the output budget allows.
+
+``scan_en`` is registered once at the top (``va_scan_enable``), and that
+register drives the scan enable pin of every scan flip-flop and clock gate at
+both levels, so the chains shift from the cycle after ``scan_en`` rises.
+Straight from the pin, the 8 ns input budget left the falling-edge flip-flops
+only 2 ns of the 20 ns shift cycle to receive the enable across the strip,
+which no tree can meet. From the register, the enable reaches each slice's
+``scan_en`` pin within a quarter of the shift period (5 ns), which leaves the
+slice 5 ns until the falling edge.
 
 Within every segment the negative-edge flip-flops (the SRAM input registers)
 come first, right after the lockup latch or port that starts the segment.
@@ -377,9 +392,25 @@ east margin  about 20 um                      Scan loopback and tie cells of
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is set from the first synthesized and placed cell counts at RTL
-freeze, at the target utilizations, and is given here once it has been set.
-Until then the first sizes above apply.
+The outline is set from the synthesized and placed cell counts at RTL freeze,
+at the target utilizations, and is given here once it has been set. It is
+not frozen yet. Until then the flow sizes each level at its floorplan stage
+from the current netlist, and the figures below are the flow's latest, not
+the outline.
+
+===============  ===================  ===========================================
+Level            Die (um)             Source
+===============  ===================  ===========================================
+``va_slice``     1421.76 x 1194.48    Slice floorplan stage on the netlist at
+                                      ``LANES`` = 2, core at 62%
+``chipinge_va``  6303.36 x 1261.06    Top floorplan stage of the first placement,
+                                      5.00:1, west region 306.64 um, around
+                                      slices of 1471.68 x 1236.06 um
+===============  ===================  ===========================================
+
+The top has not yet been floorplanned around the current slice. The first
+placement was sized from measured area, which made the west region 306.64 um
+wide rather than the planned 0.65 mm, with the matcher SRAMs turned to fit.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -395,7 +426,8 @@ below the SRAM column, away from the SRAM channels.
 
 Utilization is 62% in a slice (cells, taps and macros over the slice's core)
 and 60% at the top (top-level cells and macros over the die less the slice
-footprints and channels). A project script measures both.
+footprints and channels). A project script measures both, and on the first
+placement it gave 62.0% in the slice and 60.0% at the top, as floorplanned.
 
 Pins
 ~~~~
@@ -452,6 +484,10 @@ SRAM input hold                About 1.05 ns at the slow        A rising-edge la
                                                                 before the capture flip-flop
 Input stream                   4.0 ns external of 8.0 ns        First register within about 200 um of the
                                                                 pins
+Synchronized core reset        Arrives 3.5 ns into the cycle    The top's north band gets 3.5 ns from the
+                               at the slice's ``rst_n`` pin     synchronizer, and the slice keeps 4 ns for
+                                                                its own reset tree, which reaches every
+                                                                one of its registers
 Output stream                  3.6 ns external of 8.0 ns        ``m_axis_*`` driven straight from
                                                                 flip-flops
 Cells                          About 24,000 per slice and       Counted at first synthesis, where
