@@ -80,7 +80,8 @@
   "model": "model/va_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "va_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
