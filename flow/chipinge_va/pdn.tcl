@@ -90,7 +90,7 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # row clear of the rails; over the slices they are cut by the slices' own
 # Metal5. The north band gets a VDD and a VSS strap of its own along the
 # whole strip.
-set band_row [expr {ceil(($slice_top - $core_bottom) / $row_height) + 1}]
+set band_row [expr {ceil(($slice_top - $core_bottom) / $row_height)}]
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch \
   -offset [expr {2.5 * $row_height}] -starts_with POWER
