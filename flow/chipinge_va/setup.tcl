@@ -40,7 +40,8 @@ set pin_layer_horizontal Metal3
 
 # TAP registers on tck stay off the chains, all of them in the TAP
 set scan_excluded_clock tck
-set scan_excluded {u_tap.*}
+# The TAP stays off the chains, and the scan enable register drives every SCE pin
+set scan_excluded {u_tap.* u_scan_enable.*}
 
 # Routing
 # Outputs get a slew limit of the flow's own, so that repair buffers the
