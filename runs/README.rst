@@ -8,20 +8,23 @@ endpoints, and hold the worst hold slack at the fast corner, all in ns. Area is
 the standard-cell area without the SRAMs, in um2. A dash marks a figure that
 the stage does not give.
 
-=================  ============================  ===========  =======  ======  ======  ========  =====  =======
-Run                Level                         Stage        WNS      TNS     Hold    Overflow  DRC    Area
-=================  ============================  ===========  =======  ======  ======  ========  =====  =======
-`synth-first`_     ``va_slice``, ``LANES`` = 3   synthesis    -0.92    -94.1   --      --        --     448,747
-`synth-first`_     ``va_slice``, ``LANES`` = 2   synthesis    -1.12    -52.2   --      --        --     377,335
-`synth-first`_     ``chipinge_va``               synthesis    -0.74    -4.4    --      --        --     202,017
-`place-first`_     ``va_slice``                  placement    +0.19    0.00    -0.33   --        --     535,302
-`place-first`_     ``chipinge_va``               placement    +1.00    0.00    +0.07   --        --     254,315
-`clock-first`_     ``va_slice``                  clock tree   +0.16    0.00    +0.10   --        --     575,203
-`clock-first`_     ``chipinge_va``               clock tree   -0.07    -0.07   +0.10   --        --     266,317
-`checks-clock`_    flat, both levels             clock tree   -1.83    -2913   -0.09   --        --     2,186,555
-=================  ============================  ===========  =======  ======  ======  ========  =====  =======
+=================  ============================  ============  =======  ======  ======  ========  =====  =======
+Run                Level                         Stage         WNS      TNS     Hold    Overflow  DRC    Area
+=================  ============================  ============  =======  ======  ======  ========  =====  =======
+`synth-first`_     ``va_slice``, ``LANES`` = 3   synthesis     -0.92    -94.1   --      --        --     448,747
+`synth-first`_     ``va_slice``, ``LANES`` = 2   synthesis     -1.12    -52.2   --      --        --     377,335
+`synth-first`_     ``chipinge_va``               synthesis     -0.74    -4.4    --      --        --     202,017
+`place-first`_     ``va_slice``                  placement     +0.19    0.00    -0.33   --        --     535,302
+`place-first`_     ``chipinge_va``               placement     +1.00    0.00    +0.07   --        --     254,315
+`clock-first`_     ``va_slice``                  clock tree    +0.16    0.00    +0.10   --        --     575,203
+`clock-first`_     ``chipinge_va``               clock tree    -0.07    -0.07   +0.10   --        --     266,317
+`checks-clock`_    flat, both levels             clock tree    -1.83    -2913   -0.09   --        --     2,186,555
+`route-first`_     ``va_slice``                  final         -0.02    -0.05   +0.12   0         0      --
+`route-first`_     ``chipinge_va``               global route  --       --      --      78,317    --     --
+=================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst
 .. _clock-first: clock-first.rst
 .. _checks-clock: checks-clock.rst
+.. _route-first: route-first.rst
