@@ -86,7 +86,7 @@ build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 LAYER_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-KIT_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 KIT_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 SRAM_va_slice := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_chipinge_va := RM_IHPSG13_1P_256x32_c2_bm_bist

@@ -1,7 +1,7 @@
 # Layout picture
 
 set pdk_ref $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $pdk_ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach lef [split $::env(IMAGE_LEFS)] {
   if {$lef != ""} {
