@@ -29,7 +29,7 @@ define pnr_stage
 endef
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
-        views-va_slice views gds images check-floorplan check-floorplan-selftest
+        views-va_slice views gds images routed-images check-flow-selftest check-floorplan check-floorplan-selftest
 
 # Stages
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
@@ -80,6 +80,22 @@ build/va_slice/views/va_slice_slow.lib: build/va_slice/views/va_slice.lef
 build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl
 	@mkdir -p build/va_slice/views build/va_slice/logs
 	CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
+
+# The flow's checks must stop the final slice with each planted fault
+FLOW_FAULTS := sdc unconstrained placement grid unrouted drc slack
+
+check-flow-selftest:
+	@test -f build/va_slice/final.odb || { echo "check-flow-selftest: FAIL, no build/va_slice/final.odb"; exit 1; }
+	@mkdir -p build/va_slice/flow_faults
+	@for fault in $(FLOW_FAULTS); do \
+	  echo "check-flow-selftest: planting a fault for the $$fault check"; \
+	  if FAULT=$$fault FAULT_REPORTS=build/va_slice/flow_faults THREADS=$(PNR_THREADS) $(PNR) tests/cases/flow_checks/faults.tcl \
+	      >build/va_slice/flow_faults/$$fault.log 2>&1; then \
+	    echo "check-flow-selftest: FAIL, the $$fault fault passed"; exit 1; fi; \
+	  grep -q "check $$fault failed" build/va_slice/flow_faults/$$fault.log || \
+	    { echo "check-flow-selftest: FAIL, the $$fault fault stopped elsewhere:"; tail -2 build/va_slice/flow_faults/$$fault.log; exit 1; }; \
+	done
+	@echo "check-flow-selftest: PASS, every fault stopped the run at its own check"
 
 # GDS of each level: the routed DEF with the kit's cells and SRAMs, and for
 # the top the slice's own GDS
@@ -133,12 +149,20 @@ build/views/va_slice/va_slice_%.lib: build/va_slice/views/va_slice_%.lib build/v
 # Pictures of the placed levels
 images: build/va_slice/place.png build/chipinge_va/place.png
 
+# Pictures of the routed levels, and small copies for the documents
+routed-images: $(foreach level,$(LEVELS),build/$(level)/final.png doc/images/$(level)_routed.png)
+
+doc/images/%_routed.png: build/%/final.def flow/lib/image.tcl
+	@mkdir -p $(@D)
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=1 IMAGE_WIDTH=900 IMAGE_LEFS="$(SRAM_LEFS) $(BLOCK_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	  $(LAYOUT_VIEWER) flow/lib/image.tcl >build/$*/logs/image_small.log 2>&1
+
 build/va_slice/%.png: build/va_slice/%.def flow/lib/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(SRAM_LEFS)" QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=$(if $(filter final,$*),1,0) IMAGE_LEFS="$(SRAM_LEFS)" QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/lib/image.tcl >build/va_slice/logs/image_$*.log 2>&1
 
 build/chipinge_va/%.png: build/chipinge_va/%.def flow/lib/image.tcl
-	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_LEFS="$(SRAM_LEFS) build/va_slice/views/va_slice.lef" QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIRES=$(if $(filter final,$*),1,0) IMAGE_LEFS="$(SRAM_LEFS) build/va_slice/views/va_slice.lef" QT_QPA_PLATFORM=offscreen \
 	  $(LAYOUT_VIEWER) flow/lib/image.tcl >build/chipinge_va/logs/image_$*.log 2>&1
 
 # Floorplan and scan targets of the placed levels

@@ -6,6 +6,12 @@ synth = "build/va_slice/synth.v"
 def = "build/va_slice/final.def"
 gds = "build/va_slice/final.gds"
 
+# Feed points: the chip's TopMetal2 rails land on these TopMetal1 stripes
+# ("tap" lines of the grid stage's log)
+[power]
+sources.VDD = [["TopMetal1", 698.28, 289.87], ["TopMetal1", 698.28, 899.61]]
+sources.VSS = [["TopMetal1", 723.48, 319.87], ["TopMetal1", 723.48, 929.61]]
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

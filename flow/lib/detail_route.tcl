@@ -13,10 +13,13 @@ set violations [drc_items $build_dir/reports/route_drc.rpt]
 puts "route: [llength $violations] router violations"
 report_stage_timing route_first
 
-# Repair on extracted wires with margin, since sign-off reads the slow
-# corner with 12% more capacitance than the rules give
+# Repair on extracted wires, with late data derated further, because
+# sign-off reads the slow corner with 12% more wire capacitance than the
+# rules give: the paths that it decides lost about 3% to it
+set_timing_derate -late -data -cell_delay $routed_late_derate
+set_timing_derate -late -data -net_delay $routed_late_derate
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -extract_args [list -ext_model_file $rcx_rules]
+  -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
 
 # Fill the rows with plain fillers only: the decap cells break Metal1
 # spacing (M1.b) next to some cells

@@ -10,9 +10,11 @@ foreach lef [split $::env(IMAGE_LEFS)] {
 }
 read_def $::env(IMAGE_DEF)
 
-# Draw cells and supply layers, without signal wires
-save_image -width 2000 \
-  -display_option [list Nets/Signal false] \
-  -display_option [list Nets/Clock false] \
+# Draw cells and supply layers, and the signal wires once routed
+set wires [expr {[info exists ::env(IMAGE_WIRES)] && $::env(IMAGE_WIRES)}]
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 2000}]
+save_image -width $width \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
   -display_option [list "Instances/Physical/Fill cell" false] \
   $::env(IMAGE_PNG)

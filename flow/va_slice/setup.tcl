@@ -80,6 +80,7 @@ set cts_max_skew 0.15
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.1
 set setup_margin 0.2
-set routed_setup_margin 0.3
+set routed_setup_margin 0.2
 set routed_hold_margin 0.05
+set routed_late_derate 1.08
 set sram_clock_pins {A_CLK A_BIST_CLK}

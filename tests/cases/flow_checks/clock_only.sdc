@@ -1,0 +1,3 @@
+# Slice clock without port delays
+
+create_clock -name clk -period 8.0 [get_ports clk]
