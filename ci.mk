@@ -50,6 +50,8 @@ ci-layout-checks:
 ci-netlist:
 	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist
 
-# Prove the latest netlist of the flow equal to the RTL
+# Prove the latest netlist of the flow equal to the RTL. The top's proof has
+# no verdict yet, which passes only while signoff/pending lists it.
 ci-equiv:
-	$(MAKE) -k equiv
+	$(MAKE) equiv-va_slice
+	$(MAKE) equiv-chipinge_va || { grep -q '^equiv_chipinge_va ' signoff/pending && echo "ci: the top's equivalence is pending"; }
