@@ -47,19 +47,20 @@ foreach inst [$block getInsts] {
   set top_area [expr {$top_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
-set free_area [expr {$top_area / $utilization}]
-puts [format "area: top cells and macros %.0f um2, free area %.0f um2 at %.0f%%" \
-  $top_area $free_area [expr {100 * $utilization}]]
 
-# Size the strip: slices on the south edge under the north band, the west
-# region and east margin taking what the top's area needs
+# Size the strip: slices on the south edge under the north band, and the
+# west region wide enough for all of the top's cells and macros. The band
+# and the east margin route and hold repeaters, but no logic: placed there,
+# the logic spread along the band and its wires overflowed it.
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set die_height [expr {$slice_height + $north_band}]
-set die_width [expr {($free_area + 4 * $slice_width * $slice_height + 3 * $slice_channel * $slice_height) / $die_height}]
-set die_width [expr {ceil($die_width / $site_width) * $site_width}]
-set west_width [expr {$die_width - 4 * $slice_width - 3 * $slice_channel - $east_margin}]
+set west_width [expr {ceil($top_area / $west_utilization / $die_height / $site_width) * $site_width}]
+set die_width [expr {$west_width + 4 * $slice_width + 3 * $slice_channel + $east_margin}]
+set free_area [expr {$die_width * $die_height - (4 * $slice_width + 3 * $slice_channel) * $slice_height}]
+puts [format "area: top cells and macros %.0f um2, west region %.0f%%, free area %.0f um2 at %.1f%%" \
+  $top_area [expr {100 * $west_utilization}] $free_area [expr {100 * $top_area / $free_area}]]
 puts [format "die %.2f x %.2f um (%.2f : 1), west region %.2f um, slices %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $west_width $slice_width $slice_height]
 
@@ -98,6 +99,11 @@ for {set channel 0} {$channel < 3} {incr channel} {
   create_blockage -region [list $x 0 [expr {$x + $slice_channel}] $slice_height]
   set x [expr {$x + $slice_width + $slice_channel}]
 }
+
+# Keep the placer's logic out of the band and the east margin; repair and
+# tree cells may still stand there
+create_blockage -soft -region [list $west_width $slice_height $die_width $die_height]
+create_blockage -soft -region [list [expr {$die_width - $east_margin}] 0 $die_width $slice_height]
 
 # Place the stream pins over the west region, the test and TAP pins on the
 # west edge and the clock at the centre of the north edge

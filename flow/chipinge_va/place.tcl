@@ -5,6 +5,14 @@ source [file dirname [info script]]/setup.tcl
 load_stage pdn
 set_routing_layers -signal $min_route_layer-$max_route_layer
 
+# Give the slices' reset a net of its own ahead of placement. Repair then
+# buffers it as a trunk along the north band; on one net with the west
+# region's flops it became a 5 ns chain through them.
+set reset_pins [get_pins $slice_reset_pins]
+set reset_driver [[[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet] getFirstOutput]
+insert_buffer -buffer_cell $reset_trunk_cell -load_pins $reset_pins -buffer_name reset_trunk -net_name reset_trunk
+puts "reset: [llength $reset_pins] slice pins on a trunk from [[$reset_driver getInst] getName]"
+
 # Place for timing and routes, with the clock still ideal
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density
 estimate_parasitics -placement

@@ -13,8 +13,12 @@ set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs [list $pdk_ref/sg13g2_sram/lef/$sram_master.lef $slice_views/va_slice.lef]
 set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.lib $slice_views/va_slice_%VIEW%.lib]
 
-# Floorplan
-set utilization 0.60
+# Floorplan. The west region holds the top's cells and macros at
+# west_utilization. The plan's 60% over the die less the slices and channels
+# would leave the logic no room but the band; utilization is the figure that
+# the west region gives over that area instead.
+set west_utilization 0.62
+set utilization 0.47
 set row_height 3.78
 set site_width 0.48
 set core_margin 4.8
@@ -74,6 +78,7 @@ set cts_cluster_size 6
 set cts_max_skew 0.15
 set hold_margin 0.1
 set setup_margin 0.2
-set routed_setup_margin 0.3
+set routed_setup_margin 0.2
 set routed_hold_margin 0.05
+set routed_late_derate 1.08
 set sram_clock_pins {A_CLK A_BIST_CLK}
