@@ -22,15 +22,11 @@ ci-function:
 	    --out build/ci/function-$$level || exit 1; \
 	done
 
-# Build both levels at full size, the slice through its final stage and the
-# top as far as it goes: its global route still overflows, so it stops after
-# the clock tree until that is mended
-CI_TOP_STAGE ?= clock
-
+# Build both levels at full size through detailed routing and the final stage
 ci-flow:
 	@echo "ci: layout flow of both levels"
 	$(MAKE) final-va_slice
-	$(MAKE) $(CI_TOP_STAGE)-chipinge_va
+	$(MAKE) final-chipinge_va
 
 # Hold each placed level's constraints and taps to the limits
 ci-early:
@@ -45,10 +41,11 @@ ci-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) check-scan-selftest check-scan-pending pin-order-selftest
 
-# Simulate the latest netlists. The scan shift needs the top's stitched
-# netlist, which only its final stage writes.
+# Simulate the latest netlists. A scan shift miss passes only while
+# signoff/pending lists it.
 ci-netlist:
 	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist
+	$(MAKE) sim-scan-netlist || { grep -q '^scan_shift_sim ' signoff/pending && echo "ci: the scan shift simulation is pending"; }
 
 # Prove the latest netlist of the flow equal to the RTL. The top's proof has
 # no verdict yet, which passes only while signoff/pending lists it.
