@@ -89,9 +89,9 @@ proc pending_rows {} {
   set file [open signoff/pending]
   foreach line [split [read $file] \n] {
     set key [lindex [split [string trim $line]] 0]
-    set parts [split $key :]
-    if {[lindex $parts 1] == "flow" && [string match [lindex $parts 0] $::design]} {
-      lappend rows [join [lrange $parts 2 end] :]
+    set parts [split $key /]
+    if {[lindex $parts 0] == "flow" && [string match [lindex $parts 1] $::design]} {
+      lappend rows [join [lrange $parts 2 end] /]
     }
   }
   close $file
@@ -99,14 +99,15 @@ proc pending_rows {} {
 }
 
 # Fail the stage on a flow check's items, unless signoff/pending lists them as
-# NAME:flow:CHECK or NAME:flow:CHECK:ITEM (ITEM may hold *)
+# flow/NAME/CHECK or flow/NAME/CHECK/ITEM (ITEM may hold *). The key has no
+# colon, because the sign-off reads NAME:CHECK rows as its own checks.
 proc flow_check {check items} {
   set rows [pending_rows]
   set open {}
   foreach item $items {
     set listed 0
     foreach row $rows {
-      if {$row == $check || [string match $row $check:$item]} {
+      if {$row == $check || [string match $row $check/$item]} {
         set listed 1
       }
     }
