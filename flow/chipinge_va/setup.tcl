@@ -51,6 +51,7 @@ set scan_excluded {u_tap.* u_scan_enable.*}
 # Outputs get a slew limit of the flow's own, so that repair buffers the
 # long wires to the pins
 set port_max_transition 0.5
+set flow_constraints [file dirname [info script]]/budgets.sdc
 set min_route_layer Metal2
 set max_route_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
@@ -69,7 +70,7 @@ set stripe_width 4.0
 set stripe_pitch 50.4
 set strap_width 1.8
 set strap_pitch 30.24
-set band_strap_width 3.0
+set band_strap_width 1.8
 set sram_stripe_pitch 15.12
 set rail_pair_offset 15.0
 

@@ -76,6 +76,9 @@ proc apply_constraints {sdc} {
   if {[info exists ::port_max_transition]} {
     set_max_transition $::port_max_transition [all_outputs]
   }
+  if {[info exists ::flow_constraints]} {
+    read_sdc $::flow_constraints
+  }
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use_cells
 }

@@ -41,7 +41,7 @@ proc drc_items {report} {
   foreach line [split [read $file] \n] {
     if {[regexp {violation type:\s*(.+)$} $line -> rule]} {
       set rule [string trim $rule]
-    } elseif {[regexp {layer\s*:\s*(\S+)} $line -> layer] && $rule != ""} {
+    } elseif {[regexp {on Layer (\S+)} $line -> layer] && $rule != ""} {
       lappend items $rule/$layer
       set rule ""
     }

@@ -26,14 +26,14 @@ switch $fault {
   placement {
     set first [$block findInst {u_window.g_memory\[0\].u_sram.u_macro}]
     set second [$block findInst {u_window.g_memory\[1\].u_sram.u_macro}]
+    $second setPlacementStatus PLACED
     $second setLocation {*}[$first getLocation]
     check_layout $prefix
   }
   grid {
-    set net [$block findNet VDD]
-    foreach swire [$net getSWires] {
+    foreach swire [[$block findNet VDD] getSWires] {
       foreach box [$swire getWires] {
-        if {[$box getTechLayer] == [[[ord::get_db] getTech] findLayer Metal1]} {
+        if {[$box isVia]} {
           odb::dbSBox_destroy $box
         }
       }
