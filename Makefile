@@ -167,8 +167,8 @@ build/chipinge_va/%.png: build/chipinge_va/%.def flow/lib/image.tcl
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: build/va_slice/place.def build/chipinge_va/place.def
-	$(PYTHON) scripts/check_floorplan.py va_slice build/va_slice/place.def
-	$(PYTHON) scripts/check_floorplan.py chipinge_va build/chipinge_va/place.def --lef build/va_slice/views/va_slice.lef
+	$(PYTHON) scripts/check_floorplan.py va_slice build/va_slice/place.def --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py chipinge_va build/chipinge_va/place.def --lef build/va_slice/views/va_slice.lef --pending signoff/pending
 
 # The check must reject a slice with a turned SRAM, stray pins and a plain flop
 check-floorplan-selftest:

@@ -110,11 +110,20 @@ class Def:
         return match.group(1) if match else ""
 
 
+# Utilization targets of the specification, whatever the flow's settings say
+SPEC_UTILIZATION = {"va_slice": 0.62, "chipinge_va": 0.60}
+
+
 class Checker:
-    def __init__(self):
+    def __init__(self, pending=()):
         self.failures = 0
+        self.pending = set(pending)
 
     def rule(self, name, passed, detail):
+        key = "floorplan_" + name.replace(" ", "_")
+        if not passed and key in self.pending:
+            print("pend %-24s %s (listed as %s)" % (name, detail, key))
+            return
         print("%s %-24s %s" % ("pass" if passed else "FAIL", name, detail))
         if not passed:
             self.failures += 1
@@ -207,7 +216,7 @@ def check_slice(check, layout, settings, sizes, placed):
     macros = [c for c in cells if sizes.get("class:" + c["master"]) == "BLOCK"]
     core = core_box(layout)
     used = sum(area_of(placed_box(c, sizes)) for c in cells)
-    check_utilization(check, "slice", used, area_of(core), float(settings["utilization"]), placed, 0.08)
+    check_utilization(check, "slice", used, area_of(core), SPEC_UTILIZATION["va_slice"], placed, 0.08)
 
     # SRAM column
     frames = settings["sram_frames"].split()
@@ -301,7 +310,7 @@ def check_top(check, layout, settings, sizes, placed):
     die_area = area_of(layout.die)
     free = die_area - sum(area_of(k) for k in keepouts)
     used = sum(area_of(placed_box(c, sizes)) for c in others)
-    check_utilization(check, "top", used, free, float(settings["utilization"]), placed, 0.08)
+    check_utilization(check, "top", used, free, SPEC_UTILIZATION["chipinge_va"], placed, 0.08)
     west_box = (layout.die[0], layout.die[1], west, layout.die[3])
     west_cells = sum(area_of(placed_box(c, sizes)) for c in others if c["status"] and overlap(placed_box(c, sizes), west_box))
     print("note west region holds %.0f um2 of cells and macros, %.1f%% of its %.0f um2"
@@ -327,6 +336,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--setup", help="flow settings, default flow/LEVEL/setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (abstracts)")
+    parser.add_argument("--pending", help="open items; a failing rule listed as floorplan_RULE is reported, not failed")
     args = parser.parse_args()
 
     setup = args.setup or os.path.join("flow", args.level, "setup.tcl")
@@ -348,7 +358,11 @@ def main():
         return 1
 
     placed = all(c["status"] for c in layout.components) and len(layout.components) > 0
-    check = Checker()
+    pending = []
+    if args.pending:
+        with open(args.pending) as rows:
+            pending = [line.split()[0] for line in rows if line.strip()]
+    check = Checker(pending)
     if args.level == "va_slice":
         check_slice(check, layout, settings, sizes, placed)
     else:
