@@ -41,11 +41,9 @@ ci-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) check-scan-selftest check-scan-pending pin-order-selftest
 
-# Simulate the latest netlists. A scan shift miss passes only while
-# signoff/pending lists it.
+# Simulate the latest netlists
 ci-netlist:
-	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist
-	$(MAKE) sim-scan-netlist || { grep -q '^scan_shift_sim ' signoff/pending && echo "ci: the scan shift simulation is pending"; }
+	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist sim-scan-netlist
 
 # Prove the latest netlist of the flow equal to the RTL. The top's proof has
 # no verdict yet, which passes only while signoff/pending lists it.
