@@ -6,6 +6,10 @@ set clk_period 8.0
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold the registered scan enable as well, because the timer does not carry
+# the pin's constant through the register to the scan enable pins it drives
+set_case_analysis 0 [get_pins u_scan_enable*/Q]
+
 # Scan ports carry no data at 8 ns, so they keep only a nominal budget.
 set scan_budget 1.0
 
