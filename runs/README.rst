@@ -31,3 +31,8 @@ Run                Level                         Stage         WNS      TNS     
 .. _checks-clock: checks-clock.rst
 .. _route-first: route-first.rst
 .. _route-closed: route-closed.rst
+
+Other records: `early-signoff`_ (the early sign-off of both placed levels) and `netlist-final`_ (netlist simulations on the routed levels).
+
+.. _early-signoff: early-signoff.rst
+.. _netlist-final: netlist-final.rst
