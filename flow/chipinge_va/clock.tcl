@@ -10,7 +10,7 @@ set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 
 # Build the tree. Clusters of six leave room on each SRAM's leaf for its two
 # clock pins under the fanout limit of eight.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew
 
 hang_sram_clocks $srams $sram_clock_pins
 set_propagated_clock [all_clocks]

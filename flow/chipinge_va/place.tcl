@@ -18,7 +18,8 @@ global_placement -timing_driven -routability_driven -virtual_cts -density $place
 estimate_parasitics -placement
 report_stage_timing global_place
 
-# Repair limits, legalize, then repair setup
+# Buffer the ports, repair limits, legalize, then repair setup
+buffer_all_ports $case_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement

@@ -61,6 +61,8 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 
 # Placement
 set place_density 0.70
+set port_buffer_cell sg13g2_buf_4
+set case_ports {scan_en scan_mode}
 set slice_reset_pins {u_slice*/rst_n}
 set reset_trunk_cell sg13g2_buf_8
 
@@ -77,9 +79,11 @@ set rail_pair_offset 15.0
 # Clock tree
 set cts_cluster_size 6
 set cts_max_skew 0.15
+# Sink slew at the slow corner, which keeps sign-off's 150 ps at the typical one
+set cts_sink_slew 0.2
 set hold_margin 0.1
 set setup_margin 0.2
 set routed_setup_margin 0.2
 set routed_hold_margin 0.05
-set routed_late_derate 1.08
+set repair_late_derate 1.08
 set sram_clock_pins {A_CLK A_BIST_CLK}

@@ -16,10 +16,10 @@ report_stage_timing route_first
 # Repair on extracted wires, with late data derated further, because
 # sign-off reads the slow corner with 12% more wire capacitance than the
 # rules give: the paths that it decides lost about 3% to it
-set_timing_derate -late -data -cell_delay $routed_late_derate
-set_timing_derate -late -data -net_delay $routed_late_derate
+set_timing_derate -late -data -cell_delay $repair_late_derate
+set_timing_derate -late -data -net_delay $repair_late_derate
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
+  -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
 
 # Fill the rows with plain fillers only: the decap cells break Metal1
 # spacing (M1.b) next to some cells

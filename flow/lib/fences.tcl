@@ -34,11 +34,18 @@ proc join_fences {} {
         }
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         set loads {}
+        set xs {}
+        set ys {}
+        set clock 0
         foreach iterm [$inst getITerms] {
           if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+            set clock [expr {[[$iterm getNet] getSigType] == "CLOCK" || [string match clknet* [[$iterm getNet] getName]]}]
             foreach load [[$iterm getNet] getITerms] {
               if {[$load isInputSignal]} {
                 lappend loads [[$load getInst] getRegion]
+                lassign [$load getAvgXY] found x y
+                lappend xs $x
+                lappend ys $y
               }
             }
           }
@@ -46,6 +53,13 @@ proc join_fences {} {
         set loads [lsort -unique $loads]
         if {[llength $loads] == 1 && [lindex $loads 0] != "NULL"} {
           set target [lindex $loads 0]
+          # Stand a clock leaf among its registers: the legalizer would keep
+          # it at the fence's nearest edge, which can be the far end of a
+          # channel. Data buffers stay where repair put them on their wires.
+          if {$clock} {
+            $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+              [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+          }
         }
       }
       if {$target != "NULL"} {

@@ -126,6 +126,17 @@ proc flow_check {check items} {
   puts "check $check: passed ([llength $items] pending)"
 }
 
+# Put a buffer on every port. buffer_ports leaves out the inputs under case
+# analysis, which get one by insert_buffer.
+proc buffer_all_ports {case_ports} {
+  buffer_ports -buffer_cell $::port_buffer_cell
+  foreach name $case_ports {
+    set net [[[ord::get_db_block] findBTerm $name] getNet]
+    insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name ${name}_port -net_name ${name}_buffered
+  }
+}
+
 # Load a saved stage into a fresh session
 proc load_stage {stage} {
   read_libraries $::corner_names

@@ -12,10 +12,14 @@ set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 # Build the tree. Clusters of six leave room on each SRAM's leaf for its two
 # clock pins under the fanout limit of eight. The smallest buffers are left
 # out: in the channels they gave 0.4 ns edges and 1 ns of skew.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -buf_list $cts_buffers
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew -buf_list $cts_buffers
 
 hang_sram_clocks $srams $sram_clock_pins
 set_propagated_clock [all_clocks]
+
+# Pull the leaves into the fences, among their registers
+join_fences
+detailed_placement
 
 # Read the constraints again behind the tree, so that port delays count from
 # the registers' mean clock arrival

@@ -12,7 +12,8 @@ estimate_parasitics -placement
 report_stage_timing global_place
 set captures [move_sram_captures]
 
-# Repair limits, legalize, then repair setup
+# Buffer the ports, repair limits, legalize, then repair setup
+buffer_all_ports $case_ports
 repair_design
 join_fences
 detailed_placement

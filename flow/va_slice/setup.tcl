@@ -73,14 +73,18 @@ set rail_pair_offset 15.0
 
 # Placement
 set place_density 0.70
+set port_buffer_cell sg13g2_buf_4
+set case_ports {scan_en scan_mode}
 
 # Clock tree
 set cts_cluster_size 6
 set cts_max_skew 0.15
+# Sink slew at the slow corner, which keeps sign-off's 150 ps at the typical one
+set cts_sink_slew 0.2
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hold_margin 0.1
 set setup_margin 0.2
 set routed_setup_margin 0.2
 set routed_hold_margin 0.05
-set routed_late_derate 1.08
+set repair_late_derate 1.08
 set sram_clock_pins {A_CLK A_BIST_CLK}
