@@ -5,12 +5,14 @@ source [file dirname [info script]]/../lib/clock.tcl
 
 load_stage scan
 set_routing_layers -signal $min_route_layer-$max_route_layer
+buffer_bare_ports
 
 set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 
 # Build the tree. Clusters of six leave room on each SRAM's leaf for its two
 # clock pins under the fanout limit of eight.
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew -max_sink_slew $cts_sink_slew \
+  -buf_list $cts_buffers
 
 hang_sram_clocks $srams $sram_clock_pins
 set_propagated_clock [all_clocks]
@@ -27,6 +29,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Delay scan_en into its register at the top, whose clock comes 1.5 ns
+# after the port: in the shift mode hold failed there by 0.18 ns, and the
+# func mode, which the flow times, holds scan_en constant
+set hold_cell [insert_buffer -buffer_cell $scan_en_delay_cell -load_pins [get_pins $scan_en_register_pin] \
+  -buffer_name scan_en_hold -net_name scan_en_hold]
+set_dont_touch $hold_cell
 detailed_placement
 check_placement
 

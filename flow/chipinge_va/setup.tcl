@@ -81,6 +81,9 @@ set cts_cluster_size 6
 set cts_max_skew 0.15
 # Sink slew at the slow corner, which keeps sign-off's 150 ps at the typical one
 set cts_sink_slew 0.2
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set scan_en_register_pin {u_scan_enable.scan_en_out*/D}
+set scan_en_delay_cell sg13g2_dlygate4sd3_1
 set hold_margin 0.1
 set setup_margin 0.2
 set routed_setup_margin 0.2

@@ -137,6 +137,27 @@ proc buffer_all_ports {case_ports} {
   }
 }
 
+# Buffer the ports that the scan stitching joined straight to cells: a
+# port that meets more than one load, or another cell than a buffer
+proc buffer_bare_ports {} {
+  set count 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
+    if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
+      continue
+    }
+    regsub -all {\W} [$bterm getName] _ name
+    insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
+      -buffer_name ${name}_port -net_name ${name}_buffered
+    incr count
+  }
+  puts "ports: $count more buffered after stitching"
+}
+
 # Load a saved stage into a fresh session
 proc load_stage {stage} {
   read_libraries $::corner_names

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../lib/fences.tcl
 
 load_stage scan
 set_routing_layers -signal $min_route_layer-$max_route_layer
+buffer_bare_ports
 
 set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 
