@@ -4,3 +4,4 @@
 # and repair left the top's scan_en register 6 ns from the slices. The slice
 # takes scan_en up to 4.8 ns after its clock.
 set_max_delay 4.8 -to [get_pins u_slice*/scan_en]
+

@@ -138,12 +138,20 @@ proc buffer_all_ports {case_ports} {
 }
 
 # Buffer the ports that the scan stitching joined straight to cells: a
-# port that meets more than one load, or another cell than a buffer
+# port that meets more than one load, or another cell than a buffer. Clock
+# ports are left to the tree.
 proc buffer_bare_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
   set count 0
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] == 0} {
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] == 0
+        || [$bterm getName] in $clock_ports} {
       continue
     }
     set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
