@@ -21,8 +21,8 @@ Run                Level                         Stage         WNS      TNS     
 `checks-clock`_    flat, both levels             clock tree    -1.83    -2913   -0.09   --        --     2,186,555
 `route-first`_     ``va_slice``                  final         -0.02    -0.05   +0.12   0         0      --
 `route-first`_     ``chipinge_va``               global route  --       --      --      78,317    --     --
-`route-closed`_    ``va_slice``                  final         +0.10    0.00    +0.08   0         0      490,123
-`route-closed`_    ``chipinge_va``               final         +0.59    0.00    +0.10   0         0      264,232
+`route-closed`_    ``va_slice``                  final         +0.09    0.00    +0.09   0         0      493,215
+`route-closed`_    ``chipinge_va``               final         +0.54    0.00    +0.10   0         0      268,992
 =================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst

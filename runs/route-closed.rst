@@ -1,9 +1,12 @@
 Routed levels closed
 ====================
 
-Both levels were taken from the floorplan to their final stage, GDS and views
-by ``make gds views routed-images`` with four threads, from the netlists of
-synthesis, with the scan stitching stage between placement and the clock tree. Slack is from the final stage, on extracted parasitics with the
+Both levels were taken from the floorplan to their final stage by
+``make final-va_slice`` and then ``make final-chipinge_va`` with eight
+threads, and to GDS, views and pictures by ``make gds views routed-images``,
+with the scan stitching stage between placement and the clock tree. The
+figures are those of the fourth pass (commit fd69b78); the sections below
+tell how each pass came about. Slack is from the final stage, on extracted parasitics with the
 capacitance scaled to 1.12 at the slow corner and 0.88 at the fast one, in the
 func mode. Router violations are ``drt::check_drc`` markers after repair and
 fill.
@@ -15,8 +18,8 @@ Results
 Level              Setup     TNS     Hold      Setup     Overflow  Router     Wire      Run
                    slow      slow    fast      fast                markers    length    time
 =================  ========  ======  ========  ========  ========  =========  ========  =======
-``va_slice``       +0.097    0.00    +0.076    +0.958    0         0          2,094 mm  7 min
-``chipinge_va``    +0.590    0.00    +0.095    +1.768    0         0          790 mm    1 min
+``va_slice``       +0.091    0.00    +0.093    +0.969    0         0          2,045 mm  8 min
+``chipinge_va``    +0.536    0.00    +0.104    +1.884    0         0          790 mm    1 min
 =================  ========  ======  ========  ========  ========  =========  ========  =======
 
 Run times are wall time from the floorplan to the final stage. Each level took
@@ -25,10 +28,10 @@ every check of the final stage (constraints, placement, grid, unrouted nets,
 router markers, antennas, unconstrained endpoints, slack), but for the top's
 ``s_axis_tlast``, which the block does not read and which is listed as pending.
 
-Flat timing across the levels (``make check-flat-timing CHECK_STAGE=final``)
-puts the registers of both levels within 0.306 ns of each other at the slow
-corner and 0.099 ns at the fast one, against the limit of 0.8 ns. The top's
-registers arrive at 1.55 to 1.67 ns, the slices' at 1.43 to 1.68 ns.
+Flat timing across the levels (``make check-flat-timing CHECK_STAGE=final``,
+third pass) puts the registers of both levels within 0.473 ns of each other at
+the slow corner and 0.181 ns at the fast one, against the limit of 0.8 ns. The
+first pass gave 0.306 and 0.099 ns.
 
 Slice
 -----
@@ -93,13 +96,54 @@ its clock, because the slice views, written with ``scan_en`` held low, carry no
 check on that pin. The flow now gives the slices' ``scan_en`` pins the slice's
 budget of 4.8 ns as its own constraint, and they are reached by 4.1 ns.
 
+Sign-off
+--------
+
+After the first pass, ``signoff run --only timing`` on the slice found 206
+ports that met logic with no buffer, and 41 clock pins over 150 ps at the
+typical corner: the clock leaves of the channels stood at the channel's mouth,
+up to 650 um from their registers. The later passes mended both:
+
+* Every port gets a buffer at placement, the inputs under case analysis by
+  ``insert_buffer``, and after scan stitching the ports that the chains now
+  reach directly get one too (68 in the slice, 19 at the top). Clock ports are
+  left to their trees: in the third pass they took a buffer ahead of the tree.
+* A clock leaf that joins a fence is moved among its registers before it is
+  legalized. Moving data buffers there too undid the buffering of long wires
+  into the channels and cost 0.5 ns, so only clock leaves move.
+* The trees aim at 0.2 ns sink slew at the slow corner. As a slew limit on
+  all clock pins it cost the routed repair its rounds on pins that it cannot
+  change, so it is given to the tree builder alone.
+* Shift-mode hold at the top's ``scan_en`` register (-0.18 ns) is mended by a
+  delay cell ahead of it, fixed in place.
+
+With the fourth pass, sign-off passes placement, macros, grid, routing,
+antenna, parasitics, corners, slack, clocks, electrical, constrained,
+exceptions and sdc on the slice (setup +0.154 ns, hold +0.100 ns), and all of
+these but slack on the top. The top's slack misses are all in the shift and
+capture modes, which the flow does not time:
+
+=============================  ============  ===============================================
+Item                           Worst (ns)    Path
+=============================  ============  ===============================================
+setup, shift, slow             -0.359        ``scan_in[10]`` to ``u_slice0/scan_in_o[10]``,
+                                             6 endpoints
+recovery, capture, slow        -0.605        ``rst_n`` through the reset bypass to
+                                             ``u_output_merger``, 25 endpoints
+output setup, capture, slow    -0.235        ``rst_n`` to ``s_axis_tready``
+=============================  ============  ===============================================
+
+Putting each ``scan_in`` pin level with its partner on ``u_slice0`` did not
+shorten the shift path: the slice's pin carries 0.44 pF of its own wire. An
+earlier view of the slice also set a minimum period of 8.038 ns on its clock
+pin, the slice's own worst period plus the clock uncertainty again; with the
+fourth pass's slice it is under 8 ns.
+
 Open
 ----
 
-* Flat func timing still misses by 1.49 ns at the slow corner: ``scan_en``
-  from the top's register into the SCE pins of the slices' falling-edge
-  registers, through the slice's own ``scan_en`` tree (2.2 ns of small buffers).
-  In func mode that register holds 0, so the path is false there, but no
-  constraint says so.
-* Flat shift timing misses setup by 0.363 ns and hold by 0.193 ns.
+* The top's slack misses in the shift and capture modes above. The flow
+  repairs and checks the func mode only.
+* Flat timing misses setup by 0.015 ns in the capture mode and 0.172 ns in
+  the shift mode at the slow corner (third pass).
 * The top's utilization figure is 47% against the plan's 60%.

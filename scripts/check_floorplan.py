@@ -319,7 +319,7 @@ def check_top(check, layout, settings, sizes, placed):
     check.rule("strip aspect", 4.8 <= aspect <= 5.2, "%.2f : 1" % aspect)
 
     sides = {"north": settings["north_ports"].split() + [settings["clock_port"]], "south": settings["south_ports"].split(),
-             "west": settings["west_ports"].split()}
+             "west": settings["west_ports"].split() + [port + "*" for port in settings.get("chain_ports", "").split()]}
     check_pin_sides(check, layout, sides)
     clk = [p for p in layout.pins if p["name"] == "clk"]
     centre = (layout.die[0] + layout.die[2]) / 2
