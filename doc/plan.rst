@@ -311,6 +311,15 @@ flip-flop beside its ``scan_out`` pin. A lockup latch there would launch at
 the falling edge, 10 ns into the 20 ns shift cycle, and with insertion delay
 it would miss the 11.76 ns (20 - 8.0 - 0.24) that the output budget allows.
 
+Each chain starts at the top on one of the matcher's falling-edge SRAM input
+registers, which takes ``scan_in[i]`` and drives ``u_slice0``'s
+``scan_in_o[i]``. The slices' outbound segments start with falling-edge
+flip-flops, and straight from the pin the 8 ns input budget left those only
+half of the shift cycle less the clock insertion delay, which missed by
+0.36 ns at the slow corner (run route-closed). The head register has a
+full period to the slice, and being a falling-edge flip-flop it leaves the
+slice's first stage a bit of its own.
+
 ``scan_en`` is registered once at the top (``va_scan_enable``), and that
 register drives the scan enable pin of every scan flip-flop and clock gate at
 both levels, so the chains shift from the cycle after ``scan_en`` rises.

@@ -16,6 +16,9 @@ Chain structure
 Each of the 16 chains runs from ``scan_in[i]`` through segment ``i`` of every
 slice and ends in tail segment ``i`` of the top:
 
+#. The top's head register, the falling-edge flip-flop nearest ``scan_in[i]``
+   (one of the matcher's SRAM input registers), from ``scan_in[i]`` to
+   ``u_slice0``'s ``scan_in_o[i]``.
 #. ``u_slice0`` to ``u_slice3`` outbound, from ``scan_in_o[i]`` to
    ``scan_out_o[i]``, west to east.
 #. The loopback in the east margin, from ``u_slice3``'s ``scan_out_o[i]`` to
@@ -29,6 +32,7 @@ Segment                    Per level   Ends in
 =========================  ==========  ================================================
 slice outbound ``o0-o15``  16          ``sg13g2_dllrq_1`` latch beside ``scan_out_o``
 slice return ``r0-r15``    16          ``sg13g2_dllrq_1`` latch beside ``scan_out_r``
+top head ``h0-h15``        16          the head register itself (one flip-flop)
 top tail ``t0-t15``        16          rising-edge flip-flop nearest ``scan_out``
 =========================  ==========  ================================================
 

@@ -7,6 +7,21 @@ load_stage scan
 set_routing_layers -signal $min_route_layer-$max_route_layer
 buffer_bare_ports
 
+# Keep the port buffers of the scan inputs. The func mode times scan_in to
+# the head registers' scan pins at half a period, and setup repair took out
+# the buffers to gain on a path that only the shift mode uses.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match scan_in* [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 set srams [detach_sram_clocks $sram_master $sram_clock_pins]
 
 # Build the tree. Clusters of six leave room on each SRAM's leaf for its two

@@ -104,8 +104,37 @@ if {[llength $excluded] > 0} {
   }
 }
 
+# Start each top chain on the falling-edge flop nearest its scan_in pin,
+# ahead of the slices' falling-edge first stages. A pin with the shift
+# budget has only half a period to reach them across the west region, and
+# a rising-edge flop there would leave the slice's first stage without a
+# bit of its own.
+set taken {}
+set heads {}
+if {$level != "va_slice"} {
+  for {set i 0} {$i < $chain_count} {incr i} {
+    set pin_point [box_center [$block findBTerm scan_in\[$i\]]]
+    set best {}
+    set best_distance 1e30
+    foreach item $falling {
+      set inst [lindex $item 0]
+      if {[dict exists $taken $inst] || [regexp $sync_first_stage [$inst getName]]} {
+        continue
+      }
+      set d [distance [lindex $item 1] $pin_point]
+      if {$d < $best_distance} {
+        set best $item
+        set best_distance $d
+      }
+    }
+    dict set taken [lindex $best 0] 1
+    lappend heads [list $i $best]
+    puts [format "scan head %d: %s, %.1f um from scan_in\[%d\]" $i [[lindex $best 0] getName] $best_distance $i]
+  }
+}
+
 # Size the segments
-set sizes [split_count $flop_count [llength $segments]]
+set sizes [split_count [expr {$flop_count - [llength $heads]}] [llength $segments]]
 set indexed {}
 foreach segment $segments size $sizes {
   dict set segment size $size
@@ -123,7 +152,6 @@ set bands [lsort -command {apply {{a b} {
 
 # End each segment without a lockup latch on the rising flop nearest its
 # port, never on a synchronizer's first stage
-set taken {}
 set ends {}
 foreach segment $segments {
   if {[dict get $segment lockup]} {
@@ -172,7 +200,13 @@ proc by_deal {a b} {
   set kb [deal_key $b]
   expr {$ka < $kb ? -1 : ($ka > $kb ? 1 : 0)}
 }
-set falling [lsort -command by_deal $falling]
+set sorted {}
+foreach item [lsort -command by_deal $falling] {
+  if {![dict exists $taken [lindex $item 0]]} {
+    lappend sorted $item
+  }
+}
+set falling $sorted
 set remaining {}
 foreach item [lsort -command by_deal $rising] {
   if {![dict exists $taken [lindex $item 0]]} {
@@ -287,6 +321,19 @@ foreach segment $segments {
   }
   puts $report [format "%s %d %d %.1f %s %s" $name [llength $order] [llength $group] $length \
     [[lindex $order 0 0] getName] [[lindex $last_item 0] getName]]
+}
+# Put each head flop between its scan_in pin and u_slice0
+foreach head $heads {
+  lassign $head i item
+  set inst [lindex $item 0]
+  set slice_pin [[$block findInst u_slice0] findITerm scan_in_o\[$i\]]
+  set in_net [$slice_pin getNet]
+  connect_pin [$inst findITerm SCD] $in_net
+  $slice_pin disconnect
+  connect_pin $slice_pin [hop_net [q_net $inst] [lindex $item 1] [box_center $slice_pin]]
+  lappend scan_nets $in_net [$slice_pin getNet]
+  puts $report [format "h%d 1 0 %.1f %s %s" $i [distance [lindex $item 1] [box_center $slice_pin]] \
+    [$inst getName] [$inst getName]]
 }
 close $report
 puts [format "scan stitch: %d segments, %d flops, %d lockup latches, %d hop buffers, %.1f mm of scan path" \
