@@ -5,3 +5,8 @@
 # takes scan_en up to 4.8 ns after its clock.
 set_max_delay 4.8 -to [get_pins u_slice*/scan_en]
 
+
+# Time the scan-mode reset bypass as well, so that repair builds the reset
+# trees for the capture mode, where rst_n reaches the registers from the pin
+# within a clock period
+unset_case_analysis [get_ports scan_mode]
