@@ -29,7 +29,7 @@ define pnr_stage
 endef
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
-        views-va_slice views gds images routed-images check-flow-selftest check-floorplan check-floorplan-selftest
+        views-va_slice views-chipinge_va views gds images routed-images check-flow-selftest check-floorplan check-floorplan-selftest
 
 # Stages
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
@@ -70,16 +70,34 @@ SLICE_VIEW_STAGE ?= final
 
 views-va_slice: $(SLICE_VIEWS)
 
-build/va_slice/views/va_slice.lef: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl
+build/va_slice/views/va_slice.lef: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl flow/lib/views.tcl
 	@mkdir -p build/va_slice/views build/va_slice/logs
 	CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_slow.log 2>&1
 
 build/va_slice/views/va_slice_slow.lib: build/va_slice/views/va_slice.lef
 	@test -f $@
 
-build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl
+build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl flow/lib/views.tcl
 	@mkdir -p build/va_slice/views build/va_slice/logs
 	CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
+
+# Top abstract and timing views for the chip, one session a corner, from
+# the final top
+TOP_VIEWS := build/chipinge_va/views/chipinge_va.lef \
+             $(foreach corner,slow typ fast,build/chipinge_va/views/chipinge_va_$(corner).lib)
+
+views-chipinge_va: $(TOP_VIEWS)
+
+build/chipinge_va/views/chipinge_va.lef: build/chipinge_va/final.odb flow/chipinge_va/views.tcl flow/lib/views.tcl
+	@mkdir -p build/chipinge_va/views build/chipinge_va/logs
+	CORNER=slow VIEW_STAGE=final THREADS=$(PNR_THREADS) $(PNR) flow/chipinge_va/views.tcl >build/chipinge_va/logs/views_slow.log 2>&1
+
+build/chipinge_va/views/chipinge_va_slow.lib: build/chipinge_va/views/chipinge_va.lef
+	@test -f $@
+
+build/chipinge_va/views/chipinge_va_%.lib: build/chipinge_va/final.odb flow/chipinge_va/views.tcl flow/lib/views.tcl
+	@mkdir -p build/chipinge_va/views build/chipinge_va/logs
+	CORNER=$* VIEW_STAGE=final THREADS=$(PNR_THREADS) $(PNR) flow/chipinge_va/views.tcl >build/chipinge_va/logs/views_$*.log 2>&1
 
 # The flow's checks must stop the final slice with each planted fault
 FLOW_FAULTS := sdc unconstrained placement grid unrouted drc slack
@@ -125,7 +143,8 @@ build/%/final.gds: build/%/final.def scripts/gds_merge.py
 # constraints, and the slice's abstract and timing views
 VIEW_CORNERS := slow typ fast
 
-views: $(foreach level,$(LEVELS),build/views/$(level)/$(level).gds) $(foreach corner,$(VIEW_CORNERS),build/views/va_slice/va_slice_$(corner).lib)
+views: $(foreach level,$(LEVELS),build/views/$(level)/$(level).gds build/views/$(level)/$(level).lef \
+         $(foreach corner,$(VIEW_CORNERS),build/views/$(level)/$(level)_$(corner).lib))
 
 define level_views
 build/views/$(1)/$(1).gds: build/$(1)/final.gds build/$(1)/final.def
@@ -142,7 +161,15 @@ build/views/va_slice/va_slice.lef: build/va_slice/views/va_slice.lef
 	@mkdir -p $(@D)
 	cp $< $@
 
-build/views/va_slice/va_slice_%.lib: build/va_slice/views/va_slice_%.lib build/views/va_slice/va_slice.lef
+build/views/chipinge_va/chipinge_va.lef: build/chipinge_va/views/chipinge_va.lef
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/views/va_slice/va_slice_%.lib: build/va_slice/views/va_slice_%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/views/chipinge_va/chipinge_va_%.lib: build/chipinge_va/views/chipinge_va_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -1,0 +1,4 @@
+# chipinge_va abstract and timing views
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../lib/views.tcl
