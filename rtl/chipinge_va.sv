@@ -566,8 +566,15 @@ module chipinge_va
   // Registration loop: the new frame B correction must be in use in every
   // slice within 12 cycles of the cycle that holds the last best shift. The
   // check lives in assertions alone, so synthesis keeps no logic for it.
+  // It looks only at shifts made with the core out of reset for the whole
+  // window, because registers that start at random hold stray values up to
+  // the first clock edge of the reset.
   property loop_within_budget(logic loaded);
     @(posedge clk) disable iff (!core_rst_n)
+      $past(core_rst_n && $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4) &&
+        $past(core_rst_n, 5), 7) &&
+      $past(core_rst_n, 1) && $past(core_rst_n, 2) && $past(core_rst_n, 3) && $past(core_rst_n, 4) && $past(core_rst_n, 5) &&
+      $past(core_rst_n, 6) &&
       $past($past(shift_valid && shift_final, 6), 6) |->
         loaded || $past(loaded, 1) || $past(loaded, 2) || $past(loaded, 3) || $past(loaded, 4) || $past(loaded, 5) ||
         $past(loaded || $past(loaded, 1) || $past(loaded, 2) || $past(loaded, 3) || $past(loaded, 4) || $past(loaded, 5), 6);
