@@ -290,6 +290,96 @@ def reset_after():
     return stream
 
 
+# last passes of a sweep, closed by end_pass with nothing after it
+def sweep_end(seed, last_steps, shift):
+    stream = Stream()
+    stream.packet(write(vm.REG_CONTROL, RESTART))
+    frame_a, frame_b = breast_pass(seed, 17, depth_shift(1.0, 0.3))
+    stream.run_pass(frame_a, frame_b)
+    frame_a, frame_b = breast_pass(seed + 1, last_steps, depth_shift(shift, -0.4))
+    stream.run_pass(frame_a, frame_b)
+    stream.packet(write(vm.REG_CONTROL, END_PASS))
+    return stream
+
+
+def last_pass():
+    return sweep_end(61, 30, -1.0)
+
+
+def last_five():
+    return sweep_end(63, 5, 1.0)
+
+
+def last_seven():
+    return sweep_end(65, 7, -1.5)
+
+
+def last_three():
+    return sweep_end(67, 3, 1.0)
+
+
+# double-buffered writes around the pass boundary
+WRITE_SETS = [
+    (0x7F21, 0x3070_B0E8, 0xE0A0_6030),
+    (0x10C0, 0xFF00_80FF, 0x00FF_8000),
+    (0xA040, 0x0820_40F0, 0xF820_4008),
+    (0x3399, 0xC0C0_1010, 0x3030_E0E0),
+    (0xE805, 0x5511_99DD, 0xAA66_2200),
+    (0x00FF, 0x80FF_4020, 0x7F00_C0E0),
+    (0x6A6A, 0x1FE0_1FE0, 0xE01F_E01F),
+    (0x4CB3, 0x9090_9090, 0x6060_6060),
+]
+
+
+def write_set(index):
+    geometry, weights_a, weights_b = WRITE_SETS[index]
+    return (write(vm.REG_GEOMETRY, geometry), write(vm.REG_WEIGHTS_A, weights_a),
+            write(vm.REG_WEIGHTS_B, weights_b))
+
+
+def pass_writes():
+    stream = Stream()
+    stream.packet(*write_set(0))
+    for index, point in enumerate((1, 5, 13, 14, 15, 16)):
+        frame_a, frame_b = breast_pass(71 + index, 17, depth_shift(0.5 * (index % 3) - 0.5, 0.2))
+
+        # the first pass also takes a set just after its first frame A line
+        if index == 0:
+            stream.line(frame_a[0], first=True)
+            stream.packet(*write_set(1))
+            stream.line(frame_b[0])
+            stream.packet(*write_set(2))
+            stream.run_pass(frame_a[1:], frame_b[1:], first=False)
+        else:
+            stream.run_pass(frame_a, frame_b, packets={point: [write_set(index + 2)]})
+
+    # last pass, with a set that must not reach it
+    frame_a, frame_b = breast_pass(79, 17, depth_shift(1.0, 0.0))
+    stream.run_pass(frame_a, frame_b)
+    stream.packet(write(vm.REG_CONTROL, END_PASS))
+    stream.packet(*write_set(0))
+    return stream
+
+
+# back-to-back passes at the shortest matched window
+def short_runs():
+    stream = Stream()
+    stream.packet(write(vm.REG_WINDOW, 0x3005), write(vm.REG_CONTROL, RESTART))
+    shifts = (1.0, -1.0, 2.0, 0.5, -2.0, 1.5)
+    for index, shift in enumerate(shifts):
+        frame_a, frame_b = breast_pass(81 + index, 5, depth_shift(shift, 0.4 * (index % 3 - 1), 48))
+        packets = {2 + index % 3: [write_set(index)]}
+        if index == len(shifts) - 1:
+            packets[3] = [(write(vm.REG_WINDOW, 0x3806), write(vm.REG_CORR_BASE, vm.pack_correction(-300, 120)),
+                           write(vm.REG_CONTROL, RESTART))]
+        stream.run_pass(frame_a, frame_b, packets=packets)
+    for index, shift in enumerate((-1.0, 0.0, 2.0, -1.5, 1.0)):
+        frame_a, frame_b = breast_pass(91 + index, 6, depth_shift(shift, -0.3))
+        stream.run_pass(frame_a, frame_b, packets={4: [write_set(7 - index)]})
+    stream.packet(write(vm.REG_CONTROL, END_PASS))
+    return stream
+
+
 # files
 def write_case(name, stream):
     model = vm.run(stream.beats)
@@ -332,6 +422,12 @@ def main():
         "sweeps": sweeps,
         "short_passes": short_passes,
         "reset_after": reset_after,
+        "last_pass": last_pass,
+        "last_five": last_five,
+        "last_seven": last_seven,
+        "last_three": last_three,
+        "pass_writes": pass_writes,
+        "short_runs": short_runs,
     }
     selected = sys.argv[1:] or list(cases)
     for name in selected:
