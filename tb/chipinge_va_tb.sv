@@ -12,6 +12,10 @@ module chipinge_va_tb;
   localparam int STATUS_STALL_CYCLES = 3000;
   localparam int ERRORS_SHOWN = 60;
 
+  // At most 16 steps wait in the window when a pass ends, and each leaves in
+  // about 550 cycles with the output always ready.
+  localparam int DRAIN_CYCLES = 16 * 600;
+
   // TAP states
   localparam logic [3:0] TLR = 4'd0;
   localparam logic [3:0] RTI = 4'd1;
@@ -971,6 +975,185 @@ module chipinge_va_tb;
     end
   endtask
 
+  // final register value of a case, from the generator's notes
+  task automatic case_fact(input string name, input string key, output logic [31:0] value);
+    int file;
+    string text;
+    string found;
+    logic [31:0] number;
+    bit seen;
+    seen = 1'b0;
+    value = '0;
+    file = $fopen({"tests/cases/", name, "/info.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read the notes of case %s", name));
+      return;
+    end
+    while (!seen && $fgets(text, file) > 0) begin
+      if ($sscanf(text, "%s 0x%h", found, number) == 2 && found == key) begin
+        value = number;
+        seen = 1'b1;
+      end
+    end
+    $fclose(file);
+    if (!seen) begin
+      fail($sformatf("case %s gives no %s", name, key));
+    end
+  endtask
+
+  // read the results of a drained case through the stream
+  task automatic read_back(input string name);
+    logic [7:0] addresses [5] = '{8'h08, 8'h09, 8'h0A, 8'h0B, 8'h0C};
+    string keys [5] = '{"status", "corr_a", "corr_b", "match", "pass_count"};
+    for (int i = 0; i < 5; i++) begin
+      logic [31:0] value;
+      logic [15:0] tag;
+      case_fact(name, keys[i], value);
+      tag = 16'hD000 + 16'(i);
+      stim[i] = {2'b01, i == 4, 8'h02, addresses[i], tag, 32'h0};
+      expect_rep[i] = {2'b01, 1'b1, 8'h02, addresses[i], tag, value};
+    end
+    stim_count = 5;
+    expect_out_count = 0;
+    expect_rep_count = 5;
+    start_traffic();
+    finish_traffic({name, ": results read after the drain"}, STATUS_STALL_CYCLES);
+  endtask
+
+  // play a case that ends with end_pass, then time its drain and read its results
+  task automatic play_drained(input string name, input bit timed);
+    longint drain;
+    load_case(name, 0);
+    core_reset(4, 1'b1, 1'b0);
+    finish_traffic(name);
+    drain = last_output_cycle - last_input_cycle;
+    $display("%s: last voxel beat %0d cycles after the last input beat", name, drain);
+    if (out_seen < expect_out_count) begin
+      fail($sformatf("%s: output stopped at step %0d of %0d after the end of the pass", name,
+                     out_seen / STEP_BEATS, expect_out_count / STEP_BEATS));
+    end else if (timed && drain > DRAIN_CYCLES) begin
+      fail($sformatf("%s: the pass took %0d cycles to drain after end_pass, limit %0d", name, drain, DRAIN_CYCLES));
+    end
+    read_back(name);
+  endtask
+
+  // A start bit left high through a core reset must not start a new run.
+  task automatic start_held_checks(input string label, input logic [21:0] control, input logic [21:0] expected);
+    logic [63:0] value;
+    stream_status_check({label, ": STATUS right after the reset"}, 16'hC301);
+    repeat (BIST_MIN_CYCLES + 200) @(negedge clk);
+    stream_status_check({label, ": STATUS one run length later"}, 16'hC302);
+    set_traffic(20, 0, 80, 0, 0);
+    load_case("reset_after", 0);
+    start_traffic();
+    finish_traffic({label, ": reset_after without a further reset"});
+    bist_expect({label, ", after traffic"}, expected);
+    tap_dr(22, {42'h0, control}, value);
+    if (value[21:0] !== control) begin
+      fail($sformatf("%s: MBIST_CTRL read %h, expected %h with start still high", label, value[21:0], control));
+    end
+  endtask
+
+  // start a run from MBIST_CTRL with the update on a chosen tck slot of four
+  task automatic bist_start_slot(input logic [21:0] control, input int slot);
+    bist_write_ctrl(control & ~22'h1);
+    do begin
+      @(negedge tck);
+    end while ($rtoi(($realtime - tck_phase_ns) / (2.0 * tck_half_ns)) % 4 != slot);
+    bist_write_ctrl(control | 22'h1);
+  endtask
+
+  // A failing run with rst_n falling 1 ns before (or after) a given rising tck
+  // edge, counted from the edge that writes the start bit.
+  task automatic done_reset_trial(input int slot, input int edge_index, input bit after, input int length,
+                                  output logic [21:0] status);
+    fork
+      bist_start_slot(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT), slot);
+      begin
+        @(tap_update);
+        @(tap_update);
+        repeat (edge_index) @(posedge tck);
+        if (after) begin
+          #1.0;
+        end else begin
+          #(2.0 * tck_half_ns - 1.0);
+        end
+        rst_n = 1'b0;
+        repeat (length) @(posedge clk);
+        #1.0;
+        rst_n = 1'b1;
+      end
+    join
+    repeat (40) @(negedge clk);
+    bist_read_status(status);
+  endtask
+
+  // core resets across the done crossing at three clk to tck phases
+  task automatic bist_done_resets();
+    logic [21:0] failure;
+    logic [21:0] status;
+    longint done_at;
+    longint not_done;
+    int low;
+    int high;
+    failure = bist_failure(FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT);
+    tap_load_ir(IR_MBIST_CTRL);
+
+    // bracket the run length in tck edges, then find the first edge before
+    // which a reset leaves the result
+    bist_start(bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+    bist_wait_done(done_at, not_done);
+    low = int'(real'(not_done) * 2.0 * clk_half_ns / (2.0 * tck_half_ns)) - 10;
+    high = int'(real'(done_at) * 2.0 * clk_half_ns / (2.0 * tck_half_ns)) + 2;
+    core_reset(4, 1'b0, 1'b0);
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      done_reset_trial(1, middle, 1'b0, 4, status);
+      if (status === failure) begin
+        high = middle;
+      end else begin
+        low = middle;
+      end
+    end
+    $display("done crossing: a reset before tck edge %0d after the start leaves the result", high + 1);
+
+    // sweep the edges around it
+    for (int slot = 1; slot < 4; slot++) begin
+      int captured;
+      int aborted;
+      string outcomes;
+      captured = 0;
+      aborted = 0;
+      outcomes = "";
+      for (int offset = -4; offset <= 1; offset++) begin
+        for (int kind = 0; kind < 3; kind++) begin
+          int length;
+          length = kind == 2 ? 40 : 4;
+          if (kind == 2 && offset < -2) begin
+            continue;
+          end
+          done_reset_trial(slot, high + offset, kind == 1, length, status);
+          outcomes = {outcomes, status === failure ? "R" : (status === 22'h0 ? "0" : "X")};
+          if (status === failure) begin
+            captured = captured + 1;
+          end else if (status === 22'h0) begin
+            aborted = aborted + 1;
+          end else begin
+            fail($sformatf("core reset of %0d cycles 1 ns %s tck edge %0d (slot %0d): MBIST_STATUS %h, expected 0 or %h",
+                           length, kind == 1 ? "after" : "before", high + offset + (kind == 1 ? 0 : 1), slot,
+                           status, failure));
+          end
+        end
+      end
+      $display("done crossing, tck slot %0d: %0d resets left the result, %0d aborted the run (%s)", slot, captured, aborted,
+               outcomes);
+      if (captured == 0 || aborted == 0) begin
+        fail($sformatf("tck slot %0d: the resets did not straddle the done crossing", slot));
+      end
+    end
+  endtask
+
   // runs
   task automatic run_workload();
     set_traffic(0, 0, 100, 0, 0);
@@ -999,6 +1182,23 @@ module chipinge_va_tb;
   task automatic run_limits();
     set_traffic(20, 2, 75, 1, 300);
     play_case("limits", 0);
+  endtask
+
+  task automatic run_pass_end();
+    set_traffic(0, 0, 100, 0, 0);
+    play_drained("last_pass", 1'b1);
+    play_drained("last_five", 1'b1);
+    play_drained("last_seven", 1'b1);
+    play_drained("last_three", 1'b1);
+    set_traffic(20, 2, 70, 2, 300);
+    play_drained("last_pass", 1'b0);
+  endtask
+
+  task automatic run_pass_writes();
+    set_traffic(15, 2, 75, 1, 400);
+    play_drained("pass_writes", 1'b0);
+    set_traffic(25, 1, 85, 1, 200);
+    play_drained("short_runs", 1'b0);
   endtask
 
   task automatic run_bist();
@@ -1112,6 +1312,9 @@ module chipinge_va_tb;
     set_traffic(20, 0, 80, 0, 0);
     play_case("reset_after", 0);
     bist_expect("after core reset", bist_failure(5'd16, 9'h0FF, 6'd31));
+
+    // core resets across the done crossing of a failing run
+    bist_done_resets();
   endtask
 
   task automatic run_bist_traffic();
@@ -1147,6 +1350,8 @@ module chipinge_va_tb;
     bist_wait_done(done_at, not_done);
     core_reset(4, 1'b0, 1'b0);
     bist_expect("core reset after a failing run", bist_failure(FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
+    start_held_checks("start held after a failing run", bist_control(1'b1, FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT) | 22'h1,
+                      bist_failure(FAULT_MACRO, FAULT_ADDRESS, FAULT_BIT));
 
     // core reset during a run
     bist_start(22'h0);
@@ -1154,6 +1359,7 @@ module chipinge_va_tb;
     core_reset(4, 1'b0, 1'b0);
     repeat (BIST_MIN_CYCLES) @(negedge clk);
     bist_expect("core reset during a run", 22'h0);
+    start_held_checks("start held through a reset in mid-run", 22'h1, 22'h0);
     play_case("reset_after", 0);
 
     // BIST started around the first match, with a fault in u_slice0
@@ -1417,6 +1623,8 @@ module chipinge_va_tb;
       "resets": run_resets();
       "bist": run_bist();
       "bist_traffic": run_bist_traffic();
+      "pass_end": run_pass_end();
+      "pass_writes": run_pass_writes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();
