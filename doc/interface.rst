@@ -547,12 +547,16 @@ Writing ``start`` from 0 to 1 clears ``done`` in the TAP at once. The start
 level crosses into ``clk`` through a two-stage synchronizer, and its rising
 edge starts a run. Starting a run holds ``s_axis_tready`` low, drops the
 voxels in flight, and sets ``STATUS.bist_mode``. Traffic resumes only after a
-core reset. When every engine has finished, the done level crosses back into
-``tck`` through a two-stage synchronizer, and on its rising edge the TAP
-captures ``fail`` and the location, which are stable while done is high. The
-TAP's copies change only on a new start or a TAP reset, so a core reset after a
-run leaves the result readable. A core reset during a run aborts it, and the
-TAP then shows ``done`` 0 until the next start.
+core reset. The start synchronizer is reset only with the TAP, so a ``start``
+bit left at 1 through a core reset starts no new run. When every engine has
+finished, the done level crosses back into ``tck`` through a two-stage
+synchronizer. On its rising edge the TAP samples ``fail`` and the location,
+which are stable while done is high, and it keeps them only if done is still
+high two ``tck`` cycles later. The TAP's copies change only on a new start or a
+TAP reset, so a core reset after a run leaves the result readable. A core reset
+during a run aborts it, and so does one that clears done before the TAP has
+kept the result. The TAP then shows ``done`` 0 until the next start, and it
+never shows ``done`` 1 with ``fail`` 0 for a run that found a fault.
 
 Partition ports
 ---------------
