@@ -552,7 +552,7 @@ bit left at 1 through a core reset starts no new run. When every engine has
 finished, the done level crosses back into ``tck`` through a two-stage
 synchronizer. On its rising edge the TAP samples ``fail`` and the location,
 which are stable while done is high, and it keeps them only if done is still
-high two ``tck`` cycles later. The TAP's copies change only on a new start or a
+high three ``tck`` cycles later. The TAP's copies change only on a new start or a
 TAP reset, so a core reset after a run leaves the result readable. A core reset
 during a run aborts it, and so does one that clears done before the TAP has
 kept the result. The TAP then shows ``done`` 0 until the next start, and it

@@ -138,9 +138,10 @@ module va_tap
   // Capture results only for a run started since the last TAP reset, so a
   // done level left over from before the reset is never taken as new. The
   // results are sampled when done rises and kept only if done is still high
-  // two cycles later: a core reset clears them together with done, and the
+  // three cycles later: a core reset clears them together with done, and the
   // synchronizer would otherwise pass on a done that the reset has already
-  // removed.
+  // removed. The third cycle looks at a done sampled a whole cycle after the
+  // results, so a reset inside the sampling edge cannot keep a cleared fail.
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       control <= 22'd0;
@@ -170,7 +171,7 @@ module va_tap
         result_address <= 9'd0;
         result_bit <= 6'd0;
       end else if (armed && (confirm == 2'd0) && done_level && !done_previous) begin
-        confirm <= 2'd2;
+        confirm <= 2'd3;
         held_fail <= bist_fail;
         held_macro <= bist_fail_macro;
         held_address <= bist_fail_address;
