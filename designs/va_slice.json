@@ -62,7 +62,9 @@
       "+test=bist_traffic +seed=5",
       "+test=config +seed=11",
       "+test=registration +seed=12",
-      "+test=replies"
+      "+test=replies",
+      "+test=pass_end +seed=6",
+      "+test=pass_writes +seed=7"
     ]
   },
   "spec": "doc/interface.rst",
