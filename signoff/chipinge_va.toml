@@ -25,8 +25,15 @@ lef = "build/va_slice/views/va_slice.lef"
 gds = "build/va_slice/final.gds"
 lib = { slow = "build/va_slice/views/va_slice_slow.lib", typical = "build/va_slice/views/va_slice_typ.lib", fast = "build/va_slice/views/va_slice_fast.lib" }
 
+# The block counts 128 beats a line, so a line's end needs no tlast (see
+# the specification's Input stream)
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tlast"]
+reason = "lines are counted in beats, and tlast is not read"
+
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "va_slice/scan_in_o*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched in layout"
@@ -68,3 +75,45 @@ input_ns = [0.0, 1.0]
 output_ns = [0.0, 1.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+# Crossings between clk and tck, and the asynchronous resets
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.held", "u_reset_sync.meta"]
+modes = ["func", "mbist"]
+reason = "core reset, asserted at once and released through the two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift", "capture"]
+reason = "in scan mode the reset synchronizer hands rst_n to the tester, which holds it steady through shift and capture"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_controller.done"]
+reason = "BIST done level from clk into tck through the TAP's two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bist_controller.fail", "u_bist_controller.fail_macro", "u_bist_controller.fail_address", "u_bist_controller.fail_bit"]
+reason = "BIST results, stable while done is high, taken by the TAP on the rising edge of the synchronized done"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tap.control"]
+to = ["u_bist_controller.u_start_sync.meta"]
+reason = "BIST start level from tck into clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tap.control"]
+to = ["u_bist_controller.inject", "u_bist_controller.inject_address", "u_bist_controller.inject_bit", "u_bist_controller.inject_macro"]
+reason = "injection fields, written with the start bit and taken on clk at the rising edge of the synchronized start"
+
+[[crossing]]
+scheme = "other"
+from = ["tap_trst_n"]
+reason = "TAP reset, asynchronous to both clocks. It leaves the TAP in Test-Logic-Reset with tms high, where a tck edge near the release keeps every TAP register at its reset value, and the start synchronizer on clk that it also clears has input and output at 0, because the same reset clears the TAP's start bit"

@@ -20,6 +20,21 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Lockup latches end the scan segments, where a chain passes between the
+# falling-edge and rising-edge registers
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one at the end of each of the 32 segments"
+
+# The slice has no reset synchronizer or clock mux of its own: the top's
+# scan-mode bypass drives its rst_n, so the port is kept only so that the
+# slice's RTL and abstract agree
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the top's scan-mode reset bypass serves the slice"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in_o*", "scan_out_o*", "scan_in_r*", "scan_out_r*"]
