@@ -91,14 +91,29 @@ def speckle(rng, lines):
     return smooth / smooth.mean()
 
 
-def breast_field(seed, steps, margin):
+# Blur the complex echoes across lines before taking the envelope, so that
+# the speckle spans a few lines laterally, as a beam wider than the line pitch
+# makes it. A sub-line shift can be measured only on such an image.
+def lateral_speckle(rng, lines, width):
+    reach = int(np.ceil(3 * width))
+    taps = np.exp(-0.5 * (np.arange(-reach, reach + 1) / width) ** 2)
+    shape = (lines + 2 * reach, vm.SAMPLES_PER_LINE + 2)
+    echo = rng.normal(size=shape) + 1j * rng.normal(size=shape)
+    amplitude = np.abs(sum(tap * echo[index:index + lines] for index, tap in enumerate(taps)))
+    smooth = (amplitude[:, :-2] + 2 * amplitude[:, 1:-1] + amplitude[:, 2:]) / 4
+    return smooth / smooth.mean()
+
+
+def breast_field(seed, steps, margin, width=None):
     rng = np.random.default_rng(seed)
     lateral = np.arange(-margin, steps + margin)
     lesions = []
     for _ in range(3):
         lesions.append((rng.uniform(0.15, 0.85) * steps, rng.uniform(300, 850),
                         rng.uniform(2.5, 5.0), rng.uniform(40, 90), rng.choice([0.15, 0.3, 1.7])))
-    return breast_tissue(lateral, lesions) * speckle(rng, lateral.size)
+    if width is None:
+        return breast_tissue(lateral, lesions) * speckle(rng, lateral.size)
+    return breast_tissue(lateral, lesions) * lateral_speckle(rng, lateral.size, width)
 
 
 def sample_field(field, margin, steps, shift):
@@ -264,6 +279,32 @@ def sweeps():
     return stream
 
 
+def subline():
+    stream = Stream()
+    margin = 12
+    steps = 17
+
+    # frames drift 0.4 line and tilt 0.3 line at depth 1,023 per frame
+    field = breast_field(71, steps, margin, width=1.5)
+    depth = np.arange(vm.SAMPLES_PER_LINE) / (vm.SAMPLES_PER_LINE - 1)
+    frames = [sample_field(field, margin, steps, index * (0.4 + 0.3 * depth)) for index in range(4)]
+
+    # stride 16 from beat 7, then beat 20 held to 14, then stride 4 from 127 held to 98
+    stream.packet(write(vm.REG_WINDOW, 0x0003_0708), write(vm.REG_CONTROL, RESTART))
+    stream.run_pass(frames[0], frames[1], packets={
+        1: [RESULTS],
+        9: [(write(vm.REG_WINDOW, 0x0003_1408), read(vm.REG_WINDOW))],
+    })
+    stream.run_pass(frames[1], frames[2], packets={
+        1: [RESULTS],
+        9: [(write(vm.REG_WINDOW, 0x0001_7F06), read(vm.REG_WINDOW))],
+    })
+    stream.run_pass(frames[2], frames[3], packets={1: [RESULTS]})
+    stream.packet(write(vm.REG_CONTROL, END_PASS))
+    stream.packet(*RESULTS, read(vm.REG_STATUS), read(vm.REG_WINDOW))
+    return stream
+
+
 def short_passes():
     stream = Stream()
     for index, steps in enumerate((7, 8, 14, 4, 5)):
@@ -330,6 +371,7 @@ def main():
         "config": config,
         "limits": limits,
         "sweeps": sweeps,
+        "subline": subline,
         "short_passes": short_passes,
         "reset_after": reset_after,
     }

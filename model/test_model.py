@@ -7,6 +7,7 @@ import numpy as np
 import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import make_cases as mc  # noqa: E402
 import va_model as vm  # noqa: E402
 
 
@@ -74,14 +75,43 @@ def test_saturation_limits():
     assert vm.saturate(-4, -832) == (-4, -832, False)
 
 
+# whole-line shifts at stride 2 give the results of the whole-line fit
 def test_line_fit_hand_values():
-    assert vm.line_fit([1] * 8, 56) == (256, 0)
-    assert vm.line_fit([0, 0, 0, 0, 1, 1, 1, 1], 56) == (-1430, 780)
-    assert vm.line_fit([-1, -1, -1, -1, 0, 0, 0, 0], 56) == (-1686, 780)
-    assert vm.line_fit([-2, -2, -2, -2, 2, 2, 2, 2], 56) == (-6235, 3121)
-    assert vm.line_fit([2, 2, 2, 2, -2, -2, -2, -2], 56) == (6236, -3121)
+    assert vm.line_fit([16] * 8, 56) == (256, 0)
+    assert vm.line_fit([0, 0, 0, 0, 16, 16, 16, 16], 56) == (-1430, 780)
+    assert vm.line_fit([-16, -16, -16, -16, 0, 0, 0, 0], 56) == (-1686, 780)
+    assert vm.line_fit([-32, -32, -32, -32, 32, 32, 32, 32], 56) == (-6235, 3121)
+    assert vm.line_fit([32, 32, 32, 32, -32, -32, -32, -32], 56) == (6236, -3121)
     assert vm.pack_match([1] * 8) == 0x249249
     assert vm.pack_match([-2, 2, 0, 0, 0, 0, 0, -1]) == 0xE00016
+
+
+def test_line_fit_with_fractions_and_stride():
+    assert vm.line_fit([8] * 8, 7, 3) == (128, 0)
+    assert vm.line_fit([-5] * 8, 14, 3) == (-80, 0)
+    assert vm.line_fit([2 * block - 7 for block in range(8)], 7, 3) == (-127, 64)
+    assert vm.line_fit([2 * block - 7 for block in range(8)], 56, 0) == (-1023, 512)
+    assert vm.fit_lever(7, 3) == 1023
+    assert vm.fit_lever(112, 0) == 1919
+
+
+def test_refine_shift_hand_values():
+    assert vm.refine_shift({-1: 30, 0: 10, 1: 20}, 0) == 4
+    assert vm.refine_shift({-1: 30, 0: 10, 1: 10}, 0) == 8
+    assert vm.refine_shift({-1: 10, 0: 10, 1: 30}, 0) == -8
+    assert vm.refine_shift({-2: 90, -1: 12, 0: 40}, -1) == -11
+    assert vm.refine_shift({0: 41, 1: 0, 2: 40}, 1) == 16
+    assert vm.refine_shift({1: 41, 2: 0}, 2) == 32
+    assert vm.refine_shift({-1: 7, 0: 7, 1: 7}, 0) == 0
+
+
+def test_window_stride_limits():
+    assert vm.window_settings(0x0000_3808) == (8, 56, 0)
+    assert vm.window_settings(0x0003_0708) == (8, 7, 3)
+    assert vm.window_settings(0x0003_7F08) == (8, 14, 3)
+    assert vm.window_settings(0x0002_7F08) == (8, 70, 2)
+    assert vm.window_settings(0x0001_7F0F) == (8, 98, 1)
+    assert vm.window_settings(0x000C_7F08) == (8, 112, 0)
 
 
 def test_constant_frames_use_reset_weights():
@@ -127,7 +157,7 @@ def test_matcher_finds_one_line_shift():
     frame_a, frame_b = shifted_frames(10, 3)
     model = vm.run(frames_to_beats(frame_a, frame_b))
     assert model.passes[0].shifts == [1] * 8
-    assert model.corr_b == vm.pack_correction(256, 0)
+    assert all(abs(shift - 16) <= 1 for shift in model.passes[0].refined)
     assert model.match == 0x249249
 
 
@@ -156,8 +186,78 @@ def test_restart_loads_saturated_base():
     beats += packet(write(vm.REG_CORR_BASE, vm.pack_correction(3584, 0)), write(vm.REG_CONTROL, 1))
     beats += frames_to_beats(frame_a, frame_b)
     model = vm.run(beats)
-    assert [record.correction_a for record in model.passes] == [(0, 0), (256, 0), (3328, 0)]
+    assert [record.correction_a[0] for record in model.passes] == [0, 217, 3328]
     assert model.saturated
+
+
+# sub-line accuracy
+# With stride 16 and start beat 7 the block centres lie at depth 63.5 + 128k.
+# The fitted offset at depth 0 and at the last depth group (1,016) weighs the
+# block errors by w_k = 1/8 + (z - 511.5)(z_k - 511.5) / 688,128, where
+# sum |w_k| = 1.68 and sqrt(sum w_k^2) = 0.71. A block's own error is the
+# rounding to 1/16 line plus the error of the three-point estimate, on this
+# phantom 1/8 line rms and below 3/16 line in nine blocks of ten. That gives
+# 0.71 / 8 = 0.089 line rms for a pass, and 1.68 * 3/16 + 0.023 = 0.34 line
+# for a pass whose blocks all stay within 3/16 line (0.023 for rounding down
+# the tilt, the drift and the lanes' offset). Over N passes the rms errors add
+# as a random walk, and rounding the tilt down loses 1/128 line a pass on
+# average at depth 1,016: 0.089 * sqrt(30) + 30/128 = 0.72 line.
+PASS_RMS_LIMIT = 3 / 32
+PASS_LIMIT = 0.34
+DRIFT_LIMIT = 1.0
+SUBLINE_WINDOW = 0x0003_0708
+LAST_GROUP_DEPTH = 1016
+
+
+def lateral_offsets(correction):
+    drift, tilt = correction
+    return drift / 256, (drift + ((tilt * LAST_GROUP_DEPTH) >> 8)) / 256
+
+
+def smooth_frames(seed, steps, margin, shifts):
+    field = mc.breast_field(seed, steps, margin, width=1.5)
+    return [mc.sample_field(field, margin, steps, shift) for shift in shifts]
+
+
+def depth_ramp(top, bottom):
+    return top + (bottom - top) * np.arange(vm.SAMPLES_PER_LINE) / (vm.SAMPLES_PER_LINE - 1)
+
+
+def test_subline_drift_and_tilt_of_one_pass():
+    rng = np.random.default_rng(2024)
+    errors = []
+    for trial in range(40):
+        top, bottom = rng.uniform(-1.2, 1.2, size=2)
+        shift = depth_ramp(top, bottom)
+        frame_a, frame_b = smooth_frames(700 + trial, 8, 12, [np.zeros(vm.SAMPLES_PER_LINE), shift])
+        model = vm.run(packet(write(vm.REG_WINDOW, SUBLINE_WINDOW)) + frames_to_beats(frame_a, frame_b))
+        offset_top, offset_bottom = lateral_offsets(model.passes[0].correction_b)
+        errors.append((offset_top - shift[0], offset_bottom - shift[LAST_GROUP_DEPTH]))
+    errors = np.abs(np.array(errors))
+    rms = np.sqrt((errors ** 2).mean(axis=0))
+    print(f"one pass: rms {rms[0]:.3f} and {rms[1]:.3f} line, largest {errors[:, 0].max():.3f}"
+          f" and {errors[:, 1].max():.3f} line at depth 0 and {LAST_GROUP_DEPTH}")
+    assert rms.max() <= PASS_RMS_LIMIT
+    assert errors.max() <= PASS_LIMIT
+
+
+def test_drift_of_04_line_a_frame_is_tracked():
+    passes = 30
+    frames = smooth_frames(61, 8, 16, [np.full(vm.SAMPLES_PER_LINE, 0.4 * index) for index in range(passes + 1)])
+    beats = packet(write(vm.REG_WINDOW, SUBLINE_WINDOW), write(vm.REG_CONTROL, 1))
+    for index in range(passes):
+        beats += frames_to_beats(frames[index], frames[index + 1])
+    model = vm.run(beats)
+    worst = 0.0
+    for index, record in enumerate(model.passes):
+        expected = 0.4 * (index + 1)
+        for offset in lateral_offsets(record.correction_b):
+            worst = max(worst, abs(offset - expected))
+    final = lateral_offsets(model.passes[-1].correction_b)
+    print(f"drift: frame B of pass 29 at {final[0]:.3f} and {final[1]:.3f} lines against 12,"
+          f" largest error {worst:.3f} line")
+    assert not model.saturated
+    assert worst <= DRIFT_LIMIT
 
 
 # registers
@@ -168,7 +268,7 @@ def test_register_access():
                    read(vm.REG_WINDOW), read(vm.REG_CONTROL), (0x03, vm.REG_ID, 0))
     model = vm.run(beats)
     assert reply_values(model) == [vm.ID_VALUE, 0, 0, 0x1234, 0x780C, 0]
-    assert vm.window_settings(0x780C) == (8, 112)
+    assert vm.window_settings(0x780C) == (8, 112, 0)
 
 
 def test_status_write_one_to_clear():

@@ -44,7 +44,7 @@ SHADOW_MASK = {
     REG_GEOMETRY: 0x0000_FFFF,
     REG_WEIGHTS_A: 0xFFFF_FFFF,
     REG_WEIGHTS_B: 0xFFFF_FFFF,
-    REG_WINDOW: 0x0000_7F0F,
+    REG_WINDOW: 0x0003_7F0F,
     REG_CORR_BASE: 0xFFFF_FFFF,
 }
 
@@ -54,11 +54,15 @@ SHIFT_LIMIT = 3328
 
 # registration window
 MAX_WINDOW_LINES = 8
-MAX_START_BEAT = 112
+LAST_BAND_BEAT = 126
 MIN_MATCH_LINES = 5
 BLOCKS = 8
 BLOCK_SAMPLES = 16
 SHIFT_ORDER = (0, -1, 1, -2, 2)
+
+# sub-line steps per line, and the tilt weight of the line fit
+FRACTION_STEPS = 16
+TILT_WEIGHT = 3121
 
 # Line 16 of a pass is accepted only once step 0 is complete, and step 0 needs
 # the pass's frame B correction, so the match is over after 17 steps.
@@ -102,37 +106,70 @@ def saturate(drift, tilt):
     return limited_drift, limited_tilt, changed
 
 
+def block_stride(stride_code):
+    return 2 << stride_code
+
+
+def max_start_beat(stride_code):
+    return LAST_BAND_BEAT - (BLOCKS - 1) * block_stride(stride_code)
+
+
 def window_settings(word):
     lines = min(word & 0xF, MAX_WINDOW_LINES)
-    start_beat = min((word >> 8) & 0x7F, MAX_START_BEAT)
-    return lines, start_beat
+    stride_code = (word >> 16) & 3
+    start_beat = min((word >> 8) & 0x7F, max_start_beat(stride_code))
+    return lines, start_beat, stride_code
 
 
-def match_shifts(frame_a, frame_b, start_beat):
+def block_first_sample(block, start_beat, stride_code):
+    return 8 * (start_beat + block * block_stride(stride_code))
+
+
+def refine_shift(sads, shift):
+    if abs(shift) == 2:
+        return FRACTION_STEPS * shift
+    before = sads[shift - 1]
+    best = sads[shift]
+    after = sads[shift + 1]
+
+    # Fit a V rather than a parabola, because a SAD rises linearly on both
+    # sides of its minimum and a parabola pulls the fraction towards 0.
+    slope = max(before, after) - best
+    if slope == 0:
+        return FRACTION_STEPS * shift
+    step = (FRACTION_STEPS * abs(before - after) + slope) // (2 * slope)
+    return FRACTION_STEPS * shift + (step if before > after else -step)
+
+
+def match_shifts(frame_a, frame_b, start_beat, stride_code=0):
     lines = frame_a.shape[0]
-    base = 8 * start_beat
     a = frame_a[2:lines - 2].astype(np.int64)
     shifts = []
+    refined = []
     for block in range(BLOCKS):
-        first = base + BLOCK_SAMPLES * block
+        first = block_first_sample(block, start_beat, stride_code)
         columns = slice(first, first + BLOCK_SAMPLES)
+        sads = {}
         best_shift = None
-        best_sad = None
         for shift in SHIFT_ORDER:
             b = frame_b[2 + shift:lines - 2 + shift, columns].astype(np.int64)
-            sad = int(np.abs(a[:, columns] - b).sum())
-            if best_sad is None or sad < best_sad:
+            sads[shift] = int(np.abs(a[:, columns] - b).sum())
+            if best_shift is None or sads[shift] < sads[best_shift]:
                 best_shift = shift
-                best_sad = sad
         shifts.append(best_shift)
-    return shifts
+        refined.append(refine_shift(sads, best_shift))
+    return shifts, refined
 
 
-def line_fit(shifts, start_beat):
-    total = sum(shifts)
-    weighted = sum((2 * block - 7) * shift for block, shift in enumerate(shifts))
-    tilt = (weighted * 3121) >> 6
-    drift = total * 32 - ((tilt * (16 * start_beat + 127)) >> 9)
+def fit_lever(start_beat, stride_code):
+    return 16 * start_beat + 56 * block_stride(stride_code) + 15
+
+
+def line_fit(refined, start_beat, stride_code=0):
+    total = sum(refined)
+    weighted = sum((2 * block - 7) * shift for block, shift in enumerate(refined))
+    tilt = (weighted * TILT_WEIGHT) >> (10 + stride_code)
+    drift = 2 * total - ((tilt * fit_lever(start_beat, stride_code)) >> 9)
     return drift, tilt
 
 
@@ -191,9 +228,11 @@ class PassRecord:
     weights_b: int
     window_lines: int
     start_beat: int
+    stride_code: int
     correction_a: tuple
     correction_b: tuple = None
     shifts: list = None
+    refined: list = None
     lines_a: list = field(default_factory=list)
     lines_b: list = field(default_factory=list)
     patch_closed: bool = False
@@ -250,7 +289,7 @@ class Model:
     def start_pass(self):
         if self.current is not None:
             self.close_pass()
-        lines, start_beat = window_settings(self.shadow[REG_WINDOW])
+        lines, start_beat, stride_code = window_settings(self.shadow[REG_WINDOW])
         if self.base_pending:
             drift, tilt, changed = saturate(*unpack_correction(self.shadow[REG_CORR_BASE]))
             self.saturated |= changed
@@ -264,6 +303,7 @@ class Model:
             weights_b=self.shadow[REG_WEIGHTS_B],
             window_lines=lines,
             start_beat=start_beat,
+            stride_code=stride_code,
             correction_a=(drift, tilt),
         )
         self.current = record
@@ -277,14 +317,16 @@ class Model:
         captured = min(record.window_lines, record.steps)
         drift, tilt = record.correction_a
         shifts = [0] * BLOCKS
+        refined = [0] * BLOCKS
         if record.window_lines > 0 and captured >= MIN_MATCH_LINES:
             frame_a = np.array(record.lines_a[:captured])
             frame_b = np.array(record.lines_b[:captured])
-            shifts = match_shifts(frame_a, frame_b, record.start_beat)
-            relative_drift, relative_tilt = line_fit(shifts, record.start_beat)
+            shifts, refined = match_shifts(frame_a, frame_b, record.start_beat, record.stride_code)
+            relative_drift, relative_tilt = line_fit(refined, record.start_beat, record.stride_code)
             drift, tilt, changed = saturate(drift + relative_drift, tilt + relative_tilt)
             self.saturated |= changed
         record.shifts = shifts
+        record.refined = refined
         record.correction_b = (drift, tilt)
         record.patch_closed = True
         self.previous_b = (drift, tilt)
@@ -454,8 +496,9 @@ def main():
     for record in model.passes:
         drift_a, tilt_a = record.correction_a
         drift_b, tilt_b = record.correction_b
-        print(f"pass {record.index}: steps {record.steps} window {record.window_lines}/{record.start_beat}"
-              f" A {drift_a}/{tilt_a} B {drift_b}/{tilt_b} shifts {record.shifts}")
+        print(f"pass {record.index}: steps {record.steps}"
+              f" window {record.window_lines}/{record.start_beat}/{block_stride(record.stride_code)}"
+              f" A {drift_a}/{tilt_a} B {drift_b}/{tilt_b} shifts {record.refined}")
 
     # replies and registers
     for beat in model.replies:
