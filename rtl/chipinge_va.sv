@@ -281,7 +281,9 @@ module chipinge_va
   logic        command_ready;
   logic [3:0]  window_lines;
   logic [6:0]  window_start;
+  logic [1:0]  window_stride;
   logic [6:0]  pass_start_beat;
+  logic [1:0]  pass_stride;
   logic        pass_start;
   logic        patch_write_valid;
   logic        patch_write_search;
@@ -305,7 +307,9 @@ module chipinge_va
     .command_ready(command_ready),
     .window_lines(window_lines),
     .window_start(window_start),
+    .window_stride(window_stride),
     .pass_start_beat(pass_start_beat),
+    .pass_stride(pass_stride),
     .pass_start(pass_start),
     .fwd_valid(fwd_valid[0]),
     .fwd_data(fwd_data[0]),
@@ -330,7 +334,7 @@ module chipinge_va
   logic        shift_valid;
   logic        shift_final;
   logic [2:0]  shift_block;
-  logic [2:0]  shift_value;
+  logic [6:0]  shift_value;
   logic [23:0] match_shifts;
   logic        patch_bist_en;
   logic        patch_bist_req;
@@ -385,6 +389,7 @@ module chipinge_va
     .shift_block(shift_block),
     .shift_value(shift_value),
     .start_beat(pass_start_beat),
+    .stride(pass_stride),
     .base_request(base_request),
     .correction_in(fit_correction),
     .result_valid(fit_valid),
@@ -410,6 +415,7 @@ module chipinge_va
     .pass_start(pass_start),
     .window_lines(window_lines),
     .window_start(window_start),
+    .window_stride(window_stride),
     .correction_a_ready(correction_a_ready),
     .base_request(base_request),
     .fit_correction(fit_correction),

@@ -12,6 +12,7 @@ module va_config_decoder
   input  logic        pass_start,
   output logic [3:0]  window_lines,
   output logic [6:0]  window_start,
+  output logic [1:0]  window_stride,
   output logic        correction_a_ready,
 
   output logic        base_request,
@@ -62,6 +63,7 @@ module va_config_decoder
   logic [31:0] weights_b;
   logic [3:0]  window_lines_field;
   logic [6:0]  window_start_field;
+  logic [1:0]  window_stride_field;
   logic [31:0] correction_base;
   logic        saturated;
   logic        matching;
@@ -75,6 +77,7 @@ module va_config_decoder
 
   assign window_lines = window_lines_field;
   assign window_start = window_start_field;
+  assign window_stride = window_stride_field;
 
   always_comb begin
     case (address)
@@ -82,7 +85,7 @@ module va_config_decoder
       REG_GEOMETRY: read_value = {16'd0, geometry};
       REG_WEIGHTS_A: read_value = weights_a;
       REG_WEIGHTS_B: read_value = weights_b;
-      REG_WINDOW: read_value = {17'd0, window_start_field, 4'd0, window_lines_field};
+      REG_WINDOW: read_value = {14'd0, window_stride_field, 1'b0, window_start_field, 4'd0, window_lines_field};
       REG_CORR_BASE: read_value = correction_base;
       REG_STATUS: read_value = {29'd0, bist_mode, matching, saturated};
       REG_CORR_A: read_value = correction_a;
@@ -100,6 +103,7 @@ module va_config_decoder
       weights_b <= WEIGHTS_B_RESET;
       window_lines_field <= REG_WINDOW_RESET[3:0];
       window_start_field <= REG_WINDOW_RESET[14:8];
+      window_stride_field <= REG_WINDOW_RESET[17:16];
       correction_base <= 32'd0;
     end else if (write_command) begin
       case (address)
@@ -109,6 +113,7 @@ module va_config_decoder
         REG_WINDOW: begin
           window_lines_field <= write_data[3:0];
           window_start_field <= write_data[14:8];
+          window_stride_field <= write_data[17:16];
         end
         REG_CORR_BASE: correction_base <= write_data;
         default: ;

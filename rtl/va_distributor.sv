@@ -18,7 +18,9 @@ module va_distributor
 
   input  logic [3:0]  window_lines,
   input  logic [6:0]  window_start,
+  input  logic [1:0]  window_stride,
   output logic [6:0]  pass_start_beat,
+  output logic [1:0]  pass_stride,
   output logic        pass_start,
 
   output logic        fwd_valid,
@@ -62,8 +64,13 @@ module va_distributor
   logic [4:0]  lead;
   logic [3:0]  pass_lines;
   logic [6:0]  band_start;
+  logic [6:0]  start_limit;
+  logic [6:0]  start_beat;
   logic [6:0]  band_offset;
+  logic [3:0]  band_index;
+  logic        band_inside;
   logic        band_beat;
+  logic        band_last;
 
   // credits
   logic [4:0]  credit_count [SLICES];
@@ -131,9 +138,32 @@ module va_distributor
   assign new_pass = !pass_open || (main_user[1] && (beat == 7'd0));
   assign drained = (lead == 5'd0) && !patch_open && !close_pending && !patch_closed;
 
-  // band position of the waiting beat
+  // band position of the waiting beat: block k holds beats b0 + k * stride and the next
   assign band_offset = beat - band_start;
-  assign band_beat = patch_open && (line < pass_lines) && (beat >= band_start) && (band_offset < 7'd16);
+
+  always_comb begin
+    case (pass_stride)
+      2'd1: begin
+        band_index = {band_offset[4:2], band_offset[0]};
+        band_inside = (band_offset[6:5] == 2'd0) && !band_offset[1];
+      end
+      2'd2: begin
+        band_index = {band_offset[5:3], band_offset[0]};
+        band_inside = !band_offset[6] && (band_offset[2:1] == 2'd0);
+      end
+      2'd3: begin
+        band_index = {band_offset[6:4], band_offset[0]};
+        band_inside = (band_offset[3:1] == 3'd0);
+      end
+      default: begin
+        band_index = band_offset[3:0];
+        band_inside = (band_offset[6:4] == 3'd0);
+      end
+    endcase
+  end
+
+  assign band_beat = patch_open && (line < pass_lines) && (beat >= band_start) && band_inside;
+  assign band_last = band_beat && frame && (band_index == 4'd15);
 
   // decide what the waiting beat does this cycle
   assign command_valid = main_valid && is_command && !bist_mode;
@@ -146,9 +176,21 @@ module va_distributor
 
   // capture into the patch memories
   assign capture = (send_line && band_beat) || (start_pass && (window_lines != 4'd0) && (window_start == 7'd0));
-  assign capture_addr = start_pass ? 8'd0 : {line[2:0], band_offset[3:0], 1'b0};
-  assign capture_close = send_line && band_beat && frame && (band_offset == 7'd15) && (patch_lines + 4'd1 == pass_lines);
+  assign capture_addr = start_pass ? 8'd0 : {line[2:0], band_index, 1'b0};
+  assign capture_close = send_line && band_last && (patch_lines + 4'd1 == pass_lines);
   assign end_close = send_end && patch_open;
+
+  // start beat held so that the last block ends by beat 127
+  always_comb begin
+    case (window_stride)
+      2'd1: start_limit = 7'd98;
+      2'd2: start_limit = 7'd70;
+      2'd3: start_limit = 7'd14;
+      default: start_limit = 7'd112;
+    endcase
+  end
+
+  assign start_beat = (window_start > start_limit) ? start_limit : window_start;
 
   // pass state and position
   always_ff @(posedge clk or negedge rst_n) begin
@@ -160,6 +202,7 @@ module va_distributor
       pass_lines <= 4'd0;
       band_start <= 7'd0;
       pass_start_beat <= 7'd0;
+      pass_stride <= 2'd0;
       pass_start <= 1'b0;
     end else begin
       pass_start <= start_pass;
@@ -172,8 +215,9 @@ module va_distributor
         beat <= 7'd1;
         line <= 4'd0;
         pass_lines <= (window_lines > 4'd8) ? 4'd8 : window_lines;
-        band_start <= (window_start > 7'd112) ? 7'd112 : window_start;
-        pass_start_beat <= (window_start > 7'd112) ? 7'd112 : window_start;
+        band_start <= start_beat;
+        pass_start_beat <= start_beat;
+        pass_stride <= window_stride;
       end else if (send_line) begin
         beat <= beat + 7'd1;
         if (beat == LAST_BEAT) begin
@@ -254,7 +298,7 @@ module va_distributor
       end else if (patch_closed && patch_release) begin
         close_pending <= 1'b0;
       end
-      if (send_line && band_beat && frame && (band_offset == 7'd15)) begin
+      if (send_line && band_last) begin
         patch_lines <= patch_lines + 4'd1;
       end
       if (patch_release) begin

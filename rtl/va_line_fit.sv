@@ -9,8 +9,9 @@ module va_line_fit
   input  logic        shift_valid,
   input  logic        shift_final,
   input  logic [2:0]  shift_block,
-  input  logic [2:0]  shift_value,
+  input  logic [6:0]  shift_value,
   input  logic [6:0]  start_beat,
+  input  logic [1:0]  stride,
 
   input  logic        base_request,
   input  logic [31:0] correction_in,
@@ -26,56 +27,44 @@ module va_line_fit
   localparam logic signed [16:0] TILT_LOW = -17'(TILT_LIMIT);
   localparam logic signed [25:0] LIMIT_NUMERATOR = 26'(SHIFT_LIMIT * 256 + 255);
 
-  // stage 1: accumulate the weighted shifts
-  typedef logic signed [19:0] term_table_t [64];
+  // stage 1: accumulate the shifts and the weighted shifts
+  typedef logic signed [15:0] weight_table_t [8];
 
-  // Build (2k - 7) * 3121 * s for every block k and 3-bit shift code s, so
-  // that the accumulation needs one table look-up and one adder.
-  function automatic term_table_t build_terms();
-    term_table_t table_out;
+  function automatic weight_table_t build_weights();
+    weight_table_t table_out;
     for (int block = 0; block < 8; block++) begin
-      for (int code = 0; code < 8; code++) begin
-        int shift;
-        case (code)
-          1: shift = 1;
-          2: shift = 2;
-          6: shift = -2;
-          7: shift = -1;
-          default: shift = 0;
-        endcase
-        table_out[8 * block + code] = 20'((2 * block - 7) * SHIFT_WEIGHT * shift);
-      end
+      table_out[block] = 16'((2 * block - 7) * SHIFT_WEIGHT);
     end
     return table_out;
   endfunction
 
-  localparam term_table_t WEIGHT_TERMS = build_terms();
+  localparam weight_table_t BLOCK_WEIGHTS = build_weights();
 
-  logic signed [19:0] weight_term;
-  logic signed [19:0] weighted_sum;
-  logic signed [5:0]  shift_sum;
+  logic signed [22:0] weight_term;
+  logic signed [22:0] weighted_sum;
+  logic signed [9:0]  shift_sum;
   logic signed [15:0] drift_a;
   logic signed [15:0] tilt_a;
   logic               fit_valid;
   logic               fit_base;
 
-  assign weight_term = WEIGHT_TERMS[{shift_block, shift_value}];
+  assign weight_term = 23'(BLOCK_WEIGHTS[shift_block]) * 23'(signed'(shift_value));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weighted_sum <= 20'sd0;
-      shift_sum <= 6'sd0;
+      weighted_sum <= 23'sd0;
+      shift_sum <= 10'sd0;
       fit_valid <= 1'b0;
       fit_base <= 1'b0;
       drift_a <= 16'sd0;
       tilt_a <= 16'sd0;
     end else begin
       if (clear || base_request) begin
-        weighted_sum <= 20'sd0;
-        shift_sum <= 6'sd0;
+        weighted_sum <= 23'sd0;
+        shift_sum <= 10'sd0;
       end else if (shift_valid) begin
         weighted_sum <= weighted_sum + weight_term;
-        shift_sum <= shift_sum + 6'(signed'(shift_value));
+        shift_sum <= shift_sum + 10'(signed'(shift_value));
       end
       fit_valid <= base_request || (shift_valid && shift_final);
       fit_base <= base_request;
@@ -87,6 +76,7 @@ module va_line_fit
   end
 
   // stage 2: relative tilt, its depth lever in two halves, and the sums with frame A
+  // The lever 16 b0 + 56 * stride + 15 is twice the depth of the blocks' centre.
   logic signed [13:0] tilt_relative;
   logic [11:0]        lever;
   logic signed [20:0] lever_low;
@@ -96,13 +86,20 @@ module va_line_fit
   logic               lever_valid;
   logic               lever_base;
 
-  assign tilt_relative = 14'(weighted_sum >>> 6);
+  always_comb begin
+    case (stride)
+      2'd1: tilt_relative = 14'(weighted_sum >>> 11);
+      2'd2: tilt_relative = 14'(weighted_sum >>> 12);
+      2'd3: tilt_relative = 14'(weighted_sum >>> 13);
+      default: tilt_relative = 14'(weighted_sum >>> 10);
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lever <= 12'd127;
     end else begin
-      lever <= {1'b0, start_beat, 4'b0000} + 12'd127;
+      lever <= {1'b0, start_beat, 4'b0000} + (12'd112 << stride) + 12'd15;
     end
   end
 
@@ -121,7 +118,7 @@ module va_line_fit
         lever_low <= tilt_relative * signed'({1'b0, lever[5:0]});
         lever_high <= tilt_relative * signed'({1'b0, lever[11:6]});
         tilt_raw <= 17'(tilt_a) + 17'(tilt_relative);
-        drift_sum <= 17'(drift_a) + (17'(shift_sum) <<< 5);
+        drift_sum <= 17'(drift_a) + (17'(shift_sum) <<< 1);
       end
     end
   end

@@ -17,7 +17,7 @@ module va_matcher (
   output logic        shift_valid,
   output logic        shift_final,
   output logic [2:0]  shift_block,
-  output logic [2:0]  shift_value,
+  output logic [6:0]  shift_value,
   output logic [23:0] match_shifts,
 
   input  logic        bist_en,
@@ -40,6 +40,7 @@ module va_matcher (
   state_t      state;
   logic        start;
   logic        match_clk;
+  logic        refine_last;
 
   // run only while a patch waits or a match is in progress
   assign start = patch_closed && correction_a_ready;
@@ -86,7 +87,6 @@ module va_matcher (
   logic [7:0]  tag_data;
   logic        valid_wait;
   logic        valid_data;
-  logic        decided;
 
   always_ff @(posedge match_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +128,7 @@ module va_matcher (
           end
         end
         DRAIN: begin
-          if (decided) begin
+          if (refine_last) begin
             state <= DONE;
           end
         end
@@ -265,11 +265,14 @@ module va_matcher (
   end
 
   // best shift per block, earlier trials win ties
-  logic [2:0] decided_trial;
-  logic [2:0] decided_shift;
+  logic [2:0]  decided_trial;
+  logic [2:0]  decided_shift;
+  logic        block_decided;
+  logic [13:0] trial_sad [4];
 
   assign better = (tag_sad[2:0] == 3'd0) || (sad < best_sad);
   assign decided_trial = better ? tag_sad[2:0] : best_trial;
+  assign block_decided = sad_done && (tag_sad[2:0] == 3'd4);
 
   always_comb begin
     case (decided_trial)
@@ -281,40 +284,146 @@ module va_matcher (
     endcase
   end
 
-  assign decided = sad_done && (tag_sad[2:0] == 3'd4) && (tag_sad[5:3] == 3'd7);
-
   always_ff @(posedge match_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_sad <= 14'd0;
       best_trial <= 3'd0;
-      shift_clear <= 1'b0;
-      shift_valid <= 1'b0;
-      shift_final <= 1'b0;
-      shift_block <= 3'd0;
-      shift_value <= 3'd0;
       match_shifts <= 24'd0;
     end else begin
-      shift_clear <= (state == IDLE) && start;
-      shift_valid <= ((state == IDLE) && start && (patch_lines < 4'd5)) || (sad_done && (tag_sad[2:0] == 3'd4));
-      shift_final <= ((state == IDLE) && start && (patch_lines < 4'd5)) || decided;
       if ((state == IDLE) && start) begin
         match_shifts <= 24'd0;
-        shift_block <= 3'd7;
-        shift_value <= 3'd0;
       end else if (sad_done) begin
         if (better) begin
           best_sad <= sad;
           best_trial <= tag_sad[2:0];
         end
-        if (tag_sad[2:0] == 3'd4) begin
-          shift_block <= tag_sad[5:3];
-          shift_value <= decided_shift;
+        if (block_decided) begin
           for (int index = 0; index < 8; index++) begin
             if (tag_sad[5:3] == index[2:0]) begin
               match_shifts[3 * index +: 3] <= decided_shift;
             end
           end
         end
+      end
+    end
+  end
+
+  always_ff @(posedge match_clk) begin
+    if (sad_done && (tag_sad[2:0] != 3'd4)) begin
+      trial_sad[tag_sad[1:0]] <= sad;
+    end
+  end
+
+  // SADs on both sides of the best shift, in trial order 0, -1, 1, -2, 2
+  logic [13:0] before_sad;
+  logic [13:0] after_sad;
+
+  always_comb begin
+    case (decided_trial)
+      3'd1: begin
+        before_sad = trial_sad[3];
+        after_sad = trial_sad[0];
+      end
+      3'd2: begin
+        before_sad = trial_sad[0];
+        after_sad = sad;
+      end
+      default: begin
+        before_sad = trial_sad[1];
+        after_sad = trial_sad[2];
+      end
+    endcase
+  end
+
+  // sub-line step: fit a V through the three SADs, in 1/16 line
+  // Blocks are decided at least 20 cycles apart, so one serial divider serves
+  // all eight. The quotient (16 |before - after| + slope) div (2 slope) is at
+  // most 8, because the slope is never below |before - after|.
+  logic [7:0]  refine_phase;
+  logic [2:0]  refine_block;
+  logic [2:0]  refine_shift;
+  logic        refine_edge;
+  logic [13:0] refine_before;
+  logic [13:0] refine_best;
+  logic [13:0] refine_after;
+  logic [13:0] before_gap;
+  logic [13:0] after_gap;
+  logic        gap_toward_after;
+  logic [18:0] before_numerator;
+  logic [18:0] after_numerator;
+  logic        toward_after;
+  logic        sads_equal;
+  logic [18:0] remainder;
+  logic [17:0] divisor;
+  logic [3:0]  quotient;
+  logic [18:0] remainder_next;
+  logic        quotient_bit;
+  logic [4:0]  fraction;
+
+  // numerator 16 |before - after| + slope for either side, the slope being the larger gap
+  assign gap_toward_after = before_gap > after_gap;
+  assign before_numerator = {1'b0, before_gap, 4'b0000} + 19'(before_gap) - {1'b0, after_gap, 4'b0000};
+  assign after_numerator = {1'b0, after_gap, 4'b0000} + 19'(after_gap) - {1'b0, before_gap, 4'b0000};
+
+  assign quotient_bit = remainder >= {1'b0, divisor};
+  assign remainder_next = quotient_bit ? remainder - {1'b0, divisor} : remainder;
+  assign fraction = (refine_edge || sads_equal) ? 5'd0 : (toward_after ? {1'b0, quotient} : -{1'b0, quotient});
+  assign refine_last = refine_phase[7] && (refine_block == 3'd7);
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      refine_phase <= 8'd0;
+    end else begin
+      refine_phase <= {refine_phase[6:0], block_decided};
+    end
+  end
+
+  refine_free : assert property (@(posedge clk) disable iff (!rst_n) block_decided |-> (refine_phase[6:0] == 7'd0));
+
+  always_ff @(posedge match_clk) begin
+    if (block_decided) begin
+      refine_block <= tag_sad[5:3];
+      refine_shift <= decided_shift;
+      refine_edge <= decided_trial > 3'd2;
+      refine_before <= before_sad;
+      refine_best <= better ? sad : best_sad;
+      refine_after <= after_sad;
+    end
+    if (refine_phase[0]) begin
+      before_gap <= refine_before - refine_best;
+      after_gap <= refine_after - refine_best;
+    end
+    if (refine_phase[1]) begin
+      toward_after <= gap_toward_after;
+      sads_equal <= (before_gap == 14'd0) && (after_gap == 14'd0);
+      remainder <= gap_toward_after ? before_numerator : after_numerator;
+      divisor <= gap_toward_after ? {before_gap, 4'b0000} : {after_gap, 4'b0000};
+    end
+    if (refine_phase[2] || refine_phase[3] || refine_phase[4] || refine_phase[5]) begin
+      remainder <= remainder_next;
+      divisor <= divisor >> 1;
+      quotient <= {quotient[2:0], quotient_bit};
+    end
+  end
+
+  // refined shift out to the line fit, 16 s + f
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_clear <= 1'b0;
+      shift_valid <= 1'b0;
+      shift_final <= 1'b0;
+      shift_block <= 3'd0;
+      shift_value <= 7'd0;
+    end else begin
+      shift_clear <= (state == IDLE) && start;
+      shift_valid <= ((state == IDLE) && start && (patch_lines < 4'd5)) || refine_phase[6];
+      shift_final <= ((state == IDLE) && start && (patch_lines < 4'd5)) || (refine_phase[6] && (refine_block == 3'd7));
+      if ((state == IDLE) && start) begin
+        shift_block <= 3'd7;
+        shift_value <= 7'd0;
+      end else if (refine_phase[6]) begin
+        shift_block <= refine_block;
+        shift_value <= {refine_shift, 4'b0000} + {{2{fraction[4]}}, fraction};
       end
     end
   end

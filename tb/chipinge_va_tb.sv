@@ -993,6 +993,7 @@ module chipinge_va_tb;
   task automatic run_registration();
     set_traffic(25, 2, 80, 1, 300);
     play_case("sweeps", 60);
+    play_case("subline", 60);
     play_case("short_passes", 60);
   endtask
 
