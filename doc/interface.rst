@@ -252,26 +252,87 @@ Registration
 
 The block matcher measures how far frame B is shifted laterally against frame
 A in the registration window. The window covers the first ``P`` lines of a pass
-(``REG_WINDOW.lines``, at most 8) and sixteen beats of depth starting at beat
-``b0`` (``REG_WINDOW.start_beat``, at most 112). During those lines the samples
-of the band are copied into the patch memories as they arrive.
+(``REG_WINDOW.lines``, at most 8) and eight blocks of two beats in depth. Block
+``k`` (0 to 7) covers beats ``b0 + k d`` and ``b0 + k d + 1``, that is samples
+``x_k = 8 (b0 + k d)`` to ``x_k + 15``, where ``b0`` is
+``REG_WINDOW.start_beat`` and the block stride ``d = 2^(m+1)`` beats follows
+from ``REG_WINDOW.stride`` (``m``). During those lines the beats of the blocks
+are copied into the patch memories as they arrive.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``stride`` (``m``)
+     - Block stride ``d``
+     - Largest ``b0``
+     - Depth spanned by the blocks
+   * - 0 (reset)
+     - 2 beats
+     - 112
+     - 128 samples, one contiguous band
+   * - 1
+     - 4 beats
+     - 98
+     - 240 samples
+   * - 2
+     - 8 beats
+     - 70
+     - 464 samples
+   * - 3
+     - 16 beats
+     - 14
+     - 912 samples
+
+A larger ``b0`` acts as the largest, so the last block always ends at beat 127
+or before.
 
 Let ``Pn`` be the number of lines captured, which is ``P`` unless the pass ended
 first. If ``Pn`` is below 5 or ``P`` is 0, no match is made and the relative
-correction is zero. Otherwise the band is split into eight blocks of 16 samples
-(block ``k`` covers samples ``8 b0 + 16k`` to ``8 b0 + 16k + 15``). For each
-block and each shift ``s`` from -2 to 2::
+correction is zero. Otherwise, for each block and each shift ``s`` from -2 to
+2::
 
     SAD(k, s) = sum over l = 2 .. Pn - 3, j = 0 .. 15 of
-                | A(l, 8 b0 + 16k + j) - B(l + s, 8 b0 + 16k + j) |
+                | A(l, x_k + j) - B(l + s, x_k + j) |
 
-The best shift ``s_k`` has the lowest SAD. Shifts are tried in the order 0, -1,
-1, -2, 2 and a later one wins only with a strictly lower SAD. The line fit is::
+The best whole-line shift ``s_k`` has the lowest SAD. Shifts are tried in the
+order 0, -1, 1, -2, 2 and a later one wins only with a strictly lower SAD.
 
-    S1    = sum of s_k
-    W     = sum of (2k - 7) * s_k
-    T_rel = (W * 3121) >>> 6
-    D_rel = S1 * 32 - ((T_rel * (16 b0 + 127)) >>> 9)
+The matcher then refines ``s_k`` to 1/16 line by fitting a V through the SADs
+on both sides of it. With ``a = SAD(k, s_k - 1)``, ``b = SAD(k, s_k)``,
+``c = SAD(k, s_k + 1)`` and ``e = max(a, c) - b``::
+
+    q   = (16 |a - c| + e) div (2 e)
+    f_k = q if a > c, else -q
+    r_k = 16 s_k + f_k
+
+``f_k`` is 0 when ``s_k`` is -2 or 2, or when ``e`` is 0. Because ``e`` is at
+least ``|a - c|``, ``f_k`` lies between -8 and 8, and the refined shift ``r_k``
+(in 1/16 line) between -32 and 32. A V is fitted rather than a parabola,
+because a SAD grows linearly on both sides of its minimum. The line fit
+through the block centres is::
+
+    S1    = sum of r_k
+    W     = sum of (2k - 7) * r_k
+    T_rel = (W * 3121) >>> (10 + m)
+    D_rel = 2 * S1 - ((T_rel * (16 b0 + 56 d + 15)) >>> 9)
+
+With ``m`` 0 and every ``f_k`` 0 these are exactly the corrections of a
+whole-line fit of ``s_k``.
+
+The rounding of ``f_k`` adds at most 1/32 line to a block, and the V is exact
+where the image changes linearly from line to line across a block. On tissue
+whose speckle spans a few lines laterally, with ``P`` 8, stride 16 beats and
+``b0`` 7, the lateral offset of one pass at depth 0 and at depth 1,023 is
+within about 1/12 line rms and seldom more than 1/3 line off. Frame B's
+correction adds up the passes since the last restart, so its error grows by
+about 1/12 line times the square root of the number of passes, and at depth
+1,023 by a further 1/128 line per pass on average, because ``T_rel`` is
+rounded down. Blocks in anechoic
+regions, or speckle that changes from one line to the next, carry no sub-line
+information and raise these errors. With the contiguous band of stride 2 beats
+the tilt is measured over 128 samples, so the error at the ends of the depth
+is about seven times larger. Use stride 16 beats unless the blocks must avoid
+part of the depth.
 
 Corrections are absolute. Frame A of the first pass after reset, and of the
 first pass after a registration restart, takes ``CORR_BASE`` (drift and tilt),
@@ -326,7 +387,9 @@ not stored and read as 0.
      - read, write
      - 0x0000_3808
      - bits 3:0 ``lines`` (``P``, values above 8 act as 8), bits 14:8
-       ``start_beat`` (``b0``, values above 112 act as 112)
+       ``start_beat`` (``b0``, values above ``126 - 7 d`` act as
+       ``126 - 7 d``), bits 17:16 ``stride`` (``m``, block stride
+       ``d = 2^(m+1)`` beats)
    * - 0x06
      - ``CORR_BASE``
      - read, write
@@ -405,19 +468,19 @@ too.
 Registration loop
 ~~~~~~~~~~~~~~~~~
 
-From the cycle in which the matcher decides the last best shift of a pass, the
-new frame B correction is in use in every partition 10 cycles later, against a
-limit of 12. A correction takes priority over configuration writes that wait
-in the decoder, and a write already in the configuration chain moves ahead of
-it without stalling it, so the figure is the same with or without a write in
-the chain.
+From the cycle in which the matcher decides the refined shift of the last
+block of a pass, the new frame B correction is in use in every partition 10
+cycles later, against a limit of 12. A correction takes priority over
+configuration writes that wait in the decoder, and a write already in the
+configuration chain moves ahead of it without stalling it, so the figure is
+the same with or without a write in the chain.
 
 Patch band
 ~~~~~~~~~~
 
-Inside the patch band of the first ``P`` lines, the block accepts at most one
-beat every second cycle, because each beat is written into a 32-bit memory in
-two halves.
+The beats of the registration blocks in the first ``P`` lines are accepted at
+most one every second cycle, because each of them is written into a 32-bit
+memory in two halves.
 
 Replies against voxels
 ~~~~~~~~~~~~~~~~~~~~~~
