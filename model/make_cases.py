@@ -287,9 +287,9 @@ def subline():
     # frames drift 0.4 line and tilt 0.3 line at depth 1,023 per frame
     field = breast_field(71, steps, margin, width=1.5)
     depth = np.arange(vm.SAMPLES_PER_LINE) / (vm.SAMPLES_PER_LINE - 1)
-    frames = [sample_field(field, margin, steps, index * (0.4 + 0.3 * depth)) for index in range(4)]
+    frames = [sample_field(field, margin, steps, index * (0.4 + 0.3 * depth)) for index in range(5)]
 
-    # stride 16 from beat 7, then beat 20 held to 14, then stride 4 from 127 held to 98
+    # stride 16 from beat 7, beat 20 held to 14, stride 4 from 127 held to 98, stride 8 on five lines
     stream.packet(write(vm.REG_WINDOW, 0x0003_0708), write(vm.REG_CONTROL, RESTART))
     stream.run_pass(frames[0], frames[1], packets={
         1: [RESULTS],
@@ -299,7 +299,11 @@ def subline():
         1: [RESULTS],
         9: [(write(vm.REG_WINDOW, 0x0001_7F06), read(vm.REG_WINDOW))],
     })
-    stream.run_pass(frames[2], frames[3], packets={1: [RESULTS]})
+    stream.run_pass(frames[2], frames[3], packets={
+        1: [RESULTS],
+        9: [(write(vm.REG_WINDOW, 0x0002_2305), read(vm.REG_WINDOW))],
+    })
+    stream.run_pass(frames[3], frames[4], packets={1: [RESULTS]})
     stream.packet(write(vm.REG_CONTROL, END_PASS))
     stream.packet(*RESULTS, read(vm.REG_STATUS), read(vm.REG_WINDOW))
     return stream
