@@ -1,5 +1,21 @@
 # Chipinge-VA build
 
+# Content stamps. A stamp is rewritten only when its file's content
+# changes, so a stage is redone on new content and never on a new date.
+STAMP_DIR := build/stamps
+content = $(patsubst %,$(STAMP_DIR)/%.sha,$(1))
+
+$(STAMP_DIR)/%.sha: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< | cmp -s - $@ || sha256sum $< >$@
+
+.PHONY: FORCE all signoff
+FORCE:
+
+# Every result: both levels to GDS, their hand-off views and the scan-cell map
+.DEFAULT_GOAL := all
+all: gds views scan-map
+
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
@@ -10,7 +26,7 @@ include ci.mk
 
 LEVELS := va_slice chipinge_va
 STAGES := floorplan pdn place scan clock grt route final
-FLOW_COMMON := $(wildcard flow/lib/*.tcl) $(wildcard flow/scan/*.tcl)
+FLOW_COMMON := $(filter-out flow/lib/views.tcl flow/lib/image.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard flow/scan/*.tcl)
 SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 SLICE_VIEWS := build/va_slice/views/va_slice.lef \
@@ -34,50 +50,54 @@ endef
 # Stages
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
 
-build/%/floorplan.odb: build/%/synth.v flow/%/setup.tcl flow/%/floorplan.tcl $(FLOW_COMMON) $(wildcard constraints/%/*.sdc)
-	$(call pnr_stage,$*,floorplan)
+define level_stages
+build/$(1)/floorplan.odb: $(call content,build/$(1)/synth.v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) $(wildcard flow/$(1)/*.sdc))
+	$$(call pnr_stage,$(1),floorplan)
 
-build/%/pdn.odb: build/%/floorplan.odb flow/%/pdn.tcl
-	$(call pnr_stage,$*,pdn)
+build/$(1)/pdn.odb: $(call content,build/$(1)/floorplan.odb flow/$(1)/pdn.tcl)
+	$$(call pnr_stage,$(1),pdn)
 
-build/%/place.odb: build/%/pdn.odb flow/%/place.tcl
-	$(call pnr_stage,$*,place)
+build/$(1)/place.odb: $(call content,build/$(1)/pdn.odb flow/$(1)/place.tcl)
+	$$(call pnr_stage,$(1),place)
 
-build/%/scan.odb: build/%/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl
-	$(call pnr_stage,$*,scan,flow/scan/stitch.tcl)
+build/$(1)/scan.odb: $(call content,build/$(1)/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl)
+	$$(call pnr_stage,$(1),scan,flow/scan/stitch.tcl)
 
-build/%/clock.odb: build/%/scan.odb flow/%/clock.tcl
-	$(call pnr_stage,$*,clock)
+build/$(1)/clock.odb: $(call content,build/$(1)/scan.odb flow/$(1)/clock.tcl)
+	$$(call pnr_stage,$(1),clock)
 
-build/%/grt.odb: build/%/clock.odb flow/%/grt.tcl
-	$(call pnr_stage,$*,grt)
+build/$(1)/grt.odb: $(call content,build/$(1)/clock.odb flow/$(1)/grt.tcl)
+	$$(call pnr_stage,$(1),grt)
 
-build/%/route.odb: build/%/grt.odb flow/%/route.tcl
-	$(call pnr_stage,$*,route)
+build/$(1)/route.odb: $(call content,build/$(1)/grt.odb flow/$(1)/route.tcl)
+	$$(call pnr_stage,$(1),route)
 
 # The final stage also writes final.def, final.v and a SPEF per corner
-build/%/final.odb: build/%/route.odb flow/%/final.tcl
-	$(call pnr_stage,$*,final)
+build/$(1)/final.odb: $(call content,build/$(1)/route.odb flow/$(1)/final.tcl)
+	$$(call pnr_stage,$(1),final)
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 build/%/final.def build/%/final.v: build/%/final.odb
 	@test -f $@
 
-build/chipinge_va/floorplan.odb: $(SLICE_VIEWS)
+build/chipinge_va/floorplan.odb: $(call content,$(SLICE_VIEWS))
 
 # Slice abstract and timing views, one session a corner, from the final
 # slice. SLICE_VIEW_STAGE=clock lets the top start on an earlier slice.
 SLICE_VIEW_STAGE ?= final
+VIEW_INPUTS_va_slice := $(call content,build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl flow/lib/views.tcl)
 
 views-va_slice: $(SLICE_VIEWS)
 
-build/va_slice/views/va_slice.lef: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl flow/lib/views.tcl
+build/va_slice/views/va_slice.lef: $(VIEW_INPUTS_va_slice)
 	@mkdir -p build/va_slice/views build/va_slice/logs
 	CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_slow.log 2>&1
 
 build/va_slice/views/va_slice_slow.lib: build/va_slice/views/va_slice.lef
 	@test -f $@
 
-build/va_slice/views/va_slice_%.lib: build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl flow/lib/views.tcl
+build/va_slice/views/va_slice_%.lib: $(VIEW_INPUTS_va_slice)
 	@mkdir -p build/va_slice/views build/va_slice/logs
 	CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
 
@@ -88,14 +108,16 @@ TOP_VIEWS := build/chipinge_va/views/chipinge_va.lef \
 
 views-chipinge_va: $(TOP_VIEWS)
 
-build/chipinge_va/views/chipinge_va.lef: build/chipinge_va/final.odb flow/chipinge_va/views.tcl flow/lib/views.tcl
+VIEW_INPUTS_chipinge_va := $(call content,build/chipinge_va/final.odb flow/chipinge_va/views.tcl flow/lib/views.tcl)
+
+build/chipinge_va/views/chipinge_va.lef: $(VIEW_INPUTS_chipinge_va)
 	@mkdir -p build/chipinge_va/views build/chipinge_va/logs
 	CORNER=slow VIEW_STAGE=final THREADS=$(PNR_THREADS) $(PNR) flow/chipinge_va/views.tcl >build/chipinge_va/logs/views_slow.log 2>&1
 
 build/chipinge_va/views/chipinge_va_slow.lib: build/chipinge_va/views/chipinge_va.lef
 	@test -f $@
 
-build/chipinge_va/views/chipinge_va_%.lib: build/chipinge_va/final.odb flow/chipinge_va/views.tcl flow/lib/views.tcl
+build/chipinge_va/views/chipinge_va_%.lib: $(VIEW_INPUTS_chipinge_va)
 	@mkdir -p build/chipinge_va/views build/chipinge_va/logs
 	CORNER=$* VIEW_STAGE=final THREADS=$(PNR_THREADS) $(PNR) flow/chipinge_va/views.tcl >build/chipinge_va/logs/views_$*.log 2>&1
 
@@ -206,3 +228,16 @@ check-floorplan-selftest:
 	  grep -q "^$$rule" build/check_floorplan_selftest.log || { echo "check-floorplan-selftest: FAIL, no '$$rule'"; exit 1; }; \
 	done <tests/cases/check_floorplan/bad_slice.expect
 	@echo "check-floorplan-selftest: PASS, every expected rule failed"
+
+# Whole sign-off: every result, the project's own checks, then the sign-off
+# command on the slice and on the top. The checks and the command each run
+# to the end, and the target fails if either failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_MAKE := $(MAKE) --no-print-directory
+
+signoff: all
+	@status=0; \
+	$(SIGNOFF_MAKE) checks check-scan-pending sim-netlist sim-scan-netlist || status=1; \
+	signoff run signoff/va_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/chipinge_va.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
