@@ -24,10 +24,10 @@ synth-va_slice: build/va_slice/synth.v
 
 synth-chipinge_va: build/chipinge_va/synth.v
 
-build/va_slice/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/va_slice/*.sdc)
+build/va_slice/synth.v: $(call content,$(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/va_slice/*.sdc))
 	$(call synth_run,va_slice,$@,build/synth/va_slice,constraints/va_slice/func.sdc,$(SYNTH_RTL))
 
-build/chipinge_va/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/chipinge_va/*.sdc)
+build/chipinge_va/synth.v: $(call content,$(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/chipinge_va/*.sdc))
 	$(call synth_run,chipinge_va,$@,build/synth/chipinge_va,constraints/chipinge_va/func.sdc,$(SYNTH_RTL))
 
 # Slice at two lanes, for the cell count that sets LANES
