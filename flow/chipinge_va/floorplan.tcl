@@ -93,7 +93,7 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
 }
 
 # Cut the rows under the macros and keep cells out of the slice channels
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 set x [expr {$west_width + $slice_width}]
 for {set channel 0} {$channel < 3} {incr channel} {
   create_blockage -region [list $x 0 [expr {$x + $slice_channel}] $slice_height]

@@ -32,6 +32,10 @@ set slice_pattern {^u_slice[0-3]$}
 set sram_orient R270
 set sram_gap 30.0
 set sram_halo 1.92
+# Rows stop 4 um short of a macro. The SRAMs' buried n-layer reaches their
+# edge, and the kit wants 3.2 um of p-well between it and a row's n-well
+# (NBL.c, NBL.d, NW.b1 at sign-off with rows 1 um away).
+set macro_row_halo 4.0
 
 # Pins
 set pin_pitch 0.96

@@ -86,14 +86,14 @@ set column_top $y
 set column_right [expr {$core_margin_x + double([[[ord::get_db] findMaster $sram_master] getWidth]) / $dbu}]
 
 # Cut the rows under the SRAMs
-cut_rows -halo_width_x 1.0 -halo_width_y 1.0
+cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
 
 # Keep cells out of the strips above and below the column. The SRAMs close
 # Metal2 to Metal4, so a cell there that drives a channel routes across an
 # SRAM, which even a lane of 14 um along the west edge showed.
 set core_top [expr {$core_margin_y + $core_height}]
-create_blockage -region [list $core_margin_x $column_top [expr {$column_right + 1.0}] $core_top]
-create_blockage -region [list $core_margin_x $core_margin_y [expr {$column_right + 1.0}] $column_bottom]
+create_blockage -region [list $core_margin_x $column_top [expr {$column_right + $macro_row_halo}] $core_top]
+create_blockage -region [list $core_margin_x $core_margin_y [expr {$column_right + $macro_row_halo}] $column_bottom]
 puts [format "blockage: strips over x %.2f to %.2f, above y %.2f and below y %.2f" \
   $core_margin_x $column_right $column_top $column_bottom]
 

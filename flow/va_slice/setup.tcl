@@ -40,6 +40,10 @@ set sram_pattern(b_even) {u_window\W+g_memory\W+2\W+u_sram\W+u_macro$}
 set sram_pattern(b_odd) {u_window\W+g_memory\W+3\W+u_sram\W+u_macro$}
 set channel_rows 34
 set sram_gap_rows 2
+# Rows stop 4 um short of a macro. The SRAMs' buried n-layer reaches their
+# edge, and the kit wants 3.2 um of p-well between it and a row's n-well
+# (NBL.c, NBL.d, NW.b1 at sign-off with rows 1 um away).
+set macro_row_halo 4.0
 
 # Pins
 set pin_pitch 0.42
