@@ -13,6 +13,29 @@ set reset_driver [[[sta::sta_to_db_pin [lindex $reset_pins 0]] getNet] getFirstO
 insert_buffer -buffer_cell $reset_trunk_cell -load_pins $reset_pins -buffer_name reset_trunk -net_name reset_trunk
 puts "reset: [llength $reset_pins] slice pins on a trunk from [[$reset_driver getInst] getName]"
 
+# Keep each hop between neighbouring slices a plain wire across its
+# channel. Repair buffered some into the band above the channel mouths,
+# and global route then overflowed there.
+set hops 0
+foreach net [[ord::get_db_block] getNets] {
+  set iterms [$net getITerms]
+  if {[$net getSigType] != "SIGNAL" || [llength [$net getBTerms]] > 0 || [llength $iterms] < 2} {
+    continue
+  }
+  set between_slices 1
+  foreach iterm $iterms {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      set between_slices 0
+      break
+    }
+  }
+  if {$between_slices} {
+    $net setDoNotTouch 1
+    incr hops
+  }
+}
+puts "hops: $hops nets between slices kept as wires"
+
 # Place for timing and routes, with the clock still ideal
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density
 estimate_parasitics -placement
