@@ -181,3 +181,95 @@ yet, the entry says so.
      - First scan stitching, by placement estimate: scan wiring is 5.73% of
        all signal wiring, over the 4% limit, so the risk is real. The
        measurement on a routed database has not been run.
+
+Second review of the plan
+-------------------------
+
+A second reading of the plan and the requirements raised five more cases,
+again before anything was run for them. Each was then turned into a directed
+test or a timing argument and run on the design as it stood. The numbering
+continues from the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - 16
+     - The matcher returns whole lines. A drift of 0.4 line a frame gives a
+       match of 0 every time, so the error grows without a status bit, and a
+       uniform half-line shift can split the blocks 0 and 1 and fit a tilt
+       of about 12 lines at depth 1,023.
+     - serious
+     - The matcher refines each block's best shift to 1/16 line from its
+       two neighbouring sums (a V fit), and the line fit keeps the
+       fraction. ``REG_WINDOW.stride`` spreads the eight blocks up to 16
+       beats apart, so that they can span the whole depth. With the blocks
+       contiguous and no fraction the corrections are those of the whole-line
+       rule.
+     - Model tests on frame pairs with known sub-line drift and tilt
+       (stride 16): one pass errs by 0.064 line rms at depth 0 and 0.080 at
+       depth 1,016, against 3/32, and a drift of 0.4 line a frame is
+       tracked within 0.29 line over 30 passes, against 1 line. The
+       whole-line rule fails both (0.247 line rms, 12 lines lost). The
+       bench plays the ``subline`` case bit exact at every stride in
+       ``+test=registration``, and the registration loop stays at 10
+       cycles. Passed.
+   * - 17
+     - Nothing marks the end of the last pass of a sweep, so the last 14
+       columns stay in the window and a pass shorter than the registration
+       window is never matched.
+     - serious
+     - None needed. ``CONTROL.end_pass`` ends a pass in band, lets the lanes
+       compute every remaining step without more input, and a pass of at
+       least five lines is matched on the lines it has.
+     - ``+test=pass_end`` (seed 6): last passes of 30, 7, 5 and 3 lines at
+       ``P`` = 8, each closed by ``end_pass`` with no input after it. Every
+       step comes out bit exact within the bench's drain limit, and the
+       registers match the model (the 3-line pass is not matched). Without
+       the ``end_pass`` the output stops at step 33 of 47 and the run fails.
+       Passed.
+   * - 18
+     - A core reset in the middle of a BIST run, with the start bit still
+       high in the TAP, lets the start synchronizer rise again after the
+       reset and restart BIST, so traffic never resumes.
+     - serious
+     - None needed. The start synchronizer is reset only with the TAP and
+       its edge detector comes out of a core reset at 1, so only a new rising
+       start begins a run.
+     - ``+test=bist_traffic`` (seed 5): start left at 1 through a core reset
+       after a failing run and through one in mid-run. ``STATUS.bist_mode``
+       reads 0, no run starts, traffic passes bit exact and the TAP's result
+       is unchanged. Passed.
+   * - 19
+     - A core reset just after a failing run clears the result on ``clk``
+       while the TAP's done synchronizer still passes the old done, so the
+       TAP captures done 1 with fail 0.
+     - serious
+     - The TAP keeps a captured result only if done is still high after the
+       capture. Two cycles were enough in simulation, but a reset inside the
+       capture edge could still resolve the done and fail samples apart, so
+       the TAP now waits three ``tck`` cycles and judges a done sampled a
+       whole cycle after the results.
+     - ``+test=bist`` (seed 0): failing runs with a core reset of 4 and 40
+       cycles 1 ns either side of each ``tck`` edge across the done
+       crossing, at three phases. Each result is either the right failure
+       or not done, never done 1 with fail 0. Passed.
+   * - 20
+     - Slices drain a pass in order, so a weight write between lines of the
+       next pass could reach slice 0 after its switch and slice 3 before, and
+       with 5-line passes two corrections could wait for one spare set.
+     - serious
+     - None needed. The first beat of a pass waits until every partition has
+       computed every step of the previous pass, so all slices switch their
+       weights on the same first line and no more than one pass's
+       corrections are ever pending.
+     - ``+test=pass_writes`` (seed 7): ``GEOMETRY`` and ``WEIGHTS`` writes
+       around the first line and at lines 1, 5, 13, 14, 15 and 16 of a pass,
+       and back-to-back passes of 5 lines at ``P`` = 5 and of 6 lines at
+       ``P`` = 6 with changing corrections. Every slice is bit exact.
+       Passed.

@@ -6,11 +6,14 @@ synth = "build/chipinge_va/synth.v"
 def = "build/chipinge_va/final.def"
 gds = "build/chipinge_va/final.gds"
 
-# Feed points: the chip's TopMetal2 rails land on these TopMetal1 stripes
-# over the west region and each slice ("tap" lines of the grid stage's log)
+# Feed points: the chip's TopMetal2 rails land on the west region's
+# TopMetal1 stripes ("tap top" lines of the grid stage's log at x 211.32 and
+# 236.52). Over each slice they land on the slice's own stripes, which the
+# top reaches through its TopMetal1 stubs over the north band, so each slice
+# feeds the top at the stub above its tap stripe.
 [power]
-sources.VDD = [["TopMetal1", 211.32, 289.87], ["TopMetal1", 211.32, 899.61], ["TopMetal1", 1146.12, 289.87], ["TopMetal1", 1146.12, 899.61], ["TopMetal1", 2597.88, 289.87], ["TopMetal1", 2597.88, 899.61], ["TopMetal1", 4049.64, 289.87], ["TopMetal1", 4049.64, 899.61], ["TopMetal1", 5501.40, 289.87], ["TopMetal1", 5501.40, 899.61]]
-sources.VSS = [["TopMetal1", 236.52, 319.87], ["TopMetal1", 236.52, 929.61], ["TopMetal1", 1171.32, 319.87], ["TopMetal1", 1171.32, 929.61], ["TopMetal1", 2623.08, 319.87], ["TopMetal1", 2623.08, 929.61], ["TopMetal1", 4074.84, 319.87], ["TopMetal1", 4074.84, 929.61], ["TopMetal1", 5526.60, 319.87], ["TopMetal1", 5526.60, 929.61]]
+sources.VDD = [["TopMetal1", 211.32, 289.87], ["TopMetal1", 211.32, 899.61], ["TopMetal1", 1146.12, 1203.76], ["TopMetal1", 2597.88, 1203.76], ["TopMetal1", 4049.64, 1203.76], ["TopMetal1", 5501.40, 1203.76]]
+sources.VSS = [["TopMetal1", 236.52, 319.87], ["TopMetal1", 236.52, 929.61], ["TopMetal1", 1171.32, 1203.76], ["TopMetal1", 2623.08, 1203.76], ["TopMetal1", 4074.84, 1203.76], ["TopMetal1", 5526.60, 1203.76]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
