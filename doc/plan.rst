@@ -401,25 +401,33 @@ east margin  about 20 um                      Scan loopback and tie cells of
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
 
-The outline is set from the synthesized and placed cell counts at RTL freeze,
-at the target utilizations, and is given here once it has been set. It is
-not frozen yet. Until then the flow sizes each level at its floorplan stage
-from the current netlist, and the figures below are the flow's latest, not
-the outline.
+The RTL is frozen at commit ``29d3116``. After it, an RTL change needs a
+reason from a report, a review or a failing test, and its commit names that
+reason. The outline below is derived from the cell area that the floorplan
+stage measured on the netlists of that commit (run signoff-first), at the
+target utilizations.
 
 ===============  ===================  ===========================================
-Level            Die (um)             Source
+Level            Die (um)             Derivation
 ===============  ===================  ===========================================
-``va_slice``     1421.76 x 1194.48    Slice floorplan stage on the netlist at
-                                      ``LANES`` = 2, core at 62%
-``chipinge_va``  6303.36 x 1261.06    Top floorplan stage of the first placement,
-                                      5.00:1, west region 306.64 um, around
-                                      slices of 1471.68 x 1236.06 um
+``va_slice``     1421.76 x 1194.48    431,967 um2 of cells and 600,410 um2 of
+                                      SRAMs at 62% give a core of 1.665 mm2.
+                                      The height is set by the SRAM column and
+                                      its channels, the width by the area.
+``chipinge_va``  6279.44 x 1219.48    Four slices, three channels of 30 um and
+                                      the east margin of 20 um, under the north
+                                      band of 25 um, and a west region of
+                                      482.40 um that holds the top's 364,371 um2
+                                      of cells and SRAMs at 62%.
 ===============  ===================  ===========================================
 
-The top has not yet been floorplanned around the current slice. The first
-placement was sized from measured area, which made the west region 306.64 um
-wide rather than the planned 0.65 mm, with the matcher SRAMs turned to fit.
+The die comes out at 5.15:1 rather than 5:1. With the slice's height fixed by
+its SRAM column, a 5:1 die would leave the west region 300 um wide, which the
+top's cells cannot fill below 99%. Slices about 17 um taller and 20 um
+narrower would give 5:1 at the same areas. That floorplan has not been laid
+out, and both the ratio and the top's utilization (48.1% of the area outside
+the slices and channels, against 60%) are listed as open in the sign-off
+pending list.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
