@@ -19,6 +19,10 @@ EQUIV_BLACKBOXES_va_slice :=
 EQUIV_BLACKBOXES_chipinge_va := va_slice
 EQUIV_SCAN_OUTPUTS_va_slice := scan_out_o scan_out_r
 EQUIV_SCAN_OUTPUTS_chipinge_va := scan_out
+# The slices' scan inputs, which the layout's head registers now drive, are
+# tied low in both designs, as scan holds them in the functional mode
+EQUIV_TIED_va_slice :=
+EQUIV_TIED_chipinge_va := va_slice.scan_in_o=16
 
 # Netlist of a level: final.v, else place.v written from place.odb, else
 # synth.v. A name given on the command line holds for both levels, and a
@@ -52,7 +56,9 @@ define equiv_run
 	  $(addprefix --remove-port ,$(EQUIV_SCAN_OUTPUTS_$(1))) --threads $(EQUIV_THREADS) \
 	  -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(EQUIV_RTL) >$(3)/reference.log 2>&1 || \
 	  { tail -5 $(3)/reference.log; echo "equiv: $(1) reference failed"; exit 1; }
-	@$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/net.v --top $(1) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS_$(1)))
+	@$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/net.v --top $(1) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS_$(1))) \
+	  $(addprefix --tie ,$(EQUIV_TIED_$(1)))
+	$(if $(EQUIV_TIED_$(1)),@$(PYTHON) tools/equiv/remove_ports.py $(3)/in/ref.v $(3)/in/ref.v --top $(1) $(addprefix --tie ,$(EQUIV_TIED_$(1))))
 	@if [ -d build/synth/$(1)/stages ]; then cp -r build/synth/$(1)/stages $(3)/in/stages; hints=keep; else hints=drop; fi; \
 	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" \
 	  $$([ $$hints = drop ] && echo "-e /^hints:/d") tools/equiv/$(1).yaml >$(3)/job.yaml

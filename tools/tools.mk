@@ -43,6 +43,6 @@ build/synth/lanes2/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) build/synth/lanes2/va_p
 
 # Layout rules
 PNR ?= laypnr -exit
-PNR_THREADS ?= 4
+PNR_THREADS ?= 8
 LAYOUT_VIEWER ?= openroad -exit
 PYTHON ?= python3
