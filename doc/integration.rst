@@ -20,32 +20,28 @@ Hand-off views
 are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and
 modes are func, shift, capture and mbist.
 
-==================  ============================================  ======================  ====================
-View                File in ``build/views``                       Made by                 Status
-==================  ============================================  ======================  ====================
-GDS                 ``chipinge_va/chipinge_va.gds``               ``make views``          not yet produced
-Netlist             ``LEVEL/LEVEL.v``                             ``make views``          not yet produced
-SPEF per corner     ``LEVEL/LEVEL_slow.spef``, ``_typ``,          ``make views``          not yet produced
+==================  ============================================  ======================
+View                File in ``build/views``                       Made by
+==================  ============================================  ======================
+GDS                 ``LEVEL/LEVEL.gds``                           ``make views``
+Netlist             ``LEVEL/LEVEL.v``                             ``make views``
+SPEF per corner     ``LEVEL/LEVEL_slow.spef``, ``_typ``,          ``make views``
                     ``_fast``
-SDC per mode        ``LEVEL/func.sdc``, ``shift.sdc``,            ``make views``          sources in
-                    ``capture.sdc``, ``mbist.sdc``, and                                   ``constraints``
+SDC per mode        ``LEVEL/func.sdc``, ``shift.sdc``,            ``make views``
+                    ``capture.sdc``, ``mbist.sdc``, and
                     ``common.sdc`` that each of them reads
-LEF                 abstract of ``chipinge_va``                   no rule yet             not yet produced
-Liberty per corner  timing model of ``chipinge_va``               no rule yet             not yet produced
-Slice LEF           ``va_slice/va_slice.lef``                     ``make views``          from the slice's
-                                                                                          clock stage
-Slice Liberty       ``va_slice/va_slice_slow.lib``, ``_typ``,     ``make views``          from the slice's
-                    ``_fast``                                                             clock stage
-Scan-cell map       CSV, one row per scan cell                    ``make scan-map``, no   not yet produced
-                                                                  rule yet
-BIST logs           ``build/sim/bist-netlist.log`` (not in        ``make                  synthesized
-                    ``build/views``)                              sim-bist-netlist``      netlists only
-Pin order           ``pin_order.csv``                             ``make pin-order``      from the top's
-                                                                                          clock stage
-==================  ============================================  ======================  ====================
+LEF                 ``LEVEL/LEVEL.lef``, the abstract             ``make views``
+Liberty per corner  ``LEVEL/LEVEL_slow.lib``, ``_typ``, ``_fast``,  ``make views``
+                    each written in a session with that corner
+                    alone loaded
+Scan-cell map       ``build/scan/scan_map_final.csv``, one row    ``make scan-map``
+                    per scan cell
+BIST logs           ``build/sim/bist-netlist.log``                ``make sim-bist-netlist``
+Pin order           ``pin_order.csv``                             ``make pin-order``
+==================  ============================================  ======================
 
 ``LEVEL`` is ``chipinge_va`` or ``va_slice``. GDS, netlist and SPEF come from
-the final stage of the routed levels, and no level is routed yet. The top
+the final stage of the routed levels (run signoff-first). The top
 netlist instantiates ``va_slice`` four times, so you time the block either
 flat, with the slice netlist and SPEF in each instance, or with the slice's
 Liberty. The SPEF of each corner is one extraction with its capacitance scaled
@@ -190,9 +186,15 @@ Scan test
 The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on
 ``clk``. Shift at 50 MHz (20 ns) with ``scan_mode`` high, and capture at speed
 (8 ns) with ``scan_mode`` high and ``scan_en`` low. ``scan_mode`` hands the
-core reset straight to the ``rst_n`` pin, bypassing the synchronizer, and
-forces every clock gate open, so keep ``rst_n`` high through shift and capture
-unless you test the reset itself.
+core reset straight to the ``rst_n`` pin, bypassing the synchronizer, so keep
+``rst_n`` high through shift and capture unless you test the reset itself.
+``scan_en`` opens the matcher's clock gate while the chains shift.
+
+Each chain starts on a falling-edge register of the matcher beside the
+``scan_in`` pins, so a bit presented at ``scan_in[i]`` is taken at the falling
+edge of the cycle in which it is driven. The scan-cell map gives every cell's
+position counted in shift cycles from ``scan_in``, and the chains are 1,077 to
+1,082 cycles long (run signoff-first).
 
 ``scan_en`` is registered once inside before it spreads over the strip. The
 chains shift from the first rising edge after the one that samples
