@@ -7,13 +7,13 @@ def = "build/chipinge_va/final.def"
 gds = "build/chipinge_va/final.gds"
 
 # Feed points: the chip's TopMetal2 rails land on the west region's
-# TopMetal1 stripes ("tap top" lines of the grid stage's log at x 211.32 and
-# 236.52). Over each slice they land on the slice's own stripes, which the
+# TopMetal1 stripes ("tap top" lines of the grid stage's log at x 228.60 and
+# 253.80). Over each slice they land on the slice's own stripes, which the
 # top reaches through its TopMetal1 stubs over the north band, so each slice
 # feeds the top at the stub above its tap stripe.
 [power]
-sources.VDD = [["TopMetal1", 211.32, 289.87], ["TopMetal1", 211.32, 899.61], ["TopMetal1", 1146.12, 1203.76], ["TopMetal1", 2597.88, 1203.76], ["TopMetal1", 4049.64, 1203.76], ["TopMetal1", 5501.40, 1203.76]]
-sources.VSS = [["TopMetal1", 236.52, 319.87], ["TopMetal1", 236.52, 929.61], ["TopMetal1", 1171.32, 1203.76], ["TopMetal1", 2623.08, 1203.76], ["TopMetal1", 4074.84, 1203.76], ["TopMetal1", 5526.60, 1203.76]]
+sources.VDD = [["TopMetal1", 228.60, 289.87], ["TopMetal1", 228.60, 899.61], ["TopMetal1", 1180.68, 1203.76], ["TopMetal1", 2632.44, 1203.76], ["TopMetal1", 4084.20, 1203.76], ["TopMetal1", 5535.96, 1203.76]]
+sources.VSS = [["TopMetal1", 253.80, 319.87], ["TopMetal1", 253.80, 929.61], ["TopMetal1", 1205.88, 1203.76], ["TopMetal1", 2657.64, 1203.76], ["TopMetal1", 4109.40, 1203.76], ["TopMetal1", 5561.16, 1203.76]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -105,10 +105,24 @@ from = ["u_bist_controller.fail", "u_bist_controller.fail_macro", "u_bist_contro
 reason = "BIST results, stable while done is high, taken by the TAP on the rising edge of the synchronized done"
 
 [[crossing]]
+scheme = "other"
+from = ["u_tap.control"]
+to = ["u_bist_controller.u_start_sync.meta"]
+modes = ["shift"]
+reason = "while the chains shift, the start synchronizer's first stage is a scan cell whose output also feeds the next cell of its chain; BIST is never started during shift"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_tap.control"]
 to = ["u_bist_controller.u_start_sync.meta"]
 reason = "BIST start level from tck into clk through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_tap.control"]
+to = ["u_bist_controller.inject", "u_bist_controller.inject_address", "u_bist_controller.inject_bit", "u_bist_controller.inject_macro"]
+modes = ["shift"]
+reason = "while the chains shift, the injection registers are scan cells; they take the TAP's fields only at a synchronized start, which is never given during shift"
 
 [[crossing]]
 scheme = "qualified"
