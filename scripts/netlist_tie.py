@@ -46,6 +46,28 @@ def connection(text, start, end, pin):
     return hit.end(), position - 1
 
 
+def through_buffers(text, net, output_pin, limit=8):
+    """Follow port and repair buffers back from net to the net that output_pin drives."""
+    for _ in range(limit):
+        pattern = r"\.\s*{}\s*\(\s*" + re.escape(net) + r"\s*\)"
+        if re.search(pattern.format(re.escape(output_pin)), text):
+            return net
+        buffer = re.search(pattern.format("X"), text)
+        if buffer is None:
+            return net
+        header = text.rfind(";", 0, buffer.start())
+        body_end = text.find(");", buffer.start())
+        cell = re.compile(r"^\s+(\w+)\s+(\\\S+ |\S+)\s*\(", re.M).search(text, header + 1)
+        if cell is None or not re.fullmatch(r"sg13g2_buf_\d+", cell.group(1)):
+            return net
+        source = re.compile(r"\.\s*A\s*\(\s*(\\\S+ |[^\s()]+)\s*\)").search(text, cell.end(), body_end)
+        if source is None:
+            return net
+        print(f"netlist_tie: {net} is driven through buffer {cell.group(2).strip()}")
+        net = source.group(1).strip()
+    return net
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
@@ -64,7 +86,10 @@ def main():
     name = arguments.instance
     if name is not None and re.search(r"[^\w$]", name):
         name = "\\" + name
-    header, start, end = instance_span(text, name, arguments.drives, arguments.output_pin)
+    drives = arguments.drives
+    if drives is not None:
+        drives = through_buffers(text, drives, arguments.output_pin)
+    header, start, end = instance_span(text, name, drives, arguments.output_pin)
 
     # find the pin and its bit
     pin = re.fullmatch(r"(\w+)(?:\[(\d+)\])?", arguments.pin)
