@@ -157,11 +157,11 @@ yet, the entry says so.
      - serious
      - The band's straps tie into every slice's TopMetal1 supply stripes
        along the slice's north edge.
-     - The project's IR script on the clock-tree databases, an estimate
-       before routing, is over the limits at both levels. At the top the
-       worst drop is in the east margin and the east end of the band, whose
-       cells reach the grid only over Metal1 rails. Top-level IR in sign-off
-       has not been run.
+     - Run signoff-first: sign-off's IR check of the workload passes at
+       both levels, fed only at the taps (the slice 0.80% against 1.2%).
+       The project's IR script at 1.25 times the heavier load gives the top
+       0.95% at scan shift against 0.5% and the slice 5.57% against 1.5%,
+       both listed as open.
    * - 14
      - The rule that takes the ``LANES`` value nearest 24,000 cells per slice
        could pick 1 lane, which takes about 1,024 cycles per step.
@@ -178,9 +178,9 @@ yet, the entry says so.
      - risk
      - None. Crossing twice is what balances the chains by construction, so
        the structure is kept and the wirelength is measured.
-     - First scan stitching, by placement estimate: scan wiring is 5.73% of
-       all signal wiring, over the 4% limit, so the risk is real. The
-       measurement on a routed database has not been run.
+     - Run signoff-first, on the routed databases: scan wiring is 6.42% of
+       all signal wiring (577 of 8,991 mm), over the 4% limit, so the risk
+       is real. It is listed as open.
 
 Second review of the plan
 -------------------------

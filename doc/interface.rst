@@ -190,9 +190,12 @@ the command's tag and bits 31:0 the register's value at the time the command
 executed. Replies leave in the order of their commands. A reply leaves at the
 first step boundary after its command, that is after the beat with
 ``m_axis_tlast`` high that ends the step in progress, or at once if no step is
-in progress. A step is in progress from its beat 0 to its beat 511. Up to eight
-replies are held. While eight are held, the block stops accepting
-configuration beats.
+in progress. A step is in progress from its beat 0 to its beat 511. The
+configuration decoder queues up to eight replies, and two more can wait in
+the output register and its skid buffer. While the queue is full the decoder
+takes no command, and two more commands can wait in the input registers, so
+with the output held the block accepts at most twelve read commands before
+``s_axis_tready`` goes low.
 
 Voxel arithmetic
 ----------------
