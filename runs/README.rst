@@ -23,6 +23,8 @@ Run                Level                         Stage         WNS      TNS     
 `route-first`_     ``chipinge_va``               global route  --       --      --      78,317    --     --
 `route-closed`_    ``va_slice``                  final         +0.09    0.00    +0.09   0         0      493,215
 `route-closed`_    ``chipinge_va``               final         +0.54    0.00    +0.10   0         0      268,992
+`signoff-first`_   ``va_slice``                  final         +0.09    0.00    +0.10   0         0      490,391
+`signoff-first`_   ``chipinge_va``               final         +0.26    0.00    +0.10   0         0      296,640
 =================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -31,8 +33,12 @@ Run                Level                         Stage         WNS      TNS     
 .. _checks-clock: checks-clock.rst
 .. _route-first: route-first.rst
 .. _route-closed: route-closed.rst
+.. _signoff-first: signoff-first.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels) and `netlist-final`_ (netlist simulations on the routed levels).
 
 .. _early-signoff: early-signoff.rst
 .. _netlist-final: netlist-final.rst
+
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run
+signoff-first, one row a figure for each level.
