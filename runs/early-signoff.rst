@@ -4,7 +4,7 @@ Early sign-off of the placed levels
 ``signoff run signoff/NAME.toml --early build/NAME/place.def`` ran on each
 level's placed database from a clean build of commit ``696f84f``, as CI runs
 it, and again on the top after its constraints held the registered scan
-enable (``lead-early2``). Both levels gave SIGNOFF PARTIAL, the best verdict
+enable. Both levels gave SIGNOFF PARTIAL, the best verdict
 of an early run. The lock check is N/A only because that build had no lock
 copy beside it.
 
