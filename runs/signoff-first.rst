@@ -77,6 +77,76 @@ Equivalence to the RTL         slice proved in 29 s, top no verdict in 300 s   p
 The IR and scan-wiring misses and the top's equivalence stand in
 ``signoff/pending``.
 
+Netlist simulations
+-------------------
+
+``make sim-netlist sim-scan-netlist`` on the final netlists of both levels
+(the testbenches as of commit ``0a0527d``). The memory BIST log, without its
+per-macro lines for the clean run (every macro passed with 2,560 writes and
+reads on a 512 x 64 macro and 1,280 on a 256 x 32 one):
+
+.. code-block:: text
+
+    bist: tck period 50.0 ns at phase 0.138 ns, clk period 8.0 ns
+    bist: resets released at 104.0 ns
+    bist: IDCODE 1c5a0c0b as expected
+    bist: run clean, MBIST_CTRL 000001
+    bist: run clean done within 5462 clk cycles of the start write, 32 polls
+    bist: run clean: MBIST_STATUS 000001 (done 1, fail 0, macro 0, address 0x000, bit 0) as expected
+    bist: run clean covered macros 0 to 17
+    bist: run inject-6, MBIST_CTRL 25d29b
+    bist: run inject-6 done within 5463 clk cycles of the start write, 32 polls
+    bist: run inject-6: MBIST_STATUS 25d29b (done 1, fail 1, macro 6, address 0x1a5, bit 37) as expected
+    bist: run inject-6: macro  0 (u_slice0 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  1 (u_slice0 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  2 (u_slice0 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  3 (u_slice0 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  4 (u_slice1 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  5 (u_slice1 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  6 (u_slice1 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 5 injected writes: failed, 5 failing reads, first at operation 1355, address 0x1a5, bit 37
+    bist: run inject-6: macro  7 (u_slice1 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  8 (u_slice2 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro  9 (u_slice2 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 10 (u_slice2 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 11 (u_slice2 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 12 (u_slice3 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 13 (u_slice3 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 14 (u_slice3 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 15 (u_slice3 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 16 (matcher reference, 256 x 32): 1280 writes, 1280 reads, 256 addresses, 0 injected writes: passed
+    bist: run inject-6: macro 17 (matcher search, 256 x 32): 1280 writes, 1280 reads, 256 addresses, 0 injected writes: passed
+    bist: run inject-6 covered macros 0 to 17
+    bist: run inject-6: first failing read at the ports is macro 6, address 0x1a5, bit 37, as the TAP reports
+    bist: run inject-17, MBIST_CTRL 051e47
+    bist: run inject-17 done within 5463 clk cycles of the start write, 32 polls
+    bist: run inject-17: MBIST_STATUS 051e47 (done 1, fail 1, macro 17, address 0x03c, bit 5) as expected
+    bist: run inject-17: macro  0 (u_slice0 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  1 (u_slice0 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  2 (u_slice0 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  3 (u_slice0 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  4 (u_slice1 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  5 (u_slice1 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  6 (u_slice1 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  7 (u_slice1 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  8 (u_slice2 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro  9 (u_slice2 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 10 (u_slice2 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 11 (u_slice2 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 12 (u_slice3 window 0, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 13 (u_slice3 window 1, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 14 (u_slice3 window 2, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 15 (u_slice3 window 3, 512 x 64): 2560 writes, 2560 reads, 512 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 16 (matcher reference, 256 x 32): 1280 writes, 1280 reads, 256 addresses, 0 injected writes: passed
+    bist: run inject-17: macro 17 (matcher search, 256 x 32): 1280 writes, 1280 reads, 256 addresses, 5 injected writes: failed, 5 failing reads, first at operation 377, address 0x03c, bit 5
+    bist: run inject-17 covered macros 0 to 17
+    bist: run inject-17: first failing read at the ports is macro 17, address 0x03c, bit 5, as the TAP reports
+    bist: PASS
+
+The scan shift passed a 256-bit pattern through every chain (``scan: PASS``,
+17,301 flip-flops on 16 chains of 1,077 to 1,082 shift cycles), and no control
+output was unknown after reset (``reset_x: PASS``). Not run: the same
+simulations with the cells' timing.
+
 Sign-off of ``va_slice``
 ------------------------
 
