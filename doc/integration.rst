@@ -31,12 +31,13 @@ SDC per mode        ``LEVEL/func.sdc``, ``shift.sdc``,            ``make views``
                     ``capture.sdc``, ``mbist.sdc``, and
                     ``common.sdc`` that each of them reads
 LEF                 ``LEVEL/LEVEL.lef``, the abstract             ``make views``
-Liberty per corner  ``LEVEL/LEVEL_slow.lib``, ``_typ``, ``_fast``,  ``make views``
-                    each written in a session with that corner
-                    alone loaded
+Liberty per corner  ``LEVEL/LEVEL_slow.lib``, ``_typ``,           ``make views``
+                    ``_fast``, each written in a session with
+                    that corner alone loaded
 Scan-cell map       ``build/scan/scan_map_final.csv``, one row    ``make scan-map``
                     per scan cell
-BIST logs           ``build/sim/bist-netlist.log``                ``make sim-bist-netlist``
+BIST logs           ``build/sim/bist-netlist.log``                ``make
+                                                                  sim-bist-netlist``
 Pin order           ``pin_order.csv``                             ``make pin-order``
 ==================  ============================================  ======================
 
