@@ -110,23 +110,30 @@ if {[llength $excluded] > 0} {
 # a rising-edge flop there would leave the slice's first stage without a
 # bit of its own.
 set taken {}
+
+# Return the free flop of the list nearest to a point, with its distance,
+# never a synchronizer's first stage
+proc nearest_free {items point} {
+  set best {}
+  set best_distance 1e30
+  foreach item $items {
+    set inst [lindex $item 0]
+    if {[dict exists $::taken $inst] || [regexp $::sync_first_stage [$inst getName]]} {
+      continue
+    }
+    set d [distance [lindex $item 1] $point]
+    if {$d < $best_distance} {
+      set best $item
+      set best_distance $d
+    }
+  }
+  return [list $best $best_distance]
+}
+
 set heads {}
 if {$level != "va_slice"} {
   for {set i 0} {$i < $chain_count} {incr i} {
-    set pin_point [box_center [$block findBTerm scan_in\[$i\]]]
-    set best {}
-    set best_distance 1e30
-    foreach item $falling {
-      set inst [lindex $item 0]
-      if {[dict exists $taken $inst] || [regexp $sync_first_stage [$inst getName]]} {
-        continue
-      }
-      set d [distance [lindex $item 1] $pin_point]
-      if {$d < $best_distance} {
-        set best $item
-        set best_distance $d
-      }
-    }
+    lassign [nearest_free $falling [box_center [$block findBTerm scan_in\[$i\]]]] best best_distance
     dict set taken [lindex $best 0] 1
     lappend heads [list $i $best]
     puts [format "scan head %d: %s, %.1f um from scan_in\[%d\]" $i [[lindex $best 0] getName] $best_distance $i]
@@ -157,19 +164,7 @@ foreach segment $segments {
   if {[dict get $segment lockup]} {
     continue
   }
-  set best {}
-  set best_distance 1e30
-  foreach item $rising {
-    set inst [lindex $item 0]
-    if {[dict exists $taken $inst] || [regexp $sync_first_stage [$inst getName]]} {
-      continue
-    }
-    set d [distance [lindex $item 1] [dict get $segment end_point]]
-    if {$d < $best_distance} {
-      set best $item
-      set best_distance $d
-    }
-  }
+  lassign [nearest_free $rising [dict get $segment end_point]] best best_distance
   dict set taken [lindex $best 0] 1
   dict set ends [dict get $segment name] $best
   puts [format "scan end %s: %s, %.1f um from %s" [dict get $segment name] [[lindex $best 0] getName] \
