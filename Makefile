@@ -86,40 +86,26 @@ build/chipinge_va/floorplan.odb: $(call content,$(SLICE_VIEWS))
 # Slice abstract and timing views, one session a corner, from the final
 # slice. SLICE_VIEW_STAGE=clock lets the top start on an earlier slice.
 SLICE_VIEW_STAGE ?= final
-VIEW_INPUTS_va_slice := $(call content,build/va_slice/$(SLICE_VIEW_STAGE).odb flow/va_slice/views.tcl flow/lib/views.tcl)
+VIEW_STAGE_va_slice := $(SLICE_VIEW_STAGE)
+VIEW_STAGE_chipinge_va := final
 
-views-va_slice: $(SLICE_VIEWS)
+# Abstract and timing views of a level, one session a corner: the slow
+# session also writes the abstract
+define level_view_rules
+views-$(1): build/$(1)/views/$(1).lef $(foreach corner,slow typ fast,build/$(1)/views/$(1)_$(corner).lib)
 
-build/va_slice/views/va_slice.lef: $(VIEW_INPUTS_va_slice)
-	@mkdir -p build/va_slice/views build/va_slice/logs
-	CORNER=slow VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_slow.log 2>&1
+build/$(1)/views/$(1).lef: $(call content,build/$(1)/$(VIEW_STAGE_$(1)).odb flow/$(1)/views.tcl flow/lib/views.tcl)
+	@mkdir -p build/$(1)/views build/$(1)/logs
+	CORNER=slow VIEW_STAGE=$(VIEW_STAGE_$(1)) THREADS=$$(PNR_THREADS) $$(PNR) flow/$(1)/views.tcl >build/$(1)/logs/views_slow.log 2>&1
 
-build/va_slice/views/va_slice_slow.lib: build/va_slice/views/va_slice.lef
-	@test -f $@
+build/$(1)/views/$(1)_slow.lib: build/$(1)/views/$(1).lef
+	@test -f $$@
 
-build/va_slice/views/va_slice_%.lib: $(VIEW_INPUTS_va_slice)
-	@mkdir -p build/va_slice/views build/va_slice/logs
-	CORNER=$* VIEW_STAGE=$(SLICE_VIEW_STAGE) THREADS=$(PNR_THREADS) $(PNR) flow/va_slice/views.tcl >build/va_slice/logs/views_$*.log 2>&1
-
-# Top abstract and timing views for the chip, one session a corner, from
-# the final top
-TOP_VIEWS := build/chipinge_va/views/chipinge_va.lef \
-             $(foreach corner,slow typ fast,build/chipinge_va/views/chipinge_va_$(corner).lib)
-
-views-chipinge_va: $(TOP_VIEWS)
-
-VIEW_INPUTS_chipinge_va := $(call content,build/chipinge_va/final.odb flow/chipinge_va/views.tcl flow/lib/views.tcl)
-
-build/chipinge_va/views/chipinge_va.lef: $(VIEW_INPUTS_chipinge_va)
-	@mkdir -p build/chipinge_va/views build/chipinge_va/logs
-	CORNER=slow VIEW_STAGE=final THREADS=$(PNR_THREADS) $(PNR) flow/chipinge_va/views.tcl >build/chipinge_va/logs/views_slow.log 2>&1
-
-build/chipinge_va/views/chipinge_va_slow.lib: build/chipinge_va/views/chipinge_va.lef
-	@test -f $@
-
-build/chipinge_va/views/chipinge_va_%.lib: $(VIEW_INPUTS_chipinge_va)
-	@mkdir -p build/chipinge_va/views build/chipinge_va/logs
-	CORNER=$* VIEW_STAGE=final THREADS=$(PNR_THREADS) $(PNR) flow/chipinge_va/views.tcl >build/chipinge_va/logs/views_$*.log 2>&1
+build/$(1)/views/$(1)_%.lib: $(call content,build/$(1)/$(VIEW_STAGE_$(1)).odb flow/$(1)/views.tcl flow/lib/views.tcl)
+	@mkdir -p build/$(1)/views build/$(1)/logs
+	CORNER=$$* VIEW_STAGE=$(VIEW_STAGE_$(1)) THREADS=$$(PNR_THREADS) $$(PNR) flow/$(1)/views.tcl >build/$(1)/logs/views_$$*.log 2>&1
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_view_rules,$(level))))
 
 # The flow's checks must stop the final slice with each planted fault
 FLOW_FAULTS := sdc unconstrained placement grid unrouted drc slack
@@ -179,21 +165,8 @@ build/views/$(1)/$(1).gds: build/$(1)/final.gds build/$(1)/final.def
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_views,$(level))))
 
-build/views/va_slice/va_slice.lef: build/va_slice/views/va_slice.lef
-	@mkdir -p $(@D)
-	cp $< $@
-
-build/views/chipinge_va/chipinge_va.lef: build/chipinge_va/views/chipinge_va.lef
-	@mkdir -p $(@D)
-	cp $< $@
-
-build/views/va_slice/va_slice_%.lib: build/va_slice/views/va_slice_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
-
-build/views/chipinge_va/chipinge_va_%.lib: build/chipinge_va/views/chipinge_va_%.lib
-	@mkdir -p $(@D)
-	cp $< $@
+$(foreach level,$(LEVELS),$(eval build/views/$(level)/$(level).lef: build/$(level)/views/$(level).lef ; @mkdir -p $$(@D) && cp $$< $$@))
+$(foreach level,$(LEVELS),$(eval build/views/$(level)/$(level)_%.lib: build/$(level)/views/$(level)_%.lib ; @mkdir -p $$(@D) && cp $$< $$@))
 
 # Pictures of the placed levels
 images: build/va_slice/place.png build/chipinge_va/place.png
