@@ -210,6 +210,21 @@ job do not pass, and the utilization and outline ratio miss their targets
 Earlier whole runs
 ------------------
 
+The first whole run of the slice, on the layout of commit ``fd69b78`` with
+rows 1 um from the SRAMs, took 40 minutes and ended in SIGNOFF FAIL: DRC found
+16 NBL.c, 107 NBL.d and 105 NW.b1 markers along the SRAMs' east edge,
+structure found the 32 lockup latches and the unread ``scan_mode`` not yet
+listed, gate-level simulation stopped 6 of 20 runs on the registration-loop
+assertion 100 ns in (stray values before the first reset edge), and the record
+was missing. Setup was +0.154 ns and hold +0.100 ns, and every other check
+passed. The rows moved 4 um away, the configuration and the assertion were
+mended, and the run of this record passed.
+
+With the larger matcher, the top's first global route overflowed by 1,431
+tracks at the mouths of the channels between slices (hops bare in the table
+above means before they were kept as wires): repair had buffered the nets
+between slices into the north band above the channels.
+
 A whole run of the top on the layout of commit ``fd69b78`` (stopped before
 its end) found the crossings without entries, the scan enable register that
 kept equivalence from holding the scan flops' SCE pins low, the feed points
