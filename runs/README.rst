@@ -24,7 +24,7 @@ Run                Level                         Stage         WNS      TNS     
 `route-closed`_    ``va_slice``                  final         +0.09    0.00    +0.09   0         0      493,215
 `route-closed`_    ``chipinge_va``               final         +0.54    0.00    +0.10   0         0      268,992
 `signoff-first`_   ``va_slice``, rows 1 um off   sign-off      +0.15    0.00    +0.10   0         228    493,220
-`signoff-first`_   ``chipinge_va``, hops bufd    global route  --       --      --      1,431     --     --
+`signoff-first`_   ``chipinge_va``               global route  --       --      --      1,431     --     --
 `signoff-first`_   ``va_slice``                  final         +0.09    0.00    +0.10   0         0      490,391
 `signoff-first`_   ``chipinge_va``               final         +0.26    0.00    +0.10   0         0      296,640
 =================  ============================  ============  =======  ======  ======  ========  =====  =======

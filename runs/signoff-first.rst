@@ -221,9 +221,9 @@ passed. The rows moved 4 um away, the configuration and the assertion were
 mended, and the run of this record passed.
 
 With the larger matcher, the top's first global route overflowed by 1,431
-tracks at the mouths of the channels between slices ("hops bufd" in the run
-table): repair had buffered the nets between slices into the north band above
-the channels.
+tracks at the mouths of the channels between slices (its global-route row in
+the run table): repair had buffered the nets between slices into the north
+band above the channels.
 
 A whole run of the top on the layout of commit ``fd69b78`` (stopped before
 its end) found the crossings without entries, the scan enable register that
