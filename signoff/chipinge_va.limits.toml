@@ -66,3 +66,9 @@ against = "mean"
 [[goal]]
 figure = "bench_step_cycles"
 max = 600
+
+# Outline at RTL freeze: four slices at 62%, three 30 um channels and the
+# top's cells and SRAMs at 60%
+[[goal]]
+figure = "die_area_um2"
+max = 7530000

@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 20.0
 uncertainty_ns = [0.05, 0.24]
+
+# Outline at RTL freeze: cells and SRAMs at 62% with the core margins
+[[goal]]
+figure = "die_area_um2"
+max = 1703000
