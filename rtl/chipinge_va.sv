@@ -54,7 +54,8 @@ module chipinge_va
 
   assign unused_tlast = s_axis_tlast;
 
-  // Top scan segments are stitched after placement.
+  // Chains 4k to 4k+3 serve u_slice<k>. The top's head and tail segments
+  // are stitched after placement, between these nets and scan_out.
   assign scan_out = 16'd0;
 
   // chains between the slices, index 0 enters u_slice0
@@ -73,30 +74,28 @@ module chipinge_va
   logic        ret_first [SLICES + 1];
   logic        ret_bist [SLICES + 1];
   logic        ret_ready [SLICES + 1];
-  logic [15:0] scan_outbound [SLICES + 1];
-  logic [15:0] scan_return [SLICES + 1];
+  logic [3:0]  scan_slice_out [SLICES];
   logic [3:0]  credit;
   logic [3:0]  correction_loaded;
 
-  // u_slice3 returns nothing from the east, and its scan segments turn back there
+  // u_slice3 returns nothing from the east
   assign ret_valid[SLICES] = 1'b0;
   assign ret_data[SLICES] = 64'd0;
   assign ret_last[SLICES] = 1'b0;
   assign ret_first[SLICES] = 1'b0;
   assign ret_bist[SLICES] = 1'b0;
-  assign scan_outbound[0] = scan_in;
-  assign scan_return[SLICES] = scan_outbound[SLICES];
 
-  // Ends of the chains past u_slice3, and the return scan that joins the top tail segments
+  // Ends of the chains past u_slice3, and the slices' chain outputs, which
+  // the top's tail segments take up once stitched
   logic        unused_fwd;
   logic        unused_cfg;
   logic        unused_ret_ready;
-  logic [15:0] unused_scan_return;
+  logic        unused_scan_slice_out;
 
   assign unused_fwd = ^{fwd_valid[SLICES], fwd_data[SLICES], fwd_last[SLICES], fwd_frame[SLICES], fwd_first[SLICES], fwd_end[SLICES]};
   assign unused_cfg = ^{cfg_valid[SLICES], cfg_addr[SLICES], cfg_data[SLICES]};
   assign unused_ret_ready = ret_ready[SLICES];
-  assign unused_scan_return = scan_return[0];
+  assign unused_scan_slice_out = ^{scan_slice_out[0], scan_slice_out[1], scan_slice_out[2], scan_slice_out[3]};
 
   va_slice u_slice0 (
     .clk(clk),
@@ -136,10 +135,8 @@ module chipinge_va
     .ret_out_first(ret_first[0]),
     .ret_out_bist(ret_bist[0]),
     .ret_out_ready(ret_ready[0]),
-    .scan_in_o(scan_outbound[0]),
-    .scan_out_o(scan_outbound[1]),
-    .scan_in_r(scan_return[1]),
-    .scan_out_r(scan_return[0])
+    .scan_in(scan_in[3:0]),
+    .scan_out(scan_slice_out[0])
   );
 
   va_slice u_slice1 (
@@ -180,10 +177,8 @@ module chipinge_va
     .ret_out_first(ret_first[1]),
     .ret_out_bist(ret_bist[1]),
     .ret_out_ready(ret_ready[1]),
-    .scan_in_o(scan_outbound[1]),
-    .scan_out_o(scan_outbound[2]),
-    .scan_in_r(scan_return[2]),
-    .scan_out_r(scan_return[1])
+    .scan_in(scan_in[7:4]),
+    .scan_out(scan_slice_out[1])
   );
 
   va_slice u_slice2 (
@@ -224,10 +219,8 @@ module chipinge_va
     .ret_out_first(ret_first[2]),
     .ret_out_bist(ret_bist[2]),
     .ret_out_ready(ret_ready[2]),
-    .scan_in_o(scan_outbound[2]),
-    .scan_out_o(scan_outbound[3]),
-    .scan_in_r(scan_return[3]),
-    .scan_out_r(scan_return[2])
+    .scan_in(scan_in[11:8]),
+    .scan_out(scan_slice_out[2])
   );
 
   va_slice u_slice3 (
@@ -268,10 +261,8 @@ module chipinge_va
     .ret_out_first(ret_first[3]),
     .ret_out_bist(ret_bist[3]),
     .ret_out_ready(ret_ready[3]),
-    .scan_in_o(scan_outbound[3]),
-    .scan_out_o(scan_outbound[4]),
-    .scan_in_r(scan_return[4]),
-    .scan_out_r(scan_return[3])
+    .scan_in(scan_in[15:12]),
+    .scan_out(scan_slice_out[3])
   );
 
   // stream distributor

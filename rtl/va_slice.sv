@@ -41,10 +41,8 @@ module va_slice (
   output logic        ret_out_bist,
   input  logic        ret_out_ready,
 
-  input  logic [15:0] scan_in_o,
-  output logic [15:0] scan_out_o,
-  input  logic [15:0] scan_in_r,
-  output logic [15:0] scan_out_r
+  input  logic [3:0]  scan_in,
+  output logic [3:0]  scan_out
 );
 
   localparam int LANES = va_pkg::LANES;
@@ -103,12 +101,11 @@ module va_slice (
   logic        bist_done;
   logic [47:0] bist_result;
 
-  // Scan segments are stitched in layout
+  // The four chains of the slice are stitched in layout
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_mode, scan_in_o, scan_in_r};
-  assign scan_out_o = '0;
-  assign scan_out_r = '0;
+  assign unused_scan = ^{scan_en, scan_mode, scan_in};
+  assign scan_out = '0;
 
   va_slice_input u_input (
     .clk           (clk),

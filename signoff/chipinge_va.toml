@@ -36,7 +36,7 @@ names = ["s_axis_tlast"]
 reason = "lines are counted in beats, and tlast is not read"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "va_slice/scan_in_o*" = 0 }
+hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "va_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched in layout"

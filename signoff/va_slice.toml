@@ -37,7 +37,7 @@ reason = "the top's scan-mode reset bypass serves the slice"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in_o*", "scan_out_o*", "scan_in_r*", "scan_out_r*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan is stitched in layout"
 

@@ -66,8 +66,8 @@ set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
 # Scan segments
 # Every segment ends in a lockup latch that opens on the falling edge, and the next slice may start its segment
 # with a falling-edge flip-flop, so segment ports are timed from the falling edge.
-set segment_inputs [get_ports {scan_in_o* scan_in_r*}]
-set segment_outputs [get_ports {scan_out_o* scan_out_r*}]
+set segment_inputs [get_ports scan_in*]
+set segment_outputs [get_ports scan_out*]
 set_input_delay {*}$core -clock_fall -max [expr {0.15 * $clk_period}] $segment_inputs
 set_input_delay {*}$core -clock_fall -min 0.0 $segment_inputs
 set_output_delay {*}$core -clock_fall -max [expr {0.6 * $clk_period}] $segment_outputs

@@ -125,18 +125,6 @@ set start [expr {floor(($die_height / 2 - [llength $west_list] * $pin_pitch / 2)
 place_edge_pins $west_list west $start $pin_pitch $pin_layer_horizontal
 place_edge_pins [list $clock_port] north [snap [expr {$die_width / 2}] $site_width] 0 $pin_layer_vertical
 
-# Put each chain input level with its partner on the first slice, because in
-# the shift mode the input budget leaves about 0.3 ns to reach that slice's
-# falling-edge first stage
-lassign $chain_partner partner_inst partner_port
-set partner [$block findInst $partner_inst]
-foreach port [port_bits ${chain_ports}*] {
-  regexp {\[(\d+)\]$} $port -> bit
-  lassign [[$partner findITerm "$partner_port\[$bit\]"] getAvgXY] found x y
-  place_pin -pin_name $port -layer $pin_layer_horizontal -location [list 0 [expr {double($y) / $dbu}]] -force_to_die_boundary
-}
-puts "pins: [llength [port_bits ${chain_ports}*]] chain inputs level with $partner_inst"
-
 set unplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] == "NONE"} {

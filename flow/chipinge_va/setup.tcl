@@ -41,10 +41,7 @@ set macro_row_halo 4.0
 set pin_pitch 0.96
 set north_ports {s_axis_*}
 set south_ports {m_axis_*}
-set west_ports {rst_n scan_en scan_mode tck tap_* scan_out*}
-# Chain inputs, each level with its partner pin on u_slice0's west edge
-set chain_ports {scan_in}
-set chain_partner {u_slice0 scan_in_o}
+set west_ports {rst_n scan_en scan_mode tck tap_* scan_in* scan_out*}
 set clock_port clk
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3

@@ -49,10 +49,10 @@ set macro_row_halo 4.0
 set pin_pitch 0.42
 set pin_layer_side Metal3
 set pin_layer_north Metal2
-set west_north_ports {fwd_in_* cfg_in_* scan_in_o*}
-set west_south_ports {ret_out_* scan_out_r*}
-set east_port_map {fwd_in_ fwd_out_ cfg_in_ cfg_out_ ret_out_ ret_in_ scan_in_o scan_out_o scan_out_r scan_in_r}
-set north_ports {clk rst_n scan_en scan_mode slice_id* credit correction_loaded}
+set west_north_ports {fwd_in_* cfg_in_*}
+set west_south_ports {ret_out_*}
+set east_port_map {fwd_in_ fwd_out_ cfg_in_ cfg_out_ ret_out_ ret_in_}
+set north_ports {clk rst_n scan_en scan_mode slice_id* credit correction_loaded scan_in* scan_out*}
 set north_pitch 4.8
 
 # Routing
