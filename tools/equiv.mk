@@ -17,12 +17,12 @@ EQUIV_LIBS_va_slice := $(EQUIV_CELLS) $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P
 EQUIV_LIBS_chipinge_va := $(EQUIV_CELLS) $(EQUIV_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 EQUIV_BLACKBOXES_va_slice :=
 EQUIV_BLACKBOXES_chipinge_va := va_slice
-EQUIV_SCAN_OUTPUTS_va_slice := scan_out_o scan_out_r
+EQUIV_SCAN_OUTPUTS_va_slice := scan_out
 EQUIV_SCAN_OUTPUTS_chipinge_va := scan_out
 # The slices' scan inputs, which the layout's head registers now drive, are
 # tied low in both designs, as scan holds them in the functional mode
 EQUIV_TIED_va_slice :=
-EQUIV_TIED_chipinge_va := va_slice.scan_in_o=16
+EQUIV_TIED_chipinge_va := va_slice.scan_in=4
 
 # Netlist of a level: final.v, else place.v written from place.odb, else
 # synth.v. A name given on the command line holds for both levels, and a
