@@ -628,8 +628,9 @@ Partition ports
 ---------------
 
 Every ``va_slice`` has the same ports. Chains enter on the west edge and leave
-on the east edge, except the voxel return chain and the return scan segments,
-which run east to west.
+on the east edge, except the voxel return chain, which runs east to west. The
+scan ports and the controls from the top are on the north edge, under the
+top's band.
 
 .. list-table::
    :header-rows: 1
@@ -713,16 +714,13 @@ which run east to west.
      - 1
      - west
      - Ready from the west neighbour
-   * - ``scan_in_o``, ``scan_out_o``
+   * - ``scan_in``, ``scan_out``
      - in, out
-     - 16, 16
-     - west, east
-     - Outbound scan segments
-   * - ``scan_in_r``, ``scan_out_r``
-     - in, out
-     - 16, 16
-     - east, west
-     - Return scan segments
+     - 4, 4
+     - north
+     - Chain ``j`` of the partition enters at ``scan_in[j]`` and leaves at
+       ``scan_out[j]``. ``u_slice<k>`` serves chains ``4k`` to ``4k + 3`` of
+       the block
 
 Partition chains
 ~~~~~~~~~~~~~~~~

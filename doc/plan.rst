@@ -514,3 +514,123 @@ Clock skew                     0.8 ns across both levels        Measured by the 
                                                                 script
 Hold buffers                   Under 2% of cell area            Measured by a project script
 =============================  ===============================  ==========================================
+
+Changes after the first full pass
+---------------------------------
+
+The first full pass (run signoff-first) closed timing in every mode and gave
+SIGNOFF PASS at both levels, but it missed four targets of the plan: the top's
+utilization (48.1% against 60%), the 5:1 outline (5.15:1), scan wiring (577
+of 8,991 mm of routed signal wire, 6.42% against 4%) and IR drop at 1.25 times
+the heavier load (slice 5.57% in scan shift against 1.5%, top 0.95% against
+0.5%). Each miss follows from the plan itself, so the plan changes as below.
+Everything else stands. Sections above that these changes touch are updated
+as each change is laid out.
+
+Outline at the targets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The outline is derived again from the areas measured at RTL freeze: 1,032,377
+um2 of cells and SRAMs in a slice and 364,371 um2 at the top.
+
+* At 62% a slice needs about 1,698,000 um2 with its core margins, which on
+  the row grid is about 1,400 x 1,213 um.
+* At 60% the top owns about 607,000 um2 in all, which covers the west region,
+  the north band and the east margin.
+* Three 30 um channels add about 109,000 um2.
+
+The die therefore comes to about 7,507,000 um2, or about 6,127 x 1,225 um at
+5:1. The sign-off limits cap the die at 1,703,000 um2 for the slice and
+7,530,000 um2 for the top, which leaves about 0.3% for rounding to rows and
+sites.
+
+The north band stays, but only about three rows (about 12 um) high. The top
+has no east-west routing layer over a slice, because Metal1 to Metal5 belong
+to the slice, TopMetal1 carries the slice's stripes and TopMetal2 belongs to
+the chip. The clock trunk, the synchronized reset and the net from the single
+``scan_en`` register cannot be registered in each slice, so they need the
+band. It carries these, the credits, ``correction_loaded`` and the scan hops
+in use, with their repeaters, and nothing else. The 25 um band of the first
+pass took 153,000 um2, a quarter of the top's area, for almost no logic. With
+the narrow band the east margin shrinks to about 5 um and the west region
+becomes about 432 um wide, at about 68% locally. The north-south tracks past
+the matcher's SRAMs in the west region must be counted before the slice
+outline is fixed.
+
+Scan chains by slice
+~~~~~~~~~~~~~~~~~~~~
+
+Each chain now serves one slice: chains ``4k`` to ``4k + 3`` hold the
+flip-flops of ``u_slice<k>``. Each of the 16 chains also holds a sixteenth of
+the top's scan flip-flops in the west region, so the chains still match in
+length by construction.
+
+A chain starts on the top's head register beside its ``scan_in`` pin, as
+before, passes its share of the top's flip-flops, crosses to its slice, tours
+a quarter of that slice and comes back to the top. It ends in the top's tail
+segment, whose last rising-edge flip-flop drives ``scan_out``. A slice has four
+chain inputs and four chain outputs on its north edge and no feedthroughs.
+Every slice input port drives one buffer at the port. A lockup latch ends
+every crossing between the top and a slice, in both directions. The hops
+between the west region and the slices run at the top, in the band, and only
+where they are used: 24 nets over ``u_slice0``, 16 over ``u_slice1`` and 8
+over ``u_slice2``. Inside a slice the flip-flops are stitched in placement
+order, in four tours that start and end at the slice's chain ports.
+
+The scan wiring estimate uses a nearest-neighbour order improved by 2-opt
+moves, which routes to about 1.0 x sqrt(N A) of Manhattan length, as the first
+pass measured. Four tours of about 3,900 flip-flops in about 0.76 mm2 of a
+slice come to about 54 mm, or 215 mm for the four slices. The top's tours add
+about 28 mm and the hops about 100 mm. The total of about 343 mm is 3.9% of
+the routed signal wire, against the 4% limit. The margin is thin, so the
+four-tour order is measured on the first pass's placement before the slice's
+scan ports are placed.
+
+Power feed
+~~~~~~~~~~
+
+The chip provides four VDD and four VSS TopMetal2 rails over the block, at
+1/8, 3/8, 5/8 and 7/8 of its height, and each rail still has five taps: one
+over the west region and one over each slice. Within a slice, and within the
+west region, the four rails of one supply are tapped in different quarters of
+the width. The order of the rails across the quarters is chosen separately
+for the slice and for the west region. In a two-layer sheet model the best
+order from west to east is the rails at 3/8, 7/8, 1/8 and 5/8 of the height,
+which cuts the slice's worst drop about 2.8 to 3.0 times, against 2.25 times
+for the rails in height order. A tap is a TopVia2 array on one TopMetal1
+stripe of its net.
+
+The shift miss needs a cut of about 3.7 times, so two more measures follow.
+TopMetal1, which carries only the grid in a slice, gets about three times the
+coverage of Metal5. The shift load is cut where it serves nothing: the SRAM
+enables are held off while ``scan_en`` is high. In the first pass's shift power
+report the SRAMs took 14.3 mW of the slice's 72.1 mW (19.9%), against 1.2 mW
+in the functional workload, because their enable pins are driven by scan
+flip-flops that shift random data. The project's IR script confirms the grid
+before the rails, tap positions and tap size go into the integration notes as
+the chip's side of the interface.
+
+The shares of the 2% limit stand: 1.5% for the slice and 0.5% for the top at
+1.25 times the heavier load, and 1.2% and 0.4% in sign-off's analysis of the
+workload.
+
+Input framing
+~~~~~~~~~~~~~
+
+``s_axis_tlast`` was unread, because the block counts beats. An input on the
+main stream that the block ignores hides a malformed stream from the system,
+so the block now checks it. A data line whose ``tlast`` is not exactly on beat
+127 sets a sticky framing flag in ``STATUS``, which a register read reports
+(Chipinge-VA interface, Input stream). The beat count, and with it the data
+path, is unchanged.
+
+Reset in the scan modes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In both scan modes ``rst_n`` bypasses its synchronizer and reaches every
+``clk`` register directly. The tester holds ``rst_n`` high while ``scan_en``
+is high. In capture it may pulse ``rst_n``, changing it at most 1 ns after a
+rising edge of ``clk``, the budget that the capture-mode constraints give the
+scan ports. The capture-mode constraints therefore time both recovery and
+removal from the ``rst_n`` pin, and the shift-mode constraints hold ``rst_n``
+high.
