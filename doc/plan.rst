@@ -627,10 +627,12 @@ path, is unchanged.
 Reset in the scan modes
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In both scan modes ``rst_n`` bypasses its synchronizer and reaches every
-``clk`` register directly. The tester holds ``rst_n`` high while ``scan_en``
-is high. In capture it may pulse ``rst_n``, changing it at most 1 ns after a
-rising edge of ``clk``, the budget that the capture-mode constraints give the
-scan ports. The capture-mode constraints therefore time both recovery and
-removal from the ``rst_n`` pin, and the shift-mode constraints hold ``rst_n``
-high.
+In both scan modes ``rst_n`` bypasses its synchronizer and reaches the reset
+pin of every ``clk`` register directly, because the synchronizer's own
+flip-flops are on the chains and would otherwise reset the design at random
+while a pattern shifts. The tester holds ``rst_n`` high from before
+``scan_mode`` rises until after it falls, through every shift and capture
+cycle, so no register is reset in the scan modes. The shift and capture
+constraints hold ``rst_n`` at 1 accordingly, and no recovery or removal check
+applies in those modes. Faults on the reset network are therefore not
+covered by the scan patterns.

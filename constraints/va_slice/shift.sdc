@@ -5,4 +5,7 @@ set clk_period 20.0
 # Hold scan mode, leave scan_en live
 set_case_analysis 1 [get_ports scan_mode]
 
+# Hold reset off, as the tester does through shift and capture
+set_case_analysis 1 [get_ports rst_n]
+
 source [file join [file dirname [info script]] common.sdc]
