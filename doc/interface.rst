@@ -522,6 +522,11 @@ stages and two cycles of margin. A core reset in mid-stream drops every beat not
 taken on the output and every partial pass. The next input beat after the
 reset must start a new pass.
 
+With ``scan_mode`` high, ``rst_n`` bypasses the synchronizer and drives every
+register's reset directly. Hold it high from before ``scan_mode`` rises until
+after it falls: the scan patterns assume that no register is reset during
+shift or capture.
+
 Memory BIST
 -----------
 
