@@ -231,5 +231,9 @@ kept equivalence from holding the scan flops' SCE pins low, the feed points
 that lay on no wire of the top, and a slice that sign-off had not yet passed.
 Its gate-level simulation of that top netlist also failed 8 of 20 runs
 (voxel mismatches in ``+test=config`` seed 11, ``+test=registration`` seed 12
-and ``+test=bist_traffic``, from every start state). The cause was not found.
-The netlist of this pass, from the frozen RTL, passes all 24 runs.
+and ``+test=bist_traffic``, from every start state). The netlist of this
+pass, from the frozen RTL, passes all 24 runs. The cause was found later
+(run gatesim-fd69b78): the case files in the working tree were regenerated
+for the sub-line registration while that run was going, so the older
+netlists were compared with the newer voxels. Whole runs now go in a
+worktree that nothing writes to until they end.
