@@ -23,6 +23,12 @@ EQUIV_SCAN_OUTPUTS_chipinge_va := scan_out
 # tied low in both designs, as scan holds them in the functional mode
 EQUIV_TIED_va_slice :=
 EQUIV_TIED_chipinge_va := va_slice.scan_in=4
+# Cut the top's scan enable register from its loads, which then see 0, and
+# compare it at an output of its own. The port constant alone left every scan
+# flip-flop free to shift in the proof's step. The RTL register resets to 0 and
+# loads scan_en, so the compared output shows that the cut holds after reset.
+EQUIV_CUT_va_slice :=
+EQUIV_CUT_chipinge_va := u_scan_enable.scan_en_out=scan_enable_q
 
 # Netlist of a level: final.v, else place.v written from place.odb, else
 # synth.v. A name given on the command line holds for both levels, and a
@@ -57,8 +63,9 @@ define equiv_run
 	  -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(EQUIV_RTL) >$(3)/reference.log 2>&1 || \
 	  { tail -5 $(3)/reference.log; echo "equiv: $(1) reference failed"; exit 1; }
 	@$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/net.v --top $(1) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS_$(1))) \
-	  $(addprefix --tie ,$(EQUIV_TIED_$(1)))
-	$(if $(EQUIV_TIED_$(1)),@$(PYTHON) tools/equiv/remove_ports.py $(3)/in/ref.v $(3)/in/ref.v --top $(1) $(addprefix --tie ,$(EQUIV_TIED_$(1))))
+	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --cut ,$(EQUIV_CUT_$(1)))
+	$(if $(EQUIV_TIED_$(1))$(EQUIV_CUT_$(1)),@$(PYTHON) tools/equiv/remove_ports.py $(3)/in/ref.v $(3)/in/ref.v --top $(1) \
+	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --cut ,$(EQUIV_CUT_$(1))))
 	@if [ -d build/synth/$(1)/stages ]; then cp -r build/synth/$(1)/stages $(3)/in/stages; hints=keep; else hints=drop; fi; \
 	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" \
 	  $$([ $$hints = drop ] && echo "-e /^hints:/d") tools/equiv/$(1).yaml >$(3)/job.yaml
@@ -98,9 +105,17 @@ $(foreach level,va_slice chipinge_va,$(eval $(call equiv_level,$(level))))
 # the credit register turned into its complement
 EQUIV_SELFTEST_REGISTER ?= u_lanes.credit
 
-equiv-selftest: build/va_slice/synth.v
+# The top netlist must pass as synthesized and fail with its scan enable
+# register loading 1, which only the cut register's own output can show
+EQUIV_SELFTEST_TOP_REGISTER ?= u_scan_enable.scan_en_out
+
+equiv-selftest: build/va_slice/synth.v build/chipinge_va/synth.v
 	$(call equiv_run,va_slice,build/va_slice/synth.v,$(EQUIV_DIR)/va_slice/synth,pass)
 	@mkdir -p $(EQUIV_DIR)/selftest
 	@$(PYTHON) tools/equiv/swap_gate.py build/va_slice/synth.v $(EQUIV_DIR)/selftest/va_slice_swapped.v \
 	  --lib $(EQUIV_CELLS) --register $(EQUIV_SELFTEST_REGISTER)
 	$(call equiv_run,va_slice,$(EQUIV_DIR)/selftest/va_slice_swapped.v,$(EQUIV_DIR)/selftest/va_slice,fail)
+	$(call equiv_run,chipinge_va,build/chipinge_va/synth.v,$(EQUIV_DIR)/chipinge_va/synth,pass)
+	@$(PYTHON) tools/equiv/swap_gate.py build/chipinge_va/synth.v $(EQUIV_DIR)/selftest/chipinge_va_stuck.v \
+	  --lib $(EQUIV_CELLS) --register $(EQUIV_SELFTEST_TOP_REGISTER) --tie-high
+	$(call equiv_run,chipinge_va,$(EQUIV_DIR)/selftest/chipinge_va_stuck.v,$(EQUIV_DIR)/selftest/chipinge_va,fail)

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a netlist with some output ports of its top module turned into internal wires, and some
-input pins of its instances tied low"""
+"""Copy a netlist with some output ports of its top module turned into internal wires, some input
+pins of its instances tied low, and some register outputs cut from their loads"""
 
 import argparse
 import re
@@ -65,6 +65,48 @@ def tie_pins(text, ties):
     return text
 
 
+def escaped(name):
+    return name if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else "\\" + name + " "
+
+
+def cut_nets(text, top, cuts):
+    """For each NET=PORT, move the register output that drives NET of the top to a new output PORT,
+    and drive NET with 0."""
+    header = re.compile(r"^\s*module\s+\\?" + re.escape(top) + r"\s*\((.*?)\)\s*;", re.M | re.S)
+    for cut in cuts:
+        net, _, port = cut.partition("=")
+        if not net or not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", port):
+            sys.exit(f"remove_ports: {cut} is no NET=PORT")
+        match = header.search(text)
+        if not match:
+            sys.exit(f"remove_ports: module {top} not found")
+        start, end = match.span(1)
+        body_end = text.find("endmodule", end)
+        body = text[end:body_end]
+        if re.search(r"[\s(,]" + re.escape(port) + r"[\s),;]", text):
+            sys.exit(f"remove_ports: {port} is already a name in the netlist")
+
+        # Find the one register output on the net
+        name = escaped(net)
+        pattern = re.escape(name.rstrip()) + (r"\s" if name.endswith(" ") else r"\b")
+        drivers = list(re.finditer(r"\.Q\s*\(\s*" + pattern + r"\s*\)", body))
+        if len(drivers) != 1:
+            sys.exit(f"remove_ports: {len(drivers)} register outputs drive {net}, one is needed")
+        declaration = re.search(r"^([ \t]*)wire(\s*\[[^\]]*\])?\s+" + pattern + r"\s*;", body, re.M)
+        if not declaration or declaration.group(2):
+            sys.exit(f"remove_ports: {top} has no one-bit wire {net}")
+
+        # Take the register out to the port and tie the net low
+        driver = drivers[0]
+        body = body[:driver.start()] + f".Q({port})" + body[driver.end():]
+        indent = declaration.group(1)
+        added = f"\n{indent}output {port};\n{indent}wire {port};\n{indent}assign {name}= 1'b0;"
+        body = body[:declaration.end()] + added + body[declaration.end():]
+        text = text[:end] + f", {port}" + body + text[body_end:]
+        print(f"remove_ports: {net} cut from its register, which drives the new output {port}")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -73,6 +115,8 @@ def main():
     parser.add_argument("--port", action="append", default=[], help="an output port to take off")
     parser.add_argument("--tie", action="append", default=[], metavar="CELL.PIN=WIDTH",
                         help="an input pin of a cell's instances to tie low")
+    parser.add_argument("--cut", action="append", default=[], metavar="NET=PORT",
+                        help="a net to drive with 0, whose register then drives a new output")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as stream:
@@ -80,6 +124,7 @@ def main():
     if arguments.port:
         text = remove_ports(text, arguments.top, arguments.port)
     text = tie_pins(text, arguments.tie)
+    text = cut_nets(text, arguments.top, arguments.cut)
     with open(arguments.output, "w") as stream:
         stream.write(text)
     print(f"remove_ports: {arguments.output} without {', '.join(arguments.port) or 'any port'}")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Copy a netlist with one gate replaced by its complement, as a bad input for the equivalence check"""
+"""Copy a netlist with one gate replaced by its complement, or one register's data tied high, as a bad
+input for the equivalence check"""
 
 import argparse
 import re
@@ -33,6 +34,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--lib", required=True, help="the cell library, for the partner's drive")
     parser.add_argument("--register", help="change the gate before this register's D pin, not the first gate found")
+    parser.add_argument("--tie-high", action="store_true", help="tie the register's D pin high instead")
     arguments = parser.parse_args()
 
     with open(arguments.netlist) as stream:
@@ -49,6 +51,17 @@ def main():
             sys.exit(f"swap_gate: no register {arguments.register} in {arguments.netlist}")
         target = pin_net(register.group(3), "D")
         print(f"swap_gate: register {register.group(2).strip()} takes D from {target}")
+        if arguments.tie_high:
+            if target is None:
+                sys.exit(f"swap_gate: register {arguments.register} has no D pin")
+            body = re.sub(r"\.\s*D\s*\(\s*(\\\S+ |[^()\s]+)\s*\)", ".D(1'b1)", register.group(3), count=1)
+            text = text[:register.start(3)] + body + text[register.end(3):]
+            with open(arguments.output, "w") as stream:
+                stream.write(text)
+            print(f"swap_gate: D of {register.group(2).strip()} tied high in {arguments.output}")
+            return
+    elif arguments.tie_high:
+        sys.exit("swap_gate: --tie-high needs --register")
     chosen = None
     for item in instances:
         kind = re.fullmatch(r"sg13g2_(\w+?)_(\d+)", item.group(1))
