@@ -17,44 +17,29 @@ module bist_macro_monitor #(
 
   localparam int WORDS = 1 << ADDRESS_BITS;
 
-  // Take the macro number from the instance path, which holds the slice and
-  // memory index in the same words in the RTL and in the netlists.
-  function automatic int find(input string text, input string word);
+  // Find the macro number from the instance path, as the one entry of the
+  // specification's numbering whose two instance words it contains.
+  function automatic bit contains(input string text, input string word);
     for (int i = 0; i + word.len() <= text.len(); i++) begin
       if (text.substr(i, i + word.len() - 1) == word) begin
-        return i;
+        return 1'b1;
       end
     end
-    return -1;
-  endfunction
-
-  function automatic int digit_after(input string text, input string word);
-    int at;
-    at = find(text, word);
-    if (at < 0 || at + word.len() >= text.len()) begin
-      return -1;
-    end
-    if (text[at + word.len()] < "0" || text[at + word.len()] > "9") begin
-      return -1;
-    end
-    return text[at + word.len()] - "0";
+    return 1'b0;
   endfunction
 
   function automatic int macro_number(input string path);
-    int slice;
-    int index;
-    if (find(path, "u_reference") >= 0) begin
-      return 16;
+    int found;
+    found = -1;
+    for (int m = 0; m < bist_record_pkg::MACROS; m++) begin
+      if (contains(path, bist_record_pkg::scope_word(m)) && contains(path, bist_record_pkg::memory_word(m))) begin
+        if (found >= 0) begin
+          return -1;
+        end
+        found = m;
+      end
     end
-    if (find(path, "u_search") >= 0) begin
-      return 17;
-    end
-    slice = digit_after(path, "u_slice");
-    index = digit_after(path, "g_memory[");
-    if (slice < 0 || slice > 3 || index < 0 || index > 3) begin
-      return -1;
-    end
-    return 4 * slice + index;
+    return found;
   endfunction
 
   string path;
@@ -69,7 +54,7 @@ module bist_macro_monitor #(
     path = $sformatf("%m");
     macro = macro_number(path);
     if (macro < 0) begin
-      $display("bist: ERROR no macro number for %s", path);
+      $display("bist: ERROR no single macro number for %s", path);
     end else begin
       bist_record_pkg::monitors[macro] = bist_record_pkg::monitors[macro] + 1;
       bist_record_pkg::words[macro] = WORDS;
@@ -144,6 +129,11 @@ module bist_macro_monitor #(
       read_pending = 1'b0;
       if (dout !== read_expected) begin
         bist_record_pkg::failing_reads[macro] = bist_record_pkg::failing_reads[macro] + 1;
+        // Count every failure but the injected bit at the injected address as stray.
+        if (read_address != bist_record_pkg::injected_address[macro] || bist_record_pkg::injected_bit[macro] < 0
+            || (dout ^ read_expected) !== (WIDTH'(1) << bist_record_pkg::injected_bit[macro])) begin
+          bist_record_pkg::stray_failing_reads[macro] = bist_record_pkg::stray_failing_reads[macro] + 1;
+        end
         if (bist_record_pkg::first_operation[macro] < 0) begin
           bist_record_pkg::first_operation[macro] = read_operation;
           bist_record_pkg::first_address[macro] = read_address;

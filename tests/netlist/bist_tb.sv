@@ -106,11 +106,13 @@ module bist_tb;
     cycle <= cycle + 1;
   end
 
-  // failures
+  // failures, in all and in the current run
   int errors = 0;
+  int run_errors = 0;
 
   task automatic fail(input string message);
     errors = errors + 1;
+    run_errors = run_errors + 1;
     $display("bist: ERROR at %0.1f ns: %s", $realtime, message);
   endtask
 
@@ -194,18 +196,44 @@ module bist_tb;
                      status, status[0], status[1], status[6:2], status[15:7], status[21:16]);
   endfunction
 
-  function automatic string macro_name(input int macro);
-    if (macro == 16) begin
-      return "matcher reference, 256 x 32";
+  // Reset the core and the TAP together, then read IDCODE
+  task automatic reset_all(input string name);
+    logic [31:0] idcode;
+    rst_n = 1'b0;
+    @(negedge tck);
+    tap_trst_n = 1'b0;
+    tap_tms = 1'b1;
+    repeat (8) @(posedge clk);
+    @(negedge tck);
+    tap_trst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    control_written = 22'd0;
+    $display("bist: run %s: core and TAP resets released at %0.1f ns", name, $realtime);
+    repeat (4) @(posedge clk);
+
+    @(negedge tck);
+    tap_tms = 1'b0;
+    @(posedge tck);
+    tap_dr(32, 32'd0, idcode);
+    if (idcode !== IDCODE_VALUE) begin
+      fail($sformatf("run %s: IDCODE %h, expected %h", name, idcode, IDCODE_VALUE));
+    end else begin
+      $display("bist: run %s: IDCODE %h as expected", name, idcode);
     end
-    if (macro == 17) begin
-      return "matcher search, 256 x 32";
-    end
-    return $sformatf("u_slice%0d window %0d, 512 x 64", macro / 4, macro % 4);
-  endfunction
+  endtask
 
   // BIST run: start, poll until done, compare with the expected status and the monitors
   task automatic bist_run(input string name, input bit inject, input int macro, input int address, input int bit_index);
+    bist_sequence(name, inject, macro, address, bit_index);
+    if (run_errors == 0) begin
+      $display("bist: run %s: PASS", name);
+    end else begin
+      $display("bist: run %s: FAIL, %0d error%s", name, run_errors, run_errors == 1 ? "" : "s");
+    end
+  endtask
+
+  task automatic bist_sequence(input string name, input bit inject, input int macro, input int address, input int bit_index);
     logic [21:0] control;
     logic [21:0] expected;
     logic [31:0] status;
@@ -216,7 +244,14 @@ module bist_tb;
 
     control = {6'(bit_index), 9'(address), 5'(macro), inject, 1'b1};
     expected = inject ? {6'(bit_index), 9'(address), 5'(macro), 2'b11} : 22'h1;
-    $display("bist: run %s, MBIST_CTRL %h", name, control);
+    run_errors = 0;
+    if (inject) begin
+      $display("bist: run %s, MBIST_CTRL %h, fault at macro %0d (%s), address 0x%03h, bit %0d",
+               name, control, macro, macro_name(macro), address, bit_index);
+    end else begin
+      $display("bist: run %s, MBIST_CTRL %h, no fault", name, control);
+    end
+    reset_all(name);
 
     write_control(22'd0);
     run = run + 1;
@@ -249,27 +284,37 @@ module bist_tb;
     first_macro = -1;
     for (int m = 0; m < MACROS; m++) begin
       string verdict;
-      writes_expected = 5 * words[m];
+      writes_expected = 5 * macro_words(m);
       if (first_operation[m] >= 0 && (first_macro < 0 || first_operation[m] < first_operation[first_macro])) begin
         first_macro = m;
       end
       if (writes[m] != writes_expected || reads[m] != writes_expected
-          || addresses_written[m] != words[m] || addresses_read[m] != words[m]
+          || words[m] != macro_words(m) || addresses_written[m] != words[m] || addresses_read[m] != words[m]
           || unwritten_reads[m] != 0 || undefined_operations[m] != 0) begin
         verdict = "incomplete";
         fail($sformatf("run %s: macro %0d ran %0d writes and %0d reads over %0d and %0d addresses, %0d reads before a write, %0d undefined operations, expected March C- over %0d words",
-                       name, m, writes[m], reads[m], addresses_written[m], addresses_read[m], unwritten_reads[m], undefined_operations[m], words[m]));
+                       name, m, writes[m], reads[m], addresses_written[m], addresses_read[m], unwritten_reads[m], undefined_operations[m], macro_words(m)));
       end else if (failing_reads[m] == 0) begin
         verdict = "passed";
       end else begin
-        verdict = $sformatf("failed, %0d failing reads, first at operation %0d, address 0x%03h, bit %0d",
-                            failing_reads[m], first_operation[m], first_address[m], first_bit[m]);
+        verdict = $sformatf("failed, %0d failing reads (%0d stray), first at operation %0d, address 0x%03h, bit %0d",
+                            failing_reads[m], stray_failing_reads[m], first_operation[m], first_address[m], first_bit[m]);
       end
       $display("bist: run %s: macro %2d (%s): %0d writes, %0d reads, %0d addresses, %0d injected writes: %s",
                name, m, macro_name(m), writes[m], reads[m], addresses_written[m], injected_writes[m], verdict);
+      // The fault flips its bit on the five writes to its address, so each of
+      // the five reads that follow fails at that bit alone.
       if (inject && m == macro) begin
-        if (injected_writes[m] == 0 || injected_address[m] != address || injected_bit[m] != bit_index) begin
-          fail($sformatf("run %s: no write to macro %0d carried the injected bit %0d at address 0x%h", name, m, bit_index, address));
+        if (injected_writes[m] == 0) begin
+          fail($sformatf("run %s: no write to macro %0d carried an injected bit, expected five at address 0x%03h, bit %0d",
+                         name, m, 9'(address), bit_index));
+        end else if (injected_writes[m] != 5 || injected_address[m] != address || injected_bit[m] != bit_index) begin
+          fail($sformatf("run %s: %0d writes to macro %0d carried an injected bit, the last at address 0x%03h, bit %0d, expected five at address 0x%03h, bit %0d",
+                         name, injected_writes[m], m, 9'(injected_address[m]), injected_bit[m], 9'(address), bit_index));
+        end
+        if (failing_reads[m] != 5 || stray_failing_reads[m] != 0) begin
+          fail($sformatf("run %s: macro %0d has %0d failing reads, %0d of them away from the injected bit, expected five at that bit alone",
+                         name, m, failing_reads[m], stray_failing_reads[m]));
         end
       end else if (injected_writes[m] != 0 || failing_reads[m] != 0) begin
         fail($sformatf("run %s: macro %0d has %0d injected writes and %0d failing reads, expected none",
@@ -293,9 +338,50 @@ module bist_tb;
     end
   endtask
 
+  // Runs: one without a fault, then one fault in every macro. Every window
+  // slice gets the top address with the top bit and two complementary
+  // patterns in both fields, so that each bit of the reported address and bit
+  // is seen at 0 and at 1 from every slice position.
+  typedef struct {
+    string name;
+    bit    inject;
+    int    macro;
+    int    address;
+    int    bit_index;
+  } run_t;
+
+  run_t runs [$];
+
+  function automatic void add_fault(input int macro, input int address, input int bit_index);
+    runs.push_back('{$sformatf("inject-%0d", macro), 1'b1, macro, address, bit_index});
+  endfunction
+
+  initial begin
+    runs.push_back('{"clean", 1'b0, 0, 0, 0});
+    add_fault(0, 9'h000, 0);
+    add_fault(1, 9'h155, 21);
+    add_fault(2, 9'h0AA, 42);
+    add_fault(3, 9'h1FF, 63);
+    add_fault(4, 9'h0AA, 21);
+    add_fault(5, 9'h155, 42);
+    add_fault(6, 9'h1A5, 37);
+    add_fault(7, 9'h1FF, 63);
+    add_fault(8, 9'h155, 21);
+    add_fault(9, 9'h0AA, 42);
+    add_fault(10, 9'h0CC, 12);
+    add_fault(11, 9'h1FF, 63);
+    add_fault(12, 9'h0AA, 21);
+    add_fault(13, 9'h0F0, 51);
+    add_fault(14, 9'h155, 42);
+    add_fault(15, 9'h1FF, 63);
+    add_fault(16, 8'hFF, 31);
+    add_fault(17, 8'h55, 10);
+  end
+
   // sequence
   initial begin
-    logic [31:0] idcode;
+    string names;
+    int passed;
 
     $display("bist: tck period %0.1f ns at phase %0.3f ns, clk period %0.1f ns", 2.0 * TCK_HALF_NS, tck_phase_ns, 2.0 * CLK_HALF_NS);
 
@@ -307,42 +393,34 @@ module bist_tb;
       end
     end
 
-    // power-on reset of the core and the TAP
-    repeat (8) @(posedge clk);
-    @(negedge tck);
-    tap_trst_n = 1'b1;
-    @(negedge clk);
-    rst_n = 1'b1;
-    $display("bist: resets released at %0.1f ns", $realtime);
-    repeat (4) @(posedge clk);
+    // plan
+    names = "";
+    for (int r = 0; r < runs.size(); r++) begin
+      names = {names, " ", runs[r].name};
+    end
+    $display("bist: plan of %0d runs:%s", runs.size(), names);
 
-    // IDCODE after the TAP reset
-    @(negedge tck);
-    tap_tms = 1'b0;
-    @(posedge tck);
-    tap_dr(32, 32'd0, idcode);
-    if (idcode !== IDCODE_VALUE) begin
-      fail($sformatf("IDCODE %h, expected %h", idcode, IDCODE_VALUE));
-    end else begin
-      $display("bist: IDCODE %h as expected", idcode);
+    passed = 0;
+    for (int r = 0; r < runs.size(); r++) begin
+      bist_run(runs[r].name, runs[r].inject, runs[r].macro, runs[r].address, runs[r].bit_index);
+      if (run_errors == 0) begin
+        passed = passed + 1;
+      end
     end
 
-    bist_run("clean", 1'b0, 0, 0, 0);
-    bist_run("inject-6", 1'b1, 6, 9'h1A5, 37);
-    bist_run("inject-17", 1'b1, 17, 8'h3C, 5);
-
-    if (errors == 0) begin
+    if (errors == 0 && passed == runs.size()) begin
+      $display("bist: %0d of %0d runs passed", passed, runs.size());
       $display("bist: PASS");
       $finish;
     end else begin
-      $display("bist: FAIL, %0d errors", errors);
+      $display("bist: %0d of %0d runs passed, %0d errors", passed, runs.size(), errors);
       $fatal(1, "bist: FAIL");
     end
   end
 
-  // time-out
+  // Stop a hung simulation, about ten times the length of the runs.
   initial begin
-    #1ms;
+    #10ms;
     $display("bist: FAIL, time-out");
     $fatal(1, "bist: time-out");
   end
