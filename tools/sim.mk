@@ -4,7 +4,8 @@ SIM_TOOL ?= poppy
 SIM_SEED ?= 1
 SIM_TIME_LIMIT ?= 600
 SIM_DIR := build/sim
-SIM_OPTIONS = --seed $(SIM_SEED) -nospecify --timescale 1ns/1ps -D FUNCTIONAL
+SIM_THREADS ?= 2
+SIM_OPTIONS = --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps -D FUNCTIONAL
 PYTHON ?= python3
 
 # Kit models. FUNCTIONAL selects the SRAMs' plain model, because their timed
@@ -26,7 +27,9 @@ SIM_RESET_TB := tests/netlist/reset_x_tb.sv
 SIM_BIST_TB := tests/netlist/bist_record_pkg.sv tests/netlist/bist_macro_monitor.sv tests/netlist/bist_tb.sv
 SIM_SCAN_TB := tests/netlist/scan_shift_tb.sv
 
-# Run one simulation: name, top, files, netlists to name in the log
+# Run one simulation: name, top, files, netlists to name in the log, and a
+# report on the log to print in place of its lines, which fails the run when
+# it fails
 define sim_run
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(3) >$(SIM_DIR)/$(1).f
@@ -34,29 +37,32 @@ define sim_run
 	@{ $(if $(4),$(PYTHON) scripts/netlist_source.py $(4) &&) \
 	  timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(SIM_DIR)/$(1).f --top $(2) $(SIM_OPTIONS); } >$(SIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^[a-z_]+: ' $(SIM_DIR)/$(1).log; \
+	$(if $(5),$(5) || status=1;,grep -E '^[a-z_]+: ' $(SIM_DIR)/$(1).log;) \
 	if [ $$status -eq 0 ] && ! grep -qE '^[a-z_]+: PASS$$' $(SIM_DIR)/$(1).log; then status=1; echo "sim: $(1) ended without a PASS line"; fi; \
 	if [ $$status -ne 0 ]; then grep -E 'error|FATAL' $(SIM_DIR)/$(1).log | head -5; echo "sim: $(1) failed with status $$status"; fi; \
 	exit $$status
 endef
 
-# Run one simulation on a bad netlist: name, top, files, the message it must give
+# Run one simulation on a bad netlist: name, top, files, the message it must
+# give. The log's last lines and the first line with the message are shown.
 define sim_expect_failure
 	@mkdir -p $(SIM_DIR)
 	@printf '%s\n' $(3) >$(SIM_DIR)/$(1).f
 	@echo "sim: $(1), expecting a failure, log in $(SIM_DIR)/$(1).log"
 	@timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(SIM_DIR)/$(1).f --top $(2) $(SIM_OPTIONS) >$(SIM_DIR)/$(1).log 2>&1; \
 	status=$$?; \
-	grep -E '^[a-z_]+: ' $(SIM_DIR)/$(1).log; \
+	grep -E '^[a-z_]+: ' $(SIM_DIR)/$(1).log | tail -n 10; \
 	if [ $$status -eq 0 ]; then echo "sim: $(1) FAIL, the bad netlist passed"; exit 1; fi; \
 	if [ $$status -eq 124 ]; then echo "sim: $(1) FAIL, time-out"; exit 1; fi; \
 	if ! grep -qE '$(4)' $(SIM_DIR)/$(1).log; then echo "sim: $(1) FAIL, no '$(4)'"; exit 1; fi; \
+	grep -m 1 -E '$(4)' $(SIM_DIR)/$(1).log; \
 	echo "sim: $(1) PASS, the bad netlist failed with '$(4)'"
 endef
 
 .PHONY: sim-netlist sim-rtl sim-selftest \
         sim-reset-netlist sim-reset-rtl sim-reset-selftest \
-        sim-bist-netlist sim-bist-rtl sim-bist-selftest sim-scan-netlist sim-scan-selftest
+        sim-bist-netlist sim-bist-rtl sim-bist-selftest sim-bist-stuck-selftest sim-bist-swap-selftest \
+        sim-scan-netlist sim-scan-selftest
 
 sim-netlist: sim-reset-netlist sim-bist-netlist
 
@@ -79,18 +85,62 @@ sim-reset-selftest:
 	$(PYTHON) scripts/netlist_tie.py $(SIM_TOP_NETLIST) $(SIM_DIR)/selftest/tvalid_reset_tied.v --drives m_axis_tvalid --pin RESET_B --value 1
 	$(call sim_expect_failure,reset-selftest,reset_x_tb,$(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/tvalid_reset_tied.v $(SIM_RESET_TB),ERROR.*m_axis_tvalid defined: fails)
 
-# Memory BIST through the TAP
+# Memory BIST through the TAP, one log per run in a folder beside the whole log
+SIM_BIST_RUNS := 19
+bist_run_logs = $(PYTHON) scripts/bist_run_logs.py $(SIM_DIR)/$(1).log --out $(SIM_DIR)/$(1) --runs $(SIM_BIST_RUNS)
+
 sim-bist-netlist:
-	$(call sim_run,bist-netlist,bist_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(SIM_BIST_TB),$(SIM_NETLISTS))
+	$(call sim_run,bist-netlist,bist_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(SIM_BIST_TB),$(SIM_NETLISTS),$(call bist_run_logs,bist-netlist))
 
 sim-bist-rtl:
-	$(call sim_run,bist-rtl,bist_tb,$(SIM_MODELS) $(SIM_RTL) $(SIM_BIST_TB))
+	$(call sim_run,bist-rtl,bist_tb,$(SIM_MODELS) $(SIM_RTL) $(SIM_BIST_TB),,$(call bist_run_logs,bist-rtl))
 
-# Bit 5 of the matcher reference memory's BIST data input stuck at 0
-sim-bist-selftest:
+sim-bist-selftest: sim-bist-stuck-selftest sim-bist-swap-selftest
+
+# Bit 5 of the matcher reference memory's BIST data input stuck at 0. Every
+# run must fail on it, and the run logs must be seen to fail with it, whole
+# and cut short before the last run's verdict.
+sim-bist-stuck-selftest:
 	@mkdir -p $(SIM_DIR)/selftest
 	$(PYTHON) scripts/netlist_tie.py $(SIM_TOP_NETLIST) $(SIM_DIR)/selftest/reference_bit5_stuck.v --instance u_matcher.u_reference.u_macro --pin 'A_BIST_DIN[5]' --value 0
-	$(call sim_expect_failure,bist-selftest,bist_tb,$(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/reference_bit5_stuck.v $(SIM_BIST_TB),ERROR.*run clean: MBIST_STATUS 050043)
+	$(call sim_expect_failure,bist-stuck-selftest,bist_tb,$(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/reference_bit5_stuck.v $(SIM_BIST_TB),ERROR.*run clean: MBIST_STATUS 050043)
+	@echo "sim: bist-stuck-selftest run logs, expecting every run to fail"
+	@$(call bist_run_logs,bist-stuck-selftest) >$(SIM_DIR)/bist-stuck-selftest-runs.txt; \
+	status=$$?; cat $(SIM_DIR)/bist-stuck-selftest-runs.txt; \
+	if [ $$status -eq 0 ]; then echo "sim: bist-stuck-selftest FAIL, the run logs passed"; exit 1; fi; \
+	failed=$$(grep -cE '^bist_runs: [a-z0-9-]+ FAIL, [0-9]+ errors?, log in' $(SIM_DIR)/bist-stuck-selftest-runs.txt); \
+	if [ $$failed -ne $(SIM_BIST_RUNS) ]; then echo "sim: bist-stuck-selftest FAIL, $$failed of $(SIM_BIST_RUNS) run logs failed"; exit 1; fi; \
+	echo "sim: bist-stuck-selftest PASS, all $(SIM_BIST_RUNS) run logs failed"
+	@echo "sim: bist-stuck-selftest run logs cut before the last verdict, expecting a failure"
+	@sed '/^bist: run inject-17: \(PASS\|FAIL\)/,$$d' $(SIM_DIR)/bist-stuck-selftest.log >$(SIM_DIR)/selftest/bist-cut.log
+	@$(PYTHON) scripts/bist_run_logs.py $(SIM_DIR)/selftest/bist-cut.log --out $(SIM_DIR)/selftest/bist-cut --runs $(SIM_BIST_RUNS) >$(SIM_DIR)/selftest/bist-cut-runs.txt; \
+	status=$$?; grep -E 'inject-17|^bist_runs: FAIL' $(SIM_DIR)/selftest/bist-cut-runs.txt; \
+	if [ $$status -eq 0 ]; then echo "sim: bist-stuck-selftest FAIL, the cut log passed"; exit 1; fi; \
+	if ! grep -qE '^bist_runs: inject-17 FAIL, no verdict' $(SIM_DIR)/selftest/bist-cut-runs.txt; then echo "sim: bist-stuck-selftest FAIL, inject-17 not reported without a verdict"; exit 1; fi; \
+	echo "sim: bist-stuck-selftest PASS, the cut log failed at inject-17"
+
+# u_slice1 tied to slice number 2 and u_slice2 to 1. The faults of macros 4
+# to 11 then land in the other slice, so exactly those eight runs must fail.
+SIM_BIST_SWAPPED_RUNS := inject-4 inject-5 inject-6 inject-7 inject-8 inject-9 inject-10 inject-11
+
+sim-bist-swap-selftest:
+	@mkdir -p $(SIM_DIR)/selftest
+	$(PYTHON) scripts/netlist_tie.py $(SIM_TOP_NETLIST) $(SIM_DIR)/selftest/slices_swapped_a.v --instance u_slice1 --pin 'slice_id[1]' --value 1
+	$(PYTHON) scripts/netlist_tie.py $(SIM_DIR)/selftest/slices_swapped_a.v $(SIM_DIR)/selftest/slices_swapped_b.v --instance u_slice1 --pin 'slice_id[0]' --value 0
+	$(PYTHON) scripts/netlist_tie.py $(SIM_DIR)/selftest/slices_swapped_b.v $(SIM_DIR)/selftest/slices_swapped_c.v --instance u_slice2 --pin 'slice_id[1]' --value 0
+	$(PYTHON) scripts/netlist_tie.py $(SIM_DIR)/selftest/slices_swapped_c.v $(SIM_DIR)/selftest/slices_swapped.v --instance u_slice2 --pin 'slice_id[0]' --value 1
+	$(call sim_expect_failure,bist-swap-selftest,bist_tb,$(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/slices_swapped.v $(SIM_BIST_TB),ERROR.*run inject-4: macro 8 has 5 injected writes)
+	@echo "sim: bist-swap-selftest run logs, expecting $(words $(SIM_BIST_SWAPPED_RUNS)) runs to fail"
+	@$(call bist_run_logs,bist-swap-selftest) >$(SIM_DIR)/bist-swap-selftest-runs.txt; \
+	status=$$?; cat $(SIM_DIR)/bist-swap-selftest-runs.txt; \
+	if [ $$status -eq 0 ]; then echo "sim: bist-swap-selftest FAIL, the run logs passed"; exit 1; fi; \
+	for run in $(SIM_BIST_SWAPPED_RUNS); do \
+	  grep -qE "^bist_runs: $$run FAIL, [0-9]+ errors?, log in" $(SIM_DIR)/bist-swap-selftest-runs.txt || \
+	    { echo "sim: bist-swap-selftest FAIL, run $$run did not fail"; exit 1; }; \
+	done; \
+	passed=$$(grep -cE '^bist_runs: [a-z0-9-]+ PASS, ' $(SIM_DIR)/bist-swap-selftest-runs.txt); \
+	if [ $$passed -ne $$(($(SIM_BIST_RUNS) - $(words $(SIM_BIST_SWAPPED_RUNS)))) ]; then echo "sim: bist-swap-selftest FAIL, $$passed runs passed"; exit 1; fi; \
+	echo "sim: bist-swap-selftest PASS, exactly the runs of u_slice1 and u_slice2 failed"
 
 # Scan shift through the 16 chains
 sim-scan-netlist:
