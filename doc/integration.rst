@@ -36,8 +36,8 @@ Liberty per corner  ``LEVEL/LEVEL_slow.lib``, ``_typ``,           ``make views``
                     that corner alone loaded
 Scan-cell map       ``build/scan/scan_map_final.csv``, one row    ``make scan-map``
                     per scan cell
-BIST logs           ``build/sim/bist-netlist.log``                ``make
-                                                                  sim-bist-netlist``
+BIST logs           ``build/sim/bist-netlist.log``, and one log   ``make
+                    per run in ``build/sim/bist-netlist/``        sim-bist-netlist``
 Pin order           ``pin_order.csv``                             ``make pin-order``
 ==================  ============================================  ======================
 

@@ -37,12 +37,13 @@ Run                Level                         Stage         WNS      TNS     
 .. _route-closed: route-closed.rst
 .. _signoff-first: signoff-first.rst
 
-Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures) and `equiv-top`_ (the top's equivalence with its registered scan enable).
+Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable) and `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro).
 
 .. _early-signoff: early-signoff.rst
 .. _netlist-final: netlist-final.rst
 .. _gatesim-fd69b78: gatesim-fd69b78.rst
 .. _equiv-top: equiv-top.rst
+.. _bist-netlist: bist-netlist.rst
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run
 signoff-first, one row a figure for each level.
