@@ -549,8 +549,12 @@ has no east-west routing layer over a slice, because Metal1 to Metal5 belong
 to the slice, TopMetal1 carries the slice's stripes and TopMetal2 belongs to
 the chip. The clock trunk, the synchronized reset and the net from the single
 ``scan_en`` register cannot be registered in each slice, so they need the
-band. It carries these, the credits, ``correction_loaded`` and the scan hops
-in use, with their repeaters, and nothing else. The 25 um band of the first
+band. It carries these, ``scan_mode``, the credits and the scan hops in use,
+with their repeaters, and nothing else. The slices' ``correction_loaded``
+outputs stay unconnected at the top, as before. Over the west end of
+``u_slice0`` that is up to about 48 east-west nets, against 27 tracks each on
+Metal3 and Metal5 in three rows, so the band's congestion is read at global
+route on the first placement. The 25 um band of the first
 pass took 153,000 um2, a quarter of the top's area, for almost no logic. With
 the narrow band the east margin shrinks to about 5 um and the west region
 becomes about 432 um wide, at about 68% locally. The north-south tracks past
@@ -579,12 +583,23 @@ order, in four tours that start and end at the slice's chain ports.
 
 The scan wiring estimate uses a nearest-neighbour order improved by 2-opt
 moves, which routes to about 1.0 x sqrt(N A) of Manhattan length, as the first
-pass measured. Four tours of about 3,900 flip-flops in about 0.76 mm2 of a
-slice come to about 54 mm, or 215 mm for the four slices. The top's tours add
-about 28 mm and the hops about 100 mm. The total of about 343 mm is 3.9% of
-the routed signal wire, against the 4% limit. The margin is thin, so the
-four-tour order is measured on the first pass's placement before the slice's
-scan ports are placed.
+pass measured. One tour through the 3,900 flip-flops of a slice in about 0.76
+mm2 comes to about 54 mm. Four tours that each start and end at a port on the
+north edge, and that take the SRAM input registers in the SRAM channels first,
+come to about 58 to 73 mm a slice. With the top's tours (about 28 mm) and the
+hops (about 100 mm) the total is 364 to 388 mm, 4.1 to 4.4% against about 350
+mm allowed. Three measures recover the difference:
+
+* A lockup latch ahead of each run of falling-edge SRAM input registers, so
+  that a tour takes them where it passes rather than at its start. Behind the
+  latch each of them still holds a bit of its own.
+* Each port pair sits above the strip of the slice that its tour covers, and
+  the four strips hold equal numbers of flip-flops.
+* The top's ``scan_in`` and ``scan_out`` pins sit at the north end of the
+  west edge, so that heads and tails lie at the west end of the band.
+
+The four-tour order is measured on the first pass's placement, and the slice's
+scan ports are fixed only once the measured total is under 350 mm.
 
 Power feed
 ~~~~~~~~~~
@@ -598,12 +613,24 @@ for the slice and for the west region. In a two-layer sheet model the best
 order from west to east is the rails at 3/8, 7/8, 1/8 and 5/8 of the height,
 which cuts the slice's worst drop about 2.8 to 3.0 times, against 2.25 times
 for the rails in height order. A tap is a TopVia2 array on one TopMetal1
-stripe of its net.
+stripe of its net. The via array's own drop lies outside both levels'
+analyses, which feed the grid on TopMetal1, so it gets 0.1% of the supply.
+A tap carries up to about 25 mA at 1.25 times the slice's shift load, and a
+TopVia2 cut about 2.2 ohm, so a tap needs at least 51 cuts (for example 5 x
+11), on a TopMetal1 stripe and a TopMetal2 rail wide enough for them. The
+integration notes give the array and the widths.
 
 The shift miss needs a cut of about 3.7 times, so two more measures follow.
 TopMetal1, which carries only the grid in a slice, gets about three times the
 coverage of Metal5. The shift load is cut where it serves nothing: the SRAM
-enables are held off while ``scan_en`` is high. In the first pass's shift power
+enables of both ports (``A_MEN`` and ``A_BIST_MEN``) are held off while the
+registered scan enable is high, by a gate after their falling-edge pin
+registers. The gate makes a rising-edge path from the scan enable register to
+the enable pins, which the SRAM samples on the same edge. At the fast corner
+those pins need about 1.0 to 1.3 ns of hold with skew and uncertainty, so
+delay cells go on these eight pins of a slice (four at the top), well inside
+the hold-buffer limit. The register that samples ``scan_en`` low makes one
+shift period pass before the enables open for the first capture edge. In the first pass's shift power
 report the SRAMs took 14.3 mW of the slice's 72.1 mW (19.9%), against 1.2 mW
 in the functional workload, because their enable pins are driven by scan
 flip-flops that shift random data. The project's IR script confirms the grid
@@ -620,9 +647,11 @@ Input framing
 ``s_axis_tlast`` was unread, because the block counts beats. An input on the
 main stream that the block ignores hides a malformed stream from the system,
 so the block now checks it. A data line whose ``tlast`` is not exactly on beat
-127 sets a sticky framing flag in ``STATUS``, which a register read reports
-(Chipinge-VA interface, Input stream). The beat count, and with it the data
-path, is unchanged.
+127, a configuration beat inside a line and a configuration packet that ends
+without ``tlast`` set a sticky framing flag in ``STATUS``, which a register
+read reports and a write of 1 clears. A flag set in the same cycle as the
+clear stays set. The beat count, and with it the data path, is unchanged
+(Chipinge-VA interface, Input stream).
 
 Reset in the scan modes
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,5 +663,8 @@ while a pattern shifts. The tester holds ``rst_n`` high from before
 ``scan_mode`` rises until after it falls, through every shift and capture
 cycle, so no register is reset in the scan modes. The shift and capture
 constraints hold ``rst_n`` at 1 accordingly, and no recovery or removal check
-applies in those modes. Faults on the reset network are therefore not
+applies in those modes. The BIST start synchronizer is on ``clk`` and on the
+chains but is reset by ``tap_trst_n``, so the tester also holds
+``tap_trst_n`` high through both scan modes and keeps the TAP idle with
+``tap_tms``. The scan-mode constraints hold it at 1 as well. Faults on the reset network are therefore not
 covered by the scan patterns.

@@ -5,8 +5,8 @@ set clk_period 8.0
 # Hold scan mode, capture
 set_case_analysis 1 [get_ports scan_mode]
 
-# Hold reset off, as the tester does through shift and capture
-set_case_analysis 1 [get_ports rst_n]
+# Hold both resets off, as the tester does through shift and capture
+set_case_analysis 1 [get_ports {rst_n tap_trst_n}]
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold the registered scan enable as well, because the timer does not carry
