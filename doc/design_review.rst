@@ -273,3 +273,77 @@ continues from the table above.
        and back-to-back passes of 5 lines at ``P`` = 5 and of 6 lines at
        ``P`` = 6 with changing corrections. Every slice is bit exact.
        Passed.
+
+Review of the plan's changes after the first full pass
+------------------------------------------------------
+
+The plan's changes after the first full pass were read once by a reviewer who
+had only the requirements, the plan and the records of the first pass. The
+plan was fixed for every finding below before the changes were laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - 21
+     - The scan wiring estimate is low. Routed wire follows Manhattan
+       distance, and a nearest-neighbour order improved by 2-opt measures
+       about 1.0 x sqrt(N A), not 0.71, as the first pass shows (56 mm a
+       slice without its crossings). Every instance of the one slice netlist
+       also carries all 24 feedthroughs, used or not, which adds 66.5 mm of
+       unused wire in ``u_slice1`` to ``u_slice3``. The total comes to about
+       410 mm, 4.6%.
+     - serious
+     - The hops run at the top, in the band, and only where used (24 nets
+       over ``u_slice0``, 16 over ``u_slice1``, 8 over ``u_slice2``). A slice
+       keeps only its own four chain inputs and outputs. The estimate is
+       about 343 mm (3.9%), so the four-tour order is measured on the first
+       pass's placement before the ports are placed.
+     - COVER21
+   * - 22
+     - The band cannot go. The top has no east-west layer over a slice, and
+       the clock trunk, the synchronized reset and the net from the single
+       ``scan_en`` register cannot be registered in each slice. With a band,
+       slices of 1,386 x 1,225 um give a die of 7,554,600 um2, over the goal.
+     - serious
+     - A band of about three rows (about 12 um) carries the clock trunk, the
+       reset, ``scan_en``, the credits, ``correction_loaded`` and the scan
+       hops in use, with their repeaters. Slices are about 1,400 x 1,213 um,
+       the west region about 432 um wide at about 68% locally and the east
+       margin about 5 um. The tracks past the matcher's SRAMs are counted
+       before the slice outline is fixed.
+     - COVER22
+   * - 23
+     - Staggered taps swap a long Metal5 path for a long TopMetal1 one. Each
+       tap's stripe now carries a quarter's current 766 to 1,072 um, against
+       306 um before. A two-layer sheet model gives 2.25 times less drop with
+       the rails in height order and 2.8 to 3.0 times with the best order,
+       against the 3.7 times needed, so the slice lands at 1.9 to 2.5% in
+       shift. The west region in height order goes from 0.95% to 0.70%.
+     - serious
+     - The order of rails across the quarters is chosen separately for the
+       slice and the west region. TopMetal1, which carries only the grid in
+       a slice, gets about three times Metal5's coverage. The shift current
+       is cut where it serves nothing, sized from the shift power report.
+       The project's IR script confirms the result before the rails go into
+       the integration notes.
+     - COVER23
+   * - 24
+     - With 16 west inputs and 12 east outputs, inputs 12 to 15 of
+       ``u_slice1`` to ``u_slice3`` have no driver, and the floating value
+       travels east through the feedthroughs.
+     - minor
+     - Removed with the feedthroughs (finding 21). Each slice has four chain
+       inputs and four outputs, all driven.
+     - COVER24
+   * - 25
+     - The area caps do not add up: four slices at 1,705,000 um2, the
+       channels and 607,285 um2 of top exceed 7,530,000 um2.
+     - minor
+     - The slice's cap is 1,703,000 um2.
+     - COVER25

@@ -525,7 +525,9 @@ reset must start a new pass.
 With ``scan_mode`` high, ``rst_n`` bypasses the synchronizer and drives every
 register's reset directly. Hold it high from before ``scan_mode`` rises until
 after it falls: the scan patterns assume that no register is reset during
-shift or capture.
+shift or capture. Hold ``tap_trst_n`` high over the same time as well,
+because it resets the BIST start synchronizer, whose flip-flops are on the
+chains, and keep the TAP idle with ``tap_tms``.
 
 Memory BIST
 -----------
