@@ -85,7 +85,8 @@ All stream ports are synchronous to ``clk``. ``tck`` is asynchronous to ``clk``.
      - 1
      - Scan shift enable. It is registered once inside, so the chains shift
        from the first rising edge after the one that samples it high, and
-       capture from the first edge after the one that samples it low
+       capture from the first edge after the one that samples it low. While
+       the registered enable is high, no SRAM access starts
    * - ``scan_mode``
      - in
      - 1

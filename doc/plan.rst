@@ -141,6 +141,15 @@ The same rules apply at the pins of all 18 macros:
 * Read data goes straight into a rising-edge flip-flop placed along the pin
   edge, with no logic in between, because the read path leaves only about
   0.64 ns for wire and local skew.
+* The memory, write and read enables of both ports (``A_MEN``, ``A_WEN``,
+  ``A_REN``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``) pass through an
+  AND gate with the inverted scan enable after their registers, so no access
+  starts while the registered ``scan_en`` is high. In shift the pin registers
+  carry random scan data, and without the gate every macro would be read and
+  written at random on each shift cycle. The gate is the only logic between
+  a pin register and its pin, and the other pins keep the plain falling-edge
+  launch. ``scan_en`` is low in func, capture and mbist, so function is
+  unchanged.
 * ``A_DLY`` is tied high, the setting that the macro's datasheet recommends.
 * Each macro's clock pin is on the same leaf branch as its capture flip-flops.
 
@@ -328,6 +337,11 @@ only 2 ns of the 20 ns shift cycle to receive the enable across the strip,
 which no tree can meet. From the register, the enable reaches each slice's
 ``scan_en`` pin within a quarter of the shift period (5 ns), which leaves the
 slice 5 ns until the falling edge.
+
+The same registered enable holds the enables of all 18 SRAMs low, as
+Memories describes, so no SRAM is accessed during shift. The slice takes it
+at its ``scan_en`` pin, and the top's matcher SRAMs take it straight from the
+register.
 
 Within every segment the negative-edge flip-flops (the SRAM input registers)
 come first, right after the lockup latch or port that starts the segment.

@@ -160,6 +160,7 @@ module va_matcher (
 
   va_sram_256x32 u_reference (
     .clk(clk),
+    .scan_en(scan_en),
     .req(reference_req),
     .write(reference_write),
     .addr(reference_addr),
@@ -174,6 +175,7 @@ module va_matcher (
 
   va_sram_256x32 u_search (
     .clk(clk),
+    .scan_en(scan_en),
     .req(search_req),
     .write(search_write),
     .addr(search_addr),

@@ -104,7 +104,7 @@ module va_slice (
   // The four chains of the slice are stitched in layout
   logic unused_scan;
 
-  assign unused_scan = ^{scan_en, scan_mode, scan_in};
+  assign unused_scan = ^{scan_mode, scan_in};
   assign scan_out = '0;
 
   va_slice_input u_input (
@@ -158,6 +158,7 @@ module va_slice (
 
   va_slice_window u_window (
     .clk           (clk),
+    .scan_en       (scan_en),
     .bist_mode     (bist_mode),
     .write_enable  (write_enable),
     .write_address (write_address),

@@ -1,6 +1,7 @@
 // Slice window memories
 module va_slice_window (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        bist_mode,
 
   input  logic [3:0]  write_enable,
@@ -25,6 +26,7 @@ module va_slice_window (
 
     va_sram_512x64 u_sram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .req        (write | read_enable),
       .write      (write),
       .addr       (write ? write_address : read_address[q]),

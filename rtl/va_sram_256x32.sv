@@ -1,6 +1,7 @@
 // Patch SRAM wrapper
 module va_sram_256x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -24,6 +25,12 @@ module va_sram_256x32 (
   logic        pin_bist_ren;
   logic [7:0]  pin_bist_addr;
   logic [31:0] pin_bist_din;
+  logic        macro_men;
+  logic        macro_wen;
+  logic        macro_ren;
+  logic        macro_bist_men;
+  logic        macro_bist_wen;
+  logic        macro_bist_ren;
   logic [31:0] macro_dout;
 
   // Launch every macro input from the falling edge. The macro needs about
@@ -43,11 +50,22 @@ module va_sram_256x32 (
     pin_bist_din <= bist_wdata;
   end
 
+  // Hold every access off while scan_en is high. The pin registers are scan
+  // cells and shift random data, which would otherwise read and write the
+  // macro at random on every shift cycle. The gate follows the registers, so
+  // the other pins keep their falling-edge launch.
+  assign macro_men = pin_men & ~scan_en;
+  assign macro_wen = pin_wen & ~scan_en;
+  assign macro_ren = pin_ren & ~scan_en;
+  assign macro_bist_men = pin_bist_men & ~scan_en;
+  assign macro_bist_wen = pin_bist_wen & ~scan_en;
+  assign macro_bist_ren = pin_bist_ren & ~scan_en;
+
   RM_IHPSG13_1P_256x32_c2_bm_bist u_macro (
     .A_CLK       (clk),
-    .A_MEN       (pin_men),
-    .A_WEN       (pin_wen),
-    .A_REN       (pin_ren),
+    .A_MEN       (macro_men),
+    .A_WEN       (macro_wen),
+    .A_REN       (macro_ren),
     .A_ADDR      (pin_addr),
     .A_DIN       (pin_din),
     .A_DLY       (1'b1),
@@ -55,9 +73,9 @@ module va_sram_256x32 (
     .A_BM        ({32{1'b1}}),
     .A_BIST_CLK  (clk),
     .A_BIST_EN   (pin_bist_en),
-    .A_BIST_MEN  (pin_bist_men),
-    .A_BIST_WEN  (pin_bist_wen),
-    .A_BIST_REN  (pin_bist_ren),
+    .A_BIST_MEN  (macro_bist_men),
+    .A_BIST_WEN  (macro_bist_wen),
+    .A_BIST_REN  (macro_bist_ren),
     .A_BIST_ADDR (pin_bist_addr),
     .A_BIST_DIN  (pin_bist_din),
     .A_BIST_BM   ({32{1'b1}})

@@ -43,6 +43,10 @@ module chipinge_va_tb;
   localparam int BIST_MIN_CYCLES = 5120;
   localparam int BIST_MAX_CYCLES = 20000;
 
+  // The matcher's engine has finished its 2,560 operations by then, and the
+  // window engines are still in their fourth March element.
+  localparam int SCAN_HOLD_CYCLES = 3500;
+
   // injected faults
   localparam logic [4:0] FAULT_MACRO = 5'd6;
   localparam logic [8:0] FAULT_ADDRESS = 9'h1A5;
@@ -1154,6 +1158,51 @@ module chipinge_va_tb;
     end
   endtask
 
+  // With scan_en high every SRAM access is held off, so the engines read
+  // stale data. The matcher's engine reaches each March element after half
+  // the operations of the window engines, so with scan_en high for the whole
+  // run it fails first. Raised only once the matcher's engine has finished,
+  // scan_en fails the window memories alone.
+  task automatic bist_scan_hold();
+    logic [21:0] status;
+    longint done_at;
+    longint not_done;
+    tap_load_ir(IR_MBIST_CTRL);
+
+    // scan_en high for the whole run
+    scan_en = 1'b1;
+    bist_start(22'h0);
+    bist_wait_done(done_at, not_done);
+    scan_en = 1'b0;
+    bist_read_status(status);
+    if (status[1:0] !== 2'b11 || status[6:2] < 5'd16) begin
+      fail($sformatf("run with scan_en high: MBIST_STATUS %h, expected a failure in macro 16 or 17", status));
+    end else begin
+      $display("run with scan_en high: MBIST_STATUS %h, macro %0d failed first", status, status[6:2]);
+    end
+
+    // scan_en high after the matcher's engine has finished
+    fork
+      bist_start(22'h0);
+      begin
+        @(tap_update);
+        @(tap_update);
+        repeat (SCAN_HOLD_CYCLES) @(negedge clk);
+        scan_en = 1'b1;
+      end
+    join
+    bist_wait_done(done_at, not_done);
+    scan_en = 1'b0;
+    bist_read_status(status);
+    if (status[1:0] !== 2'b11 || status[6:2] >= 5'd16) begin
+      fail($sformatf("run with scan_en high from cycle %0d: MBIST_STATUS %h, expected a failure in macro 0 to 15",
+                     SCAN_HOLD_CYCLES, status));
+    end else begin
+      $display("run with scan_en high from cycle %0d: MBIST_STATUS %h, macro %0d failed first", SCAN_HOLD_CYCLES,
+               status, status[6:2]);
+    end
+  endtask
+
   // runs
   task automatic run_workload();
     set_traffic(0, 0, 100, 0, 0);
@@ -1316,6 +1365,9 @@ module chipinge_va_tb;
 
     // core resets across the done crossing of a failing run
     bist_done_resets();
+
+    // SRAM accesses held off by scan_en
+    bist_scan_hold();
   endtask
 
   task automatic run_bist_traffic();
