@@ -71,7 +71,7 @@
       "+test=resets +seed=4",
       "+test=bist",
       "+test=bist_traffic +seed=5",
-      "+test=config +seed=11",
+      "+test=framing +seed=11",
       "+test=registration +seed=12",
       "+test=replies",
       "+test=pass_end +seed=6",

@@ -127,9 +127,19 @@ Lines
 A lateral step carries one A-line of frame A and then the A-line of the same
 lateral position of frame B. Each A-line is 128 beats. Beat ``w`` of a line
 carries depth samples ``8w`` to ``8w + 7``, sample ``8w + i`` in bits
-``8i + 7`` to ``8i``. Samples are unsigned 8-bit envelope values. The beat that
-ends a line has ``s_axis_tlast`` high. The block counts beats, so a line with
-``tlast`` in another place is malformed and its outcome is not specified.
+``8i + 7`` to ``8i``. Samples are unsigned 8-bit envelope values.
+``s_axis_tlast`` must be high on beat 127 of every line and low on its other
+beats.
+
+The block finds the lines by counting beats, and it checks ``tlast`` against
+the count. A short line (``tlast`` on a beat before 127) or a long line
+(``tlast`` low on beat 127) sets the sticky ``STATUS.framing``. Nothing else
+changes: the count goes on as if ``tlast`` were correct, so every beat is
+stored and computed exactly as it would be in a well-formed stream, and
+the following lines keep the position that the count gives them. Until the
+source's lines end on a counted beat 127 again, every line sets ``framing``
+again. A read command that follows the misframed beat in the stream returns
+``framing`` set. Write 1 to bit 3 of ``STATUS`` to clear it.
 
 A pass is the run of steps that shares one frame pair. The first beat of the
 first frame A line of a pass has ``s_axis_tuser[1]`` high, and the steps of a
@@ -144,8 +154,12 @@ Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
 
 A configuration packet is one or more beats with ``s_axis_tuser[0]`` high,
-presented between lines, the last of them with ``s_axis_tlast`` high. Each beat
-is one command:
+presented between lines, the last of them with ``s_axis_tlast`` high. Each
+command executes on its own beat whatever its ``tlast``, so a packet is never
+discarded. A packet is open from a configuration beat with ``tlast`` low until
+a configuration beat with ``tlast`` high. A line beat that arrives while a
+packet is open sets ``STATUS.framing`` and closes the packet. Each beat is one
+command:
 
 .. list-table::
    :header-rows: 1
@@ -404,7 +418,9 @@ not stored and read as 0.
      - read, write 1 to clear
      - 0
      - bit 0 ``saturated`` (sticky), bit 1 ``matching`` (read only), bit 2
-       ``bist_mode`` (read only, set from BIST start until core reset)
+       ``bist_mode`` (read only, set from BIST start until core reset), bit 3
+       ``framing`` (sticky, set by a misplaced ``s_axis_tlast``, see Input
+       stream)
    * - 0x09
      - ``CORR_A``
      - read

@@ -19,9 +19,10 @@ Units
 Level  Unit                     Function
 =====  =======================  ================================================
 top    stream distributor       Registers ``s_axis_*``, separates configuration
-                                beats from line beats, copies the registration
-                                band into the patch memories, counts window
-                                credits and drives ``s_axis_tready``
+                                beats from line beats, checks ``tlast`` against
+                                the beat count, copies the registration band
+                                into the patch memories, counts window credits
+                                and drives ``s_axis_tready``
 top    block matcher            Keeps the frame A patch (reference) and the
                                 frame B patch (search) in two 256x32 SRAMs,
                                 finds the best lateral shift of each depth

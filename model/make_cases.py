@@ -34,17 +34,19 @@ class Stream:
         self.beats = []
         self.tag = 0x0100
 
-    def packet(self, *commands):
+    def packet(self, *commands, closed=True):
         for index, (opcode, address, value) in enumerate(commands):
             data = (opcode << 56) | (address << 48) | (self.tag << 32) | value
-            self.beats.append(vm.Beat(1, int(index == len(commands) - 1), data))
+            self.beats.append(vm.Beat(1, int(closed and index == len(commands) - 1), data))
             self.tag = (self.tag + 1) & 0xFFFF
 
-    def line(self, samples, first=False):
+    # ends lists the beats that carry tlast, beat 127 alone unless given
+    def line(self, samples, first=False, ends=None):
         words = np.ascontiguousarray(samples, dtype=np.uint8).view("<u8").tolist()
+        ends = (len(words) - 1,) if ends is None else ends
         for index, word in enumerate(words):
             user = 2 if first and index == 0 else 0
-            self.beats.append(vm.Beat(user, int(index == len(words) - 1), word))
+            self.beats.append(vm.Beat(user, int(index in ends), word))
 
     def run_pass(self, frame_a, frame_b, first=True, packets=None):
         packets = packets or {}
@@ -335,6 +337,50 @@ def reset_after():
     return stream
 
 
+# Line framing: tlast on the wrong beat, and a packet left open. Beats are
+# counted, so the voxels are those of the well-formed pass.
+def framing():
+    stream = Stream()
+    framing_bit = vm.STATUS_FRAMING
+    check_and_clear = (read(vm.REG_STATUS), write(vm.REG_STATUS, framing_bit), read(vm.REG_STATUS))
+    stream.packet(read(vm.REG_STATUS))
+    frame_a, frame_b = breast_pass(101, 24, depth_shift(1.0, 0.3))
+    stream.run_pass(frame_a[:17], frame_b[:17], packets={17: [(read(vm.REG_STATUS),)]})
+
+    # short line: an extra tlast on beat 99
+    stream.line(frame_a[17], ends=(99, 127))
+    stream.line(frame_b[17])
+    stream.packet(read(vm.REG_STATUS), write(vm.REG_STATUS, vm.STATUS_SATURATED), read(vm.REG_STATUS),
+                  write(vm.REG_STATUS, framing_bit), read(vm.REG_STATUS))
+
+    # long line: no tlast on beat 127
+    stream.line(frame_a[18], ends=())
+    stream.line(frame_b[18])
+    stream.packet(*check_and_clear)
+
+    # a 100-beat line, then a 156-beat one
+    stream.line(frame_a[19], ends=(99,))
+    stream.line(frame_b[19])
+    stream.packet(*check_and_clear)
+
+    # a 131-beat line, then a 125-beat one
+    stream.line(frame_a[20], ends=())
+    stream.line(frame_b[20], ends=(2, 127))
+    stream.packet(*check_and_clear)
+
+    # a packet without its final tlast before a line
+    stream.packet(read(vm.REG_STATUS), closed=False)
+    stream.line(frame_a[21])
+    stream.line(frame_b[21])
+    stream.packet(*check_and_clear)
+
+    # well formed again to the end of the pass
+    stream.run_pass(frame_a[22:], frame_b[22:], first=False, packets={1: [(read(vm.REG_STATUS),)]})
+    stream.packet(write(vm.REG_CONTROL, END_PASS))
+    stream.packet(*RESULTS, read(vm.REG_STATUS))
+    return stream
+
+
 # last passes of a sweep, closed by end_pass with nothing after it
 def sweep_end(seed, last_steps, shift):
     stream = Stream()
@@ -468,6 +514,7 @@ def main():
         "subline": subline,
         "short_passes": short_passes,
         "reset_after": reset_after,
+        "framing": framing,
         "last_pass": last_pass,
         "last_five": last_five,
         "last_seven": last_seven,

@@ -312,8 +312,45 @@ def test_timing_dependent_reads_are_flagged():
     assert not vm.run(before_match).hazards
 
 
-def test_misplaced_tlast_is_rejected():
-    beats = line(np.zeros(1024, dtype=np.uint8), True) + line(np.zeros(1024, dtype=np.uint8))
-    beats[100] = vm.Beat(0, 1, 0)
-    with pytest.raises(vm.ModelError):
-        vm.run(beats)
+def misframed(beats, early=(), missing=()):
+    beats = list(beats)
+    for index in early:
+        beats[index] = vm.Beat(beats[index].user, 1, beats[index].data)
+    for index in missing:
+        beats[index] = vm.Beat(beats[index].user, 0, beats[index].data)
+    return beats
+
+
+def test_misplaced_tlast_sets_framing():
+    frame_a, frame_b = shifted_frames(18, 5)
+    good = frames_to_beats(frame_a, frame_b)
+    reads = packet(read(vm.REG_STATUS))
+    assert reply_values(vm.run(good + reads)) == [0]
+
+    # a short line ends early, a long line has no tlast on beat 127
+    for early, missing in (([100], []), ([], [127]), ([3 * 128 + 99], [3 * 128 + 127])):
+        model = vm.run(misframed(good, early, missing) + reads)
+        assert reply_values(model) == [vm.STATUS_FRAMING]
+        assert not model.hazards
+        assert np.array_equal(model.passes[0].words, vm.run(good).passes[0].words)
+
+
+def test_framing_write_one_to_clear():
+    frame_a, frame_b = shifted_frames(18, 6)
+    beats = misframed(frames_to_beats(frame_a, frame_b), early=[40])
+    beats += packet(write(vm.REG_STATUS, vm.STATUS_SATURATED), read(vm.REG_STATUS),
+                    write(vm.REG_STATUS, vm.STATUS_FRAMING), read(vm.REG_STATUS))
+    beats += line(frame_a[0]) + line(frame_b[0]) + packet(read(vm.REG_STATUS))
+    assert reply_values(vm.run(beats)) == [vm.STATUS_FRAMING, 0, 0]
+
+
+def test_open_packet_sets_framing():
+    frame_a, frame_b = shifted_frames(18, 7)
+    beats = packet(read(vm.REG_STATUS))
+    beats[-1] = vm.Beat(1, 0, beats[-1].data)
+    beats += packet(read(vm.REG_STATUS)) + frames_to_beats(frame_a, frame_b) + packet(read(vm.REG_STATUS))
+    assert reply_values(vm.run(beats)) == [0, 0, 0]
+    beats = packet(read(vm.REG_STATUS))
+    beats[-1] = vm.Beat(1, 0, beats[-1].data)
+    beats += frames_to_beats(frame_a, frame_b) + packet(read(vm.REG_STATUS))
+    assert reply_values(vm.run(beats)) == [0, vm.STATUS_FRAMING]

@@ -27,6 +27,10 @@ REG_CORR_B = 0x0A
 REG_MATCH = 0x0B
 REG_PASS_COUNT = 0x0C
 
+# STATUS bits
+STATUS_SATURATED = 1 << 0
+STATUS_FRAMING = 1 << 3
+
 OPCODE_WRITE = 0x01
 OPCODE_READ = 0x02
 
@@ -251,6 +255,8 @@ class Model:
     def __init__(self):
         self.shadow = dict(SHADOW_RESET)
         self.saturated = False
+        self.framing = False
+        self.packet_open = False
         self.corr_a = 0
         self.corr_b = 0
         self.match = 0
@@ -359,7 +365,7 @@ class Model:
             return self.shadow[address]
         if address == REG_STATUS:
             self.check_timing("STATUS read")
-            return int(self.saturated)
+            return self.status()
         if address == REG_CORR_A:
             return self.corr_a
         if address == REG_CORR_B:
@@ -382,8 +388,10 @@ class Model:
                 self.base_pending = True
         elif address == REG_STATUS:
             self.check_timing("STATUS write")
-            if value & 1:
+            if value & STATUS_SATURATED:
                 self.saturated = False
+            if value & STATUS_FRAMING:
+                self.framing = False
 
     def command(self, data):
         opcode = data >> 56
@@ -402,11 +410,17 @@ class Model:
             if self.line:
                 raise ModelError(f"beat {self.position}: configuration beat inside a line")
             self.command(beat.data)
+            self.packet_open = not beat.last
         else:
             self.line_beat(beat)
         self.position += 1
 
+    # Beats are counted whatever tlast says, so a framing error only sets
+    # STATUS.framing.
     def line_beat(self, beat):
+        if self.packet_open:
+            self.framing = True
+            self.packet_open = False
         if not self.line:
             if beat.user & 2 or self.current is None:
                 self.start_pass()
@@ -415,7 +429,7 @@ class Model:
         self.line.append(beat.data)
         at_end = len(self.line) == BEATS_PER_LINE
         if beat.last != at_end:
-            raise ModelError(f"beat {self.position}: tlast does not end a 128-beat line")
+            self.framing = True
         if not at_end:
             return
 
@@ -436,6 +450,9 @@ class Model:
             self.close_pass()
 
     # results
+    def status(self):
+        return (STATUS_SATURATED if self.saturated else 0) | (STATUS_FRAMING if self.framing else 0)
+
     def voxel_beats(self):
         for record in self.passes:
             for step, row in enumerate(record.words):
@@ -445,7 +462,7 @@ class Model:
 
     def registers(self):
         return {
-            "STATUS": int(self.saturated),
+            "STATUS": self.status(),
             "CORR_A": self.corr_a,
             "CORR_B": self.corr_b,
             "MATCH": self.match,

@@ -49,11 +49,6 @@ module chipinge_va
     .scan_en_out(scan_enable)
   );
 
-  // The block counts beats, so the input tlast is not needed.
-  logic unused_tlast;
-
-  assign unused_tlast = s_axis_tlast;
-
   // Chains 4k to 4k+3 serve u_slice<k>. The top's head and tail segments
   // are stitched after placement, between these nets and scan_out.
   assign scan_out = 16'd0;
@@ -284,6 +279,7 @@ module chipinge_va
   logic        patch_closed;
   logic [3:0]  patch_lines;
   logic        patch_release;
+  logic        framing_error;
 
   va_distributor u_distributor (
     .clk(clk),
@@ -291,6 +287,7 @@ module chipinge_va
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
     .s_axis_tready(s_axis_tready),
+    .s_axis_tlast(s_axis_tlast),
     .s_axis_tuser(s_axis_tuser),
     .bist_mode(bist_mode),
     .command_valid(command_valid),
@@ -309,6 +306,7 @@ module chipinge_va
     .fwd_first(fwd_first[0]),
     .fwd_end(fwd_end[0]),
     .credit(credit),
+    .framing_error(framing_error),
     .patch_write_valid(patch_write_valid),
     .patch_write_search(patch_write_search),
     .patch_write_addr(patch_write_addr),
@@ -416,6 +414,7 @@ module chipinge_va
     .fit_saturated(fit_saturated),
     .match_shifts(match_shifts),
     .patch_close(patch_close),
+    .framing_error(framing_error),
     .bist_mode(bist_mode),
     .bist_request(bist_chain_request),
     .bist_request_data(bist_chain_data),

@@ -24,6 +24,7 @@ module va_config_decoder
   input  logic [23:0] match_shifts,
 
   input  logic        patch_close,
+  input  logic        framing_error,
   input  logic        bist_mode,
   input  logic        bist_request,
   input  logic [20:0] bist_request_data,
@@ -67,6 +68,7 @@ module va_config_decoder
   logic [31:0] correction_base;
   logic        saturated;
   logic        matching;
+  logic        framing;
   logic [31:0] correction_a;
   logic [31:0] correction_b;
   logic [23:0] match_result;
@@ -87,7 +89,7 @@ module va_config_decoder
       REG_WEIGHTS_B: read_value = weights_b;
       REG_WINDOW: read_value = {14'd0, window_stride_field, 1'b0, window_start_field, 4'd0, window_lines_field};
       REG_CORR_BASE: read_value = correction_base;
-      REG_STATUS: read_value = {29'd0, bist_mode, matching, saturated};
+      REG_STATUS: read_value = {28'd0, framing, bist_mode, matching, saturated};
       REG_CORR_A: read_value = correction_a;
       REG_CORR_B: read_value = correction_b;
       REG_MATCH: read_value = {8'd0, match_result};
@@ -129,6 +131,7 @@ module va_config_decoder
     if (!rst_n) begin
       saturated <= 1'b0;
       matching <= 1'b0;
+      framing <= 1'b0;
       correction_a <= 32'd0;
       correction_b <= 32'd0;
       match_result <= 24'd0;
@@ -141,6 +144,11 @@ module va_config_decoder
         saturated <= 1'b1;
       end else if (write_command && (address == REG_STATUS) && write_data[0]) begin
         saturated <= 1'b0;
+      end
+      if (framing_error) begin
+        framing <= 1'b1;
+      end else if (write_command && (address == REG_STATUS) && write_data[3]) begin
+        framing <= 1'b0;
       end
       if (patch_close) begin
         matching <= 1'b1;

@@ -8,6 +8,7 @@ module va_distributor
   input  logic [63:0] s_axis_tdata,
   input  logic        s_axis_tvalid,
   output logic        s_axis_tready,
+  input  logic        s_axis_tlast,
   input  logic [1:0]  s_axis_tuser,
 
   input  logic        bist_mode,
@@ -31,6 +32,7 @@ module va_distributor
   output logic        fwd_end,
 
   input  logic [3:0]  credit,
+  output logic        framing_error,
 
   output logic        patch_write_valid,
   output logic        patch_write_search,
@@ -48,9 +50,11 @@ module va_distributor
   logic        ready_q;
   logic        main_valid;
   logic [63:0] main_data;
+  logic        main_last;
   logic [1:0]  main_user;
   logic        skid_valid;
   logic [63:0] skid_data;
+  logic        skid_last;
   logic [1:0]  skid_user;
   logic        accept;
   logic        consume;
@@ -120,14 +124,17 @@ module va_distributor
     if (!main_valid || consume) begin
       if (skid_valid) begin
         main_data <= skid_data;
+        main_last <= skid_last;
         main_user <= skid_user;
       end else if (accept) begin
         main_data <= s_axis_tdata;
+        main_last <= s_axis_tlast;
         main_user <= s_axis_tuser;
       end
     end
     if (!skid_valid && accept) begin
       skid_data <= s_axis_tdata;
+      skid_last <= s_axis_tlast;
       skid_user <= s_axis_tuser;
     end
   end
@@ -227,6 +234,24 @@ module va_distributor
           end
         end
       end
+    end
+  end
+
+  // Line framing: tlast must be high on beat 127 of a line and on no other
+  // line beat, and a configuration packet must end on tlast before the next
+  // line beat. Beats are still counted whatever tlast says, so a framing
+  // error changes nothing in the data path.
+  logic packet_open;
+
+  assign framing_error = (start_pass || send_line) && ((main_last != line_done) || packet_open);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packet_open <= 1'b0;
+    end else if (command_valid && command_ready) begin
+      packet_open <= !main_last;
+    end else if (start_pass || send_line) begin
+      packet_open <= 1'b0;
     end
   end
 

@@ -1218,6 +1218,14 @@ module chipinge_va_tb;
     play_case("config", 0);
   endtask
 
+  // The framing case reads and clears STATUS.framing after each misframed
+  // line, and the config case then reads STATUS on a well-formed stream.
+  task automatic run_framing();
+    set_traffic(25, 2, 75, 1, 300);
+    play_case("framing", 30);
+    run_config();
+  endtask
+
   task automatic run_replies();
     reply_backpressure();
   endtask
@@ -1671,6 +1679,7 @@ module chipinge_va_tb;
       "workload": run_workload();
       "config": run_config();
       "replies": run_replies();
+      "framing": run_framing();
       "registration": run_registration();
       "limits": run_limits();
       "resets": run_resets();
