@@ -28,13 +28,6 @@ lef = "build/va_slice/views/va_slice.lef"
 gds = "build/va_slice/final.gds"
 lib = { slow = "build/va_slice/views/va_slice_slow.lib", typical = "build/va_slice/views/va_slice_typ.lib", fast = "build/va_slice/views/va_slice_fast.lib" }
 
-# The block counts 128 beats a line, so a line's end needs no tlast (see
-# the specification's Input stream)
-[[allow]]
-what = "unread_input"
-names = ["s_axis_tlast"]
-reason = "lines are counted in beats, and tlast is not read"
-
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "va_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
