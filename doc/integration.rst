@@ -189,7 +189,10 @@ The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on
 (8 ns) with ``scan_mode`` high and ``scan_en`` low. ``scan_mode`` hands the
 core reset straight to the ``rst_n`` pin, bypassing the synchronizer, so keep
 ``rst_n`` high through shift and capture unless you test the reset itself.
-``scan_en`` opens the matcher's clock gate while the chains shift.
+``scan_en`` opens the matcher's clock gate while the chains shift. It also
+holds the enables of all 18 SRAMs low, so during shift no SRAM is read or
+written, and their contents and read data stay as they were. In capture,
+with ``scan_en`` low, each SRAM acts on whatever its pin registers hold.
 
 Each chain starts on a falling-edge register of the matcher beside the
 ``scan_in`` pins, so a bit presented at ``scan_in[i]`` is taken at the falling
