@@ -50,30 +50,33 @@ endef
 # Stages
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
 
+# Every stage also follows the level's settings and the shared scripts, since
+# a change there (the grid's widths, say) can leave the floorplan's database
+# as it was
 define level_stages
 build/$(1)/floorplan.odb: $(call content,build/$(1)/synth.v flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl $(FLOW_COMMON) $(wildcard constraints/$(1)/*.sdc) $(wildcard flow/$(1)/*.sdc))
 	$$(call pnr_stage,$(1),floorplan)
 
-build/$(1)/pdn.odb: $(call content,build/$(1)/floorplan.odb flow/$(1)/pdn.tcl)
+build/$(1)/pdn.odb: $(call content,build/$(1)/floorplan.odb flow/$(1)/pdn.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),pdn)
 
-build/$(1)/place.odb: $(call content,build/$(1)/pdn.odb flow/$(1)/place.tcl)
+build/$(1)/place.odb: $(call content,build/$(1)/pdn.odb flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),place)
 
-build/$(1)/scan.odb: $(call content,build/$(1)/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl)
+build/$(1)/scan.odb: $(call content,build/$(1)/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),scan,flow/scan/stitch.tcl)
 
-build/$(1)/clock.odb: $(call content,build/$(1)/scan.odb flow/$(1)/clock.tcl)
+build/$(1)/clock.odb: $(call content,build/$(1)/scan.odb flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),clock)
 
-build/$(1)/grt.odb: $(call content,build/$(1)/clock.odb flow/$(1)/grt.tcl)
+build/$(1)/grt.odb: $(call content,build/$(1)/clock.odb flow/$(1)/grt.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),grt)
 
-build/$(1)/route.odb: $(call content,build/$(1)/grt.odb flow/$(1)/route.tcl)
+build/$(1)/route.odb: $(call content,build/$(1)/grt.odb flow/$(1)/route.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),route)
 
 # The final stage also writes final.def, final.v and a SPEF per corner
-build/$(1)/final.odb: $(call content,build/$(1)/route.odb flow/$(1)/final.tcl)
+build/$(1)/final.odb: $(call content,build/$(1)/route.odb flow/$(1)/final.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),final)
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
