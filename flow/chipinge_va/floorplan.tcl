@@ -49,24 +49,27 @@ foreach inst [$block getInsts] {
 set slices [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
 
 # Size the strip: slices on the south edge under the north band, and the
-# west region wide enough for all of the top's cells and macros. The band
-# and the east margin route and hold repeaters, but no logic: placed there,
-# the logic spread along the band and its wires overflowed it.
+# west region wide enough that the top's cells and macros fill the top's
+# share of the die at the target utilization. The band and the east margin
+# route and hold repeaters, but no logic: placed there, the logic spread
+# along the band and its wires overflowed it.
 set slice_master [[lindex $slices 0] getMaster]
 set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 set die_height [expr {$slice_height + $north_band}]
-set west_width [expr {ceil($top_area / $west_utilization / $die_height / $site_width) * $site_width}]
-set die_width [expr {$west_width + 4 * $slice_width + 3 * $slice_channel + $east_margin}]
+set strip_length [expr {4 * $slice_width + 3 * $slice_channel + $east_margin}]
+set share [expr {$top_area / $utilization - $north_band * $strip_length - $east_margin * $slice_height}]
+set west_width [expr {round($share / $die_height / $site_width) * $site_width}]
+set die_width [expr {$west_width + $strip_length}]
 set free_area [expr {$die_width * $die_height - (4 * $slice_width + 3 * $slice_channel) * $slice_height}]
-puts [format "area: top cells and macros %.0f um2, west region %.0f%%, free area %.0f um2 at %.1f%%" \
-  $top_area [expr {100 * $west_utilization}] $free_area [expr {100 * $top_area / $free_area}]]
-puts [format "die %.2f x %.2f um (%.2f : 1), west region %.2f um, slices %.2f x %.2f um" \
+puts [format "area: top cells and macros %.0f um2, free area %.0f um2 at %.1f%%, west region %.1f%%" \
+  $top_area $free_area [expr {100 * $top_area / $free_area}] [expr {100 * $top_area / ($west_width * $die_height)}]]
+puts [format "die %.2f x %.2f um (%.3f : 1), west region %.2f um, slices %.2f x %.2f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $west_width $slice_width $slice_height]
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+  -core_area [list $core_margin $core_margin_y [expr {$die_width - $core_margin}] [expr {$slice_height + $band_rows * $row_height}]]
 make_flow_tracks
 
 # Place the slices west to east, same orientation, 30 um apart
@@ -92,8 +95,40 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
   set sram_y [expr {$sram_y + $sram_height + $sram_gap}]
 }
 
-# Cut the rows under the macros and keep cells out of the slice channels
-cut_rows -halo_width_x $macro_row_halo -halo_width_y $macro_row_halo
+# Cut the rows 4 um short of the macros, but run them right up to the
+# slices' north edge, where the slices keep two empty rows of their own, and
+# keep cells out of the slice channels
+set halo [expr {round($macro_row_halo * $dbu)}]
+foreach inst $srams {
+  odb::dbBox_create $inst $halo $halo $halo $halo
+}
+foreach inst $slices {
+  odb::dbBox_create $inst $halo 0 $halo 0
+}
+cut_rows
+
+# Keep the band's first row only over the west region. Over the slices its
+# lower rail would lie on their edge, where the grid has no rail, so the
+# band holds cells in its two upper rows. Two rows alone would not survive
+# the row cutting.
+set edge [expr {round($slice_height * $dbu)}]
+set west_edge [expr {round($west_width * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] != $edge || [$box xMax] <= $west_edge} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set orient [$row getOrient]
+  set origin [$box xMin]
+  odb::dbRow_destroy $row
+  if {$origin < $west_edge - $halo} {
+    odb::dbRow_create $block $name $site $origin $edge $orient HORIZONTAL \
+      [expr {($west_edge - $halo - $origin) / [$site getWidth]}] [$site getWidth]
+  }
+}
+
 set x [expr {$west_width + $slice_width}]
 for {set channel 0} {$channel < 3} {incr channel} {
   create_blockage -region [list $x 0 [expr {$x + $slice_channel}] $slice_height]

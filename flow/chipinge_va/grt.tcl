@@ -11,6 +11,13 @@ set_layer_adjustments $layer_adjustments
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Cut the west region's capacity further than the band's
+set west_width [expr {double([[[$block findInst u_slice0] getBBox] xMin]) / $dbu}]
+set west_region [list 0.0 0.0 $west_width [expr {double([[$block getDieArea] yMax]) / $dbu}]]
+foreach {layer share} $west_adjustments {
+  set_global_routing_region_adjustment $west_region -layer $layer -adjustment $share
+}
+
 # Put a diode beside each gate that a slice drives, because the slice's
 # abstract carries no antenna values for its outputs. The slices keep diodes
 # at their own inputs.

@@ -55,7 +55,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Extend each slice's TopMetal1 supply pins up through the north band, so
 # that the band's straps feed every slice along its north edge
 set layer [[[ord::get_db] getTech] findLayer TopMetal1]
-set band_top [expr {$die_top - round($core_margin * $dbu)}]
+set band_top $die_top
 set extensions 0
 foreach inst $slices {
   set edge [[$inst getBBox] yMax]
@@ -89,13 +89,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 straps in a grid of their own, as in the slice, each centred in a
 # row clear of the rails; over the slices they are cut by the slices' own
 # Metal5. The north band gets a VDD and a VSS strap of its own along the
-# whole strip.
-set band_row [expr {ceil(($slice_top - $core_bottom) / $row_height)}]
+# whole strip, one in each of its two lower rows.
+set band_row [expr {round(($slice_top - $core_bottom) / $row_height)}]
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid straps -layer Metal5 -width $strap_width -pitch $strap_pitch \
   -offset [expr {2.5 * $row_height}] -starts_with POWER
-add_pdn_stripe -grid straps -layer Metal5 -width $band_strap_width -pitch [expr {4 * $row_height}] \
-  -spacing [expr {2 * $row_height - $band_strap_width}] -offset [expr {($band_row + 0.5) * $row_height}] \
+add_pdn_stripe -grid straps -layer Metal5 -width $band_strap_width -pitch [expr {2 * $row_height}] \
+  -spacing [expr {$row_height - $band_strap_width}] -offset [expr {($band_row + 0.5) * $row_height}] \
   -number_of_straps 1 -starts_with POWER
 add_pdn_stripe -grid straps -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
   -offset $stripe_offset -starts_with POWER -extend_to_boundary

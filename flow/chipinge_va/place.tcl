@@ -38,8 +38,25 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "hops: $hops nets between slices kept as wires"
 
-# Place for timing and routes, with the clock still ideal
+# Place for timing and routes, with the clock still ideal, and legalize the
+# logic in the west region. Hard blockages over the band and the east
+# margin keep it out until then: with only the soft ones the legalizer moved
+# 60 cells of the distributor's credit counters from the crowded north of
+# the west region into the band over u_slice0. Repair and tree cells may
+# stand there later.
+set block [ord::get_db_block]
+set placing_blockages {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    set box [$blockage getBBox]
+    lappend placing_blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 global_placement -timing_driven -routability_driven -virtual_cts -density $place_density
+detailed_placement
+foreach blockage $placing_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 estimate_parasitics -placement
 report_stage_timing global_place
 
@@ -52,6 +69,22 @@ repair_timing -setup -skip_last_gasp
 detailed_placement
 improve_placement
 check_placement
+
+# Count the logic cells that stand in the band or the east margin
+set dbu [$block getDefUnits]
+set west_edge [[[$block findInst u_slice0] getBBox] xMin]
+set slice_top [[[$block findInst u_slice0] getBBox] yMax]
+set margin_edge [expr {[[$block getDieArea] xMax] - round($east_margin * $dbu)}]
+set outside 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  lassign [$inst getLocation] x y
+  if {![$master isBlock] && ![regexp {^sg13g2_(buf|inv|dlygate|antenna|tie)} [$master getName]]
+      && $x >= $west_edge && ($y >= $slice_top || $x >= $margin_edge)} {
+    incr outside
+  }
+}
+puts "band: $outside logic cells in the band or the east margin"
 
 estimate_parasitics -placement
 report_stage_timing place

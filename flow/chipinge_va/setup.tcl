@@ -13,18 +13,21 @@ set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
 set macro_lefs [list $pdk_ref/sg13g2_sram/lef/$sram_master.lef $slice_views/va_slice.lef]
 set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.lib $slice_views/va_slice_%VIEW%.lib]
 
-# Floorplan. The west region holds the top's cells and macros at
-# west_utilization. The plan's 60% over the die less the slices and channels
-# would leave the logic no room but the band; utilization is the figure that
-# the west region gives over that area instead.
-set west_utilization 0.62
-set utilization 0.47
+# Floorplan. The top's cells and macros fill its share of the die (the west
+# region, the north band and the east margin) at the target utilization, so
+# the west region takes what the band and the margin leave.
+set utilization 0.60
 set row_height 3.78
 set site_width 0.48
 set core_margin 4.8
-set north_band 25.0
+set core_margin_y 3.78
+# The band above the slices is three rows and 0.66 um to the die's north
+# edge. Row cutting removes a band of two rows between the slices and the
+# core's edge, so the core takes in all three.
+set band_rows 3
+set north_band 12.0
 set slice_channel 30.0
-set east_margin 20.0
+set east_margin 5.0
 set slice_pattern {^u_slice[0-3]$}
 
 # Matcher SRAMs, turned so that their pins face west into the matcher logic,
@@ -58,7 +61,11 @@ set port_max_transition 0.5
 set flow_constraints [file dirname [info script]]/budgets.sdc
 set min_route_layer Metal2
 set max_route_layer TopMetal1
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.1 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
+# Further cuts over the west region bring it to about the cuts that the
+# whole die had before the band was narrowed (Metal3 0.5, Metal5 0.15). The
+# band, at three rows, carries up to 28 nets over u_slice0.
+set west_adjustments {Metal3 0.45 Metal5 0.1}
 set diode_master sg13g2_antennanp
 set antenna_margin 30
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}

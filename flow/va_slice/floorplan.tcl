@@ -29,12 +29,18 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 puts [format "area: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%" \
   $cell_area $macro_area $core_area [expr {100 * $utilization}]]
 
-# Size the slice so that the top is a strip of the given aspect
+# Size the slice so that the top is a strip of the given aspect. The die
+# of height h holds four slices, three channels of the slices' height and
+# the top's own share, so aspect * h^2 = 4 * slice + 3 * channel * (h - band)
+# + top share.
 set slice_area [expr {$core_area + 2 * ($core_margin_x + $core_margin_y) * sqrt($core_area)}]
+set top_free_area [expr {$top_area / $top_utilization}]
 set a $strip_aspect
 set b [expr {-3 * $slice_channel}]
 set c [expr {3 * $slice_channel * $north_band - 4 * $slice_area - $top_free_area}]
 set top_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
+puts [format "area: slice with margins %.0f um2, top share %.0f um2, strip %.2f um high" \
+  $slice_area $top_free_area $top_height]
 set core_rows [expr {int(round(($top_height - $north_band - 2 * $core_margin_y) / $row_height))}]
 set core_height [expr {$core_rows * $row_height}]
 set core_sites [expr {int(ceil($core_area / $core_height / $site_width))}]

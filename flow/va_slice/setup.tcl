@@ -21,10 +21,13 @@ set core_margin_x [expr {10 * $site_width}]
 set core_margin_y [expr {2 * $row_height}]
 
 # The slice height is chosen so that the top comes out as a 5:1 strip. The
-# top's own area (cells and macros over 60%) is its last measured value.
+# top's cells and macros are their last measured area, and fill the top's
+# own share of the die at 60%. The north band above the slices is the top's
+# (three rows and a margin).
 set strip_aspect 5.0
-set top_free_area 561048.0
-set north_band 25.0
+set top_area 364371.0
+set top_utilization 0.60
+set north_band 12.0
 set slice_channel 30.0
 
 # SRAM column, south to north, each pin edge facing a channel
