@@ -176,7 +176,8 @@ check-ir: $(CHECK_SPEFS) $(foreach level,$(CHECK_LEVELS),$(ACTIVITY_DIR)/$(level
 	done
 	$(PYTHON) scripts/ir_check.py $(CHECK_DIR)/ir --scale $(IR_SCALE) $(foreach limit,$(IR_LIMITS),--limit $(limit))
 
-# The check must fail on a slice whose stripes under the rail taps are gone
+# The check must fail on a slice whose stripes under the rail taps of its
+# west quarter are gone
 check-ir-selftest: $(CHECK_DIR)/va_slice.spef $(ACTIVITY_DIR)/va_slice.tcl scripts/ir_load.tcl tests/cases/check_ir/remove_tap_stripes.tcl
 	@mkdir -p $(CHECK_DIR)/selftest
 	@test -f build/va_slice/$(CHECK_STAGE).odb || { echo "check-ir-selftest: no build/va_slice/$(CHECK_STAGE).odb"; exit 1; }
@@ -187,7 +188,7 @@ check-ir-selftest: $(CHECK_DIR)/va_slice.spef $(ACTIVITY_DIR)/va_slice.tcl scrip
 	@echo "check-ir-selftest: expecting a failure on the slice without its tap stripes"
 	@if $(call ir_run,va_slice,func,$(CHECK_DIR)/selftest,IR_DB=$(CHECK_DIR)/selftest/va_slice_no_taps.odb); then \
 	  echo "check-ir-selftest: FAIL, the grid without taps passed"; exit 1; fi
-	@grep -q 'ir: no VDD stripe within' $(CHECK_DIR)/selftest/va_slice_func.log || \
+	@grep -q 'taps: no VDD stripe under the rail .* in quarter 1 ' $(CHECK_DIR)/selftest/va_slice_func.log || \
 	  { echo "check-ir-selftest: FAIL, no missing tap reported"; tail -3 $(CHECK_DIR)/selftest/va_slice_func.log; exit 1; }
-	@grep 'ir: no VDD stripe' $(CHECK_DIR)/selftest/va_slice_func.log
+	@grep 'taps: no VDD stripe' $(CHECK_DIR)/selftest/va_slice_func.log
 	@echo "check-ir-selftest: PASS, the grid without taps failed"

@@ -6,11 +6,15 @@ set load $::env(IR_LOAD)
 set out_dir $::env(IR_OUT)
 set spef_file $::env(IR_SPEF)
 set tap_size [expr {[info exists ::env(IR_TAP_SIZE)] ? $::env(IR_TAP_SIZE) : 4.0}]
-set tap_reach [expr {[info exists ::env(IR_TAP_REACH)] ? $::env(IR_TAP_REACH) : 25.0}]
 set database [expr {[info exists ::env(IR_DB)] ? $::env(IR_DB) : "build/$level/$stage.odb"}]
 
 source flow/$level/setup.tcl
 source flow/lib/taps.tcl
+
+# Rail orders of the flow, or others to compare with them
+set tap_order(slice) [expr {[info exists ::env(IR_SLICE_ORDER)] ? $::env(IR_SLICE_ORDER) : $slice_tap_order}]
+set tap_order(west) [expr {[info exists ::env(IR_WEST_ORDER)] ? $::env(IR_WEST_ORDER) : $west_tap_order}]
+
 read_libraries typ
 read_db $database
 regexp {_([0-9])p([0-9]+)V_} [file tail $corner_libs(typ)] -> volts_whole volts_part
@@ -81,22 +85,9 @@ puts $channel $power
 close $channel
 puts [format "ir: %s %s draws %.2f mW" $level $load [expr {$power * 1e3}]]
 
-# Tap points: the chip's rails cross the strip at a quarter and three
-# quarters of its height, VDD below VSS, over the centre of the west region
-# and of each slice. A tap lands on the net's TopMetal1 stripe nearest the
-# centre, which must lie within reach of it.
-proc tap_stripe {net_name centre} {
-  set best ""
-  foreach x [supply_stripes $net_name] {
-    if {$best == "" || abs($x - $centre) < abs($best - $centre)} {
-      set best $x
-    }
-  }
-  if {$best == "" || abs($best - $centre) > $::tap_reach} {
-    error [format "ir: no %s stripe within %.1f um of the tap centre at x %.2f" $net_name $::tap_reach $centre]
-  }
-  return $best
-}
+# Tap points: each slice and the west region take one tap from each of the
+# chip's four rails a supply, in the quarters that flow/lib/taps.tcl gives
+# (region_taps)
 
 # Whether the level's own TopMetal1 wiring of the net covers a point
 proc own_metal_at {net_name x y} {
@@ -120,12 +111,11 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
-foreach net_name {VDD VSS} sign {-1 1} volts [list $supply 0.0] {
+foreach net_name {VDD VSS} volts [list $supply 0.0] {
   set sources {}
   if {$level == "va_slice"} {
-    set x [tap_stripe $net_name [expr {$die_width / 2}]]
-    foreach fraction {0.25 0.75} {
-      lappend sources $x [expr {($die_height + $north_band) * $fraction + $sign * $rail_pair_offset}]
+    foreach tap [region_taps $net_name 0.0 $die_width $tap_order(slice) [expr {$die_height + $north_band}] $rail_pair_offset] {
+      lappend sources {*}[lrange $tap 0 1]
     }
   } else {
     # The west region's taps land on the top's own stripes
@@ -137,22 +127,25 @@ foreach net_name {VDD VSS} sign {-1 1} volts [list $supply 0.0] {
     }
     set slices [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $slices]
     set west_width [expr {double([[lindex $slices 0] xMin]) / $dbu}]
-    set x [tap_stripe $net_name [expr {$west_width / 2}]]
-    foreach fraction {0.25 0.75} {
-      lappend sources $x [expr {$die_height * $fraction + $sign * $rail_pair_offset}]
+    foreach tap [region_taps $net_name 0.0 $west_width $tap_order(west) $die_height $rail_pair_offset] {
+      lappend sources {*}[lrange $tap 0 1]
     }
 
-    # A slice's taps land on the slice's own stripe, which the top's metal
-    # meets only where it is carried on through the north band. The slice's
-    # current stays in the slice and is judged there, so the top is fed at
-    # that stripe's entry into the band.
+    # A slice's taps land on the slice's own stripes, which the top's metal
+    # meets only where they are carried on through the north band. The
+    # slice's current stays in the slice and is judged there, so the top is
+    # fed at each tapped stripe's entry into the band.
     foreach box $slices {
-      set x [tap_stripe $net_name [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]]
+      set left [expr {double([$box xMin]) / $dbu}]
+      set right [expr {double([$box xMax]) / $dbu}]
       set y [expr {double([$box yMax]) / $dbu + 1.0}]
-      if {![own_metal_at $net_name $x $y]} {
-        error [format "ir: the %s stripe at x %.2f is not carried into the north band" $net_name $x]
+      foreach tap [region_taps $net_name $left $right $tap_order(slice) $die_height $rail_pair_offset] {
+        set x [lindex $tap 0]
+        if {![own_metal_at $net_name $x $y]} {
+          error [format "ir: the %s stripe at x %.2f is not carried into the north band" $net_name $x]
+        }
+        lappend sources $x $y
       }
-      lappend sources $x $y
     }
   }
 

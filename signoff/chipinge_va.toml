@@ -6,14 +6,15 @@ synth = "build/chipinge_va/synth.v"
 def = "build/chipinge_va/final.def"
 gds = "build/chipinge_va/final.gds"
 
-# Feed points: the chip's TopMetal2 rails land on the west region's
-# TopMetal1 stripes ("tap top" lines of the grid stage's log at x 228.60 and
-# 253.80). Over each slice they land on the slice's own stripes, which the
-# top reaches through its TopMetal1 stubs over the north band, so each slice
-# feeds the top at the stub above its tap stripe.
+# Feed points: the chip's four VDD and four VSS TopMetal2 rails land on the
+# west region's TopMetal1 stripes, one rail in each quarter ("tap top" lines
+# of the grid stage's log). Over each slice they land on the slice's own
+# stripes, which the top reaches through its TopMetal1 stubs over the north
+# band, so each slice feeds the top at the stub above each of its four tap
+# stripes.
 [power]
-sources.VDD = [["TopMetal1", 228.60, 289.87], ["TopMetal1", 228.60, 899.61], ["TopMetal1", 1180.68, 1203.76], ["TopMetal1", 2632.44, 1203.76], ["TopMetal1", 4084.20, 1203.76], ["TopMetal1", 5535.96, 1203.76]]
-sources.VSS = [["TopMetal1", 253.80, 319.87], ["TopMetal1", 253.80, 929.61], ["TopMetal1", 1205.88, 1203.76], ["TopMetal1", 2657.64, 1203.76], ["TopMetal1", 4109.40, 1203.76], ["TopMetal1", 5561.16, 1203.76]]
+sources.VDD = [["TopMetal1", 57.96, 750.86], ["TopMetal1", 160.28, 138.17], ["TopMetal1", 262.60, 444.52], ["TopMetal1", 390.50, 1057.21], ["TopMetal1", 618.12, 1214.38], ["TopMetal1", 970.92, 1214.38], ["TopMetal1", 1323.72, 1214.38], ["TopMetal1", 1676.52, 1214.38], ["TopMetal1", 2047.80, 1214.38], ["TopMetal1", 2400.60, 1214.38], ["TopMetal1", 2753.40, 1214.38], ["TopMetal1", 3106.20, 1214.38], ["TopMetal1", 3477.48, 1214.38], ["TopMetal1", 3830.28, 1214.38], ["TopMetal1", 4183.08, 1214.38], ["TopMetal1", 4535.88, 1214.38], ["TopMetal1", 4907.16, 1214.38], ["TopMetal1", 5259.96, 1214.38], ["TopMetal1", 5612.76, 1214.38], ["TopMetal1", 5965.56, 1214.38]]
+sources.VSS = [["TopMetal1", 45.17, 780.86], ["TopMetal1", 173.07, 168.17], ["TopMetal1", 275.39, 474.52], ["TopMetal1", 377.71, 1087.21], ["TopMetal1", 592.92, 1214.38], ["TopMetal1", 945.72, 1214.38], ["TopMetal1", 1298.52, 1214.38], ["TopMetal1", 1651.32, 1214.38], ["TopMetal1", 2022.60, 1214.38], ["TopMetal1", 2375.40, 1214.38], ["TopMetal1", 2728.20, 1214.38], ["TopMetal1", 3081.00, 1214.38], ["TopMetal1", 3452.28, 1214.38], ["TopMetal1", 3805.08, 1214.38], ["TopMetal1", 4157.88, 1214.38], ["TopMetal1", 4510.68, 1214.38], ["TopMetal1", 4881.96, 1214.38], ["TopMetal1", 5234.76, 1214.38], ["TopMetal1", 5587.56, 1214.38], ["TopMetal1", 5940.36, 1214.38]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

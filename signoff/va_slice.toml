@@ -6,11 +6,12 @@ synth = "build/va_slice/synth.v"
 def = "build/va_slice/final.def"
 gds = "build/va_slice/final.gds"
 
-# Feed points: the chip's TopMetal2 rails land on these TopMetal1 stripes
-# ("tap" lines of the grid stage's log)
+# Feed points: the chip's four VDD and four VSS TopMetal2 rails land on
+# these TopMetal1 stripes, one rail in each quarter of the slice ("tap"
+# lines of the grid stage's log)
 [power]
-sources.VDD = [["TopMetal1", 698.28, 289.87], ["TopMetal1", 698.28, 899.61]]
-sources.VSS = [["TopMetal1", 723.48, 319.87], ["TopMetal1", 723.48, 929.61]]
+sources.VDD = [["TopMetal1", 183.24, 138.17], ["TopMetal1", 536.04, 1057.21], ["TopMetal1", 888.84, 444.52], ["TopMetal1", 1241.64, 750.86]]
+sources.VSS = [["TopMetal1", 158.04, 168.17], ["TopMetal1", 510.84, 1087.21], ["TopMetal1", 863.64, 474.52], ["TopMetal1", 1216.44, 780.86]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"

@@ -33,10 +33,16 @@ set slices [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBB
 set west_width [expr {double([[[lindex $slices 0] getBBox] xMin]) / $dbu}]
 set slice_top [expr {double([[[lindex $slices 0] getBBox] yMax]) / $dbu}]
 
-# Put a VDD and a VSS stripe a quarter pitch either side of the west
-# region's centre, for the chip's rail taps
-set vdd_tap_x [expr {$west_width / 2 - $stripe_pitch / 4}]
-set stripe_offset [expr {fmod($vdd_tap_x - $core_left, $stripe_pitch)}]
+# Fit the stripe pairs to the west region at about the nominal pitch: a VDD
+# stripe at the core's west edge and a VSS stripe 4 um short of u_slice0,
+# as near as the grid lets a stripe come to a block. Centred on the region
+# at twice the pitch they began 47 um in and ended 50 um short, and cells at
+# the edges, fed along their rails, dropped up to 20 mV in scan shift.
+set span [expr {$west_width - $core_left - $stripe_width - $stripe_clearance}]
+set pairs [expr {round($span / $stripe_pitch - 0.5)}]
+set stripe_pitch [expr {floor($span / ($pairs + 0.5) / 0.01) * 0.01}]
+set stripe_offset [expr {$stripe_width / 2}]
+puts [format "grid: %d stripe pairs over the west region at a pitch of %.2f um" [expr {$pairs + 1}] $stripe_pitch]
 
 # Matcher SRAMs first, on their own: turned, their Metal4 supply pins run
 # east-west, so TopMetal1 stripes at the core's pitch and offset cross them.
@@ -84,7 +90,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
   -offset $stripe_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Metal5 straps in a grid of their own, as in the slice, each centred in a
 # row clear of the rails; over the slices they are cut by the slices' own
@@ -134,13 +140,15 @@ puts "sram: $bridges stripes bridged to the core grid"
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Report where the chip's rails land: the centre of the west region and of
-# each slice
-set centres [list [expr {$west_width / 2}]]
+# Report where the chip's rails land: on the west region's stripes and on
+# each slice's own
+set strip_height [expr {double($die_top) / $dbu}]
+report_taps top [list [list 0.0 $west_width]] $west_tap_order $strip_height $rail_pair_offset
+set regions {}
 foreach inst $slices {
   set box [$inst getBBox]
-  lappend centres [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  lappend regions [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
 }
-report_taps top $centres [expr {double($die_top) / $dbu}] $rail_pair_offset
+report_taps top $regions $slice_tap_order $strip_height $rail_pair_offset
 
 save_stage pdn

@@ -80,7 +80,12 @@ set reset_trunk_cell sg13g2_buf_8
 # Power grid
 set rail_width 0.44
 set stripe_width 4.0
-set stripe_pitch 50.4
+set stripe_pitch 25.2
+set stripe_clearance 4.0
+# The rails' via stacks up to TopMetal1 are four cuts wide. As wide as the
+# stripes, at this pitch they left 488 north-south tracks past the matcher
+# SRAMs, against 644 at twice the pitch.
+set rail_via_columns 4
 set strap_width 1.8
 set strap_pitch 30.24
 set band_strap_width 1.8

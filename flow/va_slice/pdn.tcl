@@ -15,8 +15,7 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre a VDD and a VSS stripe a quarter pitch either side of the middle,
-# where the chip's TopMetal2 rails land on the slice
+# Put a VDD and a VSS stripe a quarter pitch either side of the middle
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
@@ -29,7 +28,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with PO
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch $stripe_pitch \
   -offset $stripe_offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns $rail_via_columns
 
 # Keep the Metal5 straps in a grid of their own. Parallel to the rails they
 # join none, and in the rail grid the channel repair would fail (PDN-0179).
@@ -55,6 +54,6 @@ check_power_grid -net VSS
 # Report where the chip's rails land. The slices stand on the strip's south
 # edge under the north band.
 set strip_height [expr {double([[$block getDieArea] yMax]) / $dbu + $north_band}]
-report_taps slice [list [expr {$die_width / 2}]] $strip_height $rail_pair_offset
+report_taps slice [list [list 0.0 $die_width]] $slice_tap_order $strip_height $rail_pair_offset
 
 save_stage pdn

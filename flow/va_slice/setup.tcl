@@ -73,8 +73,12 @@ set fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set rail_width 0.44
 set strap_width 1.8
 set strap_pitch 30.24
-set stripe_width 4.0
+set stripe_width 9.0
 set stripe_pitch 50.4
+# The rails' via stacks up to TopMetal1 stay as wide as under a 4 um stripe.
+# Under the whole stripe they closed 36% of the Metal2 and Metal4 tracks, and
+# global route took the SRAM captures' nets round them.
+set rail_via_columns 9
 set sram_strap_pitch 15.12
 set rail_pair_offset 15.0
 
