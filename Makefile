@@ -195,14 +195,24 @@ check-floorplan: build/va_slice/place.def build/chipinge_va/place.def
 	$(PYTHON) scripts/check_floorplan.py va_slice build/va_slice/place.def --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py chipinge_va build/chipinge_va/place.def --lef build/va_slice/views/va_slice.lef --pending signoff/pending
 
-# The check must reject a slice with a turned SRAM, stray pins and a plain flop
+# The check must reject a slice with a turned SRAM, stray pins, a plain flop
+# and too large a die, and a top with wide channels, a long die and too much
+# area. Each case is LEVEL:NAME, with NAME.def and the NAME.expect rules.
+FLOORPLAN_CASES := va_slice:bad_slice chipinge_va:bad_top
+
 check-floorplan-selftest:
-	@echo "check-floorplan-selftest: expecting failures on tests/cases/check_floorplan/bad_slice.def"
-	@if $(PYTHON) scripts/check_floorplan.py va_slice tests/cases/check_floorplan/bad_slice.def >build/check_floorplan_selftest.log; then \
-	  echo "check-floorplan-selftest: FAIL, the bad layout passed"; exit 1; fi
-	@while read -r rule; do \
-	  grep -q "^$$rule" build/check_floorplan_selftest.log || { echo "check-floorplan-selftest: FAIL, no '$$rule'"; exit 1; }; \
-	done <tests/cases/check_floorplan/bad_slice.expect
+	@mkdir -p build/checks/selftest
+	@for case in $(FLOORPLAN_CASES); do \
+	  level=$${case%%:*}; name=$${case#*:}; \
+	  echo "check-floorplan-selftest: expecting failures on tests/cases/check_floorplan/$$name.def"; \
+	  if $(PYTHON) scripts/check_floorplan.py $$level tests/cases/check_floorplan/$$name.def \
+	      --lef tests/cases/check_floorplan/va_slice.lef >build/checks/selftest/floorplan_$$name.log; then \
+	    echo "check-floorplan-selftest: FAIL, $$name passed"; exit 1; fi; \
+	  while read -r rule; do \
+	    grep -q "^$$rule" build/checks/selftest/floorplan_$$name.log || \
+	      { echo "check-floorplan-selftest: FAIL, no '$$rule' for $$name"; exit 1; }; \
+	  done <tests/cases/check_floorplan/$$name.expect; \
+	done
 	@echo "check-floorplan-selftest: PASS, every expected rule failed"
 
 # Whole sign-off: every result, the project's own checks, then the sign-off

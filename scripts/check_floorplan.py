@@ -6,6 +6,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 ROW_HEIGHT = 3.78
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
@@ -110,8 +111,21 @@ class Def:
         return match.group(1) if match else ""
 
 
-# Utilization targets of the specification, whatever the flow's settings say
+# Targets of the specification, whatever the flow's settings say
 SPEC_UTILIZATION = {"va_slice": 0.62, "chipinge_va": 0.60}
+SPEC_ASPECT = 5.0
+SPEC_ASPECT_TOLERANCE = 0.01
+SPEC_CHANNEL_MAX = 30.0
+
+
+def area_goal(path):
+    """The die area goal of a locked limits file, in um2, or None."""
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == "die_area_um2":
+            return float(goal["max"])
+    return None
 
 
 class Checker:
@@ -203,6 +217,14 @@ def check_utilization(check, label, used, free, target, placed, growth):
     check.rule("utilization " + label, passed, detail + " (%.0f of %.0f um2)" % (used, free))
 
 
+def check_die_area(check, layout, goal):
+    area = area_of(layout.die)
+    if goal is None:
+        check.rule("die area", False, "%.0f um2, no die_area_um2 goal in the limits" % area)
+    else:
+        check.rule("die area", area <= goal, "%.0f um2, goal at most %.0f um2" % (area, goal))
+
+
 def check_scan(check, cells, excluded_patterns):
     plain = [c for c in cells if re.match(r"sg13g2_dfrbpq?_\d", c["master"])
              and not any(fnmatch.fnmatchcase(c["name"], p) for p in excluded_patterns)]
@@ -217,6 +239,7 @@ def check_slice(check, layout, settings, sizes, placed):
     core = core_box(layout)
     used = sum(area_of(placed_box(c, sizes)) for c in cells)
     check_utilization(check, "slice", used, area_of(core), SPEC_UTILIZATION["va_slice"], placed, 0.08)
+    check_die_area(check, layout, settings.get("die_area_goal"))
 
     # SRAM column
     frames = settings["sram_frames"].split()
@@ -289,8 +312,9 @@ def check_top(check, layout, settings, sizes, placed):
     boxes = [placed_box(s, sizes) for s in slices]
     gaps = [boxes[i + 1][0] - boxes[i][2] for i in range(len(boxes) - 1)]
     channel = float(settings["slice_channel"])
-    check.rule("slice channels", all(abs(g - channel) < 0.5 for g in gaps),
-               "gaps " + " ".join("%.2f" % g for g in gaps) + ", planned %.0f um" % channel)
+    check.rule("slice channels", all(abs(g - channel) < 0.5 and g <= SPEC_CHANNEL_MAX + 1e-6 for g in gaps),
+               "gaps " + " ".join("%.2f" % g for g in gaps)
+               + ", planned %.0f um, at most %.0f um" % (channel, SPEC_CHANNEL_MAX))
     margin = layout.die[2] - boxes[-1][2]
     check.rule("east margin", abs(margin - float(settings["east_margin"])) < 2.0,
                "%.2f um, planned %s um" % (margin, settings["east_margin"]))
@@ -316,7 +340,11 @@ def check_top(check, layout, settings, sizes, placed):
     print("note west region holds %.0f um2 of cells and macros, %.1f%% of its %.0f um2"
           % (west_cells, 100 * west_cells / area_of(west_box), area_of(west_box)))
     aspect = (layout.die[2] - layout.die[0]) / (layout.die[3] - layout.die[1])
-    check.rule("strip aspect", 4.8 <= aspect <= 5.2, "%.2f : 1" % aspect)
+    check.rule("strip aspect", abs(aspect / SPEC_ASPECT - 1) <= SPEC_ASPECT_TOLERANCE,
+               "%.2f x %.2f um, %.3f : 1, target %.0f : 1 within %.0f%%"
+               % (layout.die[2] - layout.die[0], layout.die[3] - layout.die[1], aspect, SPEC_ASPECT,
+                  100 * SPEC_ASPECT_TOLERANCE))
+    check_die_area(check, layout, settings.get("die_area_goal"))
 
     sides = {"north": settings["north_ports"].split() + [settings["clock_port"]], "south": settings["south_ports"].split(),
              "west": settings["west_ports"].split() + [port + "*" for port in settings.get("chain_ports", "").split()]}
@@ -336,15 +364,18 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--setup", help="flow settings, default flow/LEVEL/setup.tcl")
     parser.add_argument("--lef", action="append", default=[], help="further LEF files (abstracts)")
+    parser.add_argument("--limits", help="locked limits with the die area goal, default signoff/LEVEL.limits.toml")
     parser.add_argument("--pending", help="open items; a failing rule listed as floorplan_RULE is reported, not failed")
     args = parser.parse_args()
 
     setup = args.setup or os.path.join("flow", args.level, "setup.tcl")
-    print("check_floorplan: %s %s, settings from %s" % (args.level, args.def_file, setup))
+    limits = args.limits or os.path.join("signoff", args.level + ".limits.toml")
+    print("check_floorplan: %s %s, settings from %s, goals from %s" % (args.level, args.def_file, setup, limits))
     try:
         settings = read_settings(setup)
+        settings["die_area_goal"] = area_goal(limits)
         layout = Def(args.def_file)
-    except (OSError, AttributeError) as error:
+    except (OSError, AttributeError, tomllib.TOMLDecodeError) as error:
         print("FAIL cannot read the inputs: %s" % error)
         return 1
     pdk = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
