@@ -45,7 +45,8 @@ define pnr_stage
 endef
 
 .PHONY: $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(stage)-$(level))) \
-        views-va_slice views-chipinge_va views gds images routed-images check-flow-selftest check-floorplan check-floorplan-selftest
+        views-va_slice views-chipinge_va views gds images routed-images check-flow-selftest check-floorplan check-floorplan-selftest \
+        top-tracks
 
 # Stages
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(stage)-$(level): build/$(level)/$(stage).odb)))
@@ -194,6 +195,17 @@ build/chipinge_va/%.png: build/chipinge_va/%.def flow/lib/image.tcl
 check-floorplan: build/va_slice/place.def build/chipinge_va/place.def
 	$(PYTHON) scripts/check_floorplan.py va_slice build/va_slice/place.def --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py chipinge_va build/chipinge_va/place.def --lef build/va_slice/views/va_slice.lef --pending signoff/pending
+
+# Tracks at the top's global route: north-south past the matcher SRAMs, by
+# the route guides that cross each line west of the SRAMs and over them, and
+# the nets along the north band
+top-tracks:
+	@test -f build/chipinge_va/grt.odb || { echo "top-tracks: no build/chipinge_va/grt.odb"; exit 1; }
+	@mkdir -p build/chipinge_va/reports build/chipinge_va/logs
+	@TRACKS_STAGE=grt TRACKS_REPORT=build/chipinge_va/reports/tracks.rpt THREADS=$(PNR_THREADS) \
+	  $(PNR) scripts/top_tracks.tcl >build/chipinge_va/logs/tracks.log 2>&1 || \
+	  { tail -3 build/chipinge_va/logs/tracks.log; exit 1; }
+	@grep '^tracks:' build/chipinge_va/logs/tracks.log
 
 # The check must reject a slice with a turned SRAM, stray pins, a plain flop
 # and too large a die, and a top with wide channels, a long die and too much
