@@ -396,53 +396,91 @@ region about 30 um narrower than its first size. The top keeps about 0.92 mm2
 at 60%. Scan flip-flop count dominates the area, so the count at first
 synthesis decides the outline.
 
-===========  ===============================  =========================================
-Region       First size                       Contents
-===========  ===============================  =========================================
-west region  about 0.65 mm wide, full height  Distributor under the input pins, merger
-                                              over the output pins, TAP and BIST
-                                              controller beside the west-edge pins,
-                                              matcher and its two SRAMs between them
-north band   about 25 um over the slices      ``clk`` trunk, synchronized reset,
-                                              ``scan_en``, ``scan_mode``, credits and
-                                              their repeaters
-slices       four of about 1.33 x 1.19 mm,    ``u_slice0`` to ``u_slice3``
-             all in one orientation
-channels     30 um between slices             Chain hops, no standard cells
-east margin  about 20 um                      Scan loopback and tie cells of
-                                              ``u_slice3``
-===========  ===============================  =========================================
-
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Outline at the targets
+~~~~~~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at commit ``29d3116``. After it, an RTL change needs a
 reason from a report, a review or a failing test, and its commit names that
-reason. The outline below is derived from the cell area that the floorplan
-stage measured on the netlists of that commit (run signoff-first), at the
-target utilizations.
+reason. The outline is derived from the cell area that the floorplan stage
+measures on the netlists, at the targets: 62% in a slice, 60% at the top,
+channels of 30 um and a 5:1 die. At the freeze the top held 364,371 um2 of
+cells and SRAMs (run signoff-first), and the flow keeps that figure. The
+slice's own area is measured again in every run. The figures below are those
+of run outline-targets, whose slice held 431,998 um2 of cells and 600,410 um2
+of SRAMs.
 
-===============  ===================  ===========================================
-Level            Die (um)             Derivation
-===============  ===================  ===========================================
-``va_slice``     1421.76 x 1194.48    431,967 um2 of cells and 600,410 um2 of
-                                      SRAMs at 62% give a core of 1.665 mm2.
-                                      The height is set by the SRAM column and
-                                      its channels, the width by the area.
-``chipinge_va``  6279.44 x 1219.48    Four slices, three channels of 30 um and
-                                      the east margin of 20 um, under the north
-                                      band of 25 um, and a west region of
-                                      482.40 um that holds the top's 364,371 um2
-                                      of cells and SRAMs at 62%.
-===============  ===================  ===========================================
+The slice is sized first, because its height sets the strip's:
 
-The die comes out at 5.15:1 rather than 5:1. With the slice's height fixed by
-its SRAM column, a 5:1 die would leave the west region 300 um wide, which the
-top's cells cannot fill below 99%. Slices about 17 um taller and 20 um
-narrower would give 5:1 at the same areas. That floorplan has not been laid
-out, and both the ratio and the top's utilization (48.1% of the area outside
-the slices and channels, against 60%) are listed as open in the sign-off
-pending list.
+#. The slice's core holds its cells and SRAMs at 62%, 1,665,173 um2. With its
+   margins (4.8 um east and west, 7.56 um north and south) the slice takes
+   about A = 1,697,072 um2.
+#. The top's own share of the die holds its cells and SRAMs at 60%,
+   F = 364,371 / 0.60 = 607,285 um2. The share is the west region, the north
+   band and the east margin.
+#. A 5:1 die of height h holds four slices, three channels as tall as the
+   slices, and the share, so 5h\ :sup:`2` = 4A + 3 x 30 x (h - 12) + F with a
+   north band of 12 um. This gives h = 1,225.13 um.
+#. The slice is h - 12 high on the row grid: 317 core rows (1,198.26 um) and
+   two margin rows at each end, 1,213.38 um. Its width follows from the core
+   area, 2,896 sites (1,390.08 um) of core and 1,399.68 um in all.
+#. At the top, the band over the slices, channels and east margin and the
+   5 um east margin beside ``u_slice3`` take 74,392 um2 of the share, and the
+   west region the rest. The top's floorplan measures its own cells and SRAMs
+   again (364,202 um2 in run outline-targets) and gives the west region
+   434.88 um on the site grid.
+
+===============  ===================  ============  =================
+Level            Die (um)             Area (um2)    Goal (um2)
+===============  ===================  ============  =================
+``va_slice``     1399.68 x 1213.38    1,698,344     at most 1,703,000
+``chipinge_va``  6128.60 x 1225.38    7,509,864     at most 7,530,000
+===============  ===================  ============  =================
+
+The die is 5.001:1, and the floorplan check holds it to 5:1 within 1%, the
+channels to 30 um and both dies to their goals.
+
+===========  ===================================  =========================================
+Region       Size                                 Contents
+===========  ===================================  =========================================
+west region  434.88 um wide, full height          Distributor under the input pins, merger
+                                                  over the output pins, TAP and BIST
+                                                  controller beside the west-edge pins,
+                                                  matcher and its two SRAMs between them
+north band   12 um over the slices: three rows    ``clk`` trunk, synchronized reset,
+             and 0.66 um to the die's edge        ``scan_en``, ``scan_mode``, credits,
+                                                  ``correction_loaded``, the scan hops and
+                                                  their repeaters, and the slices' tie
+                                                  cells
+slices       four of 1399.68 x 1213.38 um,        ``u_slice0`` to ``u_slice3``
+             all in one orientation
+channels     30 um between slices                 Chain hops, no standard cells
+east margin  5 um beside ``u_slice3``             No rows. The wires from tie cells in the
+                                                  band to the east inputs of ``u_slice3``
+===========  ===================================  =========================================
+
+The west region holds the top's cells and SRAMs at 68% (70.3% after
+placement), against 62% when the band was 25 um. The matcher's SRAMs, turned
+R270 and stacked on the region's east side, close Metal2 to Metal4 over
+119 um of its width. The north-south wires between the distributor and the
+merger therefore pass west of the SRAMs, in a column 309 um wide, or over
+them on TopMetal1. Before the outline was set, the last global route with
+the 25 um band (run signoff-first, a column of 357 um) was measured at its
+tightest line: 424 of 725 north-south tracks (58%). The same wires in the
+narrower column would take about 68% of its tracks. At global route of the
+new outline (run outline-targets) the tightest line west of the SRAMs used
+410 of 702 tracks (58%), and over the SRAMs at most 7 of 18 TopMetal1
+tracks, with no gcell edge short of tracks. ``make top-tracks`` reports every
+line.
+
+The band carries no logic. Hard blockages over the band and the east margin
+stand until the placed logic is legalized, because without them the
+legalizer moved 60 cells of the distributor's credit counters from the
+crowded north of the west region into the band over ``u_slice0``. Over the
+slices, cells stand only in the band's two upper rows, because the first
+row's lower rail would lie on the slices' edge. At global route up to 28
+nets cross the band over ``u_slice0``, so global route cuts Metal3 and Metal5
+there by only 10% and 5%, and the west region keeps cuts of about 50% and
+15%.
 
 Slice floorplan
 ~~~~~~~~~~~~~~~
@@ -458,8 +496,9 @@ below the SRAM column, away from the SRAM channels.
 
 Utilization is 62% in a slice (cells, taps and macros over the slice's core)
 and 60% at the top (top-level cells and macros over the die less the slice
-footprints and channels). A project script measures both, and on the first
-placement it gave 62.0% in the slice and 60.0% at the top, as floorplanned.
+footprints and channels). The floorplan stage sets both, and a project
+script measures them after placement, with repair's buffers: 64.0% in the
+slice and 61.9% at the top in run outline-targets.
 
 Pins
 ~~~~
@@ -479,13 +518,102 @@ Metal5 straps cross the SRAMs' Metal4 supply pins. The top routes up to
 TopMetal1 and has its own Metal5 and TopMetal1 grid over the west region and
 the north band. TopMetal2 belongs to the chip.
 
-Two VDD and two VSS TopMetal2 rails of the chip run east to west over the
-block, at a quarter and at three quarters of its height. Each rail is tapped
-at five points, the centre of the west region and the centre of each slice,
-and the taps land on TopMetal1 through TopVia2. Every slice therefore has two
-taps per supply at the same place relative to its own outline. The north band
-lies under neither rail, so its straps tie into every slice's TopMetal1
-supply stripes along the slice's north edge and are fed at every slice.
+Four VDD and four VSS TopMetal2 rails of the chip run east to west over the
+block at 1/8, 3/8, 5/8 and 7/8 of its height, each VDD rail 15 um below that
+height and each VSS rail 15 um above it. Every rail has five taps, one over
+the west region and one over each slice. A tap is a TopVia2 array on the
+TopMetal1 stripe of its net nearest the centre of the tap's quarter. Within a
+slice, and within the west region, the four rails of a supply tap in four
+different quarters of the width, in this order from west to east:
+
+===========  =========  =========  =========  =========
+Region       Quarter 1  Quarter 2  Quarter 3  Quarter 4
+===========  =========  =========  =========  =========
+slice        1/8        7/8        3/8        5/8
+west region  5/8        1/8        3/8        7/8
+===========  =========  =========  =========  =========
+
+A two-layer sheet model of the slice, with TopMetal1 conducting north-south,
+Metal5 east-west and the load spread evenly, ranks the order 3/8, 7/8, 1/8,
+5/8 first. The orders above are the best of all 24 by the project's IR
+script in scan shift at global route (run outline-targets): 1.14% in the
+slice against 1.21% for the model's order, and 0.23% in the west region
+against 0.26%. The slice's load is not even. Its SRAM column on the west side
+draws less than the lanes on the east side, which the two central rails then
+serve.
+
+The north band lies under no rail. The slices' TopMetal1 stripes are carried
+on through the band, its two Metal5 straps tie them together, and its cells
+are fed through them.
+
+Sizing from the current
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The currents follow from the IR script's power reports at the previous final
+stage (run signoff-first), at 1.2 V and 1.25 times the load. A slice has four
+taps a supply.
+
+=====  ========  ==========  ==================  ========
+Level  Load      Power (mW)  Current at 1.25 x   Per tap
+=====  ========  ==========  ==================  ========
+slice  shift     72.1        75.1 mA             18.8 mA
+slice  func      31.1        32.4 mA             8.1 mA
+top    shift     22.0        22.9 mA             --
+top    func      13.3        13.9 mA             --
+=====  ========  ==========  ==================  ========
+
+The top's current enters at the west region's four taps and, for the band,
+through the slices' stripes, so a west-region tap carries at most a quarter
+of 22.9 mA, 5.7 mA.
+
+TopVia2 carries at most 10 mA a cut (SG13G2 Process Specification, Maximum
+Current Densities) and has 2.2 ohm a cut (the kit's technology LEF). Two cuts
+would carry a slice's tap. A tap of four cuts across the stripe and eight
+along it keeps its own drop to 2.2 / 32 x 18.8 mA = 1.3 mV (0.11% of the
+supply), at 0.6 mA a cut. Four cuts fit across a 9 um stripe (cut 0.90 um,
+space 1.06 um, enclosure 0.50 um), and eight need a rail at least 15.6 um
+wide. The drop in the tap lies outside the levels' shares of the limit.
+
+In the slice TopMetal1 carries only the grid, so its stripes are widened to
+9.0 um at the 50.4 um pitch. Each supply then covers 17.9% of the width on
+TopMetal1, three times its 6.0% on Metal5 (straps of 1.8 um at 30.24 um). At
+the kit's 0.021 ohm/sq for TopMetal1 and 0.103 ohm/sq for Metal5 the stripes
+give a sheet of 0.12 ohm/sq along the slice's height and the straps one of
+1.73 ohm/sq across it. A tap's current crosses its quarter (350 um) on the
+straps but runs up to 3/8 of the height (460 um) on the stripes, so the
+stripes take most of the metal. The IR script on a placed slice of the new
+outline, with the model's order of taps and the rails' via stacks as wide as
+the stripes, gave these drops in scan shift (run outline-targets):
+
+==================  =================  =====
+TopMetal1 stripes   Metal5 straps      Drop
+==================  =================  =====
+4.0 um              1.8 um             1.52%
+6.0 um              1.8 um             1.31%
+9.0 um              1.2 um             1.20%
+9.0 um              1.8 um             1.08%
+9.0 um              2.4 um             1.00%
+12.0 um             1.8 um             0.94%
+==================  =================  =====
+
+The 9.0 um stripes leave room under 1.5% for the clock tree and the wiring
+that placement leaves out, and the straps stay at 1.8 um, because Metal5 also
+carries the slice's signals. TopMetal1 then covers 35.7% of the slice, above
+the kit's minimum density of 25% (TM1.c) without fill. A stripe carries at
+most a tap's 18.8 mA against its 135 mA (15 mA/um). The rails' via stacks up
+to TopMetal1 are kept nine cuts wide (3.6 um) under the wide stripes, because
+as wide as the stripes they closed 36% of the Metal2 and Metal4 tracks, and
+the slice's global route ended with -0.76 ns of setup slack.
+
+The west region keeps TopMetal1 stripes of 4.0 um, since TopMetal1 also
+carries the top's signals there, at half the slice's pitch. The pitch of
+25.2 um is fitted to the region (25.58 um in run outline-targets), so that a
+VDD stripe stands at its west edge and a VSS stripe 4 um short of
+``u_slice0``. At 50.4 um, centred on the region, the cells along both edges
+were fed along their rails from stripes up to 50 um away and dropped up to
+20 mV in scan shift. The rails' via stacks in the west region are four cuts
+wide. As wide as the stripes, at this pitch they left 488 north-south tracks
+at the tightest line past the matcher's SRAMs.
 
 Sign-off of each level feeds its grid only at the tap points. The IR limit of
 2% per rail holds at 1.25 times the heavier of full-throughput functional
@@ -493,7 +621,10 @@ operation and scan shift with random fill. The drops of the two levels add,
 so the limit is shared as 1.5% for the slice and 0.5% for the top. Sign-off
 simulates the functional workload without the factor, and there the shares
 become 1.5 / 1.25 = 1.2% for the slice and 0.5 / 1.25 = 0.4% for the top. The
-scan-shift load and the 1.25 factor are checked by a project script.
+scan-shift load and the 1.25 factor are checked by a project script. At the
+final stage of run outline-targets, laid out without scan chains, the script
+gave 1.14% in the slice (scan shift) and 0.32% at the top (workload), and
+sign-off's own analysis 0.23% and 0.14%.
 
 Budgets
 -------

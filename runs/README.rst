@@ -8,26 +8,30 @@ endpoints, and hold the worst hold slack at the fast corner, all in ns. Area is
 the standard-cell area without the SRAMs, in um2. A dash marks a figure that
 the stage does not give.
 
-=================  ============================  ============  =======  ======  ======  ========  =====  =======
-Run                Level                         Stage         WNS      TNS     Hold    Overflow  DRC    Area
-=================  ============================  ============  =======  ======  ======  ========  =====  =======
-`synth-first`_     ``va_slice``, ``LANES`` = 3   synthesis     -0.92    -94.1   --      --        --     448,747
-`synth-first`_     ``va_slice``, ``LANES`` = 2   synthesis     -1.12    -52.2   --      --        --     377,335
-`synth-first`_     ``chipinge_va``               synthesis     -0.74    -4.4    --      --        --     202,017
-`place-first`_     ``va_slice``                  placement     +0.19    0.00    -0.33   --        --     535,302
-`place-first`_     ``chipinge_va``               placement     +1.00    0.00    +0.07   --        --     254,315
-`clock-first`_     ``va_slice``                  clock tree    +0.16    0.00    +0.10   --        --     575,203
-`clock-first`_     ``chipinge_va``               clock tree    -0.07    -0.07   +0.10   --        --     266,317
-`checks-clock`_    flat, both levels             clock tree    -1.83    -2913   -0.09   --        --     2,186,555
-`route-first`_     ``va_slice``                  final         -0.02    -0.05   +0.12   0         0      --
-`route-first`_     ``chipinge_va``               global route  --       --      --      78,317    --     --
-`route-closed`_    ``va_slice``                  final         +0.09    0.00    +0.09   0         0      493,215
-`route-closed`_    ``chipinge_va``               final         +0.54    0.00    +0.10   0         0      268,992
-`signoff-first`_   ``va_slice``, rows 1 um off   sign-off      +0.15    0.00    +0.10   0         228    493,220
-`signoff-first`_   ``chipinge_va``               global route  --       --      --      1,431     --     --
-`signoff-first`_   ``va_slice``                  final         +0.09    0.00    +0.10   0         0      490,391
-`signoff-first`_   ``chipinge_va``               final         +0.26    0.00    +0.10   0         0      296,640
-=================  ============================  ============  =======  ======  ======  ========  =====  =======
+===================  ============================  ============  =======  ======  ======  ========  =====  =======
+Run                  Level                         Stage         WNS      TNS     Hold    Overflow  DRC    Area
+===================  ============================  ============  =======  ======  ======  ========  =====  =======
+`synth-first`_       ``va_slice``, ``LANES`` = 3   synthesis     -0.92    -94.1   --      --        --     448,747
+`synth-first`_       ``va_slice``, ``LANES`` = 2   synthesis     -1.12    -52.2   --      --        --     377,335
+`synth-first`_       ``chipinge_va``               synthesis     -0.74    -4.4    --      --        --     202,017
+`place-first`_       ``va_slice``                  placement     +0.19    0.00    -0.33   --        --     535,302
+`place-first`_       ``chipinge_va``               placement     +1.00    0.00    +0.07   --        --     254,315
+`clock-first`_       ``va_slice``                  clock tree    +0.16    0.00    +0.10   --        --     575,203
+`clock-first`_       ``chipinge_va``               clock tree    -0.07    -0.07   +0.10   --        --     266,317
+`checks-clock`_      flat, both levels             clock tree    -1.83    -2913   -0.09   --        --     2,186,555
+`route-first`_       ``va_slice``                  final         -0.02    -0.05   +0.12   0         0      --
+`route-first`_       ``chipinge_va``               global route  --       --      --      78,317    --     --
+`route-closed`_      ``va_slice``                  final         +0.09    0.00    +0.09   0         0      493,215
+`route-closed`_      ``chipinge_va``               final         +0.54    0.00    +0.10   0         0      268,992
+`signoff-first`_     ``va_slice``, rows 1 um off   sign-off      +0.15    0.00    +0.10   0         228    493,220
+`signoff-first`_     ``chipinge_va``               global route  --       --      --      1,431     --     --
+`signoff-first`_     ``va_slice``                  final         +0.09    0.00    +0.10   0         0      490,391
+`signoff-first`_     ``chipinge_va``               final         +0.26    0.00    +0.10   0         0      296,640
+`outline-targets`_   ``va_slice``, no scan chains  global route  +0.38    0.00    +0.13   0         --     --
+`outline-targets`_   ``chipinge_va``, no scan      global route  -0.60    -0.72   +0.10   0         --     --
+`outline-targets`_   ``va_slice``, no scan chains  final         +0.15    0.00    +0.12   0         0      483,754
+`outline-targets`_   ``chipinge_va``, no scan      final         +0.13    0.00    +0.11   0         0      289,052
+===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
 .. _place-first: place-first.rst
@@ -36,6 +40,7 @@ Run                Level                         Stage         WNS      TNS     
 .. _route-first: route-first.rst
 .. _route-closed: route-closed.rst
 .. _signoff-first: signoff-first.rst
+.. _outline-targets: outline-targets.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable) and `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro).
 
