@@ -568,11 +568,12 @@ of 22.9 mA, 5.7 mA.
 
 TopVia2 carries at most 10 mA a cut (SG13G2 Process Specification, Maximum
 Current Densities) and has 2.2 ohm a cut (the kit's technology LEF). Two cuts
-would carry a slice's tap. A tap of four cuts across the stripe and eight
-along it keeps its own drop to 2.2 / 32 x 18.8 mA = 1.3 mV (0.11% of the
-supply), at 0.6 mA a cut. Four cuts fit across a 9 um stripe (cut 0.90 um,
-space 1.06 um, enclosure 0.50 um), and eight need a rail at least 15.6 um
-wide. The drop in the tap lies outside the levels' shares of the limit.
+would carry a slice's tap. The tap's own drop lies outside both levels'
+analyses, which feed the grid on TopMetal1, so it is held to 0.1% of the
+supply (1.2 mV). A tap of four cuts across the stripe and nine along it
+drops 2.2 / 36 x 18.8 mA = 1.15 mV (0.096%), at 0.5 mA a cut. Four cuts fit
+across a 9 um stripe (cut 0.90 um, space 1.06 um, enclosure 0.50 um), and
+nine need a rail at least 17.6 um wide.
 
 In the slice TopMetal1 carries only the grid, so its stripes are widened to
 9.0 um at the 50.4 um pitch. Each supply then covers 17.9% of the width on
@@ -760,11 +761,9 @@ order from west to east is the rails at 3/8, 7/8, 1/8 and 5/8 of the height,
 which cuts the slice's worst drop about 2.8 to 3.0 times, against 2.25 times
 for the rails in height order. A tap is a TopVia2 array on one TopMetal1
 stripe of its net. The via array's own drop lies outside both levels'
-analyses, which feed the grid on TopMetal1, so it gets 0.1% of the supply.
-A tap carries up to about 25 mA at 1.25 times the slice's shift load, and a
-TopVia2 cut about 2.2 ohm, so a tap needs at least 51 cuts (for example 5 x
-11), on a TopMetal1 stripe and a TopMetal2 rail wide enough for them. The
-integration notes give the array and the widths.
+analyses, which feed the grid on TopMetal1, so it gets 0.1% of the supply,
+and the array is sized from the tap's current (Power). The integration notes
+give the array and the widths.
 
 The shift miss needs a cut of about 3.7 times, so two more measures follow.
 TopMetal1, which carries only the grid in a slice, gets about three times the
