@@ -53,6 +53,13 @@ if {$load == "shift"} {
   set_power_activity -input_ports [get_ports scan_en] -activity 0 -duty 1
   set_power_activity -input_ports [get_ports scan_mode] -activity 0 -duty 1
   set_power_activity -pins [get_pins -of_objects $registers -filter "direction == output"] -activity 0.5 -clock clk
+
+  # Keep the registered scan enable high, since it holds the SRAMs off
+  set enable_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical u_scan_enable*] -filter "direction == output"]
+  if {[llength $enable_pins] > 0} {
+    set_power_activity -pins $enable_pins -activity 0 -duty 1
+    puts "ir: [llength $enable_pins] scan enable register outputs held high"
+  }
 } else {
   # Workload activity by register and port name from the RTL run. Names in
   # the netlist keep the RTL path, with the cell type appended after a $.
