@@ -183,6 +183,23 @@ command:
 Commands execute in order. A read that names an unused address replies with
 data 0. A write to an unused or read-only address is ignored.
 
+A configuration beat inside a line, that is after beat 0 and before beat 127
+of the line as the block counts it, sets ``STATUS.framing``. Its command still
+executes, exactly as between lines, and the beat is not counted, so the line
+goes on with the next line beat and the data path is unchanged. The flag is
+set in the cycle in which the command executes, after its effect:
+
+* A read inside a line returns ``framing`` as it was before the beat. A read
+  after it returns the flag set.
+* A write of 1 to bit 3 of ``STATUS`` inside a line leaves ``framing`` set,
+  because a framing error and a clear in the same cycle leave the flag set.
+  The block takes one beat a cycle, so this is the only case in which both
+  come together.
+* An end-of-pass command inside a line ends the pass, and the output of that
+  pass's last step is not specified. Configuration beats that follow it set
+  ``framing`` too, up to the next line beat, which starts a new pass as its
+  beat 0.
+
 Output stream
 -------------
 
@@ -419,8 +436,8 @@ not stored and read as 0.
      - 0
      - bit 0 ``saturated`` (sticky), bit 1 ``matching`` (read only), bit 2
        ``bist_mode`` (read only, set from BIST start until core reset), bit 3
-       ``framing`` (sticky, set by a misplaced ``s_axis_tlast``, see Input
-       stream)
+       ``framing`` (sticky, set by a misplaced ``s_axis_tlast`` or a
+       configuration beat inside a line, see Input stream)
    * - 0x09
      - ``CORR_A``
      - read

@@ -40,13 +40,17 @@ class Stream:
             self.beats.append(vm.Beat(1, int(closed and index == len(commands) - 1), data))
             self.tag = (self.tag + 1) & 0xFFFF
 
-    # ends lists the beats that carry tlast, beat 127 alone unless given
-    def line(self, samples, first=False, ends=None):
+    # ends lists the beats that carry tlast, beat 127 alone unless given, and
+    # inside maps a beat to the commands of a packet placed after it
+    def line(self, samples, first=False, ends=None, inside=None):
         words = np.ascontiguousarray(samples, dtype=np.uint8).view("<u8").tolist()
         ends = (len(words) - 1,) if ends is None else ends
+        inside = inside or {}
         for index, word in enumerate(words):
             user = 2 if first and index == 0 else 0
             self.beats.append(vm.Beat(user, int(index in ends), word))
+            if index in inside:
+                self.packet(*inside[index])
 
     def run_pass(self, frame_a, frame_b, first=True, packets=None):
         packets = packets or {}
@@ -337,14 +341,15 @@ def reset_after():
     return stream
 
 
-# Line framing: tlast on the wrong beat, and a packet left open. Beats are
-# counted, so the voxels are those of the well-formed pass.
+# Line framing: tlast on the wrong beat, a packet left open and commands
+# inside a line. Beats are counted and commands inside a line execute, so the
+# voxels are those of the well-formed pass.
 def framing():
     stream = Stream()
     framing_bit = vm.STATUS_FRAMING
     check_and_clear = (read(vm.REG_STATUS), write(vm.REG_STATUS, framing_bit), read(vm.REG_STATUS))
     stream.packet(read(vm.REG_STATUS))
-    frame_a, frame_b = breast_pass(101, 24, depth_shift(1.0, 0.3))
+    frame_a, frame_b = breast_pass(101, 26, depth_shift(1.0, 0.3))
     stream.run_pass(frame_a[:17], frame_b[:17], packets={17: [(read(vm.REG_STATUS),)]})
 
     # short line: an extra tlast on beat 99
@@ -374,8 +379,18 @@ def framing():
     stream.line(frame_b[21])
     stream.packet(*check_and_clear)
 
+    # a clearing write inside a line, which sets the flag in the same cycle
+    stream.line(frame_a[22], inside={63: (write(vm.REG_STATUS, framing_bit),)})
+    stream.line(frame_b[22])
+    stream.packet(*check_and_clear)
+
+    # a read after beat 0, then a weight write and a read after beat 126
+    stream.line(frame_a[23], inside={0: (read(vm.REG_STATUS),)})
+    stream.line(frame_b[23], inside={126: (write(vm.REG_WEIGHTS_B, 0x4060_8090), read(vm.REG_STATUS))})
+    stream.packet(read(vm.REG_WEIGHTS_B), *check_and_clear)
+
     # well formed again to the end of the pass
-    stream.run_pass(frame_a[22:], frame_b[22:], first=False, packets={1: [(read(vm.REG_STATUS),)]})
+    stream.run_pass(frame_a[24:], frame_b[24:], first=False, packets={1: [(read(vm.REG_STATUS),)]})
     stream.packet(write(vm.REG_CONTROL, END_PASS))
     stream.packet(*RESULTS, read(vm.REG_STATUS))
     return stream

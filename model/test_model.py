@@ -354,3 +354,42 @@ def test_open_packet_sets_framing():
     beats[-1] = vm.Beat(1, 0, beats[-1].data)
     beats += frames_to_beats(frame_a, frame_b) + packet(read(vm.REG_STATUS))
     assert reply_values(vm.run(beats)) == [0, vm.STATUS_FRAMING]
+
+
+def test_command_inside_line_executes_and_sets_framing():
+    frame_a, frame_b = shifted_frames(18, 8)
+    good = frames_to_beats(frame_a, frame_b)
+    weights = packet(write(vm.REG_WEIGHTS_A, vm.SHADOW_RESET[vm.REG_WEIGHTS_A]))
+    beats = good[:4357] + packet(read(vm.REG_STATUS)) + good[4357:4500] + weights + good[4500:]
+    model = vm.run(beats + packet(read(vm.REG_STATUS)))
+
+    # the inside read sees the flag as before its own beat
+    assert reply_values(model) == [0, vm.STATUS_FRAMING]
+    assert not model.hazards
+    assert np.array_equal(model.passes[0].words, vm.run(good).passes[0].words)
+
+
+def test_framing_set_wins_over_clear():
+    frame_a, frame_b = shifted_frames(18, 9)
+    good = frames_to_beats(frame_a, frame_b)
+    for position in (1, 64, 127, 128 + 1, 5 * 128 + 127):
+        clear = packet(write(vm.REG_STATUS, vm.STATUS_FRAMING))
+        beats = good[:position] + clear + good[position:] + packet(read(vm.REG_STATUS))
+        assert reply_values(vm.run(beats)) == [vm.STATUS_FRAMING]
+
+
+def test_command_between_lines_leaves_framing_clear():
+    frame_a, frame_b = shifted_frames(18, 10)
+    good = frames_to_beats(frame_a, frame_b)
+    clear = packet(write(vm.REG_STATUS, vm.STATUS_FRAMING))
+    for position in (0, 128, 3 * 128):
+        beats = good[:position] + clear + good[position:] + packet(read(vm.REG_STATUS))
+        assert reply_values(vm.run(beats)) == [0]
+
+
+def test_end_pass_inside_line_is_rejected():
+    frame_a, frame_b = shifted_frames(18, 11)
+    good = frames_to_beats(frame_a, frame_b)
+    beats = good[:100] + packet(write(vm.REG_CONTROL, 2)) + good[100:]
+    with pytest.raises(vm.ModelError):
+        vm.run(beats)

@@ -393,6 +393,10 @@ class Model:
             if value & STATUS_FRAMING:
                 self.framing = False
 
+    @staticmethod
+    def ends_pass(data):
+        return data >> 56 == OPCODE_WRITE and (data >> 48) & 0xFF == REG_CONTROL and bool(data & 2)
+
     def command(self, data):
         opcode = data >> 56
         address = (data >> 48) & 0xFF
@@ -405,11 +409,17 @@ class Model:
             self.replies.append(Beat(1, 1, reply))
 
     # input stream
+    # A command inside a line executes as between lines and is not counted as
+    # a line beat. It sets STATUS.framing after it executes, so its own read
+    # returns the flag as before the beat and its own clear loses.
     def accept(self, beat):
         if beat.user & 1:
-            if self.line:
-                raise ModelError(f"beat {self.position}: configuration beat inside a line")
+            inside = bool(self.line)
+            if inside and self.ends_pass(beat.data):
+                raise ModelError(f"beat {self.position}: end of pass inside a line")
             self.command(beat.data)
+            if inside:
+                self.framing = True
             self.packet_open = not beat.last
         else:
             self.line_beat(beat)

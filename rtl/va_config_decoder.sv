@@ -145,6 +145,8 @@ module va_config_decoder
       end else if (write_command && (address == REG_STATUS) && write_data[0]) begin
         saturated <= 1'b0;
       end
+      // A write of 1 inside a line sets and clears framing in one cycle, and
+      // it must stay set.
       if (framing_error) begin
         framing <= 1'b1;
       end else if (write_command && (address == REG_STATUS) && write_data[3]) begin

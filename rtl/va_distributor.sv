@@ -238,12 +238,17 @@ module va_distributor
   end
 
   // Line framing: tlast must be high on beat 127 of a line and on no other
-  // line beat, and a configuration packet must end on tlast before the next
-  // line beat. Beats are still counted whatever tlast says, so a framing
-  // error changes nothing in the data path.
+  // line beat, a configuration packet must end on tlast before the next line
+  // beat, and no configuration beat may arrive inside a line. Beats are still
+  // counted whatever tlast says, and a command inside a line still executes,
+  // so a framing error changes nothing in the data path.
   logic packet_open;
+  logic line_error;
+  logic command_error;
 
-  assign framing_error = (start_pass || send_line) && ((main_last != line_done) || packet_open);
+  assign line_error = (start_pass || send_line) && ((main_last != line_done) || packet_open);
+  assign command_error = command_valid && command_ready && (beat != 7'd0);
+  assign framing_error = line_error || command_error;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

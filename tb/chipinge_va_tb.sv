@@ -1203,6 +1203,59 @@ module chipinge_va_tb;
     end
   endtask
 
+  // framing set and clear in one cycle
+
+  function automatic logic [63:0] draw_word();
+    logic [31:0] high;
+    test_random = xorshift(test_random);
+    high = test_random;
+    test_random = xorshift(test_random);
+    return {high, test_random};
+  endfunction
+
+  // The block takes one beat a cycle, so only a configuration beat inside a
+  // line can set framing in the cycle of a clearing write, and only when it is
+  // that write. Each step has a write of 1 to bit 3 after a chosen beat, then a
+  // packet that reads, clears and reads again: 8, then 0.
+  task automatic framing_set_wins();
+    localparam int LINE_BEATS = 128;
+    int positions [3] = '{1, 127, LINE_BEATS + 64};
+    int count;
+    int replies;
+    count = 0;
+    replies = 0;
+    for (int step = 0; step < 3; step++) begin
+      for (int index = 0; index < 2 * LINE_BEATS; index++) begin
+        logic [15:0] tag;
+        tag = 16'hF000 + 16'(count);
+        if (index == positions[step]) begin
+          stim[count] = {2'b01, 1'b1, 8'h01, 8'h08, tag, 32'h8};
+          count = count + 1;
+        end
+        stim[count] = {step == 0 && index == 0 ? 2'b10 : 2'b00, index % LINE_BEATS == LINE_BEATS - 1, draw_word()};
+        count = count + 1;
+      end
+      for (int k = 0; k < 3; k++) begin
+        logic [15:0] tag;
+        tag = 16'hF100 + 16'(step * 4 + k);
+        if (k == 1) begin
+          stim[count] = {2'b01, 1'b0, 8'h01, 8'h08, tag, 32'h8};
+        end else begin
+          stim[count] = {2'b01, k == 2, 8'h02, 8'h08, tag, 32'h0};
+          expect_rep[replies] = {2'b01, 1'b1, 8'h02, 8'h08, tag, k == 0 ? 32'h8 : 32'h0};
+          replies = replies + 1;
+        end
+        count = count + 1;
+      end
+    end
+    stim_count = count;
+    expect_out_count = 0;
+    expect_rep_count = replies;
+    set_traffic(30, 0, 80, 0, 0);
+    core_reset(4, 1'b1, 1'b0);
+    finish_traffic("clearing writes inside lines", STATUS_STALL_CYCLES);
+  endtask
+
   // runs
   task automatic run_workload();
     set_traffic(0, 0, 100, 0, 0);
@@ -1219,11 +1272,13 @@ module chipinge_va_tb;
   endtask
 
   // The framing case reads and clears STATUS.framing after each misframed
-  // line, and the config case then reads STATUS on a well-formed stream.
+  // line, the config case then reads STATUS on a well-formed stream, and
+  // clearing writes inside lines must leave the flag set.
   task automatic run_framing();
     set_traffic(25, 2, 75, 1, 300);
     play_case("framing", 30);
     run_config();
+    framing_set_wins();
   endtask
 
   task automatic run_replies();
