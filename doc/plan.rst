@@ -150,7 +150,10 @@ The same rules apply at the pins of all 18 macros:
   written at random on each shift cycle. The gate is the only logic between
   a pin register and its pin, and the other pins keep the plain falling-edge
   launch. ``scan_en`` is low in func, capture and mbist, so function is
-  unchanged.
+  unchanged. In the macro's model a low ``A_MEN``, or low ``A_WEN`` and
+  ``A_REN``, already blocks an access, so one missing gate changes no output.
+  An assertion in each wrapper therefore checks the six pins themselves at
+  every rising edge while ``scan_en`` is high.
 * ``A_DLY`` is tied high, the setting that the macro's datasheet recommends.
 * Each macro's clock pin is on the same leaf branch as its capture flip-flops.
 

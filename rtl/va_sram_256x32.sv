@@ -87,4 +87,11 @@ module va_sram_256x32 (
     rdata <= macro_dout;
   end
 
+  // In the macro's model a low A_MEN, or low A_WEN and A_REN, is enough to
+  // block an access, so a missing gate shows only at the pins. No enable pin
+  // may be high at a rising edge while scan_en is high.
+  a_scan_holds_access : assert property (
+    @(posedge clk) scan_en |-> !(macro_men || macro_wen || macro_ren || macro_bist_men || macro_bist_wen || macro_bist_ren)
+  );
+
 endmodule

@@ -46,6 +46,7 @@ module chipinge_va_tb;
   // The matcher's engine has finished its 2,560 operations by then, and the
   // window engines are still in their fourth March element.
   localparam int SCAN_HOLD_CYCLES = 3500;
+  localparam int SCAN_TRAFFIC_CYCLES = 6000;
 
   // injected faults
   localparam logic [4:0] FAULT_MACRO = 5'd6;
@@ -1203,7 +1204,7 @@ module chipinge_va_tb;
     end
   endtask
 
-  // framing set and clear in one cycle
+  // framing set and clear in one cycle, scan_en in traffic
 
   function automatic logic [63:0] draw_word();
     logic [31:0] high;
@@ -1254,6 +1255,26 @@ module chipinge_va_tb;
     set_traffic(30, 0, 80, 0, 0);
     core_reset(4, 1'b1, 1'b0);
     finish_traffic("clearing writes inside lines", STATUS_STALL_CYCLES);
+  endtask
+
+  // The SRAM wrappers assert that no enable pin is high at a rising edge while
+  // the registered scan_en is high. scan_en rises after 64 input beats and
+  // stays high over the patch capture, the match and the first steps, so that
+  // every wrapper is written and read under it. The held-off accesses corrupt
+  // the output, which goes unchecked until the case is played again.
+  task automatic scan_hold_traffic();
+    set_traffic(10, 0, 90, 0, 0);
+    load_case("reset_after", 0);
+    core_reset(4, 1'b1, 1'b0);
+    wait_until_in(64);
+    check_on = 1'b0;
+    scan_en = 1'b1;
+    repeat (SCAN_TRAFFIC_CYCLES) @(negedge clk);
+    scan_en = 1'b0;
+    $display("scan_en high for %0d cycles in traffic, up to input beat %0d and voxel beat %0d", SCAN_TRAFFIC_CYCLES,
+             stim_taken, out_seen);
+    halt_traffic();
+    play_case("reset_after", 0);
   endtask
 
   // runs
@@ -1581,6 +1602,9 @@ module chipinge_va_tb;
 
     // scan mode bypass of the reset synchronizer
     scan_mode_reset();
+
+    // SRAM accesses held off by scan_en in traffic
+    scan_hold_traffic();
 
     // core reset in the registration band of the first pass
     load_case("config", 0);
