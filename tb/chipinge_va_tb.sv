@@ -1261,7 +1261,10 @@ module chipinge_va_tb;
   // the registered scan_en is high. scan_en rises after 64 input beats and
   // stays high over the patch capture, the match and the first steps, so that
   // every wrapper is written and read under it. The held-off accesses corrupt
-  // the output, which goes unchecked until the case is played again.
+  // the output, which goes unchecked until the case is played again. Both
+  // resets follow the pulse, because in a netlist with stitched chains the
+  // pulse also shifts the BIST start synchronizer, which only tap_trst_n
+  // clears.
   task automatic scan_hold_traffic();
     set_traffic(10, 0, 90, 0, 0);
     load_case("reset_after", 0);
@@ -1274,7 +1277,9 @@ module chipinge_va_tb;
     $display("scan_en high for %0d cycles in traffic, up to input beat %0d and voxel beat %0d", SCAN_TRAFFIC_CYCLES,
              stim_taken, out_seen);
     halt_traffic();
-    play_case("reset_after", 0);
+    load_case("reset_after", 0);
+    core_reset(4, 1'b1, 1'b1);
+    finish_traffic("reset_after, after scan_en in traffic");
   endtask
 
   // runs
