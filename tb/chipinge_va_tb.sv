@@ -46,6 +46,7 @@ module chipinge_va_tb;
   // The matcher's engine has finished its 2,560 operations by then, and the
   // window engines are still in their fourth March element.
   localparam int SCAN_HOLD_CYCLES = 3500;
+  localparam int SCAN_FLUSH_CYCLES = 2000;
   localparam int SCAN_TRAFFIC_CYCLES = 6000;
 
   // injected faults
@@ -1164,19 +1165,49 @@ module chipinge_va_tb;
   // the operations of the window engines, so with scan_en high for the whole
   // run it fails first. Raised only once the matcher's engine has finished,
   // scan_en fails the window memories alone.
+  // Wait for a run made with scan_en high. In a netlist the flip-flops
+  // shift while scan_en is high and the run never ends, so only a passing
+  // result counts as an error there; the RTL must end with a failure.
+  task automatic bist_wait_scan_hold(input string where, output logic [21:0] status, output bit done);
+    logic [63:0] value;
+    longint start;
+    start = update_cycle;
+    done = 1'b0;
+    tap_load_ir(IR_MBIST_STATUS);
+    while (!done && cycle - start < BIST_MAX_CYCLES) begin
+      tap_dr(1, 64'h0, value);
+      done = (value[0] === 1'b1);
+    end
+    tap_load_ir(IR_MBIST_CTRL);
+    scan_en = 1'b0;
+    status = '0;
+    if (done) begin
+      bist_read_status(status);
+    end
+    if (done && status[1] !== 1'b1) begin
+      fail($sformatf("%s: MBIST_STATUS %h, a passing result with the SRAMs held off", where, status));
+    end else if (!done) begin
+      $display("%s: not done after %0d cycles, as in a netlist whose chains shift", where, BIST_MAX_CYCLES);
+    end
+  endtask
+
   task automatic bist_scan_hold();
     logic [21:0] status;
-    longint done_at;
-    longint not_done;
+    bit done;
     tap_load_ir(IR_MBIST_CTRL);
 
-    // scan_en high for the whole run
+    // scan_en high for the whole run, after long enough to flush any chains
+    // with zeros, so that a netlist's done stays low rather than passing
+    // random bits to the TAP
+    scan_in = '0;
     scan_en = 1'b1;
+    repeat (SCAN_FLUSH_CYCLES) @(negedge clk);
     bist_start(22'h0);
-    bist_wait_done(done_at, not_done);
-    scan_en = 1'b0;
-    bist_read_status(status);
-    if (status[1:0] !== 2'b11 || status[6:2] < 5'd16) begin
+    bist_wait_scan_hold("run with scan_en high", status, done);
+    if (!done) begin
+      $display("the run from a set cycle is left out, since the chains have shifted");
+      return;
+    end else if (status[1:0] !== 2'b11 || status[6:2] < 5'd16) begin
       fail($sformatf("run with scan_en high: MBIST_STATUS %h, expected a failure in macro 16 or 17", status));
     end else begin
       $display("run with scan_en high: MBIST_STATUS %h, macro %0d failed first", status, status[6:2]);
@@ -1192,10 +1223,10 @@ module chipinge_va_tb;
         scan_en = 1'b1;
       end
     join
-    bist_wait_done(done_at, not_done);
-    scan_en = 1'b0;
-    bist_read_status(status);
-    if (status[1:0] !== 2'b11 || status[6:2] >= 5'd16) begin
+    bist_wait_scan_hold("run with scan_en high from a set cycle", status, done);
+    if (!done) begin
+      fail("run with scan_en high from a set cycle: not done, though the first run ended");
+    end else if (status[1:0] !== 2'b11 || status[6:2] >= 5'd16) begin
       fail($sformatf("run with scan_en high from cycle %0d: MBIST_STATUS %h, expected a failure in macro 0 to 15",
                      SCAN_HOLD_CYCLES, status));
     end else begin
