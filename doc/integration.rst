@@ -1,245 +1,453 @@
-Chipinge-VA integration
-=======================
+Chipinge-VA integration notes
+=============================
 
 Chipinge-VA is the volume assembler of the breast ultrasound chip, built in IHP
 SG13G2 for a 125 MHz core clock. It takes pairs of ultrasound frames, one
-lateral A-line at a time, from the frame-store DMA on a 64-bit AXI4-Stream,
-registers frame B against frame A, and sends four Cartesian output planes per
-frame pair to the volume writer on a second 64-bit AXI4-Stream. You place it as
-a hard block ``chipinge_va``, a 5:1 strip between the DMA on the north and the
-volume writer on the south. It contains four hardened partitions
-(``u_slice0`` to ``u_slice3``, west to east), 18 SRAMs, 16 scan chains and a
-memory BIST that you start through a TAP. The current floorplan is
-6303.36 x 1261.06 um. The outline is fixed at RTL freeze, and until then the
-coordinates on this page will move while the pin order and the rules stay.
+lateral A-line at a time, from the frame-store DMA on a 64-bit AXI4-Stream and
+sends four Cartesian output planes per frame pair to the volume writer on a
+second 64-bit AXI4-Stream. You place it as one hard block, ``chipinge_va``, a
+5:1 strip between the DMA on the north and the volume writer on the south. It
+contains four hardened slices (``va_slice``, instances ``u_slice0`` to
+``u_slice3`` from west to east), 18 SRAMs, 16 scan chains and a memory BIST
+that you start through a TAP.
 
-Hand-off views
---------------
+The outline is derived from the measured cell area in every run, so the
+coordinates on this page move by up to a few micrometres between runs while
+the structure, pin order and rules stay. Figures that change between runs name
+the run they come from. Most are from trial build dec946c+scan, a build of
+commit ``dec946c`` with the stitching of chains by slice added, in which the
+slice reached its final stage and the top its placement (its scan stage
+stopped). The derivations are in Chipinge-VA design plan, Outline at the
+targets and Power.
 
-``make views`` collects the views of both levels in ``build/views``. Corners
-are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V, -40 C), and
-modes are func, shift, capture and mbist.
+Outline
+-------
 
-==================  ============================================  ======================
-View                File in ``build/views``                       Made by
-==================  ============================================  ======================
-GDS                 ``LEVEL/LEVEL.gds``                           ``make views``
-Netlist             ``LEVEL/LEVEL.v``                             ``make views``
-SPEF per corner     ``LEVEL/LEVEL_slow.spef``, ``_typ``,          ``make views``
-                    ``_fast``
-SDC per mode        ``LEVEL/func.sdc``, ``shift.sdc``,            ``make views``
-                    ``capture.sdc``, ``mbist.sdc``, and
-                    ``common.sdc`` that each of them reads
-LEF                 ``LEVEL/LEVEL.lef``, the abstract             ``make views``
-Liberty per corner  ``LEVEL/LEVEL_slow.lib``, ``_typ``,           ``make views``
-                    ``_fast``, each written in a session with
-                    that corner alone loaded
-Scan-cell map       ``build/scan/scan_map_final.csv``, one row    ``make scan-map``
-                    per scan cell
-BIST logs           ``build/sim/bist-netlist.log``, and one log   ``make
-                    per run in ``build/sim/bist-netlist/``        sim-bist-netlist``
-Pin order           ``pin_order.csv``                             ``make pin-order``
-==================  ============================================  ======================
+===============  ===================  ============  =================================
+Level            Die (um)             Area (um2)    Source
+===============  ===================  ============  =================================
+``va_slice``     1398.72 x 1213.38    1,697,179     trial build dec946c+scan
+``chipinge_va``  6125.24 x 1225.38    7,505,747     trial build dec946c+scan, 4.999:1
+===============  ===================  ============  =================================
 
-``LEVEL`` is ``chipinge_va`` or ``va_slice``. GDS, netlist and SPEF come from
-the final stage of the routed levels (run signoff-first). The top
-netlist instantiates ``va_slice`` four times, so you time the block either
-flat, with the slice netlist and SPEF in each instance, or with the slice's
-Liberty. The SPEF of each corner is one extraction with its capacitance scaled
-by 1.12 (slow), 1.0 (typ) and 0.88 (fast), because the PDK gives one
-extraction model. The constraints take their port budgets from the mean clock
-arrival at the block's own registers through ``at_mean_arrival``, a procedure
-of the sign-off installation, so you must provide it, or a fixed latency in
-its place, to read them elsewhere.
+All four slices stand in the same orientation, from y 0 to 1213.38 in the
+top, so a slice coordinate becomes a top coordinate by adding the
+slice's x origin.
 
-Ports
------
+============  ==================================  ==========================================
+Region        Extent in the top (um)              Contents
+============  ==================================  ==========================================
+west region   x 0 to 435.36, full height          Distributor under the input pins, merger
+                                                  over the output pins, TAP and BIST
+                                                  controller beside the west-edge pins,
+                                                  matcher with its two SRAMs (R270 at
+                                                  x 314.40, y 186.24 and 632.88)
+``u_slice0``  x 435.36 to 1834.08                 Slice
+``u_slice1``  x 1864.08 to 3262.80                Slice
+``u_slice2``  x 3292.80 to 4691.52                Slice
+``u_slice3``  x 4721.52 to 6120.24                Slice
+channels      30 um between slices                Partition chain wires between
+                                                  neighbouring slices, no standard cells
+north band    y 1213.38 to 1225.38 over the       Clock trunk, synchronized reset,
+              slices, channels and east margin    ``scan_en``, ``scan_mode``, credits and
+                                                  scan hops, with their repeaters
+east margin   x 6120.24 to 6125.24                Tie wires to ``u_slice3``, no rows
+============  ==================================  ==========================================
 
-===================================  ===  ======  =====  =================================================
-Port                                 Dir  Width   Edge   Timing
-===================================  ===  ======  =====  =================================================
-``clk``                              in   1       north  125 MHz, 50 MHz in scan shift
-``rst_n``                            in   1       west   asynchronous assertion, at least 4 ``clk`` cycles
-``s_axis_tdata``                     in   64      north  4.0 ns external of 8 ns
-``s_axis_tuser``                     in   2       north  4.0 ns external of 8 ns
-``s_axis_tvalid``, ``s_axis_tlast``  in   1 each  north  4.0 ns external of 8 ns
-``s_axis_tready``                    out  1       north  4.0 ns external of 8 ns
-``m_axis_tdata``                     out  64      south  3.6 ns external of 8 ns, from flip-flops
-``m_axis_tuser``                     out  2       south  3.6 ns external of 8 ns, from flip-flops
-``m_axis_tvalid``, ``m_axis_tlast``  out  1 each  south  3.6 ns external of 8 ns, from flip-flops
-``m_axis_tready``                    in   1       south  3.6 ns external of 8 ns
-``scan_in``                          in   16      west   8 ns external of 20 ns in shift
-``scan_out``                         out  16      west   8 ns external of 20 ns in shift, from flip-flops
-``scan_en``, ``scan_mode``           in   1 each  west   8 ns external of 20 ns in shift
-``tck``                              in   1       west   up to 20 MHz, asynchronous to ``clk``
-``tap_tms``, ``tap_tdi``             in   1 each  west   20 ns external of 50 ns, rising ``tck``
-``tap_tdo``                          out  1       west   20 ns external of 50 ns, falling ``tck``
-``tap_trst_n``                       in   1       west   asynchronous, at least one ``tck`` cycle
-===================================  ===  ======  =====  =================================================
+All extents are from the floorplan stage of trial build dec946c+scan. The top
+routes up to TopMetal1 and the slices up to Metal5, with TopMetal1 carrying the
+slices' grid. The block has no shapes on TopMetal2.
 
-Every minimum delay is 0 ns. The constraints assume an ``sg13g2_buf_4`` driving
-each stream input and 10 fF on each stream output, and an ``sg13g2_buf_2`` and
-20 fF on the scan and TAP pins. The function of every port is given in
-Chipinge-VA interface, Ports.
+Pins
+----
+
+The stream pins face their neighbours over the west region. The north and
+south edges carry the same sequence, so bit ``k`` of the input stream and of
+the output stream stand at the same x. The test, TAP and reset pins are on the
+west edge, and the east edge has no pins.
+
+=====  ======  ====  =================================  ==================================
+Edge   Layer   Pins  First and last centre (um)         Order
+=====  ======  ====  =================================  ==================================
+north  Metal2  69    ``s_axis_tdata[0]`` at x 184.32,   ``tdata[0]`` westmost to
+                     ``s_axis_tvalid`` at x 249.60      ``tdata[63]``, then ``tlast``,
+                                                        ``tready``, ``tuser[0]``,
+                                                        ``tuser[1]``, ``tvalid``, at a
+                                                        0.96 um pitch
+north  Metal2  1     ``clk`` at x 3062.40               Alone at the centre of the strip
+south  Metal2  69    ``m_axis_tdata[0]`` at x 184.32,   As on the north edge
+                     ``m_axis_tvalid`` at x 249.60
+west   Metal3  40    ``rst_n`` at y 593.46,             ``rst_n``, ``scan_en``,
+                     ``scan_out[15]`` at y 630.84       ``scan_mode``, ``tck``, ``tap_tdi``,
+                                                        ``tap_tdo``, ``tap_tms``,
+                                                        ``tap_trst_n``, ``scan_in[0:15]``,
+                                                        ``scan_out[0:15]``, south to north
+=====  ======  ====  =================================  ==================================
+
+The table is the summary that ``scripts/pin_order.py`` printed for the
+placement DEF of trial build dec946c+scan (SHA-256 beginning
+ceea3647349bedd8). The floorplan places the pins, and no later stage moves
+them.
+
+Take the full pin list from ``build/views/pin_order.csv``, which
+``make pin-order`` writes from the latest top DEF (final first, then route,
+global route, clock tree, scan and placement). It has one row per signal pin
+with edge, order along the edge, pin name, direction, layer and centre in um.
+The script holds every pin to the edge that the floorplan plans for it, and if
+any stream, test, TAP or clock pin is off its edge it writes nothing and fails.
+``make pin-order-selftest`` shows it refusing a set of misplaced pins.
+
+Port timing
+-----------
+
+Every budget counts from the mean arrival of ``clk`` (or ``tck``) at the
+block's own registers, not from the pin, and every minimum delay is 0 ns.
+
+=======================================  ===  ===========================  =========================
+Ports                                    Dir  func, capture, mbist (8 ns)  shift (20 ns)
+=======================================  ===  ===========================  =========================
+``s_axis_tdata``, ``s_axis_tuser``       in   4.0 ns external              4.0 ns external
+``s_axis_tvalid``, ``s_axis_tlast``      in   4.0 ns external              4.0 ns external
+``s_axis_tready``                        out  4.0 ns external              4.0 ns external
+``m_axis_tdata``, ``m_axis_tuser``       out  3.6 ns external              3.6 ns external
+``m_axis_tvalid``, ``m_axis_tlast``      out  3.6 ns external              3.6 ns external
+``m_axis_tready``                        in   3.6 ns external              3.6 ns external
+``scan_in``, ``scan_en``, ``scan_mode``  in   1.0 ns, nominal              8.0 ns external
+``scan_out``                             out  1.0 ns, nominal              8.0 ns external
+``tap_tms``, ``tap_tdi``                 in   20 ns of 50 ns on ``tck``    20 ns of 50 ns on ``tck``
+``tap_tdo``                              out  20 ns of 50 ns on ``tck``    20 ns of 50 ns on ``tck``
+=======================================  ===  ===========================  =========================
+
+The stream and scan ports are timed on ``clk``. ``tap_tms`` and ``tap_tdi``
+are sampled on the rising edge of ``tck``, and ``tap_tdo`` changes on the
+falling edge. Every ``m_axis`` output and every ``scan_out`` is driven from
+a flip-flop, and every ``s_axis`` input is registered near its pin. The
+constraints assume an ``sg13g2_buf_8`` driving ``clk``, an ``sg13g2_buf_4``
+driving each stream input and 10 fF on each stream output, and an
+``sg13g2_buf_2`` and 20 fF on the scan, TAP and reset pins. The block may
+lower ``s_axis_tready`` at any time and never withdraws an output beat before
+it is taken. The stream formats are in
+Chipinge-VA interface, Input stream and Output stream.
 
 Clocks and resets
 -----------------
 
-``clk`` enters at the centre of the north edge and is distributed by the
-block's own tree. Port budgets count from the mean arrival of ``clk`` at the
-top's own registers, not from the pin. In the current clock tree those
-registers are clocked about 2.8 to 3.4 ns after the pin at the slow corner
-(run record Layout checks after the clock tree), so you must balance the DMA
-and the volume writer against that arrival. ``tck`` is asynchronous to
-``clk``, and the only crossings are the BIST start and done levels, each
-through a two-stage synchronizer inside.
+=====================  =============================================  ==========================================
+Signal                 Requirement                                    Notes
+=====================  =============================================  ==========================================
+``clk``                125 MHz (8 ns) in func, capture and mbist,     Enters at the centre of the north edge
+                       50 MHz (20 ns) in shift                        and is distributed by the block's own tree
+``tck``                Up to 20 MHz (50 ns)                           Asynchronous to ``clk``
+``rst_n``              Low for at least 4 ``clk`` cycles              Asserted asynchronously, released through
+                                                                      a two-stage synchronizer
+``tap_trst_n``         Low for at least 1 ``tck`` cycle, or any time  Resets the TAP and its BIST result only
+                       while ``tck`` is stopped
+=====================  =============================================  ==========================================
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer, so the logic leaves reset on the second rising edge of ``clk``
-after ``rst_n`` rises, and the first beat offered in the next cycle is taken.
-``tap_trst_n`` resets only the TAP and its BIST result. The exact reach of
+You must balance the DMA and the volume writer against the arrival of ``clk``
+at the top's registers. The last flat timing of both levels (run Layout checks
+after the clock tree, on the first outline) clocked them 2.84 to 3.43 ns after
+the pin at the slow corner. The arrival of the current outline has not been
+measured. The only crossings between ``tck`` and ``clk`` are the BIST start
+and done levels, each through a two-stage synchronizer.
+
+The logic leaves reset on the second rising edge of ``clk`` after ``rst_n``
+rises, and the first beat offered in the next cycle is taken. The reach of
 each reset is in Chipinge-VA interface, Resets.
 
-Streams
--------
+=======  =======  =============  ===========  =====================================
+Mode     ``clk``  ``scan_mode``  ``scan_en``  ``rst_n`` and ``tap_trst_n``
+=======  =======  =============  ===========  =====================================
+func     8 ns     0              0            As the system drives them
+shift    20 ns    1              1            Held high
+capture  8 ns     1              0            Held high
+mbist    8 ns     0              0            As the system drives them
+=======  =======  =============  ===========  =====================================
 
-Both streams follow AXI4-Stream at one beat per ``clk`` cycle. The block
-registers every ``s_axis`` input within about 200 um of its pin, and the DMA
-has 4.0 ns of the 8 ns cycle for its clock-to-output and the wire. Every
-``m_axis`` output leaves a flip-flop directly, and the volume writer has
-3.6 ns for the wire and its own setup. ``s_axis_tready`` and
-``m_axis_tready`` carry the same budgets as their streams. The block may lower
-``s_axis_tready`` at any time, and it never withdraws an output beat before it
-is taken. Line, pass and configuration formats are in Chipinge-VA interface,
-Input stream and Output stream.
-
-Pin order
----------
-
-``make pin-order`` reads the latest top DEF (final, else route, global route,
-clock, scan stitching or placement) and writes ``build/views/pin_order.csv``
-with one row per signal pin: edge, order along the edge, pin, direction,
-layer and centre in um. Order runs from west to east on the north and south
-edges and from south to north on the west edge. It refuses a DEF in which a
-stream, test, TAP or clock pin is off its planned edge, and then writes
-nothing. ``make pin-order-selftest`` shows it refusing a generated set of
-misplaced pins.
-
-The table below was written from the summary that it printed at commit
-d5ce03a, where it read the top's clock tree stage, ``build/chipinge_va/clock.def``
-(SHA-256 beginning b5d09fc53f1156fd). The pins in it were placed by the
-floorplan stage as the script has stood since commit 02f1449, and the
-placement stage DEF holds exactly the same pins.
-
-=====  ========  ============================  ==============================  =============================
-Edge   Layer     First pin                     Last pin                        Order
-=====  ========  ============================  ==============================  =============================
-north  Metal2    ``s_axis_tdata[0]``,          ``s_axis_tvalid``, x 185.28     ``tdata[0]`` westmost to
-                 x 120.00                                                      ``tdata[63]``, ``tlast``,
-                                                                               ``tready``, ``tuser[0]``,
-                                                                               ``tuser[1]``, ``tvalid``
-north  Metal2    ``clk``, x 3151.68            ``clk``                         alone at the strip's centre
-south  Metal2    ``m_axis_tdata[0]``,          ``m_axis_tvalid``, x 185.28     as on the north edge
-                 x 120.00
-west   Metal3    ``rst_n``, y 611.10           ``scan_out[15]``, y 648.48      ``rst_n``, ``scan_en``,
-                                                                               ``scan_mode``, ``tck``,
-                                                                               ``tap_tdi``, ``tap_tdo``,
-                                                                               ``tap_tms``, ``tap_trst_n``,
-                                                                               ``scan_in[0:15]``,
-                                                                               ``scan_out[0:15]``
-=====  ========  ============================  ==============================  =============================
-
-The stream pins stand at a 0.96 um pitch, centred over the 306.64 um west
-region. The north and south sequences are the same, which puts bit ``k`` of
-the input and of the output stream at the same x. The east edge has no pins.
+In both scan modes ``rst_n`` bypasses its synchronizer and reaches every
+``clk`` register directly, and ``tap_trst_n`` clears the BIST start
+synchronizer, whose flip-flops are on the chains. Hold both high from before
+``scan_mode`` rises until after it falls, through every shift and capture
+cycle, and keep the TAP idle with ``tap_tms``. The shift and capture
+constraints hold both resets at 1, so no recovery or removal check applies in
+those modes.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, and its pins are on TopMetal1.
-TopMetal2 belongs to the chip, and the block has no shapes on it. The chip runs
-two VDD and two VSS TopMetal2 rails east to west over the block, one pair at a
-quarter and one at three quarters of its height, with VDD 15 um below and VSS
-15 um above each line. Each rail is tapped through TopVia2 at five points,
-the centre of the west region and the centre of each slice, onto the
-TopMetal1 stripe nearest each point. The power grid stage prints the taps
-(``tap`` lines in its log), and the current database gives:
+The block has one supply pair, VDD and VSS, with its pins on TopMetal1.
+TopMetal2 belongs to the chip, which must run four VDD and four VSS rails east
+to west over the full length of the block.
 
-======  ===================  ======================================================
-Rail    y (um)               Tap x (um)
-======  ===================  ======================================================
-VDD     300.26 and 930.79    140.72, 1029.88, 2531.56, 4033.24, 5534.92
-VSS     330.26 and 960.79    165.92, 1055.08, 2556.76, 4058.44, 5560.12
-======  ===================  ======================================================
+=====  ==========  =======  =======  ==================
+Rail   Line        y (um)   Net      Width
+=====  ==========  =======  =======  ==================
+1/8    153.17      138.17   VDD      at least 17.6 um
+1/8    153.17      168.17   VSS      at least 17.6 um
+3/8    459.52      444.52   VDD      at least 17.6 um
+3/8    459.52      474.52   VSS      at least 17.6 um
+5/8    765.86      750.86   VDD      at least 17.6 um
+5/8    765.86      780.86   VSS      at least 17.6 um
+7/8    1072.21     1057.21  VDD      at least 17.6 um
+7/8    1072.21     1087.21  VSS      at least 17.6 um
+=====  ==========  =======  =======  ==================
 
-The specification's IR limit is 2% of the supply per rail, static, at 1.25
-times the heavier of full-throughput operation and scan shift with random
-fill. The drops of the two levels add, so the limit is shared as 1.5% for the
-slice and 0.5% for the top, each fed only at these taps. The block's figures
-therefore start at the taps, and the drop in the chip's rails up to the taps
-is outside this budget. The latest estimate (run record Layout checks after
-the clock tree) is about 141 mW in operation and 318 mW in scan shift at the
-typical corner, and neither level meets its share yet.
+The line is an eighth of the die height, each VDD rail is centred 15 um below
+it and each VSS rail 15 um above it, and y is the rail's centre. The width
+comes from the tap's via array below.
 
-Scan test
----------
+Taps
+~~~~
 
-The block has 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on
-``clk``. Shift at 50 MHz (20 ns) with ``scan_mode`` high, and capture at speed
-(8 ns) with ``scan_mode`` high and ``scan_en`` low. ``scan_mode`` hands the
-core reset straight to the ``rst_n`` pin, bypassing the synchronizer, so keep
-``rst_n`` high through shift and capture unless you test the reset itself.
-``scan_en`` opens the matcher's clock gate while the chains shift. It also
-holds the enables of all 18 SRAMs low, so during shift no SRAM is read or
-written, and their contents and read data stay as they were. In capture,
-with ``scan_en`` low, each SRAM acts on whatever its pin registers hold.
+Every rail is tapped five times, once over the west region and once over each
+slice. Within a region the four rails of a supply land in four different
+quarters of its width, in the order 1/8, 7/8, 3/8, 5/8 from west to east over
+a slice and 5/8, 1/8, 3/8, 7/8 over the west region. Each tap lands on the
+TopMetal1 stripe of its net nearest the centre of its quarter, and x is that
+stripe's centre.
 
-Each chain starts on a falling-edge register of the matcher beside the
-``scan_in`` pins, so a bit presented at ``scan_in[i]`` is taken at the falling
-edge of the cycle in which it is driven. The scan-cell map gives every cell's
-position counted in shift cycles from ``scan_in``, and the chains are 1,077 to
-1,082 cycles long (run signoff-first).
+=====  ====  ===========  ============  ============  ============  ============
+Rail   Net   West region  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
+=====  ====  ===========  ============  ============  ============  ============
+1/8    VDD   160.40       618.12        2046.84       3475.56       4904.28
+3/8    VDD   262.80       1323.72       2752.44       4181.16       5609.88
+5/8    VDD   58.00        1676.52       3105.24       4533.96       5962.68
+7/8    VDD   390.80       970.92        2399.64       3828.36       5257.08
+1/8    VSS   173.20       592.92        2021.64       3450.36       4879.08
+3/8    VSS   275.60       1298.52       2727.24       4155.96       5584.68
+5/8    VSS   45.20        1651.32       3080.04       4508.76       5937.48
+7/8    VSS   378.00       945.72        2374.44       3803.16       5231.88
+=====  ====  ===========  ============  ============  ============  ============
 
-``scan_en`` is registered once inside before it spreads over the strip. The
-chains shift from the first rising edge after the one that samples
-``scan_en`` high, and capture on the first edge after the one that samples it
-low. Model it in your pattern generator as one pipeline stage on
-``scan_en``, so every shift and capture window starts one cycle after the pin
-changes. ``scan_out`` is driven from rising-edge flip-flops. The TAP's
-registers are on ``tck`` and stay off the chains, so the TAP works in every
-mode.
+Tap x in um in the top's coordinates, from the ``tap`` lines of the power grid
+stage's logs of trial build dec946c+scan (``logs/pdn.log`` of both levels). In
+the slice's own coordinates the taps are at x 182.76 (1/8), 535.56 (7/8),
+888.36 (3/8) and 1241.16 (5/8) for VDD and 157.56, 510.36, 863.16 and 1215.96
+for VSS. The tap x positions follow the slice's width and the west region's
+stripe pitch, which move with every run, so take them from the logs of the
+final run.
 
-The first stitching of the placed layout (run record First scan stitching)
-gives chains of 1,110 to 1,113 shift cycles (1,118 to 1,121 cells with 8
-lockup latches each), 0.27% apart. The slice has since gone from three lanes
-to two, so the final chains will be shorter. Take the lengths for your
-patterns from the scan-cell map of the final databases, whose columns are
-described in Scan chains in the layout, Scan-cell map. The bit in the cell at
-position ``p`` of a chain of ``L`` positions leaves ``scan_out`` after
-``L - 1 - p`` shift cycles.
+==============  ====================  =====================  ===================
+Region          TopMetal1 stripe      TopVia2 array per tap  Largest tap current
+==============  ====================  =====================  ===================
+slice           9.0 um at 50.4 um     4 x 9 cuts             18.8 mA
+west region     4.0 um at 25.6 um     2 x 9 cuts             5.7 mA
+==============  ====================  =====================  ===================
 
-Memory BIST
+An array has its short side across the stripe and nine cuts along it, which
+is why a rail must be at least 17.6 um wide. Four cuts fit across a 9 um
+stripe but only two across the west region's 4 um stripes. There the 18 cuts
+drop 0.70 mV (0.058% of 1.2 V) at 5.7 mA, and a slice tap's 36 cuts drop
+1.15 mV (0.096%) at 18.8 mA. Currents are at 1.25 times the scan-shift load
+of run signoff-first, as derived in Chipinge-VA design plan, Power.
+
+IR drop
+~~~~~~~
+
+The specification's limit is 2% of the supply per rail, static, at 1.25 times
+the heavier of full-throughput operation and scan shift with random fill. The
+analyses of both levels feed their grids at the taps on TopMetal1, and the
+specification's limit is shared between the levels and the arrays as below.
+The drop in the chip's rails up to the arrays lies outside these shares.
+
+======================  ======  ======  ======================================
+Share                   Limit   Latest  Source
+======================  ======  ======  ======================================
+slice grid              1.5%    1.14%   IR script, scan shift, outline-targets
+top grid                0.5%    0.32%   IR script, operation, outline-targets
+TopVia2 array of a tap  0.1%    0.096%  calculation for a slice tap, above
+======================  ======  ======  ======================================
+
+Sign-off's own analysis of the operating workload, without the 1.25 factor,
+gave 0.23% in the slice and 0.14% at the top against 1.2% and 0.4% (run
+outline-targets). That run's layouts had no scan chains, and its SRAM enables
+were not yet held off in shift.
+
+Test access
 -----------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. The
-instructions are ``IDCODE`` (0001, code 0x1C5A_0C0B), ``MBIST_CTRL`` (1000),
-``MBIST_STATUS`` (1001) and ``BYPASS`` (1111 and every unused code). Data
-registers shift least significant bit first. The fields of both 22-bit BIST
-registers and the macro numbering are in Chipinge-VA interface, Memory BIST.
+TAP
+~~~
 
-Run BIST with ``clk`` at 125 MHz and ``scan_mode`` and ``scan_en`` low:
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. After
+``tap_trst_n`` or five ``tck`` cycles with ``tap_tms`` high the instruction is
+``IDCODE``. Data registers shift least significant bit first.
+
+================  ===========================  ==========================================
+Instruction       Code                         Data register
+================  ===========================  ==========================================
+``IDCODE``        0001                         32 bits, 0x1C5A_0C0B
+``MBIST_CTRL``    1000                         22 bits, read and write
+``MBIST_STATUS``  1001                         22 bits, read only
+``BYPASS``        1111 and every unused code   1 bit
+================  ===========================  ==========================================
+
+The TAP's registers are on ``tck`` and off the chains, so the TAP works in
+every mode.
+
+Scan chains
+~~~~~~~~~~~
+
+There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on ``clk``.
+Chains ``4k`` to ``4k + 3`` pass through ``u_slice<k>``, one quarter of its
+flip-flops each, and every chain also holds a sixteenth of the top's scan
+flip-flops. A chain starts on a falling-edge flip-flop of the matcher beside
+the ``scan_in`` pins, so a bit driven on ``scan_in[i]`` is taken at the
+falling edge of the same cycle. It ends on a rising-edge flip-flop that
+drives ``scan_out[i]``.
+
+1. Raise ``scan_mode`` with ``rst_n`` and ``tap_trst_n`` high.
+2. Shift at 50 MHz with ``scan_en`` high. ``scan_en`` is registered once at the
+   top before it reaches both levels, so the chains shift from the first rising
+   edge after the one that samples ``scan_en`` high. Model it in your pattern
+   generator as one pipeline stage on ``scan_en``.
+3. Capture at 125 MHz with ``scan_en`` low. Capture starts on the first edge
+   after the one that samples ``scan_en`` low.
+
+While the registered ``scan_en`` is high, the enables of all 18 SRAMs are held
+low, so no SRAM is read or written in shift and their contents and read data
+stay as they were. In capture each SRAM acts on what its pin registers hold.
+
+Trial build dec946c+scan deals 1,080 to 1,083 flip-flops to each chain (a
+head of 83 or 84 and a tail of 82 or 83 at the top, and a slice quarter of 915
+or 916), 0.28% apart. These are the figures of its scan plan, because its top
+was not stitched. Take the lengths for your patterns from the scan-cell map of
+the final run, which ``make scan-map`` writes to
+``build/scan/scan_map_final.csv``. It lists every scan cell with its chain,
+position, instance, master, clock edge and location in the top's die
+coordinates, as described in Scan chains in the layout, Scan-cell map. The
+bit in the cell at position ``p`` of a chain of ``L`` positions leaves
+``scan_out`` after ``L - 1 - p`` shift cycles.
+
+Scan does not cover the reset network, because both resets are held high in
+the scan modes. It does not cover the TAP's registers on ``tck`` or the SRAM
+arrays either. The memory BIST tests the arrays.
+
+Memory BIST
+~~~~~~~~~~~
+
+A run tests all 18 SRAMs at once with March C- at 125 MHz. Run it in the mbist
+mode (``scan_mode`` and ``scan_en`` low):
 
 #. Reset the TAP with ``tap_trst_n`` or five cycles of ``tap_tms`` high, and
    check ``IDCODE``.
 #. Write ``MBIST_CTRL`` with ``start`` 0, then with ``start`` 1, adding
-   ``inject`` and a location if you want a fault. The rising start clears
+   ``inject`` and a location to plant a fault. The rising start clears
    ``done``, holds ``s_axis_tready`` low and drops the voxels in flight.
-#. Poll ``MBIST_STATUS`` until ``done`` is 1, which takes about 5,200 cycles of
-   ``clk``, and read ``fail`` and the location of the first failing read.
-#. Pulse ``rst_n`` to return to operation. The result stays readable until the
-   next start or a TAP reset. Write ``start`` 0 before the next run.
+#. Poll ``MBIST_STATUS`` until ``done`` is 1, about 5,200 ``clk`` cycles
+   later, and read ``fail`` and the location of the first failing read.
+#. Pulse ``rst_n`` to return to operation. The result stays readable until
+   the next start or a TAP reset. Write ``start`` 0 before the next run.
 
-On the synthesized netlists every run finished within 5,463 cycles, and both
-injected faults were reported at their macro, address and bit (run record
-Memory BIST on the netlists). The log of the routed netlists is not yet
-produced.
+================  ======  ==========  ===============================================
+Register          Bits    Field       Content
+================  ======  ==========  ===============================================
+``MBIST_CTRL``    0       ``start``   A rising level starts a run
+``MBIST_CTRL``    1       ``inject``  Flip one bit on every write at the location
+``MBIST_CTRL``    6:2     ``macro``   Macro of the planted fault
+``MBIST_CTRL``    15:7    address     Address of the planted fault
+``MBIST_CTRL``    21:16   ``bit``     Bit of the planted fault
+``MBIST_STATUS``  0       ``done``    The run has finished and the fields are valid
+``MBIST_STATUS``  1       ``fail``    At least one read differed
+``MBIST_STATUS``  6:2     ``macro``   Macro of the first failing read
+``MBIST_STATUS``  15:7    address     Address of the first failing read
+``MBIST_STATUS``  21:16   ``bit``     Lowest failing bit of that read
+================  ======  ==========  ===============================================
+
+Macro ``4 x k + m`` is window memory ``m`` of ``u_slice<k>`` (0 frame A even
+lines, 1 frame A odd, 2 frame B even, 3 frame B odd), and 16 and 17 are the
+matcher's reference and search memories. With ``fail`` 0 the location fields
+are 0. The rule for the first failing read is in Chipinge-VA interface, Memory
+BIST.
+
+``make sim-bist-netlist`` runs the BIST through the TAP on the final netlists
+of both levels, 19 runs in one simulation: one clean and one with a fault in
+each macro. It writes ``build/sim/bist-netlist.log`` and one log per run in
+``build/sim/bist-netlist/``, which you can take as the hand-off record. On the
+netlists of run signoff-first all 19 runs passed and every run was done within
+5,462 ``clk`` cycles of its start (run record Memory BIST on the netlists).
+The runs have not yet been made on the final netlists of the current RTL.
+
+Hand-off views
+--------------
+
+``make views`` collects the views of both levels in ``build/views/LEVEL``,
+where ``LEVEL`` is ``chipinge_va`` or ``va_slice``.
+
+==================  ==================================  ============================================
+View                File                                Content
+==================  ==================================  ============================================
+GDS                 ``LEVEL.gds``                       Final layout with the kit's cells and SRAMs.
+                                                        The top's contains the slice's own GDS
+LEF                 ``LEVEL.lef``                       Abstract of the final layout
+Liberty             ``LEVEL_slow.lib``, ``_typ``,       Timing model, each written in a session with
+                    ``_fast``                           that corner alone loaded
+Netlist             ``LEVEL.v``                         Final netlist. The top's instantiates
+                                                        ``va_slice`` four times
+SPEF                ``LEVEL_slow.spef``, ``_typ``,      One extraction, capacitance scaled by 1.12,
+                    ``_fast``                           1.0 and 0.88
+SDC                 ``func.sdc``, ``shift.sdc``,        One file per mode, each reading
+                    ``capture.sdc``, ``mbist.sdc``,     ``common.sdc``
+                    ``common.sdc``
+Pin order           ``build/views/pin_order.csv``       From ``make pin-order``
+Scan-cell map       ``build/scan/scan_map_final.csv``   From ``make scan-map``
+BIST logs           ``build/sim/bist-netlist.log``      From ``make sim-bist-netlist``
+==================  ==================================  ============================================
+
+The constraints take their port budgets from ``at_mean_arrival``, a procedure
+of the sign-off installation, so to read them elsewhere you must provide it or
+put a fixed clock latency in its place.
+
+===========  =================  ===================  ====================
+Corner       Standard cells     SRAMs                Extraction scale
+===========  =================  ===================  ====================
+slow         1.08 V, 125 C      1.08 V, 125 C        1.12
+typ          1.20 V, 25 C       1.20 V, 25 C         1.0
+fast         1.32 V, -40 C      1.32 V, -55 C        0.88
+===========  =================  ===================  ====================
+
+The kit's SRAM Liberty has exactly these three corners for both macros
+(``RM_IHPSG13_1P_512x64_c2_bm_bist`` and ``RM_IHPSG13_1P_256x32_c2_bm_bist``),
+so no timing figure rests on a typical-only SRAM model. The fast views pair
+cells at -40 C with SRAMs at -55 C, the only fast SRAM corner in the kit. Power
+and IR figures use the typical corner alone. In the SRAMs' Liberty the power
+follows the clock alone, so the IR analysis cannot show the SRAM enables held
+off in shift.
+
+These figures rest on the slice's abstract rather than its layout:
+
+* The top's timing uses the slice's Liberty, so its slack leaves out the paths
+  inside the slice. Only the flat timing of both levels covers them.
+* The top's routing and its flow checks see the slice as its LEF.
+* The top's IR analysis takes the slice's power from its views.
+* Neither the slice's LEF nor the SRAMs' LEFs carry antenna values. The flow
+  adds an antenna diode on each net that crosses a slice's edge, and the
+  antenna check of each level does not see across that edge.
+
+====================  ==============  ==============  =============================
+Level                 Setup, slow     Hold, fast      Run
+====================  ==============  ==============  =============================
+``va_slice``          +0.113 ns       +0.100 ns       trial build dec946c+scan
+``chipinge_va``       +0.134 ns       +0.110 ns       outline-targets, no scan chains
+====================  ==============  ==============  =============================
+
+Slack is the flow's final stage in the func mode.
+
+Not checked
+-----------
+
+These have not been run on the current outline, or not at all:
+
+* Simulation of the netlists with cell and SRAM timing. Every netlist
+  simulation so far uses the kit's models without timing.
+* The chip's TopMetal2 rails and TopVia2 arrays, which are not drawn in either
+  layout. Their width and cut counts are requirements, and the arrays' drop is
+  a calculation.
+* The stricter antenna deck on the top's GDS. The kit's own deck misses
+  violations where only a higher metal joins the driver.
+* Flat timing of both levels, and the clock arrival at the top's registers.
+* DRC and LVS of the merged GDS, and a whole sign-off of either level.
+* The top's scan stitching, the chain check, the scan-cell map and scan wiring.
+* IR drop with the scan chains stitched and the SRAM enables held off in
+  shift.
+* The memory BIST on the final netlists of the current RTL.
