@@ -169,6 +169,28 @@ foreach pattern $north_ports {
 set start [expr {$die_width / 2 - [llength $north_list] * $north_pitch / 2}]
 place_edge_pins $north_list north [snap $start 0.48] $north_pitch $pin_layer_north
 
+# Scan ports
+# Each tour has its input and output on the north edge over its own strip,
+# because the stitch deals the flops to the tours in strips west to east.
+# The first strip holds the SRAM channels, whose tour leaves and returns
+# just east of the column, where cells may stand. The other pairs sit over
+# thirds of the logic column, input at a quarter and output at three
+# quarters of each, where a tour down one half and up the other starts and ends.
+set logic_left [expr {$column_right + $macro_row_halo}]
+set logic_width [expr {($die_width - $core_margin_x - $logic_left) / ($scan_tours - 1)}]
+set scan_x [list [expr {$logic_left + 2 * $north_pitch}] [expr {$logic_left + 3 * $north_pitch}]]
+for {set tour 1} {$tour < $scan_tours} {incr tour} {
+  set left [expr {$logic_left + ($tour - 1) * $logic_width}]
+  lappend scan_x [expr {$left + $logic_width / 4}] [expr {$left + 3 * $logic_width / 4}]
+}
+for {set tour 0} {$tour < $scan_tours} {incr tour} {
+  foreach port [list scan_in\[$tour\] scan_out\[$tour\]] x [lrange $scan_x [expr {2 * $tour}] [expr {2 * $tour + 1}]] {
+    place_edge_pins [list $port] north [snap $x 0.48] 0 $pin_layer_north
+  }
+  puts [format "pins: scan pair %d at x %.2f and %.2f" $tour [snap [lindex $scan_x [expr {2 * $tour}]] 0.48] \
+    [snap [lindex $scan_x [expr {2 * $tour + 1}]] 0.48]]
+}
+
 set unplaced 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getFirstPinPlacementStatus] == "NONE"} {

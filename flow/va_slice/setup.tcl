@@ -55,8 +55,9 @@ set pin_layer_north Metal2
 set west_north_ports {fwd_in_* cfg_in_*}
 set west_south_ports {ret_out_*}
 set east_port_map {fwd_in_ fwd_out_ cfg_in_ cfg_out_ ret_out_ ret_in_}
-set north_ports {clk rst_n scan_en scan_mode slice_id* credit correction_loaded scan_in* scan_out*}
+set north_ports {clk rst_n scan_en scan_mode slice_id* credit correction_loaded}
 set north_pitch 4.8
+set scan_tours 4
 
 # Routing
 # Outputs get a slew limit of the flow's own, so that repair buffers the
