@@ -64,7 +64,7 @@ build/$(1)/pdn.odb: $(call content,build/$(1)/floorplan.odb flow/$(1)/pdn.tcl fl
 build/$(1)/place.odb: $(call content,build/$(1)/pdn.odb flow/$(1)/place.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),place)
 
-build/$(1)/scan.odb: $(call content,build/$(1)/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
+build/$(1)/scan.odb: $(call content,build/$(1)/place.odb flow/scan/stitch.tcl flow/scan/chains.tcl scripts/scan_plan.py flow/$(1)/setup.tcl $(FLOW_COMMON))
 	$$(call pnr_stage,$(1),scan,flow/scan/stitch.tcl)
 
 build/$(1)/clock.odb: $(call content,build/$(1)/scan.odb flow/$(1)/clock.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))

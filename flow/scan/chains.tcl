@@ -103,105 +103,72 @@ proc free_output_port {bterm} {
   return $net
 }
 
-# Order items {name {x y}} between two fixed points: nearest neighbour,
-# then 2-opt moves that stay inside one group, so the groups keep their order
-proc order_groups {first groups last} {
-  set path [list [list {} $first]]
-  set bounds {}
-  set here $first
-  foreach group $groups {
-    set low [llength $path]
-    set rest $group
-    while {[llength $rest] > 0} {
-      set best 0
-      set best_distance 1e30
-      set index 0
-      foreach item $rest {
-        set d [distance $here [lindex $item 1]]
-        if {$d < $best_distance} {
-          set best_distance $d
-          set best $index
-        }
-        incr index
-      }
-      set item [lindex $rest $best]
-      set rest [lreplace $rest $best $best]
-      lappend path $item
-      set here [lindex $item 1]
+proc net_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      incr loads
     }
-    lappend bounds [list $low [expr {[llength $path] - 1}]]
   }
-  lappend path [list {} $last]
-
-  set xs {}
-  set ys {}
-  set order {}
-  set index 0
-  foreach item $path {
-    lappend xs [lindex $item 1 0]
-    lappend ys [lindex $item 1 1]
-    lappend order $index
-    incr index
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] == "OUTPUT"} {
+      incr loads
+    }
   }
+  return $loads
+}
 
-  foreach bound $bounds {
-    lassign $bound low high
-    for {set pass 0} {$pass < 50} {incr pass} {
-      set improved 0
-      for {set i $low} {$i < $high} {incr i} {
-        set a [lindex $order [expr {$i - 1}]]
-        set ax [lindex $xs $a]
-        set ay [lindex $ys $a]
-        for {set j [expr {$i + 1}]} {$j <= $high} {incr j} {
-          set b [lindex $order $i]
-          set c [lindex $order $j]
-          set e [lindex $order [expr {$j + 1}]]
-          set bx [lindex $xs $b]
-          set by [lindex $ys $b]
-          set cx [lindex $xs $c]
-          set cy [lindex $ys $c]
-          set ex [lindex $xs $e]
-          set ey [lindex $ys $e]
-          set gain [expr {abs($ax - $bx) + abs($ay - $by) + abs($cx - $ex) + abs($cy - $ey) \
-            - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $ex) - abs($by - $ey)}]
-          if {$gain > 1e-6} {
-            set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
-            set improved 1
-          }
+# Remove the buffers that drive nothing, from a net back towards its
+# source, and return the first net that keeps a load or a port
+proc strip_dead_buffers {net} {
+  while {[llength [$net getBTerms]] == 0 && [net_loads $net] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver == "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    if {$input == "NULL"} {
+      error "scan: a dead buffer had no input"
+    }
+    set net $input
+  }
+  return $net
+}
+
+# Give an input port one buffer of its own beside the pin, and return the
+# buffer's output net. Buffers left without loads on the port are removed.
+proc port_buffer_net {bterm master} {
+  set block [ord::get_db_block]
+  set net [$bterm getNet]
+  if {$net == "NULL"} {
+    set net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      if {$output == "NULL" || [net_loads $output] == 0} {
+        odb::dbInst_destroy $inst
+        if {$output != "NULL"} {
+          odb::dbNet_destroy $output
         }
-      }
-      if {!$improved} {
-        break
       }
     }
   }
-
-  set result {}
-  foreach index [lrange $order 1 end-1] {
-    lappend result [lindex $path $index]
+  if {[net_loads $net] > 0} {
+    error "scan: port [$bterm getName] still drives [net_loads $net] load(s)"
   }
-  return $result
-}
-
-proc path_length {first items last} {
-  set length 0.0
-  set here $first
-  foreach item $items {
-    set length [expr {$length + [distance $here [lindex $item 1]]}]
-    set here [lindex $item 1]
-  }
-  return [expr {$length + [distance $here $last]}]
-}
-
-# Split a count into parts of equal size, the first ones one larger
-proc split_count {total parts} {
-  set sizes {}
-  set base [expr {$total / $parts}]
-  set extra [expr {$total % $parts}]
-  for {set i 0} {$i < $parts} {incr i} {
-    lappend sizes [expr {$base + ($i < $extra ? 1 : 0)}]
-  }
-  return $sizes
+  regsub -all {\W+} [$bterm getName] _ name
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_port_[string trim $name _]]
+  connect_pin [$buffer findITerm A] $net
+  set output [odb::dbNet_create $block scan_port_[string trim $name _]_net]
+  connect_pin [$buffer findITerm X] $output
+  place_beside $buffer [box_center $bterm]
+  return $output
 }
 
 proc q_net {inst} {
