@@ -9,10 +9,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from scan_map import (BUFFER, INVERTER, LATCH_HIGH, LATCH_LOW, SCAN_CLOCK, SCAN_FLOP, ChainError,
-                      load_design, unescape)
+                      load_design, read_map, unescape)
 
 BALANCE_LIMIT = 0.02
 WIRE_LIMIT = 0.04
+PORT_BUFFER_REACH = 50.0
 
 
 class Report:
@@ -63,9 +64,10 @@ def hpwl(points):
 def wiring(layout, blocks):
     """Total signal wiring and scan wiring of one level, in um.
 
-    A net that feeds only scan inputs (through buffers at most) counts whole.
-    Where a scan input shares a net with functional loads, the branch to it
-    is estimated as the distance to the nearest other pin of the net.
+    A net that feeds only scan inputs (through buffers at most) counts whole,
+    and among those the nets that reach a block's scan pin are hops. Where a
+    scan input shares a net with functional loads, the branch to it is
+    estimated as the distance to the nearest other pin of the net.
     """
     scan_only = {}
 
@@ -96,9 +98,31 @@ def wiring(layout, blocks):
         scan_only[name] = result and sinks > 0
         return scan_only[name]
 
+    # Hops: scan-only nets joined through buffers to a block's scan pin
+    group = {}
+
+    def root(name):
+        while group.get(name, name) != name:
+            name = group[name]
+        return name
+
+    hop_pins = set()
+    for name, net in layout.nets.items():
+        if not only_scan(name):
+            continue
+        for inst, pin in net["pins"]:
+            master = layout.cells[inst][0]
+            if master in blocks and pin.startswith("scan_"):
+                hop_pins.add(name)
+            output = "X" if BUFFER.match(master) else ("Y" if INVERTER.match(master) else None)
+            if output and pin == "A" and layout.pin_net.get((inst, output)) and only_scan(layout.pin_net[(inst, output)]):
+                group[root(layout.pin_net[(inst, output)])] = root(name)
+    hop_roots = {root(name) for name in hop_pins}
+
     total = 0.0
     scan_whole = 0.0
     scan_branch = 0.0
+    hops = 0.0
     unrouted = 0
     for name, net in layout.nets.items():
         if net["use"] in ("POWER", "GROUND"):
@@ -112,7 +136,10 @@ def wiring(layout, blocks):
                 unrouted += 1
         total += length
         if only_scan(name):
-            scan_whole += length
+            if root(name) in hop_roots:
+                hops += length
+            else:
+                scan_whole += length
             continue
         scan_pins = []
         other_pins = []
@@ -134,7 +161,7 @@ def wiring(layout, blocks):
         if scan_pins and other_pins:
             for point in scan_pins:
                 scan_branch += min(abs(point[0] - other[0]) + abs(point[1] - other[1]) for other in other_pins)
-    return total, scan_whole, scan_branch, unrouted
+    return total, scan_whole, scan_branch, hops, unrouted
 
 
 def expected_cells(design):
@@ -157,11 +184,13 @@ def expected_cells(design):
 
 
 def compare_map(chains, path):
+    """Every cell of the traced chains once in the map, at its chain, position and place."""
     rows = {}
-    with open(path, newline="") as handle:
-        for row in csv.DictReader(handle):
-            rows[row["instance"]] = row
     mismatches = []
+    for row in read_map(path):
+        if row["instance"] in rows:
+            mismatches.append("%s twice in the map" % row["instance"])
+        rows[row["instance"]] = row
     count = 0
     for chain in chains:
         for element in chain["elements"]:
@@ -170,13 +199,63 @@ def compare_map(chains, path):
             if row is None:
                 mismatches.append("%s missing" % element["instance"])
                 continue
-            same = (int(row["chain"]) == chain["index"] and int(row["position"]) == element["position"]
-                    and row["master"] == element["master"] and row["clock_edge"] == element["edge"]
-                    and abs(float(row["x_um"]) - element["x"]) < 0.01 and abs(float(row["y_um"]) - element["y"]) < 0.01)
-            if not same:
-                mismatches.append("%s differs" % element["instance"])
+            try:
+                same_cell = (int(row["chain"]) == chain["index"] and int(row["position"]) == element["position"]
+                             and row["master"] == element["master"] and row["clock_edge"] == element["edge"])
+                same_place = (abs(float(row["x_um"]) - element["x"]) < 0.01 and abs(float(row["y_um"]) - element["y"]) < 0.01
+                              and row["orient"] == element["orient"])
+            except (KeyError, TypeError, ValueError):
+                mismatches.append("%s unreadable" % element["instance"])
+                continue
+            if not same_cell:
+                mismatches.append("%s at another chain position or cell" % element["instance"])
+            elif not same_place:
+                mismatches.append("%s misplaced" % element["instance"])
     mismatches.extend("%s not on a chain" % name for name in rows)
     return count, mismatches
+
+
+def structure(design, chains):
+    """Chain i runs a falling-edge head, its own slice and port pair, and a lockup latch at each crossing."""
+    instances = sorted((path for path, cell in design.top.cells.items() if cell[0] in design.blocks),
+                       key=lambda name: (len(name), name))
+    problems = []
+    if not instances or len(chains) % len(instances):
+        return ["%d chains do not divide among %d block instances" % (len(chains), len(instances))]
+    per_block = len(chains) // len(instances)
+    for chain in chains:
+        index = chain["index"]
+        elements = chain["elements"]
+        expected = (instances[index // per_block], "scan_in[%d]" % (index % per_block), "scan_out[%d]" % (index % per_block))
+        crossed = [(crossing["instance"], crossing["in"], crossing["out"]) for crossing in chain["crossings"]]
+        if crossed != [expected]:
+            problems.append("chain %d crosses %s, not %s %s to %s" % (
+                index, "; ".join("%s %s to %s" % item for item in crossed) or "no block", *expected))
+            continue
+        crossing = chain["crossings"][0]
+        first, last = crossing["first"], crossing["last"]
+        if not any(element["kind"] == "flop" for element in elements[first:last + 1]):
+            problems.append("chain %d runs through %s without a flop" % (index, expected[0]))
+        if first == 0 or elements[first - 1]["kind"] != "latch" or elements[first - 1]["path"]:
+            problems.append("chain %d enters %s without a lockup latch at the top" % (index, expected[0]))
+        if last < first or elements[last]["kind"] != "latch":
+            problems.append("chain %d leaves %s without a lockup latch in it" % (index, expected[0]))
+        if not elements or elements[0]["path"] or elements[0]["kind"] != "flop" or elements[0]["edge"] != "fall":
+            problems.append("chain %d does not start on a falling-edge head register at the top" % index)
+
+    # One buffer at every scan input of a block
+    for name, block in sorted(design.blocks.items()):
+        for port, info in sorted(block.ports.items()):
+            if not port.startswith("scan_in") or info["direction"] != "INPUT":
+                continue
+            net = block.nets.get(info["net"], {"pins": []})
+            loads = net["pins"]
+            if len(loads) != 1 or not BUFFER.match(block.cells[loads[0][0]][0]):
+                problems.append("%s/%s drives %d load(s), not one buffer" % (name, port, len(loads)))
+            elif info["point"] and abs(block.pin_point(*loads[0])[0] - info["point"][0]) + abs(
+                    block.pin_point(*loads[0])[1] - info["point"][1]) > PORT_BUFFER_REACH:
+                problems.append("%s/%s drives a buffer farther than %.0f um" % (name, port, PORT_BUFFER_REACH))
+    return problems
 
 
 def main():
@@ -206,6 +285,12 @@ def main():
                   if chain["end"] != "scan_out[%d]" % chain["index"]]
     report.rule("trace", not wrong_ends, "; ".join(wrong_ends) if wrong_ends else
                 "%d chains from scan_in to scan_out" % len(chains))
+
+    # Each chain through its own slice, with lockup latches at the crossings
+    problems = structure(design, chains)
+    report.rule("structure", not problems, "; ".join(problems[:3]) + (" and %d more" % (len(problems) - 3) if len(problems) > 3 else "")
+                if problems else "every chain starts on a falling-edge head, crosses its own slice at its own port pair "
+                "with a lockup latch at each crossing, and every slice scan input drives one buffer")
 
     # Every scan flop on the scan clock on exactly one chain
     on_clock, off_clock = expected_cells(design)
@@ -256,19 +341,25 @@ def main():
 
     # Scan wiring against all signal wiring, blocks counted once per instance
     total = 0.0
-    scan = 0.0
+    parts = {"slice tours": 0.0, "top tours": 0.0, "hops": 0.0}
     routed = design.top.routed
     levels = [(design.top, 1)]
     for name, block in design.blocks.items():
         levels.append((block, sum(1 for cell in design.top.cells.values() if cell[0] == name)))
     for layout, copies in levels:
-        level_total, whole, branch, unrouted = wiring(layout, design.blocks)
+        level_total, whole, branch, hops, unrouted = wiring(layout, design.blocks)
         routed = routed and layout.routed
-        print("wire %s: %s, total %.1f mm, scan-only nets %.1f mm, scan branches of shared nets %.1f mm (estimate), %d cop%s%s" % (
-            layout.design, "routed" if layout.routed else "placed, HPWL estimate", level_total / 1000, whole / 1000,
-            branch / 1000, copies, "y" if copies == 1 else "ies", ", %d nets unrouted" % unrouted if unrouted else ""))
+        print("wire %s: %s, total %.1f mm, scan-only nets %.1f mm, scan branches of shared nets %.1f mm (estimate), "
+              "hops %.1f mm, %d cop%s%s" % (
+                  layout.design, "routed" if layout.routed else "placed, HPWL estimate", level_total / 1000, whole / 1000,
+                  branch / 1000, hops / 1000, copies, "y" if copies == 1 else "ies",
+                  ", %d nets unrouted" % unrouted if unrouted else ""))
         total += copies * level_total
-        scan += copies * (whole + branch)
+        parts["top tours" if layout is design.top else "slice tours"] += copies * (whole + branch)
+        parts["hops"] += copies * hops
+    scan = sum(parts.values())
+    print("wire parts: %s" % ", ".join("%s %.1f mm (%.2f%%)" % (
+        name, value / 1000, 100 * value / total if total else 0.0) for name, value in parts.items()))
     share = scan / total if total else float("inf")
     report.rule("wire", share < WIRE_LIMIT, "scan %.1f mm of %.1f mm, %.2f%%, limit %.0f%%%s" % (
         scan / 1000, total / 1000, 100 * share, 100 * WIRE_LIMIT, "" if routed else ", estimate from placement"))

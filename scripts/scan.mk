@@ -28,9 +28,12 @@ check-scan-pending: scan-map
 	grep -q '^check: ' build/scan/check_$(SCAN_STAGE).log || { echo "check-scan: no verdict"; status=1; }; \
 	exit $$status
 
-# The check must pass the good case and fail each rule listed for the bad ones
+# The check must pass the good case and fail each rule listed for the bad
+# ones. A case takes its own top, slice or map where it has one, and the
+# good case's otherwise.
 SCAN_CASES := tests/cases/scan
-SCAN_CASE_ARGS := --lef $(SCAN_CASES)/mini_slice.lef --chains 2
+SCAN_CASE_ARGS := --lef $(SCAN_CASES)/mini_slice.lef --chains 4
+SCAN_BAD_CASES := bad broken swapped crossed badmap
 
 check-scan-selftest:
 	@mkdir -p build/scan
@@ -38,14 +41,15 @@ check-scan-selftest:
 	@$(PYTHON) scripts/scan_map.py $(SCAN_CASES)/good_top.def --block $(SCAN_CASES)/good_slice.def $(SCAN_CASE_ARGS) -o build/scan/good_map.csv
 	@$(PYTHON) scripts/check_chains.py $(SCAN_CASES)/good_top.def --block $(SCAN_CASES)/good_slice.def $(SCAN_CASE_ARGS) --map build/scan/good_map.csv >build/scan/selftest_good.log || \
 	  { cat build/scan/selftest_good.log; echo "check-scan-selftest: FAIL, the good case failed"; exit 1; }
-	@echo "check-scan-selftest: expecting failures on $(SCAN_CASES)/bad_top.def and broken_top.def"
-	@if $(PYTHON) scripts/check_chains.py $(SCAN_CASES)/bad_top.def --block $(SCAN_CASES)/bad_slice.def $(SCAN_CASE_ARGS) --map build/scan/good_map.csv >build/scan/selftest_bad.log; then \
-	  echo "check-scan-selftest: FAIL, the bad case passed"; exit 1; fi
-	@if $(PYTHON) scripts/check_chains.py $(SCAN_CASES)/broken_top.def --block $(SCAN_CASES)/good_slice.def $(SCAN_CASE_ARGS) >build/scan/selftest_broken.log; then \
-	  echo "check-scan-selftest: FAIL, the broken case passed"; exit 1; fi
-	@for case in bad broken; do \
+	@for case in $(SCAN_BAD_CASES); do \
+	  top=$(SCAN_CASES)/$${case}_top.def; [ -f $$top ] || top=$(SCAN_CASES)/good_top.def; \
+	  slice=$(SCAN_CASES)/$${case}_slice.def; [ -f $$slice ] || slice=$(SCAN_CASES)/good_slice.def; \
+	  map=$(SCAN_CASES)/$${case}_map.csv; [ -f $$map ] || map=build/scan/good_map.csv; \
+	  echo "check-scan-selftest: expecting $$(tr '\n' ' ' <$(SCAN_CASES)/$$case.expect)to fail on case $$case"; \
+	  if $(PYTHON) scripts/check_chains.py $$top --block $$slice $(SCAN_CASE_ARGS) --map $$map >build/scan/selftest_$$case.log; then \
+	    echo "check-scan-selftest: FAIL, case $$case passed"; exit 1; fi; \
 	  while read -r rule; do \
-	    grep -q "^$$rule: FAIL" build/scan/selftest_$$case.log || { echo "check-scan-selftest: FAIL, no '$$rule' failure on $$case"; exit 1; }; \
+	    grep -q "^$$rule: FAIL" build/scan/selftest_$$case.log || { echo "check-scan-selftest: FAIL, no '$$rule' failure on case $$case"; exit 1; }; \
 	  done <$(SCAN_CASES)/$$case.expect; \
 	done
 	@echo "check-scan-selftest: PASS, every expected rule failed"

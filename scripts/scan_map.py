@@ -97,6 +97,21 @@ def transform(x, y, width, height, orient):
     raise ValueError("unknown orientation " + orient)
 
 
+ORIENT_MATRIX = {
+    "N": (1, 0, 0, 1), "S": (-1, 0, 0, -1), "W": (0, -1, 1, 0), "E": (0, 1, -1, 0),
+    "FN": (-1, 0, 0, 1), "FS": (1, 0, 0, -1), "FW": (0, -1, -1, 0), "FE": (0, 1, 1, 0),
+}
+ORIENT_ALIAS = {"R0": "N", "R180": "S", "R90": "W", "R270": "E", "MY": "FN", "MX": "FS", "MYR90": "FW", "MXR90": "FE"}
+
+
+def compose(outer, inner):
+    """Orientation of a cell of the given orientation inside an instance placed with the outer one."""
+    a = ORIENT_MATRIX[ORIENT_ALIAS.get(outer, outer)]
+    b = ORIENT_MATRIX[ORIENT_ALIAS.get(inner, inner)]
+    product = (a[0] * b[0] + a[1] * b[2], a[0] * b[1] + a[1] * b[3], a[2] * b[0] + a[3] * b[2], a[2] * b[1] + a[3] * b[3])
+    return next(name for name, matrix in ORIENT_MATRIX.items() if matrix == product)
+
+
 def unescape(name):
     return name.replace("\\", "")
 
@@ -354,6 +369,11 @@ class Design:
                 source, inversions = top.clock_source(inst, SCAN_CLOCK)
                 self.block_clock[inst] = (source, inversions)
 
+    def to_die_orient(self, path, orient):
+        if not path:
+            return ORIENT_ALIAS.get(orient, orient)
+        return compose(self.top.cells[path][3], orient)
+
     def to_die(self, path, point):
         """Turn a block-local point into the top's die coordinates."""
         if not path:
@@ -365,8 +385,10 @@ class Design:
         px, py = transform(point[0] - block.die[0], point[1] - block.die[1], width, height, orient)
         return (x + px, y + py)
 
-    def walk(self, layout, net, path, elements, parity, guard):
+    def walk(self, layout, net, path, elements, parity, guard, crossings=None):
         """Follow one chain from a net to the output port that ends it in this layout."""
+        if crossings is None:
+            crossings = []
         while True:
             sinks = scan_sinks(layout, net, self.blocks)
             if len(sinks) != 1:
@@ -383,7 +405,9 @@ class Design:
                 inst, pin = sink[1], sink[2]
                 block = self.blocks[layout.cells[inst][0]]
                 inner_net = block.ports[pin]["net"]
+                entered = len(elements)
                 out_port, parity = self.walk(block, inner_net, inst, elements, parity, guard)
+                crossings.append({"instance": inst, "in": pin, "out": out_port, "first": entered, "last": len(elements) - 1})
                 net = layout.pin_net.get((inst, out_port))
                 if net is None:
                     raise ChainError("%s/%s drives nothing at the top" % (inst, out_port))
@@ -408,6 +432,8 @@ class Design:
                 "clock": source,
                 "x": point[0],
                 "y": point[1],
+                "orient": self.to_die_orient(path, layout.cells[inst][3]),
+                "path": path,
                 "parity": parity,
                 "sync_first": bool(SYNC_FIRST_STAGE.search(unescape(inst))),
             })
@@ -422,9 +448,11 @@ class Design:
             if port not in self.top.ports:
                 raise ChainError("no port %s" % port)
             elements = []
-            end, parity = self.walk(self.top, self.top.ports[port]["net"], "", elements, 0, set())
+            crossings = []
+            end, parity = self.walk(self.top, self.top.ports[port]["net"], "", elements, 0, set(), crossings)
             assign_positions(elements)
-            result.append({"index": index, "start": port, "end": end, "elements": elements, "parity": parity})
+            result.append({"index": index, "start": port, "end": end, "elements": elements, "parity": parity,
+                           "crossings": crossings})
         return result
 
 
@@ -469,14 +497,24 @@ def load_design(top_def, block_defs, lefs):
     return Design(top, blocks)
 
 
-def write_map(chains, path):
+MAP_COLUMNS = ["chain", "position", "instance", "master", "clock_edge", "x_um", "y_um", "orient"]
+
+
+def write_map(chains, path, design, sources):
     with open(path, "w", newline="") as handle:
-        writer = csv.writer(handle)
-        writer.writerow(["chain", "position", "instance", "master", "clock_edge", "x_um", "y_um"])
+        handle.write("# Scan-cell map of %s, written by scripts/scan_map.py from %s\n" % (design, ", ".join(sources)))
+        writer = csv.writer(handle, lineterminator="\n")
+        writer.writerow(MAP_COLUMNS)
         for chain in chains:
             for element in chain["elements"]:
                 writer.writerow([chain["index"], element["position"], element["instance"], element["master"],
-                                 element["edge"], "%.3f" % element["x"], "%.3f" % element["y"]])
+                                 element["edge"], "%.3f" % element["x"], "%.3f" % element["y"], element["orient"]])
+
+
+def read_map(path):
+    """Rows of a scan-cell map, without its comment lines."""
+    with open(path, newline="") as handle:
+        return list(csv.DictReader(line for line in handle if not line.startswith("#")))
 
 
 def main():
@@ -495,7 +533,7 @@ def main():
     except ChainError as error:
         print("scan map: FAIL, %s" % error)
         return 1
-    write_map(chains, args.output)
+    write_map(chains, args.output, design.top.design, [args.top_def] + args.block)
     cells = sum(len(chain["elements"]) for chain in chains)
     print("scan map: %d chains, %d cells, written to %s" % (len(chains), cells, args.output))
     return 0
