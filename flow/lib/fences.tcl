@@ -32,6 +32,10 @@ proc join_fences {} {
             }
           }
         }
+      } elseif {[string match scan_port_* [$inst getName]]} {
+        # A scan input's own buffer stays beside its port, even where its
+        # one load is a fenced SRAM input register
+        continue
       } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
         set loads {}
         set xs {}
