@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from scan_map import (BUFFER, INVERTER, LATCH_HIGH, LATCH_LOW, SCAN_CLOCK, SCAN_FLOP, ChainError,
+from scan_map import (ANTENNA, BUFFER, INVERTER, LATCH_HIGH, LATCH_LOW, SCAN_CLOCK, SCAN_FLOP, ChainError,
                       load_design, read_map, unescape)
 
 BALANCE_LIMIT = 0.02
@@ -85,7 +85,7 @@ def wiring(layout, blocks):
                 sinks += 1
                 result = result and port.startswith("scan_out")
         for inst, pin in net["pins"]:
-            if layout.direction(inst, pin) == "OUTPUT":
+            if layout.direction(inst, pin) == "OUTPUT" or ANTENNA.match(layout.cells[inst][0]):
                 continue
             sinks += 1
             master = layout.cells[inst][0]
@@ -112,7 +112,7 @@ def wiring(layout, blocks):
             continue
         for inst, pin in net["pins"]:
             master = layout.cells[inst][0]
-            if master in blocks and pin.startswith("scan_"):
+            if master in blocks and pin.startswith(("scan_in", "scan_out")):
                 hop_pins.add(name)
             output = "X" if BUFFER.match(master) else ("Y" if INVERTER.match(master) else None)
             if output and pin == "A" and layout.pin_net.get((inst, output)) and only_scan(layout.pin_net[(inst, output)]):
@@ -144,9 +144,9 @@ def wiring(layout, blocks):
         scan_pins = []
         other_pins = []
         for inst, pin in net["pins"]:
-            if layout.cells[inst][1] is None:
-                continue
             master = layout.cells[inst][0]
+            if layout.cells[inst][1] is None or ANTENNA.match(master):
+                continue
             point = layout.pin_point(inst, pin)
             output = "X" if BUFFER.match(master) else ("Y" if INVERTER.match(master) else None)
             if is_scan_sink(layout, inst, pin, blocks) or (
@@ -249,7 +249,7 @@ def structure(design, chains):
             if not port.startswith("scan_in") or info["direction"] != "INPUT":
                 continue
             net = block.nets.get(info["net"], {"pins": []})
-            loads = net["pins"]
+            loads = [load for load in net["pins"] if not ANTENNA.match(block.cells[load[0]][0])]
             if len(loads) != 1 or not BUFFER.match(block.cells[loads[0][0]][0]):
                 problems.append("%s/%s drives %d load(s), not one buffer" % (name, port, len(loads)))
             elif info["point"] and abs(block.pin_point(*loads[0])[0] - info["point"][0]) + abs(

@@ -14,6 +14,7 @@ LATCH_LOW = re.compile(r"^sg13g2_dll")
 LATCH_HIGH = re.compile(r"^sg13g2_dlh")
 BUFFER = re.compile(r"^sg13g2_(buf_|dlygate)")
 INVERTER = re.compile(r"^sg13g2_inv_")
+ANTENNA = re.compile(r"^sg13g2_antenna")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 SYNC_FIRST_STAGE = re.compile(r"(^|\.)u_\w*sync\.meta\$")
 SCAN_CLOCK = "clk"
