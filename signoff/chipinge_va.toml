@@ -29,6 +29,12 @@ lef = "build/va_slice/views/va_slice.lef"
 gds = "build/va_slice/final.gds"
 lib = { slow = "build/va_slice/views/va_slice_slow.lib", typical = "build/va_slice/views/va_slice_typ.lib", fast = "build/va_slice/views/va_slice_fast.lib" }
 
+# Lockup latches end the chains' heads, where a chain passes into its slice
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "scan lockup latches, one at the end of each of the 16 heads"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0, "sg13g2_sdfrbp*/SCE" = 0, "va_slice/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]

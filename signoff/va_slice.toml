@@ -21,12 +21,11 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# Lockup latches end the scan segments, where a chain passes between the
-# falling-edge and rising-edge registers
+# Lockup latches end the scan tours, where a chain passes back to the top
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches, one at the end of each of the 32 segments"
+reason = "scan lockup latches, one at the end of each of the four tours"
 
 # The slice has no reset synchronizer or clock mux of its own: the top's
 # scan-mode bypass drives its rst_n, so the port is kept only so that the
