@@ -118,12 +118,12 @@ proc net_loads {net} {
   return $loads
 }
 
-# Remove the buffers that drive nothing, from a net back towards its
-# source, and return the first net that keeps a load or a port
+# Remove the buffers and inverters that drive nothing, from a net back
+# towards its source, and return the first net that keeps a load or a port
 proc strip_dead_buffers {net} {
   while {[llength [$net getBTerms]] == 0 && [net_loads $net] == 0} {
     set driver [$net getFirstOutput]
-    if {$driver == "NULL" || ![regexp {^sg13g2_buf_} [[[$driver getInst] getMaster] getName]]} {
+    if {$driver == "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
       break
     }
     set inst [$driver getInst]
@@ -140,6 +140,7 @@ proc strip_dead_buffers {net} {
 
 # Give an input port one buffer of its own beside the pin, and return the
 # buffer's output net. Buffers left without loads on the port are removed.
+# Timing repair took the new buffer out again unless it is held.
 proc port_buffer_net {bterm master} {
   set block [ord::get_db_block]
   set net [$bterm getNet]
@@ -168,6 +169,7 @@ proc port_buffer_net {bterm master} {
   set output [odb::dbNet_create $block scan_port_[string trim $name _]_net]
   connect_pin [$buffer findITerm X] $output
   place_beside $buffer [box_center $bterm]
+  $buffer setDoNotTouch 1
   return $output
 }
 
