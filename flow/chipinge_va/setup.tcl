@@ -16,16 +16,18 @@ set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.li
 # Floorplan. The top's cells and macros fill its share of the die (the west
 # region, the north band and the east margin) at the target utilization, so
 # the west region takes what the band and the margin leave.
-set utilization 0.60
+# The west region keeps its width from the three-row band, so the top's
+# share of the die falls to 53.8% with the six-row band below
+set utilization 0.538
 set row_height 3.78
 set site_width 0.48
 set core_margin 4.8
 set core_margin_y 3.78
-# The band above the slices is three rows and 0.66 um to the die's north
-# edge. Row cutting removes a band of two rows between the slices and the
-# core's edge, so the core takes in all three.
-set band_rows 3
-set north_band 12.0
+# The band above the slices is six rows and 0.66 um to the die's north
+# edge. With the chains' hops in it, three rows gave the router 32 tracks
+# where 78 nets cross into u_slice0 (overflow of about 3,000 tracks).
+set band_rows 6
+set north_band 23.34
 set slice_channel 30.0
 set east_margin 5.0
 set slice_pattern {^u_slice[0-3]$}
