@@ -8,7 +8,9 @@ Run with a Python that has KLayout's module:
 
 import argparse
 import re
+import os
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -58,22 +60,35 @@ def main():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             cell.clear()
 
-    # A block's GDS holds vias of its own. One of the same name must have the
-    # same shapes, because the merge keeps a single cell of each name.
+    # A block's GDS holds vias of its own. The merge keeps one cell of each
+    # name, so a block's via that shares a name with one of the top's but not
+    # its shapes is renamed after the block first.
     errors = 0
-    for path in args.gds:
-        print(f"gds_merge: merging {path}")
-        incoming = db.Layout()
-        incoming.read(path)
-        for cell in incoming.each_cell():
-            if cell.name.startswith("VIA_") and layout.has_cell(cell.name):
-                ours, theirs = shapes_of(layout.cell(cell.name)), shapes_of(cell)
-                if ours.keys() != theirs.keys() or any((ours[key] ^ theirs[key]).count() for key in ours):
-                    print(f"gds_merge: ERROR via {cell.name} differs in {path}")
-                    errors += 1
-        options = db.LoadLayoutOptions()
-        options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
-        layout.read(path, options)
+    with tempfile.TemporaryDirectory() as scratch:
+        for path in args.gds:
+            print(f"gds_merge: merging {path}")
+            incoming = db.Layout()
+            incoming.read(path)
+            suffix = os.path.splitext(os.path.basename(os.path.dirname(path)))[0]
+            renamed = 0
+            for cell in list(incoming.each_cell()):
+                if cell.name.startswith("VIA_") and layout.has_cell(cell.name):
+                    ours, theirs = shapes_of(layout.cell(cell.name)), shapes_of(cell)
+                    if ours.keys() != theirs.keys() or any((ours[key] ^ theirs[key]).count() for key in ours):
+                        new_name = f"{cell.name}_{suffix}"
+                        if layout.has_cell(new_name) or incoming.has_cell(new_name):
+                            print(f"gds_merge: ERROR via {cell.name} differs in {path} and {new_name} is taken")
+                            errors += 1
+                            continue
+                        cell.name = new_name
+                        renamed += 1
+            if renamed:
+                print(f"gds_merge: {renamed} vias of {path} differ from the top's and keep their own name")
+                path = os.path.join(scratch, "renamed.gds")
+                incoming.write(path)
+            options = db.LoadLayoutOptions()
+            options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+            layout.read(path, options)
 
     # Keep the top's tree only
     merged = db.Layout()
