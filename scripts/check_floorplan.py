@@ -273,7 +273,7 @@ def check_slice(check, layout, settings, sizes, placed):
     check.rule("macro keep-out", not clashes, "%d cells on macros%s" % (len(clashes), ": " + clashes[0] if clashes else ""))
 
     sides = {"west": settings["west_north_ports"].split() + settings["west_south_ports"].split(),
-             "north": settings["north_ports"].split()}
+             "north": settings["north_ports"].split() + ["scan_in*", "scan_out*"]}
     pairs = settings["east_port_map"].split()
     sides["east"] = [east + "*" for east in pairs[1::2]]
     check_pin_sides(check, layout, sides)
