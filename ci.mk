@@ -45,8 +45,9 @@ ci-layout-checks:
 ci-netlist:
 	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist sim-scan-netlist
 
-# Prove the latest netlist of the flow equal to the RTL. The top's proof has
-# no verdict yet, which passes only while signoff/pending lists it.
+# Prove the latest netlist of the flow equal to the RTL at both levels, and
+# see the job fail on bad netlists
 ci-equiv:
 	$(MAKE) equiv-va_slice
-	$(MAKE) equiv-chipinge_va || { grep -q '^equiv_chipinge_va ' signoff/pending && echo "ci: the top's equivalence is pending"; }
+	$(MAKE) equiv-chipinge_va
+	$(MAKE) equiv-selftest

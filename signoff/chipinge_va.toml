@@ -13,8 +13,8 @@ gds = "build/chipinge_va/final.gds"
 # band, so each slice feeds the top at the stub above each of its four tap
 # stripes.
 [power]
-sources.VDD = [["TopMetal1", 57.96, 750.86], ["TopMetal1", 160.28, 138.17], ["TopMetal1", 262.60, 444.52], ["TopMetal1", 390.50, 1057.21], ["TopMetal1", 618.12, 1214.38], ["TopMetal1", 970.92, 1214.38], ["TopMetal1", 1323.72, 1214.38], ["TopMetal1", 1676.52, 1214.38], ["TopMetal1", 2047.80, 1214.38], ["TopMetal1", 2400.60, 1214.38], ["TopMetal1", 2753.40, 1214.38], ["TopMetal1", 3106.20, 1214.38], ["TopMetal1", 3477.48, 1214.38], ["TopMetal1", 3830.28, 1214.38], ["TopMetal1", 4183.08, 1214.38], ["TopMetal1", 4535.88, 1214.38], ["TopMetal1", 4907.16, 1214.38], ["TopMetal1", 5259.96, 1214.38], ["TopMetal1", 5612.76, 1214.38], ["TopMetal1", 5965.56, 1214.38]]
-sources.VSS = [["TopMetal1", 45.17, 780.86], ["TopMetal1", 173.07, 168.17], ["TopMetal1", 275.39, 474.52], ["TopMetal1", 377.71, 1087.21], ["TopMetal1", 592.92, 1214.38], ["TopMetal1", 945.72, 1214.38], ["TopMetal1", 1298.52, 1214.38], ["TopMetal1", 1651.32, 1214.38], ["TopMetal1", 2022.60, 1214.38], ["TopMetal1", 2375.40, 1214.38], ["TopMetal1", 2728.20, 1214.38], ["TopMetal1", 3081.00, 1214.38], ["TopMetal1", 3452.28, 1214.38], ["TopMetal1", 3805.08, 1214.38], ["TopMetal1", 4157.88, 1214.38], ["TopMetal1", 4510.68, 1214.38], ["TopMetal1", 4881.96, 1214.38], ["TopMetal1", 5234.76, 1214.38], ["TopMetal1", 5587.56, 1214.38], ["TopMetal1", 5940.36, 1214.38]]
+sources.VDD = [["TopMetal1", 58.06, 757.95], ["TopMetal1", 160.58, 139.59], ["TopMetal1", 263.10, 448.77], ["TopMetal1", 391.25, 1067.13], ["TopMetal1", 618.60, 1214.38], ["TopMetal1", 971.40, 1214.38], ["TopMetal1", 1324.20, 1214.38], ["TopMetal1", 1677.00, 1214.38], ["TopMetal1", 2047.32, 1214.38], ["TopMetal1", 2400.12, 1214.38], ["TopMetal1", 2752.92, 1214.38], ["TopMetal1", 3105.72, 1214.38], ["TopMetal1", 3476.04, 1214.38], ["TopMetal1", 3828.84, 1214.38], ["TopMetal1", 4181.64, 1214.38], ["TopMetal1", 4534.44, 1214.38], ["TopMetal1", 4904.76, 1214.38], ["TopMetal1", 5257.56, 1214.38], ["TopMetal1", 5610.36, 1214.38], ["TopMetal1", 5963.16, 1214.38]]
+sources.VSS = [["TopMetal1", 45.24, 787.95], ["TopMetal1", 173.40, 169.59], ["TopMetal1", 275.92, 478.77], ["TopMetal1", 378.44, 1097.13], ["TopMetal1", 593.40, 1214.38], ["TopMetal1", 946.20, 1214.38], ["TopMetal1", 1299.00, 1214.38], ["TopMetal1", 1651.80, 1214.38], ["TopMetal1", 2022.12, 1214.38], ["TopMetal1", 2374.92, 1214.38], ["TopMetal1", 2727.72, 1214.38], ["TopMetal1", 3080.52, 1214.38], ["TopMetal1", 3450.84, 1214.38], ["TopMetal1", 3803.64, 1214.38], ["TopMetal1", 4156.44, 1214.38], ["TopMetal1", 4509.24, 1214.38], ["TopMetal1", 4879.56, 1214.38], ["TopMetal1", 5232.36, 1214.38], ["TopMetal1", 5585.16, 1214.38], ["TopMetal1", 5937.96, 1214.38]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
