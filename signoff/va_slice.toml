@@ -75,13 +75,13 @@ input_ns = [0.0, 12.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "scan_in_*"
+name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "scan_out_*"
+name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 12.0]
 load_ff = 10
@@ -97,12 +97,12 @@ input_ns = [0.0, 4.8]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "scan_in_*"
+name = "scan_in*"
 input_ns = [0.0, 1.2]
 driver = "sg13g2_buf_4"
 
 [[timing.port]]
-name = "scan_out_*"
+name = "scan_out*"
 output_ns = [0.0, 4.8]
 load_ff = 10
 
