@@ -304,7 +304,9 @@ plan was fixed for every finding below before the changes were laid out.
        keeps only its own four chain inputs and outputs. The estimate is
        about 343 mm (3.9%), so the four-tour order is measured on the first
        pass's placement before the ports are placed.
-     - COVER21
+     - Run closure-scan: the slice keeps four chain ports, the hops run at
+       the top, and the chains pass every structure rule. Scan wiring is
+       4.60% (408.2 of 8,870.3 mm), still over 4%, and is listed as open.
    * - 22
      - The band cannot go. The top has no east-west layer over a slice, and
        the clock trunk, the synchronized reset and the net from the single
@@ -317,7 +319,11 @@ plan was fixed for every finding below before the changes were laid out.
        the west region about 432 um wide at about 68% locally and the east
        margin about 5 um. The tracks past the matcher's SRAMs are counted
        before the slice outline is fixed.
-     - COVER22
+     - Run closure-scan: the three-row band overflowed by about 3,000
+       tracks (32 tracks where 78 nets cross into ``u_slice0``). A six-row
+       band routes with no overflow, at a die of 7,575,800 um2 and 55.6%
+       top utilization, both listed as open. The tracks past the matcher's
+       SRAMs leave 292 of 702 free (run outline-targets).
    * - 23
      - Staggered taps swap a long Metal5 path for a long TopMetal1 one. Each
        tap's stripe now carries a quarter's current 766 to 1,072 um, against
@@ -332,7 +338,8 @@ plan was fixed for every finding below before the changes were laid out.
        is cut where it serves nothing, sized from the shift power report.
        The project's IR script confirms the result before the rails go into
        the integration notes.
-     - COVER23
+     - Run closure-scan: the project's IR script gives 1.113% in the slice
+       (scan shift) and 0.235% at the top, against 1.5% and 0.5%. Passed.
    * - 24
      - With 16 west inputs and 12 east outputs, inputs 12 to 15 of
        ``u_slice1`` to ``u_slice3`` have no driver, and the floating value
@@ -340,10 +347,118 @@ plan was fixed for every finding below before the changes were laid out.
      - minor
      - Removed with the feedthroughs (finding 21). Each slice has four chain
        inputs and four outputs, all driven.
-     - COVER24
+     - Run closure-scan: every slice input is driven, and the chain
+       check's trace and structure rules pass on the final databases.
+       Passed.
    * - 25
      - The area caps do not add up: four slices at 1,705,000 um2, the
        channels and 607,285 um2 of top exceed 7,530,000 um2.
      - minor
      - The slice's cap is 1,703,000 um2.
-     - COVER25
+     - The limits hold 1,703,000 um2 for the slice, whose die is 1,697,179
+       um2 (run closure-scan). Passed. The top's goal is missed (case 22).
+
+Second review of the changes
+----------------------------
+
+A fresh reviewer, given only the requirements, the changed plan and the
+interface, then tried to break the changes by working cases with the kit's
+LEF and Liberty figures and small sheet and tour models. Nothing was run in
+the layout for it. The plan was fixed for every case below before the
+changes were laid out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - 26
+     - The scan wiring estimate counts one tour through all 3,900 flip-flops
+       of a slice. Four tours that start and end at north-edge ports and
+       start with the SRAM input registers in the SRAM channels measure 65 to
+       73 mm a slice in a placement model (58 to 61 mm at best), so the total
+       is 364 to 388 mm, 4.1 to 4.4% against about 350 mm allowed.
+     - serious
+     - A lockup latch ahead of each run of falling-edge SRAM input
+       registers, so that a tour takes them where it passes. One port pair
+       above each tour's strip, with equal strips. The top's scan pins at the
+       north end of the west edge. The slice's ports are fixed only once the
+       measured total is under 350 mm.
+     - Run closure-scan: 408.2 mm (4.60%), inside the review's 364 to 388
+       mm range plus the hops' repeaters. The latches ahead of the SRAM
+       register runs were not laid out. Open.
+   * - 27
+     - A reset pulse in capture, allowed up to 1 ns after the clock edge at
+       the pin, reaches a west-region flip-flop before its clock edge (0.6 to
+       1.3 ns of insertion delay) and misses removal by 0.1 to 0.8 ns, while
+       recovery at ``u_slice3`` allows only about 1.2 ns.
+     - serious
+     - The tester holds ``rst_n`` high through shift and capture, so no
+       register is reset in the scan modes. The scan-mode constraints hold it
+       at 1, and faults on the reset network are not covered by scan.
+     - The plan, the interface and the shift and capture constraints hold
+       ``rst_n`` at 1. The scan shift simulation holds it high and passes
+       (run closure-scan).
+   * - 28
+     - The BIST start synchronizer is on ``clk`` and on the chains, but its
+       reset is ``tap_trst_n``. A tester that holds ``tap_trst_n`` low to
+       keep the TAP quiet clears both flip-flops and the chains through them
+       shift constant 0.
+     - minor
+     - The tester holds ``tap_trst_n`` high through both scan modes and keeps
+       the TAP idle with ``tap_tms``. The scan-mode constraints hold it at 1.
+     - The plan, the interface and the top's shift and capture constraints
+       hold ``tap_trst_n`` at 1. The scan shift simulation holds it high
+       and passes (run closure-scan).
+   * - 29
+     - Holding the SRAM enables off with the registered scan enable makes a
+       rising-edge path into the enable pins, which need 1.0 to 1.3 ns of hold
+       at the fast corner, against about 0.5 to 0.9 ns of path to
+       ``u_slice0``. If only ``A_MEN`` is gated, random BIST-port enables
+       still access the macro in about a quarter of shift cycles, which the
+       Liberty charges no power for.
+     - minor
+     - Both ``A_MEN`` and ``A_BIST_MEN`` are gated. The eight enable pins of
+       a slice (four at the top) take delay cells for hold.
+     - All six enables of both ports are gated. An assertion at each SRAM
+       wrapper and ``+test=resets`` with ``scan_en`` raised in traffic
+       cover the functional gates, and ``+test=bist`` the BIST-port gates.
+       Slice hold buffers are 1.98% (run closure-scan). Passed.
+   * - 30
+     - The three-row band holds 27 tracks each on Metal3 and Metal5, and over
+       ``u_slice0`` it needs 40 to 48 of them. The plan's list of band nets
+       also leaves out ``scan_mode`` and names ``correction_loaded``, which
+       the top leaves unconnected.
+     - risk
+     - ``scan_mode`` is added and ``correction_loaded`` taken off the band's
+       list. The band's congestion is read at global route on the first
+       placement.
+     - Run closure-scan: ``scan_mode`` added and ``correction_loaded``
+       left unconnected. The band's congestion showed the risk to be real
+       (case 22).
+   * - 31
+     - Both levels feed their grid on TopMetal1, so the drop in a tap's
+       TopVia2 array falls in neither share. A 2 x 5 array at 25 mA drops
+       about 5.5 mV, a third of the slice's 1.5%.
+     - minor
+     - The via drop gets 0.1% of the supply, which needs at least 51 cuts a
+       tap (for example 5 x 11). The integration notes give the array and the
+       stripe and rail widths.
+     - The plan's Power section sizes a tap at 4 x 9 cuts (0.096% at 18.8
+       mA), and the integration notes give the array and the rail width.
+       Not drawn in either layout.
+   * - 32
+     - The framing rule does not say what a clear in the same cycle as a new
+       misplaced ``tlast`` does, and it lets a configuration beat inside a
+       line, or a packet that ends without ``tlast``, pass unflagged.
+     - minor
+     - A set in the same cycle as the clear wins. A configuration beat inside
+       a line and a packet without a closing ``tlast`` set the flag too.
+     - ``+test=framing`` (seed 11): misplaced ``tlast``, a configuration
+       beat inside a line, an unclosed packet, and clearing writes placed
+       on a misframed beat, each read back. Passed in the RTL bench at
+       both levels.

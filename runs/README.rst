@@ -31,6 +31,10 @@ Run                  Level                         Stage         WNS      TNS   
 `outline-targets`_   ``chipinge_va``, no scan      global route  -0.60    -0.72   +0.10   0         --     --
 `outline-targets`_   ``va_slice``, no scan chains  final         +0.15    0.00    +0.12   0         0      483,754
 `outline-targets`_   ``chipinge_va``, no scan      final         +0.13    0.00    +0.11   0         0      289,052
+`closure-scan`_      ``chipinge_va``, band 3 rows  global route  --       --      --      3,035     --     --
+`closure-scan`_      ``va_slice``                  final         +0.11    0.00    +0.03   0         0      486,726
+`closure-scan`_      ``chipinge_va``, band 6 rows  final         +0.25    0.00    +0.09   0         0      297,331
+`closure-scan`_      flat, both levels, shift      final         -6.20    -2951   +0.27   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -40,6 +44,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _route-first: route-first.rst
 .. _route-closed: route-closed.rst
 .. _signoff-first: signoff-first.rst
+.. _closure-scan: closure-scan.rst
 .. _outline-targets: outline-targets.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable) and `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro).
