@@ -1537,6 +1537,9 @@ module chipinge_va_tb;
 
     // BIST started around the first match, with a fault in u_slice0
     bist_during_match();
+
+    // BIST started with the last beat of a step waiting at u_slice0
+    bist_at_step_end();
   endtask
 
   // The start lands before, during and after the match of the first pass, so
@@ -1565,6 +1568,43 @@ module chipinge_va_tb;
                   bist_failure(macro, address, bit_index));
     end
     play_case("reset_after", 0);
+  endtask
+
+  // BIST start against a held step end
+  //
+  // With m_axis_tready low the return chain fills up to u_slice1. The merger
+  // drops what it holds as soon as BIST starts, a few cycles before the start
+  // message reaches u_slice0, so u_slice1 moves on by a few beats. One of the
+  // trials below leaves beat 511 of step 0, the one with last, on u_slice1's
+  // output in the cycle after u_slice0 takes the start (beat 504 held on the
+  // port, in the current RTL). u_slice0 must drop that beat, or it ends its
+  // return of results early and the fault in u_slice3 never arrives.
+  task automatic bist_at_step_end();
+    localparam logic [4:0] SLICE3_MACRO = 5'd14;
+    localparam logic [8:0] SLICE3_ADDRESS = 9'h0F1;
+    localparam logic [5:0] SLICE3_BIT = 6'd50;
+    longint done_at;
+    longint not_done;
+    for (int trial = 0; trial < 12; trial++) begin
+      int held;
+      held = STEP_BEATS - 14 + trial;
+      set_traffic(0, 0, 100, 0, 0);
+      load_case("reset_after", 0);
+      tap_load_ir(IR_MBIST_CTRL);
+      bist_write_ctrl(22'h0);
+      core_reset(4, 1'b1, 1'b0);
+      wait_until_out(held - 1);
+      ready_percent = 0;
+      repeat (100) @(negedge clk);
+      $display("output held after %0d voxel beats, BIST start", out_seen);
+      bist_start(bist_control(1'b1, SLICE3_MACRO, SLICE3_ADDRESS, SLICE3_BIT));
+      bist_wait_done(done_at, not_done);
+      bist_expect($sformatf("start with voxel beat %0d held on the port", out_seen),
+                  bist_failure(SLICE3_MACRO, SLICE3_ADDRESS, SLICE3_BIT));
+      ready_percent = 100;
+      repeat (20) @(negedge clk);
+      halt_traffic();
+    end
   endtask
 
   // one BIST start with a core reset a given number of cycles after the update
