@@ -1540,6 +1540,9 @@ module chipinge_va_tb;
 
     // BIST started with the last beat of a step waiting at u_slice0
     bist_at_step_end();
+
+    // first failure among the engines, by scan_en
+    bist_first_failure();
   endtask
 
   // The start lands before, during and after the match of the first pass, so
@@ -1604,6 +1607,74 @@ module chipinge_va_tb;
       ready_percent = 100;
       repeat (20) @(negedge clk);
       halt_traffic();
+    end
+  endtask
+
+  // First failure among the engines
+  //
+  // While scan_en is high no SRAM access starts, and each engine keeps reading
+  // the word that its memories gave last. A window engine then fails at the
+  // first read whose expected value differs, the first read of the next March
+  // element. Raised around the first read of element 4 (down r1 w0, operation
+  // 3,584), scan_en fails the engines that have not yet made that read at
+  // address 511, all at the same count, and the others only in element 5, at
+  // address 0. Each slice starts one cycle after its west neighbour, so from
+  // one trial to the next the first failure must step from macro 0 to 4, 8
+  // and 12, one trial each, and then to macro 0 at address 0. The trials reach
+  // 4 cycles past both ends of those steps in the current RTL.
+  task automatic bist_first_failure();
+    localparam int FIRST_DELAY = 3594;
+    localparam int TRIALS = 12;
+    logic [21:0] outcomes [5];
+    int seen [5];
+    int previous;
+    longint done_at;
+    longint not_done;
+    outcomes[0] = bist_failure(5'd0, 9'd511, 6'd0);
+    outcomes[1] = bist_failure(5'd4, 9'd511, 6'd0);
+    outcomes[2] = bist_failure(5'd8, 9'd511, 6'd0);
+    outcomes[3] = bist_failure(5'd12, 9'd511, 6'd0);
+    outcomes[4] = bist_failure(5'd0, 9'd0, 6'd0);
+    seen = '{default: 0};
+    previous = 0;
+    tap_load_ir(IR_MBIST_CTRL);
+    for (int trial = 0; trial < TRIALS; trial++) begin
+      logic [21:0] status;
+      int outcome;
+      fork
+        bist_start(22'h0);
+        begin
+          @(tap_update);
+          @(tap_update);
+          repeat (FIRST_DELAY + trial) @(negedge clk);
+          scan_en = 1'b1;
+        end
+      join
+      bist_wait_done(done_at, not_done);
+      scan_en = 1'b0;
+      bist_read_status(status);
+      outcome = -1;
+      for (int i = 0; i < 5; i++) begin
+        if (status === outcomes[i]) begin
+          outcome = i;
+        end
+      end
+      $display("scan_en high from cycle %0d: MBIST_STATUS %h", FIRST_DELAY + trial, status);
+      if (outcome < 0) begin
+        fail($sformatf("scan_en high from cycle %0d: MBIST_STATUS %h, expected macro 0, 4, 8 or 12 at address 511, or macro 0 at 0",
+                       FIRST_DELAY + trial, status));
+      end else begin
+        if (outcome < previous) begin
+          fail($sformatf("scan_en high from cycle %0d: first failure went back to macro %0d", FIRST_DELAY + trial,
+                         status[6:2]));
+        end
+        previous = outcome;
+        seen[outcome] = seen[outcome] + 1;
+      end
+    end
+    $display("first failures over %0d trials: %0d, %0d, %0d, %0d and %0d", TRIALS, seen[0], seen[1], seen[2], seen[3], seen[4]);
+    if (seen[0] == 0 || seen[1] != 1 || seen[2] != 1 || seen[3] != 1 || seen[4] == 0) begin
+      fail("the first failure did not pass through macros 0, 4, 8 and 12 one cycle each");
     end
   endtask
 
