@@ -47,10 +47,11 @@ Run                  Level                         Stage         WNS      TNS   
 .. _closure-scan: closure-scan.rst
 .. _outline-targets: outline-targets.rst
 
-Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable) and `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro).
+Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) and `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive).
 
 .. _early-signoff: early-signoff.rst
 .. _netlist-final: netlist-final.rst
+.. _mutants-second: mutants-second.rst
 .. _gatesim-fd69b78: gatesim-fd69b78.rst
 .. _equiv-top: equiv-top.rst
 .. _bist-netlist: bist-netlist.rst
