@@ -62,6 +62,11 @@ SRAM 3 in the first cycle of BIST mode, which run signoff-first set aside.
 Both are argued in the testbench's notes. ``scan_en`` stuck high inside the top
 is now caught by the workload run, because it holds every SRAM off.
 
+Both levels were run again on commit ``0b6f1b0``, with main at ``dec946c``
+merged in (the framing, SRAM-pin assertion and outline changes). They left the
+same survivors, caught 27 of 30 and 18 of 20 at both levels, and took 902 s
+and 750 s.
+
 An earlier run of the slice on commit ``30cc57d``, with the first check only
 and the RTL before ``83b680c``, caught 27 of 30 and 17 of 20 in 962 s.
 
