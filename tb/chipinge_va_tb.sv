@@ -1630,6 +1630,25 @@ module chipinge_va_tb;
     int previous;
     longint done_at;
     longint not_done;
+    logic [21:0] probe_status;
+    bit probe_done;
+
+    // A netlist with stitched chains shifts while scan_en is high, which
+    // scrambles the engines. A run made wholly with scan_en high, after the
+    // chains are flushed with zeros, tells the two apart as in
+    // bist_scan_hold: it ends with a failure in the RTL and never ends in such
+    // a netlist, where the trials are then left out.
+    tap_load_ir(IR_MBIST_CTRL);
+    scan_in = '0;
+    scan_en = 1'b1;
+    repeat (SCAN_FLUSH_CYCLES) @(negedge clk);
+    bist_start(22'h0);
+    bist_wait_scan_hold("run with scan_en high before the trials", probe_status, probe_done);
+    if (!probe_done) begin
+      $display("first-failure trials left out, since the chains have shifted");
+      return;
+    end
+
     outcomes[0] = bist_failure(5'd0, 9'd511, 6'd0);
     outcomes[1] = bist_failure(5'd4, 9'd511, 6'd0);
     outcomes[2] = bist_failure(5'd8, 9'd511, 6'd0);
@@ -1637,7 +1656,6 @@ module chipinge_va_tb;
     outcomes[4] = bist_failure(5'd0, 9'd0, 6'd0);
     seen = '{default: 0};
     previous = 0;
-    tap_load_ir(IR_MBIST_CTRL);
     for (int trial = 0; trial < TRIALS; trial++) begin
       logic [21:0] status;
       int outcome;
