@@ -38,8 +38,18 @@ address 0. The trials gave::
 
 With ``u_slice1``'s count starting at 128 the counts were 4, 0, 2, 1 and 5,
 and with ``u_slice0``'s count never loaded 4, 0, 0, 0 and 8. Both failed the
-run. ``bist_traffic`` takes about 2 s longer on the RTL in Verilator (4.6 s
-in all).
+run. ``bist_traffic`` takes about 2 s longer on the RTL in Verilator (3.8 to
+4.6 s in all).
+
+In a netlist with stitched chains ``scan_en`` also shifts the chains, and
+every trial then ended in ``BIST not done 20000 cycles after start`` on the
+slice's final netlist of 23 December, 16:27. The check therefore first makes a
+run wholly with ``scan_en`` high after flushing the chains with zeros, as the
+``bist`` run does. In the RTL that run ends with a failure and the trials
+follow. In such a netlist it never ends, and the trials are left out with a
+message. ``bist_traffic`` then passed on that netlist from two random starts.
+By hand on the RTL the check still caught both wrong counts and the held step
+end (commit ``42913bf``).
 
 Results
 -------
@@ -79,4 +89,9 @@ BIST mode never happens in any run. The trials of both new checks are placed
 by the cycle counts of the current RTL, with 4 to 6 trials of margin on each
 side, and a later change of the return chain's depth or of the engines' start
 could move the decisive trial outside them. The first-failure check relies on
-the PDK's SRAM model keeping ``A_DOUT`` while ``A_MEN`` is low.
+the PDK's SRAM model keeping ``A_DOUT`` while ``A_MEN`` is low. It runs on the
+RTL and on a netlist without chains, and not on the final netlists. A change
+that kept the run made wholly with ``scan_en`` high from ending would leave
+the trials out in the RTL too, with the message, and not fail them. The
+sign-off runs above were made before the check got that first run, on commits
+``c27fd40`` and ``0b6f1b0``.
