@@ -93,5 +93,7 @@ the PDK's SRAM model keeping ``A_DOUT`` while ``A_MEN`` is low. It runs on the
 RTL and on a netlist without chains, and not on the final netlists. A change
 that kept the run made wholly with ``scan_en`` high from ending would leave
 the trials out in the RTL too, with the message, and not fail them. The
-sign-off runs above were made before the check got that first run, on commits
-``c27fd40`` and ``0b6f1b0``.
+first two pairs of sign-off runs above were made before the check got that
+first run. A third pair, with the RTL and testbench of commit ``95887d9``, left
+the same survivors, caught 27 of 30 and 18 of 20 at both levels, and took
+855 s and 677 s.
