@@ -49,13 +49,13 @@ run wholly with ``scan_en`` high after flushing the chains with zeros, as the
 follow. In such a netlist it never ends, and the trials are left out with a
 message. ``bist_traffic`` then passed on that netlist from two random starts.
 By hand on the RTL the check still caught both wrong counts and the held step
-end (commit ``42913bf``).
+end (testbench of commit ``95887d9``).
 
 Results
 -------
 
-``signoff run signoff/LEVEL.toml --only mutants -j 4`` on commit ``c27fd40``
-(the RTL of main at ``38aacae``):
+``signoff run signoff/LEVEL.toml --only mutants -j 4`` on the RTL of commit
+``38aacae`` with both new checks, before the netlist guard of the second:
 
 =================  ===========================  ===========================  ======
 Level              All modules                  Control logic                Time
@@ -72,13 +72,13 @@ SRAM 3 in the first cycle of BIST mode, which run signoff-first set aside.
 Both are argued in the testbench's notes. ``scan_en`` stuck high inside the top
 is now caught by the workload run, because it holds every SRAM off.
 
-Both levels were run again on commit ``0b6f1b0``, with main at ``dec946c``
-merged in (the framing, SRAM-pin assertion and outline changes). They left the
+Both levels were run again with the RTL and testbench of commit ``75668a2``,
+which hold the framing, SRAM-pin assertion and outline changes. They left the
 same survivors, caught 27 of 30 and 18 of 20 at both levels, and took 902 s
 and 750 s.
 
-An earlier run of the slice on commit ``30cc57d``, with the first check only
-and the RTL before ``83b680c``, caught 27 of 30 and 17 of 20 in 962 s.
+An earlier run of the slice on the RTL of commit ``8db090d``, with the first
+check only, caught 27 of 30 and 17 of 20 in 962 s.
 
 Not checked
 -----------
