@@ -80,6 +80,34 @@ The IR script now holds the top's registered scan enable high in the shift
 load. The SRAMs' power in shift fell from 14.3 mW to about 2 mW of the
 slice's 60.3 mW.
 
+Whole sign-off of the slice
+---------------------------
+
+``signoff run signoff/va_slice.toml -j 8 --record`` ran on the same layout, in a
+worktree of commit ``60b7641`` that nothing wrote to during the run (40
+minutes). It passed 25 checks, DRC, LVS, IR, gate-level simulation (24 of 24),
+equivalence, crossings, coverage and mutants among them, and failed three:
+
+.. code-block:: text
+
+   FAIL  electrical   33 of 37 items passed
+         capacitance/func/slow_1p08V_125C: 1 pins over; worst
+         u_window.g_memory[1].u_sram.rdata[13]$_DFF_P_/Q 320.5 fF (at most 300)
+   FAIL  slack        71 of 72 items passed
+         setup/shift/slow_1p08V_125C: -2.5098 ns (at least 0), scan_en to
+         u_window.g_memory[0].u_sram.pin_bist_din[10]$_DFF_N_/SCE; 45 of 11601
+         endpoints miss, by 51.5 ns in all
+   FAIL  clocks       16 of 20 items passed
+         slew/func/typ_1p20V_25C: 171.35 ps (at most 150),
+         u_window.g_memory[0].u_sram.rdata[17]$_DFF_P_/CLK; 6 of 3667 pins over
+   SIGNOFF FAIL va_slice (not signed off): 25 passed; failed: slack, clocks,
+   electrical
+
+The shift-mode miss is the slice's share of the scan-enable problem above.
+The clock slew and the capacitance are at the read-capture flip-flops of the
+window SRAMs, whose fences changed with the chains by slice. All three stand in
+``signoff/pending``. ``runs/signoff.csv`` holds this run's slice figures.
+
 Not run in this pass
 --------------------
 

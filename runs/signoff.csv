@@ -14,15 +14,15 @@ chipinge_va,synth_cells,12810
 chipinge_va,timed_endpoints,33483
 chipinge_va,wire_length_um,854440
 va_slice,bench_step_cycles,549
-va_slice,cell_area_um2,490391
-va_slice,core_area_um2,1.66545e+06
-va_slice,die_area_um2,1.69826e+06
+va_slice,cell_area_um2,486726
+va_slice,core_area_um2,1.66453e+06
+va_slice,die_area_um2,1.69718e+06
 va_slice,excepted_endpoints,0
-va_slice,exceptions,8
-va_slice,hold_slack_ns,0.122672
+va_slice,exceptions,10
+va_slice,hold_slack_ns,0.055649
 va_slice,period_ns,8
-va_slice,power_mw,31.2234
-va_slice,setup_slack_ns,0.185646
-va_slice,synth_cells,24471
-va_slice,timed_endpoints,47559
-va_slice,wire_length_um,2.03422e+06
+va_slice,power_mw,31.1595
+va_slice,setup_slack_ns,-2.50985
+va_slice,synth_cells,24356
+va_slice,timed_endpoints,41745
+va_slice,wire_length_um,1.98812e+06
