@@ -312,26 +312,30 @@ Scan chains
 ~~~~~~~~~~~
 
 There are 16 chains from ``scan_in[15:0]`` to ``scan_out[15:0]`` on the west
-edge, all clocked by ``clk``. Every slice splits its scan flip-flops into 32
-segments of equal length, 16 outbound (west to east) and 16 return (east to
-west), and each segment ends in a lockup latch. A chain therefore crosses the
-four slices twice, turning back through the loopback in the east margin, and
-the chains match in length by construction.
+edge, all clocked by ``clk``. Chains 4k to 4k+3 hold the flip-flops of
+``u_slice<k>``, a quarter each, and every chain also holds one sixteenth of
+the top's scan flip-flops, so the chains match in length by construction. A
+slice has four chain inputs and four chain outputs on its north edge and no
+feedthroughs.
 
-The top's scan flip-flops form 16 further equal segments at the chain tails,
-after the return segments of ``u_slice0``. Each ends in a rising-edge
-flip-flop beside its ``scan_out`` pin. A lockup latch there would launch at
-the falling edge, 10 ns into the 20 ns shift cycle, and with insertion delay
-it would miss the 11.76 ns (20 - 8.0 - 0.24) that the output budget allows.
+A chain starts at the top on its head register, the falling-edge SRAM input
+register of the matcher nearest its ``scan_in`` pin, and runs through its
+head, half of its share of the top's flip-flops, to a lockup latch at the
+band entry. It crosses the north band to its slice, runs one tour of the
+slice from ``scan_in[j]`` to ``scan_out[j]``, which ends in a lockup latch
+beside the port, crosses back, and ends in its tail, the other half, whose
+last rising-edge flip-flop drives ``scan_out``. A lockup latch there would
+launch at the falling edge, 10 ns into the 20 ns shift cycle, and with
+insertion delay it would miss the 11.76 ns (20 - 8.0 - 0.24) that the output
+budget allows. The hops between the west region and the slices run in the
+north band only as far as their slice, so 24 cross ``u_slice0``, 16
+``u_slice1`` and 8 ``u_slice2``. Every slice input drives one buffer at the
+port.
 
-Each chain starts at the top on one of the matcher's falling-edge SRAM input
-registers, which takes ``scan_in[i]`` and drives ``u_slice0``'s
-``scan_in_o[i]``. The slices' outbound segments start with falling-edge
-flip-flops, and straight from the pin the 8 ns input budget left those only
-half of the shift cycle less the clock insertion delay, which missed by
-0.36 ns at the slow corner (run route-closed). The head register has a
-full period to the slice, and being a falling-edge flip-flop it leaves the
-slice's first stage a bit of its own.
+The head register has a full period to the rest of the chain. Straight from
+the pin, the 8 ns input budget left a falling-edge first stage only half of
+the shift cycle less the clock insertion delay, which missed by 0.36 ns at
+the slow corner (run route-closed).
 
 ``scan_en`` is registered once at the top (``va_scan_enable``), and that
 register drives the scan enable pin of every scan flip-flop and clock gate at
@@ -347,12 +351,11 @@ Memories describes, so no SRAM is accessed during shift. The slice takes it
 at its ``scan_en`` pin, and the top's matcher SRAMs take it straight from the
 register.
 
-Within every segment the negative-edge flip-flops (the SRAM input registers)
-come first, right after the lockup latch or port that starts the segment.
+Within every head, tour and tail the negative-edge flip-flops (the SRAM input
+registers) come first, right after the port, buffer or latch that starts it.
 Every cell then takes one position per shift cycle, whereas a negative-edge
 flip-flop between rising-edge ones would pass its bit on within the same
-cycle. Segments are stitched
-in placement order after global placement.
+cycle. The paths are stitched in placement order after global placement.
 
 The TAP controller and its registers on ``tck`` stay off the chains, so the
 TAP works in every mode. No chain ends on the first stage of a synchronizer.
@@ -363,10 +366,22 @@ Targets for the chains:
 * Scan wiring under 4% of the total signal wirelength.
 * A scan-cell map exported from the final databases of both levels.
 
+The scan wiring was estimated from the rule that a nearest-neighbour order
+improved by 2-opt measures about 1.0 x sqrt(N A) in Manhattan length. The
+four tours of a slice (about 3,900 flip-flops in about 0.76 mm2) come to about
+54 mm, 215 mm for four slices, the top's heads and tails add about 28 mm and
+the hops about 100 mm, about 343 mm or 3.9% in all. The estimate leaves out
+that every chain crosses the west region twice, between its pins at the
+middle of the west edge and the band at the north-east corner, which takes at
+least 34 mm for the 32 crossings. The routed chains measure 403.7 mm, 4.61%
+(run scan-tours), and the target is open.
+
 The map gives, for every scan cell, its chain, its position in the chain, its
-instance name and its placed location in die coordinates. With it you can turn
-failing scan cells from many dies into locations on the die and find defects
-that cluster by layout (volume diagnosis).
+instance name, cell type, clock edge, and its placed location and orientation
+in die coordinates. With it you can turn failing scan cells from many dies
+into locations on the die and find defects that cluster by layout (volume
+diagnosis). The chain structure, the map's format and the checks are in
+Scan chains in the layout.
 
 Memory BIST
 ~~~~~~~~~~~

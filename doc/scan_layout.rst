@@ -2,72 +2,146 @@ Scan chains in the layout
 =========================
 
 The scan chains are stitched in the layout, after placement and before the
-clock tree, by ``flow/scan/stitch.tcl``. The same script serves both levels. The
-floorplan stage has already swapped every flip-flop for a scan flip-flop with
-``SCE`` on ``scan_en`` and ``SCD`` on its own ``Q``, and the RTL ties the scan
-outputs low. The stitch stage removes those ties, connects ``SCD`` pins from cell to
-cell in placement order, inserts the lockup latches and rebuilds the
-``scan_en`` tree. It reads ``place.odb`` and writes ``scan.odb`` and
-``scan.def``, which the clock tree stage reads.
+clock tree, by ``flow/scan/stitch.tcl``. The same script serves both levels.
+The floorplan stage has already swapped every flip-flop for a scan flip-flop
+with ``SCE`` on ``scan_en`` and ``SCD`` on its own ``Q``, and the RTL ties the
+scan outputs low. The stitch stage writes every scan flip-flop with its pins to
+a request file, and ``scripts/scan_plan.py`` deals the flip-flops to the paths
+and orders each path. The stage then removes the ties, connects the ``SCD``
+pins in the planned order, inserts the lockup latches and port buffers, and
+rebuilds the ``scan_en`` tree. It reads ``place.odb`` and writes ``scan.odb``
+and ``scan.def``, which the clock tree stage reads.
 
 Chain structure
 ---------------
 
-Each of the 16 chains runs from ``scan_in[i]`` through segment ``i`` of every
-slice and ends in tail segment ``i`` of the top:
+There are 16 chains. Chains 4k to 4k+3 hold the flip-flops of ``u_slice<k>``,
+and each chain also holds one sixteenth of the top's scan flip-flops, so the
+chains match by construction. Chain ``i`` runs through four parts:
 
-#. The top's head register, the falling-edge flip-flop nearest ``scan_in[i]``
-   (one of the matcher's SRAM input registers), from ``scan_in[i]`` to
-   ``u_slice0``'s ``scan_in_o[i]``.
-#. ``u_slice0`` to ``u_slice3`` outbound, from ``scan_in_o[i]`` to
-   ``scan_out_o[i]``, west to east.
-#. The loopback in the east margin, from ``u_slice3``'s ``scan_out_o[i]`` to
-   its ``scan_in_r[i]``.
-#. ``u_slice3`` to ``u_slice0`` return, from ``scan_in_r[i]`` to
-   ``scan_out_r[i]``, east to west.
-#. The top's tail, from ``u_slice0``'s ``scan_out_r[i]`` to ``scan_out[i]``.
+#. The head, at the top, from ``scan_in[i]`` through a buffer at the pin to
+   the head register and on through the head's flip-flops to a lockup latch at
+   the band entry, over the north-west corner of ``u_slice0``.
+#. The hop from that latch along the north band to ``scan_in[j]`` of
+   ``u_slice<k>``, where ``k = i / 4`` and ``j = i % 4``.
+#. Tour ``j`` of the slice, from a buffer at ``scan_in[j]`` through a quarter
+   of the slice's flip-flops to a lockup latch beside ``scan_out[j]``.
+#. The hop back along the band, and the tail through the rest of the chain's
+   top flip-flops, whose last rising-edge flip-flop drives ``scan_out[i]``.
 
-=========================  ==========  ================================================
-Segment                    Per level   Ends in
-=========================  ==========  ================================================
-slice outbound ``o0-o15``  16          ``sg13g2_dllrq_1`` latch beside ``scan_out_o``
-slice return ``r0-r15``    16          ``sg13g2_dllrq_1`` latch beside ``scan_out_r``
-top head ``h0-h15``        16          the head register itself (one flip-flop)
-top tail ``t0-t15``        16          rising-edge flip-flop nearest ``scan_out``
-=========================  ==========  ================================================
+================  =========  ==================  ==================================================
+Path              Per chain  Starts on           Ends in
+================  =========  ==================  ==================================================
+head ``h0-h15``   1          head register       ``sg13g2_dllrq_1`` latch at the band entry
+tour ``s0-s3``    1          falling-edge flops  ``sg13g2_dllrq_1`` latch beside ``scan_out[j]``
+                             (tour 0), else any
+tail ``t0-t15``   1          falling-edge flops  rising-edge flip-flop driving ``scan_out[i]``
+                             where it has any
+================  =========  ==================  ==================================================
 
-The lockup latches are transparent while ``clk`` is low, with ``RESET_B``
-tied high. Segment lengths differ by one flip-flop at most, and the longer
-segments are the first in the order o0 to o15, r15 to r0 and t0 to t15, so the
-chains differ by a few cells.
+A slice has four chain inputs and four chain outputs and no feedthroughs.
+Every slice input drives one buffer beside its port, so the top's hop sees one
+pin instead of the slice's own wire. The stitch holds these buffers against
+timing repair, and the fences leave them by their ports. The lockup latches are transparent while
+``clk`` is low, with ``RESET_B`` tied high, and each one holds the last bit of
+a path through the high phase, so that the other level, whose clock may arrive
+later, still sees it at its edge. The 16 hops into the slices and the 16 hops
+back run in the north band only as far as their slice: 24 nets over
+``u_slice0``, 16 over ``u_slice1`` and 8 over ``u_slice2``. Repair buffers
+them where slew and capacitance need it.
 
-Within a segment the falling-edge flip-flops come first, then the
-rising-edge ones, and every segment ends on a rising-edge flip-flop. The
-falling-edge flip-flops are the SRAM input registers, which stand along the
-SRAM pin edges. They fill whole segments in turn (outbound segments in the
-slice), so that only a few segments run along the SRAM channels and the rest
-keep to their bands. This gave 101 mm of scan path per slice, against 114 mm
-with the falling-edge flip-flops spread over all outbound segments.
+The head register is the free falling-edge flip-flop nearest the chain's
+``scan_in`` pin, one of the matcher's SRAM input registers, 333 to 368 um from
+the pin in run scan-tours. Its input path has half a shift cycle less the
+insertion delay, which it met with 0.957 ns to spare at the slow corner in
+that run, and it passes each bit on with a full period to the rest of the
+head.
 
-Flip-flops are dealt to segments by location. In a slice, outbound segments
-take the northern bands, next to their ports, and return segments the
-southern bands. At the top, where the flip-flops in the north band run the
-length of the strip, they are dealt from the farthest detour between the
-tails' start and end inwards. Within a segment the order is a nearest-neighbour
-path improved by 2-opt moves, with the falling-edge group kept ahead of the
-rising-edge group.
+Within every path the falling-edge flip-flops come first, right after the
+port, buffer or latch that starts it, and every flip-flop then takes one
+position per shift cycle. A falling-edge flip-flop behind a rising-edge one
+would pass its bit on within the same cycle. In the slice all 612 falling-edge
+flip-flops fall in tour 0. No chain ends on a synchronizer's first stage
+(``meta`` in ``va_sync`` and ``va_reset_sync``), and flip-flops on another
+clock (the TAP's registers on ``tck``) stay off the chains with ``SCE`` tied
+low.
 
-A hop longer than 100 um is driven by a buffer beside the driving cell, so
-that the long wire does not load the functional net. The ``scan_en`` tree is
-rebuilt from the port by location, with at most 8 loads on a buffer, because
-the tree that timing repair leaves in the functional mode, where ``scan_en``
-is constant, runs through chains of weak buffers. The repair after stitching
-touches only the scan-only nets and the ``scan_en`` tree, because a full
-repair resizes the placement's timing buffers.
+Head and tail split
+~~~~~~~~~~~~~~~~~~~
 
-Flip-flops on another clock (the TAP's registers on ``tck``) stay off the
-chains with ``SCE`` tied low. A synchronizer's first stage (``meta`` in
-``va_sync`` and ``va_reset_sync``) never ends a chain or a segment.
+Both the head and the tail of a chain cross the west region between the scan
+pins at the middle of its west edge and the band entry at its north-east
+corner, so every chain crosses it twice whatever the split. The top's
+flip-flops left after the head registers are cut into 32 bands of equal size,
+north to south, and chain ``i`` takes bands ``2i`` (head) and ``2i + 1``
+(tail). Each crossing therefore carries about half of the chain's sixteenth,
+and neither runs as a bare wire. A chain's head and tail lie side by side,
+which keeps its top cells together. On the top placement of run scan-tours,
+``scan_plan.py`` prices this split at 70.9 mm, against 71.8 mm with the heads
+in the northern half and the tails in the southern one, and 71.1 mm with
+every falling-edge flip-flop in the heads. In that floorplan the crossings alone
+take at least 32 x 1.07 mm = 34 mm.
+
+Slice tours
+~~~~~~~~~~~
+
+The slice's flip-flops are dealt to the four tours in strips of equal count,
+west to east by location, and tour ``j`` takes strip ``j``. Strip 0 holds the
+two SRAM channels with their 868 interface registers, and the other three
+strips cut the logic column. The floorplan places each tour's ports on the
+north edge over its strip:
+
+======  ==================  =========================================================
+Tour    Ports               Position on the north edge
+======  ==================  =========================================================
+0       ``scan_in[0]``,     2 and 3 pin pitches east of the SRAM column's halo, where
+        ``scan_out[0]``     the tour leaves for the channels and returns
+1 to 3  ``scan_in[j]``,     over thirds of the logic column, the input at a quarter
+        ``scan_out[j]``     and the output at three quarters of its third
+======  ==================  =========================================================
+
+A tour goes down one half of its strip and returns up the other, so it starts
+and ends at its ports. Moving a pair of ports along the edge changes the hops
+and the tours by about the same length in opposite directions, which is why
+the pairs sit over their strips rather than at one end of the slice.
+
+Order
+~~~~~
+
+Each path is ordered by nearest neighbour, improved by 2-opt moves and by
+moves of runs of one to three flip-flops, inside the falling-edge and
+rising-edge groups. A hop is priced from the scan input to the nearest pin of
+the driving net, its output or any of its loads, because the router joins the
+scan input to the net's tree where it passes closest. This is also how the
+chain check estimates the branch of a shared net. The costs are therefore not
+symmetric, and a reversed stretch is priced from its own hops.
+
+The order was measured on the slice placement of the previous pass (run
+signoff-first, ``place.def`` SHA-256 ``4f53cde4972d5073``) with the four
+strips above:
+
+==========================================  ==============  ===============
+Order                                       Cell centres    Nearest pin
+                                            (mm)            (mm)
+==========================================  ==============  ===============
+nearest neighbour and 2-opt on centres      54.0            60.0
+the same with moves of one to three flops   52.5            58.2
+``scan_plan.py`` on nearest pins            (not priced)    51.2
+==========================================  ==============  ===============
+
+Pin to pin, from each ``Q`` to the next ``SCD``, the first order measures
+79.2 mm, because the two pins stand at opposite ends of the scan flip-flop.
+Iterated restarts of the last order on one tour gained a further 1.4% in
+20 minutes, and are not used.
+
+A hop whose nearest pin is more than 100 um away is driven by a new buffer
+beside that pin, so that the long wire does not load the functional net. The
+``scan_en`` tree is rebuilt from the top's scan enable register or the slice's
+port by location, with at most 8 loads on a buffer, because the tree that
+timing repair leaves in the functional mode, where ``scan_en`` is constant,
+runs through chains of weak buffers. The repair after stitching touches only
+the scan-only nets and the ``scan_en`` tree, because a full repair resizes the
+placement's timing buffers.
 
 Commands
 --------
@@ -80,26 +154,34 @@ Command                            Does
 ``make scan-map``                  Writes the scan-cell map of both levels
 ``make check-scan``                Writes the map and checks the chains
 ``make check-scan-selftest``       Runs the check on the cases in ``tests/cases/scan``
+``make sim-scan-netlist``          Shifts through every chain of the final netlists
+``make sim-scan-selftest``         Runs the shift testbench on its bad cases
 =================================  ====================================================
 
 ``SCAN_STAGE`` selects the stage whose DEFs the map and the check read
-(``scan`` by default, ``route`` once the layout is routed). The stitch stage
-writes one line per segment to ``reports/scan_segments.txt`` in the level's
-build folder: name, cells, falling-edge cells, path length in um, first and
-last cell.
+(``final`` once the top has a final DEF, ``scan`` before). The stitch stage
+writes ``scan_request.txt``, ``scan_plan.txt`` and ``scan_segments.txt`` to
+``reports`` in the level's build folder. The last has one line per path: name,
+cells, falling-edge cells, path length in um as ``scan_plan.py`` prices it,
+first and last cell.
 
 Chain check
 -----------
 
 ``scripts/check_chains.py`` traces every chain from ``scan_in[i]`` through
 both levels, following nets through buffers and inverters and entering each
-slice instance at its scan port. It fails on any rule below, and on a net
-that reaches no scan input or more than one.
+slice instance at its scan port. It fails on any rule below, on a net that
+reaches no scan input or more than one, and on a missing input file.
 
 ============  ================================================================
 Rule          Passes when
 ============  ================================================================
 trace         every chain starts at ``scan_in[i]`` and ends at ``scan_out[i]``
+structure     chain ``i`` starts on a falling-edge head register at the top,
+              crosses only ``u_slice<i/4>``, in at ``scan_in[i%4]`` and out at
+              ``scan_out[i%4]`` with a flip-flop between, has a lockup latch
+              at the end of its head and of its tour, and every slice scan
+              input drives one buffer within 50 um of its port
 coverage      every scan flip-flop on ``clk`` is on exactly one chain, and none
               on another clock
 balance       cells and shift cycles of the longest chain are within 2% of the
@@ -107,50 +189,109 @@ balance       cells and shift cycles of the longest chain are within 2% of the
 order         every flip-flop holds a bit of its own
 ends          every chain ends on a rising-edge flip-flop that is not a
               synchronizer's first stage
-map           the given scan-cell map agrees with the layout
+map           the scan-cell map lists every chain cell once, at its chain,
+              position, cell type, clock edge, location and orientation
 wire          scan wiring is under 4% of all signal wiring
 ============  ================================================================
 
 Shift cycles are counted from the clock phase at which each cell takes its
 input. A cell that takes its bit within the same cycle as the cell before it
 holds no bit of its own. That is expected of a lockup latch, and it is an
-error for a flip-flop (a falling-edge flip-flop behind a rising-edge one).
+error for a flip-flop.
 
 Scan wiring is the wire that carries only scan data. A net whose loads are
-all ``SCD`` pins, lockup latch inputs or scan ports counts whole. Where an
-``SCD`` pin shares a net with functional loads, its branch is estimated as
-the distance to the nearest other pin of that net. Slice wiring counts once
-for each instance. On a routed DEF the totals are the sums of the wire
-segments. On a placed DEF they are half-perimeter estimates, and the check
-says so.
+all ``SCD`` pins, lockup latch inputs or scan ports counts whole, and the check
+reports those that reach a slice's scan pin as hops. Where an ``SCD`` pin
+shares a net with functional loads, its branch is estimated as the distance to
+the nearest other pin of that net. Antenna diodes count neither as loads nor
+as pins. Slice wiring counts once for each instance. On a routed DEF the whole
+nets are the sums of their wire segments, and on a placed DEF they are
+half-perimeter estimates, which the check says. The check prints the scan
+wiring in three parts: slice tours, top tours (heads and tails) and hops.
+
+The self-test cases are written by ``tests/cases/scan/make_cases.py``: a good
+case of two small slices with two tours each, and bad cases that must fail the
+rules in their ``.expect`` files.
+
+==========  ==============  ======================================================
+Case        Fails           Fault
+==========  ==============  ======================================================
+bad         seven rules     a rising head register, a slice input without its
+                            buffer, a flip-flop off the chains, an unbalanced
+                            chain, a falling-edge flop behind a rising one, a
+                            chain ending on a synchronizer, little other wiring
+broken      trace           a tail cut open
+swapped     trace           two cells fed from one net, so the chain repeats one
+                            and skips the other
+crossed     structure       two heads hopped to the other slice's port
+badmap      map             a map with a cell missing, one listed twice and one
+                            moved by 5 um
+==========  ==============  ======================================================
 
 Scan-cell map
 -------------
 
-``scripts/scan_map.py`` writes the map as CSV, one row for each cell of every
-chain, in chain order.
+``scripts/scan_map.py`` writes the map from the DEFs that the final stage
+writes from its databases, one row for each cell of every chain, in chain
+order. The file begins with a comment line (``#``) naming the design and the
+DEFs it was read from, then a CSV header.
 
 ==============  ==================================================================
 Column          Content
 ==============  ==================================================================
 ``chain``       0 to 15
-``position``    shift position, 0 nearest ``scan_in``
-``instance``    full name, ``u_sliceN/`` ahead of a slice's own cell name
-``master``      cell master
+``position``    shift position, 0 at the head register, nearest ``scan_in``
+``instance``    full name: ``u_sliceN/`` and the slice's own cell name for a slice
+                cell, the top's cell name otherwise
+``master``      cell type
 ``clock_edge``  ``rise`` or ``fall`` for a flip-flop, ``low`` for a latch that is
                 transparent while ``clk`` is low
-``x_um``        centre of the cell in the top's die coordinates
+``x_um``        centre of the cell in the top's die coordinates, in um
 ``y_um``
+``orient``      placed orientation in the top's die coordinates (``N``, ``S``,
+                ``FN``, ``FS`` and so on)
 ==============  ==================================================================
 
-Slice cells are transformed by their instance's placement and orientation.
-A lockup latch shares the position of the flip-flop before it, since it holds
-no bit of its own. The bit in the cell at position ``p`` of a chain of ``L``
-positions leaves ``scan_out`` after ``L - 1 - p`` shift cycles.
+Slice cells are transformed by their instance's placement and orientation,
+both location and orientation. A lockup latch shares the position of the
+flip-flop before it, since it holds no bit of its own. The bit in the cell at
+position ``p`` of a chain of ``L`` positions leaves ``scan_out`` after
+``L - 1 - p`` shift cycles, so a failing bit of an unload maps to one cell.
 
-The map is the input of layout-aware volume diagnosis: failing scan cells
-from the test logs of many dies are turned into locations, and defects that
-cluster by layout feature or region stand out, as described in
+The map is the input of layout-aware volume diagnosis. Diagnosis of many
+failing dies names suspect cells and nets, and the layout around each suspect
+is then cut out and compared across dies, so that features which fail
+repeatedly stand out as systematic defects. This is the flow that
 "Physically-Aware Analysis of Systematic Defects in Integrated Circuits"
-(W. C. Tam and R. D. Blanton, IEEE Design & Test). Write it from the final
-databases of both levels, since every repair after stitching can move cells.
+(W. C. Tam and R. D. Blanton, IEEE Design & Test, 2012) describes in its
+section Systematic defect identification, under Approach and uniqueness. A
+failing scan cell enters that flow through its chain and position, and the
+map turns it into a cell, a location and an orientation on the die. Write the
+map from the final databases of both levels, since every repair after
+stitching can move cells, and check it with ``make check-scan``.
+
+Shift simulation
+----------------
+
+``tests/netlist/scan_shift_tb.sv`` shifts through all 16 chains of the final
+netlists at 50 MHz with ``scan_mode`` and ``scan_en`` high. It flushes every
+chain with zeros, then shifts in a one followed by a pseudo-random tail,
+different on each chain, and zeros behind it. Bit ``k`` is driven a quarter
+period after a rising edge and every cell is sampled a quarter period after
+the falling edge, when the cell at position ``p`` holds bit ``k - p``.
+
+``make sim-scan-netlist`` writes ``build/sim/scan_probes.sv`` from the map with
+``scripts/scan_probes.py``, a module that reads the ``Q`` of every mapped cell
+through the netlist hierarchy. The testbench compares every probed cell with
+its bit after every shift. While the leading one passes position ``p``, every
+position behind it still holds a zero, so each pair of positions differs in
+some cycle, and a swapped or shorted pair of cells fails. The testbench also
+checks that ``scan_out`` follows ``scan_in`` by the map's positions less one
+and carries the whole pattern.
+
+``make sim-scan-selftest`` runs the testbench without probes on a stand-in
+whose chain ``c`` has ``64 + 9c`` flip-flops, whole and with a bit of chain 5
+inverted, and then on the final netlists with two neighbouring flip-flops of
+chain 0 stitched the other way round by ``scripts/scan_swap.py``. The swap
+leaves the shift from ``scan_in`` to ``scan_out`` intact, so only the probes
+find it, and the run must fail with ``ERROR chain 0 position``.
