@@ -35,10 +35,8 @@ PLANS = {
         ("cfg_out_*", "east"),
         ("ret_in_*", "east"),
         ("ret_out_*", "west"),
-        ("scan_in_o", "west"),
-        ("scan_out_o", "east"),
-        ("scan_in_r", "east"),
-        ("scan_out_r", "west"),
+        ("scan_in", "north"),
+        ("scan_out", "north"),
     ],
 }
 
