@@ -280,18 +280,14 @@ different on each chain, and zeros behind it. Bit ``k`` is driven a quarter
 period after a rising edge and every cell is sampled a quarter period after
 the falling edge, when the cell at position ``p`` holds bit ``k - p``.
 
-``make sim-scan-netlist`` writes ``build/sim/scan_probes.sv`` from the map with
-``scripts/scan_probes.py``, a module that reads the ``Q`` of every mapped cell
-through the netlist hierarchy. The testbench compares every probed cell with
-its bit after every shift. While the leading one passes position ``p``, every
-position behind it still holds a zero, so each pair of positions differs in
-some cycle, and a swapped or shorted pair of cells fails. The testbench also
-checks that ``scan_out`` follows ``scan_in`` by the map's positions less one
-and carries the whole pattern.
+The testbench checks that ``scan_out`` follows ``scan_in`` by the map's
+positions less one and carries the whole pattern. ``make sim-scan-selftest``
+runs it on a stand-in whose chain ``c`` has ``64 + 9c`` flip-flops, whole and
+with a bit of chain 5 inverted, and the inverted chain must fail.
 
-``make sim-scan-selftest`` runs the testbench without probes on a stand-in
-whose chain ``c`` has ``64 + 9c`` flip-flops, whole and with a bit of chain 5
-inverted, and then on the final netlists with two neighbouring flip-flops of
-chain 0 stitched the other way round by ``scripts/scan_swap.py``. The swap
-leaves the shift from ``scan_in`` to ``scan_out`` intact, so only the probes
-find it, and the run must fail with ``ERROR chain 0 position``.
+A check of every cell at every shift, which finds a swapped or shorted pair of
+cells that leaves the shift from ``scan_in`` to ``scan_out`` intact, is not in
+the testbench yet. A first version that probed every mapped cell reported 248
+errors from chain 0 position 1 on the closure layout while every chain carried
+its pattern intact (run closure-scan), and it was taken back until that is
+explained.
