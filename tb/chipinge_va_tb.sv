@@ -1191,19 +1191,25 @@ module chipinge_va_tb;
     end
   endtask
 
-  task automatic bist_scan_hold();
-    logic [21:0] status;
-    bit done;
+  // Make a whole run with scan_en high, after long enough to flush any
+  // chains with zeros, so that a netlist's done stays low rather than passing
+  // random bits to the TAP. It ends with a failure in the RTL and never ends
+  // in a netlist whose chains shift.
+  task automatic bist_run_scan_held(input string where, output logic [21:0] status, output bit done);
     tap_load_ir(IR_MBIST_CTRL);
-
-    // scan_en high for the whole run, after long enough to flush any chains
-    // with zeros, so that a netlist's done stays low rather than passing
-    // random bits to the TAP
     scan_in = '0;
     scan_en = 1'b1;
     repeat (SCAN_FLUSH_CYCLES) @(negedge clk);
     bist_start(22'h0);
-    bist_wait_scan_hold("run with scan_en high", status, done);
+    bist_wait_scan_hold(where, status, done);
+  endtask
+
+  task automatic bist_scan_hold();
+    logic [21:0] status;
+    bit done;
+
+    // scan_en high for the whole run
+    bist_run_scan_held("run with scan_en high", status, done);
     if (!done) begin
       $display("the run from a set cycle is left out, since the chains have shifted");
       return;
@@ -1634,16 +1640,8 @@ module chipinge_va_tb;
     bit probe_done;
 
     // A netlist with stitched chains shifts while scan_en is high, which
-    // scrambles the engines. A run made wholly with scan_en high, after the
-    // chains are flushed with zeros, tells the two apart as in
-    // bist_scan_hold: it ends with a failure in the RTL and never ends in such
-    // a netlist, where the trials are then left out.
-    tap_load_ir(IR_MBIST_CTRL);
-    scan_in = '0;
-    scan_en = 1'b1;
-    repeat (SCAN_FLUSH_CYCLES) @(negedge clk);
-    bist_start(22'h0);
-    bist_wait_scan_hold("run with scan_en high before the trials", probe_status, probe_done);
+    // scrambles the engines, so the trials follow only a held run that ended
+    bist_run_scan_held("run with scan_en high before the trials", probe_status, probe_done);
     if (!probe_done) begin
       $display("first-failure trials left out, since the chains have shifted");
       return;
