@@ -33,6 +33,7 @@ Run                  Level                         Stage         WNS      TNS   
 `outline-targets`_   ``chipinge_va``, no scan      final         +0.13    0.00    +0.11   0         0      289,052
 `closure-scan`_      ``chipinge_va``, band 3 rows  global route  --       --      --      3,035     --     --
 `closure-scan`_      ``va_slice``                  final         +0.11    0.00    +0.03   0         0      486,726
+`closure-scan`_      ``chipinge_va``, band 9 rows  final         +0.61    0.00    +0.08   0         0      --
 `closure-scan`_      ``chipinge_va``, band 6 rows  final         +0.25    0.00    +0.09   0         0      297,331
 `closure-scan`_      flat, both levels, shift      final         -6.20    -2951   +0.27   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======

@@ -108,6 +108,22 @@ The clock slew and the capacitance are at the read-capture flip-flops of the
 window SRAMs, whose fences changed with the chains by slice. All three stand in
 ``signoff/pending``. ``runs/signoff.csv`` holds this run's slice figures.
 
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of commit ``739a3c8`` with an empty ``HOME``
+stopped at the slice's early sign-off:
+
+.. code-block:: text
+
+   FAIL  sdc          37 of 38 items passed
+         fail unmatched: 2 tighter limits bind nothing ... [[timing.port]]
+         scan_in_* matches no port, [[timing.port]] scan_out_* matches no port
+
+The slice's port budgets still named the feedthrough ports. With them renamed
+(commit ``60b7641``), a clean clone of commit ``0c4bb95`` passed every step in
+35.5 minutes, over the 30 minutes aimed at, most of it in the mutant checks.
+
 Not run in this pass
 --------------------
 
