@@ -26,8 +26,8 @@ Outline
 ===============  ===================  ============  =================================
 Level            Die (um)             Area (um2)    Source
 ===============  ===================  ============  =================================
-``va_slice``     1398.72 x 1213.38    1,697,179     trial build dec946c+scan
-``chipinge_va``  6125.24 x 1225.38    7,505,747     trial build dec946c+scan, 4.999:1
+``va_slice``     1398.72 x 1213.38    1,697,179     run closure-scan        
+``chipinge_va``  6125.72 x 1236.72    7,575,800     run closure-scan, 4.953:1
 ===============  ===================  ============  =================================
 
 All four slices stand in the same orientation, from y 0 to 1213.38 in the
@@ -37,24 +37,24 @@ slice's x origin.
 ============  ==================================  ==========================================
 Region        Extent in the top (um)              Contents
 ============  ==================================  ==========================================
-west region   x 0 to 435.36, full height          Distributor under the input pins, merger
+west region   x 0 to 435.84, full height          Distributor under the input pins, merger
                                                   over the output pins, TAP and BIST
                                                   controller beside the west-edge pins,
                                                   matcher with its two SRAMs (R270 at
                                                   x 314.40, y 186.24 and 632.88)
-``u_slice0``  x 435.36 to 1834.08                 Slice
-``u_slice1``  x 1864.08 to 3262.80                Slice
-``u_slice2``  x 3292.80 to 4691.52                Slice
-``u_slice3``  x 4721.52 to 6120.24                Slice
+``u_slice0``  x 435.84 to 1834.56                 Slice
+``u_slice1``  x 1864.56 to 3263.28                Slice
+``u_slice2``  x 3293.28 to 4692.00                Slice
+``u_slice3``  x 4722.00 to 6120.72                Slice
 channels      30 um between slices                Partition chain wires between
                                                   neighbouring slices, no standard cells
-north band    y 1213.38 to 1225.38 over the       Clock trunk, synchronized reset,
+north band    y 1213.38 to 1236.72 over the       Clock trunk, synchronized reset,
               slices, channels and east margin    ``scan_en``, ``scan_mode``, credits and
                                                   scan hops, with their repeaters
-east margin   x 6120.24 to 6125.24                Tie wires to ``u_slice3``, no rows
+east margin   x 6120.72 to 6125.72                Tie wires to ``u_slice3``, no rows
 ============  ==================================  ==========================================
 
-All extents are from the floorplan stage of trial build dec946c+scan. The top
+All extents are from the floorplan stage of run closure-scan, whose band has six rows. The top
 routes up to TopMetal1 and the slices up to Metal5, with TopMetal1 carrying the
 slices' grid. The block has no shapes on TopMetal2.
 
@@ -182,14 +182,14 @@ to west over the full length of the block.
 =====  ==========  =======  =======  ==================
 Rail   Line        y (um)   Net      Width
 =====  ==========  =======  =======  ==================
-1/8    153.17      138.17   VDD      at least 17.6 um
-1/8    153.17      168.17   VSS      at least 17.6 um
-3/8    459.52      444.52   VDD      at least 17.6 um
-3/8    459.52      474.52   VSS      at least 17.6 um
-5/8    765.86      750.86   VDD      at least 17.6 um
-5/8    765.86      780.86   VSS      at least 17.6 um
-7/8    1072.21     1057.21  VDD      at least 17.6 um
-7/8    1072.21     1087.21  VSS      at least 17.6 um
+1/8    154.59      139.59   VDD      at least 17.6 um
+1/8    154.59      169.59   VSS      at least 17.6 um
+3/8    463.77      448.77   VDD      at least 17.6 um
+3/8    463.77      478.77   VSS      at least 17.6 um
+5/8    772.95      757.95   VDD      at least 17.6 um
+5/8    772.95      787.95   VSS      at least 17.6 um
+7/8    1082.13     1067.13  VDD      at least 17.6 um
+7/8    1082.13     1097.13  VSS      at least 17.6 um
 =====  ==========  =======  =======  ==================
 
 The line is an eighth of the die height, each VDD rail is centred 15 um below
@@ -209,18 +209,18 @@ stripe's centre.
 =====  ====  ===========  ============  ============  ============  ============
 Rail   Net   West region  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 =====  ====  ===========  ============  ============  ============  ============
-1/8    VDD   160.40       618.12        2046.84       3475.56       4904.28
-3/8    VDD   262.80       1323.72       2752.44       4181.16       5609.88
-5/8    VDD   58.00        1676.52       3105.24       4533.96       5962.68
-7/8    VDD   390.80       970.92        2399.64       3828.36       5257.08
-1/8    VSS   173.20       592.92        2021.64       3450.36       4879.08
-3/8    VSS   275.60       1298.52       2727.24       4155.96       5584.68
-5/8    VSS   45.20        1651.32       3080.04       4508.76       5937.48
-7/8    VSS   378.00       945.72        2374.44       3803.16       5231.88
+1/8    VDD   160.58       618.60        2047.32       3476.04       4904.76
+3/8    VDD   263.10       1324.20       2752.92       4181.64       5610.36
+5/8    VDD   58.06        1677.00       3105.72       4534.44       5963.16
+7/8    VDD   391.25       971.40        2400.12       3828.84       5257.56
+1/8    VSS   173.40       593.40        2022.12       3450.84       4879.56
+3/8    VSS   275.92       1299.00       2727.72       4156.44       5585.16
+5/8    VSS   45.24        1651.80       3080.52       4509.24       5937.96
+7/8    VSS   378.44       946.20        2374.92       3803.64       5232.36
 =====  ====  ===========  ============  ============  ============  ============
 
 Tap x in um in the top's coordinates, from the ``tap`` lines of the power grid
-stage's logs of trial build dec946c+scan (``logs/pdn.log`` of both levels). In
+stage's logs of run closure-scan (``logs/pdn.log`` of both levels). In
 the slice's own coordinates the taps are at x 182.76 (1/8), 535.56 (7/8),
 888.36 (3/8) and 1241.16 (5/8) for VDD and 157.56, 510.36, 863.16 and 1215.96
 for VSS. The tap x positions follow the slice's width and the west region's
