@@ -14,10 +14,10 @@ that you start through a TAP.
 The outline is derived from the measured cell area in every run, so the
 coordinates on this page move by up to a few micrometres between runs while
 the structure, pin order and rules stay. Figures that change between runs name
-the run they come from. Most are from trial build dec946c+scan, a build of
-commit ``dec946c`` with the stitching of chains by slice added, in which the
-slice reached its final stage and the top its placement (its scan stage
-stopped). The derivations are in Chipinge-VA design plan, Outline at the
+the run they come from. The outline, rails, taps and IR drop are from run
+closure-scan. The pins and some slack figures are still from trial build
+dec946c+scan, a build of commit ``dec946c`` with the stitching of chains by
+slice added and a three-row band, in which the top reached its placement. The derivations are in Chipinge-VA design plan, Outline at the
 targets and Power.
 
 Outline
@@ -253,8 +253,8 @@ The drop in the chip's rails up to the arrays lies outside these shares.
 ======================  ======  ======  ======================================
 Share                   Limit   Latest  Source
 ======================  ======  ======  ======================================
-slice grid              1.5%    1.14%   IR script, scan shift, outline-targets
-top grid                0.5%    0.32%   IR script, operation, outline-targets
+slice grid              1.5%    1.113%  IR script, scan shift, closure-scan
+top grid                0.5%    0.235%  IR script, operation, closure-scan
 TopVia2 array of a tap  0.1%    0.096%  calculation for a slice tap, above
 ======================  ======  ======  ======================================
 
