@@ -719,7 +719,10 @@ with their repeaters, and nothing else. The slices' ``correction_loaded``
 outputs stay unconnected at the top, as before. Over the west end of
 ``u_slice0`` that is up to about 48 east-west nets, against 27 tracks each on
 Metal3 and Metal5 in three rows, so the band's congestion is read at global
-route on the first placement. The 25 um band of the first
+route on the first placement. It overflowed there once the chains' hops
+ran in it (32 tracks where 78 nets cross into ``u_slice0``), and the layout
+now has a band of six rows (23.34 um), which routes with no overflow but
+costs the die's area goal and the top's 60% (run closure-scan). The 25 um band of the first
 pass took 153,000 um2, a quarter of the top's area, for almost no logic. With
 the narrow band the east margin shrinks to about 5 um and the west region
 becomes about 432 um wide, at about 68% locally. The north-south tracks past
