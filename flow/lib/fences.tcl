@@ -54,9 +54,24 @@ proc join_fences {} {
             }
           }
         }
-        set loads [lsort -unique $loads]
-        if {[llength $loads] == 1 && [lindex $loads 0] != "NULL"} {
-          set target [lindex $loads 0]
+        set regions_fed [lsort -unique $loads]
+        if {[llength $regions_fed] == 1 && [lindex $regions_fed 0] != "NULL"} {
+          set target [lindex $regions_fed 0]
+        } elseif {$clock && "NULL" ni $regions_fed} {
+          # A clock leaf that serves the two fences of one channel joins the
+          # one with more of its registers. Kept out of both, it stood at the
+          # channel's east end, 600 um from its registers, and its edges
+          # missed sign-off's 150 ps.
+          set most 0
+          foreach region $regions_fed {
+            set count [llength [lsearch -all -exact $loads $region]]
+            if {$count > $most} {
+              set most $count
+              set target $region
+            }
+          }
+        }
+        if {$target != "NULL"} {
           # Stand a clock leaf among its registers: the legalizer would keep
           # it at the fence's nearest edge, which can be the far end of a
           # channel. Data buffers stay where repair put them on their wires.
