@@ -18,8 +18,29 @@ report_stage_timing route_first
 # rules give: the paths that it decides lost about 3% to it
 set_timing_derate -late -data -cell_delay $repair_late_derate
 set_timing_derate -late -data -net_delay $repair_late_derate
+
+# Hold the fenced tie cells of the SRAM pins and their nets. Repair once
+# replaced two of them with new ties outside the fences, at a channel's east
+# end, and the bit-mask pins they hold missed their slew limits.
+set held_ties {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]] && [$inst getRegion] != "NULL" && ![$inst isDoNotTouch]} {
+    lappend held_ties $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL" && ![[$iterm getNet] isDoNotTouch]} {
+        lappend held_ties [$iterm getNet]
+      }
+    }
+  }
+}
+foreach object $held_ties {
+  $object setDoNotTouch 1
+}
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
   -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
+foreach object $held_ties {
+  $object setDoNotTouch 0
+}
 
 # Fill the rows with plain fillers only: the decap cells break Metal1
 # spacing (M1.b) next to some cells
