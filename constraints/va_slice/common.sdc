@@ -63,12 +63,13 @@ set_input_delay {*}$core -max [expr {0.25 * $clk_period}] [get_ports scan_en]
 set_input_delay {*}$core -max [expr {0.6 * $clk_period}] [get_ports scan_mode]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
 
-# Scan segments
-# Every segment ends in a lockup latch that opens on the falling edge, and the next slice may start its segment
-# with a falling-edge flip-flop, so segment ports are timed from the falling edge.
-set segment_inputs [get_ports scan_in*]
-set segment_outputs [get_ports scan_out*]
-set_input_delay {*}$core -clock_fall -max [expr {0.15 * $clk_period}] $segment_inputs
-set_input_delay {*}$core -clock_fall -min 0.0 $segment_inputs
-set_output_delay {*}$core -clock_fall -max [expr {0.6 * $clk_period}] $segment_outputs
-set_output_delay {*}$core -clock_fall -min 0.0 $segment_outputs
+# Scan tours
+# Each tour takes its input from a lockup latch at the top and ends in a lockup latch of its own, both open on
+# the falling edge, and the first tour starts with falling-edge flip-flops, so the scan ports are timed from
+# the falling edge.
+set tour_inputs [get_ports scan_in*]
+set tour_outputs [get_ports scan_out*]
+set_input_delay {*}$core -clock_fall -max [expr {0.15 * $clk_period}] $tour_inputs
+set_input_delay {*}$core -clock_fall -min 0.0 $tour_inputs
+set_output_delay {*}$core -clock_fall -max [expr {0.6 * $clk_period}] $tour_outputs
+set_output_delay {*}$core -clock_fall -min 0.0 $tour_outputs

@@ -15,9 +15,7 @@ puts "reset: [llength $reset_pins] slice pins on a trunk from [[$reset_driver ge
 
 # Keep each hop between neighbouring slices a plain wire across its
 # channel. Repair buffered some into the band above the channel mouths,
-# and global route then overflowed there. The scan hops stay free, because
-# some slice scan inputs carry 0.4 pF of the slice's own wire and need a
-# driver.
+# and global route then overflowed there.
 set hops 0
 foreach net [[ord::get_db_block] getNets] {
   set iterms [$net getITerms]
@@ -26,7 +24,7 @@ foreach net [[ord::get_db_block] getNets] {
   }
   set between_slices 1
   foreach iterm $iterms {
-    if {![[[$iterm getInst] getMaster] isBlock] || [string match scan_* [[$iterm getMTerm] getName]]} {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
       set between_slices 0
       break
     }
