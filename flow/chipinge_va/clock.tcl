@@ -43,6 +43,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -skip_last_gasp
+repair_shift_setup clock $shift_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
 # Delay scan_en into its register at the top, whose clock comes 1.5 ns

@@ -52,8 +52,9 @@ report_stage_timing grt_first
 
 # Repair limits, setup and hold on the routes, with margin for extraction
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_shift_setup grt $shift_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -36,19 +36,19 @@ proc check_constrained {} {
 }
 
 # Check setup and hold slack at each corner; reports go under the prefix
-proc check_slack {prefix} {
+proc check_slack {prefix {mode func}} {
   set failing {}
   foreach corner $::corner_names {
     set setup [sta::worst_slack -max -corner $corner]
     set hold [sta::worst_slack -min -corner $corner]
-    puts [format "final %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $corner $setup $hold]
+    puts [format "final %s %s: worst setup slack %.3f ns, worst hold slack %.3f ns" $mode $corner $setup $hold]
     report_checks -path_delay max -corner $corner -group_path_count 20 -format end > ${prefix}_$corner.setup_ends.rpt
     report_checks -path_delay min -corner $corner -group_path_count 20 -format end > ${prefix}_$corner.hold_ends.rpt
     if {$setup < 0} {
-      lappend failing setup/$corner
+      lappend failing $mode/setup/$corner
     }
     if {$hold < 0} {
-      lappend failing hold/$corner
+      lappend failing $mode/hold/$corner
     }
   }
   flow_check slack $failing

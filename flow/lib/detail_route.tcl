@@ -42,6 +42,20 @@ foreach object $held_ties {
   $object setDoNotTouch 0
 }
 
+# Check the shift mode on the repaired routes, and repair it the same way
+# where the routes took its margin
+enter_shift_mode
+set_timing_derate -late -data -cell_delay $repair_late_derate
+set_timing_derate -late -data -net_delay $repair_late_derate
+extract_parasitics -for_timing -ext_model_file $rcx_rules
+set shift_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+puts [format "timing route shift: worst setup slack %.3f ns" $shift_slack]
+if {$shift_slack < $routed_setup_margin} {
+  repair_routed_timing -setup_margin $routed_setup_margin -skip_hold -rounds 2 \
+    -extract_args [list -ext_model_file $rcx_rules]
+}
+leave_shift_mode
+
 # Fill the rows with plain fillers only: the decap cells break Metal1
 # spacing (M1.b) next to some cells
 filler_placement $fill_cells

@@ -53,3 +53,8 @@ report_clock_latency -include_internal_latency
 report_check_types -max_fanout -max_slew -max_capacitance -violators
 report_stage_timing final
 check_slack $build_dir/reports/final
+
+# Check the shift mode as well, which the constraints above hold off
+enter_shift_mode
+check_slack $build_dir/reports/final_shift shift
+leave_shift_mode

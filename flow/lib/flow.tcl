@@ -230,6 +230,43 @@ proc port_bits {pattern} {
   return [lsort -dictionary $names]
 }
 
+# Switch the timer between the flow's own constraints and the scan shift
+# mode's. The flow's hold scan_en constant, so only the shift mode times the
+# scan enable tree, which must reach the falling-edge registers within half a
+# shift cycle.
+proc enter_shift_mode {} {
+  set live [get_ports $::shift_live_ports]
+  if {[llength $::shift_live_pins] > 0} {
+    set live [concat $live [get_pins $::shift_live_pins]]
+  }
+  unset_case_analysis $live
+  apply_constraints $::shift_sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+proc leave_shift_mode {} {
+  unset_case_analysis [get_ports $::shift_held_ports]
+  apply_constraints $::sdc_file
+  set_propagated_clock [all_clocks]
+}
+
+# Repair setup in the shift mode, on the parasitics at hand. The repair is
+# left out where the margin holds, because with nothing to mend it still
+# resized and moved cells, and once took the slack from 2.3 to -1.3 ns.
+proc repair_shift_setup {stage margin args} {
+  enter_shift_mode
+  set before [expr {[sta::worst_slack_cmd max] * 1e9}]
+  if {$before < $margin} {
+    repair_timing -setup -setup_margin $margin {*}$args
+  }
+  set after [expr {[sta::worst_slack_cmd max] * 1e9}]
+  puts [format "timing %s shift: worst setup slack %.3f ns before repair, %.3f ns after" $stage $before $after]
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $::build_dir/reports/${stage}_shift.setup.rpt
+  leave_shift_mode
+  return $after
+}
+
 # Report slow-corner setup timing of a placed or routed stage
 proc report_stage_timing {stage} {
   file mkdir $::build_dir/reports

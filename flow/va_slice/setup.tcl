@@ -98,5 +98,15 @@ set hold_margin 0.1
 set setup_margin 0.2
 set routed_setup_margin 0.2
 set routed_hold_margin 0.05
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# router's rules, so repair on global routes keeps 15% of each limit in hand
+set cap_margin 15
 set repair_late_derate 1.08
+
+# Shift mode, whose setup gets a repair pass of its own
+set shift_sdc_file constraints/va_slice/shift.sdc
+set shift_live_ports {scan_en}
+set shift_live_pins {}
+set shift_held_ports {scan_mode rst_n}
+set shift_setup_margin 0.5
 set sram_clock_pins {A_CLK A_BIST_CLK}
