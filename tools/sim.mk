@@ -142,17 +142,29 @@ sim-bist-swap-selftest:
 	if [ $$passed -ne $$(($(SIM_BIST_RUNS) - $(words $(SIM_BIST_SWAPPED_RUNS)))) ]; then echo "sim: bist-swap-selftest FAIL, $$passed runs passed"; exit 1; fi; \
 	echo "sim: bist-swap-selftest PASS, exactly the runs of u_slice1 and u_slice2 failed"
 
-# Scan shift through the 16 chains
-sim-scan-netlist:
-	$(call sim_run,scan-netlist,scan_shift_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(SIM_SCAN_TB),$(SIM_NETLISTS))
+# Scan shift through the 16 chains, with every cell of the scan-cell map
+# probed at each shift
+SIM_SCAN_PROBES := $(SIM_DIR)/scan_probes.sv
 
-# The scan testbench on a stand-in whose chain c has 64 + 9c flip-flops, whole and with chain 5 broken
+sim-scan-netlist: scan-map
+	@mkdir -p $(SIM_DIR)
+	$(PYTHON) scripts/scan_probes.py $(SCAN_MAP) -o $(SIM_SCAN_PROBES)
+	$(call sim_run,scan-netlist,scan_shift_tb,+define+SCAN_PROBES $(SIM_MODELS) $(SIM_NETLISTS) $(SIM_SCAN_PROBES) $(SIM_SCAN_TB),$(SIM_NETLISTS))
+
+# The scan testbench on a stand-in whose chain c has 64 + 9c flip-flops,
+# whole and with chain 5 broken, then on the final netlists with two
+# neighbouring cells of chain 0 stitched the other way round, which only the
+# probes see
 SIM_SCAN_STANDIN := tests/cases/scan_shift/chipinge_va.sv
 
-sim-scan-selftest:
+sim-scan-selftest: scan-map
 	$(call sim_run,scan-standin,scan_shift_tb,$(SIM_SCAN_STANDIN) $(SIM_SCAN_TB))
 	@for chain in $$(seq 0 15); do \
-	  grep -qE "^scan: chain +$$chain: length $$((64 + 9 * chain)), pattern intact$$" $(SIM_DIR)/scan-standin.log || \
+	  grep -qE "^scan: chain +$$chain: scan_out follows scan_in by $$((64 + 9 * chain)) shifts, pattern intact" $(SIM_DIR)/scan-standin.log || \
 	    { echo "sim: scan-standin FAIL, chain $$chain not measured at $$((64 + 9 * chain))"; exit 1; }; \
 	done
-	$(call sim_expect_failure,scan-selftest,scan_shift_tb,+scan_break_chain=5 $(SIM_SCAN_STANDIN) $(SIM_SCAN_TB),ERROR chain 5: length)
+	$(call sim_expect_failure,scan-selftest,scan_shift_tb,+scan_break_chain=5 $(SIM_SCAN_STANDIN) $(SIM_SCAN_TB),ERROR chain 5: [0-9]+ bits wrong)
+	@mkdir -p $(SIM_DIR)/selftest
+	$(PYTHON) scripts/scan_swap.py $(SIM_TOP_NETLIST) $(SCAN_MAP) $(SIM_DIR)/selftest/scan_swapped.v --chain 0
+	$(PYTHON) scripts/scan_probes.py $(SCAN_MAP) -o $(SIM_SCAN_PROBES)
+	$(call sim_expect_failure,scan-swapped,scan_shift_tb,+define+SCAN_PROBES $(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/scan_swapped.v $(SIM_SCAN_PROBES) $(SIM_SCAN_TB),ERROR chain 0 position)
