@@ -120,6 +120,7 @@ module scan_shift_tb;
   int bad_bits [CHAINS];
   int first_bad [CHAINS];
   int cell_errors [CHAINS];
+  int probe_errors [];
 
   task automatic fail(input string message);
     errors = errors + 1;
@@ -148,6 +149,7 @@ module scan_shift_tb;
       expected = bit_at(c, k - u_probes.position[i]);
       if (u_probes.value[i] !== expected) begin
         cell_errors[c] = cell_errors[c] + 1;
+        probe_errors[i] = probe_errors[i] + 1;
         errors = errors + 1;
         if (reported < 20) begin
           reported = reported + 1;
@@ -155,6 +157,38 @@ module scan_shift_tb;
                    c, u_probes.position[i], u_probes.name[i], u_probes.value[i], k, expected);
         end
       end
+    end
+`endif
+  endtask
+
+  // List the first failing positions of every chain with cell errors. A
+  // lockup latch shares its position with the flip-flop before it, so a
+  // position is listed once.
+  task automatic report_cells();
+`ifdef SCAN_PROBES
+    for (int c = 0; c < CHAINS; c++) begin
+      string listed;
+      int count;
+      int last;
+      if (cell_errors[c] == 0) begin
+        continue;
+      end
+      listed = "";
+      count = 0;
+      last = -1;
+      for (int i = 0; i < u_probes.COUNT; i++) begin
+        if (u_probes.chain[i] == c && probe_errors[i] != 0 && u_probes.position[i] != last) begin
+          last = u_probes.position[i];
+          if (count < 8) begin
+            listed = {listed, $sformatf(" %0d", last)};
+          end
+          count = count + 1;
+        end
+      end
+      if (count > 8) begin
+        listed = {listed, $sformatf(" and %0d more", count - 8)};
+      end
+      $display("scan: ERROR chain %0d: %0d cell errors at positions%s", c, cell_errors[c], listed);
     end
 `endif
   endtask
@@ -174,6 +208,10 @@ module scan_shift_tb;
     probed = 0;
 `ifdef SCAN_PROBES
     probed = u_probes.COUNT;
+    probe_errors = new[u_probes.COUNT];
+    foreach (probe_errors[i]) begin
+      probe_errors[i] = 0;
+    end
     max_length = 0;
     for (int c = 0; c < CHAINS; c++) begin
       max_length = u_probes.positions[c] > max_length ? u_probes.positions[c] : max_length;
@@ -252,6 +290,7 @@ module scan_shift_tb;
                  c, length[c], cell_errors[c]);
       end
     end
+    report_cells();
     $display("scan: %0d shifts through the chains that passed, %0d probed cells checked at every shift", total, probed);
 
     if (errors == 0) begin
