@@ -143,28 +143,52 @@ sim-bist-swap-selftest:
 	echo "sim: bist-swap-selftest PASS, exactly the runs of u_slice1 and u_slice2 failed"
 
 # Scan shift through the 16 chains, with every cell of the scan-cell map
-# probed at each shift
+# probed at each shift. The log must name as many probed cells as the map
+# has rows, so that a run without the probes cannot pass.
 SIM_SCAN_PROBES := $(SIM_DIR)/scan_probes.sv
 
 sim-scan-netlist: scan-map
 	@mkdir -p $(SIM_DIR)
 	$(PYTHON) scripts/scan_probes.py $(SCAN_MAP) -o $(SIM_SCAN_PROBES)
 	$(call sim_run,scan-netlist,scan_shift_tb,+define+SCAN_PROBES $(SIM_MODELS) $(SIM_NETLISTS) $(SIM_SCAN_PROBES) $(SIM_SCAN_TB),$(SIM_NETLISTS))
+	@cells=$$(grep -v '^#' $(SCAN_MAP) | tail -n +2 | wc -l); \
+	grep -qE "^scan: .*, $$cells cells probed$$" $(SIM_DIR)/scan-netlist.log || \
+	  { echo "sim: scan-netlist FAIL, the log does not name all $$cells cells of $(SCAN_MAP) as probed"; exit 1; }; \
+	echo "sim: scan-netlist probed all $$cells cells of $(SCAN_MAP)"
+
+# Run the shift on the final netlists with one fault made by
+# scripts/scan_fault.py: name, fault, level. The run must fail, and its log
+# must hold every line that the script expects of it.
+define sim_scan_fault
+	@mkdir -p $(SIM_DIR)/selftest
+	$(PYTHON) scripts/scan_fault.py $(if $(filter slice,$(3)),$(SIM_SLICE_NETLIST),$(SIM_TOP_NETLIST)) $(SCAN_MAP) \
+	  $(SIM_DIR)/selftest/$(1).v --fault $(2) --level $(3) --expect $(SIM_DIR)/selftest/$(1).expect
+	$(call sim_expect_failure,$(1),scan_shift_tb,+define+SCAN_PROBES $(SIM_MODELS) \
+	  $(if $(filter slice,$(3)),$(SIM_DIR)/selftest/$(1).v $(SIM_TOP_NETLIST),$(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/$(1).v) \
+	  $(SIM_SCAN_PROBES) $(SIM_SCAN_TB),ERROR chain [0-9]+: [0-9]+ cell errors at positions)
+	@while read -r line; do \
+	  grep -qE "$$line" $(SIM_DIR)/$(1).log || { echo "sim: $(1) FAIL, no line '$$line'"; exit 1; }; \
+	done <$(SIM_DIR)/selftest/$(1).expect; \
+	listed=$$(grep -cE '^scan: ERROR chain [0-9]+: [0-9]+ cell errors' $(SIM_DIR)/$(1).log); \
+	expected=$$(grep -cE 'cell errors at' $(SIM_DIR)/selftest/$(1).expect); \
+	if [ $$listed -ne $$expected ]; then echo "sim: $(1) FAIL, $$listed chains with cell errors, $$expected expected"; exit 1; fi; \
+	echo "sim: $(1) PASS, the cell errors are where $(SIM_DIR)/selftest/$(1).expect puts them"
+endef
 
 # The scan testbench on a stand-in whose chain c has 64 + 9c flip-flops,
-# whole and with chain 5 broken, then on the final netlists with two
-# neighbouring cells of chain 0 stitched the other way round, which only the
-# probes see
+# whole and with chain 5 broken. Then on the final netlists, after the good
+# run, with two neighbouring cells stitched the other way round at the top
+# and in the slice, which leaves every scan_out intact so that only the
+# probes see it, and with two neighbours at the top shorted.
 SIM_SCAN_STANDIN := tests/cases/scan_shift/chipinge_va.sv
 
-sim-scan-selftest: scan-map
+sim-scan-selftest: sim-scan-netlist
 	$(call sim_run,scan-standin,scan_shift_tb,$(SIM_SCAN_STANDIN) $(SIM_SCAN_TB))
 	@for chain in $$(seq 0 15); do \
 	  grep -qE "^scan: chain +$$chain: scan_out follows scan_in by $$((64 + 9 * chain)) shifts, pattern intact" $(SIM_DIR)/scan-standin.log || \
 	    { echo "sim: scan-standin FAIL, chain $$chain not measured at $$((64 + 9 * chain))"; exit 1; }; \
 	done
 	$(call sim_expect_failure,scan-selftest,scan_shift_tb,+scan_break_chain=5 $(SIM_SCAN_STANDIN) $(SIM_SCAN_TB),ERROR chain 5: [0-9]+ bits wrong)
-	@mkdir -p $(SIM_DIR)/selftest
-	$(PYTHON) scripts/scan_swap.py $(SIM_TOP_NETLIST) $(SCAN_MAP) $(SIM_DIR)/selftest/scan_swapped.v --chain 0
-	$(PYTHON) scripts/scan_probes.py $(SCAN_MAP) -o $(SIM_SCAN_PROBES)
-	$(call sim_expect_failure,scan-swapped,scan_shift_tb,+define+SCAN_PROBES $(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/scan_swapped.v $(SIM_SCAN_PROBES) $(SIM_SCAN_TB),ERROR chain 0 position)
+	$(call sim_scan_fault,scan-swap-top,swap,top)
+	$(call sim_scan_fault,scan-swap-slice,swap,slice)
+	$(call sim_scan_fault,scan-short-top,short,top)
