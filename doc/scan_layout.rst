@@ -154,8 +154,8 @@ Command                            Does
 ``make scan-map``                  Writes the scan-cell map of both levels
 ``make check-scan``                Writes the map and checks the chains
 ``make check-scan-selftest``       Runs the check on the cases in ``tests/cases/scan``
-``make sim-scan-netlist``          Shifts through every chain of the final netlists
-``make sim-scan-selftest``         Runs the shift testbench on its bad cases
+``make sim-scan-netlist``          Shifts through every chain and probes every cell
+``make sim-scan-selftest``         Runs the good final netlists, then the bad cases
 =================================  ====================================================
 
 ``SCAN_STAGE`` selects the stage whose DEFs the map and the check read
@@ -280,14 +280,50 @@ different on each chain, and zeros behind it. Bit ``k`` is driven a quarter
 period after a rising edge and every cell is sampled a quarter period after
 the falling edge, when the cell at position ``p`` holds bit ``k - p``.
 
-The testbench checks that ``scan_out`` follows ``scan_in`` by the map's
-positions less one and carries the whole pattern. ``make sim-scan-selftest``
-runs it on a stand-in whose chain ``c`` has ``64 + 9c`` flip-flops, whole and
-with a bit of chain 5 inverted, and the inverted chain must fail.
+``make sim-scan-netlist`` first writes ``build/sim/scan_probes.sv`` from the
+scan-cell map with ``scripts/scan_probes.py``. It holds one probe on the ``Q``
+of every mapped cell, named through the slice instances where the cell is in a
+slice. At every sample the testbench compares each probe with the bit its
+position must hold, and it checks that ``scan_out`` follows ``scan_in`` by the
+map's positions less one and carries the whole pattern. A run fails on any
+cell error, and its log then lists every chain with cell errors and its first
+eight failing positions. The run also fails unless its log names every row of
+the map as a probed cell.
 
-A check of every cell at every shift, which finds a swapped or shorted pair of
-cells that leaves the shift from ``scan_in`` to ``scan_out`` intact, is not in
-the testbench yet. A first version that probed every mapped cell reported 248
-errors from chain 0 position 1 on the closure layout while every chain carried
-its pattern intact (run closure-scan), and it was taken back until that is
-explained.
+The leading one tells every pair of positions apart. At the sample when it
+reaches position ``p``, that cell holds the only one on its chain, and every
+position after it still holds a zero from the flush. A pair of cells in the
+wrong order therefore fails even though the chain still shifts its pattern
+intact from ``scan_in`` to ``scan_out``. Because the probes compare the netlist
+with the map, the check also fails when the map was written from a database
+whose chain order differs from the netlist's. Note that the map has no polarity
+column, so a chain stitched through a single inverter between two cells fails
+as cell errors.
+
+``make sim-scan-selftest`` runs the good final netlists first, then the cases
+below. The bad netlists are written by ``scripts/scan_fault.py``, which also
+writes the log lines that each run must hold, and the run must report cell
+errors on exactly the chains those lines name.
+
+====================  ==========================================  ====================================
+Case                  Fault                                       Result
+====================  ==========================================  ====================================
+``scan-standin``      none, on a stand-in whose chain ``c`` has   passes, each chain at ``64 + 9c``
+                      ``64 + 9c`` flip-flops                      shifts
+``scan-selftest``     a bit of chain 5 inverted in the stand-in   fails, bits wrong at chain 5's
+                                                                  ``scan_out``
+``scan-swap-top``     two neighbouring top flip-flops of chain 0  fails, cell errors at those two
+                      stitched in the other order                 positions only
+``scan-swap-slice``   two neighbouring flip-flops of the slice's  fails, cell errors at those two
+                      first tour stitched in the other order      positions of chains 0, 4, 8 and 12
+``scan-short-top``    the second of two neighbouring top          fails, cell errors from the second
+                      flip-flops of chain 0 fed from the first    on, and chain 0 one shift shorter
+                      one's scan input                            than the map
+====================  ==========================================  ====================================
+
+On the final netlists of run closure-scan, the good run passed with 17,337
+probed cells and no cell error. The swapped top pair (chain 0 positions 1 and
+2) failed with 248 cell errors, the swapped slice pair with errors at
+positions 84 and 85 of chains 0 and 4 and 83 and 84 of chains 8 and 12, and the
+short with errors from position 2 on. Every ``scan_out`` still carried its
+pattern in both swaps. The whole self-test took 32 s at ``SIM_THREADS=4``.
