@@ -146,15 +146,14 @@ sim-bist-swap-selftest:
 # probed at each shift. The log must name as many probed cells as the map
 # has rows, so that a run without the probes cannot pass.
 SIM_SCAN_PROBES := $(SIM_DIR)/scan_probes.sv
+scan_probed_all = cells=$$(grep -v '^\#' $(SCAN_MAP) | tail -n +2 | wc -l); grep -qE "^scan: .*, $$cells cells probed$$" $(1)
 
 sim-scan-netlist: scan-map
 	@mkdir -p $(SIM_DIR)
 	$(PYTHON) scripts/scan_probes.py $(SCAN_MAP) -o $(SIM_SCAN_PROBES)
 	$(call sim_run,scan-netlist,scan_shift_tb,+define+SCAN_PROBES $(SIM_MODELS) $(SIM_NETLISTS) $(SIM_SCAN_PROBES) $(SIM_SCAN_TB),$(SIM_NETLISTS))
-	@cells=$$(grep -v '^#' $(SCAN_MAP) | tail -n +2 | wc -l); \
-	grep -qE "^scan: .*, $$cells cells probed$$" $(SIM_DIR)/scan-netlist.log || \
-	  { echo "sim: scan-netlist FAIL, the log does not name all $$cells cells of $(SCAN_MAP) as probed"; exit 1; }; \
-	echo "sim: scan-netlist probed all $$cells cells of $(SCAN_MAP)"
+	@if $(call scan_probed_all,$(SIM_DIR)/scan-netlist.log); then echo "sim: scan-netlist probed all $$cells cells of $(SCAN_MAP)"; \
+	else echo "sim: scan-netlist FAIL, the log does not name all $$cells cells of $(SCAN_MAP) as probed"; exit 1; fi
 
 # Run the shift on the final netlists with one fault made by
 # scripts/scan_fault.py: name, fault, level. The run must fail, and its log
@@ -188,6 +187,8 @@ sim-scan-selftest: sim-scan-netlist
 	  grep -qE "^scan: chain +$$chain: scan_out follows scan_in by $$((64 + 9 * chain)) shifts, pattern intact" $(SIM_DIR)/scan-standin.log || \
 	    { echo "sim: scan-standin FAIL, chain $$chain not measured at $$((64 + 9 * chain))"; exit 1; }; \
 	done
+	@if $(call scan_probed_all,$(SIM_DIR)/scan-standin.log); then echo "sim: scan-standin FAIL, the probe count check passed a run without probes"; exit 1; \
+	else echo "sim: scan-standin PASS, the probe count check failed on this run without probes"; fi
 	$(call sim_expect_failure,scan-selftest,scan_shift_tb,+scan_break_chain=5 $(SIM_SCAN_STANDIN) $(SIM_SCAN_TB),ERROR chain 5: [0-9]+ bits wrong)
 	$(call sim_scan_fault,scan-swap-top,swap,top)
 	$(call sim_scan_fault,scan-swap-slice,swap,slice)
