@@ -303,7 +303,8 @@ as cell errors.
 ``make sim-scan-selftest`` runs the good final netlists first, then the cases
 below. The bad netlists are written by ``scripts/scan_fault.py``, which also
 writes the log lines that each run must hold, and the run must report cell
-errors on exactly the chains those lines name.
+errors on exactly the chains those lines name. The probe count rule is run on
+the stand-in's log too, which names no probed cell, and must fail there.
 
 ====================  ==========================================  ====================================
 Case                  Fault                                       Result
@@ -326,4 +327,5 @@ probed cells and no cell error. The swapped top pair (chain 0 positions 1 and
 2) failed with 248 cell errors, the swapped slice pair with errors at
 positions 84 and 85 of chains 0 and 4 and 83 and 84 of chains 8 and 12, and the
 short with errors from position 2 on. Every ``scan_out`` still carried its
-pattern in both swaps. The whole self-test took 32 s at ``SIM_THREADS=4``.
+pattern in both swaps. The whole self-test took 32 to 47 s at ``SIM_THREADS=4`` in three runs, and a
+run with ``SIM_SEED=2`` gave other error counts at the same positions.
