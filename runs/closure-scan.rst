@@ -131,3 +131,10 @@ A whole ``signoff run`` of the top on this layout. A shift testbench that
 probes every scan cell at every shift was tried and reported 248 cell errors
 from chain 0 position 1 while every chain shifted its pattern intact; the
 cause was not found, and that testbench was taken back.
+
+Later reading of the logs showed that those 248 errors came from the
+self-test's swapped netlist, in which chain 0 positions 1 and 2 are stitched
+the other way round on purpose, so that run failed as it should. The probed
+run of the good netlists of this pass gives 0 cell errors over 17,337 mapped
+cells, and the probe is back in the testbench (see the scan layout guide,
+"Shift simulation").

@@ -37,7 +37,7 @@ foreach object $held_ties {
   $object setDoNotTouch 1
 }
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
+  -hold_args [list -hold_beyond 0.0] -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
 foreach object $held_ties {
   $object setDoNotTouch 0
 }
