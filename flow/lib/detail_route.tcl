@@ -15,7 +15,9 @@ report_stage_timing route_first
 
 # Repair on extracted wires, with late data derated further, because
 # sign-off reads the slow corner with 12% more wire capacitance than the
-# rules give: the paths that it decides lost about 3% to it
+# rules give: the paths that it decides lost about 3% to it. Hold repair
+# mends only the ends under the margin, because padding the others put 352
+# hold buffers into the slice for six ends and took it over 2% of its area.
 set_timing_derate -late -data -cell_delay $repair_late_derate
 set_timing_derate -late -data -net_delay $repair_late_derate
 
@@ -37,7 +39,7 @@ foreach object $held_ties {
   $object setDoNotTouch 1
 }
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -hold_args [list -hold_beyond 0.0] -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
+  -hold_args [list -hold_missed_only] -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
 foreach object $held_ties {
   $object setDoNotTouch 0
 }
