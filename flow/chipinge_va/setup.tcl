@@ -16,18 +16,21 @@ set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.li
 # Floorplan. The top's cells and macros fill its share of the die (the west
 # region, the north band and the east margin) at the target utilization, so
 # the west region takes what the band and the margin leave.
-# The west region keeps its width from the three-row band, so the top's
-# share of the die falls to 53.8% with the six-row band below
-set utilization 0.538
+# Sized at 58%, not 60%: with the five-row band below, a west region at 60%
+# leaves the strip at 4.94:1, outside the 1% that 5:1 allows. Placement adds
+# port buffers and ties, which bring the placed share to about 60%.
+set utilization 0.58
 set row_height 3.78
 set site_width 0.48
 set core_margin 4.8
 set core_margin_y 3.78
-# The band above the slices is six rows and 0.66 um to the die's north
-# edge. With the chains' hops in it, three rows gave the router 32 tracks
-# where 78 nets cross into u_slice0 (overflow of about 3,000 tracks).
-set band_rows 6
-set north_band 23.34
+# The band above the slices is five rows and 0.66 um to the die's north
+# edge. About 43 nets pass the west end of u_slice0 in it: the 32 scan hops,
+# four credits, the clock trunk, two scan enable nets, reset and scan_mode.
+# Three rows overflowed global route, and four left the band full to 117%
+# of what detailed routing can fill.
+set band_rows 5
+set north_band 19.56
 set slice_channel 30.0
 set east_margin 5.0
 set slice_pattern {^u_slice[0-3]$}
@@ -65,8 +68,7 @@ set min_route_layer Metal2
 set max_route_layer TopMetal1
 set layer_adjustments {Metal2 0.65 Metal3 0.1 Metal4 0.15 Metal5 0.05 TopMetal1 0.15}
 # Further cuts over the west region bring it to about the cuts that the
-# whole die had before the band was narrowed (Metal3 0.5, Metal5 0.15). The
-# band, at three rows, carries up to 28 nets over u_slice0.
+# whole die had before the band was narrowed (Metal3 0.5, Metal5 0.15)
 set west_adjustments {Metal3 0.45 Metal5 0.1}
 set diode_master sg13g2_antennanp
 set antenna_margin 30
