@@ -16,21 +16,20 @@ set macro_lib_patterns [list $pdk_ref/sg13g2_sram/lib/${sram_master}_%CORNER%.li
 # Floorplan. The top's cells and macros fill its share of the die (the west
 # region, the north band and the east margin) at the target utilization, so
 # the west region takes what the band and the margin leave.
-# Sized at 58%, not 60%: with the five-row band below, a west region at 60%
-# leaves the strip at 4.94:1, outside the 1% that 5:1 allows. Placement adds
-# port buffers and ties, which bring the placed share to about 60%.
-set utilization 0.58
+set utilization 0.60
 set row_height 3.78
 set site_width 0.48
 set core_margin 4.8
 set core_margin_y 3.78
-# The band above the slices is five rows and 0.66 um to the die's north
-# edge. About 43 nets pass the west end of u_slice0 in it: the 32 scan hops,
-# four credits, the clock trunk, two scan enable nets, reset and scan_mode.
-# Three rows overflowed global route, and four left the band full to 117%
-# of what detailed routing can fill.
-set band_rows 5
-set north_band 19.56
+# The band above the slices is four rows and 0.66 um to the die's north
+# edge. About 42 nets pass the west end of u_slice0 in it: the 32 scan hops,
+# four or five credit segments, the clock trunk, two scan enable nets, reset
+# and scan_mode. Three rows overflowed global route. At four the router puts
+# the band beside u_slice0's clock and control pins at 117% of what detailed
+# routing can fill, which detailed routing still closes; five rows leave
+# spare tracks there but take the die to the edge of its 5:1 tolerance.
+set band_rows 4
+set north_band 15.78
 set slice_channel 30.0
 set east_margin 5.0
 set slice_pattern {^u_slice[0-3]$}
