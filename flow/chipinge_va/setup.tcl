@@ -22,12 +22,12 @@ set site_width 0.48
 set core_margin 4.8
 set core_margin_y 3.78
 # The band above the slices is four rows and 0.66 um to the die's north
-# edge. About 42 nets pass the west end of u_slice0 in it: the 32 scan hops,
-# four or five credit segments, the clock trunk, two scan enable nets, reset
-# and scan_mode. Three rows overflowed global route. At four the router puts
-# the band beside u_slice0's clock and control pins at 117% of what detailed
-# routing can fill, which detailed routing still closes; five rows leave
-# spare tracks there but take the die to the edge of its 5:1 tolerance.
+# edge. About 41 nets pass the west end of u_slice0 in it: the 32 scan hops,
+# four credits, the clock trunk, two scan enable nets, reset and scan_mode.
+# Three rows overflowed global route. At four rows the router fills the band
+# beside u_slice0's clock and control pins to 117% of what detailed routing
+# can take, and detailed routing still closes it. Five rows leave spare
+# tracks there, but put the die at the edge of its 5:1 tolerance.
 set band_rows 4
 set north_band 15.78
 set slice_channel 30.0
