@@ -709,25 +709,27 @@ The die therefore comes to about 7,507,000 um2, or about 6,127 x 1,225 um at
 7,530,000 um2 for the top, which leaves about 0.3% for rounding to rows and
 sites.
 
-The north band stays, but only about three rows (about 12 um) high. The top
-has no east-west routing layer over a slice, because Metal1 to Metal5 belong
-to the slice, TopMetal1 carries the slice's stripes and TopMetal2 belongs to
-the chip. The clock trunk, the synchronized reset and the net from the single
-``scan_en`` register cannot be registered in each slice, so they need the
-band. It carries these, ``scan_mode``, the credits and the scan hops in use,
-with their repeaters, and nothing else. The slices' ``correction_loaded``
-outputs stay unconnected at the top, as before. Over the west end of
-``u_slice0`` that is up to about 48 east-west nets, against 27 tracks each on
-Metal3 and Metal5 in three rows, so the band's congestion is read at global
-route on the first placement. It overflowed there once the chains' hops
-ran in it (32 tracks where 78 nets cross into ``u_slice0``), and the layout
-now has a band of six rows (23.34 um), which routes with no overflow but
-costs the die's area goal and the top's 60% (run closure-scan). The 25 um band of the first
-pass took 153,000 um2, a quarter of the top's area, for almost no logic. With
-the narrow band the east margin shrinks to about 5 um and the west region
-becomes about 432 um wide, at about 68% locally. The north-south tracks past
-the matcher's SRAMs in the west region must be counted before the slice
-outline is fixed.
+The north band stays, but only four rows (15.78 um with the 0.66 um to the
+die's edge) high. The top has no east-west routing layer over a slice,
+because Metal1 to Metal5 belong to the slice, TopMetal1 carries the slice's
+stripes and TopMetal2 belongs to the chip. The clock trunk, the synchronized
+reset and the net from the single ``scan_en`` register cannot be registered
+in each slice, so they need the band. It carries these, ``scan_mode``, the
+credits and the scan hops in use, with their repeaters, and nothing else. The
+slices' ``correction_loaded`` outputs stay unconnected at the top, as before.
+Over the west end of ``u_slice0`` that is about 41 east-west nets, 32 of them
+scan hops, against 37 tracks each on Metal3 and Metal5 in four rows, so the
+band's congestion is read at global route on the first placement. Three rows
+overflowed there once the chains' hops ran in it. Four rows route with no
+overflow and no router marker (run band-five-rows), although the router
+puts the band beside ``u_slice0``'s clock and control pins at 117% of what
+detailed routing can fill. Five rows leave spare tracks there, but the die
+then meets 5:1 only at 58% at the floorplan, at 4.952:1. The 25 um band of
+the first pass took 153,000 um2, a quarter of the top's area, for almost no
+logic. With the narrow band the east margin shrinks to about 5 um and the
+west region becomes about 417 um wide, at about 71% locally. The
+north-south tracks past the matcher's SRAMs in the west region must be
+counted before the slice outline is fixed.
 
 Scan chains by slice
 ~~~~~~~~~~~~~~~~~~~~
