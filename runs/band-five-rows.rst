@@ -102,7 +102,17 @@ area goal and 0.03% to the aspect's tolerance, so about 0.4% more or less
 cell area at the top would take it out of one or the other. Four rows leave
 24,110 um2 and 0.36%, about 4% of the top's cell area either way. The
 floorplan check passes every rule on the placed and final layouts of both,
-and its self-test passes.
+and its self-test passes. ``signoff run signoff/chipinge_va.toml --only
+placement,goals`` on the four-row final layout passed placement and the die
+area goal:
+
+.. code-block:: text
+
+   PASS  placement    3 of 3 items passed, 5 s
+   die_area_um2: pass, 7.5059e+06 (at most 7.53e+06)
+
+The run's other goal, ``bench_step_cycles``, needs the bench, which that run
+left out, so it reported no figure for it.
 
 Results
 -------
