@@ -138,9 +138,10 @@ Not run
 -------
 
 The slice was not laid out again. Flat timing in every mode, the IR check,
-hold-buffer area, equivalence, the netlist simulations and sign-off did not
-run on the new layouts, and the shift-mode miss stands as in run
-closure-scan. The power grid check passes, but, as in run closure-scan, the
+hold-buffer area, equivalence, the netlist simulations, the GDS merge and
+sign-off's other checks did not run on the new layouts, and the shift-mode
+miss stands as in run closure-scan. The power grid check passes, but, as in
+run closure-scan, the
 grid reports unconnected Metal1 rails in one of the empty slice channels (806
 shapes of VSS in the channel east of ``u_slice1`` at four rows, 1,001 in two
 channels at six rows, none at five rows). The channels hold no cells, and
