@@ -721,7 +721,7 @@ Over the west end of ``u_slice0`` that is about 41 east-west nets, 32 of them
 scan hops, against 37 tracks each on Metal3 and Metal5 in four rows, so the
 band's congestion is read at global route on the first placement. Three rows
 overflowed there once the chains' hops ran in it. Four rows route with no
-overflow and no router marker (run band-five-rows), although the router
+overflow and no router marker (run band-four-rows), although the router
 puts the band beside ``u_slice0``'s clock and control pins at 117% of what
 detailed routing can fill. Five rows leave spare tracks there, but the die
 then meets 5:1 only at 58% at the floorplan, at 4.952:1. The 25 um band of

@@ -36,9 +36,9 @@ Run                  Level                         Stage         WNS      TNS   
 `closure-scan`_      ``chipinge_va``, band 9 rows  final         +0.61    0.00    +0.08   0         0      --
 `closure-scan`_      ``chipinge_va``, band 6 rows  final         +0.25    0.00    +0.09   0         0      297,331
 `closure-scan`_      flat, both levels, shift      final         -6.20    -2951   +0.27   --        --     --
-`band-five-rows`_    ``chipinge_va``, band 3 rows  global route  --       --      --      3,178     --     --
-`band-five-rows`_    ``chipinge_va``, band 5 rows  final         +0.50    0.00    +0.10   0         0      301,499
-`band-five-rows`_    ``chipinge_va``, band 4 rows  final         +0.23    0.00    +0.10   0         0      298,628
+`band-four-rows`_    ``chipinge_va``, band 3 rows  global route  --       --      --      3,178     --     --
+`band-four-rows`_    ``chipinge_va``, band 5 rows  final         +0.50    0.00    +0.10   0         0      301,499
+`band-four-rows`_    ``chipinge_va``, band 4 rows  final         +0.23    0.00    +0.10   0         0      298,628
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -50,7 +50,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _signoff-first: signoff-first.rst
 .. _closure-scan: closure-scan.rst
 .. _outline-targets: outline-targets.rst
-.. _band-five-rows: band-five-rows.rst
+.. _band-four-rows: band-four-rows.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) and `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive).
 
