@@ -4,10 +4,17 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_LEVELS := va_slice chipinge_va
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
+.PHONY: ci ci-model ci-function ci-layout ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
 
-ci: ci-model ci-function ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
+# Run the function checks beside the layout and its checks, which need none
+# of their results. One after the other they took 35 minutes, 20 of them in
+# the function checks.
+ci: ci-model
+	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
 	@echo "ci: every step passed"
+
+ci-layout:
+	@$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
 
 # Check the reference model
 ci-model:
