@@ -13,8 +13,8 @@ gds = "build/chipinge_va/final.gds"
 # band, so each slice feeds the top at the stub above each of its four tap
 # stripes.
 [power]
-sources.VDD = [["TopMetal1", 58.06, 757.95], ["TopMetal1", 160.58, 139.59], ["TopMetal1", 263.10, 448.77], ["TopMetal1", 391.25, 1067.13], ["TopMetal1", 618.60, 1214.38], ["TopMetal1", 971.40, 1214.38], ["TopMetal1", 1324.20, 1214.38], ["TopMetal1", 1677.00, 1214.38], ["TopMetal1", 2047.32, 1214.38], ["TopMetal1", 2400.12, 1214.38], ["TopMetal1", 2752.92, 1214.38], ["TopMetal1", 3105.72, 1214.38], ["TopMetal1", 3476.04, 1214.38], ["TopMetal1", 3828.84, 1214.38], ["TopMetal1", 4181.64, 1214.38], ["TopMetal1", 4534.44, 1214.38], ["TopMetal1", 4904.76, 1214.38], ["TopMetal1", 5257.56, 1214.38], ["TopMetal1", 5610.36, 1214.38], ["TopMetal1", 5963.16, 1214.38]]
-sources.VSS = [["TopMetal1", 45.24, 787.95], ["TopMetal1", 173.40, 169.59], ["TopMetal1", 275.92, 478.77], ["TopMetal1", 378.44, 1097.13], ["TopMetal1", 593.40, 1214.38], ["TopMetal1", 946.20, 1214.38], ["TopMetal1", 1299.00, 1214.38], ["TopMetal1", 1651.80, 1214.38], ["TopMetal1", 2022.12, 1214.38], ["TopMetal1", 2374.92, 1214.38], ["TopMetal1", 2727.72, 1214.38], ["TopMetal1", 3080.52, 1214.38], ["TopMetal1", 3450.84, 1214.38], ["TopMetal1", 3803.64, 1214.38], ["TopMetal1", 4156.44, 1214.38], ["TopMetal1", 4509.24, 1214.38], ["TopMetal1", 4879.56, 1214.38], ["TopMetal1", 5232.36, 1214.38], ["TopMetal1", 5585.16, 1214.38], ["TopMetal1", 5937.96, 1214.38]]
+sources.VDD = [["TopMetal1", 55.74, 753.23], ["TopMetal1", 153.62, 138.65], ["TopMetal1", 251.50, 445.94], ["TopMetal1", 373.85, 1060.52], ["TopMetal1", 599.40, 1214.38], ["TopMetal1", 952.20, 1214.38], ["TopMetal1", 1305.00, 1214.38], ["TopMetal1", 1657.80, 1214.38], ["TopMetal1", 2028.12, 1214.38], ["TopMetal1", 2380.92, 1214.38], ["TopMetal1", 2733.72, 1214.38], ["TopMetal1", 3086.52, 1214.38], ["TopMetal1", 3456.84, 1214.38], ["TopMetal1", 3809.64, 1214.38], ["TopMetal1", 4162.44, 1214.38], ["TopMetal1", 4515.24, 1214.38], ["TopMetal1", 4885.56, 1214.38], ["TopMetal1", 5238.36, 1214.38], ["TopMetal1", 5591.16, 1214.38], ["TopMetal1", 5943.96, 1214.38]]
+sources.VSS = [["TopMetal1", 43.51, 783.23], ["TopMetal1", 165.85, 168.65], ["TopMetal1", 263.74, 475.94], ["TopMetal1", 361.62, 1090.52], ["TopMetal1", 574.20, 1214.38], ["TopMetal1", 927.00, 1214.38], ["TopMetal1", 1279.80, 1214.38], ["TopMetal1", 1632.60, 1214.38], ["TopMetal1", 2002.92, 1214.38], ["TopMetal1", 2355.72, 1214.38], ["TopMetal1", 2708.52, 1214.38], ["TopMetal1", 3061.32, 1214.38], ["TopMetal1", 3431.64, 1214.38], ["TopMetal1", 3784.44, 1214.38], ["TopMetal1", 4137.24, 1214.38], ["TopMetal1", 4490.04, 1214.38], ["TopMetal1", 4860.36, 1214.38], ["TopMetal1", 5213.16, 1214.38], ["TopMetal1", 5565.96, 1214.38], ["TopMetal1", 5918.76, 1214.38]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
