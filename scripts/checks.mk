@@ -22,7 +22,7 @@ RC_SCALE_slow := 1.12
 RC_SCALE_fast := 0.88
 
 .PHONY: checks check-databases check-flat-timing check-flat-timing-selftest check-hold-area check-hold-area-selftest \
-        check-ir check-ir-selftest
+        check-ir check-ir-selftest ir-maps ir-map-selftest
 
 checks: check-flat-timing check-hold-area check-ir
 
@@ -192,3 +192,42 @@ check-ir-selftest: $(CHECK_DIR)/va_slice.spef $(ACTIVITY_DIR)/va_slice.tcl scrip
 	  { echo "check-ir-selftest: FAIL, no missing tap reported"; tail -3 $(CHECK_DIR)/selftest/va_slice_func.log; exit 1; }
 	@grep 'taps: no VDD stripe' $(CHECK_DIR)/selftest/va_slice_func.log
 	@echo "check-ir-selftest: PASS, the grid without taps failed"
+
+# Drop maps of the worst rail of each level, from the IR check's results.
+# The pictures are committed, so they must name the run of the layouts.
+IR_RUN ?=
+IR_MAP_BIN ?= 10
+
+ir-maps: scripts/ir_map.py
+	@test -n "$(IR_RUN)" || { echo "ir-maps: set IR_RUN to the run that made $(CHECK_DIR)/ir"; exit 1; }
+	@mkdir -p doc/images
+	@for level in $(CHECK_LEVELS); do \
+	  echo "ir-maps: worst rail of $$level in $(CHECK_DIR)/ir"; \
+	  $(PYTHON) scripts/ir_map.py $(foreach load,func shift,$(foreach rail,VDD VSS,$(CHECK_DIR)/ir/$${level}_$(load).$(rail).csv)) \
+	    --def build/$$level/$(CHECK_STAGE).def --scale $(IR_SCALE) --bin $(IR_MAP_BIN) --run $(IR_RUN) \
+	    --out doc/images/ir_$$level.png || exit 1; \
+	done
+
+# The map must refuse a rail with no voltages, an unreadable voltage and a
+# pin off the die, and bin a small rail as expected
+IR_MAP_CASES := tests/cases/check_ir/maps
+
+ir-map-selftest: scripts/ir_map.py
+	@mkdir -p build/checks/selftest/ir_map
+	@for case in "empty:no voltages" "garbled:line 3: cannot read" "outside:pins outside the die"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "ir-map-selftest: expecting a failure on $(IR_MAP_CASES)/$${name}_func.VDD.csv"; \
+	  if $(PYTHON) scripts/ir_map.py $(IR_MAP_CASES)/$${name}_func.VDD.csv --die 100 100 --supply 1.2 --run selftest \
+	      --out build/checks/selftest/ir_map/$$name.png >build/checks/selftest/ir_map/$$name.log 2>&1; then \
+	    echo "ir-map-selftest: FAIL, $$name passed"; exit 1; fi; \
+	  grep -q "$$message" build/checks/selftest/ir_map/$$name.log || \
+	    { echo "ir-map-selftest: FAIL, $$name stopped without '$$message'"; cat build/checks/selftest/ir_map/$$name.log; exit 1; }; \
+	  tail -1 build/checks/selftest/ir_map/$$name.log; \
+	done
+	@$(PYTHON) scripts/ir_map.py $(IR_MAP_CASES)/va_slice_func.VDD.csv --die 100 100 --run selftest \
+	  --out build/checks/selftest/ir_map/good.png >build/checks/selftest/ir_map/good.log 2>&1 || \
+	  { echo "ir-map-selftest: FAIL, the good rail did not map"; cat build/checks/selftest/ir_map/good.log; exit 1; }
+	@grep -q 'worst 10.00 mV (0.833% of 1.2 V) at 1.25x load, 10 x 10 bins' build/checks/selftest/ir_map/good.log || \
+	  { echo "ir-map-selftest: FAIL, the good rail's worst bin is not 10.00 mV"; cat build/checks/selftest/ir_map/good.log; exit 1; }
+	@test -s build/checks/selftest/ir_map/good.png || { echo "ir-map-selftest: FAIL, no picture of the good rail"; exit 1; }
+	@echo "ir-map-selftest: PASS, three bad rails refused and the good one mapped at 10.00 mV"

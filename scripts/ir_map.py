@@ -62,6 +62,8 @@ def read_drops(path, rail, supply):
 
 
 def read_sources(path):
+    if not os.path.exists(path):
+        fail(f"no feed points, {path} is missing")
     sources = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -157,6 +159,8 @@ def main():
         match = re.match(r"(\w+?)_(func|shift)\.(VDD|VSS)\.csv$", os.path.basename(path))
         if not match:
             fail(f"{path} is not named LEVEL_LOAD.RAIL.csv")
+        if not os.path.exists(path):
+            fail(f"no {path}, run the IR check first")
         supply = args.supply if args.supply is not None else supply_of(path)
         drops = read_drops(path, match.group(3), supply)
         peak = drops[:, 2].max()
