@@ -1,0 +1,100 @@
+IR drop maps
+============
+
+The IR check (``make CHECK_STAGE=final check-ir``) solves the static drop of
+each level's power grid at the typical corner, with the grid fed only at the
+chip's rail taps. It runs every level (``va_slice``, ``chipinge_va``) at two
+loads, the workload (``func``) and scan shift with random fill (``shift``), and
+writes the voltage of every supply pin of each rail to
+``build/checks/final/ir/LEVEL_LOAD.RAIL.csv``, with the rail's feed points in
+the ``.sources`` file beside it. The figures in these files are at 1x load.
+``scripts/ir_check.py`` scales the worst drop by 1.25 (``IR_SCALE``) and
+judges it against the level's share of the 1.2 V supply, 1.5% for the slice
+and 0.5% for the top. The supply is read from the check's summary of each run,
+so the maps use the same value.
+
+Making the maps
+---------------
+
+After the check, run::
+
+    make CHECK_STAGE=final IR_RUN=closure-shift ir-maps
+
+For each level, ``scripts/ir_map.py`` reads the four rail files, picks the
+one with the largest drop and writes ``doc/images/ir_LEVEL.png``. The die is
+taken from the ``DIEAREA`` of ``build/LEVEL/final.def``. Each bin of 10 um
+(``IR_MAP_BIN``) shows the worst pin inside it, scaled by ``IR_SCALE``. The
+target stops if ``IR_RUN`` is not set, because the pictures are committed and
+must name their run. To map a single rail, give the script one file::
+
+    python3 scripts/ir_map.py build/checks/final/ir/va_slice_func.VDD.csv \
+      --def build/va_slice/final.def --run closure-shift --out va_slice_func_vdd.png
+
+The script stops with a message and a non-zero exit on a missing file, an
+empty rail, an unreadable line, a missing feed point file and a pin outside
+the die. ``make ir-map-selftest`` runs it on the bad rails in
+``tests/cases/check_ir/maps`` and on one good rail, and CI's layout checks
+include it.
+
+========================  ===================================  ===========================================
+Case                      Input                                Expected
+========================  ===================================  ===========================================
+``empty``                 header line only                     refused, no voltages
+``garbled``               voltage ``1.19x6`` on line 3         refused, line 3 cannot be read
+``outside``               pin at y = 195 um on a 100 um die    refused, pin outside the die
+``va_slice``              four pins, two in one bin            worst bin 10.00 mV (0.833% of 1.2 V)
+========================  ===================================  ===========================================
+
+Reading a map
+-------------
+
+The title line names the level, load, rail and run. North is up and the die
+is drawn to scale. Colour runs from blue (no drop) through green and yellow to
+red at the worst bin, and the bar on the right gives five values in mV and in
+percent of 1.2 V. Grey bins hold no supply pin. In the slice these are the
+four window SRAMs, whose own pins show as single bins. In the top they are the
+four slices, because the top is judged on its own cells and each slice's
+current is judged in the slice. Black squares mark the rail's feed points.
+
+Note that the colour scale ends at the worst bin of the map, not at the
+limit, so two maps cannot be compared by colour alone.
+
+Latest maps
+-----------
+
+The pictures below were made by ``scripts/ir_map.py`` through ``make
+ir-maps`` from the IR check's results of run closure-shift, on the layouts of
+commit e56271a. The IR analysis was not run again for them. The table gives
+the check's figures for the same results, read by ``scripts/ir_check.py``.
+
+===============  =====  ==========  ====  =========  ==============  =====
+Level            Load   Power (mW)  Rail  Drop (mV)  x1.25 (% of V)  Limit
+===============  =====  ==========  ====  =========  ==============  =====
+``va_slice``     func   30.60       VDD   4.69       0.489%          1.5%
+``va_slice``     func   30.60       VSS   5.13       0.534%          1.5%
+``va_slice``     shift  60.04       VDD   8.98       0.936%          1.5%
+``va_slice``     shift  60.04       VSS   10.62      1.107%          1.5%
+``chipinge_va``  func   13.42       VDD   1.92       0.200%          0.5%
+``chipinge_va``  func   13.42       VSS   1.68       0.175%          0.5%
+``chipinge_va``  shift  17.49       VDD   1.78       0.186%          0.5%
+``chipinge_va``  shift  17.49       VSS   2.00       0.209%          0.5%
+===============  =====  ==========  ====  =========  ==============  =====
+
+The worst rail of both levels is VSS in scan shift. In the slice it reaches
+13.28 mV (1.107%) at 1.25x load. The drop is lowest around the taps at
+x = 863 um and 1,216 um, the only VSS taps over the logic (the other two, at
+158 um and 510 um, lie over the SRAMs), and highest at the east edge, where
+the worst pin lies (1,390.5, 355.6).
+
+.. image:: images/ir_va_slice.png
+   :width: 620
+   :alt: IR drop map of va_slice, scan shift, VSS, run closure-shift
+
+In the top it reaches 2.51 mV (0.209%). Four fifths of the top's VSS pins
+lie in the west region, west of ``u_slice0`` at x = 416.6 um, and the worst
+pin lies at its west edge (7.5, 1,092.7). The north band over the slices is
+fed at each slice stripe's entry and stays at or below 0.62 mV.
+
+.. image:: images/ir_chipinge_va.png
+   :width: 740
+   :alt: IR drop map of chipinge_va, scan shift, VSS, run closure-shift
