@@ -125,7 +125,7 @@ def draw_text(image, text, left, top, size=2, colour=BLACK):
     return left
 
 
-def write_png(path, image):
+def write_png(path, image, notes):
     height, width, _ = image.shape
     rows = numpy.zeros((height, 1 + 3 * width), numpy.uint8)
     rows[:, 1:] = image.reshape(height, 3 * width)
@@ -136,6 +136,8 @@ def write_png(path, image):
     with open(path, "wb") as handle:
         handle.write(b"\x89PNG\r\n\x1a\n")
         handle.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        for key, text in notes.items():
+            handle.write(chunk(b"tEXt", key.encode("latin-1") + b"\0" + text.encode("latin-1")))
         handle.write(chunk(b"IDAT", zlib.compress(rows.tobytes(), 9)))
         handle.write(chunk(b"IEND", b""))
 
@@ -239,7 +241,8 @@ def main():
         draw_text(image, label, bar_left + bar_width + 10, min(max(tick - 7, map_top), map_top + bar_height - 14))
 
     os.makedirs(os.path.dirname(args.out) or ".", exist_ok=True)
-    write_png(args.out, image)
+    write_png(args.out, image, {"Software": "scripts/ir_map.py",
+                                "Comment": f"{level} {load} {rail} of {os.path.basename(path)}, run {args.run}"})
     print(f"ir-map: wrote {args.out}, {image.shape[1]} x {image.shape[0]} pixels")
 
 
