@@ -7,6 +7,9 @@ import sys
 START = -1
 END = -2
 NEIGHBOURS = 10
+LATCH_COSTS = (40.0, 50.0, 60.0, 80.0, 120.0)
+SLICE_LATCHES = 16
+END_FALLING_COST = 1e4
 
 
 class Flop:
@@ -30,11 +33,15 @@ class Path:
     stretch from its own hops.
     """
 
-    def __init__(self, starts, end, flops):
+    def __init__(self, starts, end, flops, latch_cost=None):
         self.starts = starts
         self.end = end
         self.flops = flops
-        self.group = [0 if flop.falling else 1 for flop in flops]
+        self.latch_cost = latch_cost
+        if latch_cost is None:
+            self.group = [0 if flop.falling else 1 for flop in flops]
+        else:
+            self.group = [0] * len(flops)
         self.near = self.neighbours()
 
     def neighbours(self):
@@ -61,7 +68,13 @@ class Path:
     def cost(self, source, target):
         outs = self.starts if source == START else self.flops[source].outs
         x, y = self.end if target == END else self.flops[target].scd
-        return min(abs(px - x) + abs(py - y) for px, py in outs)
+        cost = min(abs(px - x) + abs(py - y) for px, py in outs)
+        if self.latch_cost is not None and source != START:
+            if target == END:
+                cost += END_FALLING_COST if self.flops[source].falling else 0.0
+            elif self.flops[target].falling and not self.flops[source].falling:
+                cost += self.latch_cost
+        return cost
 
     def length(self, order):
         sequence = [START] + order + [END]
@@ -178,10 +191,30 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def order_path(starts, end, flops):
-    """Order flops between fixed points, falling-edge flops first."""
+def latches_needed(cells):
+    return sum(1 for before, after in zip(cells, cells[1:]) if after.falling and not before.falling)
+
+
+def order_path(starts, end, flops, latch_budget=0):
+    """Order flops between fixed points.
+
+    Without a latch budget the falling-edge flops come first. With one, a
+    falling-edge run may follow a rising-edge flop behind a lockup latch,
+    and each latch is priced as extra wire until the count fits the budget.
+    The path still ends on a rising-edge flop, so that the latch or port
+    after it is not reached through a transparent latch in the same phase.
+    """
+    orders = []
     path = Path(starts, end, flops)
-    order = path.improve(path.nearest_neighbour())
+    orders.append(path.improve(path.nearest_neighbour()))
+    if latch_budget > 0 and any(flop.falling for flop in flops) and not all(flop.falling for flop in flops):
+        for latch_cost in LATCH_COSTS:
+            trial = Path(starts, end, flops, latch_cost)
+            order = trial.improve(trial.nearest_neighbour())
+            cells = [flops[k] for k in order]
+            if latches_needed(cells) <= latch_budget and not cells[-1].falling:
+                orders.append(order)
+    order = min(orders, key=lambda candidate: (path.length(candidate), orders.index(candidate)))
     cells = [flops[k] for k in order]
 
     # Never end a path on a synchronizer's first stage
@@ -231,7 +264,7 @@ def plan_slice(paths, flops):
         first += size
         print("scan plan: %s takes %d flops from x %.1f to %.1f" % (
             tour["name"], size, members[0].centre[0], members[-1].centre[0]))
-        cells, length = order_path([tour["start"]], tour["end"], members)
+        cells, length = order_path([tour["start"]], tour["end"], members, SLICE_LATCHES)
         result.append((tour["name"], cells, length))
     return result
 
@@ -293,11 +326,15 @@ def main():
 
     with open(args.output, "w") as handle:
         for name, cells, length in result:
-            handle.write("path %s %d %d %.1f\n" % (name, len(cells), sum(1 for flop in cells if flop.falling), length))
-            for flop in cells:
-                handle.write("cell %s\n" % flop.name)
+            handle.write("path %s %d %d %.1f %d\n" % (
+                name, len(cells), sum(1 for flop in cells if flop.falling), length, latches_needed(cells)))
+            for before, flop in zip([None] + cells, cells):
+                latch = before is not None and flop.falling and not before.falling
+                handle.write("cell %s%s\n" % (flop.name, " latch" if latch else ""))
     total = sum(length for _, _, length in result)
-    print("scan plan: %d paths, %.1f mm of scan path, written to %s" % (len(result), total / 1000, args.output))
+    latches = sum(latches_needed(cells) for _, cells, _ in result)
+    print("scan plan: %d paths, %.1f mm of scan path, %d lockup latches inside paths, written to %s" % (
+        len(result), total / 1000, latches, args.output))
     return 0
 
 

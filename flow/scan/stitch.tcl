@@ -21,6 +21,7 @@ set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
 # Sort the scan flops by clock: falling and rising edge of the scan clock,
 # and flops on other clocks, which stay off the chains
 set on_clock {}
+set edge_of {}
 set excluded {}
 set falling 0
 foreach inst [$block getInsts] {
@@ -32,6 +33,7 @@ foreach inst [$block getInsts] {
     lappend excluded $inst
   } else {
     lappend on_clock [list $inst [expr {[lindex $source 1] % 2 ? "fall" : "rise"}]]
+    dict set edge_of $inst [expr {[lindex $source 1] % 2 ? "fall" : "rise"}]
     incr falling [expr {[lindex $source 1] % 2}]
   }
 }
@@ -105,6 +107,7 @@ if {[catch {exec $python scripts/scan_plan.py $request_file -o $plan_file 2>@1} 
 }
 puts $output
 set plan {}
+set latched {}
 set file [open $plan_file]
 foreach line [split [read $file] \n] {
   set words [split $line " "]
@@ -117,6 +120,9 @@ foreach line [split [read $file] \n] {
       set inst [$block findInst [lindex $words 1]]
       if {$inst == "NULL"} {
         error "scan: the plan names [lindex $words 1], which is not in the design"
+      }
+      if {[lindex $words 2] == "latch"} {
+        dict set latched $inst 1
       }
       dict set plan $current [list [lindex [dict get $plan $current] 0] \
         [concat [lindex [dict get $plan $current] 1] [list $inst]]]
@@ -135,11 +141,13 @@ if {[lsort [dict keys $plan]] != [lsort [dict keys $paths]]} {
 proc hop_net {net to} {
   set from {}
   set best 1e30
+  set region NULL
   foreach object [concat [$net getITerms] [$net getBTerms]] {
     set point [box_center $object]
     if {[distance $point $to] < $best} {
       set best [distance $point $to]
       set from $point
+      set region [expr {[string match *dbITerm* $object] ? [[$object getInst] getRegion] : "NULL"}]
     }
   }
   if {$best <= $::hop_limit} {
@@ -151,21 +159,34 @@ proc hop_net {net to} {
   set hop [odb::dbNet_create $block scan_hop_${::hop_buffers}_net]
   connect_pin [$buffer findITerm X] $hop
   place_beside $buffer $from
+  if {$region != "NULL"} {
+    $region addInst $buffer
+  }
   lappend ::scan_nets $hop
   lappend ::scan_insts $buffer
   return $hop
 }
 
-# Stitch cells from a net, and return the last output net
+# Stitch cells from a net, and return the last output net. A falling-edge
+# flop that the plan puts behind a rising-edge one gets a lockup latch on
+# its scan input, so that it still holds a bit of its own.
 proc stitch_cells {net cells} {
   set first 1
+  set previous {}
   foreach inst $cells {
-    if {!$first} {
-      set net [hop_net $net [box_center [$inst findITerm SCD]]]
+    set point [box_center [$inst findITerm SCD]]
+    if {[dict exists $::latched $inst]} {
+      set name [incr ::inner_lockups]
+      set output [odb::dbNet_create [ord::get_db_block] scan_lockup_${name}_net]
+      lockup $name $net $point [[$previous findITerm CLK] getNet] $output [$inst getRegion]
+      set net $output
+    } elseif {!$first} {
+      set net [hop_net $net $point]
     }
     connect_pin [$inst findITerm SCD] $net
     set net [q_net $inst]
     set first 0
+    set previous $inst
   }
   return $net
 }
@@ -173,14 +194,22 @@ proc stitch_cells {net cells} {
 # End a path in a lockup latch at the given point. It holds the path's
 # last bit through the high phase, so that the other level, whose clock
 # may arrive later, still sees it at its edge.
-proc lockup {name net point clock_net output} {
+proc lockup {name net point clock_net output {region NULL}} {
   set block [ord::get_db_block]
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_master] scan_lockup_$name]
   connect_pin [$latch findITerm D] [hop_net $net $point]
   connect_pin [$latch findITerm GATE_N] $clock_net
-  connect_pin [$latch findITerm RESET_B] [tie_net scan_tie_$name sg13g2_tiehi L_HI $point]
+  set tie_net [tie_net scan_tie_$name sg13g2_tiehi L_HI $point]
+  connect_pin [$latch findITerm RESET_B] $tie_net
   connect_pin [$latch findITerm Q] $output
   place_beside $latch $point
+
+  # Join the fence of the flop that the latch feeds, or the legalizer
+  # moves the latch and its tie out of the channel
+  if {$region != "NULL"} {
+    $region addInst $latch
+    $region addInst [[$tie_net getFirstOutput] getInst]
+  }
   lappend ::scan_nets $output [[$latch findITerm RESET_B] getNet]
   lappend ::scan_insts $latch
   incr ::lockups
@@ -190,12 +219,23 @@ proc lockup {name net point clock_net output} {
 set report [open $build_dir/reports/scan_segments.txt w]
 set hop_buffers 0
 set lockups 0
+set inner_lockups 0
 set scan_nets {}
 set scan_insts {}
 dict for {name entry_plan} $plan {
   lassign $entry_plan figures cells
   set end_point [lindex [dict get $paths $name] 1]
   set last [lindex $cells end]
+
+  # Clock the closing latch from the last rising-edge flop, whose clock pin
+  # sees clk itself, because the path may end on a falling-edge run
+  set latch_clock [[$last findITerm CLK] getNet]
+  foreach inst [lreverse $cells] {
+    if {[dict get $edge_of $inst] == "rise"} {
+      set latch_clock [[$inst findITerm CLK] getNet]
+      break
+    }
+  }
   switch -glob $name {
     s* {
       # Slice tour: a buffer at the input port, a latch at the output port
@@ -203,7 +243,7 @@ dict for {name entry_plan} $plan {
       set start_net [port_buffer_net [$block findBTerm scan_in\[$j\]] $port_buffer_cell]
       lappend scan_nets $start_net
       set net [stitch_cells $start_net $cells]
-      lockup $name $net $end_point [[$last findITerm CLK] getNet] [free_output_port [$block findBTerm scan_out\[$j\]]]
+      lockup $name $net $end_point $latch_clock [free_output_port [$block findBTerm scan_out\[$j\]]]
     }
     h* {
       # Head: from a buffer at scan_in[i] to a latch at the band entry that
@@ -222,7 +262,7 @@ dict for {name entry_plan} $plan {
       set hop [odb::dbNet_create $block scan_hop_in$i]
       connect_pin $slice_pin $hop
       lockup $name $net [list [expr {[lindex $end_point 0] - 10.0}] [expr {[lindex $end_point 1] - 4.0}]] \
-        [[$last findITerm CLK] getNet] $hop
+        $latch_clock $hop
     }
     t* {
       # Tail: from the slice's output to scan_out[i], driven by the last flop
@@ -244,13 +284,13 @@ dict for {name entry_plan} $plan {
       $end_bterm connect $net
     }
   }
-  lassign $figures count falling_count length
-  puts $report [format "%s %d %d %.1f %s %s" $name $count $falling_count $length \
+  lassign $figures count falling_count length latch_count
+  puts $report [format "%s %d %d %.1f %d %s %s" $name $count $falling_count $length $latch_count \
     [[lindex $cells 0] getName] [$last getName]]
 }
 close $report
-puts [format "scan stitch: %d paths, %d flops, %d lockup latches, %d hop buffers" \
-  [dict size $plan] [llength $on_clock] $lockups $hop_buffers]
+puts [format "scan stitch: %d paths, %d flops, %d lockup latches (%d inside paths), %d hop buffers" \
+  [dict size $plan] [llength $on_clock] $lockups $inner_lockups $hop_buffers]
 
 # Rebuild the scan enable tree by location, then repair only the tree and
 # the scan-only nets, because a full repair resizes the placement's timing
