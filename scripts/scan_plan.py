@@ -8,6 +8,7 @@ START = -1
 END = -2
 NEIGHBOURS = 10
 LATCH_COSTS = (40.0, 50.0, 60.0, 80.0, 120.0)
+LANES = (45.0, 90.0, 120.0)
 SLICE_LATCHES = 16
 END_FALLING_COST = 1e4
 
@@ -90,6 +91,31 @@ class Path:
                 here = rest.pop(best)
                 order.append(here)
         return order
+
+    def serpentine(self, axis, width):
+        """Sweep lanes of the given width across one axis, alternating direction, each group in turn."""
+        order = []
+        for group in (0, 1):
+            members = [index for index in range(len(self.flops)) if self.group[index] == group]
+            if not members:
+                continue
+            low = min(self.flops[index].centre[axis] for index in members)
+            lanes = {}
+            for index in members:
+                lanes.setdefault(int((self.flops[index].centre[axis] - low) // width), []).append(index)
+            for number, lane in enumerate(sorted(lanes)):
+                order += sorted(lanes[lane], key=lambda index: (self.flops[index].centre[1 - axis], index),
+                                reverse=number % 2 == 0)
+        return order
+
+    def best_order(self):
+        """Improve each starting order and keep the shortest."""
+        best = None
+        for start in [self.nearest_neighbour()] + [self.serpentine(axis, width) for axis in (0, 1) for width in LANES]:
+            order = self.improve(start)
+            if best is None or self.length(order) < self.length(best) - 1e-6:
+                best = order
+        return best
 
     def improve(self, order):
         for _ in range(30):
@@ -206,8 +232,9 @@ def order_path(starts, end, flops, latch_budget=0):
     """
     orders = []
     path = Path(starts, end, flops)
-    orders.append(path.improve(path.nearest_neighbour()))
-    if latch_budget > 0 and any(flop.falling for flop in flops) and not all(flop.falling for flop in flops):
+    latched = latch_budget > 0 and any(flop.falling for flop in flops) and not all(flop.falling for flop in flops)
+    orders.append(path.improve(path.nearest_neighbour()) if latched else path.best_order())
+    if latched:
         for latch_cost in LATCH_COSTS:
             trial = Path(starts, end, flops, latch_cost)
             order = trial.improve(trial.nearest_neighbour())
