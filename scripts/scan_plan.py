@@ -7,9 +7,9 @@ import sys
 START = -1
 END = -2
 NEIGHBOURS = 10
-LATCH_COSTS = (40.0, 50.0, 60.0, 80.0, 120.0)
+LATCH_COSTS = (80.0, 200.0)
 LANES = (45.0, 90.0, 120.0)
-SLICE_LATCHES = 16
+SLICE_LATCHES = 24
 END_FALLING_COST = 1e4
 
 
@@ -237,10 +237,11 @@ def order_path(starts, end, flops, latch_budget=0):
     if latched:
         for latch_cost in LATCH_COSTS:
             trial = Path(starts, end, flops, latch_cost)
-            order = trial.improve(trial.nearest_neighbour())
-            cells = [flops[k] for k in order]
-            if latches_needed(cells) <= latch_budget and not cells[-1].falling:
-                orders.append(order)
+            for start in (trial.nearest_neighbour(), trial.serpentine(1, LANES[0])):
+                order = trial.improve(start)
+                cells = [flops[k] for k in order]
+                if latches_needed(cells) <= latch_budget and not cells[-1].falling:
+                    orders.append(order)
     order = min(orders, key=lambda candidate: (path.length(candidate), orders.index(candidate)))
     cells = [flops[k] for k in order]
 
@@ -281,17 +282,25 @@ def read_request(path):
 
 
 def plan_slice(paths, flops):
-    """Deal the flops to the tours in strips, west to east, in the order of their inputs."""
+    """Deal the flops to the tours in strips, west to east, in the order of their inputs.
+
+    The westmost tour, which holds the SRAM channels, may take up to
+    SLICE_LATCHES latches, which are cells without a shift cycle. It gives a
+    third of that count in flops to the others, so that its chains stay
+    within the balance limit in both cells and shift cycles.
+    """
     tours = sorted(paths, key=lambda path: (path["start"][0], path["name"]))
     dealt = sorted(flops, key=lambda flop: (flop.centre[0], flop.centre[1], flop.name))
+    first_size = len(dealt) // len(tours) - SLICE_LATCHES // 3
+    sizes = [first_size] + split_count(len(dealt) - first_size, len(tours) - 1)
     result = []
     first = 0
-    for tour, size in zip(tours, split_count(len(dealt), len(tours))):
+    for tour, size in zip(tours, sizes):
         members = dealt[first:first + size]
         first += size
         print("scan plan: %s takes %d flops from x %.1f to %.1f" % (
             tour["name"], size, members[0].centre[0], members[-1].centre[0]))
-        cells, length = order_path([tour["start"]], tour["end"], members, SLICE_LATCHES)
+        cells, length = order_path([tour["start"]], tour["end"], members, SLICE_LATCHES if tour is tours[0] else 0)
         result.append((tour["name"], cells, length))
     return result
 
@@ -320,12 +329,17 @@ def plan_top(paths, flops):
         registers.append(best)
         print("scan plan: head %s on %s, %.1f um from its input" % (head["name"], best.name, distance(best.scd, head["start"])))
 
+    # Chains through a slice's first tour, which carries its latches, take
+    # the smaller shares
     free.sort(key=lambda flop: (-flop.centre[1], flop.centre[0], flop.name))
+    ranked = sorted(range(len(heads)), key=lambda index: (index % 4 == 0, index))
+    shares = dict(zip(ranked, split_count(len(free), len(heads))))
     bands = []
     first = 0
-    for size in split_count(len(free), 2 * len(heads)):
-        bands.append(free[first:first + size])
-        first += size
+    for index in range(len(heads)):
+        for size in split_count(shares[index], 2):
+            bands.append(free[first:first + size])
+            first += size
 
     result = []
     for index, (head, register) in enumerate(zip(heads, registers)):
