@@ -33,8 +33,7 @@ chains match by construction. Chain ``i`` runs through four parts:
 Path              Per chain  Starts on           Ends in
 ================  =========  ==================  ==================================================
 head ``h0-h15``   1          head register       ``sg13g2_dllrq_1`` latch at the band entry
-tour ``s0-s3``    1          falling-edge flops  ``sg13g2_dllrq_1`` latch beside ``scan_out[j]``
-                             (tour 0), else any
+tour ``s0-s3``    1          any flip-flop       ``sg13g2_dllrq_1`` latch beside ``scan_out[j]``
 tail ``t0-t15``   1          falling-edge flops  rising-edge flip-flop driving ``scan_out[i]``
                              where it has any
 ================  =========  ==================  ==================================================
@@ -57,11 +56,18 @@ insertion delay, which it met with 0.957 ns to spare at the slow corner in
 that run, and it passes each bit on with a full period to the rest of the
 head.
 
-Within every path the falling-edge flip-flops come first, right after the
-port, buffer or latch that starts it, and every flip-flop then takes one
-position per shift cycle. A falling-edge flip-flop behind a rising-edge one
-would pass its bit on within the same cycle. In the slice all 612 falling-edge
-flip-flops fall in tour 0. No chain ends on a synchronizer's first stage
+In the heads and tails the falling-edge flip-flops come first, right after
+the port, buffer or latch that starts the path, and every flip-flop then
+takes one position per shift cycle. A falling-edge flip-flop behind a
+rising-edge one would pass its bit on within the same cycle. In the slice all
+612 falling-edge flip-flops fall in tour 0, which takes them where it passes
+the SRAM channels. Every falling-edge run there that follows a rising-edge
+flip-flop starts behind a lockup latch of its own (``scan_lockup_N``), clocked
+from the rising-edge flip-flop before it. The latch is closed while ``clk`` is
+high, so the run takes the previous bit at the falling edge and each of its
+flip-flops still holds a bit of its own. A tour has at most 24 such latches,
+and it still ends on a rising-edge flip-flop, so that its closing latch is
+not reached through a latch in the same phase. No chain ends on a synchronizer's first stage
 (``meta`` in ``va_sync`` and ``va_reset_sync``), and flip-flops on another
 clock (the TAP's registers on ``tck``) stay off the chains with ``SCE`` tied
 low.
@@ -81,6 +87,13 @@ which keeps its top cells together. On the top placement of run scan-tours,
 in the northern half and the tails in the southern one, and 71.1 mm with
 every falling-edge flip-flop in the heads. In that floorplan the crossings alone
 take at least 32 x 1.07 mm = 34 mm.
+
+The scan pins stay at the middle of the west edge. With the bands above, the
+paths of the southern bands climb from their band to the band entry in any
+case, and pins at the north end of the edge would add the same climb on the
+way in. On the top placement of run scan-wiring ``scan_plan.py`` prices the
+heads and tails at 66.0 mm with the pins at the middle and at 73.4 mm with
+them moved 540 um north.
 
 Slice tours
 ~~~~~~~~~~~
@@ -108,9 +121,16 @@ the pairs sit over their strips rather than at one end of the slice.
 Order
 ~~~~~
 
-Each path is ordered by nearest neighbour, improved by 2-opt moves and by
-moves of runs of one to three flip-flops, inside the falling-edge and
-rising-edge groups. A hop is priced from the scan input to the nearest pin of
+Each path is ordered from several starting orders, and the shortest one is
+kept. The starts are the nearest-neighbour order and serpentines over lanes
+45, 90 and 120 um wide, both across and along the strip. Each start is
+improved by 2-opt moves and by moves of runs of one to three flip-flops,
+inside the falling-edge and rising-edge groups. A tour with falling-edge
+flip-flops and rising-edge ones, which is tour 0, is also ordered in one
+group from the nearest-neighbour order and from lanes 45 um wide along the
+SRAM channels, with each latch priced as 80 or 200 um of wire. The shortest
+of these orders with at most 24 latches is kept, or the grouped order where
+it is shorter. A hop is priced from the scan input to the nearest pin of
 the driving net, its output or any of its loads, because the router joins the
 scan input to the net's tree where it passes closest. This is also how the
 chain check estimates the branch of a shared net. The costs are therefore not
@@ -134,8 +154,30 @@ Pin to pin, from each ``Q`` to the next ``SCD``, the first order measures
 Iterated restarts of the last order on one tour gained a further 1.4% in
 20 minutes, and are not used.
 
+On the slice placement of run scan-wiring the plan prices the tours as
+below, in mm.
+
+=============================================  ======  =============  ======
+Order                                          Tour 0  Tours 1 to 3   Slice
+=============================================  ======  =============  ======
+falling-edge flip-flops first (before)         17.5    33.9           51.4
+up to 16 latches ahead of falling-edge runs    14.0    33.9           47.9
+the same and the serpentine starts             14.0    31.2           45.2
+up to 24 latches, lanes along the channels     12.6    31.3           43.9
+=============================================  ======  =============  ======
+
+The last order takes 20 latches in tour 0, which holds 907 flip-flops.
+Without a limit on their number, tour 0 measures 12.3 mm with 67 latches
+(nearest-neighbour start), more than the chains' balance allows. Each latch is
+a cell without a shift cycle, so tour 0 gives 8 flip-flops, a third of its
+limit, to the other tours.
+
 A hop whose nearest pin is more than 100 um away is driven by a new buffer
-beside that pin, so that the long wire does not load the functional net. The
+beside that pin, so that the long wire does not load the functional net.
+Where that pin is on a fenced SRAM interface flip-flop, the buffer joins the
+flip-flop's fence, and so does a latch ahead of a falling-edge run with its
+tie cell. The legalizer moves a cell that is not in the fence out of it,
+which had put these cells up to 660 um from their flip-flops. The
 ``scan_en`` tree is rebuilt from the top's scan enable register or the slice's
 port by location, with at most 8 loads on a buffer, because the tree that
 timing repair leaves in the functional mode, where ``scan_en`` is constant,
@@ -163,7 +205,7 @@ Command                            Does
 writes ``scan_request.txt``, ``scan_plan.txt`` and ``scan_segments.txt`` to
 ``reports`` in the level's build folder. The last has one line per path: name,
 cells, falling-edge cells, path length in um as ``scan_plan.py`` prices it,
-first and last cell.
+latches inside the path, first and last cell.
 
 Chain check
 -----------

@@ -329,17 +329,12 @@ def plan_top(paths, flops):
         registers.append(best)
         print("scan plan: head %s on %s, %.1f um from its input" % (head["name"], best.name, distance(best.scd, head["start"])))
 
-    # Chains through a slice's first tour, which carries its latches, take
-    # the smaller shares
     free.sort(key=lambda flop: (-flop.centre[1], flop.centre[0], flop.name))
-    ranked = sorted(range(len(heads)), key=lambda index: (index % 4 == 0, index))
-    shares = dict(zip(ranked, split_count(len(free), len(heads))))
     bands = []
     first = 0
-    for index in range(len(heads)):
-        for size in split_count(shares[index], 2):
-            bands.append(free[first:first + size])
-            first += size
+    for size in split_count(len(free), 2 * len(heads)):
+        bands.append(free[first:first + size])
+        first += size
 
     result = []
     for index, (head, register) in enumerate(zip(heads, registers)):
