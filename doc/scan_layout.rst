@@ -98,10 +98,11 @@ them moved 540 um north.
 Slice tours
 ~~~~~~~~~~~
 
-The slice's flip-flops are dealt to the four tours in strips of equal count,
-west to east by location, and tour ``j`` takes strip ``j``. Strip 0 holds the
-two SRAM channels with their 868 interface registers, and the other three
-strips cut the logic column. The floorplan places each tour's ports on the
+The slice's flip-flops are dealt to the four tours in strips, west to east
+by location, and tour ``j`` takes strip ``j``. Strip 0 holds the two SRAM
+channels with their 868 interface registers and 8 flip-flops fewer than the
+others, which make up for its latches (see Order). The other three strips
+cut the logic column in equal counts. The floorplan places each tour's ports on the
 north edge over its strip:
 
 ======  ==================  =========================================================
