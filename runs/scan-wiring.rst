@@ -80,7 +80,12 @@ one. The limit at this total is 349.1 mm, 1.9 mm below the result.
 
 Every other rule of the chain check passes in every round, and ``make
 sim-scan-netlist`` shifted every chain's pattern intact on the final
-netlists of rounds 1, 3 and 4. ``make check-scan-selftest`` passes.
+netlists of rounds 1, 3 and 4. ``make check-scan-selftest`` passes. The
+shift testbench of commit ``7447be4``, which probes every mapped cell at every
+shift, passed on the final netlists of round 4 with 17,417 probed cells and
+no cell error, so each falling-edge run behind a latch holds the bits that the
+map gives it. Its self-test (``make sim-scan-selftest``) also passed on those
+netlists, the swapped pair in the slice's first tour included.
 
 =====================  ==========================  ================  ================  ================
 Level                  Closure-scan                Round 2           Round 3           Round 4
