@@ -6,8 +6,9 @@ signal wire, 4.60% against the specification's 4%. This run changes only the
 scan plan and the stitch stage (``scripts/scan_plan.py``,
 ``flow/scan/stitch.tcl``) and reruns both levels from the scan stage to the
 final stage with four threads. The placements are not rebuilt: the slice's
-``place.odb`` is the one built from commit ``300f1bd`` with eight threads, and
-the top's is that of run closure-scan. Rounds 1 to 3 ran ``make final-va_slice
+``place.odb`` is a copy of the main build's placement from the same day (eight
+threads), which differs a little from run closure-scan's, and the top's is
+that of run closure-scan. Rounds 1 to 3 ran ``make final-va_slice
 views-va_slice`` and ``make final-chipinge_va`` with the placements kept, and
 round 4 only the second, then each ran ``make SCAN_STAGE=final
 check-scan-pending``.
@@ -114,6 +115,10 @@ either end of them. That is about 6 mm for the four slices, enough for the
 limit. It needs a place for the port buffer within 50 um of the port, where
 the placement blockage over the SRAM column now stands, and a route from the
 north edge over ``u_window.g_memory[3]`` to the channel. It was not tried.
+
+The slice's scan stage now takes about 3 minutes at four threads, against
+about 30 s, nearly all of it in ``scan_plan.py`` ordering tour 0 from ten
+starting orders.
 
 Not run
 -------
