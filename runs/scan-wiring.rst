@@ -117,8 +117,8 @@ the placement blockage over the SRAM column now stands, and a route from the
 north edge over ``u_window.g_memory[3]`` to the channel. It was not tried.
 
 The slice's scan stage now takes about 3 minutes at four threads, against
-about 30 s, nearly all of it in ``scan_plan.py`` ordering tour 0 from five
-starting orders.
+about 30 s, nearly all of it in ``scan_plan.py``, which improves five starting
+orders for tour 0 and seven for each other tour.
 
 Not run
 -------
