@@ -7,6 +7,10 @@ import sys
 START = -1
 END = -2
 NEIGHBOURS = 10
+LATCH_COSTS = (80.0, 200.0)
+LANES = (45.0, 90.0, 120.0)
+SLICE_LATCHES = 24
+END_FALLING_COST = 1e4
 
 
 class Flop:
@@ -30,11 +34,15 @@ class Path:
     stretch from its own hops.
     """
 
-    def __init__(self, starts, end, flops):
+    def __init__(self, starts, end, flops, latch_cost=None):
         self.starts = starts
         self.end = end
         self.flops = flops
-        self.group = [0 if flop.falling else 1 for flop in flops]
+        self.latch_cost = latch_cost
+        if latch_cost is None:
+            self.group = [0 if flop.falling else 1 for flop in flops]
+        else:
+            self.group = [0] * len(flops)
         self.near = self.neighbours()
 
     def neighbours(self):
@@ -61,7 +69,13 @@ class Path:
     def cost(self, source, target):
         outs = self.starts if source == START else self.flops[source].outs
         x, y = self.end if target == END else self.flops[target].scd
-        return min(abs(px - x) + abs(py - y) for px, py in outs)
+        cost = min(abs(px - x) + abs(py - y) for px, py in outs)
+        if self.latch_cost is not None and source != START:
+            if target == END:
+                cost += END_FALLING_COST if self.flops[source].falling else 0.0
+            elif self.flops[target].falling and not self.flops[source].falling:
+                cost += self.latch_cost
+        return cost
 
     def length(self, order):
         sequence = [START] + order + [END]
@@ -77,6 +91,31 @@ class Path:
                 here = rest.pop(best)
                 order.append(here)
         return order
+
+    def serpentine(self, axis, width):
+        """Sweep lanes of the given width across one axis, alternating direction, each group in turn."""
+        order = []
+        for group in (0, 1):
+            members = [index for index in range(len(self.flops)) if self.group[index] == group]
+            if not members:
+                continue
+            low = min(self.flops[index].centre[axis] for index in members)
+            lanes = {}
+            for index in members:
+                lanes.setdefault(int((self.flops[index].centre[axis] - low) // width), []).append(index)
+            for number, lane in enumerate(sorted(lanes)):
+                order += sorted(lanes[lane], key=lambda index: (self.flops[index].centre[1 - axis], index),
+                                reverse=number % 2 == 0)
+        return order
+
+    def best_order(self):
+        """Improve each starting order and keep the shortest."""
+        best = None
+        for start in [self.nearest_neighbour()] + [self.serpentine(axis, width) for axis in (0, 1) for width in LANES]:
+            order = self.improve(start)
+            if best is None or self.length(order) < self.length(best) - 1e-6:
+                best = order
+        return best
 
     def improve(self, order):
         for _ in range(30):
@@ -178,10 +217,32 @@ def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
 
-def order_path(starts, end, flops):
-    """Order flops between fixed points, falling-edge flops first."""
+def latches_needed(cells):
+    return sum(1 for before, after in zip(cells, cells[1:]) if after.falling and not before.falling)
+
+
+def order_path(starts, end, flops, latch_budget=0):
+    """Order flops between fixed points.
+
+    Without a latch budget the falling-edge flops come first. With one, a
+    falling-edge run may follow a rising-edge flop behind a lockup latch,
+    and each latch is priced as extra wire until the count fits the budget.
+    The path still ends on a rising-edge flop, so that the latch or port
+    after it is not reached through a transparent latch in the same phase.
+    """
+    orders = []
     path = Path(starts, end, flops)
-    order = path.improve(path.nearest_neighbour())
+    latched = latch_budget > 0 and any(flop.falling for flop in flops) and not all(flop.falling for flop in flops)
+    orders.append(path.improve(path.nearest_neighbour()) if latched else path.best_order())
+    if latched:
+        for latch_cost in LATCH_COSTS:
+            trial = Path(starts, end, flops, latch_cost)
+            for start in (trial.nearest_neighbour(), trial.serpentine(1, LANES[0])):
+                order = trial.improve(start)
+                cells = [flops[k] for k in order]
+                if latches_needed(cells) <= latch_budget and not cells[-1].falling:
+                    orders.append(order)
+    order = min(orders, key=lambda candidate: (path.length(candidate), orders.index(candidate)))
     cells = [flops[k] for k in order]
 
     # Never end a path on a synchronizer's first stage
@@ -221,17 +282,25 @@ def read_request(path):
 
 
 def plan_slice(paths, flops):
-    """Deal the flops to the tours in strips, west to east, in the order of their inputs."""
+    """Deal the flops to the tours in strips, west to east, in the order of their inputs.
+
+    The westmost tour, which holds the SRAM channels, may take up to
+    SLICE_LATCHES latches, which are cells without a shift cycle. It gives a
+    third of that count in flops to the others, so that its chains stay
+    within the balance limit in both cells and shift cycles.
+    """
     tours = sorted(paths, key=lambda path: (path["start"][0], path["name"]))
     dealt = sorted(flops, key=lambda flop: (flop.centre[0], flop.centre[1], flop.name))
+    first_size = len(dealt) // len(tours) - SLICE_LATCHES // 3
+    sizes = [first_size] + split_count(len(dealt) - first_size, len(tours) - 1)
     result = []
     first = 0
-    for tour, size in zip(tours, split_count(len(dealt), len(tours))):
+    for tour, size in zip(tours, sizes):
         members = dealt[first:first + size]
         first += size
         print("scan plan: %s takes %d flops from x %.1f to %.1f" % (
             tour["name"], size, members[0].centre[0], members[-1].centre[0]))
-        cells, length = order_path([tour["start"]], tour["end"], members)
+        cells, length = order_path([tour["start"]], tour["end"], members, SLICE_LATCHES if tour is tours[0] else 0)
         result.append((tour["name"], cells, length))
     return result
 
@@ -293,11 +362,15 @@ def main():
 
     with open(args.output, "w") as handle:
         for name, cells, length in result:
-            handle.write("path %s %d %d %.1f\n" % (name, len(cells), sum(1 for flop in cells if flop.falling), length))
-            for flop in cells:
-                handle.write("cell %s\n" % flop.name)
+            handle.write("path %s %d %d %.1f %d\n" % (
+                name, len(cells), sum(1 for flop in cells if flop.falling), length, latches_needed(cells)))
+            for before, flop in zip([None] + cells, cells):
+                latch = before is not None and flop.falling and not before.falling
+                handle.write("cell %s%s\n" % (flop.name, " latch" if latch else ""))
     total = sum(length for _, _, length in result)
-    print("scan plan: %d paths, %.1f mm of scan path, written to %s" % (len(result), total / 1000, args.output))
+    latches = sum(latches_needed(cells) for _, cells, _ in result)
+    print("scan plan: %d paths, %.1f mm of scan path, %d lockup latches inside paths, written to %s" % (
+        len(result), total / 1000, latches, args.output))
     return 0
 
 
