@@ -25,7 +25,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "scan lockup latches, one at the end of each of the four tours"
+reason = "scan lockup latches: one at the end of each of the four tours, and one ahead of each falling-edge run that follows a rising-edge register in the first tour"
 
 # The slice has no reset synchronizer or clock mux of its own: the top's
 # scan-mode bypass drives its rst_n, so the port is kept only so that the
