@@ -23,6 +23,11 @@ EQUIV_SCAN_OUTPUTS_chipinge_va := scan_out
 # tied low in both designs, as scan holds them in the functional mode
 EQUIV_TIED_va_slice :=
 EQUIV_TIED_chipinge_va := va_slice.scan_in=4
+# The layout's scan flip-flops take their scan data low in the netlist, as
+# scan_en holds it unread in the proof. The lockup latches ahead of the
+# first tour's falling-edge runs then read nothing, where the checker would
+# else stop on them as latches that the RTL lacks (control-hazard).
+EQUIV_SCAN_DATA := sg13g2_sdfrbp*.SCD=1
 # Cut the top's scan enable register from its loads, which then see 0, and
 # compare it at an output of its own. The port constant alone left every scan
 # flip-flop free to shift in the proof's step. The RTL register resets to 0 and
@@ -63,7 +68,7 @@ define equiv_run
 	  -o $(3)/in/ref.v --findings $(3)/in/findings.txt $(EQUIV_RTL) >$(3)/reference.log 2>&1 || \
 	  { tail -5 $(3)/reference.log; echo "equiv: $(1) reference failed"; exit 1; }
 	@$(PYTHON) tools/equiv/remove_ports.py $(2) $(3)/in/net.v --top $(1) $(addprefix --port ,$(EQUIV_SCAN_OUTPUTS_$(1))) \
-	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --cut ,$(EQUIV_CUT_$(1)))
+	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --tie-present ,$(EQUIV_SCAN_DATA)) $(addprefix --cut ,$(EQUIV_CUT_$(1)))
 	$(if $(EQUIV_TIED_$(1))$(EQUIV_CUT_$(1)),@$(PYTHON) tools/equiv/remove_ports.py $(3)/in/ref.v $(3)/in/ref.v --top $(1) \
 	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --cut ,$(EQUIV_CUT_$(1))))
 	@if [ -d build/synth/$(1)/stages ]; then cp -r build/synth/$(1)/stages $(3)/in/stages; hints=keep; else hints=drop; fi; \

@@ -34,12 +34,14 @@ def remove_ports(text, top, ports):
     return text[:start] + ", ".join(kept) + text[end:end] + body + text[body_end:]
 
 
-def tie_pins(text, ties):
-    """Tie pin PIN of every instance of CELL to WIDTH zeros, for each CELL.PIN=WIDTH."""
+def tie_pins(text, ties, present_only=False):
+    """Tie pin PIN of every instance of CELL to WIDTH zeros, for each CELL.PIN=WIDTH. CELL may end in *.
+    With present_only, a cell without instances is passed over."""
     for tie in ties:
         cell_pin, _, width = tie.partition("=")
         cell, _, pin = cell_pin.partition(".")
-        instance = re.compile(r"^\s*\\?" + re.escape(cell) + r"\s+\S+\s*\(", re.M)
+        cell_pattern = re.escape(cell[:-1]) + r"\w*" if cell.endswith("*") else re.escape(cell)
+        instance = re.compile(r"^\s*\\?" + cell_pattern + r"\s+\S+\s*\(", re.M)
         count = 0
         position = 0
         while True:
@@ -59,7 +61,7 @@ def tie_pins(text, ties):
             text = text[:found.end()] + f"{width}'b0" + text[index - 1:]
             position = found.end()
             count += 1
-        if count == 0:
+        if count == 0 and not present_only:
             sys.exit(f"remove_ports: no instance of {cell}")
         print(f"remove_ports: {pin} of {count} instance(s) of {cell} tied low")
     return text
@@ -115,6 +117,8 @@ def main():
     parser.add_argument("--port", action="append", default=[], help="an output port to take off")
     parser.add_argument("--tie", action="append", default=[], metavar="CELL.PIN=WIDTH",
                         help="an input pin of a cell's instances to tie low")
+    parser.add_argument("--tie-present", action="append", default=[], metavar="CELL.PIN=WIDTH",
+                        help="as --tie, for cells that the netlist may lack")
     parser.add_argument("--cut", action="append", default=[], metavar="NET=PORT",
                         help="a net to drive with 0, whose register then drives a new output")
     arguments = parser.parse_args()
@@ -124,6 +128,7 @@ def main():
     if arguments.port:
         text = remove_ports(text, arguments.top, arguments.port)
     text = tie_pins(text, arguments.tie)
+    text = tie_pins(text, arguments.tie_present, present_only=True)
     text = cut_nets(text, arguments.top, arguments.cut)
     with open(arguments.output, "w") as stream:
         stream.write(text)
