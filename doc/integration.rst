@@ -13,50 +13,52 @@ that you start through a TAP.
 
 The outline is derived from the measured cell area in every run, so the
 coordinates on this page move by up to a few micrometres between runs while
-the structure, pin order and rules stay. Figures that change between runs name
-the run they come from. The outline, rails, taps and IR drop are from run
-closure-scan. The pins and some slack figures are still from trial build
-dec946c+scan, a build of commit ``dec946c`` with the stitching of chains by
-slice added and a three-row band, in which the top reached its placement. The derivations are in Chipinge-VA design plan, Outline at the
-targets and Power.
+the structure, pin order and rules stay. Every figure on this page is from
+run closure-final, the final layouts of commit ``8f967db`` built from the flow
+inputs of merge ``6a504eb``, unless it names another run. The derivations are
+in Chipinge-VA design plan, Outline at the targets and Power.
 
 Outline
 -------
 
-===============  ===================  ============  =================================
-Level            Die (um)             Area (um2)    Source
-===============  ===================  ============  =================================
-``va_slice``     1398.72 x 1213.38    1,697,179     run closure-scan        
-``chipinge_va``  6125.72 x 1236.72    7,575,800     run closure-scan, 4.953:1
-===============  ===================  ============  =================================
+=================  ===================  ============  ==============================
+Level              Die (um)             Area (um2)    Source
+=================  ===================  ============  ==============================
+``va_slice``       1398.72 x 1213.38    1,697,179     closure-final, ``8f967db``
+``chipinge_va``    6106.52 x 1229.16    7,505,890     closure-final, ``8f967db``
+=================  ===================  ============  ==============================
 
-All four slices stand in the same orientation, from y 0 to 1213.38 in the
-top, so a slice coordinate becomes a top coordinate by adding the
-slice's x origin.
+The top is 4.968:1. All four slices stand in the same orientation, from y 0
+to 1213.38 in the top, so a slice coordinate becomes a top coordinate by
+adding the slice's x origin.
 
 ============  ==================================  ==========================================
 Region        Extent in the top (um)              Contents
 ============  ==================================  ==========================================
-west region   x 0 to 435.84, full height          Distributor under the input pins, merger
+west region   x 0 to 416.64, full height          Distributor under the input pins, merger
                                                   over the output pins, TAP and BIST
                                                   controller beside the west-edge pins,
                                                   matcher with its two SRAMs (R270 at
-                                                  x 314.40, y 186.24 and 632.88)
-``u_slice0``  x 435.84 to 1834.56                 Slice
-``u_slice1``  x 1864.56 to 3263.28                Slice
-``u_slice2``  x 3293.28 to 4692.00                Slice
-``u_slice3``  x 4722.00 to 6120.72                Slice
+                                                  x 295.68, y 186.24 and 632.88)
+``u_slice0``  x 416.64 to 1815.36                 Slice
+``u_slice1``  x 1845.36 to 3244.08                Slice
+``u_slice2``  x 3274.08 to 4672.80                Slice
+``u_slice3``  x 4702.80 to 6101.52                Slice
 channels      30 um between slices                Partition chain wires between
                                                   neighbouring slices, no standard cells
-north band    y 1213.38 to 1236.72 over the       Clock trunk, synchronized reset,
+north band    y 1213.38 to 1229.16 over the       Clock trunk, synchronized reset,
               slices, channels and east margin    ``scan_en``, ``scan_mode``, credits and
                                                   scan hops, with their repeaters
-east margin   x 6120.72 to 6125.72                Tie wires to ``u_slice3``, no rows
+east margin   x 6101.52 to 6106.52                Tie wires to ``u_slice3``, no rows
 ============  ==================================  ==========================================
 
-All extents are from the floorplan stage of run closure-scan, whose band has six rows. The top
-routes up to TopMetal1 and the slices up to Metal5, with TopMetal1 carrying the
-slices' grid. The block has no shapes on TopMetal2.
+The extents are from the floorplan stage of run closure-final (commit
+``8f967db``). The north band is 15.78 um high, four rows and 0.66 um to the
+die's edge. Its first row stands only over the west region, so over the
+slices the band's cells use its three upper rows. The project's floorplan
+check passes on the placed DEFs of both levels. The top routes up to
+TopMetal1 and the slices up to Metal5, with TopMetal1 carrying the slices'
+grid. The block has no shapes on TopMetal2.
 
 Pins
 ----
@@ -69,25 +71,28 @@ west edge, and the east edge has no pins.
 =====  ======  ====  =================================  ==================================
 Edge   Layer   Pins  First and last centre (um)         Order
 =====  ======  ====  =================================  ==================================
-north  Metal2  69    ``s_axis_tdata[0]`` at x 184.32,   ``tdata[0]`` westmost to
-                     ``s_axis_tvalid`` at x 249.60      ``tdata[63]``, then ``tlast``,
+north  Metal2  69    ``s_axis_tdata[0]`` at x 175.20,   ``tdata[0]`` westmost to
+                     ``s_axis_tvalid`` at x 240.48      ``tdata[63]``, then ``tlast``,
                                                         ``tready``, ``tuser[0]``,
                                                         ``tuser[1]``, ``tvalid``, at a
                                                         0.96 um pitch
-north  Metal2  1     ``clk`` at x 3062.40               Alone at the centre of the strip
-south  Metal2  69    ``m_axis_tdata[0]`` at x 184.32,   As on the north edge
-                     ``m_axis_tvalid`` at x 249.60
-west   Metal3  40    ``rst_n`` at y 593.46,             ``rst_n``, ``scan_en``,
-                     ``scan_out[15]`` at y 630.84       ``scan_mode``, ``tck``, ``tap_tdi``,
+north  Metal2  1     ``clk`` at x 3053.28               Alone at the centre of the strip
+south  Metal2  69    ``m_axis_tdata[0]`` at x 175.20,   As on the north edge
+                     ``m_axis_tvalid`` at x 240.48
+west   Metal3  40    ``rst_n`` at y 595.14,             ``rst_n``, ``scan_en``,
+                     ``scan_out[15]`` at y 632.52       ``scan_mode``, ``tck``, ``tap_tdi``,
                                                         ``tap_tdo``, ``tap_tms``,
                                                         ``tap_trst_n``, ``scan_in[0:15]``,
                                                         ``scan_out[0:15]``, south to north
 =====  ======  ====  =================================  ==================================
 
-The table is the summary that ``scripts/pin_order.py`` printed for the
-placement DEF of trial build dec946c+scan (SHA-256 beginning
-ceea3647349bedd8). The floorplan places the pins, and no later stage moves
-them.
+The table is the summary that ``scripts/pin_order.py`` printed for the final
+DEF of run closure-final (commit ``8f967db``, SHA-256 beginning
+0c4fd1cfc45a13a0). Each pin is a 0.20 x 0.72 um shape that reaches the
+die's edge, so its centre lies 0.36 um inside it. The floorplan places the
+pins, and no later stage moves them. The export of the same run's floorplan
+DEF is identical. On the slice's final DEF the export also passes,
+with all 374 of its signal pins on their planned edges.
 
 Take the full pin list from ``build/views/pin_order.csv``, which
 ``make pin-order`` writes from the latest top DEF (final first, then route,
@@ -145,11 +150,12 @@ Signal                 Requirement                                    Notes
 =====================  =============================================  ==========================================
 
 You must balance the DMA and the volume writer against the arrival of ``clk``
-at the top's registers. The last flat timing of both levels (run Layout checks
-after the clock tree, on the first outline) clocked them 2.84 to 3.43 ns after
-the pin at the slow corner. The arrival of the current outline has not been
-measured. The only crossings between ``tck`` and ``clk`` are the BIST start
-and done levels, each through a two-stage synchronizer.
+at the top's registers. In the flat timing of both levels of run
+closure-final (commit ``8f967db``, func mode) ``clk`` reaches the top's
+registers 1.886 to 1.992 ns after the pin at the slow corner and 0.788 to
+0.818 ns at the fast corner, and the slices' registers 1.592 to 1.879 ns and
+0.643 to 0.798 ns after it. The only crossings between ``tck`` and ``clk`` are
+the BIST start and done levels, each through a two-stage synchronizer.
 
 The logic leaves reset on the second rising edge of ``clk`` after ``rst_n``
 rises, and the first beat offered in the next cycle is taken. The reach of
@@ -179,22 +185,22 @@ The block has one supply pair, VDD and VSS, with its pins on TopMetal1.
 TopMetal2 belongs to the chip, which must run four VDD and four VSS rails east
 to west over the full length of the block.
 
-=====  ==========  =======  =======  ==================
-Rail   Line        y (um)   Net      Width
-=====  ==========  =======  =======  ==================
-1/8    154.59      139.59   VDD      at least 17.6 um
-1/8    154.59      169.59   VSS      at least 17.6 um
-3/8    463.77      448.77   VDD      at least 17.6 um
-3/8    463.77      478.77   VSS      at least 17.6 um
-5/8    772.95      757.95   VDD      at least 17.6 um
-5/8    772.95      787.95   VSS      at least 17.6 um
-7/8    1082.13     1067.13  VDD      at least 17.6 um
-7/8    1082.13     1097.13  VSS      at least 17.6 um
-=====  ==========  =======  =======  ==================
+======  ==========  ========  =======  ==================
+Rail    Line        y (um)    Net      Width
+======  ==========  ========  =======  ==================
+1/8     153.645     138.645   VDD      at least 17.6 um
+1/8     153.645     168.645   VSS      at least 17.6 um
+3/8     460.935     445.935   VDD      at least 17.6 um
+3/8     460.935     475.935   VSS      at least 17.6 um
+5/8     768.225     753.225   VDD      at least 17.6 um
+5/8     768.225     783.225   VSS      at least 17.6 um
+7/8     1075.515    1060.515  VDD      at least 17.6 um
+7/8     1075.515    1090.515  VSS      at least 17.6 um
+======  ==========  ========  =======  ==================
 
-The line is an eighth of the die height, each VDD rail is centred 15 um below
-it and each VSS rail 15 um above it, and y is the rail's centre. The width
-comes from the tap's via array below.
+The line is an eighth of the die height of run closure-final (1229.16 um),
+each VDD rail is centred 15 um below it and each VSS rail 15 um above it, and
+y is the rail's centre. The width comes from the tap's via array below.
 
 Taps
 ~~~~
@@ -209,37 +215,40 @@ stripe's centre.
 =====  ====  ===========  ============  ============  ============  ============
 Rail   Net   West region  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 =====  ====  ===========  ============  ============  ============  ============
-1/8    VDD   160.58       618.60        2047.32       3476.04       4904.76
-3/8    VDD   263.10       1324.20       2752.92       4181.64       5610.36
-5/8    VDD   58.06        1677.00       3105.72       4534.44       5963.16
-7/8    VDD   391.25       971.40        2400.12       3828.84       5257.56
-1/8    VSS   173.40       593.40        2022.12       3450.84       4879.56
-3/8    VSS   275.92       1299.00       2727.72       4156.44       5585.16
-5/8    VSS   45.24        1651.80       3080.52       4509.24       5937.96
-7/8    VSS   378.44       946.20        2374.92       3803.64       5232.36
+1/8    VDD   153.62       599.40        2028.12       3456.84       4885.56
+3/8    VDD   251.50       1305.00       2733.72       4162.44       5591.16
+5/8    VDD   55.74        1657.80       3086.52       4515.24       5943.96
+7/8    VDD   373.85       952.20        2380.92       3809.64       5238.36
+1/8    VSS   165.85       574.20        2002.92       3431.64       4860.36
+3/8    VSS   263.74       1279.80       2708.52       4137.24       5565.96
+5/8    VSS   43.51        1632.60       3061.32       4490.04       5918.76
+7/8    VSS   361.62       927.00        2355.72       3784.44       5213.16
 =====  ====  ===========  ============  ============  ============  ============
 
 Tap x in um in the top's coordinates, from the ``tap`` lines of the power grid
-stage's logs of run closure-scan (``logs/pdn.log`` of both levels). In
-the slice's own coordinates the taps are at x 182.76 (1/8), 535.56 (7/8),
-888.36 (3/8) and 1241.16 (5/8) for VDD and 157.56, 510.36, 863.16 and 1215.96
-for VSS. The tap x positions follow the slice's width and the west region's
-stripe pitch, which move with every run, so take them from the logs of the
-final run.
+stage's logs of run closure-final, commit ``8f967db`` (``logs/pdn.log`` of
+both levels). In the slice's own coordinates the taps are at x 182.76 (1/8),
+535.56 (7/8), 888.36 (3/8) and 1241.16 (5/8) for VDD and 157.56, 510.36,
+863.16 and 1215.96 for VSS. The tap x positions follow the slice's width and
+the west region's stripe pitch, which can move with any new run, so take
+them from the logs of the run that you integrate.
 
 ==============  ====================  =====================  ===================
 Region          TopMetal1 stripe      TopVia2 array per tap  Largest tap current
 ==============  ====================  =====================  ===================
 slice           9.0 um at 50.4 um     4 x 9 cuts             18.8 mA
-west region     4.0 um at 25.6 um     2 x 9 cuts             5.7 mA
+west region     4.0 um at 24.47 um    2 x 9 cuts             5.7 mA
 ==============  ====================  =====================  ===================
 
 An array has its short side across the stripe and nine cuts along it, which
 is why a rail must be at least 17.6 um wide. Four cuts fit across a 9 um
 stripe but only two across the west region's 4 um stripes. There the 18 cuts
 drop 0.70 mV (0.058% of 1.2 V) at 5.7 mA, and a slice tap's 36 cuts drop
-1.15 mV (0.096%) at 18.8 mA. Currents are at 1.25 times the scan-shift load
-of run signoff-first, as derived in Chipinge-VA design plan, Power.
+1.15 mV (0.096%) at 18.8 mA. The arrays are sized for 1.25 times the
+scan-shift load of run signoff-first, as derived in Chipinge-VA design plan,
+Power. The IR check's power reports of run closure-final give less: 59.9 mW
+in a slice and 17.5 mW at the top in scan shift, which at 1.25 times and
+1.2 V come to 15.6 mA on a slice tap and at most 4.6 mA on a west-region tap.
 
 IR drop
 ~~~~~~~
@@ -250,13 +259,42 @@ analyses of both levels feed their grids at the taps on TopMetal1, and the
 specification's limit is shared between the levels and the arrays as below.
 The drop in the chip's rails up to the arrays lies outside these shares.
 
-======================  ======  ======  ======================================
+======================  ======  ======  ==========================================
 Share                   Limit   Latest  Source
-======================  ======  ======  ======================================
-slice grid              1.5%    1.113%  IR script, scan shift, closure-scan
-top grid                0.5%    0.235%  IR script, operation, closure-scan
+======================  ======  ======  ==========================================
+slice grid              1.5%    1.048%  IR check, scan shift, VSS, closure-final
+top grid                0.5%    0.222%  IR check, operation, VDD, closure-final
 TopVia2 array of a tap  0.1%    0.096%  calculation for a slice tap, above
-======================  ======  ======  ======================================
+======================  ======  ======  ==========================================
+
+The IR check (``make CHECK_STAGE=final check-ir``) solves both levels at the
+typical corner. On the final layouts of run closure-final (commit
+``8f967db``), with the scan chains stitched, ``scripts/ir_check.py`` reports
+these drops at 1.25 times the load:
+
+===============  ==========  ==========  ==========  ==========
+Level            func VDD    func VSS    shift VDD   shift VSS
+===============  ==========  ==========  ==========  ==========
+``va_slice``     0.685%      0.441%      0.933%      1.048%
+``chipinge_va``  0.222%      0.171%      0.195%      0.189%
+===============  ==========  ==========  ==========  ==========
+
+The maps of the worst rail of each level, and how to read and remake them,
+are in IR drop maps, Latest maps. The maps there are still those of run
+closure-shift (layouts of commit ``e56271a``), whose worst rails were VSS in
+scan shift at 1.107% in the slice and 0.209% at the top (0.534% and 0.200% in
+operation). In run closure-final the slice's worst pin is the one on its map,
+at (1390.5, 355.6) on the east edge. The top's worst rail is VDD in
+operation instead, with its worst pin at a clock buffer in the north band at
+(1783.0, 1224.2), which the top's map does not show.
+
+.. image:: images/ir_va_slice.png
+   :width: 620
+   :alt: IR drop map of va_slice, scan shift, VSS, run closure-shift
+
+.. image:: images/ir_chipinge_va.png
+   :width: 740
+   :alt: IR drop map of chipinge_va, scan shift, VSS, run closure-shift
 
 Sign-off's own analysis of the operating workload, without the 1.25 factor,
 gave 0.23% in the slice and 0.14% at the top against 1.2% and 0.4% (run
@@ -308,16 +346,30 @@ While the registered ``scan_en`` is high, the enables of all 18 SRAMs are held
 low, so no SRAM is read or written in shift and their contents and read data
 stay as they were. In capture each SRAM acts on what its pin registers hold.
 
-Trial build dec946c+scan deals 1,080 to 1,083 flip-flops to each chain (a
-head of 83 or 84 and a tail of 82 or 83 at the top, and a slice quarter of 915
-or 916), 0.28% apart. These are the figures of its scan plan, because its top
-was not stitched. Take the lengths for your patterns from the scan-cell map of
-the final run, which ``make scan-map`` writes to
-``build/scan/scan_map_final.csv``. It lists every scan cell with its chain,
-position, instance, master, clock edge and location in the top's die
-coordinates, as described in Scan chains in the layout, Scan-cell map. The
-bit in the cell at position ``p`` of a chain of ``L`` positions leaves
-``scan_out`` after ``L - 1 - p`` shift cycles.
+In run closure-final (commit ``8f967db``) a chain holds 1,085 to 1,096 cells
+and takes 1,072 to 1,086 shift cycles, 1.31% apart. Each chain has a head of
+83 or 84 flip-flops and a tail of 82 or 83 at the top, and a quarter of its
+slice: 907 flip-flops in the slice's first tour (chains 0, 4, 8 and 12) and
+918 or 919 in the others. A lockup latch ends every crossing between the top
+and a slice. The first tour also has 20 latches ahead of runs of
+falling-edge SRAM input registers, so chains 0, 4, 8 and 12 hold 22 latches
+and the others two. A latch holds no bit of its own and shares the position
+of the flip-flop before it, which is why the chains with the most cells take
+the fewest cycles.
+
+Take the lengths for your patterns from the scan-cell map of the final run,
+which ``make scan-map`` writes to ``build/scan/scan_map_final.csv``. It lists
+every scan cell with its chain, position, instance, master, clock edge and
+location in the top's die coordinates, as described in Scan chains in the
+layout, Scan-cell map. The bit in the cell at position ``p`` of a chain of
+``L`` positions leaves ``scan_out`` after ``L - 1 - p`` shift cycles.
+
+The chain check of run closure-final passes on the chains' trace, structure,
+coverage (17,305 scan flip-flops), balance, bit order and ends, and all
+17,417 cells agree with the map. It fails on scan wiring, at 349.9 mm of
+8,707.5 mm of routed signal wire (4.02%) against the specification's 4%. The
+shift simulation of the same final netlists (``make sim-scan-netlist``)
+passes on every chain, with every mapped cell checked at every shift.
 
 Scan does not cover the reset network, because both resets are held high in
 the scan modes. It does not cover the TAP's registers on ``tck`` or the SRAM
@@ -364,9 +416,9 @@ BIST.
 of both levels, 19 runs in one simulation: one clean and one with a fault in
 each macro. It writes ``build/sim/bist-netlist.log`` and one log per run in
 ``build/sim/bist-netlist/``, which you can take as the hand-off record. On the
-netlists of run signoff-first all 19 runs passed and every run was done within
-5,462 ``clk`` cycles of its start (run record Memory BIST on the netlists).
-The runs have not yet been made on the final netlists of the current RTL.
+final netlists of run closure-final (commit ``8f967db``) all 19 runs passed,
+and every run was done within 5,462 ``clk`` cycles of its start. The netlist
+simulations use the kit's models without timing.
 
 Hand-off views
 --------------
@@ -424,19 +476,36 @@ These figures rest on the slice's abstract rather than its layout:
   adds an antenna diode on each net that crosses a slice's edge, and the
   antenna check of each level does not see across that edge.
 
-====================  ==============  ==============  =============================
-Level                 Setup, slow     Hold, fast      Run
-====================  ==============  ==============  =============================
-``va_slice``          +0.113 ns       +0.100 ns       trial build dec946c+scan
-``chipinge_va``       +0.134 ns       +0.110 ns       outline-targets, no scan chains
-====================  ==============  ==============  =============================
+======================  =====================  ==========  =========  ==========  =========
+Timing                  Mode                   Setup slow  Hold slow  Setup fast  Hold fast
+======================  =====================  ==========  =========  ==========  =========
+``va_slice``, flow      func                   +0.148      +0.251     +1.027      +0.033
+``va_slice``, flow      shift                  +2.309      +0.262     +3.808      +0.065
+``chipinge_va``, flow   func                   +0.323      +0.330     +2.240      +0.100
+``chipinge_va``, flow   shift                  +0.980      +0.302     +1.441      +0.098
+flat, both levels       func, capture, mbist   +0.126      +0.311     +2.418      +0.099
+flat, both levels       shift                  +0.983      +0.301     +1.440      +0.099
+======================  =====================  ==========  =========  ==========  =========
 
-Slack is the flow's final stage in the func mode.
+Worst slack in ns of run closure-final (commit ``8f967db``). The flow rows are
+the final stage of each level on its own, which times the func and shift modes
+with the SRAMs' Liberty and, at the top, the slice's. The flat rows are the
+layout checks' flat timing of both levels (``make CHECK_STAGE=final
+checks``), with each slice's own netlist and parasitics in place of its
+Liberty. The three 8 ns modes give the same worst slack there. The flat
+timing passes in every mode and corner, with a clock skew of 0.400 ns at the
+slow corner against the check's 0.8 ns, and with 8 drivers left without
+parasitics.
+
+The flow repairs setup in the shift mode as well, which includes the trees
+from the single ``scan_en`` register to both levels. The routed repair mends
+only the hold ends that miss, not those under its 0.05 ns margin, so the
+slice keeps a worst hold slack of +0.033 ns in func at the fast corner.
 
 Not checked
 -----------
 
-These have not been run on the current outline, or not at all:
+These have not been run on the layouts of run closure-final, or not at all:
 
 * Simulation of the netlists with cell and SRAM timing. Every netlist
   simulation so far uses the kit's models without timing.
@@ -445,9 +514,9 @@ These have not been run on the current outline, or not at all:
   a calculation.
 * The stricter antenna deck on the top's GDS. The kit's own deck misses
   violations where only a higher metal joins the driver.
-* Flat timing of both levels, and the clock arrival at the top's registers.
 * DRC and LVS of the merged GDS, and a whole sign-off of either level.
-* The top's scan stitching, the chain check, the scan-cell map and scan wiring.
-* IR drop with the scan chains stitched and the SRAM enables held off in
-  shift.
-* The memory BIST on the final netlists of the current RTL.
+* IR drop with the SRAM enables held off in shift, which the SRAMs' Liberty
+  cannot show.
+
+The chain check fails on scan wiring, 4.02% of the routed signal wire against
+the specification's 4% (Scan chains, above).
