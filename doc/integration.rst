@@ -327,8 +327,8 @@ Scan chains
 ~~~~~~~~~~~
 
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on ``clk``.
-Chains ``4k`` to ``4k + 3`` pass through ``u_slice<k>``, one quarter of its
-flip-flops each, and every chain also holds a sixteenth of the top's scan
+Chains ``4k`` to ``4k + 3`` pass through ``u_slice<k>``, about a quarter of
+its flip-flops each, and every chain also holds a sixteenth of the top's scan
 flip-flops. A chain starts on a falling-edge flip-flop of the matcher beside
 the ``scan_in`` pins, so a bit driven on ``scan_in[i]`` is taken at the
 falling edge of the same cycle. It ends on a rising-edge flip-flop that
@@ -348,7 +348,7 @@ stay as they were. In capture each SRAM acts on what its pin registers hold.
 
 In run closure-final (commit ``8f967db``) a chain holds 1,085 to 1,096 cells
 and takes 1,072 to 1,086 shift cycles, 1.31% apart. Each chain has a head of
-83 or 84 flip-flops and a tail of 82 or 83 at the top, and a quarter of its
+83 or 84 flip-flops and a tail of 82 or 83 at the top, and its share of the
 slice: 907 flip-flops in the slice's first tour (chains 0, 4, 8 and 12) and
 918 or 919 in the others. A lockup latch ends every crossing between the top
 and a slice. The first tour also has 20 latches ahead of runs of
@@ -364,12 +364,13 @@ location in the top's die coordinates, as described in Scan chains in the
 layout, Scan-cell map. The bit in the cell at position ``p`` of a chain of
 ``L`` positions leaves ``scan_out`` after ``L - 1 - p`` shift cycles.
 
-The chain check of run closure-final passes on the chains' trace, structure,
-coverage (17,305 scan flip-flops), balance, bit order and ends, and all
-17,417 cells agree with the map. It fails on scan wiring, at 349.9 mm of
-8,707.5 mm of routed signal wire (4.02%) against the specification's 4%. The
-shift simulation of the same final netlists (``make sim-scan-netlist``)
-passes on every chain, with every mapped cell checked at every shift.
+The chain check (``make check-scan``) of run closure-final passes on the
+chains' trace, structure, coverage (17,305 scan flip-flops), balance, bit
+order and ends, and all 17,417 cells agree with the map. It fails on scan
+wiring, at 349.9 mm of 8,707.5 mm of routed signal wire (4.02%) against the
+specification's 4%. The shift simulation of the same final netlists
+(``make sim-scan-netlist``) passes on every chain, with every mapped cell
+checked at every shift.
 
 Scan does not cover the reset network, because both resets are held high in
 the scan modes. It does not cover the TAP's registers on ``tck`` or the SRAM
