@@ -279,22 +279,19 @@ Level            func VDD    func VSS    shift VDD   shift VSS
 ``chipinge_va``  0.222%      0.171%      0.195%      0.189%
 ===============  ==========  ==========  ==========  ==========
 
-The maps of the worst rail of each level, and how to read and remake them,
-are in IR drop maps, Latest maps. The maps there are still those of run
-closure-shift (layouts of commit ``e56271a``), whose worst rails were VSS in
-scan shift at 1.107% in the slice and 0.209% at the top (0.534% and 0.200% in
-operation). In run closure-final the slice's worst pin is the one on its map,
-at (1390.5, 355.6) on the east edge. The top's worst rail is VDD in
-operation instead, with its worst pin at a clock buffer in the north band at
-(1783.0, 1224.2), which the top's map does not show.
+The maps of the worst rail of each level, from the same run, and how to read
+and remake them, are in IR drop maps, Latest maps. In the slice the worst rail
+is VSS in scan shift, with its worst pin on the east edge at (1390.5, 355.6).
+At the top it is VDD in operation, with its worst pin at a clock buffer in the
+north band at (1783.0, 1224.2).
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run closure-shift
+   :alt: IR drop map of va_slice, scan shift, VSS, run closure-final
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, scan shift, VSS, run closure-shift
+   :alt: IR drop map of chipinge_va, operation, VDD, run closure-final
 
 Sign-off's own analysis of the operating workload, without the 1.25 factor,
 gave 0.23% in the slice and 0.14% at the top against 1.2% and 0.4% (run

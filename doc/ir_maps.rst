@@ -18,7 +18,7 @@ Making the maps
 
 After the check, run::
 
-    make CHECK_STAGE=final IR_RUN=closure-shift ir-maps
+    make CHECK_STAGE=final IR_RUN=RUN ir-maps
 
 For each level, ``scripts/ir_map.py`` reads the four rail files, picks the
 one with the largest drop and writes ``doc/images/ir_LEVEL.png``. The die is
@@ -28,7 +28,7 @@ target stops if ``IR_RUN`` is not set, because the pictures are committed and
 must name their run. To map a single rail, give the script one file::
 
     python3 scripts/ir_map.py build/checks/final/ir/va_slice_func.VDD.csv \
-      --def build/va_slice/final.def --run closure-shift --out va_slice_func_vdd.png
+      --def build/va_slice/final.def --run RUN --out va_slice_func_vdd.png
 
 The script stops with a message and a non-zero exit on a missing file, an
 empty rail, an unreadable line, a missing feed point file and a pin outside
@@ -63,38 +63,38 @@ Latest maps
 -----------
 
 The pictures below were made by ``scripts/ir_map.py`` through ``make
-ir-maps`` from the IR check's results of run closure-shift, on the layouts of
-commit e56271a. The IR analysis was not run again for them. The table gives
-the check's figures for the same results, read by ``scripts/ir_check.py``.
+CHECK_STAGE=final IR_RUN=closure-final ir-maps`` from the IR check's results
+of run closure-final, on the layouts of commit 8f967db. The table gives the
+check's figures for the same results, read by ``scripts/ir_check.py``.
 
 ===============  =====  ==========  ====  =========  ==============  =====
 Level            Load   Power (mW)  Rail  Drop (mV)  x1.25 (% of V)  Limit
 ===============  =====  ==========  ====  =========  ==============  =====
-``va_slice``     func   30.60       VDD   4.69       0.489%          1.5%
-``va_slice``     func   30.60       VSS   5.13       0.534%          1.5%
-``va_slice``     shift  60.04       VDD   8.98       0.936%          1.5%
-``va_slice``     shift  60.04       VSS   10.62      1.107%          1.5%
-``chipinge_va``  func   13.42       VDD   1.92       0.200%          0.5%
-``chipinge_va``  func   13.42       VSS   1.68       0.175%          0.5%
-``chipinge_va``  shift  17.49       VDD   1.78       0.186%          0.5%
-``chipinge_va``  shift  17.49       VSS   2.00       0.209%          0.5%
+``va_slice``     func   30.72       VDD   6.58       0.685%          1.5%
+``va_slice``     func   30.72       VSS   4.23       0.441%          1.5%
+``va_slice``     shift  59.91       VDD   8.96       0.933%          1.5%
+``va_slice``     shift  59.91       VSS   10.06      1.048%          1.5%
+``chipinge_va``  func   13.38       VDD   2.14       0.222%          0.5%
+``chipinge_va``  func   13.38       VSS   1.64       0.171%          0.5%
+``chipinge_va``  shift  17.51       VDD   1.87       0.195%          0.5%
+``chipinge_va``  shift  17.51       VSS   1.81       0.189%          0.5%
 ===============  =====  ==========  ====  =========  ==============  =====
 
-The worst rail of both levels is VSS in scan shift. In the slice it reaches
-13.28 mV (1.107%) at 1.25x load. The drop is lowest around the taps at
-x = 863 um and 1,216 um, the only VSS taps over the logic (the other two, at
-158 um and 510 um, lie over the SRAMs), and highest at the east edge, where
-the worst pin lies (1,390.5, 355.6).
+The slice's worst rail is VSS in scan shift, 12.58 mV (1.048%) at 1.25x load.
+The drop is lowest around the taps at x = 863 um and 1,216 um, the only VSS
+taps over the logic (the other two, at 158 um and 510 um, lie over the
+SRAMs), and highest at the east edge, where the worst pin lies (1,390.5,
+355.6).
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run closure-shift
+   :alt: IR drop map of va_slice, scan shift, VSS, run closure-final
 
-In the top it reaches 2.51 mV (0.209%). Four fifths of the top's VSS pins
-lie in the west region, west of ``u_slice0`` at x = 416.6 um, and the worst
-pin lies at its west edge (7.5, 1,092.7). The north band over the slices is
-fed at each slice stripe's entry and stays at or below 0.62 mV.
+The top's worst rail is VDD in operation, 2.67 mV (0.222%). Its worst pin is a
+clock buffer in the north band at (1,783.0, 1,224.2), over ``u_slice0``, and
+most of the top's other pins lie in the west region, west of ``u_slice0`` at
+x = 416.6 um.
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, scan shift, VSS, run closure-shift
+   :alt: IR drop map of chipinge_va, operation, VDD, run closure-final
