@@ -89,12 +89,6 @@ modes = ["func", "mbist"]
 reason = "core reset, asserted at once and released through the two-stage synchronizer on clk"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "in scan mode the reset synchronizer hands rst_n to the tester, which holds it steady through shift and capture"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_bist_controller.done"]
 reason = "BIST done level from clk into tck through the TAP's two-stage synchronizer"
