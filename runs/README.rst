@@ -39,6 +39,11 @@ Run                  Level                         Stage         WNS      TNS   
 `band-four-rows`_    ``chipinge_va``, band 3 rows  global route  --       --      --      3,178     --     --
 `band-four-rows`_    ``chipinge_va``, band 5 rows  final         +0.50    0.00    +0.10   0         0      301,499
 `band-four-rows`_    ``chipinge_va``, band 4 rows  final         +0.23    0.00    +0.10   0         0      298,628
+`scan-wiring`_       ``va_slice``, latched tour    final         +0.14    0.00    +0.05   0         0      --
+`scan-wiring`_       ``chipinge_va``, 6 rows       final         +0.43    0.00    +0.09   0         0      --
+`closure-final`_     ``va_slice``, shift repair    final         +0.15    0.00    +0.03   0         0      485,125
+`closure-final`_     ``chipinge_va``, band 4 rows  final         +0.32    0.00    +0.10   0         0      299,171
+`closure-final`_     flat, both levels, shift      final         +0.98    0.00    +0.10   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -51,6 +56,8 @@ Run                  Level                         Stage         WNS      TNS   
 .. _closure-scan: closure-scan.rst
 .. _outline-targets: outline-targets.rst
 .. _band-four-rows: band-four-rows.rst
+.. _scan-wiring: scan-wiring.rst
+.. _closure-final: closure-final.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) and `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive).
 
