@@ -112,7 +112,28 @@ Three whole runs came before this run's layout. The slice with the shift
 pass and before the hold change (commit ``a333f6e``) gave SIGNOFF PASS, 28
 checks, setup +0.132 ns and hold +0.118 ns, in 31 minutes. The slice with the
 hold change (commit ``e56271a``, the chains of run closure-scan) gave SIGNOFF
-PASS, 28 checks, setup +0.189 ns and hold +0.116 ns.
+PASS, 28 checks, setup +0.189 ns and hold +0.116 ns. The top on that slice,
+with the four-row band, gave SIGNOFF FAIL in 31 minutes: 27 checks passed,
+DRC of the whole die, LVS, IR, gate-level simulation, mutants, levels and the
+die-area goal among them, and two failed:
+
+.. code-block:: text
+
+   FAIL  slack        81 of 84 items passed
+         fail setup/func/slow_1p08V_125C: -0.31428 ns (at least 0),
+         scan_lockup_h10/Q to u_slice2/scan_in[2]
+   FAIL  crossings    16 of 17 items passed
+         fail other/rst_n: rst_n: matches no crossing that an earlier entry
+         has not taken
+
+The slack miss is a scan hop from a head's lockup latch, open while the clock
+is low, to the first rising-edge register of a slice tour, half a cycle later.
+The functional mode never uses it, but the slice's views carry the scan input
+in every mode, so sign-off times it at 8 ns (func, capture and mbist). On this
+run's layout the same paths give +0.148 ns (``signoff run --only slack``), and
+they are the top's worst. The crossings entry was one for ``rst_n`` in shift
+and capture, where the scan modes now hold the reset off, so it matched
+nothing, and it was dropped.
 
 Open and not checked
 --------------------
