@@ -346,6 +346,12 @@ which no tree can meet. From the register, the enable reaches each slice's
 ``scan_en`` pin within a quarter of the shift period (5 ns), which leaves the
 slice 5 ns until the falling edge.
 
+The flow times the functional constraints, in which ``scan_en`` is constant,
+so it also repairs setup in the shift constraints after the clock tree, on
+global routes and on the routed design, and the final stage fails on shift
+slack. Without that pass the enable trees were left to repairs that could
+not see them, and shift setup missed by 6.2 ns flat (run closure-scan).
+
 The same registered enable holds the enables of all 18 SRAMs low, as
 Memories describes, so no SRAM is accessed during shift. The slice takes it
 at its ``scan_en`` pin, and the top's matcher SRAMs take it straight from the
