@@ -135,6 +135,13 @@ they are the top's worst. The crossings entry was one for ``rst_n`` in shift
 and capture, where the scan modes now hold the reset off, so it matched
 nothing, and it was dropped.
 
+``make signoff`` from a clean clone with an empty build (flow inputs of
+``8f967db``, sign-off configuration of ``90a2e65``) rebuilt both levels with
+the same figures as above and gave SIGNOFF PASS at both levels: the slice 28
+checks, setup +0.194 ns, hold +0.101 ns; the top 29 checks, setup +0.148 ns,
+hold +0.100 ns, in 89 minutes. CI's script on a clean clone of ``8e1b953``
+with an empty home passed in 23 minutes 46 s, partly beside that run.
+
 Open and not checked
 --------------------
 
