@@ -139,7 +139,20 @@ nothing, and it was dropped.
 ``8f967db``, sign-off configuration of ``90a2e65``) rebuilt both levels with
 the same figures as above and gave SIGNOFF PASS at both levels: the slice 28
 checks, setup +0.194 ns, hold +0.101 ns; the top 29 checks, setup +0.148 ns,
-hold +0.100 ns, in 89 minutes. CI's script on a clean clone of ``8e1b953``
+hold +0.100 ns, in 89 minutes:
+
+.. code-block:: text
+
+   figures: bench_step_cycles=549 ... setup_slack_ns=0.19409 hold_slack_ns=0.10101
+   SIGNOFF PASS va_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 1703 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   figures: ... die_area_um2=7.5059e+06 ... setup_slack_ns=0.14785 hold_slack_ns=0.10017
+   SIGNOFF PASS chipinge_va: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The own checks of that run passed but the scan wiring (4.02%), which
+``signoff/pending`` lists. CI's script on a clean clone of ``8e1b953``
 with an empty home passed in 23 minutes 46 s, partly beside that run.
 
 Open and not checked
