@@ -46,7 +46,7 @@ ci-early:
 # Hold the layout to the floorplan and scan targets
 ci-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-selftest
-	$(MAKE) check-scan-selftest check-scan-pending pin-order-selftest ir-map-selftest
+	$(MAKE) check-scan-selftest check-scan-plan check-scan-pending pin-order-selftest ir-map-selftest
 
 # Simulate the latest netlists
 ci-netlist:

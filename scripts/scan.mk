@@ -4,7 +4,7 @@ SCAN_STAGE ?= $(if $(wildcard build/chipinge_va/final.def),final,scan)
 SCAN_DEFS = build/chipinge_va/$(SCAN_STAGE).def --block build/va_slice/$(SCAN_STAGE).def --lef build/va_slice/views/va_slice.lef
 SCAN_MAP = build/scan/scan_map_$(SCAN_STAGE).csv
 
-.PHONY: scan-map check-scan check-scan-pending check-scan-selftest
+.PHONY: scan-map check-scan check-scan-pending check-scan-selftest check-scan-plan
 
 # Export the scan-cell map of both levels
 scan-map:
@@ -53,3 +53,8 @@ check-scan-selftest:
 	  done <$(SCAN_CASES)/$$case.expect; \
 	done
 	@echo "check-scan-selftest: PASS, every expected rule failed"
+
+# Unit tests of the chain plan, whose rule checker is also shown failing on
+# broken plans
+check-scan-plan:
+	$(PYTHON) -m pytest -q tests/scan_plan/test_scan_plan.py

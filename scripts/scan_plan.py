@@ -2,6 +2,8 @@
 """Scan chain plan"""
 
 import argparse
+import multiprocessing
+import random
 import sys
 
 START = -1
@@ -11,6 +13,10 @@ LATCH_COSTS = (80.0, 200.0)
 LANES = (45.0, 90.0, 120.0)
 SLICE_LATCHES = 24
 END_FALLING_COST = 1e4
+# Iterated local search after the best start: kicks for each flop of a path,
+# and the number of positions within which a kick swaps two stretches
+KICKS_PER_FLOP = 2
+KICK_SPAN = 40
 
 
 class Flop:
@@ -44,6 +50,7 @@ class Path:
         else:
             self.group = [0] * len(flops)
         self.near = self.neighbours()
+        self.cache = {}
 
     def neighbours(self):
         cell = 25.0
@@ -67,6 +74,12 @@ class Path:
         return result
 
     def cost(self, source, target):
+        key = (source, target)
+        if key not in self.cache:
+            self.cache[key] = self.hop_cost(source, target)
+        return self.cache[key]
+
+    def hop_cost(self, source, target):
         outs = self.starts if source == START else self.flops[source].outs
         x, y = self.end if target == END else self.flops[target].scd
         cost = min(abs(px - x) + abs(py - y) for px, py in outs)
@@ -125,14 +138,47 @@ class Path:
                 break
         return order
 
-    def two_opt(self, order):
-        """Reverse stretches that stay inside one group."""
+    def perturb(self, order, kicks, seed=1):
+        """Iterated local search from an improved order.
+
+        Each kick swaps two neighbouring stretches within KICK_SPAN
+        positions (a double bridge, which keeps every hop's direction),
+        improves the order around them, and is kept if the whole path is
+        shorter. A fixed seed gives the same order on every run.
+        """
+        generator = random.Random(seed)
+        best = list(order)
+        best_length = self.length(best)
+        count = len(best)
+        if count < 8:
+            return best
+        span = min(KICK_SPAN, count - 1)
+        for _ in range(kicks):
+            i = generator.randrange(0, count - span + 1)
+            a, b = sorted(generator.sample(range(i + 1, i + span), 2))
+            if len({self.group[k] for k in best[i:b]}) > 1:
+                continue
+            trial = best[:i] + best[a:b] + best[i:a] + best[b:]
+            low, high = max(1, i - 3), b + 4
+            for _ in range(10):
+                moved = self.two_opt(trial, low, high)
+                moved = self.or_opt(trial, low, high) or moved
+                if not moved:
+                    break
+            length = self.length(trial)
+            if length < best_length - 1e-6:
+                best, best_length = trial, length
+        return best
+
+    def two_opt(self, order, low=1, high=None):
+        """Reverse stretches that stay inside one group, starting at positions low to high."""
         sequence = [START] + order + [END]
         count = len(sequence)
         moved = False
         forward = None
-        i = 1
-        while i < count - 2:
+        i = low
+        stop = count - 2 if high is None else min(high, count - 2)
+        while i < stop:
             if forward is None:
                 position = {node: k for k, node in enumerate(sequence)}
                 forward = [0.0] * count
@@ -160,13 +206,13 @@ class Path:
         order[:] = sequence[1:-1]
         return moved
 
-    def or_opt(self, order):
-        """Move runs of one to three flops, either way round, within their group."""
+    def or_opt(self, order, low=1, high=None):
+        """Move runs of one to three flops, either way round, within their group, starting at positions low to high."""
         sequence = [START] + order + [END]
         moved = False
         for size in (1, 2, 3):
-            i = 1
-            while i + size < len(sequence):
+            i = low
+            while i + size < len(sequence) and (high is None or i < high):
                 run = sequence[i:i + size]
                 group = self.group[run[0]]
                 if self.group[run[-1]] != group:
@@ -231,9 +277,11 @@ def order_path(starts, end, flops, latch_budget=0):
     after it is not reached through a transparent latch in the same phase.
     """
     orders = []
+    owners = []
     path = Path(starts, end, flops)
     latched = latch_budget > 0 and any(flop.falling for flop in flops) and not all(flop.falling for flop in flops)
     orders.append(path.improve(path.nearest_neighbour()) if latched else path.best_order())
+    owners.append(path)
     if latched:
         for latch_cost in LATCH_COSTS:
             trial = Path(starts, end, flops, latch_cost)
@@ -242,7 +290,17 @@ def order_path(starts, end, flops, latch_budget=0):
                 cells = [flops[k] for k in order]
                 if latches_needed(cells) <= latch_budget and not cells[-1].falling:
                     orders.append(order)
-    order = min(orders, key=lambda candidate: (path.length(candidate), orders.index(candidate)))
+                    owners.append(trial)
+    best = min(range(len(orders)), key=lambda k: (path.length(orders[k]), k))
+    order = orders[best]
+
+    # Search on from the shortest order with the costs that found it, and
+    # keep the result only if it is shorter and still within the rules
+    searched = owners[best].perturb(order, KICKS_PER_FLOP * len(flops))
+    cells = [flops[k] for k in searched]
+    if path.length(searched) < path.length(order) - 1e-6 and (
+            not latched or (latches_needed(cells) <= latch_budget and not cells[-1].falling)):
+        order = searched
     cells = [flops[k] for k in order]
 
     # Never end a path on a synchronizer's first stage
@@ -250,9 +308,28 @@ def order_path(starts, end, flops, latch_budget=0):
         swap = next((k for k in range(len(cells) - 2, -1, -1)
                      if not cells[k].sync_first and cells[k].falling == cells[-1].falling), None)
         if swap is None:
-            raise SystemExit("scan plan: no flop to end a path on but a synchronizer's first stage")
+            raise PlanError("scan plan: no flop to end a path on but a synchronizer's first stage")
         cells[swap], cells[-1] = cells[-1], cells[swap]
     return cells, Path(starts, end, cells).length(list(range(len(cells))))
+
+
+class PlanError(Exception):
+    """A path that the rules leave no order for. Raised rather than
+    SystemExit, which would end a worker process without a result."""
+
+
+def order_job(job):
+    return order_path(*job)
+
+
+def order_paths(jobs, jobs_allowed):
+    """Order every path, in parallel processes where allowed. Each path is
+    ordered on its own from a fixed seed, so the result does not depend on
+    the number of processes."""
+    if jobs_allowed <= 1 or len(jobs) <= 1:
+        return [order_job(job) for job in jobs]
+    with multiprocessing.Pool(min(jobs_allowed, len(jobs))) as pool:
+        return pool.map(order_job, jobs, chunksize=1)
 
 
 def read_request(path):
@@ -281,7 +358,7 @@ def read_request(path):
     return level, entry, paths, flops
 
 
-def plan_slice(paths, flops):
+def plan_slice(paths, flops, jobs_allowed):
     """Deal the flops to the tours in strips, west to east, in the order of their inputs.
 
     The westmost tour, which holds the SRAM channels, may take up to
@@ -293,19 +370,19 @@ def plan_slice(paths, flops):
     dealt = sorted(flops, key=lambda flop: (flop.centre[0], flop.centre[1], flop.name))
     first_size = len(dealt) // len(tours) - SLICE_LATCHES // 3
     sizes = [first_size] + split_count(len(dealt) - first_size, len(tours) - 1)
-    result = []
+    jobs = []
     first = 0
     for tour, size in zip(tours, sizes):
         members = dealt[first:first + size]
         first += size
         print("scan plan: %s takes %d flops from x %.1f to %.1f" % (
             tour["name"], size, members[0].centre[0], members[-1].centre[0]))
-        cells, length = order_path([tour["start"]], tour["end"], members, SLICE_LATCHES if tour is tours[0] else 0)
-        result.append((tour["name"], cells, length))
-    return result
+        jobs.append(([tour["start"]], tour["end"], members, SLICE_LATCHES if tour is tours[0] else 0))
+    orders = order_paths(jobs, jobs_allowed)
+    return [(tour["name"], cells, length) for tour, (cells, length) in zip(tours, orders)]
 
 
-def plan_top(paths, flops):
+def plan_top(paths, flops, jobs_allowed):
     """Give each chain a head register by its input, then two neighbouring bands of the rest.
 
     Heads are named hN and tails tN. Head N starts on the free falling-edge
@@ -336,13 +413,19 @@ def plan_top(paths, flops):
         bands.append(free[first:first + size])
         first += size
 
+    jobs = []
+    for index, (head, register) in enumerate(zip(heads, registers)):
+        tail = tails["t" + head["name"][1:]]
+        jobs.append((register.outs, head["end"], bands[2 * index], 0))
+        jobs.append(([tail["start"]], tail["end"], bands[2 * index + 1], 0))
+    orders = order_paths(jobs, jobs_allowed)
     result = []
     for index, (head, register) in enumerate(zip(heads, registers)):
         tail = tails["t" + head["name"][1:]]
-        cells, length = order_path(register.outs, head["end"], bands[2 * index])
+        cells, length = orders[2 * index]
         length += distance(head["start"], register.scd)
         result.append((head["name"], [register] + cells, length))
-        cells, length = order_path([tail["start"]], tail["end"], bands[2 * index + 1])
+        cells, length = orders[2 * index + 1]
         if not cells or cells[-1].falling:
             raise SystemExit("scan plan: %s has no rising-edge flop to end on" % tail["name"])
         result.append((tail["name"], cells, length))
@@ -353,12 +436,16 @@ def main():
     parser = argparse.ArgumentParser(description="Deal the scan flops to their paths and order each path")
     parser.add_argument("request")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("-j", "--jobs", type=int, default=1, help="processes that order paths side by side")
     args = parser.parse_args()
 
     level, entry, paths, flops = read_request(args.request)
     print("scan plan: %s, %d paths, %d flops (%d falling-edge)" % (
         level, len(paths), len(flops), sum(1 for flop in flops if flop.falling)))
-    result = plan_slice(paths, flops) if entry is None else plan_top(paths, flops)
+    try:
+        result = plan_slice(paths, flops, args.jobs) if entry is None else plan_top(paths, flops, args.jobs)
+    except PlanError as error:
+        raise SystemExit(str(error))
 
     with open(args.output, "w") as handle:
         for name, cells, length in result:

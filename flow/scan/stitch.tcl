@@ -101,7 +101,7 @@ close $request
 
 # Deal and order the flops
 set plan_file $build_dir/reports/scan_plan.txt
-if {[catch {exec $python scripts/scan_plan.py $request_file -o $plan_file 2>@1} output]} {
+if {[catch {exec $python scripts/scan_plan.py $request_file -o $plan_file --jobs [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}] 2>@1} output]} {
   puts $output
   error "scan: the plan failed"
 }
