@@ -43,6 +43,8 @@ build/synth/lanes2/synth.v: $(SYNTH_SCRIPT) $(SYNTH_RTL) build/synth/lanes2/va_p
 
 # Layout rules
 PNR ?= laypnr -exit
+# The layout tool's own steps, which the flow calls by procedure
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 PNR_THREADS ?= 8
 LAYOUT_VIEWER ?= openroad -exit
 PYTHON ?= python3
