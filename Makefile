@@ -26,7 +26,7 @@ include ci.mk
 
 LEVELS := va_slice chipinge_va
 STAGES := floorplan pdn place scan clock grt route final
-FLOW_COMMON := $(filter-out flow/lib/views.tcl flow/lib/image.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard flow/scan/*.tcl)
+FLOW_COMMON := $(filter-out flow/lib/views.tcl flow/lib/image.tcl,$(wildcard flow/lib/*.tcl)) $(wildcard flow/scan/*.tcl) $(LAYOUT_HOOKS)
 SRAM_LEFS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
 SLICE_VIEWS := build/va_slice/views/va_slice.lef \

@@ -15,7 +15,7 @@ proc check_layout {prefix} {
     }
   }
   flow_check grid $open
-  set faults [check_wiring]
+  set faults [wiring_fault_count]
   flow_check unrouted [expr {$faults > 0 ? [list "$faults wiring faults"] : {}}]
   drt::check_drc -output_file ${prefix}_drc.rpt
   flow_check drc [drc_items ${prefix}_drc.rpt]

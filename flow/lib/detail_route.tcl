@@ -38,8 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach object $held_ties {
   $object setDoNotTouch 1
 }
-repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $routed_hold_margin \
-  -hold_args [list -hold_missed_only] -rounds 8 -more_rounds -all_gains -extract_args [list -ext_model_file $rcx_rules]
+repair_on_routes $routed_setup_margin $routed_hold_margin 8 $rcx_rules
 foreach object $held_ties {
   $object setDoNotTouch 0
 }
@@ -53,8 +52,7 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 set shift_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 puts [format "timing route shift: worst setup slack %.3f ns" $shift_slack]
 if {$shift_slack < $routed_setup_margin} {
-  repair_routed_timing -setup_margin $routed_setup_margin -skip_hold -rounds 2 \
-    -extract_args [list -ext_model_file $rcx_rules]
+  repair_on_routes $routed_setup_margin {} 2 $rcx_rules
 }
 leave_shift_mode
 

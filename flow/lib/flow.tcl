@@ -20,6 +20,13 @@ array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# The steps that the layout tool's own commands carry out, as procedures
+# (repair_on_routes, wiring_fault_count) in the file that LAYOUT_HOOKS names
+if {![info exists ::env(LAYOUT_HOOKS)] || ![file readable $::env(LAYOUT_HOOKS)]} {
+  error "flow: LAYOUT_HOOKS names no readable file of layout steps"
+}
+source $::env(LAYOUT_HOOKS)
+
 if {[info exists ::env(THREADS)]} {
   set_thread_count $::env(THREADS)
 } else {
