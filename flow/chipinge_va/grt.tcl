@@ -56,6 +56,10 @@ repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_shift_setup grt $shift_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+
+# Repair can take a port's buffer out and join the port to logic: buffer it
+# again
+buffer_bare_ports repair
 detailed_placement
 check_placement
 global_route -verbose -end_incremental -congestion_report_file $build_dir/reports/grt_congestion.rpt

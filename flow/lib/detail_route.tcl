@@ -38,10 +38,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 foreach object $held_ties {
   $object setDoNotTouch 1
 }
+
+# Hold the ports' buffers too: repair on global routes had once taken an
+# input's buffer out and joined the port to logic
+set held_ports [hold_port_buffers]
 repair_on_routes $routed_setup_margin $routed_hold_margin 8 $rcx_rules
-foreach object $held_ties {
-  $object setDoNotTouch 0
-}
+release_held $held_ties
+release_held $held_ports
 
 # Check the shift mode on the repaired routes, and repair it the same way
 # where the routes took its margin
@@ -52,7 +55,9 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 set shift_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 puts [format "timing route shift: worst setup slack %.3f ns" $shift_slack]
 if {$shift_slack < $routed_setup_margin} {
+  set held_ports [hold_port_buffers]
   repair_on_routes $routed_setup_margin {} 2 $rcx_rules
+  release_held $held_ports
 }
 leave_shift_mode
 

@@ -144,10 +144,12 @@ proc buffer_all_ports {case_ports} {
   }
 }
 
-# Buffer the ports that the scan stitching joined straight to cells: a
-# port that meets more than one load, or another cell than a buffer. Clock
+# Buffer the ports that the scan stitching or a repair joined straight to
+# cells: a port that meets more than one load, or another cell than a
+# buffer. Antenna diodes on a port's net do not count, and stay on the
+# port's side of the new buffer, where the wire from outside arrives. Clock
 # ports are left to the tree.
-proc buffer_bare_ports {} {
+proc buffer_bare_ports {{after stitching}} {
   set clock_ports {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -161,16 +163,61 @@ proc buffer_bare_ports {} {
         || [$bterm getName] in $clock_ports} {
       continue
     }
-    set cells [lmap iterm [$net getITerms] {[[$iterm getInst] getMaster] getName}]
-    if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} {
+    set cells {}
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[info exists ::diode_master] && [$master getName] == $::diode_master} {
+        lappend diodes $iterm
+      } else {
+        lappend cells [$master getName]
+      }
+    }
+    if {[llength $cells] == 0 || ([llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]])} {
       continue
     }
     regsub -all {\W} [$bterm getName] _ name
+    set suffix ""
+    while {[[ord::get_db_block] findInst ${name}_port$suffix] != "NULL"} {
+      set suffix [expr {$suffix == "" ? 2 : $suffix + 1}]
+    }
     insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
-      -buffer_name ${name}_port -net_name ${name}_buffered
+      -buffer_name ${name}_port$suffix -net_name ${name}_buffered$suffix
+    foreach iterm $diodes {
+      if {[$iterm getNet] != $net} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
     incr count
   }
-  puts "ports: $count more buffered after stitching"
+  puts "ports: $count more buffered after $after"
+}
+
+# Hold the buffers that stand on the ports' nets, so that a repair can't
+# take them out; returns what it held, for release_held
+proc hold_port_buffers {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
+    }
+  }
+  return $held
+}
+
+proc release_held {objects} {
+  foreach object $objects {
+    $object setDoNotTouch 0
+  }
 }
 
 # Load a saved stage into a fresh session
