@@ -14,6 +14,9 @@ set sync_first_stage {(^|\.)u_\w*sync\.meta\$}
 set lockup_master sg13g2_dllrq_1
 set hop_buffer_master sg13g2_buf_2
 set hop_limit 100.0
+# Height over a slice's scan input at which the head's latch is placed: the
+# band's rows over the slices start about 3.8 um above their edge
+set head_latch_rise 6.0
 set enable_fanout 8
 set chain_count 16
 set python [expr {[info exists ::env(PYTHON)] ? $::env(PYTHON) : "python3"}]
@@ -246,9 +249,12 @@ dict for {name entry_plan} $plan {
       lockup $name $net $end_point $latch_clock [free_output_port [$block findBTerm scan_out\[$j\]]]
     }
     h* {
-      # Head: from a buffer at scan_in[i] to a latch at the band entry that
-      # drives the slice's input. The RTL joins the port to that input, so
-      # the buffers that placement put between them go.
+      # Head: from a buffer at scan_in[i] to the band entry, then along the
+      # band to a latch beside the slice's input, in the band's rows over the
+      # slice. The long hop thus ends on the latch, which the last head
+      # flip-flop reaches in a whole cycle, and the latch's own half cycle
+      # to the slice's first flip-flop is short. The RTL joins the port to
+      # the slice's input, so the buffers that placement put between them go.
       set i [string range $name 1 end]
       set slice_pin [[$block findInst u_slice[expr {$i / $tours_per_slice}]] findITerm scan_in\[[expr {$i % $tours_per_slice}]\]]
       set old [$slice_pin getNet]
@@ -261,7 +267,8 @@ dict for {name entry_plan} $plan {
       set net [stitch_cells $start_net $cells]
       set hop [odb::dbNet_create $block scan_hop_in$i]
       connect_pin $slice_pin $hop
-      lockup $name $net [list [expr {[lindex $end_point 0] - 10.0}] [expr {[lindex $end_point 1] - 4.0}]] \
+      set pin_point [box_center $slice_pin]
+      lockup $name $net [list [lindex $pin_point 0] [expr {[lindex $pin_point 1] + $head_latch_rise}]] \
         $latch_clock $hop
     }
     t* {
