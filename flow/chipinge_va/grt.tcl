@@ -52,13 +52,15 @@ report_stage_timing grt_first
 
 # Repair limits, setup and hold on the routes, with margin for extraction
 global_route -start_incremental
+set held_ports [hold_port_nets]
 repair_design -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_shift_setup grt $shift_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
 
-# Repair can take a port's buffer out and join the port to logic: buffer it
-# again
+release_held $held_ports
+
+# Buffer any port that the repairs still left joined to logic
 buffer_bare_ports repair
 detailed_placement
 check_placement

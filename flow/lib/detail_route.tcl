@@ -39,9 +39,9 @@ foreach object $held_ties {
   $object setDoNotTouch 1
 }
 
-# Hold the ports' buffers too: repair on global routes had once taken an
+# Hold the ports' nets too: repair on global routes had once taken an
 # input's buffer out and joined the port to logic
-set held_ports [hold_port_buffers]
+set held_ports [hold_port_nets]
 repair_on_routes $routed_setup_margin $routed_hold_margin 8 $rcx_rules
 release_held $held_ties
 release_held $held_ports
@@ -55,7 +55,7 @@ extract_parasitics -for_timing -ext_model_file $rcx_rules
 set shift_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 puts [format "timing route shift: worst setup slack %.3f ns" $shift_slack]
 if {$shift_slack < $routed_setup_margin} {
-  set held_ports [hold_port_buffers]
+  set held_ports [hold_port_nets]
   repair_on_routes $routed_setup_margin {} 2 $rcx_rules
   release_held $held_ports
 }

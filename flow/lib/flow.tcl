@@ -194,21 +194,18 @@ proc buffer_bare_ports {{after stitching}} {
   puts "ports: $count more buffered after $after"
 }
 
-# Hold the buffers that stand on the ports' nets, so that a repair can't
-# take them out; returns what it held, for release_held
-proc hold_port_buffers {} {
+# Hold the ports' own nets, between each port and its buffer, so that a
+# repair can neither take the buffer out nor put cells on the port's side of
+# it (a hold buffer of the smallest size had come to drive an output's 1 mm
+# of wire); it may still resize the buffer. Returns what it held, for
+# release_held.
+proc hold_port_nets {} {
   set held {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
-      continue
-    }
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend held $inst
-      }
+    if {$net != "NULL" && [$net getSigType] == "SIGNAL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
     }
   }
   return $held
