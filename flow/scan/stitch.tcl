@@ -165,6 +165,10 @@ proc hop_net {net to} {
   if {$region != "NULL"} {
     $region addInst $buffer
   }
+  # Hold the buffer, or timing repair on the functional net takes it out
+  # and the long scan wire joins that net again: a head's hop of 3.4 mm to
+  # its latch then hung on one inverter, with 4.26 ns of slew at sign-off
+  $buffer setDoNotTouch 1
   lappend ::scan_nets $hop
   lappend ::scan_insts $buffer
   return $hop
