@@ -63,24 +63,24 @@ Latest maps
 -----------
 
 The pictures below were made by ``scripts/ir_map.py`` through ``make
-CHECK_STAGE=final IR_RUN=closure-final ir-maps`` from the IR check's results
-of run closure-final, on the layouts of commit 8f967db. The table gives the
+CHECK_STAGE=final IR_RUN=scan-search ir-maps`` from the IR check's results
+of run scan-search, on the layouts of commit 4116aa3. The table gives the
 check's figures for the same results, read by ``scripts/ir_check.py``.
 
 ===============  =====  ==========  ====  =========  ==============  =====
 Level            Load   Power (mW)  Rail  Drop (mV)  x1.25 (% of V)  Limit
 ===============  =====  ==========  ====  =========  ==============  =====
-``va_slice``     func   30.72       VDD   6.58       0.685%          1.5%
-``va_slice``     func   30.72       VSS   4.23       0.441%          1.5%
-``va_slice``     shift  59.91       VDD   8.96       0.933%          1.5%
-``va_slice``     shift  59.91       VSS   10.06      1.048%          1.5%
-``chipinge_va``  func   13.38       VDD   2.14       0.222%          0.5%
-``chipinge_va``  func   13.38       VSS   1.64       0.171%          0.5%
-``chipinge_va``  shift  17.51       VDD   1.87       0.195%          0.5%
-``chipinge_va``  shift  17.51       VSS   1.81       0.189%          0.5%
+``va_slice``     func   30.59       VDD   4.74       0.494%          1.5%
+``va_slice``     func   30.59       VSS   4.28       0.446%          1.5%
+``va_slice``     shift  60.26       VDD   9.09       0.947%          1.5%
+``va_slice``     shift  60.26       VSS   10.13      1.055%          1.5%
+``chipinge_va``  func   13.52       VDD   2.00       0.209%          0.5%
+``chipinge_va``  func   13.52       VSS   2.02       0.211%          0.5%
+``chipinge_va``  shift  17.59       VDD   1.85       0.193%          0.5%
+``chipinge_va``  shift  17.59       VSS   1.87       0.195%          0.5%
 ===============  =====  ==========  ====  =========  ==============  =====
 
-The slice's worst rail is VSS in scan shift, 12.58 mV (1.048%) at 1.25x load.
+The slice's worst rail is VSS in scan shift, 12.66 mV (1.055%) at 1.25x load.
 The drop is lowest around the taps at x = 863 um and 1,216 um, the only VSS
 taps over the logic (the other two, at 158 um and 510 um, lie over the
 SRAMs), and highest at the east edge, where the worst pin lies (1,390.5,
@@ -88,13 +88,15 @@ SRAMs), and highest at the east edge, where the worst pin lies (1,390.5,
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run closure-final
+   :alt: IR drop map of va_slice, scan shift, VSS, run scan-search
 
-The top's worst rail is VDD in operation, 2.67 mV (0.222%). Its worst pin is a
-clock buffer in the north band at (1,783.0, 1,224.2), over ``u_slice0``, and
-most of the top's other pins lie in the west region, west of ``u_slice0`` at
-x = 416.6 um.
+The top's worst rail is VSS in operation, 2.53 mV (0.211%), with VDD in
+operation at 0.209%. Its worst pin is a clock buffer in the north band at
+(4,216.6, 1,228.1), over ``u_slice2``. The band's cells now include the
+heads' lockup latches and their clock leaves, beside the slices' scan
+inputs. Most of the top's other pins lie in the west region, west of
+``u_slice0`` at x = 416.6 um.
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, operation, VDD, run closure-final
+   :alt: IR drop map of chipinge_va, operation, VSS, run scan-search

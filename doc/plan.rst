@@ -320,10 +320,12 @@ feedthroughs.
 
 A chain starts at the top on its head register, the falling-edge SRAM input
 register of the matcher nearest its ``scan_in`` pin, and runs through its
-head, half of its share of the top's flip-flops, to a lockup latch at the
-band entry. It crosses the north band to its slice, runs one tour of the
-slice from ``scan_in[j]`` to ``scan_out[j]``, which ends in a lockup latch
-beside the port, crosses back, and ends in its tail, the other half, whose
+head, half of its share of the top's flip-flops, to the band entry. It
+crosses the north band to a lockup latch in the band beside its slice's
+``scan_in[j]``, so that the long hop has a whole cycle and only the step from
+the latch into the slice has half of one. It runs one tour of the slice from
+``scan_in[j]`` to ``scan_out[j]``, which ends in a lockup latch beside the
+port, crosses back, and ends in its tail, the other half, whose
 last rising-edge flip-flop drives ``scan_out``. A lockup latch there would
 launch at the falling edge, 10 ns into the 20 ns shift cycle, and with
 insertion delay it would miss the 11.76 ns (20 - 8.0 - 0.24) that the output

@@ -20,10 +20,11 @@ and each chain also holds one sixteenth of the top's scan flip-flops, so the
 chains match by construction. Chain ``i`` runs through four parts:
 
 #. The head, at the top, from ``scan_in[i]`` through a buffer at the pin to
-   the head register and on through the head's flip-flops to a lockup latch at
-   the band entry, over the north-west corner of ``u_slice0``.
-#. The hop from that latch along the north band to ``scan_in[j]`` of
-   ``u_slice<k>``, where ``k = i / 4`` and ``j = i % 4``.
+   the head register and on through the head's flip-flops towards the band
+   entry, over the north-west corner of ``u_slice0``.
+#. The hop from the head's last flip-flop along the north band to a lockup
+   latch in the band beside ``scan_in[j]`` of ``u_slice<k>``, where
+   ``k = i / 4`` and ``j = i % 4``, and from the latch into the slice.
 #. Tour ``j`` of the slice, from a buffer at ``scan_in[j]`` through a quarter
    of the slice's flip-flops to a lockup latch beside ``scan_out[j]``.
 #. The hop back along the band, and the tail through the rest of the chain's
@@ -32,7 +33,8 @@ chains match by construction. Chain ``i`` runs through four parts:
 ================  =========  ==================  ==================================================
 Path              Per chain  Starts on           Ends in
 ================  =========  ==================  ==================================================
-head ``h0-h15``   1          head register       ``sg13g2_dllrq_1`` latch at the band entry
+head ``h0-h15``   1          head register       ``sg13g2_dllrq_1`` latch in the band beside the
+                                                 slice's ``scan_in[j]``
 tour ``s0-s3``    1          any flip-flop       ``sg13g2_dllrq_1`` latch beside ``scan_out[j]``
 tail ``t0-t15``   1          falling-edge flops  rising-edge flip-flop driving ``scan_out[i]``
                              where it has any
@@ -44,7 +46,14 @@ pin instead of the slice's own wire. The stitch holds these buffers against
 timing repair, and the fences leave them by their ports. The lockup latches are transparent while
 ``clk`` is low, with ``RESET_B`` tied high, and each one holds the last bit of
 a path through the high phase, so that the other level, whose clock may arrive
-later, still sees it at its edge. The 16 hops into the slices and the 16 hops
+later, still sees it at its edge. A latch launches on the falling edge, so the
+wire after it has half a cycle. The head's latch therefore stands at the
+slice's end of its hop: the long wire from the head's last flip-flop to the
+latch has a whole cycle, and the latch reaches the slice's first flip-flop in
+a few micrometres. With the latch at the band entry, as before commit
+``6196e1f``, sign-off timed the longest hops at half of the 8 ns clock in
+func, capture and mbist, through the slices' views, and one missed by
+0.071 ns. The 16 hops into the slices and the 16 hops
 back run in the north band only as far as their slice: 24 nets over
 ``u_slice0``, 16 over ``u_slice1`` and 8 over ``u_slice2``. Repair buffers
 them where slew and capacitance need it.
@@ -153,7 +162,7 @@ the same with moves of one to three flops   52.5            58.2
 Pin to pin, from each ``Q`` to the next ``SCD``, the first order measures
 79.2 mm, because the two pins stand at opposite ends of the scan flip-flop.
 Iterated restarts of the last order on one tour gained a further 1.4% in
-20 minutes, and are not used.
+20 minutes, and were not used. The local search below replaced them.
 
 On the slice placement of run scan-wiring the plan prices the tours as
 below, in mm.
@@ -167,14 +176,42 @@ the same and the serpentine starts             14.0    31.2           45.2
 up to 24 latches, lanes along the channels     12.6    31.3           43.9
 =============================================  ======  =============  ======
 
-The last order takes 20 latches in tour 0, which holds 907 flip-flops.
+That order took 20 latches in tour 0, which holds 907 flip-flops.
 Without a limit on their number, tour 0 measures 12.3 mm with 67 latches
 (nearest-neighbour start), more than the chains' balance allows. Each latch is
 a cell without a shift cycle, so tour 0 gives 8 flip-flops, a third of its
 limit, to the other tours.
 
+The shortest order of each path then goes through an iterated local search.
+A kick swaps two neighbouring stretches of the order within 40 positions (a
+double bridge, which keeps the direction of every hop, so the asymmetric costs
+stay exact), the 2-opt and run moves above are tried from the positions
+around the kick, and the result is kept if the whole path is shorter. Each
+path gets two kicks a flip-flop from a fixed seed, and the paths are ordered
+in parallel processes, one a path, so the plan is the same for any number of
+processes. Tour 0 is searched with the latch price of the order that won,
+and the result is kept only within its latch limit. On the slice placement
+of run scan-search:
+
+=============================================  ======  =============  ======
+Order                                          Tour 0  Tours 1 to 3   Slice
+=============================================  ======  =============  ======
+up to 24 latches, lanes along the channels     12.6    31.3           43.9
+the same and the local search                  11.7    28.9           40.6
+=============================================  ======  =============  ======
+
+The search cut the top's 32 paths from 64.2 to 63.5 mm, heads' first hops
+included. Tour 0 now holds 7 latches. Routed, the scan wiring fell from
+349.9 mm (4.02%) to 337.3 mm (3.87%) of signal wiring (run scan-search). The
+slice's stitch stage takes about 4 minutes with eight processes.
+``tests/scan_plan`` holds the plan's unit tests (``make check-scan-plan``).
+
 A hop whose nearest pin is more than 100 um away is driven by a new buffer
-beside that pin, so that the long wire does not load the functional net.
+beside that pin, so that the long wire does not load the functional net. The
+buffer is held through every later repair: setup repair had once taken a
+head's hop buffer off the functional net of the head's last flip-flop and
+rebuffered the whole net, which left 3.4 mm of band wire on one inverter
+(4.26 ns of slew at the latch in sign-off, run scan-search).
 Where that pin is on a fenced SRAM interface flip-flop, the buffer joins the
 flip-flop's fence, and so does a latch ahead of a falling-edge run with its
 tie cell. The legalizer moves a cell that is not in the fence out of it,
