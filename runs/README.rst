@@ -44,6 +44,11 @@ Run                  Level                         Stage         WNS      TNS   
 `closure-final`_     ``va_slice``, shift repair    final         +0.15    0.00    +0.03   0         0      485,125
 `closure-final`_     ``chipinge_va``, band 4 rows  final         +0.32    0.00    +0.10   0         0      299,171
 `closure-final`_     flat, both levels, shift      final         +0.98    0.00    +0.10   --        --     --
+`scan-search`_       ``va_slice``, round 1         final         +0.09    0.00    +0.09   0         0      485,272
+`scan-search`_       ``chipinge_va``, round 1      final         +0.31    0.00    +0.10   0         0      301,049
+`scan-search`_       ``va_slice``, round 4         final         +0.32    0.00    +0.06   0         0      493,114
+`scan-search`_       ``chipinge_va``, round 4      final         +0.15    0.00    +0.10   0         0      300,976
+`scan-search`_       flat, both levels, round 4    final         +0.15    0.00    +0.10   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -58,6 +63,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _band-four-rows: band-four-rows.rst
 .. _scan-wiring: scan-wiring.rst
 .. _closure-final: closure-final.rst
+.. _scan-search: scan-search.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) and `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive).
 
@@ -68,5 +74,6 @@ Other records: `early-signoff`_ (the early sign-off of both placed levels), `net
 .. _equiv-top: equiv-top.rst
 .. _bist-netlist: bist-netlist.rst
 
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote in run
-signoff-first, one row a figure for each level.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
+clean-clone ``make signoff`` of run scan-search, one row a figure for each
+level.
