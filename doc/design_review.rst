@@ -306,7 +306,9 @@ plan was fixed for every finding below before the changes were laid out.
        pass's placement before the ports are placed.
      - Run closure-scan: the slice keeps four chain ports, the hops run at
        the top, and the chains pass every structure rule. Scan wiring is
-       4.60% (408.2 of 8,870.3 mm), still over 4%, and is listed as open.
+       4.60% (408.2 of 8,870.3 mm), still over 4%. Runs scan-wiring and
+       closure-final: 4.02%. Run scan-search, with an iterated local search
+       on each chain's order: 3.88% (337.4 of 8,706.3 mm), closed.
    * - 22
      - The band cannot go. The top has no east-west layer over a slice, and
        the clock trunk, the synchronized reset and the net from the single
@@ -390,7 +392,9 @@ changes were laid out.
        measured total is under 350 mm.
      - Run closure-scan: 408.2 mm (4.60%), inside the review's 364 to 388
        mm range plus the hops' repeaters. The latches ahead of the SRAM
-       register runs were not laid out. Open.
+       register runs were not laid out then. Run scan-wiring laid them out
+       (4.02%), and run scan-search reached 3.88% (337.4 mm) with the
+       searched orders. Closed.
    * - 27
      - A reset pulse in capture, allowed up to 1 ns after the clock edge at
        the pin, reaches a west-region flip-flop before its clock edge (0.6 to

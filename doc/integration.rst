@@ -14,8 +14,10 @@ that you start through a TAP.
 The outline is derived from the measured cell area in every run, so the
 coordinates on this page move by up to a few micrometres between runs while
 the structure, pin order and rules stay. Every figure on this page is from
-run closure-final, the final layouts of commit ``8f967db`` built from the flow
-inputs of merge ``6a504eb``, unless it names another run. The derivations are
+run scan-search, the final layouts of commit ``4116aa3``, unless it names
+another run. That run kept the floorplan and placement of run closure-final
+(commit ``8f967db``), so the outline, pins and rails given for closure-final
+are those of ``4116aa3`` too. The derivations are
 in Chipinge-VA design plan, Outline at the targets and Power.
 
 Outline
@@ -151,10 +153,11 @@ Signal                 Requirement                                    Notes
 
 You must balance the DMA and the volume writer against the arrival of ``clk``
 at the top's registers. In the flat timing of both levels of run
-closure-final (commit ``8f967db``, func mode) ``clk`` reaches the top's
-registers 1.886 to 1.992 ns after the pin at the slow corner and 0.788 to
-0.818 ns at the fast corner, and the slices' registers 1.592 to 1.879 ns and
-0.643 to 0.798 ns after it. The only crossings between ``tck`` and ``clk`` are
+scan-search (commit ``4116aa3``, func mode) ``clk`` reaches the top's
+registers 2.076 to 2.183 ns after the pin at the slow corner and 0.853 to
+0.900 ns at the fast corner, and the slices' registers 1.735 to 2.098 ns and
+0.723 to 0.901 ns after it. The heads' lockup latches in the band take it at
+up to 2.278 ns (slow) and 0.964 ns (fast). The only crossings between ``tck`` and ``clk`` are
 the BIST start and done levels, each through a two-stage synchronizer.
 
 The logic leaves reset on the second rising edge of ``clk`` after ``rst_n``
@@ -246,9 +249,9 @@ stripe but only two across the west region's 4 um stripes. There the 18 cuts
 drop 0.70 mV (0.058% of 1.2 V) at 5.7 mA, and a slice tap's 36 cuts drop
 1.15 mV (0.096%) at 18.8 mA. The arrays are sized for 1.25 times the
 scan-shift load of run signoff-first, as derived in Chipinge-VA design plan,
-Power. The IR check's power reports of run closure-final give less: 59.9 mW
-in a slice and 17.5 mW at the top in scan shift, which at 1.25 times and
-1.2 V come to 15.6 mA on a slice tap and at most 4.6 mA on a west-region tap.
+Power. The IR check's power reports of run scan-search give less: 60.3 mW
+in a slice and 17.6 mW at the top in scan shift, which at 1.25 times and
+1.2 V come to 15.7 mA on a slice tap and at most 4.6 mA on a west-region tap.
 
 IR drop
 ~~~~~~~
@@ -262,36 +265,36 @@ The drop in the chip's rails up to the arrays lies outside these shares.
 ======================  ======  ======  ==========================================
 Share                   Limit   Latest  Source
 ======================  ======  ======  ==========================================
-slice grid              1.5%    1.048%  IR check, scan shift, VSS, closure-final
-top grid                0.5%    0.222%  IR check, operation, VDD, closure-final
+slice grid              1.5%    1.055%  IR check, scan shift, VSS, scan-search
+top grid                0.5%    0.211%  IR check, operation, VSS, scan-search
 TopVia2 array of a tap  0.1%    0.096%  calculation for a slice tap, above
 ======================  ======  ======  ==========================================
 
 The IR check (``make CHECK_STAGE=final check-ir``) solves both levels at the
-typical corner. On the final layouts of run closure-final (commit
-``8f967db``), with the scan chains stitched, ``scripts/ir_check.py`` reports
+typical corner. On the final layouts of run scan-search (commit
+``4116aa3``), with the scan chains stitched, ``scripts/ir_check.py`` reports
 these drops at 1.25 times the load:
 
 ===============  ==========  ==========  ==========  ==========
 Level            func VDD    func VSS    shift VDD   shift VSS
 ===============  ==========  ==========  ==========  ==========
-``va_slice``     0.685%      0.441%      0.933%      1.048%
-``chipinge_va``  0.222%      0.171%      0.195%      0.189%
+``va_slice``     0.494%      0.446%      0.947%      1.055%
+``chipinge_va``  0.209%      0.211%      0.193%      0.195%
 ===============  ==========  ==========  ==========  ==========
 
 The maps of the worst rail of each level, from the same run, and how to read
 and remake them, are in IR drop maps, Latest maps. In the slice the worst rail
 is VSS in scan shift, with its worst pin on the east edge at (1390.5, 355.6).
-At the top it is VDD in operation, with its worst pin at a clock buffer in the
-north band at (1783.0, 1224.2).
+At the top it is VSS in operation, with its worst pin at a clock buffer in the
+north band at (4216.6, 1228.1).
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run closure-final
+   :alt: IR drop map of va_slice, scan shift, VSS, run scan-search
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, operation, VDD, run closure-final
+   :alt: IR drop map of chipinge_va, operation, VSS, run scan-search
 
 Sign-off's own analysis of the operating workload, without the 1.25 factor,
 gave 0.23% in the slice and 0.14% at the top against 1.2% and 0.4% (run
@@ -343,14 +346,15 @@ While the registered ``scan_en`` is high, the enables of all 18 SRAMs are held
 low, so no SRAM is read or written in shift and their contents and read data
 stay as they were. In capture each SRAM acts on what its pin registers hold.
 
-In run closure-final (commit ``8f967db``) a chain holds 1,085 to 1,096 cells
+In run scan-search (commit ``4116aa3``) a chain holds 1,081 to 1,088 cells
 and takes 1,072 to 1,086 shift cycles, 1.31% apart. Each chain has a head of
 83 or 84 flip-flops and a tail of 82 or 83 at the top, and its share of the
 slice: 907 flip-flops in the slice's first tour (chains 0, 4, 8 and 12) and
 918 or 919 in the others. A lockup latch ends every crossing between the top
-and a slice. The first tour also has 20 latches ahead of runs of
-falling-edge SRAM input registers, so chains 0, 4, 8 and 12 hold 22 latches
-and the others two. A latch holds no bit of its own and shares the position
+and a slice: the head's latch stands in the north band beside the slice's
+``scan_in``, and the tour's latch beside the slice's ``scan_out``. The first
+tour also has 7 latches ahead of runs of falling-edge SRAM input registers,
+so chains 0, 4, 8 and 12 hold 9 latches and the others two. A latch holds no bit of its own and shares the position
 of the flip-flop before it, which is why the chains with the most cells take
 the fewest cycles.
 
@@ -361,13 +365,13 @@ location in the top's die coordinates, as described in Scan chains in the
 layout, Scan-cell map. The bit in the cell at position ``p`` of a chain of
 ``L`` positions leaves ``scan_out`` after ``L - 1 - p`` shift cycles.
 
-The chain check (``make check-scan``) of run closure-final passes on the
+The chain check (``make check-scan``) of run scan-search passes on the
 chains' trace, structure, coverage (17,305 scan flip-flops), balance, bit
-order and ends, and all 17,417 cells agree with the map. It fails on scan
-wiring, at 349.9 mm of 8,707.5 mm of routed signal wire (4.02%) against the
-specification's 4%. The shift simulation of the same final netlists
-(``make sim-scan-netlist``) passes on every chain, with every mapped cell
-checked at every shift.
+order, ends and scan wiring (337.4 mm of 8,706.3 mm of routed signal wire,
+3.88% against the specification's 4%), and all 17,365 cells agree with the
+map. The shift simulation of the same final netlists (``make
+sim-scan-netlist``) passes on every chain, with every mapped cell checked at
+every shift.
 
 Scan does not cover the reset network, because both resets are held high in
 the scan modes. It does not cover the TAP's registers on ``tck`` or the SRAM
@@ -414,7 +418,7 @@ BIST.
 of both levels, 19 runs in one simulation: one clean and one with a fault in
 each macro. It writes ``build/sim/bist-netlist.log`` and one log per run in
 ``build/sim/bist-netlist/``, which you can take as the hand-off record. On the
-final netlists of run closure-final (commit ``8f967db``) all 19 runs passed,
+final netlists of run scan-search (commit ``4116aa3``) all 19 runs passed,
 and every run was done within 5,462 ``clk`` cycles of its start. The netlist
 simulations use the kit's models without timing.
 
@@ -477,33 +481,37 @@ These figures rest on the slice's abstract rather than its layout:
 ======================  =====================  ==========  =========  ==========  =========
 Timing                  Mode                   Setup slow  Hold slow  Setup fast  Hold fast
 ======================  =====================  ==========  =========  ==========  =========
-``va_slice``, flow      func                   +0.148      +0.251     +1.027      +0.033
-``va_slice``, flow      shift                  +2.309      +0.262     +3.808      +0.065
-``chipinge_va``, flow   func                   +0.323      +0.330     +2.240      +0.100
-``chipinge_va``, flow   shift                  +0.980      +0.302     +1.441      +0.098
-flat, both levels       func, capture, mbist   +0.126      +0.311     +2.418      +0.099
-flat, both levels       shift                  +0.983      +0.301     +1.440      +0.099
+``va_slice``, flow      func                   +0.316      +0.296     +1.000      +0.061
+``va_slice``, flow      shift                  +1.966      +0.295     +3.650      +0.065
+``chipinge_va``, flow   func                   +0.154      +0.333     +2.150      +0.097
+``chipinge_va``, flow   shift                  +0.954      +0.333     +1.428      +0.097
+flat, both levels       func, capture, mbist   +0.154      +0.333     +2.381      +0.097
+flat, both levels       shift                  +0.954      +0.333     +1.428      +0.097
 ======================  =====================  ==========  =========  ==========  =========
 
-Worst slack in ns of run closure-final (commit ``8f967db``). The flow rows are
+Worst slack in ns of run scan-search (commit ``4116aa3``). The flow rows are
 the final stage of each level on its own, which times the func and shift modes
 with the SRAMs' Liberty and, at the top, the slice's. The flat rows are the
 layout checks' flat timing of both levels (``make CHECK_STAGE=final
 checks``), with each slice's own netlist and parasitics in place of its
 Liberty. The three 8 ns modes give the same worst slack there. The flat
-timing passes in every mode and corner, with a clock skew of 0.400 ns at the
-slow corner against the check's 0.8 ns, and with 8 drivers left without
+timing passes in every mode and corner, with a clock skew of 0.566 ns at the
+slow corner against the check's 0.8 ns, and with 16 drivers left without
 parasitics.
 
 The flow repairs setup in the shift mode as well, which includes the trees
 from the single ``scan_en`` register to both levels. The routed repair mends
 only the hold ends that miss, not those under its 0.05 ns margin, so the
-slice keeps a worst hold slack of +0.033 ns in func at the fast corner.
+slice keeps a worst hold slack of +0.061 ns in func at the fast corner. The
+flow's own timer reads the slew of a long net far lower than sign-off's (1.61
+against 4.26 ns on a 3.4 mm hop in run scan-search), so sign-off's slack and
+electrical checks (``signoff run --only slack,electrical``) judged each
+layout of that run.
 
 Not checked
 -----------
 
-These have not been run on the layouts of run closure-final, or not at all:
+These have not been run on the layouts of run scan-search, or not at all:
 
 * Simulation of the netlists with cell and SRAM timing. Every netlist
   simulation so far uses the kit's models without timing.
@@ -512,9 +520,10 @@ These have not been run on the layouts of run closure-final, or not at all:
   a calculation.
 * The stricter antenna deck on the top's GDS. The kit's own deck misses
   violations where only a higher metal joins the driver.
-* DRC and LVS of the merged GDS, and a whole sign-off of either level.
+* DRC and LVS of the merged GDS as one flat layout. Sign-off checked each
+  level on its own (SIGNOFF PASS at both, run scan-search): the top with the
+  slices and SRAMs as black boxes, and the slice with its SRAMs as black
+  boxes. Its DRC notes that metal density was not checked.
 * IR drop with the SRAM enables held off in shift, which the SRAMs' Liberty
   cannot show.
 
-The chain check fails on scan wiring, 4.02% of the routed signal wire against
-the specification's 4% (Scan chains, above).
