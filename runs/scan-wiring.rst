@@ -42,7 +42,7 @@ Results
 
 The estimate is the chain check on the ``scan.def`` of both levels
 (half-perimeter wire), the routed figure the same check on ``final.def``.
-Before is the lead's build: the estimate on its scan databases from the
+Before is the main build: the estimate on its scan databases from the
 placements above, the routed figures from run closure-scan.
 
 ==================================  =======  ========  =======  =========  ========  ========
