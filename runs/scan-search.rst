@@ -262,6 +262,16 @@ minutes 43 s, beside the slice's sign-off run.
 Open and not checked
 --------------------
 
+The repairs of the clock-tree stage still strip ports' buffers: the slice
+leaves that stage with 81 ports joined straight to logic and the top with 28
+(counted on round 4's ``clock.def``), and the stage on global routes buffers
+them again (110 ports in the slice and 68 at the top, with those its own
+repairs would have stripped). The final layouts have a buffer at every port,
+as sign-off's electrical check shows, but the cause sits one stage earlier
+than the fix: holding the ports' nets through the clock-tree stage's repairs
+as well would mend it there. That changes the layouts, so it was left for a
+run after release 1.1.
+
 The flow's own timer reads the slew of a long net far lower than sign-off's
 (1.61 against 4.26 ns in round 3), so the flow's final report is no guard for
 such nets; ``signoff run --only slack,electrical`` is. The slice's tap
