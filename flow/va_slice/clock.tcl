@@ -30,11 +30,16 @@ apply_constraints $sdc_file
 set_propagated_clock [all_clocks]
 
 # Repair limits, setup and hold; hold into the SRAMs keeps 0.1 ns in hand
+# Hold the ports' own nets through the repairs, which otherwise took out
+# the port buffers of about 80 slice ports and joined them straight to logic
 estimate_parasitics -placement
+set held_ports [hold_port_nets]
 repair_design
 repair_timing -setup -skip_last_gasp
 repair_shift_setup clock $shift_setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+release_held $held_ports
+buffer_bare_ports {clock-stage repairs}
 join_fences
 detailed_placement
 check_placement
