@@ -14,6 +14,10 @@ set_timing_derate -late 1.05 -net_delay
 
 # Design rules
 set_max_fanout 8 [current_design]
+# Keep data slews under the tables' last point but one (1.263 ns), because
+# the Liberty's own 2.507 ns limit lies at the end of a wide table step
+set_max_transition 1.2 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
