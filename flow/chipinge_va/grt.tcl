@@ -67,7 +67,9 @@ check_placement
 global_route -verbose -end_incremental -congestion_report_file $build_dir/reports/grt_congestion.rpt
 
 # Repair antennas with diodes, keeping a margin under the ratios
+set freed_nets [free_held_nets]
 repair_antennas $diode_master -ratio_margin $antenna_margin
+hold_again $freed_nets
 check_antennas -report_file $build_dir/reports/grt_antenna.rpt
 
 estimate_parasitics -global_routing

@@ -217,6 +217,25 @@ proc release_held {objects} {
   }
 }
 
+# Free the held nets (scan hops, the reset tree) for antenna repair, which
+# only adds diodes; returns them, to be held again by hold_again
+proc free_held_nets {} {
+  set freed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend freed $net
+    }
+  }
+  return $freed
+}
+
+proc hold_again {objects} {
+  foreach object $objects {
+    $object setDoNotTouch 1
+  }
+}
+
 # Load a saved stage into a fresh session
 proc load_stage {stage} {
   read_libraries $::corner_names

@@ -14,6 +14,11 @@ set sync_first_stage {(^|\.)u_\w*sync\.meta\$}
 set lockup_master sg13g2_dllrq_1
 set hop_buffer_master sg13g2_buf_2
 set hop_limit 100.0
+# Hops longer than the short limit become chains of larger repeaters, one
+# every spacing or less, along an L-shaped path that keeps to rows
+set hop_repeater_master sg13g2_buf_4
+set hop_short_limit 300.0
+set hop_repeater_spacing 500.0
 # Height over a slice's scan input at which the head's latch is placed: the
 # band's rows over the slices start about 3.8 um above their edge
 set head_latch_rise 6.0
@@ -140,7 +145,7 @@ if {[lsort [dict keys $plan]] != [lsort [dict keys $paths]]} {
 # Return the net that feeds a scan input at the given point. Where the
 # nearest pin of the net is farther than the limit, a new buffer beside
 # that pin drives the hop, so that the long wire does not load the
-# functional net.
+# functional net. A long hop gets a chain of repeaters.
 proc hop_net {net to} {
   set from {}
   set best 1e30
@@ -156,29 +161,78 @@ proc hop_net {net to} {
   if {$best <= $::hop_limit} {
     return $net
   }
+  set master [expr {$best > $::hop_short_limit ? $::hop_repeater_master : $::hop_buffer_master}]
+  set points [hop_points $from $to]
+  set hop [hop_stage $net $master $from]
+  if {$region != "NULL"} {
+    $region addInst [[$hop getFirstOutput] getInst]
+  }
+  foreach point $points {
+    set hop [hop_stage $hop $master $point]
+  }
+  return $hop
+}
+
+# Add one hop buffer at the given point, driven from a net; returns its
+# output net. Hold the buffer and its output net, or timing repair resizes
+# or removes it and strings inverters behind it: a head's hop of 3.4 mm once
+# hung on one inverter, with 4.26 ns of slew at sign-off.
+proc hop_stage {net master point} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::hop_buffer_master] scan_hop_[incr ::hop_buffers]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_hop_[incr ::hop_buffers]]
   connect_pin [$buffer findITerm A] $net
   set hop [odb::dbNet_create $block scan_hop_${::hop_buffers}_net]
   connect_pin [$buffer findITerm X] $hop
-  place_beside $buffer $from
-  if {$region != "NULL"} {
-    $region addInst $buffer
-  }
-  # Hold the buffer, or timing repair on the functional net takes it out
-  # and the long scan wire joins that net again: a head's hop of 3.4 mm to
-  # its latch then hung on one inverter, with 4.26 ns of slew at sign-off
+  place_beside $buffer $point
   $buffer setDoNotTouch 1
+  $hop setDoNotTouch 1
   lappend ::scan_nets $hop
   lappend ::scan_insts $buffer
   return $hop
 }
 
+# Repeater points of a hop, evenly along an L-shaped path that keeps to
+# rows. At the top the east-west leg runs in the band, at the northern
+# point's height, and the north-south leg in the west region. In the slice
+# the east-west leg runs along the western point's channel, and the
+# north-south leg among the logic east of the SRAMs.
+proc hop_points {from to} {
+  set length [distance $from $to]
+  set count [expr {int(ceil($length / $::hop_repeater_spacing)) - 1}]
+  if {$length <= $::hop_short_limit || $count < 1} {
+    return {}
+  }
+  lassign [lsort -real -index 0 [list $from $to]] west east
+  if {$::level == "chipinge_va"} {
+    lassign [lsort -real -index 1 [list $from $to]] south north
+    set corner [list [lindex $south 0] [lindex $north 1]]
+  } else {
+    set corner [list [lindex $east 0] [lindex $west 1]]
+  }
+  set first [distance $from $corner]
+  set points {}
+  for {set k 1} {$k <= $count} {incr k} {
+    set along [expr {$length * $k / ($count + 1)}]
+    if {$along <= $first} {
+      set a $from
+      set b $corner
+      set step [expr {$first > 0 ? $along / $first : 0}]
+    } else {
+      set a $corner
+      set b $to
+      set step [expr {($along - $first) / ($length - $first)}]
+    }
+    lappend points [list [expr {[lindex $a 0] + $step * ([lindex $b 0] - [lindex $a 0])}] \
+      [expr {[lindex $a 1] + $step * ([lindex $b 1] - [lindex $a 1])}]]
+  }
+  return $points
+}
+
 # Stitch cells from a net, and return the last output net. A falling-edge
 # flop that the plan puts behind a rising-edge one gets a lockup latch on
 # its scan input, so that it still holds a bit of its own.
-proc stitch_cells {net cells} {
-  set first 1
+proc stitch_cells {net cells {hop_first 0}} {
+  set first [expr {!$hop_first}]
   set previous {}
   foreach inst $cells {
     set point [box_center [$inst findITerm SCD]]
@@ -287,7 +341,7 @@ dict for {name entry_plan} $plan {
         error "scan: [[$slice_pin getInst] getName]/scan_out drives [net_loads $start_net] load(s) before stitching"
       }
       lappend scan_nets $start_net
-      set net [stitch_cells $start_net $cells]
+      set net [stitch_cells $start_net $cells 1]
       set end_bterm [$block findBTerm scan_out\[$i\]]
       set port_net [free_output_port $end_bterm]
       $end_bterm disconnect
