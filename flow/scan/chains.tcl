@@ -209,7 +209,7 @@ proc tie_net {name master pin point} {
 # fed, hung on the port's own net. The tree that timing repair left ran
 # through chains of single-drive buffers, because the enable is a constant
 # in the functional mode.
-proc flatten_enable_tree {root} {
+proc flatten_enable_tree {root {label "scan enable"}} {
   set block [ord::get_db_block]
   set cells {}
   set leaves {}
@@ -218,7 +218,7 @@ proc flatten_enable_tree {root} {
     lassign [lindex $pending 0] net parity
     set pending [lrange $pending 1 end]
     if {[llength [$net getBTerms]] > 0 && $net != $root} {
-      error "scan: the scan enable reaches port [[lindex [$net getBTerms] 0] getName] through a buffer"
+      error "$label: it reaches port [[lindex [$net getBTerms] 0] getName] through a buffer"
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -232,7 +232,7 @@ proc flatten_enable_tree {root} {
         lappend pending [list [[$inst findITerm $output] getNet] [expr {$parity ^ [string match sg13g2_inv_* $master]}]]
       } else {
         if {$parity} {
-          error "scan: [$inst getName] takes the inverted scan enable"
+          error "$label: [$inst getName] takes it inverted"
         }
         lappend leaves $iterm
       }
@@ -250,7 +250,7 @@ proc flatten_enable_tree {root} {
     }
     odb::dbInst_destroy $inst
   }
-  puts "scan enable tree: [llength $cells] buffers and inverters removed"
+  puts "$label tree: [llength $cells] buffers and inverters removed"
   return $leaves
 }
 
@@ -274,8 +274,10 @@ proc bisect {items size} {
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 
-# Build a buffer tree by location from a root net to the given input pins
-proc build_enable_tree {root port iterms fanout leaf_master branch_master} {
+# Build a buffer tree by location from a root net to the given input pins.
+# With by_region, each leaf serves the pins of one fence only, so that it
+# can join that fence.
+proc build_enable_tree {root port iterms fanout leaf_master branch_master {by_region 0}} {
   set block [ord::get_db_block]
   set sinks {}
   foreach iterm $iterms {
@@ -286,7 +288,19 @@ proc build_enable_tree {root port iterms fanout leaf_master branch_master} {
   set master $leaf_master
   while {[llength $sinks] > $fanout} {
     set next {}
-    foreach group [bisect $sinks $fanout] {
+    set groups {}
+    if {$by_region && $level == 0} {
+      set regional [dict create]
+      foreach sink $sinks {
+        dict lappend regional [[[lindex $sink 0] getInst] getRegion] $sink
+      }
+      dict for {region members} $regional {
+        lappend groups {*}[bisect $members $fanout]
+      }
+    } else {
+      set groups [bisect $sinks $fanout]
+    }
+    foreach group $groups {
       set x 0.0
       set y 0.0
       foreach sink $group {

@@ -86,6 +86,7 @@ set rail_pair_offset 15.0
 # Placement
 set place_density 0.70
 set port_buffer_cell sg13g2_buf_4
+set reset_fanout 8
 set case_ports {scan_en scan_mode}
 
 # Clock tree
