@@ -321,6 +321,9 @@ def check_top(check, layout, settings, sizes, placed):
     band = layout.die[3] - max(b[3] for b in boxes)
     check.rule("north band", abs(band - float(settings["north_band"])) < 2.0,
                "%.2f um, planned %s um" % (band, settings["north_band"]))
+    if "slice_top_band" in settings:
+        check.rule("slice taps under the rails", abs(band - float(settings["slice_top_band"])) < 0.01,
+                   "band %.2f um, the slice places its taps for %s um" % (band, settings["slice_top_band"]))
     west = boxes[0][0]
     check.rule("west region", west > 0, "%.2f um wide" % west)
 
@@ -374,6 +377,9 @@ def main():
     try:
         settings = read_settings(setup)
         settings["die_area_goal"] = area_goal(limits)
+        if args.level == "chipinge_va":
+            slice_setup = os.path.join(os.path.dirname(setup), "..", "va_slice", "setup.tcl")
+            settings["slice_top_band"] = read_settings(slice_setup)["top_band"]
         layout = Def(args.def_file)
     except (OSError, AttributeError, tomllib.TOMLDecodeError) as error:
         print("FAIL cannot read the inputs: %s" % error)

@@ -121,7 +121,7 @@ set die_height [expr {double([[$block getDieArea] yMax]) / $dbu}]
 foreach net_name {VDD VSS} volts [list $supply 0.0] {
   set sources {}
   if {$level == "va_slice"} {
-    foreach tap [region_taps $net_name 0.0 $die_width $tap_order(slice) [expr {$die_height + $north_band}] $rail_pair_offset] {
+    foreach tap [region_taps $net_name 0.0 $die_width $tap_order(slice) [expr {$die_height + $top_band}] $rail_pair_offset] {
       lappend sources {*}[lrange $tap 0 1]
     }
   } else {

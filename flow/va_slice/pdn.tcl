@@ -53,7 +53,7 @@ check_power_grid -net VSS
 
 # Report where the chip's rails land. The slices stand on the strip's south
 # edge under the north band.
-set strip_height [expr {double([[$block getDieArea] yMax]) / $dbu + $north_band}]
+set strip_height [expr {double([[$block getDieArea] yMax]) / $dbu + $top_band}]
 report_taps slice [list [list 0.0 $die_width]] $slice_tap_order $strip_height $rail_pair_offset
 
 save_stage pdn

@@ -82,6 +82,9 @@ set stripe_pitch 50.4
 set rail_via_columns 9
 set sram_strap_pitch 15.12
 set rail_pair_offset 15.0
+# The top's band as laid out, four rows and the margin to the die's edge,
+# which sets where the chip's rails cross the slice
+set top_band 15.78
 
 # Placement
 set place_density 0.70
