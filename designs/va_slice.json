@@ -34,6 +34,7 @@
       "rtl/va_clock_gate.sv",
       "rtl/va_config_decoder.sv",
       "rtl/va_distributor.sv",
+      "rtl/va_idcode_version.sv",
       "rtl/va_line_fit.sv",
       "rtl/va_matcher.sv",
       "rtl/va_output_merger.sv",

@@ -36,7 +36,7 @@ package va_pkg;
   localparam logic [31:0] WEIGHTS_A_RESET = 32'h2060_A0E0;
   localparam logic [31:0] WEIGHTS_B_RESET = 32'hE0A0_6020;
   localparam logic [31:0] REG_WINDOW_RESET = 32'h0000_3808;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1C5A_0C0B;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2C5A_0C0B;
 
   // correction limits
   localparam int TILT_LIMIT = 832;

@@ -129,6 +129,13 @@ module va_tap
     .q(done_level)
   );
 
+  // IDCODE version from tie cells
+  logic [3:0] version;
+
+  va_idcode_version u_version (
+    .version(version)
+  );
+
   // data registers share one shift register, shifted in at the length of the selected one
   logic [31:0] data_shift;
 
@@ -201,7 +208,7 @@ module va_tap
     end else begin
       if (state == CAPTURE_DR) begin
         case (instruction)
-          IR_IDCODE: data_shift <= IDCODE_VALUE;
+          IR_IDCODE: data_shift <= {version, IDCODE_VALUE[27:0]};
           IR_MBIST_CTRL: data_shift <= {10'd0, control};
           IR_MBIST_STATUS: data_shift <= {10'd0, status};
           default: data_shift <= 32'd0;

@@ -39,7 +39,7 @@ module chipinge_va_tb;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1C5A_0C0B;
+  localparam logic [31:0] IDCODE = 32'h2C5A_0C0B;
   localparam int BIST_MIN_CYCLES = 5120;
   localparam int BIST_MAX_CYCLES = 20000;
 

@@ -7,7 +7,7 @@ module bist_tb;
 
   localparam real CLK_HALF_NS = 4.0;
   localparam real TCK_HALF_NS = 25.0;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1C5A_0C0B;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2C5A_0C0B;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
   localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
