@@ -49,6 +49,21 @@ if {$top eq "chipinge_va"} {
 }
 read_sdc -read_dir /opt/signoff $sdc
 
+# Hold the IDCODE version ties and their nets
+# Without dont_touch a later option can fold a tie's constant into the capture
+# logic and drop the tie, and then a metal-only change can no longer step the
+# version. The nets also take no buffers, so each tie drives its capture gate.
+if {$top eq "chipinge_va"} {
+    set version_ties [get_cells u_tap.u_version.u_bit*]
+    set version_nets [get_nets u_tap.version[*]]
+    if {[llength $version_ties] != 4 || [llength $version_nets] != 4} {
+        error "synth: found [llength $version_ties] version ties and [llength $version_nets] version nets, expected 4 of each"
+    }
+    set_dont_touch $version_ties
+    set_dont_touch $version_nets
+    puts "synth: holding 4 version ties and their nets"
+}
+
 synthesize -stages $reports/stages
 write_netlist $netlist
 write_register_record $reports/registers.tsv
