@@ -231,3 +231,34 @@ ir-map-selftest: scripts/ir_map.py
 	  { echo "ir-map-selftest: FAIL, the good rail's worst bin is not 10.00 mV"; cat build/checks/selftest/ir_map/good.log; exit 1; }
 	@test -s build/checks/selftest/ir_map/good.png || { echo "ir-map-selftest: FAIL, no picture of the good rail"; exit 1; }
 	@echo "ir-map-selftest: PASS, three bad rails refused and the good one mapped at 10.00 mV"
+
+# IDCODE version ties of the top: each named tie in place, of the polarity
+# that the package's IDCODE_VALUE gives, on its own net into the capture logic
+VERSION_NETLIST ?= $(firstword $(wildcard build/chipinge_va/final.v) build/chipinge_va/synth.v)
+IDCODE_VERSION := $(shell sed -nE "s/.*IDCODE_VALUE = 32'h([0-9A-Fa-f]).*/0x\1/p" rtl/va_pkg.sv)
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+.PHONY: check-version-ties check-version-ties-selftest
+
+check-version-ties:
+	@test -n "$(IDCODE_VERSION)" || { echo "check-version-ties: FAIL, no IDCODE_VALUE in rtl/va_pkg.sv"; exit 1; }
+	$(PYTHON) scripts/check_version_ties.py $(VERSION_NETLIST) --lib $(CELL_LIBERTY) --version $(IDCODE_VERSION)
+
+# The check must fail with bit 1's tie swapped for a tielo and with bit 2's
+# tie folded into its reader
+check-version-ties-selftest:
+	@test -n "$(IDCODE_VERSION)" || { echo "check-version-ties-selftest: FAIL, no IDCODE_VALUE in rtl/va_pkg.sv"; exit 1; }
+	@mkdir -p build/checks/selftest
+	$(PYTHON) scripts/swap_tie.py $(VERSION_NETLIST) build/checks/selftest/version_bit1_low.v --instance u_tap.u_version.u_bit1
+	$(PYTHON) tests/cases/version_ties/fold_tie.py $(VERSION_NETLIST) build/checks/selftest/version_bit2_folded.v --instance u_tap.u_version.u_bit2
+	@for case in "version_bit1_low:bit 1: u_tap.u_version.u_bit1 is sg13g2_tielo, expected sg13g2_tiehi" \
+	             "version_bit2_folded:bit 2: 0 instances named u_tap.u_version.u_bit2"; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  echo "check-version-ties-selftest: expecting a failure on build/checks/selftest/$$name.v"; \
+	  if $(PYTHON) scripts/check_version_ties.py build/checks/selftest/$$name.v --lib $(CELL_LIBERTY) \
+	      --version $(IDCODE_VERSION) >build/checks/selftest/$$name.log; then \
+	    echo "check-version-ties-selftest: FAIL, $$name passed"; exit 1; fi; \
+	  grep -F "FAIL $$message" build/checks/selftest/$$name.log || \
+	    { echo "check-version-ties-selftest: FAIL, no '$$message' for $$name"; exit 1; }; \
+	done
+	@echo "check-version-ties-selftest: PASS, both bad netlists failed"

@@ -1,0 +1,49 @@
+#!/usr/bin/env python3
+"""Swap one tie cell of a netlist for a tie of the other polarity"""
+
+import argparse
+import re
+import sys
+
+SWAPS = {
+    "sg13g2_tiehi": ("sg13g2_tielo", "L_HI", "L_LO"),
+    "sg13g2_tielo": ("sg13g2_tiehi", "L_LO", "L_HI"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("output")
+    parser.add_argument("--instance", required=True, help="instance name as written in the netlist, without the escape")
+    arguments = parser.parse_args()
+
+    with open(arguments.netlist) as stream:
+        text = stream.read()
+
+    # Find the instance, escaped or plain
+    name = arguments.instance
+    if re.search(r"[^\w$]", name):
+        pattern = re.escape("\\" + name + " ")
+    else:
+        pattern = re.escape(name) + r"(?![\w$.\[])"
+    matches = list(re.finditer(r"^(\s*)(sg13g2_tie(?:hi|lo))(\s+)(" + pattern + r")\s*\(", text, re.M))
+    if len(matches) != 1:
+        sys.exit(f"swap_tie: {len(matches)} tie cells named {name}, expected one")
+    hit = matches[0]
+    new_cell, old_pin, new_pin = SWAPS[hit.group(2)]
+
+    # Rename the cell and its output pin, and keep the net
+    end = text.find(");", hit.end())
+    body = text[hit.end():end]
+    if len(re.findall(r"\." + old_pin + r"\s*\(", body)) != 1:
+        sys.exit(f"swap_tie: {name} has no single pin {old_pin}")
+    body = re.sub(r"\." + old_pin + r"(\s*\()", "." + new_pin + r"\1", body)
+    net = re.search(r"\." + new_pin + r"\s*\(\s*([^)]*?)\s*\)", body).group(1)
+    print(f"swap_tie: {name} from {hit.group(2)} to {new_cell}, net {net}")
+    with open(arguments.output, "w") as stream:
+        stream.write(text[:hit.start(2)] + new_cell + text[hit.end(2):hit.end()] + body + text[end:])
+
+
+if __name__ == "__main__":
+    main()
