@@ -26,6 +26,7 @@ SIM_NETLISTS = $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST)
 SIM_RESET_TB := tests/netlist/reset_x_tb.sv
 SIM_BIST_TB := tests/netlist/bist_record_pkg.sv tests/netlist/bist_macro_monitor.sv tests/netlist/bist_tb.sv
 SIM_SCAN_TB := tests/netlist/scan_shift_tb.sv
+SIM_IDCODE_TB := tests/netlist/idcode_tb.sv
 
 # Run one simulation: name, top, files, netlists to name in the log, and a
 # report on the log to print in place of its lines, which fails the run when
@@ -62,13 +63,14 @@ endef
 .PHONY: sim-netlist sim-rtl sim-selftest \
         sim-reset-netlist sim-reset-rtl sim-reset-selftest \
         sim-bist-netlist sim-bist-rtl sim-bist-selftest sim-bist-stuck-selftest sim-bist-swap-selftest \
-        sim-scan-netlist sim-scan-selftest
+        sim-scan-netlist sim-scan-selftest \
+        sim-idcode-netlist sim-idcode-rtl sim-idcode-selftest
 
-sim-netlist: sim-reset-netlist sim-bist-netlist
+sim-netlist: sim-reset-netlist sim-bist-netlist sim-idcode-netlist
 
-sim-rtl: sim-reset-rtl sim-bist-rtl
+sim-rtl: sim-reset-rtl sim-bist-rtl sim-idcode-rtl
 
-sim-selftest: sim-reset-selftest sim-bist-selftest sim-scan-selftest
+sim-selftest: sim-reset-selftest sim-bist-selftest sim-scan-selftest sim-idcode-selftest
 
 # Four-state reset
 sim-reset-netlist:
@@ -84,6 +86,20 @@ sim-reset-selftest:
 	@mkdir -p $(SIM_DIR)/selftest
 	$(PYTHON) scripts/netlist_tie.py $(SIM_TOP_NETLIST) $(SIM_DIR)/selftest/tvalid_reset_tied.v --drives m_axis_tvalid --pin RESET_B --value 1
 	$(call sim_expect_failure,reset-selftest,reset_x_tb,$(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/tvalid_reset_tied.v $(SIM_RESET_TB),ERROR.*m_axis_tvalid defined: fails)
+
+# IDCODE through the TAP
+sim-idcode-netlist:
+	$(call sim_run,idcode-netlist,idcode_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(SIM_IDCODE_TB),$(SIM_NETLISTS))
+
+sim-idcode-rtl:
+	$(call sim_run,idcode-rtl,idcode_tb,$(SIM_MODELS) $(SIM_RTL) $(SIM_IDCODE_TB))
+
+# The version tie of bit 1 swapped for a tielo, as a metal-only change would
+# do it. The TAP must then read version 0.
+sim-idcode-selftest:
+	@mkdir -p $(SIM_DIR)/selftest
+	$(PYTHON) scripts/swap_tie.py $(SIM_TOP_NETLIST) $(SIM_DIR)/selftest/version_bit1_low.v --instance u_tap.u_version.u_bit1
+	$(call sim_expect_failure,idcode-selftest,idcode_tb,$(SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_DIR)/selftest/version_bit1_low.v $(SIM_IDCODE_TB),ERROR.*IDCODE 0c5a0c0b)
 
 # Memory BIST through the TAP, one log per run in a folder beside the whole log
 SIM_BIST_RUNS := 19
