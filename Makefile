@@ -235,7 +235,7 @@ SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 signoff: all
 	@status=0; \
-	$(SIGNOFF_MAKE) CHECK_STAGE=final checks check-scan-pending sim-netlist sim-scan-netlist || status=1; \
+	$(SIGNOFF_MAKE) CHECK_STAGE=final checks check-scan-pending sim-netlist sim-scan-netlist check-version-ties || status=1; \
 	signoff run signoff/va_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/chipinge_va.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status

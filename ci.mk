@@ -48,9 +48,10 @@ ci-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) check-scan-selftest check-scan-plan check-scan-pending pin-order-selftest ir-map-selftest
 
-# Simulate the latest netlists
+# Simulate the latest netlists, and check the top's IDCODE version ties
 ci-netlist:
-	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist sim-scan-netlist
+	$(MAKE) sim-selftest sim-reset-netlist sim-bist-netlist sim-scan-netlist sim-idcode-netlist
+	$(MAKE) check-version-ties check-version-ties-selftest
 
 # Prove the latest netlist of the flow equal to the RTL at both levels, and
 # see the job fail on bad netlists
