@@ -314,7 +314,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. After
 ================  ===========================  ==========================================
 Instruction       Code                         Data register
 ================  ===========================  ==========================================
-``IDCODE``        0001                         32 bits, 0x1C5A_0C0B
+``IDCODE``        0001                         32 bits, 0x2C5A_0C0B (version 2)
 ``MBIST_CTRL``    1000                         22 bits, read and write
 ``MBIST_STATUS``  1001                         22 bits, read only
 ``BYPASS``        1111 and every unused code   1 bit

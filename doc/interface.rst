@@ -577,7 +577,7 @@ with ``tap_tms`` high the instruction is ``IDCODE``.
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32-bit identification code 0x1C5A_0C0B (bit 0 is 1)
+     - 32-bit identification code 0x2C5A_0C0B, below
    * - ``MBIST_CTRL``
      - 1000
      - 22 bits, read and write, below
@@ -589,6 +589,37 @@ with ``tap_tms`` high the instruction is ``IDCODE``.
      - 1 bit
 
 Capture-IR loads 0001. Data registers shift least significant bit first.
+
+``IDCODE`` has the field layout of IEEE 1149.1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 31:28
+     - Version
+     - 2
+   * - 27:12
+     - Part number
+     - 0xC5A0
+   * - 11:1
+     - Manufacturer identity
+     - 0x605
+   * - 0
+     - Fixed
+     - 1
+
+The version tells you which mask revision you hold. Release 1.2 reads
+version 2, and the releases before it read version 1. Every version bit is
+driven by its own tie cell (``u_tap.u_version.u_bit0`` to ``u_bit3``), which
+layout keeps in place with a spare tie of the other polarity beside it. A
+revision of the metal layers alone can therefore move any bit onto its spare
+and step the version, and the part and manufacturer fields stay as they are.
+Because the netlist is proved equal to the RTL, the tie cells of
+``va_idcode_version`` must be changed to the new version together with the
+metal revision.
 
 ``MBIST_CTRL``:
 
