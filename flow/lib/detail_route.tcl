@@ -42,9 +42,6 @@ foreach object $held_ties {
 # Hold the ports' nets too: repair on global routes had once taken an
 # input's buffer out and joined the port to logic
 set held_ports [hold_port_nets]
-foreach {layer ohms} [array get via_resistance] {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 repair_on_routes $routed_setup_margin $routed_hold_margin 8 $rcx_rules
 release_held $held_ties
 release_held $held_ports
@@ -54,9 +51,6 @@ release_held $held_ports
 enter_shift_mode
 set_timing_derate -late -data -cell_delay $repair_late_derate
 set_timing_derate -late -data -net_delay $repair_late_derate
-foreach {layer ohms} [array get via_resistance] {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
 extract_parasitics -for_timing -ext_model_file $rcx_rules
 set shift_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
 puts [format "timing route shift: worst setup slack %.3f ns" $shift_slack]

@@ -17,12 +17,8 @@ write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fill_cells $build_dir/final.v
 
-# Extract once with the kit's via resistance, and scale the capacitance for
-# each corner as the kit's rules give one model only: 1.12 at the slow
-# corner, 0.88 at the fast one
-foreach {layer ohms} [array get via_resistance] {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
+# Extract once, and scale the capacitance for each corner as the kit's rules
+# give one model only: 1.12 at the slow corner, 0.88 at the fast one
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final_nominal.spef
 foreach corner {slow typ fast} {

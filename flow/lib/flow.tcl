@@ -18,8 +18,8 @@ set macro_corner(typ) typ_1p20V_25C
 set rcx_rules $platform_dir/IHP_rcx_patterns.rules
 array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 # Cut resistance in ohms, from the kit's technology LEF. The platform's wire
-# values set the cuts to a tenth of it, and extraction takes them from there,
-# so every extraction sets these first.
+# values set the cuts to a tenth of it, and estimates and extraction take
+# them from there, so the constraints set these after the wire values.
 array set via_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -91,6 +91,9 @@ proc apply_constraints {sdc} {
     read_sdc $::flow_constraints
   }
   source $::platform_dir/setRC.tcl
+  foreach {layer ohms} [array get ::via_resistance] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
   set_dont_use $::dont_use_cells
 }
 
