@@ -254,8 +254,9 @@ proc flatten_enable_tree {root {label "scan enable"}} {
   return $leaves
 }
 
-# Split items {object {x y}} at the median of their longer side until every
-# group holds at most the given number
+# Split items {object {x y}} across their longer side until every group
+# holds at most the given number, at a multiple of it, so that groups come
+# out full
 proc bisect {items size} {
   if {[llength $items] <= $size} {
     return [list $items]
@@ -270,7 +271,7 @@ proc bisect {items size} {
   set ys [lsort -real $ys]
   set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
   set sorted [lsort -real -index [list 1 $axis] $items]
-  set half [expr {[llength $sorted] / 2}]
+  set half [expr {$size * int(ceil([llength $sorted] / 2.0 / $size))}]
   return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size] [bisect [lrange $sorted $half end] $size]]
 }
 
