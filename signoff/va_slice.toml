@@ -10,8 +10,8 @@ gds = "build/va_slice/final.gds"
 # these TopMetal1 stripes, one rail in each quarter of the slice ("tap"
 # lines of the grid stage's log)
 [power]
-sources.VDD = [["TopMetal1", 183.24, 138.17], ["TopMetal1", 536.04, 1057.21], ["TopMetal1", 888.84, 444.52], ["TopMetal1", 1241.64, 750.86]]
-sources.VSS = [["TopMetal1", 158.04, 168.17], ["TopMetal1", 510.84, 1087.21], ["TopMetal1", 863.64, 474.52], ["TopMetal1", 1216.44, 780.86]]
+sources.VDD = [["TopMetal1", 182.76, 138.65], ["TopMetal1", 535.56, 1060.52], ["TopMetal1", 888.36, 445.94], ["TopMetal1", 1241.16, 753.23]]
+sources.VSS = [["TopMetal1", 157.56, 168.65], ["TopMetal1", 510.36, 1090.52], ["TopMetal1", 863.16, 475.94], ["TopMetal1", 1215.96, 783.23]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
