@@ -176,7 +176,8 @@ proc hop_net {net to} {
 # Add one hop buffer at the given point, driven from a net; returns its
 # output net. Hold the buffer and its output net, or timing repair resizes
 # or removes it and strings inverters behind it: a head's hop of 3.4 mm once
-# hung on one inverter, with 4.26 ns of slew at sign-off.
+# hung on one inverter, with 4.26 ns of slew at sign-off. The nets are held
+# once every pin is joined.
 proc hop_stage {net master point} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] scan_hop_[incr ::hop_buffers]]
@@ -185,7 +186,7 @@ proc hop_stage {net master point} {
   connect_pin [$buffer findITerm X] $hop
   place_beside $buffer $point
   $buffer setDoNotTouch 1
-  $hop setDoNotTouch 1
+  lappend ::hop_nets $hop
   lappend ::scan_nets $hop
   lappend ::scan_insts $buffer
   return $hop
@@ -279,6 +280,7 @@ proc lockup {name net point clock_net output {region NULL}} {
 # Stitch every path
 set report [open $build_dir/reports/scan_segments.txt w]
 set hop_buffers 0
+set hop_nets {}
 set lockups 0
 set inner_lockups 0
 set scan_nets {}
@@ -354,6 +356,9 @@ dict for {name entry_plan} $plan {
     [[lindex $cells 0] getName] [$last getName]]
 }
 close $report
+foreach net $hop_nets {
+  $net setDoNotTouch 1
+}
 puts [format "scan stitch: %d paths, %d flops, %d lockup latches (%d inside paths), %d hop buffers" \
   [dict size $plan] [llength $on_clock] $lockups $inner_lockups $hop_buffers]
 
