@@ -2,8 +2,10 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../lib/clock.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 load_stage scan
+insert_spares
 set_routing_layers -signal $min_route_layer-$max_route_layer
 buffer_bare_ports
 

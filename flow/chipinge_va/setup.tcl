@@ -119,3 +119,11 @@ set shift_live_pins {u_scan_enable*/Q}
 set shift_held_ports {scan_mode rst_n tap_trst_n}
 set shift_setup_margin 0.5
 set sram_clock_pins {A_CLK A_BIST_CLK}
+
+# Spare cells: groups on a staggered lattice over the west region, and a row
+# along the north band
+set spare_pitch_x 173.0
+set spare_pitch_y 175.0
+set spare_band_pitch 500.0
+set spare_group_width 22.0
+set spare_group_height [expr {2 * $row_height}]

@@ -110,3 +110,12 @@ set shift_live_pins {}
 set shift_held_ports {scan_mode rst_n}
 set shift_setup_margin 0.5
 set sram_clock_pins {A_CLK A_BIST_CLK}
+
+# Spare cells: groups on a staggered lattice east of the SRAM column, and
+# along each SRAM channel
+set spare_pitch_x 173.0
+set spare_pitch_y 175.0
+set spare_channel_pitch 125.0
+set spare_channel_inset 12.0
+set spare_group_width 22.0
+set spare_group_height [expr {2 * $row_height}]
