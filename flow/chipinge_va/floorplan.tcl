@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../scan/swap_flops.tcl
+source [file dirname [info script]]/../lib/spares.tcl
 
 # Read the netlist
 read_libraries slow
@@ -28,6 +29,9 @@ if {$enable_net eq ""} {
   error "no scan enable register (u_scan_enable) in the netlist"
 }
 swap_scan_flops $enable_net $excluded
+
+# Hold the IDCODE version ties through every repair
+hold_version_ties
 
 # Measure the top's own area
 set block [ord::get_db_block]

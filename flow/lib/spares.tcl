@@ -242,29 +242,42 @@ proc spare_group {group x y} {
   return $placed
 }
 
-# Hold the IDCODE version ties and stand a spare tie of the other polarity
-# beside each. Returns {inst x y} of each spare tie.
-proc spare_version_ties {} {
-  set block [ord::get_db_block]
+# Find the IDCODE version ties and hold them and their nets. They must be
+# held from the floorplan on: placement's repairs merged three tie cells of
+# one value into one. Fewer than four fail the stage, unless
+# SPARES_VERSION_OPTIONAL=1 lets a netlist without them through.
+proc hold_version_ties {} {
   set found {}
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[string match *u_tap*u_version*u_bit* $name] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
       lappend found $inst
     }
   }
-  set required 4
-  if {[info exists ::env(SPARES_VERSION_OPTIONAL)] && $::env(SPARES_VERSION_OPTIONAL) == 1} {
-    set required 0
-  }
   puts "spares: [llength $found] version ties found"
-  if {[llength $found] != 4 && !([llength $found] == 0 && $required == 0)} {
-    error "spares: [llength $found] tie cells under u_tap/u_version/u_bit, 4 expected"
-  }
-  if {[llength $found] == 0} {
+  set optional [expr {[info exists ::env(SPARES_VERSION_OPTIONAL)] && $::env(SPARES_VERSION_OPTIONAL) == 1}]
+  if {[llength $found] == 0 && $optional} {
     puts "spares: version ties left out (SPARES_VERSION_OPTIONAL=1)"
     return {}
   }
+  if {[llength $found] != 4} {
+    error "spares: [llength $found] tie cells under u_tap/u_version/u_bit, 4 expected"
+  }
+  foreach inst $found {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+  }
+  return $found
+}
+
+# Stand a spare tie of the other polarity beside each version tie. Returns
+# {inst x y} of each spare tie.
+proc spare_version_ties {} {
+  set found [hold_version_ties]
   set placed {}
   foreach inst $found {
     if {![regexp {u_bit(\d+)} [$inst getName] -> bit]} {
@@ -272,12 +285,6 @@ proc spare_version_ties {} {
     }
     set master [[$inst getMaster] getName]
     set other [expr {$master == "sg13g2_tiehi" ? "tielo" : "tiehi"}]
-    $inst setDoNotTouch 1
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
-        [$iterm getNet] setDoNotTouch 1
-      }
-    }
     set box [$inst getBBox]
     set x [spare_um [$box xMax]]
     set y [spare_um [$box yMin]]
