@@ -274,6 +274,51 @@ proc hold_version_ties {} {
   return $found
 }
 
+# The free gap of a width in um nearest a place, in its row or the rows
+# either side; returns its lower left corner in um
+proc spare_free_gap {x y width} {
+  set block [ord::get_db_block]
+  set best {}
+  set best_distance 1e30
+  foreach rise [list 0 $::row_height [expr {-$::row_height}]] {
+    set row_y [expr {$y + $rise}]
+    set spans {}
+    set row_box {}
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {abs([spare_um [$box yMin]] - $row_y) < 0.01 && [spare_um [$box xMin]] <= $x && [spare_um [$box xMax]] >= $x} {
+        set row_box [list [spare_um [$box xMin]] [spare_um [$box xMax]]]
+      }
+    }
+    if {$row_box == {}} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[spare_um [$box yMin]] < $row_y + $::row_height - 0.01 && [spare_um [$box yMax]] > $row_y + 0.01
+          && [spare_um [$box xMax]] > $x - 50 && [spare_um [$box xMin]] < $x + 50} {
+        lappend spans [list [spare_um [$box xMin]] [spare_um [$box xMax]]]
+      }
+    }
+    set edge [expr {max([lindex $row_box 0], $x - 50)}]
+    foreach span [lsort -real -index 0 $spans] {
+      lassign $span left right
+      if {$left - $edge >= $width} {
+        set start [expr {ceil(($x > $edge ? min($x, $left - $width) : $edge) / $::site_width - 1e-6) * $::site_width}]
+        if {$start >= $edge - 1e-6 && $start + $width <= $left + 1e-6 && abs($start - $x) + abs($rise) < $best_distance} {
+          set best [list $start $row_y]
+          set best_distance [expr {abs($start - $x) + abs($rise)}]
+        }
+      }
+      set edge [expr {max($edge, $right)}]
+    }
+  }
+  if {$best == {}} {
+    error [format "spares: no free gap of %.2f um near (%.2f, %.2f)" $width $x $y]
+  }
+  return $best
+}
+
 # Stand a spare tie of the other polarity beside each version tie. Returns
 # {inst x y} of each spare tie.
 proc spare_version_ties {} {
@@ -285,9 +330,12 @@ proc spare_version_ties {} {
     }
     set master [[$inst getMaster] getName]
     set other [expr {$master == "sg13g2_tiehi" ? "tielo" : "tiehi"}]
+    # Move the tie and its spare into the nearest free gap that holds both,
+    # since the legalizer put a spare beside a crowded tie 7.8 um away
     set box [$inst getBBox]
-    set x [spare_um [$box xMax]]
-    set y [spare_um [$box yMin]]
+    lassign [spare_free_gap [spare_um [$box xMin]] [spare_um [$box yMin]] [expr {2 * [spare_um [$box dx]]}]] x y
+    $inst setLocation [expr {round($x * [[ord::get_db_block] getDefUnits])}] [expr {round($y * [[ord::get_db_block] getDefUnits])}]
+    set x [expr {$x + [spare_um [$box dx]]}]
     set spare [spare_cell spare_version_${bit}_$other sg13g2_$other $x $y]
     $spare setDoNotTouch 1
     if {[$inst getRegion] != "NULL"} {
