@@ -22,6 +22,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/handoff.mk
 include scripts/scan.mk
+include scripts/spares.mk
 include ci.mk
 
 LEVELS := va_slice chipinge_va

@@ -43,10 +43,11 @@ ci-early:
 	    --out build/ci/early-$$level || exit 1; \
 	done
 
-# Hold the layout to the floorplan and scan targets
+# Hold the layout to the floorplan, scan and spare-cell targets
 ci-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) check-scan-selftest check-scan-plan check-scan-pending pin-order-selftest ir-map-selftest
+	$(MAKE) check-spares check-spares-selftest
 
 # Simulate the latest netlists
 ci-netlist:

@@ -1,0 +1,58 @@
+# Spare-cell map and check
+
+SPARE_LEVELS := va_slice chipinge_va
+SPARE_CELL_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+SPARE_CASES := tests/cases/spares
+SPARE_SELFTEST_DIR := build/checks/selftest/spares
+
+# Every logic cell within 110 um of a spare of each kind: the lattice keeps
+# 100 um to the groups' centres, and a kind stands up to about 10 um from its
+# group's centre. The top's band over the slices has groups every 500 um for
+# its 16 lockup latches, its only logic, and is held to 260 um.
+SPARE_LIMIT ?= 110
+SPARE_BAND_LIMIT ?= 260
+SPARE_ARGS_va_slice := --limit $(SPARE_LIMIT)
+SPARE_ARGS_chipinge_va := --limit $(SPARE_LIMIT) --band-limit $(SPARE_BAND_LIMIT) --lef build/va_slice/views/va_slice.lef \
+  --version-bits 4 --version 2
+
+.PHONY: spare-maps check-spares check-spares-selftest
+
+# Map of each level, part of the hand-off views. The final DEF is read, never
+# made here, so the map is written again on every call.
+spare-maps: $(foreach level,$(SPARE_LEVELS),$(VIEWS_DIR)/$(level)/$(level)_spares.csv)
+
+views: spare-maps
+
+$(foreach level,$(SPARE_LEVELS),$(VIEWS_DIR)/$(level)/$(level)_spares.csv): $(VIEWS_DIR)/%_spares.csv: FORCE
+	@test -f build/$(notdir $*)/final.def || { echo "spare-map: no build/$(notdir $*)/final.def"; exit 1; }
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py build/$(notdir $*)/final.def -o $@
+
+# Check each level's final layout against its map
+check-spares: spare-maps
+	@status=0; \
+	$(foreach level,$(SPARE_LEVELS),echo "check-spares: $(level)"; \
+	  $(PYTHON) scripts/check_spares.py build/$(level)/final.def --map $(VIEWS_DIR)/$(level)/$(level)_spares.csv \
+	    --lef $(SPARE_CELL_LEF) $(SPARE_ARGS_$(level)) || status=1;) \
+	exit $$status
+
+# The check must fail on copies of the slice's final DEF with a spare input
+# moved onto a functional net, a spare output driving one, and a group short
+# of its XOR gate
+SPARE_FAULTS := untie:inputs_tied drive:outputs_open missing:groups_whole
+
+check-spares-selftest: $(VIEWS_DIR)/va_slice/va_slice_spares.csv
+	@mkdir -p $(SPARE_SELFTEST_DIR)
+	@for case in $(SPARE_FAULTS); do \
+	  fault=$${case%%:*}; rule=$$(echo $${case#*:} | tr _ ' '); \
+	  echo "check-spares-selftest: expecting '$$rule' to fail with the $$fault fault"; \
+	  $(PYTHON) $(SPARE_CASES)/break_def.py build/va_slice/final.def $(SPARE_SELFTEST_DIR)/$$fault.def --fault $$fault || exit 1; \
+	  $(PYTHON) scripts/spare_map.py $(SPARE_SELFTEST_DIR)/$$fault.def -o $(SPARE_SELFTEST_DIR)/$$fault.csv >/dev/null || exit 1; \
+	  if $(PYTHON) scripts/check_spares.py $(SPARE_SELFTEST_DIR)/$$fault.def --map $(SPARE_SELFTEST_DIR)/$$fault.csv \
+	      --lef $(SPARE_CELL_LEF) $(SPARE_ARGS_va_slice) >$(SPARE_SELFTEST_DIR)/$$fault.log; then \
+	    echo "check-spares-selftest: FAIL, the $$fault fault passed"; exit 1; fi; \
+	  grep -q "^$$rule: FAIL" $(SPARE_SELFTEST_DIR)/$$fault.log || \
+	    { echo "check-spares-selftest: FAIL, no '$$rule' failure for the $$fault fault"; cat $(SPARE_SELFTEST_DIR)/$$fault.log; exit 1; }; \
+	  grep "^$$rule: FAIL" $(SPARE_SELFTEST_DIR)/$$fault.log; \
+	done
+	@echo "check-spares-selftest: PASS, every planted fault failed its rule"
