@@ -535,6 +535,119 @@ the west edge, and ``clk`` is on the north edge at the centre. The partition
 ports and their edges are in Chipinge-VA interface, Partition ports. The pin
 order towards both neighbours is an integration deliverable.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry groups of spare gates, so that a late fix can be made in
+the metal layers alone. The mix follows the cells that synthesis put into the
+logic that such a fix is likely to touch: at the top the configuration
+decoder with its status registers, the TAP, the BIST controller, the matcher
+SRAMs' BIST engine, the output merger's control, the scan enable register and
+the reset synchronizer, and in the slice its configuration, its BIST engine
+and the control registers of the input, lanes and output stages. Wide data
+registers are left out. ``scripts/spare_mix.py`` walks back from those
+registers to the next registers and ports on the synthesized netlists and
+counts the cells of these cones:
+
+=================  ===============  ===============
+Family             Top, 2,944       Slice, 1,956
+=================  ===============  ===============
+flip-flop          26.1%            14.9%
+AOI and OAI        24.0%            23.2%
+inverter           17.2%            13.3%
+buffer             7.3%             3.5%
+NOR2               6.7%             10.2%
+NAND2              6.2%             10.6%
+XOR2 and XNOR2     6.0%             15.3%
+NAND and NOR, 3-4  4.1%             3.8%
+AND and OR         2.0%             3.7%
+MUX2               0.4%             1.7%
+=================  ===============  ===============
+
+A group holds one cell of each of the nine commonest kinds, and the missing
+functions are built from two of them (an XNOR from the XOR and the
+inverter, say):
+
+==========  ======================  ==========
+Kind        Cell                    Area (um2)
+==========  ======================  ==========
+``inv``     ``sg13g2_inv_1``        5.44
+``nand2``   ``sg13g2_nand2_1``      7.26
+``nor2``    ``sg13g2_nor2_1``       7.26
+``aoi21``   ``sg13g2_a21oi_1``      9.07
+``oai21``   ``sg13g2_o21ai_1``      9.07
+``mux2``    ``sg13g2_mux2_1``       18.14
+``xor2``    ``sg13g2_xor2_1``       14.52
+``buf4``    ``sg13g2_buf_4``        14.52
+``dff``     ``sg13g2_dfrbpq_1``     48.99
+``tielo``   3 x ``sg13g2_tielo``    21.77
+==========  ======================  ==========
+
+A group takes 156.0 um2. Its 20 inputs are tied low through three tie cells
+of its own, seven inputs a cell under the fanout limit of eight, and the
+outputs are left open. The instances are named ``spare_<group>_<kind>``, the
+ties ``spare_<group>_tielo<n>`` and their nets ``spare_<group>_lo<n>``. The
+flip-flop is a plain ``dfrbpq``, never a scan flip-flop. Its ``CLK`` is tied
+low, so the clock tree never sees it, and a fix joins it to the nearest
+clock leaf. ``RESET_B`` is tied low as well, so that the flip-flop holds 0 from
+power-up and netlist simulation sees no unknown on it.
+
+The flow inserts the groups at the start of the clock stage, after the scan
+stitch, which therefore never sees them, and before the tree. Gates, ties and
+tie nets are held (dont_touch) through every later repair. Because no spare
+clock pin is on a clock net, the tree builder leaves the held flip-flops alone.
+The groups stand on a staggered lattice: rows at most 175 um apart, the outer
+ones a quarter pitch inside the region, and groups at most 173 um apart in a
+row, every other row shifted by half a pitch. That keeps every point within
+about 100 um of a group's centre, and a kind stands up to about 10 um from
+it. In the slice the lattice covers the logic east of the SRAM column, and
+each SRAM channel holds two rows of groups a quarter of the channel from its
+edges, 125 um apart and staggered, each group wholly inside one half
+channel's fence, which it joins. At the top the lattice covers the west
+region, and a group that would fall on a matcher SRAM moves to the SRAM's
+nearest west, south or north edge. The band over the slices gets one group
+every 500 um in its lowest row, for its only logic, the 16 lockup latches.
+
+Run spares gave:
+
+===============  ======  ==========  ========  ===========  ===========  ==========
+Level            Groups  Area (um2)  Share of  Placed       Floorplan    Farthest
+                                     cells     utilization  target       logic cell
+===============  ======  ==========  ========  ===========  ===========  ==========
+``va_slice``     52      8,114       1.72%     66.2%        62%          101.2 um
+``chipinge_va``  40      6,271       2.21%     67.1%        60%          103.2 um
+===============  ======  ==========  ========  ===========  ===========  ==========
+
+The share is of the standard-cell area at the scan stage, and the placed
+utilization is that of the floorplan check on the final layout, against 65.7%
+and 65.8% before the spares (run scan-search). The top's 67.1% is close to
+the check's ceiling of 68%, so more groups at the top would need a wider west
+region. The dies stay as they are. The
+top's band holds its latches within 239.3 um of a group of each kind. The
+legalizer moved a spare at most 16.3 um in the slice and 18.6 um at the top.
+
+``make check-spares`` holds each final layout to its map: every group whole,
+every spare input on a net that a tie cell alone drives and no other logic
+loads, every spare output open, no spare pin on a scan or clock net, and
+every logic cell (all but buffers, inverters, delay cells, ties and physical
+cells) within 110 um of a spare of each kind, 260 um in the top's band. The
+map, ``build/views/LEVEL/LEVEL_spares.csv``, is part of ``make views`` and
+gives each spare's instance, cell, group, placed location in die coordinates
+(um) and orientation.
+
+The IDCODE version field is driven by four tie cells,
+``u_tap/u_version/u_bit0`` to ``u_bit3`` (version 2: ``sg13g2_tiehi`` on bit
+1, ``sg13g2_tielo`` on the others), so that a later version is a metal
+change. The top's floorplan holds them and their nets, because placement's
+repairs had merged three of the low ties into one, and fails on fewer than
+four. The clock stage stands each tie and a spare tie of the other value
+(``spare_version_<bit>_<tiehi|tielo>``, output open, held) in the nearest free
+gap that holds both, and the check wants the pair within 5 um. Until the RTL
+instantiates the ties, ``SPARES_VERSION_OPTIONAL=1`` lets the top's flow pass
+a netlist without them, and ``tests/cases/spares/version_ties.py`` adds them
+to the synthesized netlist, each driving one pin that the netlist's own tie
+of that value drove.
+
 Power
 -----
 

@@ -49,6 +49,8 @@ Run                  Level                         Stage         WNS      TNS   
 `scan-search`_       ``va_slice``, round 4         final         +0.32    0.00    +0.06   0         0      493,114
 `scan-search`_       ``chipinge_va``, round 4      final         +0.15    0.00    +0.10   0         0      300,976
 `scan-search`_       flat, both levels, round 4    final         +0.15    0.00    +0.10   --        --     --
+`spares`_            ``va_slice``, spares          final         +0.20    0.00    +0.09   0         0      501,199
+`spares`_            ``chipinge_va``, spares       final         +0.11    0.00    +0.10   0         0      309,018
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -64,6 +66,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _scan-wiring: scan-wiring.rst
 .. _closure-final: closure-final.rst
 .. _scan-search: scan-search.rst
+.. _spares: spares.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) and `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive).
 
