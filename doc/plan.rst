@@ -545,9 +545,9 @@ decoder with its status registers, the TAP, the BIST controller, the matcher
 SRAMs' BIST engine, the output merger's control, the scan enable register and
 the reset synchronizer, and in the slice its configuration, its BIST engine
 and the control registers of the input, lanes and output stages. Wide data
-registers are left out. ``scripts/spare_mix.py`` walks back from those
-registers to the next registers and ports on the synthesized netlists and
-counts the cells of these cones:
+registers are left out. ``make spare-mix`` (``scripts/spare_mix.py``) walks
+back from those registers to the next registers and ports on the synthesized
+netlists and counts the cells of these cones:
 
 =================  ===============  ===============
 Family             Top, 2,944       Slice, 1,956

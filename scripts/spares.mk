@@ -56,3 +56,17 @@ check-spares-selftest: $(VIEWS_DIR)/va_slice/va_slice_spares.csv
 	  grep "^$$rule: FAIL" $(SPARE_SELFTEST_DIR)/$$fault.log; \
 	done
 	@echo "check-spares-selftest: PASS, every planted fault failed its rule"
+
+# Cell mix of the control cones that sets the groups' kinds: the registers of
+# the configuration, status, TAP, BIST and control units, wide data registers
+# left out
+SPARE_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SPARE_MIX_va_slice := --prefix u_config. --prefix u_bist. --prefix u_input. --prefix u_output.state \
+  --prefix u_output.group --prefix u_output.read --prefix u_output.write --prefix u_output.skid_count \
+  --prefix u_lanes.batch --prefix u_lanes.credit --prefix u_lanes.stage --exclude '_data\[|correction_[ab]\[|weights_'
+SPARE_MIX_chipinge_va := --prefix u_config_decoder. --prefix u_tap. --prefix u_bist_controller. --prefix u_patch_bist. \
+  --prefix u_output_merger. --prefix u_scan_enable. --prefix u_reset_sync. --exclude '_data\[|tdata\[|reply_entry'
+
+.PHONY: spare-mix
+spare-mix: build/va_slice/synth.v build/chipinge_va/synth.v
+	$(foreach level,$(SPARE_LEVELS),$(PYTHON) scripts/spare_mix.py build/$(level)/synth.v --liberty $(SPARE_LIBERTY) $(SPARE_MIX_$(level));)
