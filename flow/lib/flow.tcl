@@ -201,18 +201,29 @@ proc buffer_bare_ports {{after stitching}} {
   puts "ports: $count more buffered after $after"
 }
 
-# Hold the ports' own nets, between each port and its buffer, so that a
-# repair can neither take the buffer out nor put cells on the port's side of
-# it (a hold buffer of the smallest size had come to drive an output's 1 mm
-# of wire); it may still resize the buffer. Returns what it held, for
-# release_held.
+# Hold the ports' own nets, between each port and its buffer, and the
+# buffers themselves, so that a repair can neither take a buffer out nor put
+# cells on the port's side of it (a hold buffer of the smallest size had
+# come to drive an output's 1 mm of wire). Holding the nets alone still let
+# repair remove about a hundred port buffers in a stage. Returns what it
+# held, for release_held.
 proc hold_port_nets {} {
   set held {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {$net != "NULL" && [$net getSigType] == "SIGNAL" && ![$net isDoNotTouch]} {
+    if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    if {![$net isDoNotTouch]} {
       $net setDoNotTouch 1
       lappend held $net
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+      }
     }
   }
   return $held
