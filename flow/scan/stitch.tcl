@@ -16,9 +16,9 @@ set hop_buffer_master sg13g2_buf_2
 set hop_limit 100.0
 # Hops longer than the short limit become chains of larger repeaters, one
 # every spacing or less, along an L-shaped path that keeps to rows
-set hop_repeater_master sg13g2_buf_4
+set hop_repeater_master sg13g2_buf_8
 set hop_short_limit 300.0
-set hop_repeater_spacing 500.0
+set hop_repeater_spacing 800.0
 # Height over a slice's scan input at which the head's latch is placed: the
 # band's rows over the slices start about 3.8 um above their edge
 set head_latch_rise 6.0
