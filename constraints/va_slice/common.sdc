@@ -22,6 +22,10 @@ set_max_transition -clock_path 0.5 [all_clocks]
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs -no_clocks]
 set_load 0.010 [all_outputs]
+# The east chain outputs drive the next slice's west inputs, whose wires
+# cross that slice's SRAM column to their buffers (up to 0.24 pF in the
+# slice's timing view)
+set_load 0.250 [get_ports {fwd_out_* cfg_out_*}]
 
 # Port budgets
 source /opt/signoff/sdc.tcl
