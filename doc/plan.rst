@@ -793,9 +793,9 @@ Synchronized core reset        Arrives 3.5 ns into the cycle    The top's north 
                                                                 one of its registers
 Output stream                  3.6 ns external of 8.0 ns        ``m_axis_*`` driven straight from
                                                                 flip-flops
-Cells                          About 24,000 per slice and       Counted at first synthesis, where
-                               24,000 at the top                ``LANES`` is chosen. The ceilings are
-                                                                twice these estimates
+Cells                          24,356 per slice and 13,013 at   Counted at synthesis (run metal-base).
+                               the top                          The slice's count chose ``LANES``; the
+                                                                top was first estimated at 24,000
 Clock skew                     0.8 ns across both levels        Measured by the project's flat timing
                                                                 script
 Hold buffers                   Under 2% of cell area            Measured by a project script
@@ -957,3 +957,81 @@ chains but is reset by ``tap_trst_n``, so the tester also holds
 ``tap_trst_n`` high through both scan modes and keeps the TAP idle with
 ``tap_tms``. The scan-mode constraints hold it at 1 as well. Faults on the reset network are therefore not
 covered by the scan patterns.
+
+Changes for metal-only revisions
+--------------------------------
+
+Release 1.2 is laid out as a base for later fixes in metal alone. It adds the
+spare cells and the IDCODE version ties of Spare cells, and mends the faults
+that release 1.1 left in the flow.
+
+Design rules
+~~~~~~~~~~~~
+
+The Liberty files allow 2.507 ns of transition on every pin, the last point
+of their tables, whose last step runs from 1.263 ns to 2.507 ns. Such an edge
+takes almost a third of the 8 ns cycle, and its delay is read across the
+widest step of the tables. The constraints of every mode therefore limit data
+transitions to 1.2 ns, 15% of the period and under the tables' 1.263 ns
+point, and clock transitions to 0.5 ns. The clock tree is built to 0.2 ns at
+its sinks at the slow corner, which keeps sign-off's 150 ps at the typical
+corner, so the clock limit binds only where the tree builder does not size
+the net. Every repair in the flow works to both limits, and sign-off's
+electrical check reads them from the constraints.
+
+The east chain outputs of a slice (``fwd_out_*``, ``cfg_out_*``) drive the
+next slice's west inputs, whose wires cross that slice's SRAM column to
+their buffers. The slice's timing view gives those inputs up to 0.24 pF, so
+the slice's constraints load the east outputs with 0.25 pF. At 10 fF their
+drivers gave 1.46 ns across the channel.
+
+Scan hops
+~~~~~~~~~
+
+A scan connection longer than 100 um starts at a buffer beside the sending
+pin, so that the scan wire does not load the functional net. One longer than
+300 um is a chain of ``sg13g2_buf_8`` repeaters at most 800 um apart, placed
+along an L-shaped path that keeps to rows. At the top the east-west leg runs
+in the band and the north-south leg in the west region. In the slice the
+east-west leg runs along the western end's channel. Each repeater and each
+net of the chain is held through every repair, which had resized a hop's
+single buffer and strung six inverters behind it. The tails from the slices
+back to the west region are laid out the same way from the slice's pin.
+With ``sg13g2_buf_4`` every 500 um, the tail from ``u_slice3`` took 4.4 ns
+for 5.9 mm and missed setup at its rising-edge register by 1.5 ns.
+
+Slice reset tree
+~~~~~~~~~~~~~~~~
+
+The slice's ``rst_n`` reaches 2,795 reset pins. Left to timing repair, its
+distribution became a string of 19 buffers, 2.9 ns deep, to the output
+stage's registers. The placement stage now builds it as a tree from the
+port's buffer after global placement: leaves of up to eight pins of one
+fence, ``sg13g2_buf_4`` leaves and ``sg13g2_buf_8`` branches, 400 buffers in
+three levels. The tree is held through every repair, and the final stage
+reports its insertion delay and worst recovery slack.
+
+Top cell count
+~~~~~~~~~~~~~~
+
+The top was first estimated at 24,000 cells, as many as a slice. It
+synthesizes to 13,013, because its units hold few wide data paths. By the
+units whose registers each cell feeds (``scripts/unit_cells.py`` on the
+synthesized netlist of run metal-base):
+
+=====================  =====  =====
+Unit                   Cells  Share
+=====================  =====  =====
+``u_config_decoder``   2,904  22.3%
+``u_matcher``          2,683  20.6%
+``u_line_fit``         2,558  19.7%
+``u_output_merger``    1,619  12.4%
+``u_distributor``      1,469  11.3%
+``u_patch_bist``       948    7.3%
+``u_tap``              466    3.6%
+``u_bist_controller``  344    2.6%
+others                 22     0.2%
+=====================  =====  =====
+
+The others are the reset synchronizer, the scan enable register and
+gates that only ports read.
