@@ -41,7 +41,7 @@ define pnr_stage
 	@echo "flow: $(1) $(2), log in build/$(1)/logs/$(2).log"
 	@FLOW_LEVEL=$(1) THREADS=$(PNR_THREADS) $(PNR) $(if $(3),$(3),flow/$(1)/$(2).tcl) >build/$(1)/logs/$(2).log 2>&1; \
 	status=$$?; \
-	grep -E '^(area|die|sram|slice|pins|scan|tap|ties|captures|fences|spares|timing|clock|band|grid|fence|blockage|reset|diodes|check|route|final|Design area|Error|\[ERROR)' build/$(1)/logs/$(2).log; \
+	grep -E '^(area|die|sram|slice|pins|scan|tap|ties|captures|fences|spares|timing|clock|band|grid|fence|blockage|reset|dead|ports|diodes|check|route|final|Design area|Error|\[ERROR)' build/$(1)/logs/$(2).log; \
 	if [ $$status -ne 0 ]; then rm -f build/$(1)/$(2).odb; echo "flow: $(1) $(2) failed with status $$status"; fi; \
 	exit $$status
 endef

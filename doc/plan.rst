@@ -642,11 +642,7 @@ change. The top's floorplan holds them and their nets, because placement's
 repairs had merged three of the low ties into one, and fails on fewer than
 four. The clock stage stands each tie and a spare tie of the other value
 (``spare_version_<bit>_<tiehi|tielo>``, output open, held) in the nearest free
-gap that holds both, and the check wants the pair within 5 um. Until the RTL
-instantiates the ties, ``SPARES_VERSION_OPTIONAL=1`` lets the top's flow pass
-a netlist without them, and ``tests/cases/spares/version_ties.py`` adds them
-to the synthesized netlist, each driving one pin that the netlist's own tie
-of that value drove.
+gap that holds both, and the check wants the pair within 5 um.
 
 Power
 -----

@@ -2,13 +2,13 @@ Spare cells in both levels
 ==========================
 
 This run put spare groups into both levels at the start of the clock stage
-and laid both out again in this worktree's build with four threads: the
+and laid both out again with four threads: the
 slice from its clock stage on (flow inputs of ``1a1252c``), the top from its
 floorplan (``52181c3``) and then again from its clock stage (``8388cf6``).
-The top ran on ``build/chipinge_va/synth_version.v``, which
-``tests/cases/spares/version_ties.py`` writes from the synthesized netlist
-with the four IDCODE version ties, because the RTL that instantiates them is
-not merged yet. The group mix, the lattice and the figures are derived in the
+The top ran on ``build/chipinge_va/synth_version.v``, which a script (since
+removed) wrote from the synthesized netlist with the four IDCODE version
+ties, before the RTL instantiated them; in it each tie drove one pin outside
+the TAP. The layouts of run metal-base hold the RTL's own ties. The group mix, the lattice and the figures are derived in the
 Chipinge-VA design plan, Spare cells.
 
 Two faults came up on the way. Placement's repairs merged three of the four

@@ -40,9 +40,30 @@ read_spef $views/chipinge_va_$corner.spef
 foreach slice $slices {
   read_spef -path $slice $views/va_slice_$corner.spef
 }
-with_output_to_variable text {report_parasitic_annotation}
-regexp {Found ([0-9]+) unannotated} $text -> missing
-puts "flat: $mode $corner, [llength [get_cells *]] top cells, $missing drivers without parasitics"
+# Count the unannotated drivers that drive a net. Spare gates' outputs are
+# open, so they have nothing to annotate; a pin that cannot be looked up
+# counts as missing.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found ([0-9]+) unannotated} $text -> listed]} {
+  error "flat: no annotation summary"
+}
+set missing 0
+set open 0
+foreach line [lrange [split $text \n] 1 end] {
+  set name [string trim $line]
+  if {$name == "" || [string match "Found *" $name]} {
+    continue
+  }
+  if {[catch {get_nets -of_objects [get_pins $name]} nets] || ([llength $nets] > 0 && $nets ne "NULL")} {
+    incr missing
+  } else {
+    incr open
+  }
+}
+if {$missing + $open != $listed} {
+  error "flat: $listed unannotated drivers listed, [expr {$missing + $open}] read"
+}
+puts "flat: $mode $corner, [llength [get_cells *]] top cells, $missing drivers without parasitics, $open open outputs"
 
 # Constraints of the mode, read behind the tree. Port budgets count from the
 # mean clock arrival at the top's own registers, as when the top is timed with

@@ -60,8 +60,10 @@ repair_timing -hold -hold_margin $hold_margin
 
 release_held $held_ports
 
-# Buffer any port that the repairs still left joined to logic
+# Buffer any port that the repairs still left joined to logic, and remove
+# cells that drive nothing
 buffer_bare_ports repair
+remove_dead_cells
 detailed_placement
 check_placement
 global_route -verbose -end_incremental -congestion_report_file $build_dir/reports/grt_congestion.rpt

@@ -1,6 +1,7 @@
 # chipinge_va placement
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../scan/chains.tcl
 
 load_stage pdn
 set_routing_layers -signal $min_route_layer-$max_route_layer
@@ -58,8 +59,10 @@ foreach blockage $placing_blockages {
 estimate_parasitics -placement
 report_stage_timing global_place
 
-# Buffer the ports, repair limits, legalize, then repair setup
+# Buffer the ports and spread the ties, repair limits, legalize, then
+# repair setup
 buffer_all_ports $case_ports
+spread_ties 8
 repair_design
 detailed_placement
 estimate_parasitics -placement

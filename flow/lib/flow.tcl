@@ -254,6 +254,45 @@ proc hold_again {objects} {
   }
 }
 
+# Remove cells whose outputs drive nothing, which repairs and the trees'
+# rebuilding can leave behind; spare cells and held cells stay
+proc remove_dead_cells {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set outputs 0
+      set used 0
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net != "NULL" && ([llength [$net getBTerms]] > 0 || [$net getITermCount] > 1)} {
+          incr used
+        }
+      }
+      if {$outputs > 0 && $used == 0} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] != "NULL"} {
+            odb::dbNet_destroy [$iterm getNet]
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set changed 1
+      }
+    }
+  }
+  puts "dead: $removed cells without loads removed"
+}
+
 # Load a saved stage into a fresh session
 proc load_stage {stage} {
   read_libraries $::corner_names

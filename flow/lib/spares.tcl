@@ -244,8 +244,7 @@ proc spare_group {group x y} {
 
 # Find the IDCODE version ties and hold them and their nets. They must be
 # held from the floorplan on: placement's repairs merged three tie cells of
-# one value into one. Fewer than four fail the stage, unless
-# SPARES_VERSION_OPTIONAL=1 lets a netlist without them through.
+# one value into one. Any other count than four fails the stage.
 proc hold_version_ties {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -255,11 +254,6 @@ proc hold_version_ties {} {
     }
   }
   puts "spares: [llength $found] version ties found"
-  set optional [expr {[info exists ::env(SPARES_VERSION_OPTIONAL)] && $::env(SPARES_VERSION_OPTIONAL) == 1}]
-  if {[llength $found] == 0 && $optional} {
-    puts "spares: version ties left out (SPARES_VERSION_OPTIONAL=1)"
-    return {}
-  }
   if {[llength $found] != 4} {
     error "spares: [llength $found] tie cells under u_tap/u_version/u_bit, 4 expected"
   }

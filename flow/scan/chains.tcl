@@ -329,3 +329,78 @@ proc build_enable_tree {root port iterms fanout leaf_master branch_master {by_re
   }
   return [list $count $level]
 }
+
+# Spread each tie cell's loads over tie cells of their own, one for each
+# group of up to fanout nearby pins within one fence; pins of blocks stay on
+# the first tie. Repair had buffered the reset pins of the registers without
+# reset from one tie cell, and the long wires of that tree reached 1.37 ns
+# of slew at sign-off.
+proc spread_ties {fanout} {
+  set block [ord::get_db_block]
+  set spread 0
+  set created 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match sg13g2_tie* [$master getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+    }
+    if {$output == "" || [$output getNet] == "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set loads {}
+    set kept 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        incr kept
+      } else {
+        lappend loads [list $iterm [box_center [$iterm getInst]]]
+      }
+    }
+    if {[llength $loads] + $kept <= $fanout || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set regional [dict create]
+    foreach load $loads {
+      dict lappend regional [[[lindex $load 0] getInst] getRegion] $load
+    }
+    dict for {region members} $regional {
+      foreach group [bisect $members $fanout] {
+        set name tie_spread_[incr created]
+        set tie [odb::dbInst_create $block $master $name]
+        set tie_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm [$tie getITerms] {
+          if {[$iterm isOutputSignal]} {
+            $iterm connect $tie_net
+          }
+        }
+        set x 0.0
+        set y 0.0
+        foreach load $group {
+          connect_pin [lindex $load 0] $tie_net
+          set x [expr {$x + [lindex $load 1 0] / [llength $group]}]
+          set y [expr {$y + [lindex $load 1 1] / [llength $group]}]
+        }
+        place_beside $tie [list $x $y]
+        if {$region != "NULL"} {
+          $region addInst $tie
+        }
+      }
+    }
+    if {$kept == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+    incr spread
+  }
+  puts "ties: $spread tie nets spread over $created tie cells"
+}

@@ -33,6 +33,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "reset tree: $count buffers in $levels levels for [llength $reset_loads] loads"
+spread_ties $reset_fanout
 repair_design
 join_fences
 detailed_placement
