@@ -331,8 +331,9 @@ proc build_enable_tree {root port iterms fanout leaf_master branch_master {by_re
 }
 
 # Spread each tie cell's loads over tie cells of their own, one for each
-# group of up to fanout nearby pins within one fence; pins of blocks stay on
-# the first tie. Repair had buffered the reset pins of the registers without
+# group of up to fanout nearby pins within one fence, after taking out the
+# buffers that placement put on the tie's net; pins of blocks stay on the
+# first tie. Repair had buffered the reset pins of the registers without
 # reset from one tie cell, and the long wires of that tree reached 1.37 ns
 # of slew at sign-off.
 proc spread_ties {fanout} {
@@ -354,6 +355,18 @@ proc spread_ties {fanout} {
       continue
     }
     set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^sg13g2_(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        if {[catch {flatten_enable_tree $net tie} message]} {
+          puts "ties: [$inst getName] left as it is ($message)"
+          set net ""
+        }
+        break
+      }
+    }
+    if {$net == ""} {
+      continue
+    }
     set loads {}
     set kept 0
     foreach iterm [$net getITerms] {
