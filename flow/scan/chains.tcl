@@ -340,11 +340,14 @@ proc spread_ties {fanout} {
   set block [ord::get_db_block]
   set spread 0
   set created 0
+  set ties {}
   foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![string match sg13g2_tie* [$master getName]] || [$inst isDoNotTouch]} {
-      continue
+    if {[string match sg13g2_tie* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      lappend ties $inst
     }
+  }
+  foreach inst $ties {
+    set master [$inst getMaster]
     set output ""
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal]} {
