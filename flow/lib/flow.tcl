@@ -188,8 +188,24 @@ proc buffer_bare_ports {{after stitching}} {
     while {[[ord::get_db_block] findInst ${name}_port$suffix] != "NULL"} {
       set suffix [expr {$suffix == "" ? 2 : $suffix + 1}]
     }
-    insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
-      -buffer_name ${name}_port$suffix -net_name ${name}_buffered$suffix
+    if {[$bterm getIoType] == "OUTPUT"} {
+      # An output shares its net with logic: give the port a buffer of its
+      # own, because a buffer after the net's driver takes the port along
+      # with the other loads
+      set block [ord::get_db_block]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] ${name}_port$suffix]
+      set port_net [odb::dbNet_create $block ${name}_buffered$suffix]
+      $bterm disconnect
+      $bterm connect $port_net
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $port_net
+      lassign [$bterm getFirstPinLocation] found x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    } else {
+      insert_buffer -buffer_cell $::port_buffer_cell -net [get_nets [$net getName]] \
+        -buffer_name ${name}_port$suffix -net_name ${name}_buffered$suffix
+    }
     foreach iterm $diodes {
       if {[$iterm getNet] != $net} {
         $iterm disconnect
