@@ -10,8 +10,8 @@ gds = "build/va_slice/final.gds"
 # these TopMetal1 stripes, one rail in each quarter of the slice ("tap"
 # lines of the grid stage's log)
 [power]
-sources.VDD = [["TopMetal1", 182.76, 138.65], ["TopMetal1", 535.56, 1060.52], ["TopMetal1", 888.36, 445.94], ["TopMetal1", 1241.16, 753.23]]
-sources.VSS = [["TopMetal1", 157.56, 168.65], ["TopMetal1", 510.36, 1090.52], ["TopMetal1", 863.16, 475.94], ["TopMetal1", 1215.96, 783.23]]
+sources.VDD = [["TopMetal1", 183.00, 138.65], ["TopMetal1", 535.80, 1060.52], ["TopMetal1", 888.60, 445.94], ["TopMetal1", 1241.40, 753.23]]
+sources.VSS = [["TopMetal1", 157.80, 168.65], ["TopMetal1", 510.60, 1090.52], ["TopMetal1", 863.40, 475.94], ["TopMetal1", 1216.20, 783.23]]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
