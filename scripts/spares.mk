@@ -70,3 +70,19 @@ SPARE_MIX_chipinge_va := --prefix u_config_decoder. --prefix u_tap. --prefix u_b
 .PHONY: spare-mix
 spare-mix: build/va_slice/synth.v build/chipinge_va/synth.v
 	$(foreach level,$(SPARE_LEVELS),$(PYTHON) scripts/spare_mix.py build/$(level)/synth.v --liberty $(SPARE_LIBERTY) $(SPARE_MIX_$(level));)
+
+# Pictures of the spare groups' places, for the documents
+.PHONY: spare-pictures
+SPARE_PICTURE_LEFS_va_slice = $(KIT_REF)/sg13g2_sram/lef/$(SRAM_va_slice).lef
+SPARE_PICTURE_LEFS_chipinge_va = $(KIT_REF)/sg13g2_sram/lef/$(SRAM_chipinge_va).lef build/va_slice/views/va_slice.lef
+SPARE_PICTURE_WIDTH_va_slice := 700
+SPARE_PICTURE_WIDTH_chipinge_va := 1400
+
+spare-pictures: $(foreach level,$(SPARE_LEVELS),doc/images/$(level)_spares.png)
+
+define spare_picture
+doc/images/$(1)_spares.png: $(VIEWS_DIR)/$(1)/$(1)_spares.csv scripts/spare_picture.py
+	$$(PYTHON) scripts/spare_picture.py build/$(1)/final.def $$< $$(foreach lef,$$(SPARE_PICTURE_LEFS_$(1)),--lef $$(lef)) \
+	  --width $$(SPARE_PICTURE_WIDTH_$(1)) -o $$@
+endef
+$(foreach level,$(SPARE_LEVELS),$(eval $(call spare_picture,$(level))))
