@@ -191,10 +191,13 @@ proc buffer_bare_ports {{after stitching}} {
     if {[$bterm getIoType] == "OUTPUT"} {
       # An output shares its net with logic: give the port a buffer of its
       # own, because a buffer after the net's driver takes the port along
-      # with the other loads
+      # with the other loads. The port's net keeps the port's name, or the
+      # written netlist joins the two nets again.
       set block [ord::get_db_block]
       set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::port_buffer_cell] ${name}_port$suffix]
-      set port_net [odb::dbNet_create $block ${name}_buffered$suffix]
+      set port_name [$net getName]
+      $net rename ${name}_buffered$suffix
+      set port_net [odb::dbNet_create $block $port_name]
       $bterm disconnect
       $bterm connect $port_net
       [$buffer findITerm A] connect $net
