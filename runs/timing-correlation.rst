@@ -1,5 +1,5 @@
-Flow timing against sign-off's (draft)
-======================================
+Flow timing against sign-off's
+==============================
 
 The flow's final timing had read long nets far faster than sign-off does (a
 top scan hop at 1.61 ns of slew against sign-off's 4.26 ns, run scan-search).
@@ -53,10 +53,10 @@ Fix
 ---
 
 ``flow/lib/flow.tcl`` gains ``via_resistance``, the kit's cut resistances,
-beside ``rcx_rules``. ``flow/lib/final.tcl`` and ``flow/lib/detail_route.tcl``
-set them on the cut layers just before each extraction (before the final
-extraction, before the routed repair and before the shift mode's
-extraction, which follows a fresh read of the wire values).
+beside ``rcx_rules``. At first only the final stage and the routed repair set
+them before their extractions. Since run metal-base they are set wherever the
+constraints are read, after the platform's wire values, so the estimates on
+placement and global routes and every repair see them as well.
 
 Results
 -------
@@ -107,10 +107,6 @@ and most of it is on short nets.
 Not checked
 -----------
 
-- The routed repair with the corrected parasitics was not run, because that
-  needs the route stage and everything after it. The 1.08 late derate of the
-  repair is unchanged, and its comment still reasons from capacitance.
-- Estimates before routing still use the platform's 2 ohm vias.
 - The typical corner was not compared.
 - Sign-off reports only its worst pin for slew and capacitance, so the flow's
   highest slews and loads are compared with the flow's timer on sign-off's
@@ -118,3 +114,5 @@ Not checked
 - In the column on sign-off's SPEF, the port delays come from clock arrivals
   that were timed on the flow's SPEF, which is read first. These move by up
   to about 25 ps between runs.
+- The comparison reports the items outside the band but does not fail on
+  them; the band is a reading, not a check.
