@@ -63,40 +63,38 @@ Latest maps
 -----------
 
 The pictures below were made by ``scripts/ir_map.py`` through ``make
-CHECK_STAGE=final IR_RUN=scan-search ir-maps`` from the IR check's results
-of run scan-search, on the layouts of commit 4116aa3. The table gives the
+CHECK_STAGE=final IR_RUN=metal-base ir-maps`` from the IR check's results
+of run metal-base, on the layouts of release 1.2. The table gives the
 check's figures for the same results, read by ``scripts/ir_check.py``.
 
 ===============  =====  ==========  ====  =========  ==============  =====
 Level            Load   Power (mW)  Rail  Drop (mV)  x1.25 (% of V)  Limit
 ===============  =====  ==========  ====  =========  ==============  =====
-``va_slice``     func   30.59       VDD   4.74       0.494%          1.5%
-``va_slice``     func   30.59       VSS   4.28       0.446%          1.5%
-``va_slice``     shift  60.26       VDD   9.09       0.947%          1.5%
-``va_slice``     shift  60.26       VSS   10.13      1.055%          1.5%
-``chipinge_va``  func   13.52       VDD   2.00       0.209%          0.5%
-``chipinge_va``  func   13.52       VSS   2.02       0.211%          0.5%
-``chipinge_va``  shift  17.59       VDD   1.85       0.193%          0.5%
-``chipinge_va``  shift  17.59       VSS   1.87       0.195%          0.5%
+``va_slice``     func   30.99       VDD   5.57       0.580%          1.5%
+``va_slice``     func   30.99       VSS   4.50       0.469%          1.5%
+``va_slice``     shift  61.49       VDD   10.86      1.132%          1.5%
+``va_slice``     shift  61.49       VSS   10.98      1.143%          1.5%
+``chipinge_va``  func   13.90       VDD   2.40       0.250%          0.5%
+``chipinge_va``  func   13.90       VSS   2.64       0.275%          0.5%
+``chipinge_va``  shift  18.01       VDD   2.88       0.300%          0.5%
+``chipinge_va``  shift  18.01       VSS   2.81       0.293%          0.5%
 ===============  =====  ==========  ====  =========  ==============  =====
 
-The slice's worst rail is VSS in scan shift, 12.66 mV (1.055%) at 1.25x load.
-The drop is lowest around the taps at x = 863 um and 1,216 um, the only VSS
-taps over the logic (the other two, at 158 um and 510 um, lie over the
-SRAMs), and highest at the east edge, where the worst pin lies (1,390.5,
-355.6).
+The slice's worst rail is VSS in scan shift, 13.72 mV (1.143%) at 1.25x load,
+at a pin near (1,095, 582), between the VSS taps over the logic at x = 863 um
+and 1,216 um. The slice's analysis now feeds its grid at the taps' heights
+under the chip's rails (Chipinge-VA integration notes, Taps), which moved
+them 0.5 to 3.3 um north of the earlier points.
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run scan-search
+   :alt: IR drop map of va_slice, scan shift, VSS, run metal-base
 
-The top's worst rail is VSS in operation, 2.53 mV (0.211%), with VDD in
-operation at 0.209%. Its worst pin is a clock buffer in the north band at
-(4,216.6, 1,228.1), over ``u_slice2``. The band's cells now include the
-heads' lockup latches and their clock leaves, beside the slices' scan
-inputs. Most of the top's other pins lie in the west region, west of
-``u_slice0`` at x = 416.6 um.
+The top's worst rail is VDD in scan shift, 3.60 mV (0.300%), at a pin in the
+west region at (19, 824). The top's shift load rose from 17.59 to 18.01 mW,
+and its worst rail moved from the band to the west region, where the spare
+groups, the spread tie cells and the scan hops' repeaters now stand.
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, operation, VSS, run scan-search
+   :alt: IR drop map of chipinge_va, scan shift, VDD, run metal-base
