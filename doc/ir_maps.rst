@@ -91,9 +91,9 @@ them 0.5 to 3.3 um north of the earlier points.
    :alt: IR drop map of va_slice, scan shift, VSS, run metal-base
 
 The top's worst rail is VDD in scan shift, 3.60 mV (0.300%), at a pin in the
-west region at (19, 824). The top's shift load rose from 17.59 to 18.01 mW,
-and its worst rail moved from the band to the west region, where the spare
-groups, the spread tie cells and the scan hops' repeaters now stand.
+west region at (19, 824). The top's shift load rose from 17.59 to 18.01 mW
+against release 1.1, and its worst pin moved from the band to the west
+region; the cause of the move was not looked into.
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
