@@ -789,7 +789,7 @@ Synchronized core reset        Arrives 3.5 ns into the cycle    The top's north 
                                                                 one of its registers
 Output stream                  3.6 ns external of 8.0 ns        ``m_axis_*`` driven straight from
                                                                 flip-flops
-Cells                          24,356 per slice and 13,013 at   Counted at synthesis (run metal-base).
+Cells                          24,398 per slice and 13,013 at   Counted at synthesis (run metal-base).
                                the top                          The slice's count chose ``LANES``; the
                                                                 top was first estimated at 24,000
 Clock skew                     0.8 ns across both levels        Measured by the project's flat timing
