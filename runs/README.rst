@@ -51,6 +51,11 @@ Run                  Level                         Stage         WNS      TNS   
 `scan-search`_       flat, both levels, round 4    final         +0.15    0.00    +0.10   --        --     --
 `spares`_            ``va_slice``, spares          final         +0.20    0.00    +0.09   0         0      501,199
 `spares`_            ``chipinge_va``, spares       final         +0.11    0.00    +0.10   0         0      309,018
+`metal-base`_        ``va_slice``, round 3         final         +0.12    0.00    +0.08   0         0      --
+`metal-base`_        ``chipinge_va``, round 3      final         +0.13    0.00    +0.08   0         0      --
+`metal-base`_        ``va_slice``, round 5         final         +0.10    0.00    +0.10   0         0      502,738
+`metal-base`_        ``chipinge_va``, round 5      final         +0.14    0.00    +0.10   0         0      310,130
+`metal-base`_        flat, both levels, round 5    final         +0.05    0.00    +0.10   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -67,8 +72,10 @@ Run                  Level                         Stage         WNS      TNS   
 .. _closure-final: closure-final.rst
 .. _scan-search: scan-search.rst
 .. _spares: spares.rst
+.. _metal-base: metal-base.rst
+.. _timing-correlation: timing-correlation.rst
 
-Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) and `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive).
+Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) and `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them).
 
 .. _early-signoff: early-signoff.rst
 .. _netlist-final: netlist-final.rst

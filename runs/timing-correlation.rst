@@ -104,6 +104,32 @@ The second part is capacitance: the flow's extraction gives 3.8% more total
 wire capacitance than sign-off's (157.4 against 151.6 pF nominal at the top),
 and most of it is on short nets.
 
+Layouts of run metal-base
+-------------------------
+
+With the via resistance set in every stage, the layouts of run metal-base
+(round 4, the same slack as round 5) compare as below, from ``make
+timing-compare-LEVEL`` after ``make timing-signoff-LEVEL``:
+
+============  ============  =========  ============  ===============
+Level         Check         Flow (ns)  Sign-off      Gap (ps)
+                                       (ns)
+============  ============  =========  ============  ===============
+va_slice      setup slow    0.096      0.188         -478 to +71
+va_slice      hold fast     0.097      0.107         -115 to +3
+chipinge_va   setup slow    0.142      0.131         -394 to +45
+chipinge_va   hold slow     0.329      0.338         -152 to +58
+chipinge_va   hold fast     0.095      0.113         -69 to +24
+============  ============  =========  ============  ===============
+
+The flow is at most 71 ps optimistic on setup (slice) and 58 ps on hold at
+the top's slow corner, where hold keeps more than 0.3 ns. The 0.2 ns setup
+margin on routes covers the first; the band of 50 ps that the report uses is
+exceeded by up to 21 ps on a few endpoints. Among the worst 20 slews of the
+top at the slow corner, the flow reads one clock buffer input at 0.584 ns
+against the 0.5 ns clock limit, 0.549 ns on sign-off's SPEF; sign-off's
+electrical check passes it.
+
 Not checked
 -----------
 
