@@ -20,6 +20,15 @@ another run. That run kept the floorplan and placement of run closure-final
 are those of ``4116aa3`` too. The derivations are
 in Chipinge-VA design plan, Outline at the targets and Power.
 
+Release 1.2 (run metal-base, flow inputs of commit ``c65fd7e``) adds spare
+cells to both levels and sets the IDCODE version by tie cells (Spare cells
+and metal-only changes, below). Its outline differs from the one below: the
+slice is 1399.20 x 1213.38 um and the top 6110.36 x 1229.16 um (4.971:1,
+7,510,610 um2), with a west region 418.56 um wide and the slices at x
+418.56, 1847.76, 3276.96 and 4706.16. Pins, taps and slack on this page are
+those of release 1.1 unless a section names run metal-base, so read
+coordinates from the DEF of the release that you integrate.
+
 Outline
 -------
 
@@ -230,7 +239,16 @@ Rail   Net   West region  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 
 Tap x in um in the top's coordinates, from the ``tap`` lines of the power grid
 stage's logs of run closure-final, commit ``8f967db`` (``logs/pdn.log`` of
-both levels). In the slice's own coordinates the taps are at x 182.76 (1/8),
+both levels). In release 1.2 (run metal-base) the same lines give, for the
+1/8 VDD rail, x 154.34 over the west region and 601.56, 2030.76, 3459.96 and
+4889.16 over the slices, and in the slice's own coordinates 183.00, 535.80,
+888.60 and 1241.40 for VDD and 157.80, 510.60, 863.40 and 1216.20 for VSS.
+
+Each tap stands under its rail's centre at the y of the table above. In
+release 1.1 the slice's own analysis placed its taps for a 12 um band, so they
+stood 0.5 to 3.3 um south of the rails' centres (inside the rails); since run
+metal-base the slice takes the top's band as laid out (15.78 um), and the
+project's floorplan check fails if the two differ. In the slice's own coordinates the taps are at x 182.76 (1/8),
 535.56 (7/8), 888.36 (3/8) and 1241.16 (5/8) for VDD and 157.56, 510.36,
 863.16 and 1215.96 for VSS. The tap x positions follow the slice's width and
 the west region's stripe pitch, which can move with any new run, so take
@@ -422,6 +440,28 @@ final netlists of run scan-search (commit ``4116aa3``) all 19 runs passed,
 and every run was done within 5,462 ``clk`` cycles of its start. The netlist
 simulations use the kit's models without timing.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels carry groups of spare gates for a fix in the
+metal layers alone: 52 groups in each slice and 40 at the top (run
+metal-base), each holding an ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``,
+``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4`` and a plain
+``dfrbpq_1``, with its inputs tied low through tie cells of its own and its
+outputs open. Every logic cell stands within about 105 um of a spare of each
+kind, and the top's band cells within 240 um. A spare flip-flop's clock and
+reset are tied low, so a fix that uses one joins its clock pin to a clock
+leaf in metal. The instances are named ``spare_<group>_<kind>`` and listed in
+the spare-cell map of each level's views. Chipinge-VA design plan, Spare
+cells, gives the mix and its derivation.
+
+The IDCODE version (bits 31:28) comes from four tie cells,
+``u_tap.u_version.u_bit0`` to ``u_bit3``, each held in place with a spare tie
+of the other value (``spare_version_<bit>_<tiehi|tielo>``) about 2 um away.
+A metal-only revision steps the version by joining a bit's net to its spare
+tie instead. The RTL's ties must be changed to match, or the equivalence
+proof of the revised netlist fails.
+
 Hand-off views
 --------------
 
@@ -443,6 +483,9 @@ SPEF                ``LEVEL_slow.spef``, ``_typ``,      One extraction, capacita
 SDC                 ``func.sdc``, ``shift.sdc``,        One file per mode, each reading
                     ``capture.sdc``, ``mbist.sdc``,     ``common.sdc``
                     ``common.sdc``
+Spare-cell map      ``LEVEL_spares.csv``                Every spare cell and version tie: instance,
+                                                        cell, group, x, y and orientation in die
+                                                        coordinates (um), from the final DEF
 Pin order           ``build/views/pin_order.csv``       From ``make pin-order``
 Scan-cell map       ``build/scan/scan_map_final.csv``   From ``make scan-map``
 BIST logs           ``build/sim/bist-netlist.log``      From ``make sim-bist-netlist``
