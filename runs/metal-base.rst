@@ -132,6 +132,8 @@ Sign-off electrical             pass                 pass
 Flow shift setup slow           +2.130 ns            +0.878 ns
 Reset insertion, slow           1.101 ns (2.855)     --
 Reset recovery slack, flow      +2.719 ns (+0.958)   --
+Reset recovery / removal,       +2.754 / +0.293 ns   --
+sign-off, func                  (+1.002 / +0.265)
 Spare groups, area share        52, 1.69%            40, 2.18%
 Farthest logic cell from a      103.5 um             105.8 um (band
 kind                                                 239.8 um)
@@ -150,11 +152,19 @@ chains with 17,373 cells probed, reset-X pass, IDCODE read as 0x2C5A0C0B
 three times on the final netlist. Both final netlists are proved equal to
 the RTL (slice 9 s, top 33 s). ``make check-spares`` and its self-test pass.
 
-The top's worst setup path at sign-off is now a reset path into
-``u_line_fit``, and no path borrows from a lockup latch: with round 3's
-layouts the worst scan hop to a head latch, ``scan_lockup_h14/D``, kept
-+0.220 ns before the latch opens. The tail from ``u_slice3`` reaches its
-register with ``sg13g2_buf_8`` repeaters.
+The top's sign-off setup figure is +0.131 ns, where release 1.1's read 0
+from latch borrowing. The hop from ``u_output_merger.head_data[4]`` to
+``scan_lockup_h14``, release 1.1's worst path, now keeps 0.358 ns with no
+time borrowed (func, slow):
+
+::
+
+   Endpoint: scan_lockup_h14 (negative level-sensitive latch clocked by clk)
+                                           0.3584   slack (MET)
+   actual time borrow                      0.0000
+
+The tail from ``u_slice3`` reaches its register with ``sg13g2_buf_8``
+repeaters.
 
 The slice's scan wiring share rose although its scan wire barely changed:
 each slice copy lost 58.8 mm of signal wiring (1,942.9 to 1,884.1 mm), which
