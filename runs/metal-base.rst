@@ -171,6 +171,9 @@ each slice copy lost 58.8 mm of signal wiring (1,942.9 to 1,884.1 mm), which
 the spread tie cells and the planned reset tree account for in part; the
 split was not measured.
 
+CI's script (``.ci/run``) on a clean clone of ``e5e0ee3`` with an empty home
+passed every step in 33 minutes 32 s, beside the whole sign-off run below.
+
 Not checked
 -----------
 
