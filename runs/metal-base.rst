@@ -177,10 +177,26 @@ passed every step in 33 minutes 32 s, beside the whole sign-off run below.
 Not checked
 -----------
 
-A whole ``make signoff`` from a clean clone of ``c65fd7e`` was started after
-round 5 and is recorded below only if it finished. ``signoff run
---release`` was not run, since the scan wiring fails an own check. Coverage
-and mutants were not measured again on the RTL with the version ties. The
+A whole ``make signoff`` from a clean clone of ``c65fd7e`` with an empty
+build ran after round 5 with eight threads. Its final DEFs of both levels
+had the same SHA-256 as the main build's (slice ``0eaeb9967b0423a7``, top
+``600ea81eb650e6d3``). Every own check passed, the scan wiring as listed
+in ``signoff/pending``, and the slice's run gave:
+
+::
+
+   PASS  coverage  lines 100 %, branches 99.545 %
+   PASS  mutants   27 of 30 caught (all), 18 of 20 caught (control)
+   PASS  gatesim   24 of 24 items passed
+   PASS  ir        VDD 0.157 %, VSS 0.225 % (at most 1.2)
+   SIGNOFF PASS va_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with setup +0.188 ns, hold +0.107 ns, clock skew 0.200 ns and clock slew
+109 ps. The slice's run took 80 minutes, and the top's had not finished when
+this record was written; its result is not recorded. ``signoff run
+--release`` was not run, since the scan wiring fails an own check. The
+top's coverage and mutants were not measured again on the RTL with the
+version ties. The
 floorplan check, read on a final DEF, counts the spare flip-flops as plain
 flip-flops outside the scan exclusions (40 at the top, 52 in the slice);
 ``make check-floorplan`` reads the placed DEFs, which do not hold them yet,
