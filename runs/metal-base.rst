@@ -192,11 +192,12 @@ in ``signoff/pending``, and the slice's run gave:
    SIGNOFF PASS va_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 with setup +0.188 ns, hold +0.107 ns, clock skew 0.200 ns and clock slew
-109 ps. The slice's run took 80 minutes, and the top's had not finished when
-this record was written; its result is not recorded. ``signoff run
+109 ps, in 80 minutes. The top's run then gave SIGNOFF PASS chipinge_va: 30
+passed (setup +0.131 ns, hold +0.113 ns, coverage 100% and 99.847%, mutants
+27 of 30 and 18 of 20, sign-off IR 0.129%), in 41 minutes. Its
+``runs/signoff.csv`` rows were not copied, so that file still holds release
+1.1's figures. ``signoff run
 --release`` was not run, since the scan wiring fails an own check. The
-top's coverage and mutants were not measured again on the RTL with the
-version ties. The
 floorplan check, read on a final DEF, counts the spare flip-flops as plain
 flip-flops outside the scan exclusions (40 at the top, 52 in the slice);
 ``make check-floorplan`` reads the placed DEFs, which do not hold them yet,
