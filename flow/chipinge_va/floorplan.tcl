@@ -162,6 +162,34 @@ place_edge_pins $south_list south $start $pin_pitch $pin_layer_vertical
 set west_list [ports_of $west_ports]
 set start [expr {floor(($die_height / 2 - [llength $west_list] * $pin_pitch / 2) / 0.42) * 0.42}]
 place_edge_pins $west_list west $start $pin_pitch $pin_layer_horizontal
+
+# Scan pins along the west edge, each at the height of the band of the west
+# region that its path covers. The scan plan cuts the top's flip-flops into
+# twice as many bands of equal count as chains, north to south, and chain N
+# takes band 2N for its head (from scan_in) and band 2N+1 for its tail (to
+# scan_out). With the pins at the middle of the edge, every path crossed
+# from there to its band and back, about 7 mm of the plan's 64 mm of top
+# paths. The bands are taken as equal in height here, since the flip-flops
+# are not placed yet; on the placement of run metal-base the bands' centres
+# lay within about 60 um of these heights.
+set scan_in_list [port_bits $scan_in_ports]
+set scan_out_list [port_bits $scan_out_ports]
+set scan_chains [llength $scan_in_list]
+if {[llength $scan_out_list] != $scan_chains} {
+  error "floorplan: [llength $scan_in_list] scan inputs and [llength $scan_out_list] scan outputs"
+}
+set west_low [expr {$start - $pin_pitch}]
+set west_high [expr {$start + [llength $west_list] * $pin_pitch}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach port [list scan_in\[$chain\] scan_out\[$chain\]] band [list [expr {2 * $chain}] [expr {2 * $chain + 1}]] {
+    set y [expr {floor($die_height * (1.0 - ($band + 0.5) / (2.0 * $scan_chains)) / 0.42) * 0.42}]
+    if {$y > $west_low && $y < $west_high} {
+      error "floorplan: $port at y $y falls among the west pins from $west_low to $west_high"
+    }
+    place_edge_pins [list $port] west $y 0 $pin_layer_horizontal
+    puts [format "pins: %s on the west edge at y %.2f" $port $y]
+  }
+}
 place_edge_pins [list $clock_port] north [snap [expr {$die_width / 2}] $site_width] 0 $pin_layer_vertical
 
 set unplaced 0

@@ -48,7 +48,10 @@ set macro_row_halo 4.0
 set pin_pitch 0.96
 set north_ports {s_axis_*}
 set south_ports {m_axis_*}
-set west_ports {rst_n scan_en scan_mode tck tap_* scan_in* scan_out*}
+set west_ports {rst_n scan_en scan_mode tck tap_*}
+# Scan pins stand along the whole west edge, at their paths' bands
+set scan_in_ports scan_in*
+set scan_out_ports scan_out*
 set clock_port clk
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
