@@ -18,7 +18,10 @@ set hop_limit 100.0
 # every spacing or less, along an L-shaped path that keeps to rows
 set hop_repeater_master sg13g2_buf_8
 set hop_short_limit 300.0
-set hop_repeater_spacing 800.0
+# The top's hops back from a slice have half a cycle from the slice's output
+# latch: the longest, 6.8 mm from u_slice3 to a tail in the southern band,
+# missed setup by 7 ps with a repeater every 800 um
+set hop_repeater_spacing [expr {$::env(FLOW_LEVEL) == "chipinge_va" ? 700.0 : 800.0}]
 # Height over a slice's scan input at which the head's latch is placed: the
 # band's rows over the slices start about 3.8 um above their edge
 set head_latch_rise 6.0
@@ -194,39 +197,75 @@ proc hop_stage {net master point} {
 
 # Repeater points of a hop, evenly along an L-shaped path that keeps to
 # rows. At the top the east-west leg runs in the band, at the northern
-# point's height, and the north-south leg in the west region. In the slice
+# point's height, and the north-south leg in the west region, moved west of
+# any SRAM that it would cross: the SRAMs close Metal1 to Metal4, so a hop
+# drawn across one was routed round it, up to 500 um longer. In the slice
 # the east-west leg runs along the western point's channel, and the
 # north-south leg among the logic east of the SRAMs.
 proc hop_points {from to} {
-  set length [distance $from $to]
+  lassign [lsort -real -index 0 [list $from $to]] west east
+  if {$::level == "chipinge_va"} {
+    lassign [lsort -real -index 1 [list $from $to]] south north
+    set x [lindex $south 0]
+    set x [hop_leg_x $x [lindex $south 1] [lindex $north 1]]
+    set way [list $south [list $x [lindex $south 1]] [list $x [lindex $north 1]] $north]
+    if {$from != $south} {
+      set way [lreverse $way]
+    }
+  } else {
+    set way [list $from [list [lindex $east 0] [lindex $west 1]] $to]
+  }
+  set legs {}
+  set length 0.0
+  foreach a [lrange $way 0 end-1] b [lrange $way 1 end] {
+    lappend legs [distance $a $b]
+    set length [expr {$length + [distance $a $b]}]
+  }
   set count [expr {int(ceil($length / $::hop_repeater_spacing)) - 1}]
   if {$length <= $::hop_short_limit || $count < 1} {
     return {}
   }
-  lassign [lsort -real -index 0 [list $from $to]] west east
-  if {$::level == "chipinge_va"} {
-    lassign [lsort -real -index 1 [list $from $to]] south north
-    set corner [list [lindex $south 0] [lindex $north 1]]
-  } else {
-    set corner [list [lindex $east 0] [lindex $west 1]]
-  }
-  set first [distance $from $corner]
   set points {}
   for {set k 1} {$k <= $count} {incr k} {
     set along [expr {$length * $k / ($count + 1)}]
-    if {$along <= $first} {
-      set a $from
-      set b $corner
-      set step [expr {$first > 0 ? $along / $first : 0}]
-    } else {
-      set a $corner
-      set b $to
-      set step [expr {($along - $first) / ($length - $first)}]
+    set leg 0
+    while {$leg < [llength $legs] - 1 && $along > [lindex $legs $leg]} {
+      set along [expr {$along - [lindex $legs $leg]}]
+      incr leg
     }
+    set a [lindex $way $leg]
+    set b [lindex $way [expr {$leg + 1}]]
+    set step [expr {[lindex $legs $leg] > 0 ? $along / [lindex $legs $leg] : 0}]
     lappend points [list [expr {[lindex $a 0] + $step * ([lindex $b 0] - [lindex $a 0])}] \
       [expr {[lindex $a 1] + $step * ([lindex $b 1] - [lindex $a 1])}]]
   }
   return $points
+}
+
+# The x of a hop's north-south leg: west of every SRAM that a leg at x from
+# y low to y high would cross, by the SRAMs' halo and a row of cells
+proc hop_leg_x {x low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set moved 1
+  while {$moved} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] != $::sram_master} {
+        continue
+      }
+      set box [$inst getBBox]
+      set x0 [expr {double([$box xMin]) / $dbu - $::sram_halo}]
+      set x1 [expr {double([$box xMax]) / $dbu + $::sram_halo}]
+      set y0 [expr {double([$box yMin]) / $dbu}]
+      set y1 [expr {double([$box yMax]) / $dbu}]
+      if {$x > $x0 && $x < $x1 && $low < $y1 && $high > $y0} {
+        set x [expr {$x0 - 4.0}]
+        set moved 1
+      }
+    }
+  }
+  return $x
 }
 
 # Stitch cells from a net, and return the last output net. A falling-edge
