@@ -173,15 +173,21 @@ place_edge_pins $north_list north [snap $start 0.48] $north_pitch $pin_layer_nor
 # Each tour has its input and output on the north edge over its own strip,
 # because the stitch deals the flops to the tours in strips west to east.
 # The first strip holds the SRAM channels, whose tour leaves and returns
-# just east of the column, where cells may stand. The other pairs sit over
-# thirds of the logic column, input at a quarter and output at three
-# quarters of each, where a tour down one half and up the other starts and ends.
+# just east of the column, where cells may stand. The other pairs sit at the
+# west ends of thirds of the logic column (the second pair beside the
+# first). A tour through a strip full of flip-flops is about as long whatever
+# the points it starts and ends at, while every um that a pair stands east
+# costs its chain's hops in the top's band twice: on the slice placement of
+# run metal-base the scan plan priced these tours 0.3 mm shorter in all than
+# with the pairs at a quarter and three quarters of each third, and the
+# band's hops about 0.55 mm a slice shorter.
 set logic_left [expr {$column_right + $macro_row_halo}]
 set logic_width [expr {($die_width - $core_margin_x - $logic_left) / ($scan_tours - 1)}]
 set scan_x [list [expr {$logic_left + 2 * $north_pitch}] [expr {$logic_left + 3 * $north_pitch}]]
 for {set tour 1} {$tour < $scan_tours} {incr tour} {
   set left [expr {$logic_left + ($tour - 1) * $logic_width}]
-  lappend scan_x [expr {$left + $logic_width / 4}] [expr {$left + 3 * $logic_width / 4}]
+  set first [expr {$tour == 1 ? 4 : 0}]
+  lappend scan_x [expr {$left + $first * $north_pitch}] [expr {$left + ($first + 1) * $north_pitch}]
 }
 for {set tour 0} {$tour < $scan_tours} {incr tour} {
   foreach port [list scan_in\[$tour\] scan_out\[$tour\]] x [lrange $scan_x [expr {2 * $tour}] [expr {2 * $tour + 1}]] {
