@@ -350,7 +350,8 @@ def check_top(check, layout, settings, sizes, placed):
     check_die_area(check, layout, settings.get("die_area_goal"))
 
     sides = {"north": settings["north_ports"].split() + [settings["clock_port"]], "south": settings["south_ports"].split(),
-             "west": settings["west_ports"].split() + [port + "*" for port in settings.get("chain_ports", "").split()]}
+             "west": settings["west_ports"].split() + [port + "*" for port in settings.get("chain_ports", "").split()]
+             + settings["scan_in_ports"].split() + settings["scan_out_ports"].split()}
     check_pin_sides(check, layout, sides)
     clk = [p for p in layout.pins if p["name"] == "clk"]
     centre = (layout.die[0] + layout.die[2]) / 2
