@@ -5,36 +5,15 @@ import argparse
 import re
 import sys
 
+from spare_mix import liberty_outputs
+
 TIE_PREFIX = "u_tap.u_version.u_bit"
 CAPTURE_PREFIX = "u_tap.data_shift"
 VERSION_LSB = 28
 TIE_CELLS = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
 
-
-def read_liberty(path):
-    """Return each cell's output pins, and the cells that hold state."""
-    outputs = {}
-    sequential = set()
-    cell = None
-    pin = None
-    with open(path) as stream:
-        for line in stream:
-            hit = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if hit:
-                cell = hit.group(1)
-                outputs[cell] = set()
-                continue
-            if cell is None:
-                continue
-            hit = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-            if hit:
-                pin = hit.group(1)
-                continue
-            if re.match(r"\s*direction\s*:\s*\"?output", line) and pin is not None:
-                outputs[cell].add(pin)
-            if re.match(r"\s*(ff|latch|ff_bank|statetable)\s*\(", line):
-                sequential.add(cell)
-    return outputs, sequential
+# Clock gates hold their state in a statetable group, so they count as sequential here
+STATE_GROUPS = ("ff", "latch", "ff_bank", "statetable")
 
 
 def read_netlist(path, top):
@@ -69,7 +48,7 @@ def main():
     parser.add_argument("--depth", type=int, default=4, help="gates allowed between a tie and its capture flip-flop")
     arguments = parser.parse_args()
 
-    outputs, sequential = read_liberty(arguments.lib)
+    outputs, sequential = liberty_outputs(arguments.lib, STATE_GROUPS)
     instances = read_netlist(arguments.netlist, arguments.top)
     print(f"version_ties: {len(instances)} instances in {arguments.netlist}")
 

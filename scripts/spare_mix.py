@@ -21,8 +21,8 @@ FAMILIES = [
 ]
 
 
-def liberty_outputs(path):
-    """Output pins and sequential flag of each cell of a Liberty file."""
+def liberty_outputs(path, state_groups=("ff", "latch")):
+    """Output pins of each cell of a Liberty file, and the cells with a state group."""
     outputs = {}
     sequential = set()
     cell = None
@@ -38,7 +38,7 @@ def liberty_outputs(path):
             if found:
                 pin = found.group(1)
                 continue
-            if cell and re.match(r"\s*(ff|latch)\s*\(", line):
+            if cell and re.match(r"\s*(" + "|".join(state_groups) + r")\s*\(", line):
                 sequential.add(cell)
             found = re.match(r"\s*direction\s*:\s*\"?(\w+)", line)
             if found and cell and pin and found.group(1) == "output":
