@@ -2,8 +2,30 @@
 """Fold one tie cell of a netlist into its readers, as constant propagation would"""
 
 import argparse
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
+
+from swap_tie import edit_tie  # noqa: E402
+
+# The rest of a one-pin tie statement after its opening parenthesis
+TIE_REST = re.compile(r"\s*\.L_(?:HI|LO)\s*\(\s*(\\\S+ |\w+)\s*\)\s*\);\n")
+
+
+def fold(text, hit, name):
+    rest = TIE_REST.match(text, hit.end())
+    if rest is None:
+        sys.exit(f"fold_tie: {name} is not a tie with one pin on its own line")
+    constant = "1'b1" if hit.group(2) == "sg13g2_tiehi" else "1'b0"
+    net = rest.group(1)
+
+    # Drop the tie and give its readers the constant
+    text = text[:hit.start()] + text[rest.end():]
+    text, count = re.subn(r"(\.\w+\s*\(\s*)" + re.escape(net) + r"(\s*\))", r"\g<1>" + constant + r"\2", text)
+    print(f"fold_tie: {name} removed, {count} readers of {net.strip()} take {constant}")
+    return text
 
 
 def main():
@@ -12,26 +34,7 @@ def main():
     parser.add_argument("output")
     parser.add_argument("--instance", required=True, help="instance name as written in the netlist, without the escape")
     arguments = parser.parse_args()
-
-    with open(arguments.netlist) as stream:
-        text = stream.read()
-
-    # Find the tie and its net
-    pattern = re.escape("\\" + arguments.instance + " ")
-    matches = list(re.finditer(r"^\s*sg13g2_tie(hi|lo)\s+" + pattern + r"\s*\(\s*\.L_(?:HI|LO)\s*\(\s*(\\\S+ |\w+)\s*\)\s*\);\n",
-                               text, re.M))
-    if len(matches) != 1:
-        sys.exit(f"fold_tie: {len(matches)} tie cells named {arguments.instance}, expected one")
-    hit = matches[0]
-    constant = "1'b1" if hit.group(1) == "hi" else "1'b0"
-    net = hit.group(2)
-
-    # Drop the tie and give its readers the constant
-    text = text[:hit.start()] + text[hit.end():]
-    text, count = re.subn(r"(\.\w+\s*\(\s*)" + re.escape(net) + r"(\s*\))", r"\g<1>" + constant + r"\2", text)
-    print(f"fold_tie: {arguments.instance} removed, {count} readers of {net.strip()} take {constant}")
-    with open(arguments.output, "w") as stream:
-        stream.write(text)
+    edit_tie(arguments.netlist, arguments.output, arguments.instance, fold, "fold_tie")
 
 
 if __name__ == "__main__":
