@@ -12,6 +12,7 @@ CORNERS = ("slow", "fast")
 SETUP_ROLES = ("setup", "latch setup", "output setup")
 HOLD_ROLES = ("hold", "output hold")
 SHOWN = 20
+LIMIT_KINDS = (("slew", "ns"), ("capacitance", "fF"))
 
 
 class CompareError(Exception):
@@ -190,6 +191,49 @@ def cell(value, digits=3):
     return "-" if value is None else f"{value:.{digits}f}"
 
 
+def limit_table(lines, limits, kind, corner, source, band_pct, report=None):
+    """Add a slew or capacitance table to lines and return its gaps outside the band.
+
+    With sign-off's check report the flow's pins are ranked by slack to the limit,
+    without it by value, and the gap is taken to sign-off's SPEF."""
+    flow = limits.get((kind, "flow", corner))
+    respun = limits.get((kind, "signoff", corner))
+    if not flow or not respun:
+        raise CompareError(f"{source}: no {kind.replace('peak_', 'highest ')} rows at {corner}")
+    reported = None if report is None else read_signoff_limit(report, kind)
+
+    # Rank the pins
+    if reported is None:
+        ranked = sorted(flow, key=lambda pin: -flow[pin][0])[:SHOWN]
+        ranked += [pin for pin in sorted(respun, key=lambda pin: -respun[pin][0])[:SHOWN] if pin not in ranked]
+        heads = ["flow", "so-spef"]
+    else:
+        ranked = sorted(flow, key=lambda pin: flow[pin][2])[:SHOWN]
+        ranked += [pin for pin in reported if pin not in ranked]
+        heads = ["limit", "flow", "so-spef", "sign-off"]
+    lines.append(f"  {'pin':60s} " + " ".join(f"{head:>8s}" for head in heads) + f" {'gap %':>6s}")
+
+    # Compare each pin with sign-off's report, else with sign-off's SPEF
+    outside = 0
+    for pin in ranked:
+        mine = flow.get(pin)
+        other = respun.get(pin)
+        columns = [cell(mine and mine[0]), cell(other and other[0])]
+        base = other
+        if reported is not None:
+            theirs = reported.get(pin)
+            columns = [f"{(mine or other or theirs)[1]:8.3f}"] + columns + [cell(theirs and theirs[0])]
+            base = theirs or other
+        gap = None
+        if mine and base and base[0] > 0:
+            gap = (mine[0] / base[0] - 1) * 100
+            if abs(gap) > band_pct:
+                outside += 1
+        lines.append(f"  {pin[:60]:60s} " + " ".join(f"{column:>8s}" for column in columns) + f" {cell(gap, 1):>6s}")
+    lines.append("")
+    return outside
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level")
@@ -216,6 +260,7 @@ def main():
     for mode in MODES:
         print(f"timing compare: {args.level} {mode}")
         ends, limits, mode_nets = read_flow(os.path.join(args.flow, f"{mode}.tsv"))
+        rows_name = f"{args.flow}/{mode}.tsv"
         nets = nets or mode_nets
         for corner in CORNERS:
             folder = signoff_corner(os.path.join(args.signoff, "timing", mode), corner)
@@ -224,7 +269,7 @@ def main():
                 flow = ends.get((side, "flow", corner))
                 respun = ends.get((side, "signoff", corner))
                 if not flow or not respun:
-                    raise CompareError(f"{args.flow}/{mode}.tsv: no {side} rows at {corner}")
+                    raise CompareError(f"{rows_name}: no {side} rows at {corner}")
                 reference = signoff_ends[side]
                 common, total, low, high, outside, worst_pin = gap_summary(flow, reference, band_ns)
                 _, _, respun_low, respun_high, respun_outside, _ = gap_summary(respun, reference, band_ns)
@@ -247,52 +292,14 @@ def main():
                     lines.append(f"  {pin[:60]:60s} {cell(mine):>8s} {cell(respun.get(pin, (None,))[0]):>8s} "
                                  f"{cell(theirs):>8s} {cell(gap, 0):>7s}")
                 lines.append("")
-            for kind, unit in (("slew", "ns"), ("capacitance", "fF")):
-                flow = limits.get((kind, "flow", corner))
-                respun = limits.get((kind, "signoff", corner))
-                if not flow or not respun:
-                    raise CompareError(f"{args.flow}/{mode}.tsv: no {kind} rows at {corner}")
-                name = {"slew": "max_slew.rpt", "capacitance": "max_capacitance.rpt"}[kind]
-                reported = read_signoff_limit(os.path.join(folder, name), kind)
+            for kind, unit in LIMIT_KINDS:
                 lines.append(f"{mode} {corner} {kind} ({unit}): the flow's worst {SHOWN} by slack to the limit, "
                              "and sign-off's reported pins")
-                lines.append(f"  {'pin':60s} {'limit':>8s} {'flow':>8s} {'so-spef':>8s} {'sign-off':>8s} {'gap %':>6s}")
-                ranked = sorted(flow, key=lambda pin: flow[pin][2])[:SHOWN]
-                ranked += [pin for pin in reported if pin not in ranked]
-                for pin in ranked:
-                    mine = flow.get(pin)
-                    other = respun.get(pin)
-                    theirs = reported.get(pin)
-                    limit = (mine or other or theirs)[1]
-                    base = theirs or other
-                    gap = None
-                    if mine and base and base[0] > 0:
-                        gap = (mine[0] / base[0] - 1) * 100
-                        if abs(gap) > args.band_slew_pct:
-                            outside_total += 1
-                    lines.append(f"  {pin[:60]:60s} {limit:8.3f} {cell(mine and mine[0])!s:>8s} "
-                                 f"{cell(other and other[0])!s:>8s} {cell(theirs and theirs[0])!s:>8s} {cell(gap, 1):>6s}")
-                lines.append("")
-            for kind, unit in (("slew", "ns"), ("capacitance", "fF")):
-                flow = limits.get(("peak_" + kind, "flow", corner))
-                respun = limits.get(("peak_" + kind, "signoff", corner))
-                if not flow or not respun:
-                    raise CompareError(f"{args.flow}/{mode}.tsv: no highest {kind} rows at {corner}")
+                outside_total += limit_table(lines, limits, kind, corner, rows_name, args.band_slew_pct,
+                                             os.path.join(folder, f"max_{kind}.rpt"))
+            for kind, unit in LIMIT_KINDS:
                 lines.append(f"{mode} {corner} highest {kind} ({unit}), on sign-off's SPEF where sign-off reports none")
-                lines.append(f"  {'pin':60s} {'flow':>8s} {'so-spef':>8s} {'gap %':>6s}")
-                ranked = sorted(flow, key=lambda pin: -flow[pin][0])[:SHOWN]
-                ranked += [pin for pin in sorted(respun, key=lambda pin: -respun[pin][0])[:SHOWN] if pin not in ranked]
-                for pin in ranked:
-                    mine = flow.get(pin)
-                    other = respun.get(pin)
-                    gap = None
-                    if mine and other and other[0] > 0:
-                        gap = (mine[0] / other[0] - 1) * 100
-                        if abs(gap) > args.band_slew_pct:
-                            outside_total += 1
-                    lines.append(f"  {pin[:60]:60s} {cell(mine and mine[0])!s:>8s} {cell(other and other[0])!s:>8s} "
-                                 f"{cell(gap, 1):>6s}")
-                lines.append("")
+                outside_total += limit_table(lines, limits, "peak_" + kind, corner, rows_name, args.band_slew_pct)
 
     print(f"timing compare: {args.level} parasitics of the {len(nets)} longest nets")
     wanted = {name.replace("\\", "") for name, _ in nets}
