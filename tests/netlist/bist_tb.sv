@@ -133,42 +133,8 @@ module bist_tb;
     end
   end
 
-  // TAP access, TMS and TDI driven on the falling edge, TDO sampled on the rising edge
-  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
-  endtask
-
-  task automatic tap_ir(input logic [3:0] code, output logic [3:0] captured);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], tdo);
-      captured[i] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
-
-  task automatic tap_dr(input int length, input logic [31:0] data_in, output logic [31:0] data_out);
-    logic tdo;
-    data_out = 32'd0;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < length; i++) begin
-      tap_step(i == length - 1, data_in[i], tdo);
-      data_out[i] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
+  // TAP access
+  `include "tap_tasks.svh"
 
   task automatic load_ir(input logic [3:0] code);
     logic [3:0] captured;

@@ -57,46 +57,11 @@ module idcode_tb;
     $display("idcode: ERROR at %0.1f ns: %s", $realtime, message);
   endtask
 
-  // TMS and TDI change on the falling edge, TDO is sampled on the rising edge
-  task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
-    @(negedge tck);
-    tap_tms = tms;
-    tap_tdi = tdi;
-    @(posedge tck);
-    tdo = tap_tdo;
-  endtask
-
-  // Run-Test/Idle to Shift-IR, four bits, back to Run-Test/Idle
-  task automatic load_ir(input logic [3:0] code);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 4; i++) begin
-      tap_step(i == 3, code[i], tdo);
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
-
-  // Run-Test/Idle through Capture-DR and 32 shifts, back to Run-Test/Idle
-  task automatic read_dr(output logic [31:0] value);
-    logic tdo;
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-    for (int i = 0; i < 32; i++) begin
-      tap_step(i == 31, 1'b0, tdo);
-      value[i] = tdo;
-    end
-    tap_step(1'b1, 1'b0, tdo);
-    tap_step(1'b0, 1'b0, tdo);
-  endtask
+  `include "tap_tasks.svh"
 
   task automatic check_idcode(input string where);
     logic [31:0] value;
-    read_dr(value);
+    tap_dr(32, 32'd0, value);
     if (value !== IDCODE_VALUE) begin
       fail($sformatf("%s: IDCODE %h, expected %h", where, value, IDCODE_VALUE));
     end else begin
@@ -106,6 +71,7 @@ module idcode_tb;
 
   initial begin
     logic tdo;
+    logic [3:0] captured;
 
     $display("idcode: expecting IDCODE %h, version %0d", IDCODE_VALUE, IDCODE_VALUE[31:28]);
 
@@ -118,12 +84,12 @@ module idcode_tb;
     check_idcode("after tap_trst_n");
 
     // Select another instruction, then IDCODE again
-    load_ir(IR_BYPASS);
-    load_ir(IR_IDCODE);
+    tap_ir(IR_BYPASS, captured);
+    tap_ir(IR_IDCODE, captured);
     check_idcode("after loading IDCODE");
 
     // Reset the TAP with five TMS cycles
-    load_ir(IR_BYPASS);
+    tap_ir(IR_BYPASS, captured);
     repeat (5) tap_step(1'b1, 1'b0, tdo);
     tap_step(1'b0, 1'b0, tdo);
     check_idcode("after five TMS cycles");
