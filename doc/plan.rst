@@ -986,15 +986,30 @@ Scan hops
 
 A scan connection longer than 100 um starts at a buffer beside the sending
 pin, so that the scan wire does not load the functional net. One longer than
-300 um is a chain of ``sg13g2_buf_8`` repeaters at most 800 um apart, placed
-along an L-shaped path that keeps to rows. At the top the east-west leg runs
-in the band and the north-south leg in the west region. In the slice the
+300 um is a chain of ``sg13g2_buf_8`` repeaters, at most 700 um apart at the
+top and 800 um in the slice, placed along an L-shaped path that keeps to
+rows. At the top the east-west leg runs in the band and the north-south leg
+in the west region, west of the matcher SRAMs where it would cross one. In the slice the
 east-west leg runs along the western end's channel. Each repeater and each
 net of the chain is held through every repair, which had resized a hop's
 single buffer and strung six inverters behind it. The tails from the slices
 back to the west region are laid out the same way from the slice's pin.
 With ``sg13g2_buf_4`` every 500 um, the tail from ``u_slice3`` took 4.4 ns
-for 5.9 mm and missed setup at its rising-edge register by 1.5 ns.
+for 5.9 mm and missed setup at its rising-edge register by 1.5 ns. A tail
+has half a cycle from the slice's output latch, and the longest, 6.8 mm to
+the southern band, missed by 7 ps with repeaters 800 um apart.
+
+Scan pins and ports
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's signal wiring fell by 252 mm, and the scan wiring came to 4.06%
+of it. The top's scan pins therefore stand on the west edge at the heights of
+their paths' bands (``scan_in[i]`` at band ``2i``, ``scan_out[i]`` at band
+``2i + 1``, about 38.4 um apart), not at its middle, so that no head or tail
+crosses between the middle and its band. The slice's port pairs of tours 1
+to 3 stand at the west ends of the logic column's thirds, where they shorten
+the band's hops and leave the tours about as long. Scan wiring then reads
+3.91% (run scan-pins). The other west pins stay at the middle of the edge.
 
 Slice reset tree
 ~~~~~~~~~~~~~~~~

@@ -84,9 +84,9 @@ low.
 Head and tail split
 ~~~~~~~~~~~~~~~~~~~
 
-Both the head and the tail of a chain cross the west region between the scan
-pins at the middle of its west edge and the band entry at its north-east
-corner, so every chain crosses it twice whatever the split. The top's
+Both the head and the tail of a chain cross the west region between their
+scan pin on the west edge and the band entry at its north-east corner, so
+every chain crosses it twice whatever the split. The top's
 flip-flops left after the head registers are cut into 32 bands of equal size,
 north to south, and chain ``i`` takes bands ``2i`` (head) and ``2i + 1``
 (tail). Each crossing therefore carries about half of the chain's sixteenth,
@@ -97,12 +97,24 @@ in the northern half and the tails in the southern one, and 71.1 mm with
 every falling-edge flip-flop in the heads. In that floorplan the crossings alone
 take at least 32 x 1.07 mm = 34 mm.
 
-The scan pins stay at the middle of the west edge. With the bands above, the
-paths of the southern bands climb from their band to the band entry in any
-case, and pins at the north end of the edge would add the same climb on the
-way in. On the top placement of run scan-wiring ``scan_plan.py`` prices the
-heads and tails at 66.0 mm with the pins at the middle and at 73.4 mm with
-them moved 540 um north.
+Each scan pin stands on the west edge at the height of its path's band:
+``scan_in[i]`` at band ``2i`` and ``scan_out[i]`` at band ``2i + 1``, from
+``scan_in[0]`` at y 1209.60 um down to ``scan_out[15]`` at y 18.90 um, about
+38.4 um apart. The floorplan takes the bands as equal in height, since the
+flip-flops are not placed yet. A head then runs from its pin straight into its
+band and out to the band entry, and a tail comes back from the band entry
+through its band to its pin. With the pins at the middle of the edge, every
+path had crossed between the middle and its band as well, and the last tail
+flip-flops of the southern chains stood up to 624 um from their pins. On the
+top placement of run metal-base ``scan_plan.py`` priced the heads and tails
+at 64.3 mm with the pins at the middle and at 56.9 mm with them at their bands
+(run scan-pins). Pins at the north end of the edge price worse than at the
+middle (73.4 against 66.0 mm in run scan-wiring), because every path then
+climbs twice.
+
+A hop's north-south leg at the top runs 4 um west of any matcher SRAM that it
+would cross, with the SRAM's halo. The SRAMs close Metal1 to Metal4, and a hop
+drawn across one was routed round it, up to 496 um longer.
 
 Slice tours
 ~~~~~~~~~~~
@@ -119,14 +131,20 @@ Tour    Ports               Position on the north edge
 ======  ==================  =========================================================
 0       ``scan_in[0]``,     2 and 3 pin pitches east of the SRAM column's halo, where
         ``scan_out[0]``     the tour leaves for the channels and returns
-1 to 3  ``scan_in[j]``,     over thirds of the logic column, the input at a quarter
-        ``scan_out[j]``     and the output at three quarters of its third
+1       ``scan_in[1]``,     4 and 5 pin pitches east of the SRAM column's halo, at the
+        ``scan_out[1]``     west end of the logic column's first third
+2, 3    ``scan_in[j]``,     at the west end of the logic column's second and third
+        ``scan_out[j]``     thirds, one pin pitch apart
 ======  ==================  =========================================================
 
-A tour goes down one half of its strip and returns up the other, so it starts
-and ends at its ports. Moving a pair of ports along the edge changes the hops
-and the tours by about the same length in opposite directions, which is why
-the pairs sit over their strips rather than at one end of the slice.
+A tour through a strip full of flip-flops is about as long whatever points it
+starts and ends at, while every micrometre that a pair stands east lengthens
+its chain's hop in the band twice. On the slice placement of run metal-base
+the plan priced the four tours at 40.7 mm with the pairs at the west ends of
+the thirds, against 41.0 mm with them at a quarter and three quarters of each
+third, and the band's hops are about 0.55 mm a slice shorter (run scan-pins).
+Moving a pair out of its strip, towards the slice's west end, lengthens the
+tour by about what it saves in the band, so the pairs stay over their strips.
 
 Order
 ~~~~~
@@ -202,8 +220,11 @@ the same and the local search                  11.7    28.9           40.6
 
 The search cut the top's 32 paths from 64.2 to 63.5 mm, heads' first hops
 included. Tour 0 now holds 7 latches. Routed, the scan wiring fell from
-349.9 mm (4.02%) to 337.3 mm (3.87%) of signal wiring (run scan-search). The
-slice's stitch stage takes about 4 minutes with eight processes.
+349.9 mm (4.02%) to 337.3 mm (3.87%) of signal wiring (run scan-search).
+Release 1.2's layouts read 4.06% (run metal-base), and with the pins and
+port pairs of Head and tail split and Slice tours 331.1 of 8,461.1 mm, 3.91%
+(run scan-pins). The slice's stitch stage takes about 4 minutes with eight
+processes.
 ``tests/scan_plan`` holds the plan's unit tests (``make check-scan-plan``).
 
 A hop whose nearest pin is more than 100 um away is driven by a new buffer

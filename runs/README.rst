@@ -56,6 +56,10 @@ Run                  Level                         Stage         WNS      TNS   
 `metal-base`_        ``va_slice``, round 5         final         +0.10    0.00    +0.10   0         0      502,738
 `metal-base`_        ``chipinge_va``, round 5      final         +0.14    0.00    +0.10   0         0      310,130
 `metal-base`_        flat, both levels, round 5    final         +0.05    0.00    +0.10   --        --     --
+`scan-pins`_         ``chipinge_va``, round 6      final         -0.01    -0.01   +0.09   0         0      311,737
+`scan-pins`_         ``va_slice``, round 7         final         +0.15    0.00    +0.10   0         0      498,731
+`scan-pins`_         ``chipinge_va``, round 7      final         +0.16    0.00    +0.11   0         0      309,370
+`scan-pins`_         flat, both levels, round 7    final         +0.13    0.00    +0.09   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -73,6 +77,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _scan-search: scan-search.rst
 .. _spares: spares.rst
 .. _metal-base: metal-base.rst
+.. _scan-pins: scan-pins.rst
 .. _timing-correlation: timing-correlation.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) and `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them).
