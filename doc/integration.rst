@@ -11,23 +11,19 @@ contains four hardened slices (``va_slice``, instances ``u_slice0`` to
 ``u_slice3`` from west to east), 18 SRAMs, 16 scan chains and a memory BIST
 that you start through a TAP.
 
-The outline is derived from the measured cell area in every run, so the
-coordinates on this page move by up to a few micrometres between runs while
-the structure, pin order and rules stay. Every figure on this page is from
-run scan-search, the final layouts of commit ``4116aa3``, unless it names
-another run. That run kept the floorplan and placement of run closure-final
-(commit ``8f967db``), so the outline, pins and rails given for closure-final
-are those of ``4116aa3`` too. The derivations are
-in Chipinge-VA design plan, Outline at the targets and Power.
+Every figure on this page is from run scan-pins, the final layouts of the
+flow inputs of commit ``faf4948``, unless it names another run. Their final
+DEFs have SHA-256 beginning 6fdc23829acd5081 (slice) and 491b6efa76bf39d3
+(top), and they are the candidate for release 1.2. The outline is derived
+from the measured cell area in every run, so the coordinates move by up to a
+few micrometres between runs. Read them from the DEF of the release that you
+integrate. The derivations are in Chipinge-VA design plan, Outline at the
+targets and Power.
 
-Release 1.2 (run metal-base, flow inputs of commit ``c65fd7e``) adds spare
-cells to both levels and sets the IDCODE version by tie cells (Spare cells
-and metal-only changes, below). Its outline differs from the one below: the
-slice is 1399.20 x 1213.38 um and the top 6110.36 x 1229.16 um (4.971:1,
-7,510,610 um2), with a west region 418.56 um wide and the slices at x
-418.56, 1847.76, 3276.96 and 4706.16. Pins, taps and slack on this page are
-those of release 1.1 unless a section names run metal-base, so read
-coordinates from the DEF of the release that you integrate.
+Release 1.2 adds spare cells to both levels and sets the IDCODE version by
+tie cells (Spare cells and metal-only changes, below). Against release 1.1
+its slice is 0.48 um wider and its top 3.84 um wider, and the top's scan pins
+stand along the whole west edge instead of at its middle (Pins).
 
 Outline
 -------
@@ -35,38 +31,38 @@ Outline
 =================  ===================  ============  ==============================
 Level              Die (um)             Area (um2)    Source
 =================  ===================  ============  ==============================
-``va_slice``       1398.72 x 1213.38    1,697,179     closure-final, ``8f967db``
-``chipinge_va``    6106.52 x 1229.16    7,505,890     closure-final, ``8f967db``
+``va_slice``       1399.20 x 1213.38    1,697,761     scan-pins, ``faf4948``
+``chipinge_va``    6110.36 x 1229.16    7,510,610     scan-pins, ``faf4948``
 =================  ===================  ============  ==============================
 
-The top is 4.968:1. All four slices stand in the same orientation, from y 0
+The top is 4.971:1. All four slices stand in the same orientation, from y 0
 to 1213.38 in the top, so a slice coordinate becomes a top coordinate by
 adding the slice's x origin.
 
 ============  ==================================  ==========================================
 Region        Extent in the top (um)              Contents
 ============  ==================================  ==========================================
-west region   x 0 to 416.64, full height          Distributor under the input pins, merger
+west region   x 0 to 418.56, full height          Distributor under the input pins, merger
                                                   over the output pins, TAP and BIST
                                                   controller beside the west-edge pins,
                                                   matcher with its two SRAMs (R270 at
-                                                  x 295.68, y 186.24 and 632.88)
-``u_slice0``  x 416.64 to 1815.36                 Slice
-``u_slice1``  x 1845.36 to 3244.08                Slice
-``u_slice2``  x 3274.08 to 4672.80                Slice
-``u_slice3``  x 4702.80 to 6101.52                Slice
+                                                  x 297.60, y 186.24 and 632.88)
+``u_slice0``  x 418.56 to 1817.76                 Slice
+``u_slice1``  x 1847.76 to 3246.96                Slice
+``u_slice2``  x 3276.96 to 4676.16                Slice
+``u_slice3``  x 4706.16 to 6105.36                Slice
 channels      30 um between slices                Partition chain wires between
                                                   neighbouring slices, no standard cells
 north band    y 1213.38 to 1229.16 over the       Clock trunk, synchronized reset,
               slices, channels and east margin    ``scan_en``, ``scan_mode``, credits and
                                                   scan hops, with their repeaters
-east margin   x 6101.52 to 6106.52                Tie wires to ``u_slice3``, no rows
+east margin   x 6105.36 to 6110.36                Tie wires to ``u_slice3``, no rows
 ============  ==================================  ==========================================
 
-The extents are from the floorplan stage of run closure-final (commit
-``8f967db``). The north band is 15.78 um high, four rows and 0.66 um to the
-die's edge. Its first row stands only over the west region, so over the
-slices the band's cells use its three upper rows. The project's floorplan
+The extents are from the floorplan logs of both levels. The north band is
+15.78 um high, four rows and 0.66 um to the die's edge. Its first row stands
+only over the west region, so over the slices the band's cells use its three
+upper rows. The project's floorplan
 check passes on the placed DEFs of both levels. The top routes up to
 TopMetal1 and the slices up to Metal5, with TopMetal1 carrying the slices'
 grid. The block has no shapes on TopMetal2.
@@ -76,34 +72,65 @@ Pins
 
 The stream pins face their neighbours over the west region. The north and
 south edges carry the same sequence, so bit ``k`` of the input stream and of
-the output stream stand at the same x. The test, TAP and reset pins are on the
-west edge, and the east edge has no pins.
+the output stream stand at the same x. The scan, test, TAP and reset pins are
+on the west edge, and the east edge has no pins.
 
 =====  ======  ====  =================================  ==================================
 Edge   Layer   Pins  First and last centre (um)         Order
 =====  ======  ====  =================================  ==================================
-north  Metal2  69    ``s_axis_tdata[0]`` at x 175.20,   ``tdata[0]`` westmost to
-                     ``s_axis_tvalid`` at x 240.48      ``tdata[63]``, then ``tlast``,
+north  Metal2  69    ``s_axis_tdata[0]`` at x 176.16,   ``tdata[0]`` westmost to
+                     ``s_axis_tvalid`` at x 241.44      ``tdata[63]``, then ``tlast``,
                                                         ``tready``, ``tuser[0]``,
                                                         ``tuser[1]``, ``tvalid``, at a
                                                         0.96 um pitch
-north  Metal2  1     ``clk`` at x 3053.28               Alone at the centre of the strip
-south  Metal2  69    ``m_axis_tdata[0]`` at x 175.20,   As on the north edge
-                     ``m_axis_tvalid`` at x 240.48
-west   Metal3  40    ``rst_n`` at y 595.14,             ``rst_n``, ``scan_en``,
-                     ``scan_out[15]`` at y 632.52       ``scan_mode``, ``tck``, ``tap_tdi``,
+north  Metal2  1     ``clk`` at x 3055.20               Alone at the centre of the strip
+south  Metal2  69    ``m_axis_tdata[0]`` at x 176.16,   As on the north edge
+                     ``m_axis_tvalid`` at x 241.44
+west   Metal3  16    ``scan_out[15]`` at y 18.90,       ``scan_out[15]``, ``scan_in[15]``,
+                     ``scan_in[8]`` at y 595.14         ``scan_out[14]`` and so on to
+                                                        ``scan_in[8]``, south to north
+west   Metal3  8     ``rst_n`` at y 610.68,             ``rst_n``, ``scan_en``,
+                     ``tap_trst_n`` at y 617.40         ``scan_mode``, ``tck``, ``tap_tdi``,
                                                         ``tap_tdo``, ``tap_tms``,
-                                                        ``tap_trst_n``, ``scan_in[0:15]``,
-                                                        ``scan_out[0:15]``, south to north
+                                                        ``tap_trst_n``, south to north
+west   Metal3  16    ``scan_out[7]`` at y 633.78,       ``scan_out[7]``, ``scan_in[7]`` and
+                     ``scan_in[0]`` at y 1209.60        so on to ``scan_in[0]``, south to
+                                                        north
 =====  ======  ====  =================================  ==================================
 
-The table is the summary that ``scripts/pin_order.py`` printed for the final
-DEF of run closure-final (commit ``8f967db``, SHA-256 beginning
-0c4fd1cfc45a13a0). Each pin is a 0.20 x 0.72 um shape that reaches the
-die's edge, so its centre lies 0.36 um inside it. The floorplan places the
-pins, and no later stage moves them. The export of the same run's floorplan
-DEF is identical. On the slice's final DEF the export also passes,
-with all 374 of its signal pins on their planned edges.
+The scan pins stand along the whole west edge, each at the height of the band
+of the top's flip-flops that its path serves. ``scan_in[i]`` is at band ``2i``
+and ``scan_out[i]`` at band ``2i + 1``, counted from the north, so the pins
+alternate at steps of about 38.4 um from ``scan_in[0]`` at the north end to
+``scan_out[15]`` at the south end. The other eight west pins stand together
+at the middle of the edge, between ``scan_in[8]`` and ``scan_out[7]``.
+
+The table is drawn from the summary that ``scripts/pin_order.py`` printed for
+the final DEF of run scan-pins, which counts ``clk`` among 70 north pins.
+Each pin is a 0.20 x 0.72 um shape that reaches the die's edge, so its centre
+lies 0.36 um inside it. The floorplan places the pins, and no later stage
+moves them. The export of the same run's floorplan DEF is identical. On the
+slice's final DEF the export also passes, with all 374 of its signal pins on
+their planned edges.
+
+The slice's scan ports stand on its north edge on Metal2, one pair for each
+of its four tours, and the chain through tour ``j`` of ``u_slice<k>`` is
+chain ``4k + j``. The pairs of tours 1 to 3 stand at the west ends of the
+three thirds of the logic column east of the window SRAMs, with tour 1's
+beside tour 0's.
+
+====  ===================  ====================  ==================
+Tour  ``scan_in[j]`` x     ``scan_out[j]`` x     Chains
+====  ===================  ====================  ==================
+0     803.04               807.84                0, 4, 8, 12
+1     812.64               817.44                1, 5, 9, 13
+2     993.60               998.40                2, 6, 10, 14
+3     1194.24              1199.04               3, 7, 11, 15
+====  ===================  ====================  ==================
+
+Port centres in um in the slice's own coordinates, from the slice's final DEF
+of run scan-pins, all at y 1213.02. Add the slice's x origin for the top's
+coordinates.
 
 Take the full pin list from ``build/views/pin_order.csv``, which
 ``make pin-order`` writes from the latest top DEF (final first, then route,
@@ -161,13 +188,13 @@ Signal                 Requirement                                    Notes
 =====================  =============================================  ==========================================
 
 You must balance the DMA and the volume writer against the arrival of ``clk``
-at the top's registers. In the flat timing of both levels of run
-scan-search (commit ``4116aa3``, func mode) ``clk`` reaches the top's
-registers 2.076 to 2.183 ns after the pin at the slow corner and 0.853 to
-0.900 ns at the fast corner, and the slices' registers 1.735 to 2.098 ns and
-0.723 to 0.901 ns after it. The heads' lockup latches in the band take it at
-up to 2.278 ns (slow) and 0.964 ns (fast). The only crossings between ``tck`` and ``clk`` are
-the BIST start and done levels, each through a two-stage synchronizer.
+at the top's registers. In the flat timing of both levels (func mode)
+``clk`` reaches the top's registers 1.995 to 2.220 ns after the pin at the
+slow corner and 0.920 to 1.019 ns at the fast corner, and the slices'
+registers 1.560 to 2.101 ns and 0.726 to 0.946 ns after it. The heads'
+lockup latches in the band take it at 1.970 to 2.303 ns (slow) and 0.853 to
+1.074 ns (fast). The only crossings between ``tck`` and ``clk`` are the
+BIST start and done levels, each through a two-stage synchronizer.
 
 The logic leaves reset on the second rising edge of ``clk`` after ``rst_n``
 rises, and the first beat offered in the next cycle is taken. The reach of
@@ -210,9 +237,9 @@ Rail    Line        y (um)    Net      Width
 7/8     1075.515    1090.515  VSS      at least 17.6 um
 ======  ==========  ========  =======  ==================
 
-The line is an eighth of the die height of run closure-final (1229.16 um),
-each VDD rail is centred 15 um below it and each VSS rail 15 um above it, and
-y is the rail's centre. The width comes from the tap's via array below.
+The line is an eighth of the die height (1229.16 um), each VDD rail is
+centred 15 um below it and each VSS rail 15 um above it, and y is the rail's
+centre. The width comes from the tap's via array below.
 
 Taps
 ~~~~
@@ -227,49 +254,46 @@ stripe's centre.
 =====  ====  ===========  ============  ============  ============  ============
 Rail   Net   West region  ``u_slice0``  ``u_slice1``  ``u_slice2``  ``u_slice3``
 =====  ====  ===========  ============  ============  ============  ============
-1/8    VDD   153.62       599.40        2028.12       3456.84       4885.56
-3/8    VDD   251.50       1305.00       2733.72       4162.44       5591.16
-5/8    VDD   55.74        1657.80       3086.52       4515.24       5943.96
-7/8    VDD   373.85       952.20        2380.92       3809.64       5238.36
-1/8    VSS   165.85       574.20        2002.92       3431.64       4860.36
-3/8    VSS   263.74       1279.80       2708.52       4137.24       5565.96
-5/8    VSS   43.51        1632.60       3061.32       4490.04       5918.76
-7/8    VSS   361.62       927.00        2355.72       3784.44       5213.16
+1/8    VDD   154.34       601.56        2030.76       3459.96       4889.16
+3/8    VDD   252.70       1307.16       2736.36       4165.56       5594.76
+5/8    VDD   55.98        1659.96       3089.16       4518.36       5947.56
+7/8    VDD   375.65       954.36        2383.56       3812.76       5241.96
+1/8    VSS   166.63       576.36        2005.56       3434.76       4863.96
+3/8    VSS   265.00       1281.96       2711.16       4140.36       5569.56
+5/8    VSS   43.69        1634.76       3063.96       4493.16       5922.36
+7/8    VSS   363.36       929.16        2358.36       3787.56       5216.76
 =====  ====  ===========  ============  ============  ============  ============
 
 Tap x in um in the top's coordinates, from the ``tap`` lines of the power grid
-stage's logs of run closure-final, commit ``8f967db`` (``logs/pdn.log`` of
-both levels). In release 1.2 (run metal-base) the same lines give, for the
-1/8 VDD rail, x 154.34 over the west region and 601.56, 2030.76, 3459.96 and
-4889.16 over the slices, and in the slice's own coordinates 183.00, 535.80,
-888.60 and 1241.40 for VDD and 157.80, 510.60, 863.40 and 1216.20 for VSS.
-
-Each tap stands under its rail's centre at the y of the table above. In
-release 1.1 the slice's own analysis placed its taps for a 12 um band, so they
-stood 0.5 to 3.3 um south of the rails' centres (inside the rails); since run
-metal-base the slice takes the top's band as laid out (15.78 um), and the
-project's floorplan check fails if the two differ. In the slice's own coordinates the taps are at x 182.76 (1/8),
-535.56 (7/8), 888.36 (3/8) and 1241.16 (5/8) for VDD and 157.56, 510.36,
-863.16 and 1215.96 for VSS. The tap x positions follow the slice's width and
-the west region's stripe pitch, which can move with any new run, so take
-them from the logs of the run that you integrate.
+stage's logs of both levels (``logs/pdn.log``). Each tap stands under its
+rail's centre at the y of the table above. The slice's own analysis takes the
+top's band as laid out (15.78 um), and the project's floorplan check fails if
+the two differ. In release 1.1 the slice's analysis assumed a 12 um band, so
+its taps stood 0.5 to 3.3 um south of the rails' centres. In the slice's own
+coordinates the taps are at x 183.00 (1/8), 535.80 (7/8), 888.60 (3/8) and
+1241.40 (5/8) for VDD and 157.80, 510.60, 863.40 and 1216.20 for VSS. The tap
+x positions follow the slice's width and the west region's stripe pitch,
+which can move with any new run, so take them from the logs of the run that
+you integrate.
 
 ==============  ====================  =====================  ===================
-Region          TopMetal1 stripe      TopVia2 array per tap  Largest tap current
+Region          TopMetal1 stripe      TopVia2 array per tap  Design tap current
 ==============  ====================  =====================  ===================
 slice           9.0 um at 50.4 um     4 x 9 cuts             18.8 mA
-west region     4.0 um at 24.47 um    2 x 9 cuts             5.7 mA
+west region     4.0 um at 24.59 um    2 x 9 cuts             5.7 mA
 ==============  ====================  =====================  ===================
 
 An array has its short side across the stripe and nine cuts along it, which
 is why a rail must be at least 17.6 um wide. Four cuts fit across a 9 um
 stripe but only two across the west region's 4 um stripes. There the 18 cuts
 drop 0.70 mV (0.058% of 1.2 V) at 5.7 mA, and a slice tap's 36 cuts drop
-1.15 mV (0.096%) at 18.8 mA. The arrays are sized for 1.25 times the
-scan-shift load of run signoff-first, as derived in Chipinge-VA design plan,
-Power. The IR check's power reports of run scan-search give less: 60.3 mW
-in a slice and 17.6 mW at the top in scan shift, which at 1.25 times and
-1.2 V come to 15.7 mA on a slice tap and at most 4.6 mA on a west-region tap.
+1.15 mV (0.096%) at 18.8 mA. The design currents and these drops are for 1.25
+times the scan-shift load of run signoff-first, as derived in Chipinge-VA
+design plan, Power. No log of run scan-pins gives a current for each tap. Its
+IR check's power reports give less load: 60.97 mW in a slice and 17.97 mW at
+the top in scan shift. At 1.25 times and 1.2 V that is 63.5 mA a slice and
+18.7 mA at the top, or 15.9 mA and 4.7 mA a tap if four taps of a net share
+it evenly.
 
 IR drop
 ~~~~~~~
@@ -283,36 +307,36 @@ The drop in the chip's rails up to the arrays lies outside these shares.
 ======================  ======  ======  ==========================================
 Share                   Limit   Latest  Source
 ======================  ======  ======  ==========================================
-slice grid              1.5%    1.055%  IR check, scan shift, VSS, scan-search
-top grid                0.5%    0.211%  IR check, operation, VSS, scan-search
-TopVia2 array of a tap  0.1%    0.096%  calculation for a slice tap, above
+slice grid              1.5%    1.197%  IR check, scan shift, VSS, scan-pins
+top grid                0.5%    0.347%  IR check, operation, VSS, scan-pins
+TopVia2 array of a tap  0.1%    0.096%  calculation for a slice tap, above,
+                                        at run signoff-first's 18.8 mA
 ======================  ======  ======  ==========================================
 
 The IR check (``make CHECK_STAGE=final check-ir``) solves both levels at the
-typical corner. On the final layouts of run scan-search (commit
-``4116aa3``), with the scan chains stitched, ``scripts/ir_check.py`` reports
-these drops at 1.25 times the load:
+typical corner. On the final layouts of run scan-pins, with the scan chains
+stitched, ``scripts/ir_check.py`` reports these drops at 1.25 times the load:
 
 ===============  ==========  ==========  ==========  ==========
 Level            func VDD    func VSS    shift VDD   shift VSS
 ===============  ==========  ==========  ==========  ==========
-``va_slice``     0.494%      0.446%      0.947%      1.055%
-``chipinge_va``  0.209%      0.211%      0.193%      0.195%
+``va_slice``     0.848%      0.553%      1.106%      1.197%
+``chipinge_va``  0.344%      0.347%      0.277%      0.259%
 ===============  ==========  ==========  ==========  ==========
 
 The maps of the worst rail of each level, from the same run, and how to read
 and remake them, are in IR drop maps, Latest maps. In the slice the worst rail
-is VSS in scan shift, with its worst pin on the east edge at (1390.5, 355.6).
-At the top it is VSS in operation, with its worst pin at a clock buffer in the
-north band at (4216.6, 1228.1).
+is VSS in scan shift, with its worst pin near the east edge at (1385.2,
+294.5). At the top it is VSS in operation, with its worst pin at the clock
+buffer ``clkbuf_0_clk`` in the north band at (2951.8, 1220.5).
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run scan-search
+   :alt: IR drop map of va_slice, scan shift, VSS, run scan-pins
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, operation, VSS, run scan-search
+   :alt: IR drop map of chipinge_va, operation, VSS, run scan-pins
 
 Sign-off's own analysis of the operating workload, without the 1.25 factor,
 gave 0.23% in the slice and 0.14% at the top against 1.2% and 0.4% (run
@@ -347,10 +371,10 @@ Scan chains
 There are 16 chains from ``scan_in[i]`` to ``scan_out[i]``, all on ``clk``.
 Chains ``4k`` to ``4k + 3`` pass through ``u_slice<k>``, about a quarter of
 its flip-flops each, and every chain also holds a sixteenth of the top's scan
-flip-flops. A chain starts on a falling-edge flip-flop of the matcher beside
-the ``scan_in`` pins, so a bit driven on ``scan_in[i]`` is taken at the
-falling edge of the same cycle. It ends on a rising-edge flip-flop that
-drives ``scan_out[i]``.
+flip-flops. A chain starts on a falling-edge SRAM input register of the
+matcher, so a bit driven on ``scan_in[i]`` is taken at the falling edge of
+the same cycle. It ends on a rising-edge flip-flop that drives
+``scan_out[i]``.
 
 1. Raise ``scan_mode`` with ``rst_n`` and ``tap_trst_n`` high.
 2. Shift at 50 MHz with ``scan_en`` high. ``scan_en`` is registered once at the
@@ -364,17 +388,18 @@ While the registered ``scan_en`` is high, the enables of all 18 SRAMs are held
 low, so no SRAM is read or written in shift and their contents and read data
 stay as they were. In capture each SRAM acts on what its pin registers hold.
 
-In run scan-search (commit ``4116aa3``) a chain holds 1,081 to 1,088 cells
-and takes 1,072 to 1,086 shift cycles, 1.31% apart. Each chain has a head of
+In run scan-pins a chain holds 1,081 to 1,088 cells and takes 1,072 to
+1,086 shift cycles, 1.31% apart. Each chain has a head of
 83 or 84 flip-flops and a tail of 82 or 83 at the top, and its share of the
 slice: 907 flip-flops in the slice's first tour (chains 0, 4, 8 and 12) and
 918 or 919 in the others. A lockup latch ends every crossing between the top
 and a slice: the head's latch stands in the north band beside the slice's
 ``scan_in``, and the tour's latch beside the slice's ``scan_out``. The first
 tour also has 7 latches ahead of runs of falling-edge SRAM input registers,
-so chains 0, 4, 8 and 12 hold 9 latches and the others two. A latch holds no bit of its own and shares the position
-of the flip-flop before it, which is why the chains with the most cells take
-the fewest cycles.
+so chains 0, 4, 8 and 12 hold 9 latches and the others two. A latch holds no
+bit of its own and shares the position of the flip-flop before it, so a chain
+takes one shift cycle for each of its flip-flops (chain 0 holds 1,083 cells
+and takes 1,074 cycles).
 
 Take the lengths for your patterns from the scan-cell map of the final run,
 which ``make scan-map`` writes to ``build/scan/scan_map_final.csv``. It lists
@@ -383,13 +408,13 @@ location in the top's die coordinates, as described in Scan chains in the
 layout, Scan-cell map. The bit in the cell at position ``p`` of a chain of
 ``L`` positions leaves ``scan_out`` after ``L - 1 - p`` shift cycles.
 
-The chain check (``make check-scan``) of run scan-search passes on the
+The chain check (``make check-scan``) of run scan-pins passes on the
 chains' trace, structure, coverage (17,305 scan flip-flops), balance, bit
-order, ends and scan wiring (337.4 mm of 8,706.3 mm of routed signal wire,
-3.88% against the specification's 4%), and all 17,365 cells agree with the
+order, ends and scan wiring (331.1 mm of 8,461.1 mm of routed signal wire,
+3.91% against the specification's 4%), and all 17,365 cells agree with the
 map. The shift simulation of the same final netlists (``make
-sim-scan-netlist``) passes on every chain, with every mapped cell checked at
-every shift.
+sim-scan-netlist``) passes on all 16 chains, with all 17,365 mapped cells
+checked at every shift.
 
 Scan does not cover the reset network, because both resets are held high in
 the scan modes. It does not cover the TAP's registers on ``tck`` or the SRAM
@@ -436,20 +461,20 @@ BIST.
 of both levels, 19 runs in one simulation: one clean and one with a fault in
 each macro. It writes ``build/sim/bist-netlist.log`` and one log per run in
 ``build/sim/bist-netlist/``, which you can take as the hand-off record. On the
-final netlists of run scan-search (commit ``4116aa3``) all 19 runs passed,
-and every run was done within 5,462 ``clk`` cycles of its start. The netlist
-simulations use the kit's models without timing.
+final netlists of run scan-pins all 19 runs passed, and every run was done
+within 5,462 ``clk`` cycles of its start. The netlist simulations use the
+kit's models without timing.
 
 Spare cells and metal-only changes
 ----------------------------------
 
 From release 1.2 both levels carry groups of spare gates for a fix in the
-metal layers alone: 52 groups in each slice and 40 at the top (run
-metal-base), each holding an ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``,
-``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1``, ``buf_4`` and a plain
-``dfrbpq_1``, with its inputs tied low through tie cells of its own and its
-outputs open. Every logic cell stands within about 105 um of a spare of each
-kind, and the top's band cells within 240 um. A spare flip-flop's clock and
+metal layers alone: 52 groups in each slice and 40 at the top, each holding
+an ``sg13g2_inv_1``, ``nand2_1``, ``nor2_1``, ``a21oi_1``, ``o21ai_1``,
+``mux2_1``, ``xor2_1``, ``buf_4`` and a plain ``dfrbpq_1``, with its inputs tied low through tie cells of its own and its
+outputs open. Every logic cell stands within 102.2 um (slice) and 104.7 um
+(top) of a spare of each kind, and the top's band cells within 243.1 um,
+against the spare check's 110 um and 260 um. A spare flip-flop's clock and
 reset are tied low, so a fix that uses one joins its clock pin to a clock
 leaf in metal. The instances are named ``spare_<group>_<kind>`` and listed in
 the spare-cell map of each level's views. Chipinge-VA design plan, Spare
@@ -457,7 +482,7 @@ cells, gives the mix and its derivation.
 
 The IDCODE version (bits 31:28) comes from four tie cells,
 ``u_tap.u_version.u_bit0`` to ``u_bit3``, each held in place with a spare tie
-of the other value (``spare_version_<bit>_<tiehi|tielo>``) about 2 um away.
+of the other value (``spare_version_<bit>_<tiehi|tielo>``) 1.92 um away.
 A metal-only revision steps the version by joining a bit's net to its spare
 tie instead. The RTL's ties must be changed to match, or the equivalence
 proof of the revised netlist fails.
@@ -524,37 +549,41 @@ These figures rest on the slice's abstract rather than its layout:
 ======================  =====================  ==========  =========  ==========  =========
 Timing                  Mode                   Setup slow  Hold slow  Setup fast  Hold fast
 ======================  =====================  ==========  =========  ==========  =========
-``va_slice``, flow      func                   +0.316      +0.296     +1.000      +0.061
-``va_slice``, flow      shift                  +1.966      +0.295     +3.650      +0.065
-``chipinge_va``, flow   func                   +0.154      +0.333     +2.150      +0.097
-``chipinge_va``, flow   shift                  +0.954      +0.333     +1.428      +0.097
-flat, both levels       func, capture, mbist   +0.154      +0.333     +2.381      +0.097
-flat, both levels       shift                  +0.954      +0.333     +1.428      +0.097
+``va_slice``, flow      func                   +0.148      +0.337     +0.943      +0.102
+``va_slice``, flow      shift                  +2.033      +0.337     +3.709      +0.102
+``chipinge_va``, flow   func                   +0.157      +0.324     +2.140      +0.105
+``chipinge_va``, flow   shift                  +0.938      +0.324     +1.403      +0.097
+flat, both levels       func, capture, mbist   +0.130      +0.313     +2.164      +0.094
+flat, both levels       shift                  +0.926      +0.313     +1.400      +0.094
 ======================  =====================  ==========  =========  ==========  =========
 
-Worst slack in ns of run scan-search (commit ``4116aa3``). The flow rows are
-the final stage of each level on its own, which times the func and shift modes
-with the SRAMs' Liberty and, at the top, the slice's. The flat rows are the
+Worst slack in ns of run scan-pins. The flow rows are the final stage of each
+level on its own, which times the func and shift modes with the SRAMs'
+Liberty and, at the top, the slice's. The flat rows are the
 layout checks' flat timing of both levels (``make CHECK_STAGE=final
 checks``), with each slice's own netlist and parasitics in place of its
 Liberty. The three 8 ns modes give the same worst slack there. The flat
-timing passes in every mode and corner, with a clock skew of 0.566 ns at the
-slow corner against the check's 0.8 ns, and with 16 drivers left without
-parasitics.
+timing passes in every mode and corner, with a clock skew of 0.743 ns at the
+slow corner and 0.348 ns at the fast corner against the check's 0.8 ns, and
+with every driver annotated (the 2,236 open outputs of the spare gates
+apart). The worst skew at the slow corner is between ``u_slice2``'s output
+latch ``scan_lockup_s3`` and the band's latch ``scan_lockup_h10``.
 
 The flow repairs setup in the shift mode as well, which includes the trees
 from the single ``scan_en`` register to both levels. The routed repair mends
-only the hold ends that miss, not those under its 0.05 ns margin, so the
-slice keeps a worst hold slack of +0.061 ns in func at the fast corner. The
-flow's own timer reads the slew of a long net far lower than sign-off's (1.61
-against 4.26 ns on a 3.4 mm hop in run scan-search), so sign-off's slack and
-electrical checks (``signoff run --only slack,electrical``) judged each
-layout of that run.
+only the hold ends that miss, not those under its 0.05 ns margin, so a hold
+slack between 0 and 0.05 ns can stay in a layout. In run scan-pins the lowest
+is +0.094 ns (flat, fast corner). The flow's own timer reads the
+slew of a long net far lower than sign-off's (1.61 against 4.26 ns on a
+3.4 mm hop in run scan-search), so sign-off's slack and electrical checks
+(``signoff run --only slack,electrical``) judge each layout as well. On the
+layouts of run scan-pins they pass at both levels, with setup +0.241 ns and
+hold +0.121 ns in the slice and +0.229 ns and +0.108 ns at the top.
 
 Not checked
 -----------
 
-These have not been run on the layouts of run scan-search, or not at all:
+These have not been run on the layouts of run scan-pins, or not at all:
 
 * Simulation of the netlists with cell and SRAM timing. Every netlist
   simulation so far uses the kit's models without timing.
@@ -563,10 +592,13 @@ These have not been run on the layouts of run scan-search, or not at all:
   a calculation.
 * The stricter antenna deck on the top's GDS. The kit's own deck misses
   violations where only a higher metal joins the driver.
-* DRC and LVS of the merged GDS as one flat layout. Sign-off checked each
-  level on its own (SIGNOFF PASS at both, run scan-search): the top with the
-  slices and SRAMs as black boxes, and the slice with its SRAMs as black
-  boxes. Its DRC notes that metal density was not checked.
+* The whole sign-off. Only its slack and electrical checks have run on the
+  layouts of run scan-pins. The last whole sign-off, of run metal-base (flow
+  inputs of commit ``c65fd7e``), gave SIGNOFF PASS at both levels.
+* DRC and LVS of the merged GDS as one flat layout. Sign-off checks each
+  level on its own: the top with the slices and SRAMs as black boxes, and the
+  slice with its SRAMs as black boxes. Its DRC in run scan-search notes that
+  metal density was not checked.
 * IR drop with the SRAM enables held off in shift, which the SRAMs' Liberty
   cannot show.
 
