@@ -63,38 +63,38 @@ Latest maps
 -----------
 
 The pictures below were made by ``scripts/ir_map.py`` through ``make
-CHECK_STAGE=final IR_RUN=metal-base ir-maps`` from the IR check's results
-of run metal-base, on the layouts of release 1.2. The table gives the
+CHECK_STAGE=final IR_RUN=scan-pins ir-maps`` from the IR check's results
+of run scan-pins, on the layouts of release 1.2. The table gives the
 check's figures for the same results, read by ``scripts/ir_check.py``.
 
 ===============  =====  ==========  ====  =========  ==============  =====
 Level            Load   Power (mW)  Rail  Drop (mV)  x1.25 (% of V)  Limit
 ===============  =====  ==========  ====  =========  ==============  =====
-``va_slice``     func   30.99       VDD   5.57       0.580%          1.5%
-``va_slice``     func   30.99       VSS   4.50       0.469%          1.5%
-``va_slice``     shift  61.49       VDD   10.86      1.132%          1.5%
-``va_slice``     shift  61.49       VSS   10.98      1.143%          1.5%
-``chipinge_va``  func   13.90       VDD   2.40       0.250%          0.5%
-``chipinge_va``  func   13.90       VSS   2.64       0.275%          0.5%
-``chipinge_va``  shift  18.01       VDD   2.88       0.300%          0.5%
-``chipinge_va``  shift  18.01       VSS   2.81       0.293%          0.5%
+``va_slice``     func   30.98       VDD   8.14       0.848%          1.5%
+``va_slice``     func   30.98       VSS   5.31       0.553%          1.5%
+``va_slice``     shift  60.97       VDD   10.62      1.106%          1.5%
+``va_slice``     shift  60.97       VSS   11.49      1.197%          1.5%
+``chipinge_va``  func   14.04       VDD   3.30       0.344%          0.5%
+``chipinge_va``  func   14.04       VSS   3.33       0.347%          0.5%
+``chipinge_va``  shift  17.97       VDD   2.66       0.277%          0.5%
+``chipinge_va``  shift  17.97       VSS   2.48       0.259%          0.5%
 ===============  =====  ==========  ====  =========  ==============  =====
 
-The slice's worst rail is VSS in scan shift, 13.72 mV (1.143%) at 1.25x load,
-at a pin near (1,095, 582), between the VSS taps over the logic at x = 863 um
-and 1,216 um. The slice's analysis now feeds its grid at the taps' heights
-under the chip's rails (Chipinge-VA integration notes, Taps), which moved
-them 0.5 to 3.3 um north of the earlier points.
+The slice's worst rail is VSS in scan shift, 14.36 mV (1.197%) at 1.25x load,
+at a pin on the east edge at (1,385, 295). The slice's analysis feeds its grid
+at the taps' heights under the chip's rails (Chipinge-VA integration notes,
+Taps). Its func VDD figure rose from 0.580% in run metal-base to 0.848%, with
+the worst pin at a repair buffer beside the SRAM column at (794, 609); the
+cause was not looked into.
 
 .. image:: images/ir_va_slice.png
    :width: 620
-   :alt: IR drop map of va_slice, scan shift, VSS, run metal-base
+   :alt: IR drop map of va_slice, scan shift, VSS, run scan-pins
 
-The top's worst rail is VDD in scan shift, 3.60 mV (0.300%), at a pin in the
-west region at (19, 824). The top's shift load rose from 17.59 to 18.01 mW
-against release 1.1, and its worst pin moved from the band to the west
-region; the cause of the move was not looked into.
+The top's worst rail is VSS in operation, 4.16 mV (0.347%), at the clock
+root buffer in the north band at (2,952, 1,221). In run metal-base it was VDD
+in scan shift at a pin in the west region.
 
 .. image:: images/ir_chipinge_va.png
    :width: 740
-   :alt: IR drop map of chipinge_va, scan shift, VDD, run metal-base
+   :alt: IR drop map of chipinge_va, operation, VSS, run scan-pins
