@@ -308,7 +308,9 @@ plan was fixed for every finding below before the changes were laid out.
        the top, and the chains pass every structure rule. Scan wiring is
        4.60% (408.2 of 8,870.3 mm), still over 4%. Runs scan-wiring and
        closure-final: 4.02%. Run scan-search, with an iterated local search
-       on each chain's order: 3.88% (337.4 of 8,706.3 mm), closed.
+       on each chain's order: 3.88% (337.4 of 8,706.3 mm), closed. Release
+       1.2's layouts read 4.06% (run metal-base) and 3.91% with the scan
+       pins at their bands (run scan-pins, 331.1 of 8,461.1 mm).
    * - 22
      - The band cannot go. The top has no east-west layer over a slice, and
        the clock trunk, the synchronized reset and the net from the single
@@ -394,7 +396,8 @@ changes were laid out.
        mm range plus the hops' repeaters. The latches ahead of the SRAM
        register runs were not laid out then. Run scan-wiring laid them out
        (4.02%), and run scan-search reached 3.88% (337.4 mm) with the
-       searched orders. Closed.
+       searched orders. Closed. The top's scan pins stand at their paths'
+       bands since run scan-pins (3.91%), not at the north end.
    * - 27
      - A reset pulse in capture, allowed up to 1 ns after the clock edge at
        the pin, reaches a west-region flip-flop before its clock edge (0.6 to

@@ -90,5 +90,5 @@ Other records: `early-signoff`_ (the early sign-off of both placed levels), `net
 .. _bist-netlist: bist-netlist.rst
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
-clean-clone ``make signoff`` of run scan-search, one row a figure for each
-level.
+clean-clone ``make signoff`` of run scan-pins (release 1.2), one row a figure
+for each level.

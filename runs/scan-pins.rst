@@ -120,6 +120,48 @@ test and version ties, spare cells, the floorplan, pin order and equivalence
 first failed on the top, since it took the west pins from the old list; it
 now reads the scan pins' own lists.
 
+Sign-off
+--------
+
+``make signoff`` ran from a clean clone of ``92e11f5`` (the flow inputs of
+``faf4948`` and an empty ``signoff/pending``) with an empty ``build/`` and
+eight jobs. It rebuilt both levels with final DEFs identical to the main
+build's, passed every own check, and gave:
+
+::
+
+   SIGNOFF PASS va_slice: 29 passed; not applicable: frozen, rebuilt, levels,
+   faults, record
+   figures: ... setup_slack_ns=0.24107 hold_slack_ns=0.12068 ...
+   SIGNOFF PASS chipinge_va: 30 passed; not applicable: frozen, rebuilt,
+   faults, record
+
+The top's figures were +0.229 / +0.108 ns. Coverage was 100% of lines at both
+levels and 99.55% (slice) and 99.85% (top) of branches, and both levels caught
+27 of 30 mutants and 18 of 20 control mutants. The slice's gate-level
+simulation passed 24 of 24, and its sign-off IR read 0.229%, the top's
+0.131%. The whole run took 105 minutes. ``--record`` wrote
+``runs/signoff.csv``.
+
+CI's script on a clean clone of ``5c90a2b`` with an empty home passed every
+step in 37 minutes 19 s, beside the slice's sign-off run.
+
+``signoff run --release`` then ran at both levels in the same clone, one
+after the other, with eight jobs, and compared the figures with the recorded
+``runs/signoff.csv``:
+
+::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS va_slice: 30 passed; not applicable: frozen, rebuilt, levels,
+   faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS chipinge_va: 31 passed; not applicable: frozen, rebuilt,
+   faults
+
+The slice's release run took 36 minutes and the top's 22. Both reports read
+``"release": true`` with nothing left unrun.
+
 Open and not checked
 --------------------
 
