@@ -46,14 +46,15 @@ def swap(text, hit, name):
     return text[:hit.start(2)] + new_cell + text[hit.end(2):hit.end()] + body + text[end:]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+def run(description, edit, program):
+    """Read the command line shared by the tie edits and apply one of them"""
+    parser = argparse.ArgumentParser(description=description)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--instance", required=True, help="instance name as written in the netlist, without the escape")
     arguments = parser.parse_args()
-    edit_tie(arguments.netlist, arguments.output, arguments.instance, swap, "swap_tie")
+    edit_tie(arguments.netlist, arguments.output, arguments.instance, edit, program)
 
 
 if __name__ == "__main__":
-    main()
+    run(__doc__, swap, "swap_tie")

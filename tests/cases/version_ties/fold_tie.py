@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 """Fold one tie cell of a netlist into its readers, as constant propagation would"""
 
-import argparse
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "..", "scripts"))
 
-from swap_tie import edit_tie  # noqa: E402
+from swap_tie import run  # noqa: E402
 
 # The rest of a one-pin tie statement after its opening parenthesis
 TIE_REST = re.compile(r"\s*\.L_(?:HI|LO)\s*\(\s*(\\\S+ |\w+)\s*\)\s*\);\n")
@@ -28,14 +27,5 @@ def fold(text, hit, name):
     return text
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("netlist")
-    parser.add_argument("output")
-    parser.add_argument("--instance", required=True, help="instance name as written in the netlist, without the escape")
-    arguments = parser.parse_args()
-    edit_tie(arguments.netlist, arguments.output, arguments.instance, fold, "fold_tie")
-
-
 if __name__ == "__main__":
-    main()
+    run(__doc__, fold, "fold_tie")
