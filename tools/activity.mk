@@ -1,8 +1,8 @@
 # Workload activity for the power checks
 
-ACTIVITY_DIR := build/checks/activity
+ACTIVITY_DIR := $(LAYOUT_DIR)/checks/activity
 ACTIVITY_SAIF := $(ACTIVITY_DIR)/workload.saif
-ACTIVITY_TB := tb/chipinge_va_tb.sv
+ACTIVITY_TB := $(SOURCE_PREFIX)tb/chipinge_va_tb.sv
 
 # Run the testbench's workload on the RTL and write the toggle counts of the
 # design, arrays included, so that register files map onto their flops

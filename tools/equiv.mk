@@ -4,8 +4,8 @@ EQUIV_TOOL ?= eqcheck
 EQUIV_REFERENCE_TOOL ?= gatesyn ref
 EQUIV_THREADS ?= 4
 EQUIV_WALL ?= 300
-EQUIV_DIR := build/equiv
-EQUIV_FLOW_DIR ?= build
+EQUIV_DIR := $(LAYOUT_DIR)/equiv
+EQUIV_FLOW_DIR ?= $(LAYOUT_DIR)
 EQUIV_RTL ?= $(SYNTH_RTL)
 PNR ?= laypnr -exit
 PYTHON ?= python3
@@ -71,7 +71,7 @@ define equiv_run
 	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --tie-present ,$(EQUIV_SCAN_DATA)) $(addprefix --cut ,$(EQUIV_CUT_$(1)))
 	$(if $(EQUIV_TIED_$(1))$(EQUIV_CUT_$(1)),@$(PYTHON) tools/equiv/remove_ports.py $(3)/in/ref.v $(3)/in/ref.v --top $(1) \
 	  $(addprefix --tie ,$(EQUIV_TIED_$(1))) $(addprefix --cut ,$(EQUIV_CUT_$(1))))
-	@if [ -d build/synth/$(1)/stages ]; then cp -r build/synth/$(1)/stages $(3)/in/stages; hints=keep; else hints=drop; fi; \
+	@if [ -d $(SYNTH_DIR)/$(1)/stages ]; then cp -r $(SYNTH_DIR)/$(1)/stages $(3)/in/stages; hints=keep; else hints=drop; fi; \
 	sed -e "s|@LIBERTY@|$(call equiv_liberty,$(1))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" \
 	  $$([ $$hints = drop ] && echo "-e /^hints:/d") tools/equiv/$(1).yaml >$(3)/job.yaml
 	@start=$$(date +%s); \
@@ -99,7 +99,7 @@ equiv: equiv-va_slice equiv-chipinge_va
 # Rules of each level. A synthesized netlist is made first where it is the
 # one chosen, but a layout stage is taken as the flow left it.
 define equiv_level
-equiv-$(1): $(filter build/$(1)/synth.v,$(call equiv_netlist,$(1),$(call equiv_name,$(1))))
+equiv-$(1): $(filter $(LAYOUT_DIR)/$(1)/synth.v,$(call equiv_netlist,$(1),$(call equiv_name,$(1))))
 	$$(if $$(call equiv_written,$(1),$$(call equiv_name,$(1))),$$(call equiv_write,$(1),$$(basename $$(call equiv_name,$(1)))))
 	$$(call equiv_run,$(1),$$(call equiv_netlist,$(1),$$(call equiv_name,$(1))),$(EQUIV_DIR)/$(1)/$$(basename $$(call equiv_name,$(1))),pass)
 endef
@@ -114,13 +114,13 @@ EQUIV_SELFTEST_REGISTER ?= u_lanes.credit
 # register loading 1, which only the cut register's own output can show
 EQUIV_SELFTEST_TOP_REGISTER ?= u_scan_enable.scan_en_out
 
-equiv-selftest: build/va_slice/synth.v build/chipinge_va/synth.v
-	$(call equiv_run,va_slice,build/va_slice/synth.v,$(EQUIV_DIR)/va_slice/synth,pass)
+equiv-selftest: $(LAYOUT_DIR)/va_slice/synth.v $(LAYOUT_DIR)/chipinge_va/synth.v
+	$(call equiv_run,va_slice,$(LAYOUT_DIR)/va_slice/synth.v,$(EQUIV_DIR)/va_slice/synth,pass)
 	@mkdir -p $(EQUIV_DIR)/selftest
-	@$(PYTHON) tools/equiv/swap_gate.py build/va_slice/synth.v $(EQUIV_DIR)/selftest/va_slice_swapped.v \
+	@$(PYTHON) tools/equiv/swap_gate.py $(LAYOUT_DIR)/va_slice/synth.v $(EQUIV_DIR)/selftest/va_slice_swapped.v \
 	  --lib $(EQUIV_CELLS) --register $(EQUIV_SELFTEST_REGISTER)
 	$(call equiv_run,va_slice,$(EQUIV_DIR)/selftest/va_slice_swapped.v,$(EQUIV_DIR)/selftest/va_slice,fail)
-	$(call equiv_run,chipinge_va,build/chipinge_va/synth.v,$(EQUIV_DIR)/chipinge_va/synth,pass)
-	@$(PYTHON) tools/equiv/swap_gate.py build/chipinge_va/synth.v $(EQUIV_DIR)/selftest/chipinge_va_stuck.v \
+	$(call equiv_run,chipinge_va,$(LAYOUT_DIR)/chipinge_va/synth.v,$(EQUIV_DIR)/chipinge_va/synth,pass)
+	@$(PYTHON) tools/equiv/swap_gate.py $(LAYOUT_DIR)/chipinge_va/synth.v $(EQUIV_DIR)/selftest/chipinge_va_stuck.v \
 	  --lib $(EQUIV_CELLS) --register $(EQUIV_SELFTEST_TOP_REGISTER) --tie-high
 	$(call equiv_run,chipinge_va,$(EQUIV_DIR)/selftest/chipinge_va_stuck.v,$(EQUIV_DIR)/selftest/chipinge_va,fail)

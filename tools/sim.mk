@@ -3,7 +3,7 @@
 SIM_TOOL ?= poppy
 SIM_SEED ?= 1
 SIM_TIME_LIMIT ?= 600
-SIM_DIR := build/sim
+SIM_DIR := $(LAYOUT_DIR)/sim
 SIM_THREADS ?= 2
 SIM_OPTIONS = --seed $(SIM_SEED) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -nospecify --timescale 1ns/1ps -D FUNCTIONAL
 PYTHON ?= python3
@@ -16,17 +16,17 @@ SIM_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG1
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v
 SIM_MODELS := $(SIM_CELL_MODELS) $(SIM_SRAM_MODELS)
-SIM_RTL := rtl/va_pkg.sv $(filter-out rtl/va_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL := $(SOURCE_PREFIX)rtl/va_pkg.sv $(filter-out $(SOURCE_PREFIX)rtl/va_pkg.sv,$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
 
 # Netlists: the layout's when it has written them, else the synthesized ones
-SIM_SLICE_NETLIST ?= $(firstword $(wildcard build/va_slice/final.v) build/va_slice/synth.v)
-SIM_TOP_NETLIST ?= $(firstword $(wildcard build/chipinge_va/final.v) build/chipinge_va/synth.v)
+SIM_SLICE_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/va_slice/final.v) $(LAYOUT_DIR)/va_slice/synth.v)
+SIM_TOP_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/chipinge_va/final.v) $(LAYOUT_DIR)/chipinge_va/synth.v)
 SIM_NETLISTS = $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST)
 
-SIM_RESET_TB := tests/netlist/reset_x_tb.sv
-SIM_BIST_TB := tests/netlist/bist_record_pkg.sv tests/netlist/bist_macro_monitor.sv tests/netlist/bist_tb.sv
-SIM_SCAN_TB := tests/netlist/scan_shift_tb.sv
-SIM_IDCODE_TB := tests/netlist/idcode_tb.sv
+SIM_RESET_TB := $(SOURCE_PREFIX)tests/netlist/reset_x_tb.sv
+SIM_BIST_TB := $(addprefix $(SOURCE_PREFIX)tests/netlist/,bist_record_pkg.sv bist_macro_monitor.sv bist_tb.sv)
+SIM_SCAN_TB := $(SOURCE_PREFIX)tests/netlist/scan_shift_tb.sv
+SIM_IDCODE_TB := $(SOURCE_PREFIX)tests/netlist/idcode_tb.sv
 
 # Run one simulation: name, top, files, netlists to name in the log, and a
 # report on the log to print in place of its lines, which fails the run when

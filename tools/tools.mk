@@ -1,8 +1,9 @@
 # Synthesis rules
 
 SYNTH_TOOL ?= gatesyn
-SYNTH_PACKAGE := rtl/va_pkg.sv
-SYNTH_RTL := $(SYNTH_PACKAGE) $(filter-out $(SYNTH_PACKAGE),$(sort $(wildcard rtl/*.sv)))
+SYNTH_PACKAGE := $(SOURCE_PREFIX)rtl/va_pkg.sv
+SYNTH_RTL := $(SYNTH_PACKAGE) $(filter-out $(SYNTH_PACKAGE),$(sort $(wildcard $(SOURCE_PREFIX)rtl/*.sv)))
+SYNTH_DIR := $(LAYOUT_DIR)/synth
 SYNTH_SCRIPT := tools/synth.tcl
 
 # Run one synthesis: top, netlist, report folder, SDC, RTL files
@@ -20,15 +21,15 @@ endef
 
 synth: synth-va_slice synth-chipinge_va
 
-synth-va_slice: build/va_slice/synth.v
+synth-va_slice: $(LAYOUT_DIR)/va_slice/synth.v
 
-synth-chipinge_va: build/chipinge_va/synth.v
+synth-chipinge_va: $(LAYOUT_DIR)/chipinge_va/synth.v
 
-build/va_slice/synth.v: $(call content,$(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/va_slice/*.sdc))
-	$(call synth_run,va_slice,$@,build/synth/va_slice,constraints/va_slice/func.sdc,$(SYNTH_RTL))
+$(LAYOUT_DIR)/va_slice/synth.v: $(call content,$(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/va_slice/*.sdc))
+	$(call synth_run,va_slice,$@,$(SYNTH_DIR)/va_slice,constraints/va_slice/func.sdc,$(SYNTH_RTL))
 
-build/chipinge_va/synth.v: $(call content,$(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/chipinge_va/*.sdc))
-	$(call synth_run,chipinge_va,$@,build/synth/chipinge_va,constraints/chipinge_va/func.sdc,$(SYNTH_RTL))
+$(LAYOUT_DIR)/chipinge_va/synth.v: $(call content,$(SYNTH_SCRIPT) $(SYNTH_RTL) $(wildcard constraints/chipinge_va/*.sdc))
+	$(call synth_run,chipinge_va,$@,$(SYNTH_DIR)/chipinge_va,constraints/chipinge_va/func.sdc,$(SYNTH_RTL))
 
 # Slice at two lanes, for the cell count that sets LANES
 build/synth/lanes2/va_pkg.sv: $(SYNTH_PACKAGE)
