@@ -12,6 +12,11 @@ $(STAMP_DIR)/%.sha: % FORCE
 .PHONY: FORCE all signoff
 FORCE:
 
+# Where the checks read sources and layouts: the design's own by default, or
+# a metal revision's patched sources and its databases
+SOURCE_PREFIX ?=
+LAYOUT_DIR ?= build
+
 # Every result: both levels to GDS, their hand-off views and the scan-cell map
 .DEFAULT_GOAL := all
 all: gds views scan-map

@@ -3,7 +3,7 @@
 include tools/activity.mk
 
 CHECK_STAGE ?= clock
-CHECK_DIR := build/checks/$(CHECK_STAGE)
+CHECK_DIR := $(LAYOUT_DIR)/checks/$(CHECK_STAGE)
 CHECK_LEVELS := va_slice chipinge_va
 CHECK_MODES := func shift capture mbist
 CHECK_CORNERS := slow fast
@@ -42,15 +42,15 @@ ifeq ($(CHECK_STAGE),final)
 
 # The flow writes the routed netlist and the extracted parasitics itself
 $(CHECK_NETLISTS): $(CHECK_DIR)/%.v: check-databases
-	$(call copy_newer,build/$*/final.v,$@)
+	$(call copy_newer,$(LAYOUT_DIR)/$*/final.v,$@)
 
 $(CHECK_SPEFS): $(CHECK_DIR)/%.spef: check-databases
-	$(call copy_newer,build/$*/final_typ.spef,$@)
+	$(call copy_newer,$(LAYOUT_DIR)/$*/final_typ.spef,$@)
 
 $(foreach corner,$(CHECK_CORNERS),$(eval \
   $(foreach level,$(CHECK_LEVELS),$(CHECK_DIR)/$(level)_$(corner).spef): \
     $(CHECK_DIR)/%_$(corner).spef: check-databases ; \
-	$$(call copy_newer,build/$$*/final_$(corner).spef,$$@)))
+	$$(call copy_newer,$(LAYOUT_DIR)/$$*/final_$(corner).spef,$$@)))
 
 else
 
@@ -134,10 +134,10 @@ check-flat-timing-selftest: $(FLAT_INPUTS) scripts/flat_timing.tcl tests/cases/c
 # Hold-buffer area by level and over the whole chip
 check-hold-area: scripts/hold_area.py
 	@for level in $(CHECK_LEVELS); do \
-	  test -f build/$$level/$(CHECK_STAGE).def || { echo "check-hold-area: no build/$$level/$(CHECK_STAGE).def"; exit 1; }; \
+	  test -f $(LAYOUT_DIR)/$$level/$(CHECK_STAGE).def || { echo "check-hold-area: no $(LAYOUT_DIR)/$$level/$(CHECK_STAGE).def"; exit 1; }; \
 	done
 	$(PYTHON) scripts/hold_area.py --lef $(CELL_LEF) --limit-pct $(HOLD_LIMIT_PCT) \
-	  $(foreach level,$(CHECK_LEVELS),--level $(level) build/$(level)/$(CHECK_STAGE).def)
+	  $(foreach level,$(CHECK_LEVELS),--level $(level) $(LAYOUT_DIR)/$(level)/$(CHECK_STAGE).def)
 
 # The check must fail on a small slice with hold buffers and delay cells
 check-hold-area-selftest: scripts/hold_area.py tests/cases/hold_area/bad_slice.def
@@ -159,7 +159,7 @@ $(ACTIVITY_DIR)/chipinge_va.tcl: $(ACTIVITY_SAIF) scripts/saif_activity.py
 
 # Run one level and load: level, load, output folder, more settings
 define ir_run
-	IR_LEVEL=$(1) IR_STAGE=$(CHECK_STAGE) IR_LOAD=$(2) IR_OUT=$(3) IR_SPEF=$(CHECK_DIR)/$(1).spef \
+	IR_LEVEL=$(1) IR_STAGE=$(CHECK_STAGE) IR_DB=$(LAYOUT_DIR)/$(1)/$(CHECK_STAGE).odb IR_LOAD=$(2) IR_OUT=$(3) IR_SPEF=$(CHECK_DIR)/$(1).spef \
 	  IR_ACTIVITY=$(ACTIVITY_DIR)/$(1).tcl THREADS=$(CHECK_THREADS) $(4) $(PNR) scripts/ir_load.tcl >$(3)/$(1)_$(2).log 2>&1
 endef
 
@@ -204,7 +204,7 @@ ir-maps: scripts/ir_map.py
 	@for level in $(CHECK_LEVELS); do \
 	  echo "ir-maps: worst rail of $$level in $(CHECK_DIR)/ir"; \
 	  $(PYTHON) scripts/ir_map.py $(foreach load,func shift,$(foreach rail,VDD VSS,$(CHECK_DIR)/ir/$${level}_$(load).$(rail).csv)) \
-	    --def build/$$level/$(CHECK_STAGE).def --scale $(IR_SCALE) --bin $(IR_MAP_BIN) --run $(IR_RUN) \
+	    --def $(LAYOUT_DIR)/$$level/$(CHECK_STAGE).def --scale $(IR_SCALE) --bin $(IR_MAP_BIN) --run $(IR_RUN) \
 	    --out doc/images/ir_$$level.png || exit 1; \
 	done
 
@@ -234,8 +234,8 @@ ir-map-selftest: scripts/ir_map.py
 
 # IDCODE version ties of the top: each named tie in place, of the polarity
 # that the package's IDCODE_VALUE gives, on its own net into the capture logic
-VERSION_NETLIST ?= $(firstword $(wildcard build/chipinge_va/final.v) build/chipinge_va/synth.v)
-IDCODE_VERSION := $(shell sed -nE "s/.*IDCODE_VALUE = 32'h([0-9A-Fa-f]).*/0x\1/p" rtl/va_pkg.sv)
+VERSION_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/chipinge_va/final.v) $(LAYOUT_DIR)/chipinge_va/synth.v)
+IDCODE_VERSION := $(shell sed -nE "s/.*IDCODE_VALUE = 32'h([0-9A-Fa-f]).*/0x\1/p" $(SOURCE_PREFIX)rtl/va_pkg.sv)
 CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: check-version-ties check-version-ties-selftest

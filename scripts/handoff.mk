@@ -1,6 +1,6 @@
 # Hand-off exports
 
-VIEWS_DIR := build/views
+VIEWS_DIR := $(LAYOUT_DIR)/views
 
 # The latest top DEF, final first. The DEF is read, never made here,
 # because a rule on it would start the flow whenever the netlist is newer.

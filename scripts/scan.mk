@@ -1,14 +1,15 @@
 # Scan-cell map and chain checks
 
-SCAN_STAGE ?= $(if $(wildcard build/chipinge_va/final.def),final,scan)
-SCAN_DEFS = build/chipinge_va/$(SCAN_STAGE).def --block build/va_slice/$(SCAN_STAGE).def --lef build/va_slice/views/va_slice.lef
-SCAN_MAP = build/scan/scan_map_$(SCAN_STAGE).csv
+SCAN_STAGE ?= $(if $(wildcard $(LAYOUT_DIR)/chipinge_va/final.def),final,scan)
+SCAN_DEFS = $(LAYOUT_DIR)/chipinge_va/$(SCAN_STAGE).def --block $(LAYOUT_DIR)/va_slice/$(SCAN_STAGE).def --lef $(LAYOUT_DIR)/va_slice/views/va_slice.lef
+SCAN_DIR := $(LAYOUT_DIR)/scan
+SCAN_MAP = $(SCAN_DIR)/scan_map_$(SCAN_STAGE).csv
 
 .PHONY: scan-map check-scan check-scan-pending check-scan-selftest check-scan-plan
 
 # Export the scan-cell map of both levels
 scan-map:
-	@mkdir -p build/scan
+	@mkdir -p $(SCAN_DIR)
 	$(PYTHON) scripts/scan_map.py $(SCAN_DEFS) -o $(SCAN_MAP)
 
 # Check balance, order, ends and scan wiring against the map
@@ -17,15 +18,15 @@ check-scan: scan-map
 
 # Accept only the failing rules that signoff/pending lists as scan_RULE
 check-scan-pending: scan-map
-	@$(PYTHON) scripts/check_chains.py $(SCAN_DEFS) --map $(SCAN_MAP) >build/scan/check_$(SCAN_STAGE).log; \
-	cat build/scan/check_$(SCAN_STAGE).log; \
+	@$(PYTHON) scripts/check_chains.py $(SCAN_DEFS) --map $(SCAN_MAP) >$(SCAN_DIR)/check_$(SCAN_STAGE).log; \
+	cat $(SCAN_DIR)/check_$(SCAN_STAGE).log; \
 	status=0; \
-	for rule in $$(sed -n 's/^\([a-z_]*\): FAIL.*/\1/p' build/scan/check_$(SCAN_STAGE).log); do \
+	for rule in $$(sed -n 's/^\([a-z_]*\): FAIL.*/\1/p' $(SCAN_DIR)/check_$(SCAN_STAGE).log); do \
 	  [ "$$rule" = check ] && continue; \
 	  if grep -q "^scan_$$rule " signoff/pending; then echo "check-scan: $$rule is pending"; \
 	  else echo "check-scan: $$rule fails and is not pending"; status=1; fi; \
 	done; \
-	grep -q '^check: ' build/scan/check_$(SCAN_STAGE).log || { echo "check-scan: no verdict"; status=1; }; \
+	grep -q '^check: ' $(SCAN_DIR)/check_$(SCAN_STAGE).log || { echo "check-scan: no verdict"; status=1; }; \
 	exit $$status
 
 # The check must pass the good case and fail each rule listed for the bad

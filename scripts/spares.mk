@@ -12,7 +12,7 @@ SPARE_SELFTEST_DIR := build/checks/selftest/spares
 SPARE_LIMIT ?= 110
 SPARE_BAND_LIMIT ?= 260
 SPARE_ARGS_va_slice := --limit $(SPARE_LIMIT)
-SPARE_ARGS_chipinge_va := --limit $(SPARE_LIMIT) --band-limit $(SPARE_BAND_LIMIT) --lef build/va_slice/views/va_slice.lef \
+SPARE_ARGS_chipinge_va := --limit $(SPARE_LIMIT) --band-limit $(SPARE_BAND_LIMIT) --lef $(LAYOUT_DIR)/va_slice/views/va_slice.lef \
   --version-bits 4 --version 2
 
 .PHONY: spare-maps check-spares check-spares-selftest
@@ -24,15 +24,15 @@ spare-maps: $(foreach level,$(SPARE_LEVELS),$(VIEWS_DIR)/$(level)/$(level)_spare
 views: spare-maps
 
 $(foreach level,$(SPARE_LEVELS),$(VIEWS_DIR)/$(level)/$(level)_spares.csv): $(VIEWS_DIR)/%_spares.csv: FORCE
-	@test -f build/$(notdir $*)/final.def || { echo "spare-map: no build/$(notdir $*)/final.def"; exit 1; }
+	@test -f $(LAYOUT_DIR)/$(notdir $*)/final.def || { echo "spare-map: no $(LAYOUT_DIR)/$(notdir $*)/final.def"; exit 1; }
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_map.py build/$(notdir $*)/final.def -o $@
+	$(PYTHON) scripts/spare_map.py $(LAYOUT_DIR)/$(notdir $*)/final.def -o $@
 
 # Check each level's final layout against its map
 check-spares: spare-maps
 	@status=0; \
 	$(foreach level,$(SPARE_LEVELS),echo "check-spares: $(level)"; \
-	  $(PYTHON) scripts/check_spares.py build/$(level)/final.def --map $(VIEWS_DIR)/$(level)/$(level)_spares.csv \
+	  $(PYTHON) scripts/check_spares.py $(LAYOUT_DIR)/$(level)/final.def --map $(VIEWS_DIR)/$(level)/$(level)_spares.csv \
 	    --lef $(SPARE_CELL_LEF) $(SPARE_ARGS_$(level)) || status=1;) \
 	exit $$status
 
