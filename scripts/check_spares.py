@@ -105,11 +105,12 @@ def main():
     with open(args.map) as handle:
         mapped = list(csv.DictReader(handle))
     spares = {name: spare_group(name) for name in components if spare_group(name)}
+    used = {row["instance"] for row in mapped if row.get("state") == "used"}
     groups = {}
     for name, (group, kind) in spares.items():
         groups.setdefault(group, {})[kind] = name
     numbered = {g: kinds for g, kinds in groups.items() if not g.startswith("version")}
-    print(f"check_spares: {len(spares)} spare and version cells, {len(numbered)} groups")
+    print(f"check_spares: {len(spares)} spare and version cells, {len(numbered)} groups, {len(used)} marked used")
     if not numbered:
         check.rule("groups", False, "no spare groups in the layout")
 
@@ -151,7 +152,7 @@ def main():
     # Inputs tied: each input of a spare on a net that a tie cell alone drives
     # and that no other logic loads
     untied = []
-    gates = [name for name, (group, kind) in spares.items() if kind in KINDS]
+    gates = [name for name, (group, kind) in spares.items() if kind in KINDS and name not in used]
     for name in gates:
         master = components[name][0]
         for pin in sorted(inputs.get(master, ())):
@@ -173,12 +174,31 @@ def main():
     # Outputs open, of the gates and of the version ties' spares
     driving = []
     for name, (group, kind) in spares.items():
-        if kind in KINDS or kind.startswith("spare_"):
+        if (kind in KINDS or kind.startswith("spare_")) and name not in used:
             for pin in OUTPUT_PINS:
                 if (name, pin) in on_net:
                     driving.append(f"{name}/{pin} on {on_net[(name, pin)]}")
     check.rule("outputs open", not driving,
                f"{len(driving)} spare outputs on nets" + (f", first {driving[0]}" if driving else ""))
+
+    # Used spares: each joined to the logic, by an output on a net or an
+    # input off the tie nets
+    if used:
+        idle = []
+        for name in sorted(used):
+            master = components[name][0]
+            driven = any((name, pin) in on_net for pin in OUTPUT_PINS)
+            loaded = False
+            for pin in inputs.get(master, ()):
+                net = on_net.get((name, pin))
+                drivers = [inst for inst, p in nets[net][1] if inst == "PIN" or p in OUTPUT_PINS] if net else []
+                if net and not (len(drivers) == 1 and drivers[0] != "PIN" and components[drivers[0]][0].startswith("sg13g2_tie")
+                                and drivers[0] in spares):
+                    loaded = True
+            if not driven or (master in inputs and inputs[master] and not loaded):
+                idle.append(name)
+        check.rule("used spares", not idle,
+                   f"{len(used)} spares marked used" + (f"; {len(idle)} not joined to the logic, first {idle[0]}" if idle else ""))
 
     # No spare pin on a scan or clock net
     touched = []
@@ -208,8 +228,9 @@ def main():
         else:
             band = {name for name in logic
                     if centre(components[name], sizes)[1] > edge and centre(components[name], sizes)[0] > west}
+    free = {group: {kind: name for kind, name in kinds.items() if name not in used} for group, kinds in numbered.items()}
     if logic and numbered:
-        worst, worst_kind = nearest_spares(logic, components, sizes, numbered)
+        worst, worst_kind = nearest_spares(logic, components, sizes, free)
         zones = [("distance", [i for i, name in enumerate(logic) if name not in band], args.limit)]
         if args.band_limit is not None:
             zones.append(("band distance", [i for i, name in enumerate(logic) if name in band], args.band_limit))
@@ -243,15 +264,24 @@ def main():
             tie = found[0]
             value = (args.version >> bit) & 1
             expected = "sg13g2_tiehi" if value else "sg13g2_tielo"
-            other = "tielo" if value else "tiehi"
-            if components[tie][0] != expected:
-                problems.append(f"bit {bit} is {components[tie][0]}, {expected} for version {args.version}")
+            other = "tielo" if components[tie][0] == "sg13g2_tiehi" else "tiehi"
             spare = f"spare_version_{bit}_{other}"
             if spare not in components or components[spare][0] != f"sg13g2_{other}":
                 problems.append(f"bit {bit} has no {spare}")
                 continue
+
+            # The bit is held by whichever of the two drives a net: the tie,
+            # or its spare once a metal revision has moved the bit
+            holders = [name for name in (tie, spare) if any((name, pin) in on_net for pin in OUTPUT_PINS)]
+            if len(holders) != 1:
+                problems.append(f"bit {bit}: {len(holders)} of {tie} and {spare} drive a net")
+                continue
+            holder = holders[0]
+            if components[holder][0] != expected:
+                problems.append(f"bit {bit} is held by {holder} ({components[holder][0]}), {expected} for version {args.version}")
             span = math.dist(centre(components[tie], sizes), centre(components[spare], sizes))
-            print(f"check_spares: version bit {bit} {tie} {components[tie][0]}, {spare} {span:.2f} um away")
+            print(f"check_spares: version bit {bit} held by {holder} {components[holder][0]}, "
+                  f"{tie} and {spare} {span:.2f} um apart")
             if span > args.beside:
                 problems.append(f"bit {bit}: {spare} {span:.2f} um from its tie")
         extra = sorted(bit for bit in ties if bit >= args.version_bits)

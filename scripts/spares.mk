@@ -10,10 +10,14 @@ SPARE_SELFTEST_DIR := build/checks/selftest/spares
 # group's centre. The top's band over the slices has groups every 500 um for
 # its 16 lockup latches, its only logic, and is held to 260 um.
 SPARE_LIMIT ?= 110
+
+# A metal revision lists the spares it took in LEVEL/spares_used.txt beside
+# its layouts: set SPARES_USED to 1 to mark them in the maps
+SPARES_USED ?=
 SPARE_BAND_LIMIT ?= 260
 SPARE_ARGS_va_slice := --limit $(SPARE_LIMIT)
 SPARE_ARGS_chipinge_va := --limit $(SPARE_LIMIT) --band-limit $(SPARE_BAND_LIMIT) --lef $(LAYOUT_DIR)/va_slice/views/va_slice.lef \
-  --version-bits 4 --version 2
+  --version-bits 4 --version $$(($(IDCODE_VERSION)))
 
 .PHONY: spare-maps check-spares check-spares-selftest
 
@@ -26,7 +30,8 @@ views: spare-maps
 $(foreach level,$(SPARE_LEVELS),$(VIEWS_DIR)/$(level)/$(level)_spares.csv): $(VIEWS_DIR)/%_spares.csv: FORCE
 	@test -f $(LAYOUT_DIR)/$(notdir $*)/final.def || { echo "spare-map: no $(LAYOUT_DIR)/$(notdir $*)/final.def"; exit 1; }
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_map.py $(LAYOUT_DIR)/$(notdir $*)/final.def -o $@
+	$(PYTHON) scripts/spare_map.py $(LAYOUT_DIR)/$(notdir $*)/final.def -o $@ \
+	  $(if $(SPARES_USED),--used $(LAYOUT_DIR)/$(notdir $*)/spares_used.txt)
 
 # Check each level's final layout against its map
 check-spares: spare-maps
@@ -37,19 +42,24 @@ check-spares: spare-maps
 	exit $$status
 
 # The check must fail on copies of the slice's final DEF with a spare input
-# moved onto a functional net, a spare output driving one, and a group short
-# of its XOR gate
-SPARE_FAULTS := untie:inputs_tied drive:outputs_open missing:groups_whole
+# moved onto a functional net, a spare output driving one, a group short of
+# its XOR gate and a spare marked used but left tied, and on a copy of the
+# top's with version bit 0 held by both its tie and its spare
+SPARE_FAULTS := untie:inputs_tied:va_slice drive:outputs_open:va_slice missing:groups_whole:va_slice \
+  idle:used_spares:va_slice version:version_ties:chipinge_va
 
 check-spares-selftest: $(VIEWS_DIR)/va_slice/va_slice_spares.csv
 	@mkdir -p $(SPARE_SELFTEST_DIR)
 	@for case in $(SPARE_FAULTS); do \
-	  fault=$${case%%:*}; rule=$$(echo $${case#*:} | tr _ ' '); \
-	  echo "check-spares-selftest: expecting '$$rule' to fail with the $$fault fault"; \
-	  $(PYTHON) $(SPARE_CASES)/break_def.py build/va_slice/final.def $(SPARE_SELFTEST_DIR)/$$fault.def --fault $$fault || exit 1; \
-	  $(PYTHON) scripts/spare_map.py $(SPARE_SELFTEST_DIR)/$$fault.def -o $(SPARE_SELFTEST_DIR)/$$fault.csv >/dev/null || exit 1; \
+	  fault=$${case%%:*}; level=$${case##*:}; rule=$$(echo $${case#*:} | sed 's/:.*//' | tr _ ' '); \
+	  echo "check-spares-selftest: expecting '$$rule' to fail with the $$fault fault in $$level"; \
+	  $(PYTHON) $(SPARE_CASES)/break_def.py $(LAYOUT_DIR)/$$level/final.def $(SPARE_SELFTEST_DIR)/$$fault.def --fault $$fault \
+	    --used $(SPARE_SELFTEST_DIR)/$$fault.used || exit 1; \
+	  $(PYTHON) scripts/spare_map.py $(SPARE_SELFTEST_DIR)/$$fault.def -o $(SPARE_SELFTEST_DIR)/$$fault.csv \
+	    $$([ -f $(SPARE_SELFTEST_DIR)/$$fault.used ] && echo --used $(SPARE_SELFTEST_DIR)/$$fault.used) >/dev/null || exit 1; \
+	  args="$(SPARE_ARGS_va_slice)"; [ $$level = chipinge_va ] && args="$(SPARE_ARGS_chipinge_va)"; \
 	  if $(PYTHON) scripts/check_spares.py $(SPARE_SELFTEST_DIR)/$$fault.def --map $(SPARE_SELFTEST_DIR)/$$fault.csv \
-	      --lef $(SPARE_CELL_LEF) $(SPARE_ARGS_va_slice) >$(SPARE_SELFTEST_DIR)/$$fault.log; then \
+	      --lef $(SPARE_CELL_LEF) $$args >$(SPARE_SELFTEST_DIR)/$$fault.log; then \
 	    echo "check-spares-selftest: FAIL, the $$fault fault passed"; exit 1; fi; \
 	  grep -q "^$$rule: FAIL" $(SPARE_SELFTEST_DIR)/$$fault.log || \
 	    { echo "check-spares-selftest: FAIL, no '$$rule' failure for the $$fault fault"; cat $(SPARE_SELFTEST_DIR)/$$fault.log; exit 1; }; \
