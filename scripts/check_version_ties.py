@@ -8,6 +8,7 @@ import sys
 from spare_mix import liberty_outputs
 
 TIE_PREFIX = "u_tap.u_version.u_bit"
+SPARE_PREFIX = "spare_version_"
 CAPTURE_PREFIX = "u_tap.data_shift"
 VERSION_LSB = 28
 TIE_CELLS = {0: ("sg13g2_tielo", "L_LO"), 1: ("sg13g2_tiehi", "L_HI")}
@@ -71,7 +72,17 @@ def main():
         if len(found) != 1:
             failures.append(f"bit {bit}: {len(found)} instances named {name}, expected one")
             continue
-        cell, pins = found[0]
+
+        # A metal revision may move the bit onto the spare tie beside it, and
+        # leave the named tie open: the bit is whichever of them drives a net
+        candidates = [(cell, instance, pins) for cell, instance, pins in instances
+                      if instance == name or instance.startswith(f"{SPARE_PREFIX}{bit}_")]
+        holders = [(cell, instance, pins) for cell, instance, pins in candidates
+                   if any(pin in outputs.get(cell, ()) and not net.startswith(("1'b", "1'h")) for pin, net in pins.items())]
+        if len(holders) > 1:
+            failures.append(f"bit {bit}: {' and '.join(instance for _, instance, _ in holders)} all drive nets")
+            continue
+        cell, name, pins = holders[0] if holders else found[0]
         level = (arguments.version >> bit) & 1
         expected_cell, pin = TIE_CELLS[level]
         if cell != expected_cell:
