@@ -24,6 +24,7 @@ include scripts/handoff.mk
 include scripts/scan.mk
 include scripts/timing_compare.mk
 include scripts/spares.mk
+include scripts/eco_source.mk
 include ci.mk
 
 LEVELS := va_slice chipinge_va
