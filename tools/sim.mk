@@ -209,3 +209,95 @@ sim-scan-selftest: sim-scan-netlist
 	$(call sim_scan_fault,scan-swap-top,swap,top)
 	$(call sim_scan_fault,scan-swap-slice,swap,slice)
 	$(call sim_scan_fault,scan-short-top,short,top)
+
+# Release 1.3 sources from make eco-source (build/eco/src), and release 1.2's
+# RTL with the 1.3 benches (build/eco/base)
+ECO_SRC := build/eco/src
+ECO_BASE := build/eco/base
+ECO_SIM_DIR := $(SIM_DIR)/eco
+ECO_TB_TESTS := short_pass_restart first_flag_in_line matching_status bist_restart_sweep \
+                bist_start_in_reset bist_drops_replies bist_mode_status
+ECO_TB_FAILING := short_pass_restart first_flag_in_line matching_status bist_restart_sweep
+eco_rtl = $(1)/rtl/va_pkg.sv $(filter-out $(1)/rtl/va_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
+eco_bist_tb = $(1)/tests/netlist/bist_record_pkg.sv $(1)/tests/netlist/bist_macro_monitor.sv $(1)/tests/netlist/bist_tb.sv
+SIM_RELEASE_NETLISTS ?= /var/cache/chipinge-va/build/va_slice/final.v /var/cache/chipinge-va/build/chipinge_va/final.v
+
+.PHONY: sim-eco-tb-rtl sim-eco-base-tb-rtl sim-eco-bist-rtl sim-eco-bist-sweep-rtl sim-eco-base-bist-sweep-rtl \
+        sim-eco-bist-netlist sim-eco-bist-sweep-netlist sim-eco-idcode-rtl sim-eco-idcode-netlist \
+        sim-eco-base-idcode-netlist
+
+define newline
+
+
+endef
+
+# Run the top testbench once: log name, tree, test. Prints the run's
+# summary lines and gives its verdict in $(ECO_SIM_DIR)/NAME.verdict.
+define eco_tb_run
+	@mkdir -p $(ECO_SIM_DIR)
+	@printf '%s\n' $(SIM_MODELS) $(call eco_rtl,$(2)) $(2)/tb/chipinge_va_tb.sv >$(ECO_SIM_DIR)/$(1).f
+	@start=$$(date +%s); \
+	timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(ECO_SIM_DIR)/$(1).f --top chipinge_va_tb $(SIM_OPTIONS) \
+	  +test=$(3) +cases=$(2)/tests/cases >$(ECO_SIM_DIR)/$(1).log 2>&1; \
+	status=$$?; seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(ECO_SIM_DIR)/$(1).log)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo $$verdict >$(ECO_SIM_DIR)/$(1).verdict; \
+	echo "sim: $(1), test $(3) on $(2): $$verdict in $$seconds s, log in $(ECO_SIM_DIR)/$(1).log"
+endef
+
+# Every directed run of the review on the 1.3 RTL must pass
+sim-eco-tb-rtl: eco-source
+	$(foreach test,$(ECO_TB_TESTS),$(call eco_tb_run,tb-$(test),$(ECO_SRC),$(test))$(newline))
+	@failed=0; for test in $(ECO_TB_TESTS); do \
+	  grep -q PASS $(ECO_SIM_DIR)/tb-$$test.verdict || { failed=$$((failed + 1)); grep -m 5 ERROR $(ECO_SIM_DIR)/tb-$$test.log; }; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "sim: sim-eco-tb-rtl FAIL, $$failed runs failed"; exit 1; fi; \
+	echo "sim: sim-eco-tb-rtl PASS, $(words $(ECO_TB_TESTS)) runs passed"
+
+# On release 1.2's RTL the runs of findings 31 to 34 must fail and the rest
+# pass. The failing lines of each go into $(ECO_BASE)/failing.txt.
+sim-eco-base-tb-rtl: eco-base
+	$(foreach test,$(ECO_TB_TESTS),$(call eco_tb_run,base-$(test),$(ECO_BASE),$(test))$(newline))
+	@rm -f $(ECO_BASE)/failing.txt; wrong=0; \
+	for test in $(ECO_TB_TESTS); do \
+	  verdict=$$(cat $(ECO_SIM_DIR)/base-$$test.verdict); \
+	  case " $(ECO_TB_FAILING) " in *" $$test "*) want=FAIL;; *) want=PASS;; esac; \
+	  if [ $$verdict != $$want ]; then wrong=$$((wrong + 1)); echo "sim: base-$$test $$verdict, expected $$want"; fi; \
+	  if [ $$verdict = FAIL ]; then \
+	    { echo "== +test=$$test on release 1.2's RTL, log $(ECO_SIM_DIR)/base-$$test.log"; \
+	      grep -E '^ERROR' $(ECO_SIM_DIR)/base-$$test.log | head -n 12; \
+	      grep -E '^[a-z_]+: .*(mismatches|second runs|offsets|skipped)|errors$$|^BENCH' $(ECO_SIM_DIR)/base-$$test.log; } >>$(ECO_BASE)/failing.txt; \
+	  fi; \
+	done; \
+	if [ $$wrong -ne 0 ]; then echo "sim: sim-eco-base-tb-rtl FAIL, $$wrong runs not as expected"; exit 1; fi; \
+	echo "sim: sim-eco-base-tb-rtl PASS, runs $(ECO_TB_FAILING) failed on release 1.2 and the rest passed, lines in $(ECO_BASE)/failing.txt"
+
+# Memory BIST testbench of the 1.3 sources: the 19-run plan, and the restart sweep
+sim-eco-bist-rtl: eco-source
+	$(call sim_run,eco-bist-rtl,bist_tb,$(SIM_MODELS) $(call eco_rtl,$(ECO_SRC)) $(call eco_bist_tb,$(ECO_SRC)))
+
+sim-eco-bist-sweep-rtl: eco-source
+	$(call sim_run,eco-bist-sweep-rtl,bist_tb,+restart_sweep $(SIM_MODELS) $(call eco_rtl,$(ECO_SRC)) $(call eco_bist_tb,$(ECO_SRC)),,grep -E '^bist: restart sweep: [0-9]+ of|offsets' $(SIM_DIR)/eco-bist-sweep-rtl.log)
+
+# The restart sweep on release 1.2's RTL must fail
+sim-eco-base-bist-sweep-rtl: eco-base
+	$(call sim_expect_failure,eco-base-bist-sweep-rtl,bist_tb,+restart_sweep $(SIM_MODELS) $(call eco_rtl,$(ECO_BASE)) $(call eco_bist_tb,$(ECO_BASE)),ERROR.*restart sweep: second start)
+	@grep -E '^bist: restart sweep: [0-9]+ of|offsets' $(SIM_DIR)/eco-base-bist-sweep-rtl.log
+
+# The same on the latest netlists, once they hold the ECO
+sim-eco-bist-netlist: eco-source
+	$(call sim_run,eco-bist-netlist,bist_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(call eco_bist_tb,$(ECO_SRC)),$(SIM_NETLISTS))
+
+sim-eco-bist-sweep-netlist: eco-source
+	$(call sim_run,eco-bist-sweep-netlist,bist_tb,+restart_sweep $(SIM_MODELS) $(SIM_NETLISTS) $(call eco_bist_tb,$(ECO_SRC)),$(SIM_NETLISTS),grep -E '^bist: restart sweep: [0-9]+ of|offsets' $(SIM_DIR)/eco-bist-sweep-netlist.log)
+
+# IDCODE version 3 and Capture-IR
+sim-eco-idcode-rtl: eco-source
+	$(call sim_run,eco-idcode-rtl,idcode_tb,$(SIM_MODELS) $(call eco_rtl,$(ECO_SRC)) $(ECO_SRC)/tests/netlist/idcode_tb.sv)
+
+sim-eco-idcode-netlist: eco-source
+	$(call sim_run,eco-idcode-netlist,idcode_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(ECO_SRC)/tests/netlist/idcode_tb.sv,$(SIM_NETLISTS))
+
+# Release 1.2's netlists read version 2, so the version-3 bench must fail there
+sim-eco-base-idcode-netlist: eco-source
+	$(call sim_expect_failure,eco-base-idcode-netlist,idcode_tb,$(SIM_MODELS) $(SIM_RELEASE_NETLISTS) $(ECO_SRC)/tests/netlist/idcode_tb.sv,ERROR.*IDCODE 2c5a0c0b.*expected 3c5a0c0b)
