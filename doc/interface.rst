@@ -144,8 +144,12 @@ again. A read command that follows the misframed beat in the stream returns
 A pass is the run of steps that shares one frame pair. The first beat of the
 first frame A line of a pass has ``s_axis_tuser[1]`` high, and the steps of a
 pass are numbered from 0 (the lateral line index ``n``). A pass ends when the
-next beat with ``s_axis_tuser[1]`` high is presented, or when an end-of-pass
-command is executed (see ``CONTROL``). The first line after an end-of-pass
+next beat with ``s_axis_tuser[1]`` high is presented, wherever the beat count
+places it, or when an end-of-pass command is executed (see ``CONTROL``). A
+line beat with ``s_axis_tuser[1]`` high after beat 0 of a line, as the block
+counts it, ends the pass there as an end-of-pass command inside a line does.
+It sets ``STATUS.framing`` and starts the new pass as its beat 0, and the
+output of the pass that it ends has an unspecified last step. The first line after an end-of-pass
 command starts a new pass whether or not ``s_axis_tuser[1]`` is high. The
 stream must carry whole steps. A pass that ends after a frame A line without
 its frame B line has an unspecified last step.
@@ -435,7 +439,7 @@ not stored and read as 0.
      - read, write 1 to clear
      - 0
      - bit 0 ``saturated`` (sticky), bit 1 ``matching`` (read only), bit 2
-       ``bist_mode`` (read only, set from BIST start until core reset), bit 3
+       ``bist_mode`` (read only, reads 0, see Memory BIST), bit 3
        ``framing`` (sticky, set by a misplaced ``s_axis_tlast`` or a
        configuration beat inside a line, see Input stream)
    * - 0x09
@@ -465,7 +469,10 @@ are known, which is at the pass's first line for ``CORR_A`` and when its match
 ends for the others. Without a match (``P`` 0, or fewer than five lines) they
 are updated when the patch closes, which for ``P`` 0 is the pass's first line,
 and ``MATCH`` reads 0. ``STATUS.matching`` is high from the close of the patch
-until the frame B correction has been sent.
+until the frame B correction has been sent. A read executed right after the
+command or line beat that closes the patch already returns it set, so you can
+poll ``matching`` after an ``end_pass`` and read ``CORR_B`` and ``MATCH`` once it
+reads 0.
 
 When writes take effect
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -497,8 +504,10 @@ Pass boundary
 ~~~~~~~~~~~~~
 
 The first beat of a new pass is held (``s_axis_tready`` low) until every step
-of the previous pass has been computed in every partition and the matcher has
-released the patch memories. Between passes the output therefore drains.
+of the previous pass has been computed in every partition, the matcher has
+released the patch memories and the previous pass's frame B correction has
+been sent. Frame A of the new pass therefore always takes that correction, or
+``CORR_BASE`` after a restart, however short the previous pass was. Between passes the output therefore drains.
 While the first beat of a new pass is held, configuration beats behind it wait
 too.
 
@@ -577,7 +586,7 @@ with ``tap_tms`` high the instruction is ``IDCODE``.
      - Data register
    * - ``IDCODE``
      - 0001
-     - 32-bit identification code 0x2C5A_0C0B, below
+     - 32-bit identification code 0x3C5A_0C0B, below
    * - ``MBIST_CTRL``
      - 1000
      - 22 bits, read and write, below
@@ -600,7 +609,7 @@ Capture-IR loads 0001. Data registers shift least significant bit first.
      - Value
    * - 31:28
      - Version
-     - 2
+     - 3
    * - 27:12
      - Part number
      - 0xC5A0
@@ -611,8 +620,9 @@ Capture-IR loads 0001. Data registers shift least significant bit first.
      - Fixed
      - 1
 
-The version tells you which mask revision you hold. Release 1.2 reads
-version 2, and the releases before it read version 1. Every version bit is
+The version tells you which mask revision you hold. Release 1.3 reads
+version 3, release 1.2 reads version 2, and the releases before it read
+version 1. Every version bit is
 driven by its own tie cell (``u_tap.u_version.u_bit0`` to ``u_bit3``), which
 layout keeps in place with a spare tie of the other polarity beside it. A
 revision of the metal layers alone can therefore move any bit onto its spare
@@ -683,10 +693,23 @@ cycles of ``clk``.
 
 Writing ``start`` from 0 to 1 clears ``done`` in the TAP at once. The start
 level crosses into ``clk`` through a two-stage synchronizer, and its rising
-edge starts a run. Starting a run holds ``s_axis_tready`` low, drops the
-voxels in flight, and sets ``STATUS.bist_mode``. Traffic resumes only after a
-core reset. The start synchronizer is reset only with the TAP, so a ``start``
-bit left at 1 through a core reset starts no new run. When every engine has
+edge starts a run. You can write the start of a new run at any time, also
+while the previous run is still returning its results, and the new run
+reports only its own. Starting a run holds ``s_axis_tready`` low and drops the
+voxels and replies in flight and the commands not yet executed. Only a beat
+already on ``m_axis`` stays there until it is taken, so a read can go without
+a reply. Traffic resumes only after a core reset.
+
+Write ``start`` only once the core has left reset. The start synchronizer is
+reset only with the TAP, and the core's reset holds the previous level at 1,
+so a rising level that reaches the core while it is in reset starts no run. A
+``start`` bit left at 1 through a core reset starts no new run either. In both
+cases ``MBIST_STATUS`` reads ``done`` 0 until the next start, and writing
+``start`` 0 and then 1 starts the run.
+
+``STATUS.bist_mode`` is set from the start of a run until the next core reset.
+The block takes no command in that time, and the core reset clears the field,
+so every reply reads it as 0. Read the BIST state through ``MBIST_STATUS``. When every engine has
 finished, the done level crosses back into ``tck`` through a two-stage
 synchronizer. On its rising edge the TAP samples ``fail`` and the location,
 which are stable while done is high, and it keeps them only if done is still
@@ -695,6 +718,58 @@ TAP reset, so a core reset after a run leaves the result readable. A core reset
 during a run aborts it, and so does one that clears done before the TAP has
 kept the result. The TAP then shows ``done`` 0 until the next start, and it
 never shows ``done`` 1 with ``fail`` 0 for a run that found a fault.
+
+Releases 1.0 to 1.2
+-------------------
+
+This page describes release 1.3. Releases 1.0 to 1.2 differ from it in the
+cases below, which you can avoid on those parts as the last column says. The
+last three rows are behaviour that 1.3 keeps and that this page now states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 38 34
+
+   * - Case
+     - Releases 1.0 to 1.2
+     - To avoid it
+   * - A pass ends before its first frame B line, and the next pass follows
+       at once
+     - The next pass can start before the short pass's frame B correction
+       is sent. Its frame A takes the correction of the pass before, so a
+       restart written for it is lost, and its first steps can use the short
+       pass's correction in place of its own.
+     - After such a pass, read ``STATUS`` and send the next pass's first beat
+       only once ``matching`` reads 0.
+   * - A beat with ``s_axis_tuser[1]`` high that the beat count does not place
+       at beat 0 of a line
+     - The flag is ignored and the new pass is taken into the open one, so
+       ``PASS_COUNT`` is one short and the output of both passes is wrong.
+     - Send an ``end_pass`` command before the first beat of each pass. It
+       ends the open pass wherever the count is, and the next line beat
+       starts a new pass.
+   * - ``STATUS`` read by the command right after the one that closes the
+       patch
+     - ``matching`` reads 0 for that command, so a host that then reads
+       ``CORR_B`` gets the previous pass's value.
+     - Put one other command, such as a read of ``ID``, between ``end_pass``
+       and the first read of ``STATUS``.
+   * - A BIST start written while the previous run's results return, from
+       about when its engines finish until its done reaches the TAP
+     - The new run can report a fault as a pass or at a wrong place, or never
+       show ``done``. A stale result beat can also stay on the return chain
+       and spoil every later run until a core reset.
+     - Write the next start only once ``MBIST_STATUS`` reads ``done`` 1, or
+       apply a core reset before it.
+   * - ``start`` written while the core is in reset
+     - No run starts, as in 1.3.
+     - Write ``start`` 0 and then 1 once the core has left reset.
+   * - Replies queued when a BIST run starts
+     - They are dropped, as in 1.3.
+     - Wait for the replies of your reads before you start a run.
+   * - ``STATUS.bist_mode``
+     - Reads 0 in every reply, as in 1.3.
+     - Read ``MBIST_STATUS``.
 
 Partition ports
 ---------------
