@@ -4,7 +4,7 @@ ECO_DIR := build/eco
 ECO_SOURCE_PREFIX := $(ECO_DIR)/src/
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) SOURCE_PREFIX=$(ECO_SOURCE_PREFIX) SPARES_USED=1
 
-.PHONY: check-base-defs check-base-defs-selftest eco-checks eco-signoff
+.PHONY: check-base-defs check-base-defs-selftest eco-edits-equiv eco-checks eco-signoff
 
 # The rebuilt base layouts must equal the released ones, whose SHA-256 the
 # revision's record gives
@@ -23,3 +23,13 @@ check-base-defs-selftest: build/va_slice/final.def
 	@if (cd build/checks/selftest/base_defs && sha256sum -c --quiet list.sha256) >/dev/null 2>&1; then \
 	  echo "check-base-defs-selftest: FAIL, the changed DEF passed"; exit 1; fi
 	@echo "check-base-defs-selftest: PASS, the changed slice DEF failed the comparison"
+
+# The edits applied to release 1.2's netlists, and proved equal to the
+# patched RTL before any layout
+ECO_TRIAL_DIR := $(ECO_DIR)/netlist
+
+eco-edits-equiv: eco-source build/va_slice/final.v build/chipinge_va/final.v
+	@mkdir -p $(ECO_TRIAL_DIR)/va_slice $(ECO_TRIAL_DIR)/chipinge_va
+	$(PYTHON) scripts/eco_netlist.py build/va_slice/final.v eco/va_slice.eco -o $(ECO_TRIAL_DIR)/va_slice/final.v
+	$(PYTHON) scripts/eco_netlist.py build/chipinge_va/final.v eco/chipinge_va.eco -o $(ECO_TRIAL_DIR)/chipinge_va/final.v
+	$(ECO_MAKE) EQUIV_FLOW_DIR=$(ECO_TRIAL_DIR) EQUIV_DIR=$(ECO_TRIAL_DIR)/equiv equiv-va_slice equiv-chipinge_va

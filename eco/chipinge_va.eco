@@ -1,0 +1,62 @@
+# chipinge_va edits of release 1.3, one Tcl call a line: eco_net NAME,
+# eco_connect INST PIN NET (takes the pin off its present net), eco_disconnect INST PIN; brace names with brackets
+
+# Step the IDCODE version from 2 to 3: bit 0 moves onto its spare high tie
+eco_disconnect u_tap.u_version.u_bit0 L_LO
+eco_connect spare_version_0_tiehi L_HI {u_tap.version[0]}
+
+# Review 31: a pass starts only once the previous pass's frame B correction
+# has gone out. The drain also waits while matching is set, by an OR of
+# matching into patch_closed's input of the drain's gate.
+eco_net eco_drain_hold
+eco_connect spare_19_mux2 S u_config_decoder.matching
+eco_connect spare_19_mux2 A0 u_distributor.patch_closed
+eco_connect spare_19_mux2 A1 u_config_decoder.matching
+eco_connect spare_19_mux2 X eco_drain_hold
+eco_connect _12504_ D eco_drain_hold
+
+# Review 32: a first-of-pass beat ends the open pass wherever the beat count
+# puts it. The loads of main_user[1] AND (beat == 0) take main_user[1].
+eco_connect _17192_ B1 {u_distributor.main_user[1]}
+eco_connect remap3386 C {u_distributor.main_user[1]}
+eco_connect remap3387 D {u_distributor.main_user[1]}
+
+# Review 32: a pass that starts with the beat count inside a line sets
+# framing. The accepted-command input of framing's gate takes an OR with
+# start_pass.
+eco_net eco_frame_check
+eco_connect spare_22_mux2 S net1739
+eco_connect spare_22_mux2 A0 _01839_
+eco_connect spare_22_mux2 A1 net1739
+eco_connect spare_22_mux2 X eco_frame_check
+eco_connect _21161_ B2 eco_frame_check
+
+# Review 33: STATUS.matching reads matching OR patch_close
+eco_net eco_matching_read
+eco_connect spare_18_mux2 S u_distributor.patch_close
+eco_connect spare_18_mux2 A0 u_config_decoder.matching
+eco_connect spare_18_mux2 A1 u_distributor.patch_close
+eco_connect spare_18_mux2 X eco_matching_read
+eco_connect _12093_ A2 eco_matching_read
+
+# Review 34: the controller counts and judges a slice's result beat only once
+# the matcher's engine has been merged (result_valid AND patch_merged, from
+# their complements)
+eco_net eco_result_counted
+eco_connect spare_8_nor2 A net1348
+eco_connect spare_8_nor2 B _08279_
+eco_connect spare_8_nor2 Y eco_result_counted
+eco_connect _18500_ A eco_result_counted
+eco_connect _18520_ A eco_result_counted
+eco_connect _18526_ A eco_result_counted
+eco_connect _18684_ A1 eco_result_counted
+
+# Review 34: the TAP stays armed when done falls during the confirm. The
+# armed register's keep term becomes armed AND NOT (done AND confirm == 1),
+# whose second half _18090_ already gives; the old term also feeds the
+# confirm logic and stays as it is.
+eco_net eco_armed_keep_n
+eco_connect spare_10_nand2 A u_tap.armed
+eco_connect spare_10_nand2 B _07868_
+eco_connect spare_10_nand2 Y eco_armed_keep_n
+eco_connect _21219_ B eco_armed_keep_n
