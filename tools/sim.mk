@@ -220,7 +220,7 @@ ECO_TB_TESTS := short_pass_restart first_flag_in_line matching_status bist_resta
 ECO_TB_FAILING := short_pass_restart first_flag_in_line matching_status bist_restart_sweep
 eco_rtl = $(1)/rtl/va_pkg.sv $(filter-out $(1)/rtl/va_pkg.sv,$(sort $(wildcard $(1)/rtl/*.sv)))
 eco_bist_tb = $(1)/tests/netlist/bist_record_pkg.sv $(1)/tests/netlist/bist_macro_monitor.sv $(1)/tests/netlist/bist_tb.sv
-SIM_RELEASE_NETLISTS ?= /var/cache/chipinge-va/build/va_slice/final.v /var/cache/chipinge-va/build/chipinge_va/final.v
+SIM_RELEASE_NETLISTS ?= build/va_slice/final.v build/chipinge_va/final.v
 
 .PHONY: sim-eco-tb-rtl sim-eco-base-tb-rtl sim-eco-bist-rtl sim-eco-bist-sweep-rtl sim-eco-base-bist-sweep-rtl \
         sim-eco-bist-netlist sim-eco-bist-sweep-netlist sim-eco-idcode-rtl sim-eco-idcode-netlist \
