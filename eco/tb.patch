@@ -1,8 +1,7 @@
 diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
-index f513081..a905756 100644
 --- a/tb/chipinge_va_tb.sv
 +++ b/tb/chipinge_va_tb.sv
-@@ -39,7 +39,7 @@ module chipinge_va_tb;
+@@ -39,7 +39,7 @@
    localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
    localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
    localparam logic [3:0] IR_BYPASS = 4'b1111;
@@ -11,7 +10,7 @@ index f513081..a905756 100644
    localparam int BIST_MIN_CYCLES = 5120;
    localparam int BIST_MAX_CYCLES = 20000;
  
-@@ -65,6 +65,7 @@ module chipinge_va_tb;
+@@ -65,6 +65,7 @@
    real clk_half_ns = 4.0;
    real tck_half_ns = 25.0;
    real tck_phase_ns = 1.3;
@@ -19,15 +18,16 @@ index f513081..a905756 100644
  
    // input stream
    logic [63:0] s_axis_tdata = '0;
-@@ -115,6 +116,7 @@ module chipinge_va_tb;
+@@ -115,6 +116,8 @@
  
    // run settings
    string test_name = "";
++  string then_name = "";
 +  string cases_folder = "tests/cases/";
    int seed = 1;
    int errors = 0;
    bit finished = 1'b0;
-@@ -158,6 +160,9 @@ module chipinge_va_tb;
+@@ -158,6 +161,9 @@
    int mismatches = 0;
    longint last_output_cycle = 0;
    longint step_end_cycle [STEPS_MAX];
@@ -37,7 +37,7 @@ index f513081..a905756 100644
    bit m_pending = 1'b0;
    logic [66:0] m_pending_beat = '0;
  
-@@ -176,6 +181,7 @@ module chipinge_va_tb;
+@@ -176,6 +182,7 @@
    bit tap_checks_armed = 1'b0;
    realtime last_tck_fall = 0.0;
    longint update_cycle = 0;
@@ -45,7 +45,7 @@ index f513081..a905756 100644
    longint capture_cycle = 0;
    event tap_update;
  
-@@ -228,9 +234,17 @@ module chipinge_va_tb;
+@@ -228,9 +235,17 @@
      forever #(clk_half_ns) clk = ~clk;
    end
  
@@ -64,7 +64,7 @@ index f513081..a905756 100644
    end
  
    always @(posedge clk) begin
-@@ -388,17 +402,24 @@ module chipinge_va_tb;
+@@ -388,17 +403,24 @@
          end
          rep_seen = rep_seen + 1;
        end else begin
@@ -98,7 +98,7 @@ index f513081..a905756 100644
          step_beat = step_beat == STEP_BEATS - 1 ? 0 : step_beat + 1;
        end
      end
-@@ -470,6 +491,9 @@ module chipinge_va_tb;
+@@ -470,6 +492,9 @@
      if (state == CAP_DR) begin
        capture_cycle = cycle;
      end
@@ -108,7 +108,7 @@ index f513081..a905756 100644
    endtask
  
    task automatic tap_reset_by_tms();
-@@ -726,7 +750,7 @@ module chipinge_va_tb;
+@@ -726,7 +751,7 @@
      int out_count;
      int rep_count;
      logic [31:0] shadow [2:4];
@@ -117,7 +117,7 @@ index f513081..a905756 100644
      read_vectors({folder, "in.hex"}, VECTORS_IN, case_in_count);
      read_vectors({folder, "out.hex"}, VECTORS_OUT, out_count);
      read_vectors({folder, "rep.hex"}, VECTORS_REPLY, rep_count);
-@@ -797,6 +821,8 @@ module chipinge_va_tb;
+@@ -797,6 +822,8 @@
      out_seen = 0;
      rep_seen = 0;
      mismatches = 0;
@@ -126,7 +126,7 @@ index f513081..a905756 100644
      last_input_cycle = cycle;
      last_output_cycle = cycle;
      check_on = 1'b1;
-@@ -844,6 +870,8 @@ module chipinge_va_tb;
+@@ -844,6 +871,8 @@
            out_seen = 0;
            rep_seen = 0;
            mismatches = 0;
@@ -135,7 +135,7 @@ index f513081..a905756 100644
            last_input_cycle = cycle;
            last_output_cycle = cycle;
            check_on = 1'b1;
-@@ -990,7 +1018,7 @@ module chipinge_va_tb;
+@@ -990,7 +1019,7 @@
      bit seen;
      seen = 1'b0;
      value = '0;
@@ -144,7 +144,7 @@ index f513081..a905756 100644
      if (file == 0) begin
        fail($sformatf("cannot read the notes of case %s", name));
        return;
-@@ -1882,6 +1910,264 @@ module chipinge_va_tb;
+@@ -1882,6 +1911,266 @@
      play_case("reset_after", 0);
    endtask
  
@@ -237,11 +237,10 @@ index f513081..a905756 100644
 +  // first run's result beats still do on the return chain. A core reset
 +  // before each trial keeps the trials apart, because a stale beat left in a
 +  // skid buffer can spoil every later run.
-+  task automatic run_bist_restart_sweep();
++  task automatic run_bist_restart_sweep(input int lead, input int count);
 +    localparam logic [4:0] SWEEP_MACRO = 5'd9;
 +    localparam logic [8:0] SWEEP_ADDRESS = 9'h0A7;
 +    localparam logic [5:0] SWEEP_BIT = 6'd44;
-+    localparam int BEFORE = 90;
 +    localparam int AFTER = 20;
 +    logic [21:0] control;
 +    logic [21:0] failure;
@@ -259,8 +258,8 @@ index f513081..a905756 100644
 +    // locate the clean run's done at the TAP
 +    bist_start(22'h0);
 +    bist_wait_done(done_at, not_done);
-+    first = int'(not_done) - BEFORE;
-+    last = int'(done_at) + AFTER;
++    first = int'(not_done) - lead;
++    last = (count > 0) ? first + count - 1 : int'(done_at) + AFTER;
 +    void'($value$plusargs("sweep_first=%d", first));
 +    void'($value$plusargs("sweep_last=%d", last));
 +    $display("bist_restart_sweep: clean run done between %0d and %0d cycles after its start, second start from %0d to %0d",
@@ -396,7 +395,8 @@ index f513081..a905756 100644
 +    stream_status_check("STATUS after the run and a core reset", 16'hC370);
 +  endtask
 +
-+  // every directed case of the review but the sweep
++  // Every directed case of the review, with eight second starts of the
++  // sweep at the offsets where release 1.2 reported the fault wrongly
 +  task automatic run_review();
 +    run_short_pass_restart();
 +    run_first_flag_in_line();
@@ -404,12 +404,14 @@ index f513081..a905756 100644
 +    run_bist_start_in_reset();
 +    run_bist_drops_replies();
 +    run_bist_mode_status();
++    core_reset(4, 1'b0, 1'b1);
++    run_bist_restart_sweep(43, 8);
 +  endtask
 +
    // end of run
    task automatic finish_bench();
      @(negedge clk);
-@@ -1902,6 +2188,9 @@ module chipinge_va_tb;
+@@ -1902,6 +2191,9 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -419,18 +421,31 @@ index f513081..a905756 100644
      drive_random = xorshift(32'h9E37_79B9 ^ 32'(seed));
      ready_random = xorshift(32'h7F4A_7C15 ^ (32'(seed) << 8));
      test_random = xorshift(32'h85EB_CA6B ^ (32'(seed) << 16));
-@@ -1929,6 +2218,14 @@ module chipinge_va_tb;
+@@ -1929,8 +2221,27 @@
        "bist_traffic": run_bist_traffic();
        "pass_end": run_pass_end();
        "pass_writes": run_pass_writes();
 +      "short_pass_restart": run_short_pass_restart();
 +      "first_flag_in_line": run_first_flag_in_line();
 +      "matching_status": run_matching_status();
-+      "bist_restart_sweep": run_bist_restart_sweep();
++      "bist_restart_sweep": run_bist_restart_sweep(90, 0);
 +      "bist_start_in_reset": run_bist_start_in_reset();
 +      "bist_drops_replies": run_bist_drops_replies();
 +      "bist_mode_status": run_bist_mode_status();
 +      "review": run_review();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
++
++    // The bench has room for twelve runs, so the review follows another test
++    if ($value$plusargs("then=%s", then_name)) begin
++      if (then_name != "review") begin
++        fail($sformatf("unknown test %s after %s", then_name, test_name));
++      end else begin
++        $display("test %s after %s", then_name, test_name);
++        core_reset(4, 1'b0, 1'b1);
++        run_review();
++      end
++    end
      finish_bench();
+   end
+ 

@@ -20,6 +20,8 @@ def main():
     parser.add_argument("design", help="design description, such as design.json")
     parser.add_argument("tree", help="ECO source tree, such as build/eco/src")
     parser.add_argument("-o", "--output", required=True, help="the copy to write")
+    parser.add_argument("--run", help="plusargs of the run that takes --extra, as the description gives them")
+    parser.add_argument("--extra", help="plusargs added to that run")
     arguments = parser.parse_args()
 
     with open(arguments.design) as handle:
@@ -35,6 +37,12 @@ def main():
     # The bench opens its cases from the project's root, so each run names
     # the tree's case folder.
     cases = f"{arguments.tree}/tests/cases"
+    if arguments.run:
+        if arguments.run not in bench["plusargs"]:
+            print(f"eco_design_json: FAIL, no run '{arguments.run}' in {arguments.design}")
+            return 1
+        bench["plusargs"] = [f"{entry} {arguments.extra}" if entry == arguments.run else entry
+                             for entry in bench["plusargs"]]
     bench["plusargs"] = [f"{entry} +cases={cases}" for entry in bench["plusargs"]]
 
     left = [path for path in design["files"] + bench["files"] if path.startswith(TREE_FOLDERS)]

@@ -12,6 +12,10 @@ ECO_TOOLS := scripts/eco_source.mk scripts/eco_apply.sh scripts/eco_design_json.
 ECO_CASES := short_pass_restart first_flag_in_line matching_status
 ECO_UNLISTED := $(filter-out $(ECO_PATCHES),$(wildcard eco/*.patch))
 
+# The bench holds twelve runs at most, all taken, so the review's directed
+# runs follow the last one
+ECO_REVIEW_RUN := --run "+test=pass_writes +seed=7" --extra "+then=review"
+
 .PHONY: eco-source eco-base eco-source-selftest
 
 # patched sources and their design descriptions
@@ -39,10 +43,10 @@ $(ECO_DIR)/base/applied: $(call content,$(ECO_BENCH_PATCHES) $(ECO_SOURCES) $(EC
 	$(call eco_tree,$(ECO_DIR)/base,$(ECO_BENCH_PATCHES))
 
 $(ECO_DIR)/chipinge_va.json: design.json $(ECO_DIR)/src/applied scripts/eco_design_json.py
-	$(PYTHON) scripts/eco_design_json.py design.json $(ECO_DIR)/src -o $@
+	$(PYTHON) scripts/eco_design_json.py design.json $(ECO_DIR)/src -o $@ $(ECO_REVIEW_RUN)
 
 $(ECO_DIR)/va_slice.json: designs/va_slice.json $(ECO_DIR)/src/applied scripts/eco_design_json.py
-	$(PYTHON) scripts/eco_design_json.py designs/va_slice.json $(ECO_DIR)/src -o $@
+	$(PYTHON) scripts/eco_design_json.py designs/va_slice.json $(ECO_DIR)/src -o $@ $(ECO_REVIEW_RUN)
 
 # The RTL patch with one context line changed must stop the tree
 eco-source-selftest:
