@@ -9,7 +9,7 @@ $(STAMP_DIR)/%.sha: % FORCE
 	@mkdir -p $(@D)
 	@sha256sum $< | cmp -s - $@ || sha256sum $< >$@
 
-.PHONY: FORCE all signoff
+.PHONY: FORCE all signoff signoff-base
 FORCE:
 
 # Where the checks read sources and layouts: the design's own by default, or
@@ -17,9 +17,10 @@ FORCE:
 SOURCE_PREFIX ?=
 LAYOUT_DIR ?= build
 
-# Every result: both levels to GDS, their hand-off views and the scan-cell map
+# Every result: release 1.2's levels to GDS, their hand-off views and the
+# scan-cell map, and release 1.3, the metal revision of those layouts
 .DEFAULT_GOAL := all
-all: gds views scan-map
+all: gds views scan-map eco-synth eco-handoff
 
 include tools/tools.mk
 include tools/sim.mk
@@ -236,13 +237,22 @@ check-floorplan-selftest:
 	done
 	@echo "check-floorplan-selftest: PASS, every expected rule failed"
 
-# Whole sign-off: every result, the project's own checks, then the sign-off
-# command on the slice and on the top. The checks and the command each run
-# to the end, and the target fails if either failed.
+# Whole sign-off of the released design, release 1.3: every result, the
+# project's own checks of the revised layouts, then the sign-off command on
+# the revised slice and top. The checks and the command each run to the end,
+# and the target fails if either failed.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 signoff: all
+	@status=0; \
+	$(SIGNOFF_MAKE) eco-checks || status=1; \
+	signoff run signoff/va_slice_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/chipinge_va_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	exit $$status
+
+# The same for release 1.2's layouts, which the revision starts from
+signoff-base: gds views scan-map
 	@status=0; \
 	$(SIGNOFF_MAKE) CHECK_STAGE=final checks check-scan-pending sim-netlist sim-scan-netlist check-version-ties || status=1; \
 	signoff run signoff/va_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \

@@ -4,7 +4,7 @@ ECO_DIR := build/eco
 ECO_SOURCE_PREFIX := $(ECO_DIR)/src/
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) SOURCE_PREFIX=$(ECO_SOURCE_PREFIX) SPARES_USED=1
 
-.PHONY: check-base-defs check-base-defs-selftest eco-edits-equiv eco-checks eco-signoff
+.PHONY: check-base-defs check-base-defs-selftest eco-edits-equiv eco-handoff check-eco-scan-map eco-checks eco-synth
 
 # The rebuilt base layouts must equal the released ones, whose SHA-256 the
 # revision's record gives
@@ -33,3 +33,46 @@ eco-edits-equiv: eco-source build/va_slice/final.v build/chipinge_va/final.v
 	$(PYTHON) scripts/eco_netlist.py build/va_slice/final.v eco/va_slice.eco -o $(ECO_TRIAL_DIR)/va_slice/final.v
 	$(PYTHON) scripts/eco_netlist.py build/chipinge_va/final.v eco/chipinge_va.eco -o $(ECO_TRIAL_DIR)/chipinge_va/final.v
 	$(ECO_MAKE) EQUIV_FLOW_DIR=$(ECO_TRIAL_DIR) EQUIV_DIR=$(ECO_TRIAL_DIR)/equiv equiv-va_slice equiv-chipinge_va
+
+# Spares that the revision takes, from its edit files
+$(ECO_DIR)/%/spares_used.txt: eco/%.eco
+	@mkdir -p $(@D)
+	@sed -n 's/^eco_connect \(spare_[A-Za-z0-9_]*\) .*/\1/p' $< | sort -u >$@
+	@echo "eco: $$(wc -l <$@) spares used by $<"
+
+# Hand-off views of the revision: GDS, netlist, SPEF per corner, constraints,
+# abstract and timing views and the spare maps
+eco-handoff: eco $(foreach level,$(LEVELS),$(ECO_DIR)/$(level)/spares_used.txt)
+	@for level in $(LEVELS); do \
+	  echo "eco-handoff: $$level into $(ECO_DIR)/views/$$level"; \
+	  mkdir -p $(ECO_DIR)/views/$$level; \
+	  cp $(ECO_DIR)/$$level/final.gds $(ECO_DIR)/views/$$level/$$level.gds; \
+	  cp $(ECO_DIR)/$$level/final.v $(ECO_DIR)/views/$$level/$$level.v; \
+	  for corner in $(VIEW_CORNERS); do cp $(ECO_DIR)/$$level/final_$$corner.spef $(ECO_DIR)/views/$$level/$${level}_$$corner.spef; done; \
+	  cp constraints/$$level/*.sdc $(ECO_DIR)/views/$$level/; \
+	done
+	cp $(ECO_DIR)/va_slice/views/va_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/va_slice/views/va_slice_$(corner).lib) $(ECO_DIR)/views/va_slice/
+	$(ECO_MAKE) spare-maps scan-map
+
+# The revision moves no flip-flop, so its scan-cell map must equal release 1.2's
+check-eco-scan-map: scan-map
+	$(ECO_MAKE) scan-map
+	@cmp build/scan/scan_map_final.csv $(ECO_DIR)/scan/scan_map_final.csv || \
+	  { echo "check-eco-scan-map: FAIL, the revision's scan-cell map differs from release 1.2's"; exit 1; }
+	@echo "check-eco-scan-map: PASS, $$(tail -n +2 $(ECO_DIR)/scan/scan_map_final.csv | wc -l) cells as in release 1.2"
+
+# Every own check of the revised layouts, run to the end; the target fails
+# if any failed
+eco-checks: eco-handoff
+	@status=0; \
+	$(MAKE) --no-print-directory check-base-defs || status=1; \
+	$(ECO_MAKE) CHECK_STAGE=final checks check-scan-pending check-spares check-version-ties || status=1; \
+	$(ECO_MAKE) sim-netlist sim-scan-netlist sim-eco-bist-sweep-netlist || status=1; \
+	$(ECO_MAKE) equiv-va_slice equiv-chipinge_va || status=1; \
+	$(MAKE) --no-print-directory check-eco-scan-map || status=1; \
+	exit $$status
+
+# Synthesis of the patched RTL, the netlist that the revision's sign-off
+# compares its layouts with
+eco-synth: eco-source
+	$(ECO_MAKE) synth
