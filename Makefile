@@ -241,3 +241,7 @@ signoff: all
 	signoff run signoff/va_slice.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	signoff run signoff/chipinge_va.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
+
+# Metal-only change of the released layouts, after every variable that its
+# rules name
+include scripts/eco_layout.mk

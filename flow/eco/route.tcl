@@ -1,0 +1,176 @@
+# Metal-only change: edits and routing of the changed nets
+
+source flow/eco/setup.tcl
+source flow/lib/route.tcl
+
+set started [clock milliseconds]
+proc eco_time {step} {
+  puts [format "eco time: %s at %.1f s" $step [expr {([clock milliseconds] - $::started) / 1000.0}]]
+}
+
+# Read the released layout from its DEF, since a session read from the
+# database crashed once its nets were made special (sign-off's notes on ECOs)
+read_lef $tech_lef
+read_lef $cell_lef
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+read_def $eco_start
+set block [ord::get_db_block]
+set cells_before [eco_cells]
+eco_time "read $eco_start"
+
+# Apply the edits
+if {![file readable $eco_file]} {
+  eco_fail "no edit file $eco_file"
+}
+source $eco_file
+eco_check_drivers
+eco_check_cells $cells_before "after the edits"
+puts "eco: [llength $eco_edits] edits, [llength $eco_changed] nets changed"
+
+# Layers of a net's wiring, as the DEF names them
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire == "NULL"} {
+    return $layers
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] != "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      foreach box [$via getBoxes] {
+        lappend layers [[$box getTechLayer] getName]
+      }
+    } else {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+  }
+  return [lsort -unique $layers]
+}
+
+# Take the changed nets' wires off
+set report [open $build_dir/eco_nets.txt w]
+foreach name $eco_changed {
+  set net [eco_find_net $name]
+  puts $report "$name old [join [wire_layers $net] ,]"
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Hold every other net: its shapes become special wires, which the routers
+# take as fixed metal. They move regular wires to make way, FIXED or
+# dont_touch ones too (sign-off's notes on ECOs).
+set held 0
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $eco_changed || [$net getWire] == "NULL"} {
+    continue
+  }
+  set special [odb::dbSWire_create $net ROUTED]
+  $shapes begin [$net getWire]
+  while {[$shapes next $shape]} {
+    if {[$shape getTechVia] != "NULL"} {
+      odb::dbSBox_create $special [$shape getTechVia] {*}[$shape getViaXY] NONE
+    } elseif {[$shape getVia] != "NULL"} {
+      odb::dbSBox_create $special [$shape getVia] {*}[$shape getViaXY] NONE
+    } else {
+      set box [$shape getBox]
+      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  $net setSpecial
+  incr held
+}
+puts "eco: $held nets held as special wires"
+eco_time "edits and holds"
+
+# Route the changed nets on the low layers. The antenna cure may bridge
+# wires but never add cells.
+set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
+if {[llength $eco_changed] > 0} {
+  global_route -critical_nets_percentage 0 -verbose
+  eco_time "global route"
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bridge_antennas -no_timing -verbose 1
+  eco_time "detailed route"
+}
+
+# Bridge what antennas remain, with metal alone
+proc changed_antennas {} {
+  set count 0
+  foreach name $::eco_changed {
+    set net [eco_find_net $name]
+    if {[$net getWire] != "NULL"} {
+      incr count [check_antennas -net $name]
+    }
+  }
+  return $count
+}
+set antennas [changed_antennas]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+  puts "eco: $antennas antenna faults on the changed nets, bridging round $round"
+  repair_antennas $diode_master -jumper_only
+  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bridge_antennas -no_timing -verbose 1
+  set antennas [changed_antennas]
+}
+puts "eco: $antennas antenna faults on the changed nets"
+
+# Check cells, rules and wiring
+eco_check_cells $cells_before "after routing"
+drt::check_drc -output_file $build_dir/reports/eco_drc.rpt
+set violations [drc_items $build_dir/reports/eco_drc.rpt]
+puts "eco: [llength $violations] router violations"
+set faults [wiring_fault_count]
+puts "eco: $faults wiring faults"
+
+# Record the new wiring's layers and keep to the allowed ones
+set allowed {}
+set inside 0
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getName] == "Metal1"} {
+    set inside 1
+  }
+  if {$inside} {
+    lappend allowed [$layer getName]
+  }
+  if {[$layer getName] == $eco_top_layer} {
+    break
+  }
+}
+set above {}
+foreach name $eco_changed {
+  set layers [wire_layers [eco_find_net $name]]
+  puts $report "$name new [join $layers ,]"
+  foreach layer $layers {
+    if {$layer ni $allowed} {
+      lappend above "$name/$layer"
+    }
+  }
+}
+close $report
+puts "eco: layers allowed [join $allowed ,]"
+
+# Write the routed change for the splice, with the changed nets as the
+# DEF's only wiring. The held wires go first: patches that are odd in both
+# directions can't be written as special wires.
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbNet_destroySWires $net
+  }
+}
+write_def $build_dir/eco_routed.def
+set list [open $build_dir/eco_changed.txt w]
+puts $list [join $eco_changed \n]
+close $list
+eco_time "written"
+
+if {$antennas > 0 || [llength $violations] > 0 || $faults > 0 || [llength $above] > 0} {
+  eco_fail "route left $antennas antenna faults, [llength $violations] violations, $faults wiring faults, wire above $eco_top_layer on [lrange $above 0 9]"
+}
+puts "eco: route passed"

@@ -1,0 +1,109 @@
+# Metal-only change of the released layouts
+
+ECO_LEVELS := va_slice chipinge_va
+ECO_DIR := build/eco
+# Layers that the changed nets may touch, up to the routing session's top
+ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+ECO_SCRIPTS := flow/eco/setup.tcl flow/eco/edits.tcl flow/eco/slice_views.tcl flow/eco/route.tcl
+ECO_SLICE_VIEWS := $(ECO_DIR)/va_slice/views/va_slice.lef \
+                   $(foreach corner,slow typ fast,$(ECO_DIR)/va_slice/views/va_slice_$(corner).lib)
+ECO_ENV_chipinge_va := ECO_SLICE_VIEWS=$(ECO_DIR)/va_slice/views
+
+# Stamps of the released layout's files. They name no rule for the files,
+# so the change never rebuilds the release it starts from.
+eco_release = $(patsubst %,$(STAMP_DIR)/release/%.sha,$(1))
+
+$(STAMP_DIR)/release/%.sha: FORCE
+	@test -f $* || { echo "eco: no released $*"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $* | cmp -s - $@ || sha256sum $* >$@
+
+.PHONY: eco eco-va_slice eco-chipinge_va eco-views eco-gds eco-compare-selftest
+
+eco: eco-va_slice eco-chipinge_va eco-views eco-gds
+
+# Run one session of the change: level, name, script. The name's log and
+# every file that the session writes lie in build/eco/LEVEL.
+define eco_stage
+	@mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports
+	@echo "eco: $(1) $(2), log in $(ECO_DIR)/$(1)/logs/$(2).log"
+	@start=$$(date +%s); \
+	ECO_LEVEL=$(1) FLOW_BUILD=$(ECO_DIR)/$(1) $(ECO_ENV_$(1)) $(4) THREADS=$(PNR_THREADS) \
+	  $(PNR) $(3) >$(ECO_DIR)/$(1)/logs/$(2).log 2>&1; \
+	status=$$?; \
+	grep -E '^(eco:|check |final |timing |reset tree|views:|Error|\[ERROR)' $(ECO_DIR)/$(1)/logs/$(2).log; \
+	echo "eco: $(1) $(2) took $$(($$(date +%s) - start)) s"; \
+	if [ $$status -ne 0 ]; then echo "eco: $(1) $(2) failed with status $$status"; fi; \
+	exit $$status
+endef
+
+# Stages of a level: the edits and their routing in a session of their own,
+# spliced into the released DEF; the database of the spliced layout; the
+# level's own final stage on it; and the comparison with the release
+define eco_level
+eco-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt
+
+$(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call content,eco/$(1).eco $(ECO_SCRIPTS) scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
+	@rm -f $$@ $(ECO_DIR)/$(1)/eco_routed.def $(ECO_DIR)/$(1)/eco_changed.txt
+	$$(call eco_stage,$(1),eco_route,flow/eco/route.tcl)
+	@$(PYTHON) scripts/eco_splice.py build/$(1)/final.def $(ECO_DIR)/$(1)/eco_routed.def \
+	  --changed $(ECO_DIR)/$(1)/eco_changed.txt -o $$@ || { rm -f $$@; exit 1; }
+
+$(ECO_DIR)/$(1)/route.odb: $(call content,$(ECO_DIR)/$(1)/route.def flow/eco/load.tcl)
+	@rm -f $$@
+	$$(call eco_stage,$(1),eco_load,flow/eco/load.tcl)
+
+$(ECO_DIR)/$(1)/final.odb: $(call content,$(ECO_DIR)/$(1)/route.odb flow/eco/final.tcl flow/$(1)/final.tcl flow/$(1)/setup.tcl $(FLOW_COMMON))
+	@rm -f $$@
+	$$(call eco_stage,$(1),final,flow/eco/final.tcl)
+
+$(ECO_DIR)/$(1)/final.def $(ECO_DIR)/$(1)/final.v: $(ECO_DIR)/$(1)/final.odb
+	@test -f $$@
+
+$(ECO_DIR)/$(1)/reports/eco_compare.txt: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_DIR)/$(1)/final.def scripts/eco_compare.py scripts/eco_def.py)
+	@echo "eco: $(1) final layout against the release, report in $$@"
+	@$(PYTHON) scripts/eco_compare.py build/$(1)/final.def $(ECO_DIR)/$(1)/final.def --changed $(ECO_DIR)/$(1)/eco_changed.txt \
+	  --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS) -o $$@.part >$(ECO_DIR)/$(1)/logs/eco_compare.log; \
+	status=$$$$?; grep -E '^(figures|layers|FAIL|eco_compare)' $(ECO_DIR)/$(1)/logs/eco_compare.log; \
+	if [ $$$$status -ne 0 ]; then rm -f $$@.part; exit 1; fi
+	@mv $$@.part $$@
+
+# Abstract and timing views, one session a corner; the slow one also
+# writes the abstract
+$(ECO_DIR)/$(1)/views/$(1).lef: $(call content,$(ECO_DIR)/$(1)/final.odb flow/eco/views.tcl flow/$(1)/views.tcl flow/lib/views.tcl)
+	@mkdir -p $(ECO_DIR)/$(1)/views
+	@rm -f $$@
+	$$(call eco_stage,$(1),views_slow,flow/eco/views.tcl,CORNER=slow VIEW_STAGE=final)
+
+$(ECO_DIR)/$(1)/views/$(1)_slow.lib: $(ECO_DIR)/$(1)/views/$(1).lef
+	@test -f $$@
+
+$(ECO_DIR)/$(1)/views/$(1)_%.lib: $(call content,$(ECO_DIR)/$(1)/final.odb flow/eco/views.tcl flow/$(1)/views.tcl flow/lib/views.tcl)
+	@mkdir -p $(ECO_DIR)/$(1)/views
+	@rm -f $$@
+	$$(call eco_stage,$(1),views_$$*,flow/eco/views.tcl,CORNER=$$* VIEW_STAGE=final)
+
+# GDS as the release's: the routed DEF with the kit's cells and SRAMs, and
+# for the top the slice's GDS of the change
+$(ECO_DIR)/$(1)/final.gds: $(ECO_DIR)/$(1)/final.def scripts/gds_merge.py
+	@echo "eco: $(1) GDS, log in $(ECO_DIR)/$(1)/logs/gds.log"
+	@$(KLAYOUT_PYTHON) scripts/gds_merge.py --def $$< --top $(1) --map $(LAYER_MAP) \
+	  $$(foreach lef,$(KIT_LEFS) $(KIT_REF)/sg13g2_sram/lef/$(SRAM_$(1)).lef $(ECO_BLOCK_LEFS_$(1)),--lef $$(lef)) \
+	  $$(foreach gds,$(ECO_BLOCK_GDS_$(1)) $(KIT_GDS) $(KIT_REF)/sg13g2_sram/gds/$(SRAM_$(1)).gds,--gds $$(gds)) \
+	  --out $$@ >$(ECO_DIR)/$(1)/logs/gds.log 2>&1 || { tail -5 $(ECO_DIR)/$(1)/logs/gds.log; rm -f $$@; exit 1; }
+	@tail -1 $(ECO_DIR)/$(1)/logs/gds.log
+endef
+
+ECO_BLOCK_LEFS_chipinge_va := $(ECO_DIR)/va_slice/views/va_slice.lef
+ECO_BLOCK_GDS_chipinge_va := $(ECO_DIR)/va_slice/final.gds
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
+
+# The top reads the slice of the change
+$(ECO_DIR)/chipinge_va/route.def: $(call content,$(ECO_SLICE_VIEWS))
+$(ECO_DIR)/chipinge_va/final.gds: $(ECO_DIR)/va_slice/final.gds $(ECO_DIR)/va_slice/views/va_slice.lef
+
+eco-views: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/views/$(level).lef \
+             $(foreach corner,slow typ fast,$(ECO_DIR)/$(level)/views/$(level)_$(corner).lib))
+
+eco-gds: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/final.gds)
