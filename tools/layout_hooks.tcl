@@ -24,3 +24,11 @@ proc repair_on_routes {setup_margin hold_margin rounds rules} {
   lappend options -extract_args [list -ext_model_file $rules]
   repair_routed_timing {*}$options
 }
+
+# Keep the new wiring of the given nets to a layer range (LOW-HIGH), while
+# the other nets keep the design's range. laypnr reroutes every net with
+# wire above the design's top layer, so a metal-only change lowers the
+# changed nets alone.
+proc limit_net_layers {nets layers} {
+  set_net_routing -layers $layers $nets
+}
