@@ -2,13 +2,18 @@
 
 ECO_LEVELS := va_slice chipinge_va
 ECO_DIR := build/eco
-# Layers that the changed nets may touch, up to the routing session's top
+# Layers that the changed nets may touch, up to the routing session's top,
+# and the layers that sign-off holds to the release, by its names
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+ECO_HELD_LAYERS := Cont,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_SCRIPTS := flow/eco/setup.tcl flow/eco/edits.tcl flow/eco/slice_views.tcl flow/eco/route.tcl
 ECO_SLICE_VIEWS := $(ECO_DIR)/va_slice/views/va_slice.lef \
                    $(foreach corner,slow typ fast,$(ECO_DIR)/va_slice/views/va_slice_$(corner).lib)
-ECO_ENV_chipinge_va := ECO_SLICE_VIEWS=$(ECO_DIR)/va_slice/views
+ECO_ENV_chipinge_va = ECO_SLICE_VIEWS=$(ECO_DIR)/va_slice/views
+# Edit file of each level; a trial names its own, with its own ECO_DIR
+ECO_EDITS_va_slice ?= eco/va_slice.eco
+ECO_EDITS_chipinge_va ?= eco/chipinge_va.eco
 
 # Stamps of the released layout's files. They name no rule for the files,
 # so the change never rebuilds the release it starts from.
@@ -19,7 +24,8 @@ $(STAMP_DIR)/release/%.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $* | cmp -s - $@ || sha256sum $* >$@
 
-.PHONY: eco eco-va_slice eco-chipinge_va eco-views eco-gds eco-compare-selftest
+.PHONY: eco eco-va_slice eco-chipinge_va eco-views eco-gds eco-compare-selftest eco-trial \
+        $(foreach level,va_slice chipinge_va,eco-signoff-$(level))
 
 eco: eco-va_slice eco-chipinge_va eco-views eco-gds
 
@@ -44,9 +50,9 @@ endef
 define eco_level
 eco-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt
 
-$(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call content,eco/$(1).eco $(ECO_SCRIPTS) scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
+$(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_EDITS_$(1)) $(ECO_SCRIPTS) scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
 	@rm -f $$@ $(ECO_DIR)/$(1)/eco_routed.def $(ECO_DIR)/$(1)/eco_changed.txt
-	$$(call eco_stage,$(1),eco_route,flow/eco/route.tcl)
+	$$(call eco_stage,$(1),eco_route,flow/eco/route.tcl,ECO_EDITS=$(ECO_EDITS_$(1)))
 	@$(PYTHON) scripts/eco_splice.py build/$(1)/final.def $(ECO_DIR)/$(1)/eco_routed.def \
 	  --changed $(ECO_DIR)/$(1)/eco_changed.txt -o $$@ || { rm -f $$@; exit 1; }
 
@@ -107,3 +113,45 @@ eco-views: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/views/$(level).lef 
              $(foreach corner,slow typ fast,$(ECO_DIR)/$(level)/views/$(level)_$(corner).lib))
 
 eco-gds: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/final.gds)
+
+# The comparison must fail on copies of the top's final DEF of the change
+# with a held net's wire longer, a cell moved and a changed net's wire lifted
+# onto Metal4. Each case is FAULT:the start of its failure line, + for a space.
+ECO_FAULTS := held:held+nets+changed moved:cells_moved layer:layers+touched+outside
+ECO_SELFTEST_DIR := build/checks/selftest/eco
+
+eco-compare-selftest: $(ECO_DIR)/chipinge_va/reports/eco_compare.txt
+	@mkdir -p $(ECO_SELFTEST_DIR)
+	@for case in $(ECO_FAULTS); do \
+	  fault=$${case%%:*}; rule=$$(echo $${case#*:} | tr + ' '); \
+	  echo "eco-compare-selftest: expecting 'FAIL $$rule' with the $$fault fault"; \
+	  $(PYTHON) tests/cases/eco/break_def.py $(ECO_DIR)/chipinge_va/final.def $(ECO_SELFTEST_DIR)/$$fault.def --fault $$fault \
+	    --changed $(ECO_DIR)/chipinge_va/eco_changed.txt || exit 1; \
+	  if $(PYTHON) scripts/eco_compare.py build/chipinge_va/final.def $(ECO_SELFTEST_DIR)/$$fault.def \
+	      --changed $(ECO_DIR)/chipinge_va/eco_changed.txt --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS) \
+	      >$(ECO_SELFTEST_DIR)/$$fault.log; then \
+	    echo "eco-compare-selftest: FAIL, the $$fault fault passed"; exit 1; fi; \
+	  grep "^FAIL $$rule" $(ECO_SELFTEST_DIR)/$$fault.log || \
+	    { echo "eco-compare-selftest: FAIL, no 'FAIL $$rule' for the $$fault fault"; tail -3 $(ECO_SELFTEST_DIR)/$$fault.log; exit 1; }; \
+	done
+	@echo "eco-compare-selftest: PASS, every planted fault failed the comparison"
+
+# Trial of the slice's machinery on an edit that stays out of
+# eco/va_slice.eco, in a folder of its own
+eco-trial:
+	$(MAKE) --no-print-directory eco-va_slice ECO_DIR=build/eco-trial ECO_EDITS_va_slice=tests/cases/eco/va_slice_trial.eco
+
+# Sign-off of a level's change: its own configuration with the change's
+# files, held to the release by the frozen check. The checks that the
+# change can move run here; ECO_CHECKS takes lvs and drc as well.
+ECO_CHECKS ?= frozen,routing,antenna,slack,electrical
+ECO_SIGNOFF_JOBS ?= 8
+
+define eco_signoff
+eco-signoff-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt $(ECO_DIR)/$(1)/final.gds
+	@mkdir -p $(ECO_DIR)/signoff
+	@$(PYTHON) scripts/eco_signoff.py signoff/$(1).toml --level $(1) --eco $(ECO_DIR) --held-layers $(ECO_HELD_LAYERS) \
+	  -o $(ECO_DIR)/signoff/$(1).toml
+	signoff run $(ECO_DIR)/signoff/$(1).toml --only $(ECO_CHECKS) --out $(ECO_DIR)/so-$(1) -j $(ECO_SIGNOFF_JOBS)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff,$(level))))

@@ -1,7 +1,9 @@
 # Netlist edits of a metal-only change
 
-# Nets whose pins an edit changed, by name, and the edits as read
+# Nets whose pins an edit changed, by name, those of them that lost a pin,
+# and the edits as read
 set ::eco_changed {}
+set ::eco_lost {}
 set ::eco_edits {}
 
 proc eco_fail {message} {
@@ -38,6 +40,12 @@ proc eco_mark {net} {
   }
 }
 
+proc eco_mark_lost {net} {
+  if {[$net getName] ni $::eco_lost} {
+    lappend ::eco_lost [$net getName]
+  }
+}
+
 # Make a new net, which must not exist yet
 proc eco_net {name} {
   if {[[ord::get_db_block] findNet $name] != "NULL"} {
@@ -60,6 +68,7 @@ proc eco_connect {inst_name pin_name net_name} {
   }
   if {$old != "NULL"} {
     eco_mark $old
+    eco_mark_lost $old
     $iterm disconnect
   }
   $iterm connect $net
@@ -76,6 +85,7 @@ proc eco_disconnect {inst_name pin_name} {
     eco_fail "$inst_name/$pin_name is open already"
   }
   eco_mark $old
+  eco_mark_lost $old
   $iterm disconnect
   lappend ::eco_edits [list disconnect $inst_name $pin_name]
   puts "eco: $inst_name/$pin_name from [$old getName] to no net"

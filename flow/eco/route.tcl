@@ -52,27 +52,13 @@ proc wire_layers {net} {
   return [lsort -unique $layers]
 }
 
-# Take the changed nets' wires off
-set report [open $build_dir/eco_nets.txt w]
-foreach name $eco_changed {
-  set net [eco_find_net $name]
-  puts $report "$name old [join [wire_layers $net] ,]"
-  if {[$net getWire] != "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-
-# Hold every other net: its shapes become special wires, which the routers
-# take as fixed metal. They move regular wires to make way, FIXED or
-# dont_touch ones too (sign-off's notes on ECOs).
-set held 0
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getName] in $eco_changed || [$net getWire] == "NULL"} {
-    continue
-  }
+# Turn a net's wire into special wires, which the routers take as fixed
+# metal. They move regular wires to make way, FIXED or dont_touch ones too
+# (sign-off's notes on ECOs).
+proc hold_wire {net} {
   set special [odb::dbSWire_create $net ROUTED]
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
   $shapes begin [$net getWire]
   while {[$shapes next $shape]} {
     if {[$shape getTechVia] != "NULL"} {
@@ -85,16 +71,46 @@ foreach net [$block getNets] {
     }
   }
   odb::dbWire_destroy [$net getWire]
+}
+
+# Take the wires off the changed nets that lost a pin. A net that only
+# gained pins keeps its wire, and the router adds the new branches to it.
+set report [open $build_dir/eco_nets.txt w]
+set kept {}
+foreach name $eco_changed {
+  set net [eco_find_net $name]
+  set old_layers($name) [wire_layers $net]
+  if {[$net getWire] == "NULL"} {
+    puts $report "$name unrouted"
+  } elseif {$name in $eco_lost} {
+    puts $report "$name rerouted, old layers [join $old_layers($name) ,]"
+    odb::dbWire_destroy [$net getWire]
+  } else {
+    puts $report "$name extended, old layers [join $old_layers($name) ,]"
+    lappend kept $name
+  }
+}
+
+# Hold every other net
+set held 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getName] in $eco_changed || [$net getWire] == "NULL"} {
+    continue
+  }
+  hold_wire $net
   $net setSpecial
   incr held
 }
 puts "eco: $held nets held as special wires"
 eco_time "edits and holds"
 
-# Route the changed nets on the low layers. The antenna cure may bridge
-# wires but never add cells.
-set_routing_layers -signal $eco_bottom_layer-$eco_top_layer
+# Route the changed nets on the low layers. The design keeps its own range,
+# since the router reroutes a net with wire above the range, and an
+# extended net keeps its upper wiring. The antenna cure may bridge wires but
+# never adds cells.
+set_routing_layers -signal $min_route_layer-$max_route_layer
 if {[llength $eco_changed] > 0} {
+  limit_net_layers [get_nets $eco_changed] $eco_bottom_layer-$eco_top_layer
   global_route -critical_nets_percentage 0 -verbose
   eco_time "global route"
   detailed_route -output_drc $build_dir/reports/eco_drc.rpt -bridge_antennas -no_timing -verbose 1
@@ -146,9 +162,9 @@ foreach layer [[ord::get_db_tech] getLayers] {
 set above {}
 foreach name $eco_changed {
   set layers [wire_layers [eco_find_net $name]]
-  puts $report "$name new [join $layers ,]"
+  puts $report "$name new layers [join $layers ,]"
   foreach layer $layers {
-    if {$layer ni $allowed} {
+    if {$layer ni $allowed && ($name ni $kept || $layer ni $old_layers($name))} {
       lappend above "$name/$layer"
     }
   }
@@ -160,7 +176,7 @@ puts "eco: layers allowed [join $allowed ,]"
 # DEF's only wiring. The held wires go first: patches that are odd in both
 # directions can't be written as special wires.
 foreach net [$block getNets] {
-  if {[$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+  if {[$net getSigType] ni {POWER GROUND}} {
     odb::dbNet_destroySWires $net
   }
 }
