@@ -2,10 +2,10 @@
 
 ECO_LEVELS := va_slice chipinge_va
 ECO_DIR := build/eco
-# Layers that the changed nets may touch, up to the routing session's top,
-# and the layers that sign-off holds to the release, by its names
+# Layers that the changed nets may touch. The routing session takes the
+# lowest top layer that routes: Metal2 alone, then up to Metal3.
 ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
-ECO_HELD_LAYERS := Cont,Via3,Metal4,Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+ECO_TOP_LAYERS := Metal2 Metal3
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_SCRIPTS := flow/eco/setup.tcl flow/eco/edits.tcl flow/eco/slice_views.tcl flow/eco/route.tcl
 ECO_SLICE_VIEWS := $(ECO_DIR)/va_slice/views/va_slice.lef \
@@ -50,9 +50,22 @@ endef
 define eco_level
 eco-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt
 
-$(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_EDITS_$(1)) $(ECO_SCRIPTS) scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
+$(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_EDITS_$(1)) $(ECO_SCRIPTS) scripts/eco_layout.mk scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
 	@rm -f $$@ $(ECO_DIR)/$(1)/eco_routed.def $(ECO_DIR)/$(1)/eco_changed.txt
-	$$(call eco_stage,$(1),eco_route,flow/eco/route.tcl,ECO_EDITS=$(ECO_EDITS_$(1)))
+	@mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports
+	@for layer in $(ECO_TOP_LAYERS); do \
+	  log=$(ECO_DIR)/$(1)/logs/eco_route_$$$$layer.log; \
+	  echo "eco: $(1) eco_route up to $$$$layer, log in $$$$log"; \
+	  start=$$$$(date +%s); \
+	  ECO_LEVEL=$(1) FLOW_BUILD=$(ECO_DIR)/$(1) $(ECO_ENV_$(1)) ECO_EDITS=$(ECO_EDITS_$(1)) ECO_TOP_LAYER=$$$$layer \
+	    THREADS=$(PNR_THREADS) $(PNR) flow/eco/route.tcl >$$$$log 2>&1; \
+	  status=$$$$?; \
+	  grep -E '^(eco:|Error|\[ERROR)' $$$$log; \
+	  echo "eco: $(1) eco_route up to $$$$layer took $$$$(($$$$(date +%s) - start)) s"; \
+	  if [ $$$$status -eq 0 ]; then break; fi; \
+	  echo "eco: $(1) eco_route up to $$$$layer failed with status $$$$status"; \
+	done; \
+	test $$$$status -eq 0
 	@$(PYTHON) scripts/eco_splice.py build/$(1)/final.def $(ECO_DIR)/$(1)/eco_routed.def \
 	  --changed $(ECO_DIR)/$(1)/eco_changed.txt -o $$@ || { rm -f $$@; exit 1; }
 
@@ -150,8 +163,8 @@ ECO_SIGNOFF_JOBS ?= 8
 define eco_signoff
 eco-signoff-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt $(ECO_DIR)/$(1)/final.gds
 	@mkdir -p $(ECO_DIR)/signoff
-	@$(PYTHON) scripts/eco_signoff.py signoff/$(1).toml --level $(1) --eco $(ECO_DIR) --held-layers $(ECO_HELD_LAYERS) \
-	  -o $(ECO_DIR)/signoff/$(1).toml
+	@$(PYTHON) scripts/eco_signoff.py signoff/$(1).toml --level $(1) --eco $(ECO_DIR) \
+	  --compare $(ECO_DIR)/$(1)/reports/eco_compare.txt --lef $(ECO_TECH_LEF) -o $(ECO_DIR)/signoff/$(1).toml
 	signoff run $(ECO_DIR)/signoff/$(1).toml --only $(ECO_CHECKS) --out $(ECO_DIR)/so-$(1) -j $(ECO_SIGNOFF_JOBS)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff,$(level))))

@@ -11,7 +11,8 @@ def main():
     parser.add_argument("config", help="the level's sign-off configuration")
     parser.add_argument("--level", required=True)
     parser.add_argument("--eco", required=True, help="folder of the change's results, build/eco")
-    parser.add_argument("--held-layers", required=True, help="layers the change must leave as released, comma-separated")
+    parser.add_argument("--compare", required=True, help="the change's comparison report, for the layers it touched")
+    parser.add_argument("--lef", required=True, help="technology LEF, for the routing and cut layers")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -33,12 +34,21 @@ def main():
             text = text.replace(old, new)
         elif old.startswith(("synth", "def", "gds")) and level in old:
             sys.exit(f"eco_signoff: FAIL, no line {old} in {arguments.config}")
-    released = re.search(r'"(build/(?!eco/)[^"]*(final|views)[^"]*)"', text)
+    released = re.search(r'"(build/(va_slice|chipinge_va)/[^"]*)"', text)
     if released:
         sys.exit(f"eco_signoff: FAIL, a released layout file is still named: {released.group(1)}")
 
-    # Hold the change to its start
-    layers = ", ".join(f'"{layer}"' for layer in arguments.held_layers.split(","))
+    # Hold every routing and cut layer that the change left as released
+    with open(arguments.lef) as stream:
+        stack = re.findall(r"^LAYER\s+(\S+)\s*\n\s*TYPE\s+(?:ROUTING|CUT)\s*;", stream.read(), re.M)
+    with open(arguments.compare) as stream:
+        touched = re.search(r"^layers touched: (\S+)$", stream.read(), re.M)
+    if touched is None or not stack:
+        sys.exit(f"eco_signoff: FAIL, no layers touched in {arguments.compare} or no layers in {arguments.lef}")
+    touched = set(touched.group(1).split(",")) - {"-"}
+    held = [layer for layer in stack if layer not in touched]
+    print(f"eco_signoff: layers held {','.join(held)}")
+    layers = ", ".join(f'"{layer}"' for layer in held)
     text += f'''
 # Metal-only change: the released layout is the start
 [frozen]
