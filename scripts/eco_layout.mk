@@ -168,3 +168,22 @@ eco-signoff-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt $(ECO_DIR)/$(1)/final.
 	signoff run $(ECO_DIR)/signoff/$(1).toml --only $(ECO_CHECKS) --out $(ECO_DIR)/so-$(1) -j $(ECO_SIGNOFF_JOBS)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff,$(level))))
+
+# The routing session must stop on an edit that names a missing instance, one
+# that moves a cell and one that gives a net two drivers. Each case is
+# NAME:the start of the error it must give, + for a space.
+ECO_EDIT_FAULTS := bad_name:no+instance bad_moved:cells+changed+after+the+edits bad_drivers:net+u_tap.version
+.PHONY: eco-edits-selftest
+
+eco-edits-selftest:
+	@mkdir -p $(ECO_SELFTEST_DIR)/edits/reports
+	@for case in $(ECO_EDIT_FAULTS); do \
+	  name=$${case%%:*}; message=$$(echo $${case#*:} | tr + ' '); \
+	  echo "eco-edits-selftest: expecting 'eco: $$message' from tests/cases/eco/$$name.eco"; \
+	  if ECO_LEVEL=chipinge_va FLOW_BUILD=$(ECO_SELFTEST_DIR)/edits ECO_EDITS=tests/cases/eco/$$name.eco \
+	      THREADS=$(PNR_THREADS) $(PNR) flow/eco/route.tcl >$(ECO_SELFTEST_DIR)/edits/$$name.log 2>&1; then \
+	    echo "eco-edits-selftest: FAIL, $$name passed"; exit 1; fi; \
+	  grep "eco: $$message" $(ECO_SELFTEST_DIR)/edits/$$name.log || \
+	    { echo "eco-edits-selftest: FAIL, no 'eco: $$message' for $$name"; tail -3 $(ECO_SELFTEST_DIR)/edits/$$name.log; exit 1; }; \
+	done
+	@echo "eco-edits-selftest: PASS, every bad edit stopped the session"
