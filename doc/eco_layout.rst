@@ -108,31 +108,44 @@ section keeps base layers, clock tree, pins, pin order, outline and ports,
 and every routing and cut layer that the comparison found untouched. It runs the frozen, routing, antenna, slack
 and electrical checks, and ``ECO_CHECKS`` can add ``lvs`` and ``drc``.
 
-Results of the version change
------------------------------
+Results
+-------
 
-Both levels took under a minute with eight threads, GDS included.
+Both levels took under a minute with eight threads, GDS included. Sign-off's
+frozen, routing, antenna, slack and electrical checks took 145 s at the top
+and 342 s on the slice.
+
+The top's change is the version step. The slice's is the trial edit, which
+moves the inputs of ``spare_20_inv`` and ``spare_20_nand2`` from their tie
+net onto ``_15628_`` and ``net7531``. The second net is wired up to Metal5,
+and it keeps that wiring.
 
 ==================================  ==================  ==================
-Figure                              Release 1.2         Change
+Figure                              Top                 Slice, trial
 ==================================  ==================  ==================
-Cells (COMPONENTS of the top DEF)   33,092              identical
-Nets changed, rerouted              \-                  1, 1
-Nets held, differing                \-                  16,800, 0
-Layers touched                      \-                  Metal1, Via1,
-                                                        Metal2
-Flow's final setup, hold (slow)     0.157, 0.324 ns     0.157, 0.324 ns
-Sign-off setup, hold slack          0.229, 0.108 ns     0.229, 0.108 ns
-Sign-off wire length                905,296 um          905,301 um
+Cells (DEF components)              identical           identical
+Nets changed and rerouted           1                   3
+Held nets that differ               0 of 16,800         0 of 30,659
+Layers touched                      Metal1, Via1,       Metal1, Via1,
+                                    Metal2              Metal2, Via2,
+                                                        Metal3
+Top layer of the routing session    Metal2              Metal3 (Metal2
+                                                        left a tie net's
+                                                        wire on Metal3)
+Frozen check items passed           17 of 17            15 of 15
+Sign-off setup, hold slack          0.229, 0.108 ns     0.241, 0.121 ns
+Same in release 1.2                 0.229, 0.108 ns     0.241, 0.121 ns
+Sign-off wire length                905.30 mm           1,888.95 mm
+Same in release 1.2                 905.30 mm           1,888.95 mm
+``cells_added``, ``cells_removed``  1, 1                0, 0
 ==================================  ==================  ==================
 
-Sign-off's frozen check passed with no change on the base layers, clock tree,
-pins, outline, ports and every held layer, and its routing, antenna, slack
-and electrical checks passed. Its figures count ``cells_added`` 1 and
-``cells_removed`` 1, although the cells and their places are identical. The
-count appears to follow the cells' connections, so the tie whose output is
-now open reads as removed and the spare tie that now drives reads as added.
-The goals of zero on these two figures therefore fail.
+At the top, sign-off's figures count one cell added and one removed,
+although the cells and their places are identical and the base layers show
+no change. The count appears to follow the cells' connections: the tie
+whose output is now open reads as removed, and the spare tie that now
+drives reads as added. The goals of zero on these two figures therefore
+fail there. The trial, whose spares had tied inputs before, counts none.
 
 The version net runs on Metal2, as it did in release 1.2, with Metal1 and
 Via1 at the pins. A first version of the session lowered the whole design's
