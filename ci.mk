@@ -4,7 +4,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 8
 CI_LEVELS := va_slice chipinge_va
 
-.PHONY: ci ci-model ci-function ci-layout ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
+.PHONY: ci ci-model ci-function ci-layout ci-flow ci-early ci-layout-checks ci-eco ci-netlist ci-equiv
 
 # Run the function checks beside the layout and its checks, which need none
 # of their results. One after the other they took 35 minutes, 20 of them in
@@ -14,7 +14,7 @@ ci: ci-model
 	@echo "ci: every step passed"
 
 ci-layout:
-	@$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-layout-checks ci-netlist ci-equiv
+	@$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-layout-checks ci-eco ci-netlist ci-equiv
 
 # Check the reference model
 ci-model:
@@ -48,6 +48,12 @@ ci-layout-checks:
 	$(MAKE) check-floorplan check-floorplan-selftest
 	$(MAKE) check-scan-selftest check-scan-plan check-scan-pending pin-order-selftest ir-map-selftest
 	$(MAKE) check-spares check-spares-selftest
+
+# Run the metal-only change of both levels on the final layouts, the slice's
+# trial edit, and the self-tests of its comparison and edit checks
+ci-eco:
+	$(MAKE) eco-va_slice eco-chipinge_va eco-trial
+	$(MAKE) eco-compare-selftest eco-edits-selftest
 
 # Simulate the latest netlists, and check the top's IDCODE version ties
 ci-netlist:
