@@ -147,6 +147,13 @@ whose output is now open reads as removed, and the spare tie that now
 drives reads as added. The goals of zero on these two figures therefore
 fail there. The trial, whose spares had tied inputs before, counts none.
 
+At the top, sign-off's LVS passed 11 of its 12 items and stopped on the
+slice, whose GDS of the change has not been signed off on its own (its bytes
+differ from the released GDS's, although the slice's DEF is identical).
+Sign-off the slice's change with ``lvs`` and ``drc`` first. The top's DRC was
+ended from outside after 27 minutes, with four of its extra decks finished
+and clean and the main deck unfinished, so DRC of the change is unchecked.
+
 The version net runs on Metal2, as it did in release 1.2, with Metal1 and
 Via1 at the pins. A first version of the session lowered the whole design's
 layer range to Metal3 and routed it over Metal3, and lowering the range to
