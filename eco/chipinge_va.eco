@@ -6,14 +6,13 @@ eco_disconnect u_tap.u_version.u_bit0 L_LO
 eco_connect spare_version_0_tiehi L_HI {u_tap.version[0]}
 
 # Review 31: a pass starts only once the previous pass's frame B correction
-# has gone out. The drain also waits while matching is set, by an OR of
-# matching into patch_closed's input of the drain's gate.
-eco_net eco_drain_hold
-eco_connect spare_19_mux2 S u_config_decoder.matching
-eco_connect spare_19_mux2 A0 u_distributor.patch_closed
-eco_connect spare_19_mux2 A1 u_config_decoder.matching
-eco_connect spare_19_mux2 X eco_drain_hold
-eco_connect _12504_ D eco_drain_hold
+# has gone out. The drain's NAND4 takes NOT close_pending AND NOT matching
+# in place of NOT close_pending.
+eco_net eco_drain_free
+eco_connect spare_20_nor2 A u_distributor.close_pending
+eco_connect spare_20_nor2 B u_config_decoder.matching
+eco_connect spare_20_nor2 Y eco_drain_free
+eco_connect _12503_ D eco_drain_free
 
 # Review 32: a first-of-pass beat ends the open pass wherever the beat count
 # puts it. The loads of main_user[1] AND (beat == 0) take main_user[1].

@@ -3,8 +3,12 @@
 ECO_LEVELS := va_slice chipinge_va
 ECO_DIR := build/eco
 # Layers that the changed nets may touch. The routing session takes the
-# lowest top layer that routes: Metal2 alone, then up to Metal3.
-ECO_LAYERS := Metal1,Via1,Metal2,Via2,Metal3
+# lowest top layer that routes: Metal2 alone, then up to Metal3. A net that
+# loses a pin is routed anew, so the top's nets that lose a pin and had
+# Metal4 in the release lose that wiring, and the top's change also remakes
+# Via3 and Metal4.
+ECO_LAYERS_va_slice := Metal1,Via1,Metal2,Via2,Metal3
+ECO_LAYERS_chipinge_va := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
 ECO_TOP_LAYERS := Metal2 Metal3
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_SCRIPTS := flow/eco/setup.tcl flow/eco/edits.tcl flow/eco/slice_views.tcl flow/eco/route.tcl
@@ -83,7 +87,7 @@ $(ECO_DIR)/$(1)/final.def $(ECO_DIR)/$(1)/final.v: $(ECO_DIR)/$(1)/final.odb
 $(ECO_DIR)/$(1)/reports/eco_compare.txt: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_DIR)/$(1)/final.def scripts/eco_compare.py scripts/eco_def.py)
 	@echo "eco: $(1) final layout against the release, report in $$@"
 	@$(PYTHON) scripts/eco_compare.py build/$(1)/final.def $(ECO_DIR)/$(1)/final.def --changed $(ECO_DIR)/$(1)/eco_changed.txt \
-	  --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS) -o $$@.part >$(ECO_DIR)/$(1)/logs/eco_compare.log; \
+	  --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS_$(1)) -o $$@.part >$(ECO_DIR)/$(1)/logs/eco_compare.log; \
 	status=$$$$?; grep -E '^(figures|layers|FAIL|eco_compare)' $(ECO_DIR)/$(1)/logs/eco_compare.log; \
 	if [ $$$$status -ne 0 ]; then rm -f $$@.part; exit 1; fi
 	@mv $$@.part $$@
@@ -141,7 +145,7 @@ eco-compare-selftest: $(ECO_DIR)/chipinge_va/reports/eco_compare.txt
 	  $(PYTHON) tests/cases/eco/break_def.py $(ECO_DIR)/chipinge_va/final.def $(ECO_SELFTEST_DIR)/$$fault.def --fault $$fault \
 	    --changed $(ECO_DIR)/chipinge_va/eco_changed.txt || exit 1; \
 	  if $(PYTHON) scripts/eco_compare.py build/chipinge_va/final.def $(ECO_SELFTEST_DIR)/$$fault.def \
-	      --changed $(ECO_DIR)/chipinge_va/eco_changed.txt --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS) \
+	      --changed $(ECO_DIR)/chipinge_va/eco_changed.txt --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS_chipinge_va) \
 	      >$(ECO_SELFTEST_DIR)/$$fault.log; then \
 	    echo "eco-compare-selftest: FAIL, the $$fault fault passed"; exit 1; fi; \
 	  grep "^FAIL $$rule" $(ECO_SELFTEST_DIR)/$$fault.log || \

@@ -18,7 +18,7 @@ lib = { slow = "build/eco/va_slice/views/va_slice_slow.lib", typical = "build/ec
 [frozen]
 start = "build/chipinge_va/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 remakes only the masks of the rewired layers"
 
 [[goal]]

@@ -11,7 +11,7 @@ gds = "build/eco/va_slice/final.gds"
 [frozen]
 start = "build/va_slice/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Cont", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 remakes only the masks of the rewired layers"
 
 [[goal]]

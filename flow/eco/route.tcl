@@ -73,6 +73,62 @@ proc hold_wire {net} {
   odb::dbWire_destroy [$net getWire]
 }
 
+# Free the neighbours that shut in a newly connected pin. A pin that the
+# release left open may lie under other nets' Metal1 and Metal2 wires, and
+# held, they leave it no access point (DRT-0073). A neighbour wired on the
+# low layers alone, and not a clock net, is routed again with the changed
+# nets, and keeps its pins.
+set low_layers {Metal1 Via1 Metal2 Via2 Metal3}
+set margin 400
+set areas {}
+foreach edit $eco_edits {
+  if {[lindex $edit 0] == "connect"} {
+    set box [[eco_find_pin [lindex $edit 1] [lindex $edit 2]] getBBox]
+    lappend areas [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+}
+set freed {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net isSpecial] || $name in $eco_changed || [$net getWire] == "NULL" || [$net getSigType] == "CLOCK"} {
+    continue
+  }
+  set low 1
+  foreach layer [wire_layers $net] {
+    if {$layer ni $low_layers} {
+      set low 0
+    }
+  }
+  if {!$low} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin [$net getWire]
+  set covers 0
+  while {!$covers && [$shapes next $shape]} {
+    if {![$shape isVia] && [[$shape getTechLayer] getName] in {Metal1 Metal2}} {
+      set box [$shape getBox]
+      foreach area $areas {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+          set covers 1
+          break
+        }
+      }
+    }
+  }
+  if {$covers} {
+    lappend freed $name
+  }
+}
+foreach name $freed {
+  lappend eco_changed $name
+  lappend eco_lost $name
+}
+puts "eco: [llength $freed] neighbour nets freed around the new pins"
+
 # Take the wires off the changed nets that lost a pin. A net that only
 # gained pins keeps its wire, and the router adds the new branches to it.
 set report [open $build_dir/eco_nets.txt w]

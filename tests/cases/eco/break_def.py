@@ -39,12 +39,12 @@ def main():
         lines[index] = re.sub(r"PLACED \( (\d+) ", lambda hit: f"PLACED ( {int(hit.group(1)) + 480} ", lines[index], count=1)
         print(f"break_def: {lines[index].split()[1]} moved by one site")
     else:
-        # Lift one wire of a changed net onto Metal4
+        # Lift one wire of a changed net onto Metal5
         index = next((index for index in owner if owner[index] in changed and re.search(r"(ROUTED|NEW) Metal[23] \(", lines[index])), None)
         if index is None:
             sys.exit("break_def: no Metal2 or Metal3 wire on a changed net")
-        lines[index] = re.sub(r"(ROUTED|NEW) Metal[23] ", r"\1 Metal4 ", lines[index], count=1)
-        print(f"break_def: a wire of changed net {owner[index]} lifted onto Metal4")
+        lines[index] = re.sub(r"(ROUTED|NEW) Metal[23] ", r"\1 Metal5 ", lines[index], count=1)
+        print(f"break_def: a wire of changed net {owner[index]} lifted onto Metal5")
 
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines))
