@@ -42,8 +42,8 @@ $(ECO_DIR)/%/spares_used.txt: eco/%.eco
 
 # Hand-off views of the revision: GDS, netlist, SPEF per corner, constraints,
 # abstract and timing views and the spare maps
-eco-handoff: eco $(foreach level,$(LEVELS),$(ECO_DIR)/$(level)/spares_used.txt)
-	@for level in $(LEVELS); do \
+eco-handoff: eco $(ECO_DIR)/va_slice/spares_used.txt $(ECO_DIR)/chipinge_va/spares_used.txt
+	@for level in va_slice chipinge_va; do \
 	  echo "eco-handoff: $$level into $(ECO_DIR)/views/$$level"; \
 	  mkdir -p $(ECO_DIR)/views/$$level; \
 	  cp $(ECO_DIR)/$$level/final.gds $(ECO_DIR)/views/$$level/$$level.gds; \
