@@ -1,8 +1,7 @@
 diff --git a/rtl/chipinge_va.sv b/rtl/chipinge_va.sv
-index 9339f8b..aa5502c 100644
 --- a/rtl/chipinge_va.sv
 +++ b/rtl/chipinge_va.sv
-@@ -280,6 +280,7 @@ module chipinge_va
+@@ -280,6 +280,7 @@
    logic [3:0]  patch_lines;
    logic        patch_release;
    logic        framing_error;
@@ -10,7 +9,7 @@ index 9339f8b..aa5502c 100644
  
    va_distributor u_distributor (
      .clk(clk),
-@@ -314,7 +315,8 @@ module chipinge_va
+@@ -314,7 +315,8 @@
      .patch_close(patch_close),
      .patch_closed(patch_closed),
      .patch_lines(patch_lines),
@@ -20,7 +19,7 @@ index 9339f8b..aa5502c 100644
    );
  
    // block matcher and line fit
-@@ -415,6 +417,7 @@ module chipinge_va
+@@ -415,6 +417,7 @@
      .match_shifts(match_shifts),
      .patch_close(patch_close),
      .framing_error(framing_error),
@@ -29,10 +28,9 @@ index 9339f8b..aa5502c 100644
      .bist_request(bist_chain_request),
      .bist_request_data(bist_chain_data),
 diff --git a/rtl/va_bist_controller.sv b/rtl/va_bist_controller.sv
-index 68c6567..8cc69a7 100644
 --- a/rtl/va_bist_controller.sv
 +++ b/rtl/va_bist_controller.sv
-@@ -101,7 +101,9 @@ module va_bist_controller (
+@@ -101,7 +101,9 @@
  
    always_comb begin
      if (result_valid) begin
@@ -43,7 +41,7 @@ index 68c6567..8cc69a7 100644
        candidate_fail = result_fail;
        candidate_macro = {1'b0, slice_count[1:0], result_index};
        candidate_address = result_address;
-@@ -139,7 +141,7 @@ module va_bist_controller (
+@@ -139,7 +141,7 @@
        fail_bit <= 6'd0;
        fail_count <= 16'd0;
      end else begin
@@ -53,10 +51,9 @@ index 68c6567..8cc69a7 100644
        end
        if (!result_valid && patch_done) begin
 diff --git a/rtl/va_config_decoder.sv b/rtl/va_config_decoder.sv
-index 500c42c..a011a33 100644
 --- a/rtl/va_config_decoder.sv
 +++ b/rtl/va_config_decoder.sv
-@@ -25,6 +25,7 @@ module va_config_decoder
+@@ -25,6 +25,7 @@
  
    input  logic        patch_close,
    input  logic        framing_error,
@@ -64,7 +61,7 @@ index 500c42c..a011a33 100644
    input  logic        bist_mode,
    input  logic        bist_request,
    input  logic [20:0] bist_request_data,
-@@ -67,7 +68,6 @@ module va_config_decoder
+@@ -67,7 +68,6 @@
    logic [1:0]  window_stride_field;
    logic [31:0] correction_base;
    logic        saturated;
@@ -72,7 +69,7 @@ index 500c42c..a011a33 100644
    logic        framing;
    logic [31:0] correction_a;
    logic [31:0] correction_b;
-@@ -89,7 +89,8 @@ module va_config_decoder
+@@ -89,7 +89,8 @@
        REG_WEIGHTS_B: read_value = weights_b;
        REG_WINDOW: read_value = {14'd0, window_stride_field, 1'b0, window_start_field, 4'd0, window_lines_field};
        REG_CORR_BASE: read_value = correction_base;
@@ -83,10 +80,9 @@ index 500c42c..a011a33 100644
        REG_CORR_B: read_value = correction_b;
        REG_MATCH: read_value = {8'd0, match_result};
 diff --git a/rtl/va_distributor.sv b/rtl/va_distributor.sv
-index 9b0963b..0275f8e 100644
 --- a/rtl/va_distributor.sv
 +++ b/rtl/va_distributor.sv
-@@ -41,7 +41,8 @@ module va_distributor
+@@ -41,7 +41,8 @@
    output logic        patch_close,
    output logic        patch_closed,
    output logic [3:0]  patch_lines,
@@ -96,7 +92,7 @@ index 9b0963b..0275f8e 100644
  );
  
    localparam logic [6:0] LAST_BEAT = 7'(BEATS_PER_LINE - 1);
-@@ -142,8 +143,10 @@ module va_distributor
+@@ -142,8 +143,10 @@
    // classify the waiting beat
    assign is_command = main_user[0];
    assign is_end_command = is_command && (main_data[63:56] == 8'h01) && (main_data[55:48] == REG_CONTROL) && main_data[1];
@@ -109,7 +105,7 @@ index 9b0963b..0275f8e 100644
  
    // band position of the waiting beat: block k holds beats b0 + k * stride and the next
    assign band_offset = beat - band_start;
-@@ -247,7 +250,9 @@ module va_distributor
+@@ -247,7 +250,9 @@
    logic command_error;
  
    assign line_error = (start_pass || send_line) && ((main_last != line_done) || packet_open);
@@ -121,10 +117,9 @@ index 9b0963b..0275f8e 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
 diff --git a/rtl/va_idcode_version.sv b/rtl/va_idcode_version.sv
-index 9611abd..49b3bf9 100644
 --- a/rtl/va_idcode_version.sv
 +++ b/rtl/va_idcode_version.sv
-@@ -5,8 +5,8 @@ module va_idcode_version (
+@@ -5,8 +5,8 @@
  
    // One kit tie cell a bit, so that a metal-only change can step the
    // version by moving a bit onto the spare tie of the other polarity placed
@@ -135,11 +130,23 @@ index 9611abd..49b3bf9 100644
    sg13g2_tiehi u_bit1 (.L_HI(version[1]));
    sg13g2_tielo u_bit2 (.L_LO(version[2]));
    sg13g2_tielo u_bit3 (.L_LO(version[3]));
+diff --git a/rtl/va_pkg.sv b/rtl/va_pkg.sv
+--- a/rtl/va_pkg.sv
++++ b/rtl/va_pkg.sv
+@@ -36,7 +36,8 @@
+   localparam logic [31:0] WEIGHTS_A_RESET = 32'h2060_A0E0;
+   localparam logic [31:0] WEIGHTS_B_RESET = 32'hE0A0_6020;
+   localparam logic [31:0] REG_WINDOW_RESET = 32'h0000_3808;
+-  localparam logic [31:0] IDCODE_VALUE = 32'h2C5A_0C0B;
++  // Version 3: release 1.3, the metal revision of release 1.2
++  localparam logic [31:0] IDCODE_VALUE = 32'h3C5A_0C0B;
+ 
+   // correction limits
+   localparam int TILT_LIMIT = 832;
 diff --git a/rtl/va_slice_output.sv b/rtl/va_slice_output.sv
-index 86bc4f3..b4e9a30 100644
 --- a/rtl/va_slice_output.sv
 +++ b/rtl/va_slice_output.sv
-@@ -143,7 +143,9 @@ module va_slice_output (
+@@ -143,7 +143,9 @@
  
    // Skid buffer at the east edge, ready from a register
    assign skid_in = {ret_in_bist, ret_in_first, ret_in_last, ret_in_data};
@@ -151,10 +158,9 @@ index 86bc4f3..b4e9a30 100644
    assign skid_count_next = bist_start ? 2'd0 : skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
  
 diff --git a/rtl/va_tap.sv b/rtl/va_tap.sv
-index 71d438c..350d944 100644
 --- a/rtl/va_tap.sv
 +++ b/rtl/va_tap.sv
-@@ -184,8 +184,10 @@ module va_tap
+@@ -184,8 +184,10 @@
          held_address <= bist_fail_address;
          held_bit <= bist_fail_bit;
        end else if (confirm != 2'd0) begin

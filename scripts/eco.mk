@@ -54,10 +54,13 @@ eco-handoff: eco $(ECO_DIR)/va_slice/spares_used.txt $(ECO_DIR)/chipinge_va/spar
 	cp $(ECO_DIR)/va_slice/views/va_slice.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_DIR)/va_slice/views/va_slice_$(corner).lib) $(ECO_DIR)/views/va_slice/
 	$(ECO_MAKE) spare-maps scan-map
 
-# The revision moves no flip-flop, so its scan-cell map must equal release 1.2's
+# The revision moves no flip-flop, so its scan-cell map must equal release
+# 1.2's below the title line, which names the DEFs
 check-eco-scan-map: scan-map
 	$(ECO_MAKE) scan-map
-	@cmp build/scan/scan_map_final.csv $(ECO_DIR)/scan/scan_map_final.csv || \
+	@tail -n +2 build/scan/scan_map_final.csv >$(ECO_DIR)/scan/release_cells.csv
+	@tail -n +2 $(ECO_DIR)/scan/scan_map_final.csv >$(ECO_DIR)/scan/revision_cells.csv
+	@cmp $(ECO_DIR)/scan/release_cells.csv $(ECO_DIR)/scan/revision_cells.csv || \
 	  { echo "check-eco-scan-map: FAIL, the revision's scan-cell map differs from release 1.2's"; exit 1; }
 	@echo "check-eco-scan-map: PASS, $$(tail -n +2 $(ECO_DIR)/scan/scan_map_final.csv | wc -l) cells as in release 1.2"
 
