@@ -1,31 +1,40 @@
 # Continuous integration
 
 SIGNOFF ?= signoff
-SIGNOFF_JOBS ?= 8
+CI_FUNCTION_JOBS ?= 4
 CI_LEVELS := va_slice chipinge_va
+CI_ECO_LEVELS := va_slice_eco chipinge_va_eco
 
-.PHONY: ci ci-model ci-function ci-layout ci-flow ci-early ci-layout-checks ci-eco ci-netlist ci-equiv
+.PHONY: ci ci-model ci-function ci-function-eco ci-layout ci-flow ci-early ci-layout-checks ci-eco ci-netlist ci-equiv
 
-# Run the function checks beside the layout and its checks, which need none
-# of their results. One after the other they took 35 minutes, 20 of them in
-# the function checks.
+# Run the function checks of release 1.2 and of release 1.3 beside the
+# layout and its checks, which need none of their results
 ci: ci-model
-	@$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@$(MAKE) --no-print-directory -j3 ci-function ci-function-eco ci-layout
 	@echo "ci: every step passed"
 
 ci-layout:
 	@$(MAKE) --no-print-directory -j1 ci-flow ci-early ci-layout-checks ci-eco ci-netlist ci-equiv
 
-# Check the reference model
-ci-model:
+# Check the reference model, as released and as patched for release 1.3
+ci-model: eco-source
 	@echo "ci: reference model tests"
 	$(PYTHON) -m pytest -q model/test_model.py
+	cd $(ECO_DIR)/src && $(PYTHON) -m pytest -q model/test_model.py
 
 # Run the function checks of both levels
 ci-function:
 	@for level in $(CI_LEVELS); do \
 	  echo "ci: function checks of $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
+	    --out build/ci/function-$$level || exit 1; \
+	done
+
+# The same for release 1.3's patched sources
+ci-function-eco: eco-source
+	@for level in $(CI_ECO_LEVELS); do \
+	  echo "ci: function checks of $$level"; \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
 	    --out build/ci/function-$$level || exit 1; \
 	done
 
@@ -49,11 +58,15 @@ ci-layout-checks:
 	$(MAKE) check-scan-selftest check-scan-plan check-scan-pending pin-order-selftest ir-map-selftest
 	$(MAKE) check-spares check-spares-selftest
 
-# Run the metal-only change of both levels on the final layouts, the slice's
-# trial edit, and the self-tests of its comparison and edit checks
-ci-eco:
+# Hold the rebuilt layouts to release 1.2, run the metal-only change of both
+# levels on them, the slice's trial edit and the self-tests of its comparison
+# and edit checks, and prove the revised netlists equal to the patched RTL
+ci-eco: eco-source
+	$(MAKE) check-base-defs check-base-defs-selftest
 	$(MAKE) eco-va_slice eco-chipinge_va eco-trial
 	$(MAKE) eco-compare-selftest eco-edits-selftest
+	$(ECO_MAKE) equiv-va_slice equiv-chipinge_va
+	$(ECO_MAKE) check-version-ties sim-idcode-netlist
 
 # Simulate the latest netlists, and check the top's IDCODE version ties
 ci-netlist:
