@@ -4,7 +4,7 @@ ECO_DIR := build/eco
 ECO_SOURCE_PREFIX := $(ECO_DIR)/src/
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) SOURCE_PREFIX=$(ECO_SOURCE_PREFIX) SPARES_USED=1
 
-.PHONY: check-base-defs check-base-defs-selftest eco-edits-equiv eco-handoff check-eco-scan-map eco-checks eco-synth
+.PHONY: check-base-defs check-base-defs-selftest eco-edits-equiv eco-handoff check-eco-scan-map eco-checks eco-synth eco-pictures
 
 # The rebuilt base layouts must equal the released ones, whose SHA-256 the
 # revision's record gives
@@ -79,3 +79,22 @@ eco-checks: eco-handoff
 # compares its layouts with
 eco-synth: eco-source
 	$(ECO_MAKE) synth
+
+# Pictures of the revision: the levels' spare groups with those used ringed
+# in green, the changed nets' wiring around the used spares, and the routed
+# levels
+ECO_PICTURE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS) $(ECO_DIR)/va_slice/views/va_slice.lef
+
+eco-pictures: eco-handoff
+	@for level in va_slice chipinge_va; do \
+	  $(PYTHON) scripts/spare_picture.py $(ECO_DIR)/$$level/final.def $(ECO_DIR)/views/$$level/$${level}_spares.csv \
+	    $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --used $(ECO_DIR)/$$level/spares_used.txt -o doc/images/$${level}_eco_spares.png || exit 1; \
+	  $(PYTHON) scripts/eco_picture.py $(ECO_DIR)/$$level/final.def --changed $(ECO_DIR)/$$level/eco_changed.txt \
+	    --used $(ECO_DIR)/$$level/spares_used.txt $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --title $$level \
+	    --width $$([ $$level = va_slice ] && echo 1400 || echo 700) -o doc/images/$${level}_eco_change.png || exit 1; \
+	done
+	IMAGE_DEF=$(ECO_DIR)/va_slice/final.def IMAGE_PNG=doc/images/va_slice_eco_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=900 \
+	  IMAGE_LEFS="$(SRAM_LEFS)" QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/lib/image.tcl >$(ECO_DIR)/va_slice/logs/image.log 2>&1
+	IMAGE_DEF=$(ECO_DIR)/chipinge_va/final.def IMAGE_PNG=doc/images/chipinge_va_eco_routed.png IMAGE_WIRES=1 IMAGE_WIDTH=900 \
+	  IMAGE_LEFS="$(SRAM_LEFS) $(ECO_DIR)/va_slice/views/va_slice.lef" QT_QPA_PLATFORM=offscreen $(LAYOUT_VIEWER) flow/lib/image.tcl \
+	  >$(ECO_DIR)/chipinge_va/logs/image.log 2>&1

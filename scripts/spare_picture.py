@@ -15,6 +15,7 @@ BLACK = (0, 0, 0)
 GREY = (190, 190, 190)
 RED = (220, 30, 30)
 BLUE = (30, 60, 220)
+GREEN = (20, 160, 40)
 
 
 def write_png(path, pixels, width, height):
@@ -34,6 +35,7 @@ def main():
     parser.add_argument("spare_map")
     parser.add_argument("--lef", action="append", default=[], help="LEF files of the blocks and SRAMs")
     parser.add_argument("--width", type=int, default=1200)
+    parser.add_argument("--used", help="used spares, one a line, marked in green")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -44,10 +46,16 @@ def main():
     if not blocks:
         print("spare_picture: FAIL, no blocks found with the given LEF files")
         return 1
+    used = set()
+    if args.used:
+        used = {line.split("#")[0].strip() for line in open(args.used)} - {""}
     groups = defaultdict(list)
+    taken = set()
     with open(args.spare_map) as handle:
         for row in csv.DictReader(handle):
             groups[row["group"]].append((float(row["x_um"]), float(row["y_um"])))
+            if row["instance"] in used:
+                taken.add(row["group"])
     if not groups:
         print("spare_picture: FAIL, no spares in %s" % args.spare_map)
         return 1
@@ -79,6 +87,12 @@ def main():
         cx = sum(p[0] for p in places) / len(places)
         cy = sum(p[1] for p in places) / len(places)
         fill((cx - mark, cy - mark, cx + mark, cy + mark), BLUE if name.startswith("version") else RED)
+        if name in taken:
+            for ring in range(2, 5):
+                pad = (3 + 2 * ring) / scale
+                for edge in ((cx - pad, cy - pad, cx + pad, cy - pad), (cx - pad, cy + pad, cx + pad, cy + pad),
+                             (cx - pad, cy - pad, cx - pad, cy + pad), (cx + pad, cy - pad, cx + pad, cy + pad)):
+                    fill(edge, GREEN)
     write_png(args.output, pixels, width, height)
     print("spare_picture: written to %s (%d x %d)" % (args.output, width, height))
     return 0
