@@ -469,3 +469,107 @@ changes were laid out.
        beat inside a line, an unclosed packet, and clearing writes placed
        on a misframed beat, each read back. Passed in the RTL bench at
        both levels.
+
+Review of release 1.2's RTL
+---------------------------
+
+After release 1.2 was signed off, its RTL was read against Chipinge-VA
+interface, and seven faults were found, each with a failing case. They keep
+that review's numbers, 31 to 37, which are its own and not those of the plan
+review above. Release 1.3 mends them in the specification where the fault is
+one of definition, and otherwise by a metal-only revision of release 1.2's
+layouts that rewires spare cells (Chipinge-VA design plan, Metal revision).
+Each directed run was first run on release 1.2's RTL, where the runs of 31 to
+34 fail (run metal-eco), and it stays in the testbench. ``+test=review`` runs
+them all, with eight second BIST starts of the sweep, and follows the last of
+the twelve sign-off runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by, and result
+   * - 31
+     - A pass that ends before its first frame B line, closed by
+       ``end_pass``, then ``CORR_BASE`` and ``CONTROL.restart``, a pass of
+       frame A line 0 only and a pass of six steps. The distributor's drain
+       waits only for ``patch_release``, which the matcher raises with its
+       final shift, and the line fit takes four more cycles. The next pass
+       starts about two cycles before the short pass's frame B fit, copies
+       the old ``correction_b`` as its frame A correction and takes the
+       short pass's fit as its own. Every voxel of the last pass is wrong.
+     - serious
+     - A pass starts only once ``matching`` has fallen, which it does when
+       the frame B correction goes out: the drain also needs ``matching``
+       low (a NOR2 into the drain's NAND4).
+     - ``+test=short_pass_restart``: 3,072 mismatches on 1.2, none on 1.3.
+   * - 32
+     - A beat with ``s_axis_tuser[1]`` that the beat count does not place at
+       beat 0 is ignored, so the next pass is taken into the open one. A
+       pass of two steps whose last frame B line has 127 beats, then a pass
+       of six: ``PASS_COUNT`` reads 1 and ``STATUS`` 0x0A.
+     - medium
+     - A first-of-pass beat ends the open pass wherever it falls (the
+       ``beat == 0`` term leaves ``new_pass``, three pins moved), and a pass
+       that starts with the count inside a line sets ``STATUS.framing`` (a
+       MUX2 as an OR of ``start_pass`` into the framing gate). The flag is
+       set when the new pass starts, not on the misplaced beat, which a read
+       cannot tell apart.
+     - ``+test=first_flag_in_line``: stalled with 0 of 3,072 voxel beats
+       and one pass marker on 1.2. Passed on 1.3.
+   * - 33
+     - ``STATUS.matching`` reads 0 for the command right after the patch
+       closes, because ``patch_close`` is registered and ``matching`` is set
+       a cycle later.
+     - minor
+     - The field reads ``matching`` or ``patch_close`` (a MUX2 as an OR).
+     - ``+test=matching_status``: reply 0x0 where 0x2 is due on 1.2. Passed
+       on 1.3.
+   * - 34
+     - A BIST start written within about ten ``clk`` cycles after the
+       previous run's engines finish counts that run's result beats still on
+       the return chain, and a slice waiting in BIST takes its east
+       neighbour's old result into its skid. With an injected fault in macro
+       9, the controller raised done with fail 0, or placed the fault wrongly,
+       or never raised done. A done pulse cleared by the new start also left
+       the TAP disarmed.
+     - serious
+     - The controller counts and judges a slice's result only once the
+       matcher's engine result is merged (a NOR2), the TAP stays armed when
+       done falls during its confirm (a NAND2), and each slice's skid takes a
+       BIST result only once its own engine has finished (NOR2, NAND2,
+       inverter, AOI21 and MUX2, five gates, so that the paths from the
+       ``ret_in`` ports keep their gates). Worse than stated: without a core
+       reset a stale beat stays in ``u_slice0``'s skid and spoils every later
+       run.
+     - ``+test=bist_restart_sweep`` (offsets 5,082 to 5,236, one a cycle):
+       133 of 155 on 1.2, 155 of 155 on 1.3. The netlist bench's sweep
+       (offsets 5,110 to 5,220): 88 of 111 on 1.2's RTL, 111 of 111 on the
+       revised netlists.
+   * - 35
+     - A ``start`` written while ``rst_n`` is low is dropped, and
+       ``MBIST_STATUS`` reads done 0 for ever.
+     - minor
+     - Specification: write ``start`` after the core has left reset; 0 and
+       then 1 again recovers a lost start.
+     - ``+test=bist_start_in_reset``: passed on 1.2 and 1.3, as specified.
+   * - 36
+     - Replies queued when a BIST run starts are never sent, while the
+       specification said that every read produces a reply.
+     - minor
+     - Specification: a start drops queued replies and commands not yet
+       executed. Sending them would take more than a gate, and would break
+       the rule that nothing leaves after a start.
+     - ``+test=bist_drops_replies``: passed on 1.2 and 1.3, as specified.
+   * - 37
+     - ``STATUS.bist_mode`` can never be read as 1: in BIST mode the input
+       takes no command, and the core reset that resumes traffic clears it.
+     - minor
+     - Specification: the field is set from the start of a run until the
+       next core reset, which clears it, so every reply reads it as 0. The
+       BIST state is read through ``MBIST_STATUS``.
+     - ``+test=bist_mode_status``: passed on 1.2 and 1.3, as specified.

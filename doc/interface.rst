@@ -709,8 +709,9 @@ cases ``MBIST_STATUS`` reads ``done`` 0 until the next start, and writing
 
 ``STATUS.bist_mode`` is set from the start of a run until the next core reset.
 The block takes no command in that time, and the core reset clears the field,
-so every reply reads it as 0. Read the BIST state through ``MBIST_STATUS``. When every engine has
-finished, the done level crosses back into ``tck`` through a two-stage
+so every reply reads it as 0. Read the BIST state through ``MBIST_STATUS``.
+When every engine has finished, the done level crosses back into ``tck``
+through a two-stage
 synchronizer. On its rising edge the TAP samples ``fail`` and the location,
 which are stable while done is high, and it keeps them only if done is still
 high three ``tck`` cycles later. The TAP's copies change only on a new start or a
