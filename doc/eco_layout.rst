@@ -1,5 +1,5 @@
-Metal-only changes
-==================
+Chipinge-VA metal-only changes
+==============================
 
 Release 1.3 changes logic only by rewiring cells that the layouts of release
 1.2 already hold: the spare groups (``spare_N_*``, mapped in

@@ -1046,3 +1046,83 @@ others                 22     0.2%
 
 The others are the reset synchronizer, the scan enable register and
 gates that only ports read.
+
+Metal revision
+--------------
+
+Release 1.3 is a revision of release 1.2's metal layers alone. It mends the
+faults of the review of release 1.2's RTL (Chipinge-VA design review) and
+steps the IDCODE version from 2 to 3. No cell is added, removed, moved or
+resized, fill included, so the base layers, the clock tree, the pins and the
+outline stay as released, and the four slice instances share the slice's new
+masks.
+
+Sources and edits
+~~~~~~~~~~~~~~~~~
+
+Release 1.2's RTL, testbench, model and flow scripts stay as they are, and
+``make`` still builds release 1.2's layouts from them. ``make
+check-base-defs`` holds the rebuilt final DEFs to the SHA-256 of run
+scan-pins (``eco/release-1.2.sha256``). The changes of release 1.3 stand in
+``eco/`` as patches (``rtl.patch``, ``model.patch``, ``tb.patch`` and
+``netlist_tb.patch``), which ``make eco-source`` applies to a copy in
+``build/eco/src``, each RTL hunk naming its finding. The edits of each level
+stand in ``eco/LEVEL.eco`` as calls of ``eco_net``, ``eco_connect`` and
+``eco_disconnect`` on release 1.2's instances and nets, and ``make
+eco-edits-equiv`` applies them to release 1.2's netlists and proves the
+result equal to the patched RTL before any layout.
+
+Spares used
+~~~~~~~~~~~
+
+The gates were chosen on release 1.2's final netlists, in the spare group
+nearest each cone. Every cone was routed and timed before it was kept, and
+three choices moved for the reasons in the last column.
+
+=========  =====================  ==============================  ==========================================
+Level      Finding                Spares                          Why these
+=========  =====================  ==============================  ==========================================
+top        version                ``spare_version_0_tiehi``       bit 0 moves onto its spare tie
+top        31                     ``spare_20_nor2``               the MUX2 of groups 19 and 20 had no
+                                                                  access point under other nets' Metal2
+top        32                     ``spare_22_mux2``               three pins moved as well
+top        33                     ``spare_18_mux2``               nearest
+top        34, controller         ``spare_8_nor2``                nearest
+top        34, TAP                ``spare_10_nand2``              the old keep term also feeds the confirm
+                                                                  logic, which must not change
+slice      34, skid               ``spare_5_nor2``,               beside the engine's state register and
+                                  ``spare_5_nand2``,              the skid's AND3, so that the paths from
+                                  ``spare_3_inv``,                the ``ret_in`` ports keep their gates
+                                  ``spare_3_aoi21``,              (a first choice on them missed setup by
+                                  ``spare_3_mux2``                0.082 ns)
+=========  =====================  ==============================  ==========================================
+
+The spare maps of release 1.3 (``build/eco/views/LEVEL/LEVEL_spares.csv``)
+mark these as used, and ``make check-spares`` on the revised layouts holds
+every other spare tied and open.
+
+Layers remade
+~~~~~~~~~~~~~
+
+The routing session holds every net that no edit touched as fixed metal and
+routes the changed nets on Metal1 to Metal3 (Chipinge-VA metal-only changes).
+The slice's change stays on Metal1, Via1, Metal2, Via2 and Metal3, the five
+masks of the slice to remake. At the top, three nets that lose a pin
+(``u_config_decoder.matching``, ``_02358_`` and ``net1349``) had wiring on
+Metal4, and the session routes a net that loses a pin anew on the low layers,
+while the router joins ``net1739``, which gains a pin, to its Metal4 wire. The
+top therefore also remakes Via3 and Metal4. Cont, Via4, Metal5 and the top
+metals stay as released at both levels, and sign-off's frozen check holds
+them.
+
+A further revision
+~~~~~~~~~~~~~~~~~~
+
+A further revision starts from release 1.3's final DEFs in the same way:
+record their SHA-256, write the RTL changes as a new patch on top of the
+present ones, and write the edits on release 1.3's netlist names. The spare
+check prints how far each logic cell now stands from a free spare of each
+kind: up to 201.5 um in the slice (an AOI21, beside the skid) and 243.1 um at
+the top (the band's flip-flop, as before), with 99% within 126 um and 124
+um. Step the version by moving bit 0 back onto its ``tielo`` or bit 2 onto
+its spare ``tiehi``.
