@@ -487,6 +487,26 @@ A metal-only revision steps the version by joining a bit's net to its spare
 tie instead. The RTL's ties must be changed to match, or the equivalence
 proof of the revised netlist fails.
 
+Release 1.3
+-----------
+
+Release 1.3 is a revision of release 1.2's metal layers alone
+(Chipinge-VA design plan, Metal revision). To the neighbours of the block it
+changes only the IDCODE, which reads 0x3C5A_0C0B (version 3): bit 0 is
+driven by ``spare_version_0_tiehi`` and ``u_tap.u_version.u_bit0`` is left
+open. The outline, the pins and their order, the ports and every cell are
+those of release 1.2, and sign-off's frozen check holds them. The slice's
+abstract and timing views are written again from its revised layout; its
+pins are unchanged. The four slice instances take the slice's new masks
+(Metal1 to Metal3, Via1 and Via2), and the top remakes Metal1 to Metal4 and
+Via1 to Via3. The behaviour that the revision mends, and what parts of
+releases 1.0 to 1.2 do in those cases, are in Chipinge-VA interface,
+Releases 1.0 to 1.2.
+
+``make eco-handoff`` collects release 1.3's views in ``build/eco/views/LEVEL``
+with the files of the table below. Its spare-cell maps carry a ``state``
+column that marks the spares the revision used.
+
 Hand-off views
 --------------
 
