@@ -50,6 +50,11 @@ def main():
     old_parts, old_nets = eco_def.read_nets(arguments.start)
     new_parts, new_nets = eco_def.read_nets(arguments.result)
     vias = eco_def.via_layers(arguments.lef, old_parts)
+    header = "".join("".join(lines) if isinstance(lines, list) else str(lines) for name, lines in old_parts if name == "HEADER")
+    found = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", header)
+    if found is None:
+        sys.exit(f"eco_compare: no UNITS line in {arguments.start}")
+    units = float(found.group(1))
     faults = []
     report = []
 
@@ -87,6 +92,7 @@ def main():
     # Find the layers that the changed nets' wiring touched
     touched = set()
     rerouted = 0
+    added = 0.0
     for name in changed:
         old_text = old_nets.get(name, "")
         new_text = new_nets.get(name)
@@ -99,7 +105,11 @@ def main():
         touched.update(layers)
         old_pins = " ".join("/".join(pin) for pin in eco_def.connections(old_text))
         new_pins = " ".join("/".join(pin) for pin in eco_def.connections(new_text))
-        report.append(f"net {name}: pins {old_pins or '-'} -> {new_pins or '-'}; layers touched {','.join(layers) or '-'}")
+        old_length = eco_def.wire_length(eco_def.wiring_shapes(old_text, vias)) / units
+        new_length = eco_def.wire_length(eco_def.wiring_shapes(new_text, vias)) / units
+        added += new_length - old_length
+        report.append(f"net {name}: pins {old_pins or '-'} -> {new_pins or '-'}; layers touched {','.join(layers) or '-'}; "
+                      f"wire {old_length:.1f} -> {new_length:.1f} um")
     outside = sorted(touched - set(allowed))
     if outside:
         faults.append(f"layers touched outside {arguments.layers}: {','.join(outside)}")
@@ -113,6 +123,7 @@ def main():
     figures["nets_held"] = len([name for name in old_nets if name not in changed])
     figures["held_nets_differing"] = len(held_differ)
     report.append("figures: " + ", ".join(f"{figure} {value}" for figure, value in figures.items()))
+    report.append(f"wire added on the changed nets: {added:.1f} um")
     report.append(f"layers touched: {','.join(sorted(touched)) or '-'}")
     report.append(f"layers of signal wiring left as released: {','.join(sorted(all_layers - touched))}")
     for fault in faults:

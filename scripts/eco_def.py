@@ -174,6 +174,17 @@ def wiring_shapes(text, vias):
     return shapes
 
 
+def wire_length(shapes):
+    """Length of the wire segments of a wiring, in database units"""
+    total = 0
+    for layer, elements in shapes.items():
+        for element, count in elements.items():
+            if element[0] == "wire":
+                (x0, y0), (x1, y1) = element[1], element[2]
+                total += count * (abs(x1 - x0) + abs(y1 - y0))
+    return total
+
+
 def changed_layers(old_text, new_text, vias):
     """Layers whose elements differ between two wirings of a net"""
     old = wiring_shapes(old_text, vias)
