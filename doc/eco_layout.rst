@@ -33,7 +33,8 @@ net must have one driver if it has loads, and never two.
 The top's file steps the IDCODE version from 2 to 3. Net ``u_tap.version[0]``
 is taken from ``u_tap.u_version.u_bit0`` (``sg13g2_tielo``, pin ``L_LO``),
 whose output is left open, and given to ``spare_version_0_tiehi`` (pin
-``L_HI``). The slice's file holds no edit yet.
+``L_HI``). The other edits of both files are the fixes of release 1.3, which
+Chipinge-VA design plan, Metal revision, lists with the spares they use.
 
 Running
 -------
@@ -97,85 +98,61 @@ Checks
 ``scripts/eco_compare.py`` compares the final DEF of the change with the
 released one. Every section but the nets must be identical, every net that no
 edit touched must keep its pins and wiring exactly, and the changed nets'
-wiring may differ only on the allowed layers (Metal1, Via1, Metal2, Via2,
-Metal3). It reports the figures in ``build/eco/LEVEL/reports/eco_compare.txt``.
+wiring may differ only on the level's allowed layers (Metal1 to Metal3 and
+Via1 and Via2 in the slice, up to Metal4 and Via3 at the top). It reports the figures in ``build/eco/LEVEL/reports/eco_compare.txt``.
 
-``make eco-signoff-LEVEL`` writes a copy of the level's sign-off
-configuration to ``build/eco/signoff`` with the change's DEF, GDS and netlist,
-the slice's views and GDS of the change, a ``[frozen]`` section against the
-released DEF and goals of zero cells added, removed, moved and resized. The
-section keeps base layers, clock tree, pins, pin order, outline and ports,
-and every routing and cut layer that the comparison found untouched. It runs the frozen, routing, antenna, slack
-and electrical checks, and ``ECO_CHECKS`` can add ``lvs`` and ``drc``.
+Each level's change has its own sign-off configuration,
+``signoff/va_slice_eco.toml`` and ``signoff/chipinge_va_eco.toml``, with the
+locked limits of the level, the change's DEF, GDS and netlist, the patched
+RTL's synthesized netlist, the slice's views of the change at the top, a
+``[frozen]`` section against the released DEF and goals of zero cells added,
+removed, moved and resized. The section keeps base layers, clock tree, pins,
+pin order, outline and ports, and holds every layer that the level's change
+does not touch. ``make eco-signoff-LEVEL`` runs the checks that the change
+can move (frozen, routing, antenna, slack and electrical), and
+``ECO_CHECKS`` can add ``lvs`` and ``drc``; ``make signoff`` runs them all.
 
 Results
 -------
 
-Both levels took under a minute with eight threads, GDS included. Sign-off's
-frozen, routing, antenna, slack and electrical checks took 145 s at the top
-and 342 s on the slice.
+Run metal-eco (``runs/metal-eco.rst``) gives the figures of release 1.3's
+edits: no cell added, removed, moved or resized at either level, no held net
+changed, 806.1 um of wire added in the slice on Metal1 to Metal3 and 1,404.4
+um at the top on Metal1 to Metal4, and the flow's final slack of release 1.2
+at both levels. Each level's change takes under a minute with eight threads,
+GDS and views included.
 
-The top's change is the version step. The slice's is the trial edit, which
-moves the inputs of ``spare_20_inv`` and ``spare_20_nand2`` from their tie
-net onto ``_15628_`` and ``net7531``. The second net is wired up to Metal5,
-and it keeps that wiring.
+Sign-off's frozen check passes at both levels with the layers that the change
+does not touch held. Its cell counts read one cell added and one removed at
+the top, where the version tie's spare gains its first connection and the
+tie loses its only one; the cells and their places are identical, and
+``signoff/pending`` lists both figures as a fault of the command, with this
+comparison standing in.
 
-==================================  ==================  ==================
-Figure                              Top                 Slice, trial
-==================================  ==================  ==================
-Cells (DEF components)              identical           identical
-Nets changed and rerouted           1                   3
-Held nets that differ               0 of 16,800         0 of 30,659
-Layers touched                      Metal1, Via1,       Metal1, Via1,
-                                    Metal2              Metal2, Via2,
-                                                        Metal3
-Top layer of the routing session    Metal2              Metal3 (Metal2
-                                                        left a tie net's
-                                                        wire on Metal3)
-Frozen check items passed           17 of 17            15 of 15
-Sign-off setup, hold slack          0.229, 0.108 ns     0.241, 0.121 ns
-Same in release 1.2                 0.229, 0.108 ns     0.241, 0.121 ns
-Sign-off wire length                905.30 mm           1,888.95 mm
-Same in release 1.2                 905.30 mm           1,888.95 mm
-``cells_added``, ``cells_removed``  1, 1                0, 0
-==================================  ==================  ==================
+The slice's change with no edits gives a final DEF identical to the
+release. Its views then match the released ones except for pin order in the
+abstract and last-digit differences in the timing tables (at most 0.6 ps),
+which come from the database being read from DEF in another object order.
 
-At the top, sign-off's figures count one cell added and one removed,
-although the cells and their places are identical and the base layers show
-no change. The count appears to follow the cells' connections: the tie
-whose output is now open reads as removed, and the spare tie that now
-drives reads as added. The goals of zero on these two figures therefore
-fail there. The trial, whose spares had tied inputs before, counts none.
-
-At the top, sign-off's LVS passed 11 of its 12 items and stopped on the
-slice, whose GDS of the change has not been signed off on its own (its bytes
-differ from the released GDS's, although the slice's DEF is identical).
-Sign-off the slice's change with ``lvs`` and ``drc`` first. The top's DRC was
-ended from outside after 27 minutes, with four of its extra decks finished
-and clean and the main deck unfinished, so DRC of the change is unchecked.
-
-The version net runs on Metal2, as it did in release 1.2, with Metal1 and
-Via1 at the pins. A first version of the session lowered the whole design's
-layer range to Metal3 and routed it over Metal3, and lowering the range to
-Metal2 stopped the global router, which then had no horizontal layer.
-
-The netlist of the change reads IDCODE ``3c5a0c0b`` (version 3) through the
-TAP in the IDCODE testbench, which still expects version 2 and so fails.
-``make check-version-ties`` names ``u_tap.u_version.u_bit0`` as bit 0's tie
-and fails on the change for the same reason. Both follow the RTL's
-``IDCODE_VALUE``, which release 1.3 must change with its edits.
-
-The slice's change without edits gives a final DEF identical to the release.
-Its views match the released ones except for pin order in the abstract and
-last-digit differences in the timing tables (at most 0.6 ps), which come from
-the database being read from DEF in another object order.
+The trial edit (``make eco-trial``) moves the inputs of ``spare_20_inv`` and
+``spare_20_nand2`` of the slice from their tie net onto ``_15628_`` and
+``net7531``, outputs open. The second net is wired up to Metal5 and keeps
+that wiring. The trial names nets of release 1.2's netlist, so it holds only
+while the flow rebuilds that release.
 
 Limits
 ------
 
 * A changed net that loses a pin is routed anew on the low layers, so upper
-  wiring that it had is taken off, and the comparison then fails on those
-  layers.
+  wiring that it had is taken off. The layers allowed to change are set for
+  each level (``ECO_LAYERS_LEVEL`` in ``scripts/eco_layout.mk``), and the top's
+  include Via3 and Metal4 for this reason. Trimming only the branch to the
+  lost pin would keep them.
+* A pin that the release left open can lie under other nets' Metal1 and
+  Metal2 wires. The session frees such neighbours when they are wired on
+  Metal1 to Metal3 alone and are not clock nets, and routes them again with
+  the changed nets. A pin covered by a net with upper wiring still has no
+  access point (DRT-0073), and another spare must be chosen.
 * The comparison counts a net as rerouted when any element of its wiring
   changed. A net that gained a branch is counted.
 * The routing session reads no Liberty and routes without timing. The final

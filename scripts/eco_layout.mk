@@ -158,18 +158,16 @@ eco-compare-selftest: $(ECO_DIR)/chipinge_va/reports/eco_compare.txt
 eco-trial:
 	$(MAKE) --no-print-directory eco-va_slice ECO_DIR=build/eco-trial ECO_EDITS_va_slice=tests/cases/eco/va_slice_trial.eco
 
-# Sign-off of a level's change: its own configuration with the change's
-# files, held to the release by the frozen check. The checks that the
-# change can move run here; ECO_CHECKS takes lvs and drc as well.
+# Sign-off of a level's change in its own configuration
+# (signoff/LEVEL_eco.toml), held to the release by the frozen check. The
+# checks that the change can move run here; ECO_CHECKS takes lvs and drc as
+# well.
 ECO_CHECKS ?= frozen,routing,antenna,slack,electrical
 ECO_SIGNOFF_JOBS ?= 8
 
 define eco_signoff
 eco-signoff-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt $(ECO_DIR)/$(1)/final.gds
-	@mkdir -p $(ECO_DIR)/signoff
-	@$(PYTHON) scripts/eco_signoff.py signoff/$(1).toml --level $(1) --eco $(ECO_DIR) \
-	  --compare $(ECO_DIR)/$(1)/reports/eco_compare.txt --lef $(ECO_TECH_LEF) -o $(ECO_DIR)/signoff/$(1).toml
-	signoff run $(ECO_DIR)/signoff/$(1).toml --only $(ECO_CHECKS) --out $(ECO_DIR)/so-$(1) -j $(ECO_SIGNOFF_JOBS)
+	signoff run signoff/$(1)_eco.toml --only $(ECO_CHECKS) --out $(ECO_DIR)/so-$(1) -j $(ECO_SIGNOFF_JOBS)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff,$(level))))
 
