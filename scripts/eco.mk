@@ -62,7 +62,7 @@ check-eco-scan-map: scan-map
 	@tail -n +2 $(ECO_DIR)/scan/scan_map_final.csv >$(ECO_DIR)/scan/revision_cells.csv
 	@cmp $(ECO_DIR)/scan/release_cells.csv $(ECO_DIR)/scan/revision_cells.csv || \
 	  { echo "check-eco-scan-map: FAIL, the revision's scan-cell map differs from release 1.2's"; exit 1; }
-	@echo "check-eco-scan-map: PASS, $$(tail -n +2 $(ECO_DIR)/scan/scan_map_final.csv | wc -l) cells as in release 1.2"
+	@echo "check-eco-scan-map: PASS, $$(tail -n +3 $(ECO_DIR)/scan/scan_map_final.csv | wc -l) cells as in release 1.2"
 
 # Every own check of the revised layouts, run to the end; the target fails
 # if any failed
