@@ -11,9 +11,17 @@
 # keep their gates.
 # The engine's decode stands in group 5 beside its state register, the rest
 # in group 3 beside the skid's and3
+# state[1] already drives eight pins, the cells' fanout limit, so a spare
+# buffer takes it for the NOR2 and for the scan input of bist_enable, one of
+# its loads before
+eco_net eco_engine_state_1
+eco_connect spare_5_buf4 A {u_bist.state[1]}
+eco_connect spare_5_buf4 X eco_engine_state_1
+eco_connect {u_bist.bist_enable$_DFFE_PN0P_} SCD eco_engine_state_1
+
 eco_net eco_engine_low_clear
 eco_connect spare_5_nor2 A {u_bist.state[0]}
-eco_connect spare_5_nor2 B {u_bist.state[1]}
+eco_connect spare_5_nor2 B eco_engine_state_1
 eco_connect spare_5_nor2 Y eco_engine_low_clear
 
 eco_net eco_engine_done_n

@@ -124,6 +124,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level,$(level))))
 
 # The top reads the slice of the change
 $(ECO_DIR)/chipinge_va/route.def: $(call content,$(ECO_SLICE_VIEWS))
+$(ECO_DIR)/chipinge_va/final.odb: $(call content,$(ECO_SLICE_VIEWS))
 $(ECO_DIR)/chipinge_va/final.gds: $(ECO_DIR)/va_slice/final.gds $(ECO_DIR)/va_slice/views/va_slice.lef
 
 eco-views: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/views/$(level).lef \
