@@ -543,7 +543,8 @@ the twelve sign-off runs.
        done falls during its confirm (a NAND2), and each slice's skid takes a
        BIST result only once its own engine has finished (NOR2, NAND2,
        inverter, AOI21 and MUX2, five gates, so that the paths from the
-       ``ret_in`` ports keep their gates). Worse than stated: without a core
+       ``ret_in`` ports keep their gates, and a buffer that keeps the
+       engine's state register within its fanout limit). Worse than stated: without a core
        reset a stale beat stays in ``u_slice0``'s skid and spoils every later
        run.
      - ``+test=bist_restart_sweep`` (offsets 5,082 to 5,236, one a cycle):

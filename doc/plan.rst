@@ -1092,9 +1092,10 @@ top        34, TAP                ``spare_10_nand2``              the old keep t
                                                                   logic, which must not change
 slice      34, skid               ``spare_5_nor2``,               beside the engine's state register and
                                   ``spare_5_nand2``,              the skid's AND3, so that the paths from
-                                  ``spare_3_inv``,                the ``ret_in`` ports keep their gates
-                                  ``spare_3_aoi21``,              (a first choice on them missed setup by
-                                  ``spare_3_mux2``                0.082 ns)
+                                  ``spare_5_buf4``,               the ``ret_in`` ports keep their gates
+                                  ``spare_3_inv``,                (a first choice on them missed setup by
+                                  ``spare_3_aoi21``,              0.082 ns); the buffer keeps
+                                  ``spare_3_mux2``                ``u_bist.state[1]`` at eight loads
 =========  =====================  ==============================  ==========================================
 
 The spare maps of release 1.3 (``build/eco/views/LEVEL/LEVEL_spares.csv``)
@@ -1123,6 +1124,6 @@ record their SHA-256, write the RTL changes as a new patch on top of the
 present ones, and write the edits on release 1.3's netlist names. The spare
 check prints how far each logic cell now stands from a free spare of each
 kind: up to 201.5 um in the slice (an AOI21, beside the skid) and 243.1 um at
-the top (the band's flip-flop, as before), with 99% within 126 um and 124
-um. Step the version by moving bit 0 back onto its ``tielo`` or bit 2 onto
-its spare ``tiehi``.
+the top (the band's flip-flop, as before), with 99% within 127.5 um and
+123.9 um. Version 4 takes bit 2 onto its spare ``tiehi``, bit 1 onto its
+spare ``tielo`` and bit 0 back onto ``u_tap.u_version.u_bit0``.
