@@ -117,7 +117,7 @@ Results
 
 Run metal-eco (``runs/metal-eco.rst``) gives the figures of release 1.3's
 edits: no cell added, removed, moved or resized at either level, no held net
-changed, 806.1 um of wire added in the slice on Metal1 to Metal3 and 1,404.4
+changed, 860.1 um of wire added in the slice on Metal1 to Metal3 and 1,404.4
 um at the top on Metal1 to Metal4, and the flow's final slack of release 1.2
 at both levels. Each level's change takes under a minute with eight threads,
 GDS and views included.
