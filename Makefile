@@ -240,20 +240,17 @@ check-floorplan-selftest:
 # Whole sign-off of the released design, release 1.3: every result, the
 # project's own checks of the revised layouts, then the sign-off command on
 # the revised slice and top. The checks and the command each run to the end,
-# and the target fails if either failed. The two levels' sign-off runs go side
-# by side, since the top reads the slice's views and GDS and none of its
-# sign-off results; the top's, the shorter, records its figures first.
+# and the target fails if either failed. The top comes after the slice,
+# because its LVS takes the slice's GDS as clean only from the slice's
+# sign-off report.
 SIGNOFF_JOBS ?= 8
-ECO_SIGNOFF_JOBS_EACH ?= 7
 SIGNOFF_MAKE := $(MAKE) --no-print-directory
 
 signoff: all
 	@status=0; \
 	$(SIGNOFF_MAKE) eco-checks || status=1; \
-	signoff run signoff/va_slice_eco.toml -j $(ECO_SIGNOFF_JOBS_EACH) --record >$(ECO_DIR)/signoff_va_slice.log 2>&1 & slice=$$!; \
-	signoff run signoff/chipinge_va_eco.toml -j $(ECO_SIGNOFF_JOBS_EACH) --record >$(ECO_DIR)/signoff_chipinge_va.log 2>&1 & top=$$!; \
-	wait $$top || status=1; cat $(ECO_DIR)/signoff_chipinge_va.log; \
-	wait $$slice || status=1; cat $(ECO_DIR)/signoff_va_slice.log; \
+	signoff run signoff/va_slice_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	signoff run signoff/chipinge_va_eco.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	exit $$status
 
 # The same for release 1.2's layouts, which the revision starts from
