@@ -60,6 +60,10 @@ Run                  Level                         Stage         WNS      TNS   
 `scan-pins`_         ``va_slice``, round 7         final         +0.15    0.00    +0.10   0         0      498,731
 `scan-pins`_         ``chipinge_va``, round 7      final         +0.16    0.00    +0.11   0         0      309,370
 `scan-pins`_         flat, both levels, round 7    final         +0.13    0.00    +0.09   --        --     --
+`metal-eco`_         ``va_slice``, round 1         final         -0.08    -0.08   +0.10   --        0      498,731
+`metal-eco`_         ``va_slice``, round 6         final         +0.15    0.00    +0.10   --        0      498,731
+`metal-eco`_         ``chipinge_va``, round 9      final         +0.16    0.00    +0.11   --        0      309,370
+`metal-eco`_         flat, both levels, round 9    final         +0.13    0.00    +0.09   --        --     --
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -78,6 +82,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _spares: spares.rst
 .. _metal-base: metal-base.rst
 .. _scan-pins: scan-pins.rst
+.. _metal-eco: metal-eco.rst
 .. _timing-correlation: timing-correlation.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) and `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them).
@@ -89,6 +94,8 @@ Other records: `early-signoff`_ (the early sign-off of both placed levels), `net
 .. _equiv-top: equiv-top.rst
 .. _bist-netlist: bist-netlist.rst
 
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote in the
-clean-clone ``make signoff`` of run scan-pins (release 1.2), one row a figure
-for each level.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote, one
+row a figure for each configuration: ``va_slice`` and ``chipinge_va`` from the
+clean-clone ``make signoff`` of run scan-pins (release 1.2), and
+``va_slice_eco`` and ``chipinge_va_eco`` from that of run metal-eco (release
+1.3).
