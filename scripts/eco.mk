@@ -1,6 +1,5 @@
 # Metal revision: the checks of the revised layouts, and the base it starts from
 
-ECO_DIR := build/eco
 ECO_SOURCE_PREFIX := $(ECO_DIR)/src/
 ECO_MAKE = $(MAKE) --no-print-directory LAYOUT_DIR=$(ECO_DIR) SOURCE_PREFIX=$(ECO_SOURCE_PREFIX) SPARES_USED=1
 

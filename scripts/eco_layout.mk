@@ -1,7 +1,6 @@
 # Metal-only change of the released layouts
 
 ECO_LEVELS := va_slice chipinge_va
-ECO_DIR := build/eco
 # Layers that the changed nets may touch. The routing session takes the
 # lowest top layer that routes: Metal2 alone, then up to Metal3. A net that
 # loses a pin is routed anew, so the top's nets that lose a pin and had

@@ -7,7 +7,7 @@ import sys
 
 from check_floorplan import read_lef_sizes
 from spare_def import read_def, unescape
-from spare_picture import write_png
+from spare_picture import box_filler, write_png
 
 WHITE = (255, 255, 255)
 CELL = (225, 225, 225)
@@ -74,16 +74,7 @@ def main():
     scale = (args.width - 1) / (x1 - x0)
     width, height = args.width, int((y1 - y0) * scale) + 1
     pixels = bytearray(WHITE * (width * height))
-
-    def fill(box, colour):
-        left = max(0, int((box[0] - x0) * scale))
-        right = min(width - 1, int((box[2] - x0) * scale))
-        bottom = max(0, int((box[1] - y0) * scale))
-        top = min(height - 1, int((box[3] - y0) * scale))
-        for y in range(bottom, top + 1):
-            row = (height - 1 - y) * width
-            for x in range(left, right + 1):
-                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+    fill = box_filler(pixels, width, height, x0, y0, scale)
 
     # Cells in the window, the used spares filled, then the wiring by layer
     for name, (master, x, y, orient) in components.items():

@@ -29,6 +29,20 @@ def write_png(path, pixels, width, height):
         handle.write(chunk(b"IEND", b""))
 
 
+def box_filler(pixels, width, height, x0, y0, scale):
+    """A function that fills a box given in um with a colour"""
+    def fill(box, colour):
+        left = max(0, int((box[0] - x0) * scale))
+        right = min(width - 1, int((box[2] - x0) * scale))
+        bottom = max(0, int((box[1] - y0) * scale))
+        top = min(height - 1, int((box[3] - y0) * scale))
+        for y in range(bottom, top + 1):
+            row = (height - 1 - y) * width
+            for x in range(left, right + 1):
+                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+    return fill
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -67,16 +81,7 @@ def main():
     width = args.width
     height = int((y1 - y0) * scale) + 1
     pixels = bytearray(WHITE * (width * height))
-
-    def fill(box, colour):
-        left = max(0, int((box[0] - x0) * scale))
-        right = min(width - 1, int((box[2] - x0) * scale))
-        bottom = max(0, int((box[1] - y0) * scale))
-        top = min(height - 1, int((box[3] - y0) * scale))
-        for y in range(bottom, top + 1):
-            row = (height - 1 - y) * width
-            for x in range(left, right + 1):
-                pixels[(row + x) * 3:(row + x) * 3 + 3] = bytes(colour)
+    fill = box_filler(pixels, width, height, x0, y0, scale)
 
     for block in blocks:
         fill(placed_box(block, sizes), GREY)
