@@ -227,6 +227,24 @@ min) and SIGNOFF FAIL for ``chipinge_va_eco`` (31 checks passed, record 16
 of 16, 22 min), whose only failures are the two open cell counts, since an
 open item fails at a release.
 
+Lines of the reports:
+
+.. code-block:: text
+
+   make signoff, va_slice_eco:
+   PASS  frozen       15 of 15 items passed, 234 s
+   SIGNOFF PASS va_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+   chipinge_va_eco, after the slice:
+   PASS  frozen       13 of 13 items passed, 278 s
+   OPEN  goals        4 of 6 items passed, 0 s
+           fail cells_added: 1 (at most 0) [open: tool: reads 1 where no cell was added. ...]
+   SIGNOFF OPEN chipinge_va_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+   signoff run --release:
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS va_slice_eco: 31 passed; not applicable: rebuilt, levels, faults
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL chipinge_va_eco (not signed off): 31 passed; failed: goals; not applicable: rebuilt, faults
+
 What failed or stays open
 -------------------------
 
