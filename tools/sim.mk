@@ -222,8 +222,8 @@ eco_rtl = $(1)/rtl/va_pkg.sv $(filter-out $(1)/rtl/va_pkg.sv,$(sort $(wildcard $
 eco_bist_tb = $(1)/tests/netlist/bist_record_pkg.sv $(1)/tests/netlist/bist_macro_monitor.sv $(1)/tests/netlist/bist_tb.sv
 SIM_RELEASE_NETLISTS ?= build/va_slice/final.v build/chipinge_va/final.v
 
-.PHONY: sim-eco-tb-rtl sim-eco-base-tb-rtl sim-eco-bist-rtl sim-eco-bist-sweep-rtl sim-eco-base-bist-sweep-rtl \
-        sim-eco-bist-netlist sim-eco-bist-sweep-netlist sim-eco-idcode-rtl sim-eco-idcode-netlist \
+.PHONY: sim-eco-tb-rtl sim-eco-base-tb-rtl sim-eco-bist-sweep-rtl sim-eco-base-bist-sweep-rtl \
+        sim-eco-bist-sweep-netlist \
         sim-eco-base-idcode-netlist
 
 define newline
@@ -272,10 +272,9 @@ sim-eco-base-tb-rtl: eco-base
 	if [ $$wrong -ne 0 ]; then echo "sim: sim-eco-base-tb-rtl FAIL, $$wrong runs not as expected"; exit 1; fi; \
 	echo "sim: sim-eco-base-tb-rtl PASS, runs $(ECO_TB_FAILING) failed on release 1.2 and the rest passed, lines in $(ECO_BASE)/failing.txt"
 
-# Memory BIST testbench of the 1.3 sources: the 19-run plan, and the restart sweep
-sim-eco-bist-rtl: eco-source
-	$(call sim_run,eco-bist-rtl,bist_tb,$(SIM_MODELS) $(call eco_rtl,$(ECO_SRC)) $(call eco_bist_tb,$(ECO_SRC)))
-
+# The restart sweep of the 1.3 sources. The 19-run plan and the IDCODE bench
+# of release 1.3 run as sim-bist-netlist and sim-idcode-netlist with the
+# revision's sources and layouts (make eco-checks).
 sim-eco-bist-sweep-rtl: eco-source
 	$(call sim_run,eco-bist-sweep-rtl,bist_tb,+restart_sweep $(SIM_MODELS) $(call eco_rtl,$(ECO_SRC)) $(call eco_bist_tb,$(ECO_SRC)),,grep -E '^bist: restart sweep: [0-9]+ of|offsets' $(SIM_DIR)/eco-bist-sweep-rtl.log)
 
@@ -284,19 +283,9 @@ sim-eco-base-bist-sweep-rtl: eco-base
 	$(call sim_expect_failure,eco-base-bist-sweep-rtl,bist_tb,+restart_sweep $(SIM_MODELS) $(call eco_rtl,$(ECO_BASE)) $(call eco_bist_tb,$(ECO_BASE)),ERROR.*restart sweep: second start)
 	@grep -E '^bist: restart sweep: [0-9]+ of|offsets' $(SIM_DIR)/eco-base-bist-sweep-rtl.log
 
-# The same on the latest netlists, once they hold the ECO
-sim-eco-bist-netlist: eco-source
-	$(call sim_run,eco-bist-netlist,bist_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(call eco_bist_tb,$(ECO_SRC)),$(SIM_NETLISTS))
-
+# The same on the revision's netlists
 sim-eco-bist-sweep-netlist: eco-source
 	$(call sim_run,eco-bist-sweep-netlist,bist_tb,+restart_sweep $(SIM_MODELS) $(SIM_NETLISTS) $(call eco_bist_tb,$(ECO_SRC)),$(SIM_NETLISTS),grep -E '^bist: restart sweep: [0-9]+ of|offsets' $(SIM_DIR)/eco-bist-sweep-netlist.log)
-
-# IDCODE version 3 and Capture-IR
-sim-eco-idcode-rtl: eco-source
-	$(call sim_run,eco-idcode-rtl,idcode_tb,$(SIM_MODELS) $(call eco_rtl,$(ECO_SRC)) $(ECO_SRC)/tests/netlist/idcode_tb.sv)
-
-sim-eco-idcode-netlist: eco-source
-	$(call sim_run,eco-idcode-netlist,idcode_tb,$(SIM_MODELS) $(SIM_NETLISTS) $(ECO_SRC)/tests/netlist/idcode_tb.sv,$(SIM_NETLISTS))
 
 # Release 1.2's netlists read version 2, so the version-3 bench must fail there
 sim-eco-base-idcode-netlist: eco-source
