@@ -64,7 +64,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
    end
  
    always @(posedge clk) begin
-@@ -388,17 +403,24 @@
+@@ -388,17 +403,26 @@
          end
          rep_seen = rep_seen + 1;
        end else begin
@@ -79,7 +79,9 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
          end
 -        if (m_axis_tlast === 1'b1 && out_seen / STEP_BEATS < STEPS_MAX) begin
 -          step_end_cycle[out_seen / STEP_BEATS] = cycle;
-+        if (pass_markers <= skip_passes) begin
++        // Only a run that sets skip_passes skips beats, up to its pass
++        // marker skip_passes + 1; every other run compares every beat.
++        if (skip_passes > 0 && pass_markers <= skip_passes) begin
 +          skipped_beats = skipped_beats + 1;
 +        end else begin
 +          if (check_on) begin
@@ -98,7 +100,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
          step_beat = step_beat == STEP_BEATS - 1 ? 0 : step_beat + 1;
        end
      end
-@@ -470,6 +492,9 @@
+@@ -470,6 +494,9 @@
      if (state == CAP_DR) begin
        capture_cycle = cycle;
      end
@@ -108,7 +110,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
    endtask
  
    task automatic tap_reset_by_tms();
-@@ -726,7 +751,7 @@
+@@ -726,7 +753,7 @@
      int out_count;
      int rep_count;
      logic [31:0] shadow [2:4];
@@ -117,7 +119,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
      read_vectors({folder, "in.hex"}, VECTORS_IN, case_in_count);
      read_vectors({folder, "out.hex"}, VECTORS_OUT, out_count);
      read_vectors({folder, "rep.hex"}, VECTORS_REPLY, rep_count);
-@@ -797,6 +822,8 @@
+@@ -797,6 +824,8 @@
      out_seen = 0;
      rep_seen = 0;
      mismatches = 0;
@@ -126,7 +128,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
      last_input_cycle = cycle;
      last_output_cycle = cycle;
      check_on = 1'b1;
-@@ -844,6 +871,8 @@
+@@ -844,6 +873,8 @@
            out_seen = 0;
            rep_seen = 0;
            mismatches = 0;
@@ -135,7 +137,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
            last_input_cycle = cycle;
            last_output_cycle = cycle;
            check_on = 1'b1;
-@@ -990,7 +1019,7 @@
+@@ -990,7 +1021,7 @@
      bit seen;
      seen = 1'b0;
      value = '0;
@@ -144,7 +146,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
      if (file == 0) begin
        fail($sformatf("cannot read the notes of case %s", name));
        return;
-@@ -1882,6 +1911,266 @@
+@@ -1882,6 +1913,266 @@
      play_case("reset_after", 0);
    endtask
  
@@ -158,8 +160,8 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
 +  endtask
 +
 +  // A first-of-pass beat on the last beat of a cut line ends the pass there.
-+  // The cut pass's output is not specified, so its beats are skipped up to
-+  // the next pass marker, and the next pass is checked whole.
++  // The bench does not model a cut pass's output, so this run skips its
++  // beats up to the next pass marker, and the next pass is checked whole.
 +  task automatic run_first_flag_in_line();
 +    logic [31:0] value;
 +    set_traffic(0, 0, 100, 0, 0);
@@ -411,7 +413,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
    // end of run
    task automatic finish_bench();
      @(negedge clk);
-@@ -1902,6 +2191,9 @@
+@@ -1902,6 +2193,9 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
@@ -421,7 +423,7 @@ diff --git a/tb/chipinge_va_tb.sv b/tb/chipinge_va_tb.sv
      drive_random = xorshift(32'h9E37_79B9 ^ 32'(seed));
      ready_random = xorshift(32'h7F4A_7C15 ^ (32'(seed) << 8));
      test_random = xorshift(32'h85EB_CA6B ^ (32'(seed) << 16));
-@@ -1929,8 +2221,27 @@
+@@ -1929,8 +2223,27 @@
        "bist_traffic": run_bist_traffic();
        "pass_end": run_pass_end();
        "pass_writes": run_pass_writes();
