@@ -224,7 +224,7 @@ SIM_RELEASE_NETLISTS ?= build/va_slice/final.v build/chipinge_va/final.v
 
 .PHONY: sim-eco-tb-rtl sim-eco-base-tb-rtl sim-eco-bist-sweep-rtl sim-eco-base-bist-sweep-rtl \
         sim-eco-bist-sweep-netlist \
-        sim-eco-base-idcode-netlist
+        sim-eco-base-idcode-netlist sim-eco-stale-step-probe
 
 define newline
 
@@ -290,3 +290,23 @@ sim-eco-bist-sweep-netlist: eco-source
 # Release 1.2's netlists read version 2, so the version-3 bench must fail there
 sim-eco-base-idcode-netlist: eco-source
 	$(call sim_expect_failure,eco-base-idcode-netlist,idcode_tb,$(SIM_MODELS) $(SIM_RELEASE_NETLISTS) $(ECO_SRC)/tests/netlist/idcode_tb.sv,ERROR.*IDCODE 2c5a0c0b.*expected 3c5a0c0b)
+
+# The bench must fail a merger that sends one stale step of unknown data
+# after every core reset, ahead of the real output
+# (tests/cases/bench/stale_step.patch on the 1.3 sources): the stale step's
+# first beat must be compared as voxel beat 0 and fail
+ECO_PROBE := build/eco/probe
+ECO_PROBE_MESSAGE := ERROR.*voxel beat 0 \(step 0, beat 0\) expected tuser 10
+
+$(ECO_PROBE)/probe_applied: $(ECO_SRC)/applied tests/cases/bench/stale_step.patch
+	@rm -rf $(ECO_PROBE) && cp -r $(ECO_SRC) $(ECO_PROBE)
+	@scripts/eco_apply.sh $(ECO_PROBE) tests/cases/bench/stale_step.patch
+	@touch $@
+
+sim-eco-stale-step-probe: eco-source $(ECO_PROBE)/probe_applied
+	$(call eco_tb_run,probe-stale-step,$(ECO_PROBE),resets +seed=4)
+	@if grep -q PASS $(ECO_SIM_DIR)/probe-stale-step.verdict; then \
+	  echo "sim: sim-eco-stale-step-probe FAIL, the bench passed the stale step"; exit 1; fi
+	@grep -m 1 -E '$(ECO_PROBE_MESSAGE)' $(ECO_SIM_DIR)/probe-stale-step.log || \
+	  { echo "sim: sim-eco-stale-step-probe FAIL, no '$(ECO_PROBE_MESSAGE)'"; exit 1; }
+	@echo "sim: sim-eco-stale-step-probe PASS, the bench failed the stale step at its first beat"
