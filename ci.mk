@@ -30,8 +30,10 @@ ci-function:
 	    --out build/ci/function-$$level || exit 1; \
 	done
 
-# The same for release 1.3's patched sources
+# The same for release 1.3's patched sources, after the bench has failed a
+# merger that sends a stale step after every core reset
 ci-function-eco: eco-source
+	$(MAKE) sim-eco-stale-step-probe
 	@for level in $(CI_ECO_LEVELS); do \
 	  echo "ci: function checks of $$level"; \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) \
