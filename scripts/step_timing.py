@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Step timing at the output port, from the top-level testbench's runs.
+
+  step_timing.py cases MODEL_DIR OUT     write the long-pass case OUT/workload
+  step_timing.py summary LOG...          figures from tests/measure/step_timing.sv
+
+The long-pass case is passes of 96, 128 and 16 steps of the workload's
+phantom, at the full input rate of the workload run (the bench holds 256
+output steps at most), with no reads. The summary reads the
+step_timing lines of each log and prints, for each: the cycles a step takes
+inside a pass (from step 2 on), the idle cycles inside a step and where
+they fall, the cost of each pass boundary and the mean cycles a step over
+whole passes, boundary included. A log without step lines, or with a line
+it cannot read, fails.
+"""
+
+import argparse
+import collections
+import importlib
+import os
+import re
+import sys
+
+STEP_LINE = re.compile(r"^step_timing: pass (\d+) step (\d+) first (\d+) last (\d+) idle (\d+) gaps((?: \d+:\d+)*)$")
+LONG_STEPS = (96, 128, 16)
+TARGET = 600
+
+
+def write_cases(model_dir, out):
+    sys.path.insert(0, os.path.abspath(model_dir))
+    mc = importlib.import_module("make_cases")
+    vm = mc.vm
+    stream = mc.Stream()
+    stream.packet(mc.write(vm.REG_GEOMETRY, 0xB040), mc.write(vm.REG_WEIGHTS_A, 0x3070_B0E8),
+                  mc.write(vm.REG_WEIGHTS_B, 0xE0A0_6030))
+    for index, steps in enumerate(LONG_STEPS):
+        frame_a, frame_b = mc.breast_pass(11 + index, steps, mc.depth_shift(1.0, 0.6))
+        stream.run_pass(frame_a, frame_b)
+    stream.packet(mc.write(vm.REG_CONTROL, mc.END_PASS))
+    mc.CASES = os.path.abspath(out)
+    mc.write_case("workload", stream)
+
+
+def read_steps(path):
+    steps = []
+    with open(path) as handle:
+        for text in handle:
+            if not text.startswith("step_timing:"):
+                continue
+            match = STEP_LINE.match(text.rstrip("\n"))
+            if not match:
+                raise SystemExit(f"step_timing: FAIL, unread line in {path}: {text.rstrip()}")
+            pass_index, step, first, last, idle = (int(value) for value in match.groups()[:5])
+            gaps = [tuple(int(part) for part in item.split(":")) for item in match.group(6).split()]
+            steps.append({"pass": pass_index, "step": step, "first": first, "last": last, "idle": idle, "gaps": gaps})
+    if not steps:
+        raise SystemExit(f"step_timing: FAIL, no step lines in {path}")
+    return steps
+
+
+def summary(path):
+    steps = read_steps(path)
+    passes = collections.OrderedDict()
+    for record in steps:
+        passes.setdefault(record["pass"], []).append(record)
+    print(f"{path}: {len(steps)} steps in {len(passes)} passes")
+    for index, records in passes.items():
+        if [record["step"] for record in records] != list(range(len(records))):
+            raise SystemExit(f"step_timing: FAIL, pass {index} steps out of order in {path}")
+        inside = [records[k]["last"] - records[k - 1]["last"] for k in range(2, len(records))]
+        idle = [record["idle"] for record in records[1:]]
+        busy = [value for value in idle if value > 0]
+        positions = collections.Counter()
+        for record in records[1:]:
+            for beat, length in record["gaps"]:
+                positions[beat] += length
+        common = ", ".join(f"{beat}: {total / len(busy):.1f}" for beat, total in positions.most_common(4)) or "none"
+        print(f"  pass {index}: {len(records)} steps, {sum(inside) / len(inside):.1f} cycles a step from step 2 on "
+              f"({min(inside)} to {max(inside)})")
+        print(f"  pass {index}: from step 1 on, {len(busy)} steps idle {sum(busy) / max(len(busy), 1):.1f} cycles on "
+              f"average ({max(idle)} at most), {len(idle) - len(busy)} steps none; idle cycles a step before "
+              f"beat {common}")
+    keys = list(passes)
+    for previous, current in zip(keys, keys[1:]):
+        last = passes[previous][-1]
+        step0 = passes[current][0]
+        print(f"  boundary {previous} to {current}: {step0['first'] - last['last']} cycles from the last beat of "
+              f"pass {previous} to beat 0 of pass {current}")
+    for previous, current in zip(keys, keys[1:]):
+        records = passes[current]
+        whole = records[-1]["last"] - passes[previous][-1]["last"]
+        print(f"  pass {current} with the boundary before it: {whole / len(records):.1f} cycles a step over "
+              f"{len(records)} steps")
+    # the longest pass that has a boundary before it
+    if len(keys) > 1:
+        current = max(keys[1:], key=lambda key: len(passes[key]))
+        previous = keys[keys.index(current) - 1]
+        records = passes[current]
+        within = (records[-1]["last"] - records[0]["last"]) / (len(records) - 1)
+        boundary = (records[-1]["last"] - passes[previous][-1]["last"]) - within * len(records)
+        if within < TARGET:
+            print(f"  pass {current}: {within:.1f} cycles a step from its step 0 on, and the boundary before it "
+                  f"costs {boundary:.0f} cycles more, so passes of {boundary / (TARGET - within):.0f} steps or "
+                  f"more average {TARGET} cycles a step or less")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    commands = parser.add_subparsers(dest="command", required=True)
+    cases = commands.add_parser("cases")
+    cases.add_argument("model_dir")
+    cases.add_argument("out")
+    logs = commands.add_parser("summary")
+    logs.add_argument("logs", nargs="+")
+    args = parser.parse_args()
+    if args.command == "cases":
+        write_cases(args.model_dir, args.out)
+    else:
+        for path in args.logs:
+            summary(path)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
