@@ -310,3 +310,33 @@ sim-eco-stale-step-probe: eco-source $(ECO_PROBE)/probe_applied
 	@grep -m 1 -E '$(ECO_PROBE_MESSAGE)' $(ECO_SIM_DIR)/probe-stale-step.log || \
 	  { echo "sim: sim-eco-stale-step-probe FAIL, no '$(ECO_PROBE_MESSAGE)'"; exit 1; }
 	@echo "sim: sim-eco-stale-step-probe PASS, the bench failed the stale step at its first beat"
+
+# Step timing at the output port, on the 1.3 sources at LANES 2 and 3: the
+# workload run and a run of passes of 96, 128 and 16 steps, each with the
+# testbench under tests/measure/step_timing.sv, which prints every step's
+# first and last beat and idle cycles. scripts/step_timing.py writes the long
+# case and sums up the logs in $(MEASURE_DIR)/step_timing.txt.
+MEASURE_DIR := build/measure
+MEASURE_LANES := 2 3
+
+.PHONY: measure-step-timing
+
+measure-step-timing: eco-source
+	@rm -rf $(MEASURE_DIR) && mkdir -p $(MEASURE_DIR)
+	$(PYTHON) scripts/step_timing.py cases $(ECO_SRC)/model $(MEASURE_DIR)/long
+	@set -e; for lanes in $(MEASURE_LANES); do \
+	  tree=$(MEASURE_DIR)/lanes$$lanes; mkdir -p $$tree; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$tree/; \
+	  sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = '$$lanes';/' $$tree/rtl/va_pkg.sv; \
+	  grep -q "localparam int LANES = $$lanes;" $$tree/rtl/va_pkg.sv || { echo "measure: FAIL, LANES not set in $$tree"; exit 1; }; \
+	  { printf '%s\n' $(SIM_MODELS) $$tree/rtl/va_pkg.sv; ls $$tree/rtl/*.sv | grep -v '/va_pkg.sv$$' | sort; \
+	    echo $$tree/tb/chipinge_va_tb.sv; echo tests/measure/step_timing.sv; } >$$tree/sim.f; \
+	  for run in workload:$(ECO_SRC)/tests/cases long:$(MEASURE_DIR)/long; do \
+	    name=$${run%%:*}; log=$(MEASURE_DIR)/lanes$$lanes-$$name.log; \
+	    echo "measure: LANES $$lanes, $$name, log in $$log"; \
+	    timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $$tree/sim.f --top step_timing $(SIM_OPTIONS) \
+	      +test=workload +cases=$${run#*:} >$$log 2>&1 || { tail -n 5 $$log; echo "measure: FAIL, $$log"; exit 1; }; \
+	    test "$$(tail -n 1 $$log)" = "BENCH PASS" || { echo "measure: FAIL, no BENCH PASS in $$log"; exit 1; }; \
+	  done; \
+	done
+	$(PYTHON) scripts/step_timing.py summary $(foreach lanes,$(MEASURE_LANES),$(MEASURE_DIR)/lanes$(lanes)-workload.log $(MEASURE_DIR)/lanes$(lanes)-long.log) \
+	  | tee $(MEASURE_DIR)/step_timing.txt
