@@ -72,8 +72,8 @@ yet, the entry says so.
      - A 64-bit patch beat needs two writes to a 32-bit matcher SRAM, so the
        SRAM falls 16 writes behind on every patch line.
      - minor
-     - Inside the patch band the distributor accepts at most one beat every
-       second cycle.
+     - Inside the patch band the distributor writes one beat every second
+       cycle, after its two input registers have taken the first three.
      - Every run compares the voxels and replies, match results included,
        with the model. ``+test=workload`` passed.
    * - 6
@@ -81,9 +81,11 @@ yet, the entry says so.
        could idle the output link for about 20 cycles twice a step, 40 of the
        88 spare cycles.
      - minor
-     - The tap stage prefetches, and the output FIFO covers a write burst.
-     - ``FIGURE step_cycles`` of ``+test=workload`` is 549, against 600.
-       Passed.
+     - The tap stage prefetches. The output still idles 55 cycles in each
+       step that writes lines, which then takes 567 cycles.
+     - ``FIGURE step_cycles`` of ``+test=workload`` is 549, against 600. Run
+       step-timing: 560.5 cycles a step inside a 128-step pass, 592.6 with
+       its pass boundary. Passed.
    * - 7
      - A core reset after a failing BIST run clears the results on the ``clk``
        side while the ``tck`` side still shows done, so the TAP can read

@@ -234,8 +234,7 @@ The link takes the slices one after another in depth order and the output
 FIFO is small, so each slice must keep up with the link by itself. A lane
 fills four beats every eight cycles, so:
 
-* with 3 lanes a slice produces 1.5 beats per cycle and never starves the
-  link,
+* with 3 lanes a slice produces 1.5 beats per cycle,
 * with 2 lanes it produces 1 beat per cycle,
 * with 1 lane it produces 0.5 beats per cycle, and a step takes about 1,024
   cycles.
@@ -244,8 +243,23 @@ Each window SRAM is single-port. It serves one read per depth group (33 per
 step) and, every second step, one line write. A line is written as a burst of
 33 words on consecutive cycles, during which that SRAM cannot be read. With 3
 lanes a slice covers its 256 depth positions in about 86 cycles, so even then
-the reads fill under 40% of each SRAM's cycles. The tap stage prefetches and
-the output FIFO is sized so that a write burst never idles the link.
+the reads fill under 40% of each SRAM's cycles.
+
+The tap stage's prefetch and the output FIFO do not hide the write bursts
+completely. In run step-timing, at the full input rate and with
+``m_axis_tready`` high, the output idles 55 cycles inside every step that
+still writes lines (53 with 3 lanes), before beats 20, 120 and 148, and such a
+step takes 567 cycles (565). The last 15 steps of a pass write no lines and
+take 512. Over a pass of 128 steps a step takes 560.5 cycles on average from
+step 2 on (558.7 with 3 lanes).
+
+Every pass waits until the previous one has drained (Chipinge-VA interface,
+Pass boundary). In the same run 4,123 cycles pass from the last beat of a
+pass to beat 0 of the next, about 4,100 cycles on top of the pass's own
+steps. A pass of 128 steps then takes 592.6 cycles a step on average
+with the boundary before it (590.8 with 3 lanes), and a pass of 16 steps
+771.6. Passes of 104 steps or more (99 with 3 lanes) average 600 cycles a step
+or less.
 
 ``LANES`` is set at first synthesis. Among the values that meet 600 cycles per
 step (2 and 3), the one whose slice cell count comes nearest 24,000 is chosen,
@@ -253,7 +267,8 @@ and a tie keeps 3. First synthesis counted 31,219 cells in the slice at 3 lanes
 and 24,468 at 2, so ``LANES`` is 2. The workload run of the top-level
 testbench prints ``FIGURE step_cycles N``, the mean cycles per step over at
 least 16 steps after the pipeline has filled, and the goal is at most 600. At 2
-lanes it prints 549.
+lanes it prints 549. Its one pass has 48 steps, 15 of which write no lines,
+so the figure lies below that of a long pass.
 
 Clocks
 ------

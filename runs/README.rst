@@ -85,7 +85,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _metal-eco: metal-eco.rst
 .. _timing-correlation: timing-correlation.rst
 
-Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) and `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them).
+Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them) and `step-timing`_ (idle cycles inside a step, long passes and the pass boundary at the output port).
 
 .. _early-signoff: early-signoff.rst
 .. _netlist-final: netlist-final.rst
@@ -93,6 +93,7 @@ Other records: `early-signoff`_ (the early sign-off of both placed levels), `net
 .. _gatesim-fd69b78: gatesim-fd69b78.rst
 .. _equiv-top: equiv-top.rst
 .. _bist-netlist: bist-netlist.rst
+.. _step-timing: step-timing.rst
 
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote, one
 row a figure for each configuration: ``va_slice`` and ``chipinge_va`` from the
