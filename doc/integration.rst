@@ -183,8 +183,9 @@ Signal                 Requirement                                    Notes
 ``tck``                Up to 20 MHz (50 ns)                           Asynchronous to ``clk``
 ``rst_n``              Low for at least 4 ``clk`` cycles              Asserted asynchronously, released through
                                                                       a two-stage synchronizer
-``tap_trst_n``         Low for at least 1 ``tck`` cycle, or any time  Resets the TAP and its BIST result only
-                       while ``tck`` is stopped
+``tap_trst_n``         Low for at least 1 ``tck`` cycle, or any time  Resets the TAP, ``MBIST_CTRL``,
+                       while ``tck`` is stopped                       ``MBIST_STATUS`` and the BIST start
+                                                                      synchronizer on ``clk``
 =====================  =============================================  ==========================================
 
 You must balance the DMA and the volume writer against the arrival of ``clk``
@@ -349,14 +350,16 @@ Test access
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. After
-``tap_trst_n`` or five ``tck`` cycles with ``tap_tms`` high the instruction is
-``IDCODE``. Data registers shift least significant bit first.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, except that
+``MBIST_CTRL`` and the instruction take the shifted value on the rising edge
+of ``tck`` that leaves Update-DR or Update-IR. After ``tap_trst_n`` or five
+``tck`` cycles with ``tap_tms`` high the instruction is ``IDCODE``. Data
+registers shift least significant bit first.
 
 ================  ===========================  ==========================================
 Instruction       Code                         Data register
 ================  ===========================  ==========================================
-``IDCODE``        0001                         32 bits, 0x2C5A_0C0B (version 2)
+``IDCODE``        0001                         32 bits, 0x3C5A_0C0B (version 3)
 ``MBIST_CTRL``    1000                         22 bits, read and write
 ``MBIST_STATUS``  1001                         22 bits, read only
 ``BYPASS``        1111 and every unused code   1 bit
@@ -382,7 +385,9 @@ the same cycle. It ends on a rising-edge flip-flop that drives
    edge after the one that samples ``scan_en`` high. Model it in your pattern
    generator as one pipeline stage on ``scan_en``.
 3. Capture at 125 MHz with ``scan_en`` low. Capture starts on the first edge
-   after the one that samples ``scan_en`` low.
+   after the one that samples ``scan_en`` low. Keep the 20 ns period for the
+   cycle after the edge that samples ``scan_en`` low, because the registered
+   enable's fall is timed only at the shift period.
 
 While the registered ``scan_en`` is high, the enables of all 18 SRAMs are held
 low, so no SRAM is read or written in shift and their contents and read data

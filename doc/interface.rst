@@ -51,7 +51,8 @@ All stream ports are synchronous to ``clk``. ``tck`` is asynchronous to ``clk``.
    * - ``s_axis_tuser``
      - in
      - 2
-     - Bit 0 marks a configuration beat, bit 1 marks the first beat of a pass
+     - Bit 0 marks a configuration beat, bit 1 marks the first beat of a
+       pass. Bit 1 is ignored on a configuration beat
    * - ``m_axis_tdata``
      - out
      - 64
@@ -90,7 +91,8 @@ All stream ports are synchronous to ``clk``. ``tck`` is asynchronous to ``clk``.
    * - ``scan_mode``
      - in
      - 1
-     - Scan test mode: bypasses the reset synchronizer and forces clock gates open
+     - Scan test mode: bypasses the reset synchronizer. The matcher's clock
+       gate opens with the registered ``scan_en``, not with ``scan_mode``
    * - ``tck``
      - in
      - 1
@@ -148,11 +150,11 @@ next beat with ``s_axis_tuser[1]`` high is presented, wherever the beat count
 places it, or when an end-of-pass command is executed (see ``CONTROL``). A
 line beat with ``s_axis_tuser[1]`` high after beat 0 of a line, as the block
 counts it, ends the pass there as an end-of-pass command inside a line does.
-It sets ``STATUS.framing`` and starts the new pass as its beat 0, and the
-output of the pass that it ends has an unspecified last step. The first line after an end-of-pass
-command starts a new pass whether or not ``s_axis_tuser[1]`` is high. The
-stream must carry whole steps. A pass that ends after a frame A line without
-its frame B line has an unspecified last step.
+It sets ``STATUS.framing`` and starts the new pass as its beat 0. The first
+line after an end-of-pass command starts a new pass whether or not
+``s_axis_tuser[1]`` is high. The stream must carry whole steps. A pass cut
+inside a step, wherever it is cut, produces one output step for each step
+whose frame B line is complete, and the lines of the cut step read as 0.
 
 Configuration packets
 ~~~~~~~~~~~~~~~~~~~~~
@@ -199,8 +201,8 @@ set in the cycle in which the command executes, after its effect:
   because a framing error and a clear in the same cycle leave the flag set.
   The block takes one beat a cycle, so this is the only case in which both
   come together.
-* An end-of-pass command inside a line ends the pass, and the output of that
-  pass's last step is not specified. Configuration beats that follow it set
+* An end-of-pass command inside a line ends the pass as a cut pass (see
+  Lines). Configuration beats that follow it set
   ``framing`` too, up to the next line beat, which starts a new pass as its
   beat 0.
 
@@ -226,7 +228,10 @@ the command's tag and bits 31:0 the register's value at the time the command
 executed. Replies leave in the order of their commands. A reply leaves at the
 first step boundary after its command, that is after the beat with
 ``m_axis_tlast`` high that ends the step in progress, or at once if no step is
-in progress. A step is in progress from its beat 0 to its beat 511. The
+in progress. While ``m_axis`` holds a beat that has not been taken, the first
+beats of the next step can already wait behind it, and a reply whose command
+executes after that leaves after that step. A step is in progress from its
+beat 0 to its beat 511. The
 configuration decoder queues up to eight replies, and two more can wait in
 the output register and its skid buffer. While the queue is full the decoder
 takes no command, and two more commands can wait in the input registers, so
@@ -257,8 +262,10 @@ The whole depth group uses this offset. Its integer line is
 Every correction that enters a pass is saturated so that the lateral shift
 stays inside the window. The tilt is first limited to -832 to 832. Then, with
 ``L = (|T_f| * 1023) >> 8``, the drift is limited to ``-(3328 - L)`` to
-``3328 - L``. If either limit changed a value, ``STATUS.saturated`` is set. The
-line ``l_f`` then lies between ``c - 14`` and ``c + 13``.
+``3328 - L``. If either limit changed a value, ``STATUS.saturated`` is set
+when the correction is computed, for frame A at the pass's first line and
+for frame B in the cycle in which ``STATUS.matching`` falls. The line ``l_f``
+then lies between ``c - 14`` and ``c + 13``.
 
 Samples
 ~~~~~~~
@@ -361,8 +368,9 @@ whole-line fit of ``s_k``.
 The rounding of ``f_k`` adds at most 1/32 line to a block, and the V is exact
 where the image changes linearly from line to line across a block. On tissue
 whose speckle spans a few lines laterally, with ``P`` 8, stride 16 beats and
-``b0`` 7, the lateral offset of one pass at depth 0 and at depth 1,023 is
-within about 1/12 line rms and seldom more than 1/3 line off. Frame B's
+``b0`` 7, and for lateral shifts within 1.2 lines at every depth, the lateral
+offset of one pass at depth 0 and at depth 1,023 is within about 1/12 line
+rms and seldom more than 1/3 line off. Frame B's
 correction adds up the passes since the last restart, so its error grows by
 about 1/12 line times the square root of the number of passes, and at depth
 1,023 by a further 1/128 line per pass on average, because ``T_rel`` is
@@ -464,12 +472,15 @@ not stored and read as 0.
      - 0
      - bits 15:0 passes started since reset, wrapping
 
-``CORR_A``, ``CORR_B`` and ``MATCH`` are updated when the corrections of a pass
-are known, which is at the pass's first line for ``CORR_A`` and when its match
-ends for the others. Without a match (``P`` 0, or fewer than five lines) they
-are updated when the patch closes, which for ``P`` 0 is the pass's first line,
-and ``MATCH`` reads 0. ``STATUS.matching`` is high from the close of the patch
-until the frame B correction has been sent. A read executed right after the
+The patch closes on the last block beat of frame B line ``P - 1`` when ``P``
+lines arrive, or when the pass ends before that. ``CORR_A``, ``CORR_B`` and
+``MATCH`` are updated when the corrections of a pass are known, which is at
+the pass's first line for ``CORR_A`` and when its match ends for the others.
+Without a match (``P`` 0, or fewer than five lines) ``CORR_B`` and ``MATCH`` are
+updated in the cycle in which ``STATUS.matching`` falls, a few cycles after the
+patch closes (for ``P`` 0 at the pass's first line), and ``MATCH`` reads 0.
+``STATUS.matching`` is high from the close of the patch until the frame B
+correction has been sent. A read executed right after the
 command or line beat that closes the patch already returns it set, so you can
 poll ``matching`` after an ``end_pass`` and read ``CORR_B`` and ``MATCH`` once it
 reads 0.
@@ -481,8 +492,8 @@ When writes take effect
 buffered. A write takes effect at the start of the next pass, so every step of
 a pass uses one set of values. A write that arrives while a pass is being
 output changes nothing in that pass. Two writes to one register before a pass
-starts leave the later value. ``CORR_BASE`` is read when a restart is applied, at the first line of the
-next pass.
+starts leave the later value. ``CORR_BASE`` is read when a restart is applied, when the next pass's first
+beat is taken.
 ``CONTROL.restart`` applies to the next pass that starts after the write.
 ``CONTROL.end_pass`` takes effect before the command that follows it. An
 ``end_pass`` with no pass open does nothing.
@@ -524,9 +535,10 @@ the same with or without a write in the chain.
 Patch band
 ~~~~~~~~~~
 
-The beats of the registration blocks in the first ``P`` lines are accepted at
-most one every second cycle, because each of them is written into a 32-bit
-memory in two halves.
+The beats of the registration blocks in the first ``P`` lines are written
+into the patch memories one every second cycle, because each of them is
+written into a 32-bit memory in two halves. The two input registers can
+accept the first three beats of a band back to back.
 
 Replies against voxels
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -551,10 +563,11 @@ Resets
      - The TAP and its BIST results
    * - ``tap_trst_n``
      - 1 cycle of ``tck``, or any time when ``tck`` is stopped
-     - The TAP state machine (Test-Logic-Reset), the instruction (IDCODE) and
-       the TAP's BIST start and result registers
-     - Everything on ``clk``. A BIST run in progress carries on, and its result
-       is not captured by the TAP
+     - The TAP state machine (Test-Logic-Reset), the instruction (IDCODE),
+       ``MBIST_CTRL`` (every field), ``MBIST_STATUS``, and the BIST start
+       synchronizer on ``clk``
+     - Every other register on ``clk``. A BIST run in progress carries on, and
+       its result is not captured by the TAP
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer, so the logic leaves reset on the second rising edge of ``clk``
@@ -576,7 +589,8 @@ Memory BIST
 -----------
 
 The TAP has a 4-bit instruction register. After ``tap_trst_n`` or five cycles
-with ``tap_tms`` high the instruction is ``IDCODE``.
+with ``tap_tms`` high the instruction is ``IDCODE``. Test-Logic-Reset reached
+with ``tap_tms`` keeps ``MBIST_CTRL`` and ``MBIST_STATUS``.
 
 .. list-table::
    :header-rows: 1
@@ -598,6 +612,8 @@ with ``tap_tms`` high the instruction is ``IDCODE``.
      - 1 bit
 
 Capture-IR loads 0001. Data registers shift least significant bit first.
+``MBIST_CTRL`` and the instruction take the shifted value on the rising edge
+of ``tck`` that leaves Update-DR or Update-IR.
 
 ``IDCODE`` has the field layout of IEEE 1149.1:
 
@@ -681,8 +697,9 @@ metal revision.
 
 Macro numbers are ``4 x slice + index`` for the window memories (index 0 frame
 A even lines, 1 frame A odd, 2 frame B even, 3 frame B odd) and 16 and 17 for
-the matcher's reference and search memories. With ``fail`` 0 the location
-fields are 0.
+the matcher's reference and search memories. A location outside every memory
+(macro 18 to 31, or an address above 255 or a bit above 31 in macros 16 and
+17) plants no fault. With ``fail`` 0 the location fields are 0.
 
 A run tests all 18 memories at once with March C- (ascending w0; ascending
 r0 w1; ascending r1 w0; descending r0 w1; descending r1 w0; ascending r0) on all
@@ -703,9 +720,11 @@ a reply. Traffic resumes only after a core reset.
 Write ``start`` only once the core has left reset. The start synchronizer is
 reset only with the TAP, and the core's reset holds the previous level at 1,
 so a rising level that reaches the core while it is in reset starts no run. A
-``start`` bit left at 1 through a core reset starts no new run either. In both
-cases ``MBIST_STATUS`` reads ``done`` 0 until the next start, and writing
-``start`` 0 and then 1 starts the run.
+``start`` bit left at 1 through a core reset starts no new run either. A start
+written while the core is in reset leaves ``done`` 0 until the next start. A
+``start`` left at 1 through a core reset keeps what ``MBIST_STATUS`` showed,
+``done`` 0 if the reset aborted the run. In both cases writing ``start`` 0 and
+then 1 starts a run.
 
 ``STATUS.bist_mode`` is set from the start of a run until the next core reset.
 The block takes no command in that time, and the core reset clears the field,
