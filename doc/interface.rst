@@ -231,9 +231,8 @@ first step boundary after its command, that is after the beat with
 in progress. While ``m_axis`` holds a beat that has not been taken, the first
 beats of the next step can already wait behind it, and a reply whose command
 executes after that leaves after that step. A step is in progress from its
-beat 0 to its beat 511. The
-configuration decoder queues up to eight replies, and two more can wait in
-the output register and its skid buffer. While the queue is full the decoder
+beat 0 to its beat 511. The configuration decoder queues up to eight replies,
+and two more can wait in the output register and its skid buffer. While the queue is full the decoder
 takes no command, and two more commands can wait in the input registers, so
 with the output held the block accepts at most twelve read commands before
 ``s_axis_tready`` goes low.
@@ -492,8 +491,8 @@ When writes take effect
 buffered. A write takes effect at the start of the next pass, so every step of
 a pass uses one set of values. A write that arrives while a pass is being
 output changes nothing in that pass. Two writes to one register before a pass
-starts leave the later value. ``CORR_BASE`` is read when a restart is applied, when the next pass's first
-beat is taken.
+starts leave the later value. ``CORR_BASE`` is read when a restart is
+applied, which is when the next pass's first beat is taken.
 ``CONTROL.restart`` applies to the next pass that starts after the write.
 ``CONTROL.end_pass`` takes effect before the command that follows it. An
 ``end_pass`` with no pass open does nothing.
