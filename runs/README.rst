@@ -64,6 +64,8 @@ Run                  Level                         Stage         WNS      TNS   
 `metal-eco`_         ``va_slice``, round 6         final         +0.15    0.00    +0.10   --        0      498,731
 `metal-eco`_         ``chipinge_va``, round 9      final         +0.16    0.00    +0.11   --        0      309,370
 `metal-eco`_         flat, both levels, round 9    final         +0.13    0.00    +0.09   --        --     --
+`bench-markers`_     ``va_slice_eco``              sign-off      +0.24    0.00    +0.12   --        0      498,730
+`bench-markers`_     ``chipinge_va_eco``           sign-off      +0.23    0.00    +0.11   --        0      309,370
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -83,6 +85,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _metal-base: metal-base.rst
 .. _scan-pins: scan-pins.rst
 .. _metal-eco: metal-eco.rst
+.. _bench-markers: bench-markers.rst
 .. _timing-correlation: timing-correlation.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them) and `step-timing`_ (idle cycles inside a step, long passes and the pass boundary at the output port).
@@ -99,4 +102,5 @@ Other records: `early-signoff`_ (the early sign-off of both placed levels), `net
 row a figure for each configuration: ``va_slice`` and ``chipinge_va`` from the
 clean-clone ``make signoff`` of run scan-pins (release 1.2), and
 ``va_slice_eco`` and ``chipinge_va_eco`` from that of run metal-eco (release
-1.3).
+1.3), which run bench-markers, with every voxel beat compared again, wrote
+unchanged.
