@@ -1,18 +1,5 @@
 #!/usr/bin/env python3
-"""Step timing at the output port, from the top-level testbench's runs.
-
-  step_timing.py cases MODEL_DIR OUT     write the long-pass case OUT/workload
-  step_timing.py summary LOG...          figures from tests/measure/step_timing.sv
-
-The long-pass case is passes of 96, 128 and 16 steps of the workload's
-phantom, at the full input rate of the workload run (the bench holds 256
-output steps at most), with no reads. The summary reads the
-step_timing lines of each log and prints, for each: the cycles a step takes
-inside a pass (from step 2 on), the idle cycles inside a step and where
-they fall, the cost of each pass boundary and the mean cycles a step over
-whole passes, boundary included. A log without step lines, or with a line
-it cannot read, fails.
-"""
+"""Step timing at the output port"""
 
 import argparse
 import collections
@@ -80,15 +67,14 @@ def summary(path):
         print(f"  pass {index}: from step 1 on, {len(busy)} steps idle {sum(busy) / max(len(busy), 1):.1f} cycles on "
               f"average ({max(idle)} at most), {len(idle) - len(busy)} steps none; idle cycles a step before "
               f"beat {common}")
+    # each pass boundary, and the passes after one with it included
     keys = list(passes)
     for previous, current in zip(keys, keys[1:]):
         last = passes[previous][-1]
-        step0 = passes[current][0]
-        print(f"  boundary {previous} to {current}: {step0['first'] - last['last']} cycles from the last beat of "
-              f"pass {previous} to beat 0 of pass {current}")
-    for previous, current in zip(keys, keys[1:]):
         records = passes[current]
-        whole = records[-1]["last"] - passes[previous][-1]["last"]
+        whole = records[-1]["last"] - last["last"]
+        print(f"  boundary {previous} to {current}: {records[0]['first'] - last['last']} cycles from the last beat of "
+              f"pass {previous} to beat 0 of pass {current}")
         print(f"  pass {current} with the boundary before it: {whole / len(records):.1f} cycles a step over "
               f"{len(records)} steps")
     # the longest pass that has a boundary before it
@@ -105,12 +91,14 @@ def summary(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
-    cases = commands.add_parser("cases")
+    cases = commands.add_parser("cases", help="write passes of 96, 128 and 16 steps of the workload's phantom, "
+                                "with no reads, as OUT/workload (the bench holds 256 output steps)")
     cases.add_argument("model_dir")
     cases.add_argument("out")
-    logs = commands.add_parser("summary")
+    logs = commands.add_parser("summary", help="sum up the step lines of tests/measure/step_timing.sv; a log "
+                               "without step lines, or with one that cannot be read, fails")
     logs.add_argument("logs", nargs="+")
     args = parser.parse_args()
     if args.command == "cases":

@@ -1,12 +1,7 @@
-// Step timing at the output port of the top-level testbench's run.
-//
-// The top of this simulation: it instantiates the testbench unchanged and
-// prints one line for every output step that the bench takes, giving the
-// pass, the cycle of its first and last beat and the cycles in which no
-// voxel beat was taken inside it, with the beat index that each idle run
-// came before. scripts/step_timing.py reads the lines.
+// Output step timing
 module step_timing;
 
+  // testbench, unchanged
   chipinge_va_tb tb ();
 
   localparam int STEP_BEATS = 512;
@@ -20,7 +15,8 @@ module step_timing;
   int idle = 0;
   string gaps = "";
 
-  // Sampled on the rising edge, before the edge's own updates
+  // Print each step's first and last beat and its idle runs, sampled on the
+  // rising edge before the edge's own updates
   always @(posedge tb.clk) begin
     if (tb.rst_n === 1'b0) begin
       beat = 0;
