@@ -321,22 +321,31 @@ MEASURE_LANES := 2 3
 
 .PHONY: measure-step-timing
 
-measure-step-timing: eco-source
-	@rm -rf $(MEASURE_DIR) && mkdir -p $(MEASURE_DIR)
+# Copy the 1.3 RTL and bench with LANES set
+$(MEASURE_DIR)/lanes%/copied: $(ECO_SRC)/applied
+	@rm -rf $(@D) && mkdir -p $(@D) && cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(@D)/
+	@sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = $*;/' $(@D)/rtl/va_pkg.sv
+	@grep -q "localparam int LANES = $*;" $(@D)/rtl/va_pkg.sv || { echo "measure: FAIL, LANES not set in $(@D)"; exit 1; }
+	@touch $@
+
+$(MEASURE_DIR)/long/workload/info.txt: $(ECO_SRC)/applied scripts/step_timing.py
 	$(PYTHON) scripts/step_timing.py cases $(ECO_SRC)/model $(MEASURE_DIR)/long
-	@set -e; for lanes in $(MEASURE_LANES); do \
-	  tree=$(MEASURE_DIR)/lanes$$lanes; mkdir -p $$tree; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$tree/; \
-	  sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = '$$lanes';/' $$tree/rtl/va_pkg.sv; \
-	  grep -q "localparam int LANES = $$lanes;" $$tree/rtl/va_pkg.sv || { echo "measure: FAIL, LANES not set in $$tree"; exit 1; }; \
-	  { printf '%s\n' $(SIM_MODELS) $$tree/rtl/va_pkg.sv; ls $$tree/rtl/*.sv | grep -v '/va_pkg.sv$$' | sort; \
-	    echo $$tree/tb/chipinge_va_tb.sv; echo tests/measure/step_timing.sv; } >$$tree/sim.f; \
-	  for run in workload:$(ECO_SRC)/tests/cases long:$(MEASURE_DIR)/long; do \
-	    name=$${run%%:*}; log=$(MEASURE_DIR)/lanes$$lanes-$$name.log; \
-	    echo "measure: LANES $$lanes, $$name, log in $$log"; \
-	    timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $$tree/sim.f --top step_timing $(SIM_OPTIONS) \
-	      +test=workload +cases=$${run#*:} >$$log 2>&1 || { tail -n 5 $$log; echo "measure: FAIL, $$log"; exit 1; }; \
-	    test "$$(tail -n 1 $$log)" = "BENCH PASS" || { echo "measure: FAIL, no BENCH PASS in $$log"; exit 1; }; \
-	  done; \
-	done
-	$(PYTHON) scripts/step_timing.py summary $(foreach lanes,$(MEASURE_LANES),$(MEASURE_DIR)/lanes$(lanes)-workload.log $(MEASURE_DIR)/lanes$(lanes)-long.log) \
-	  | tee $(MEASURE_DIR)/step_timing.txt
+
+# Run one case with the step-timing top: lanes, run name, cases folder
+define measure_run
+	@printf '%s\n' $(SIM_MODELS) $(call eco_rtl,$(MEASURE_DIR)/lanes$(1)) $(MEASURE_DIR)/lanes$(1)/tb/chipinge_va_tb.sv \
+	  tests/measure/step_timing.sv >$(MEASURE_DIR)/lanes$(1)/sim.f
+	@echo "measure: LANES $(1), $(2), log in $(MEASURE_DIR)/lanes$(1)-$(2).log"
+	@timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(MEASURE_DIR)/lanes$(1)/sim.f --top step_timing $(SIM_OPTIONS) \
+	  +test=workload +cases=$(3) >$(MEASURE_DIR)/lanes$(1)-$(2).log 2>&1 || \
+	  { tail -n 5 $(MEASURE_DIR)/lanes$(1)-$(2).log; echo "measure: FAIL, $(MEASURE_DIR)/lanes$(1)-$(2).log"; exit 1; }
+	@test "$$(tail -n 1 $(MEASURE_DIR)/lanes$(1)-$(2).log)" = "BENCH PASS" || \
+	  { echo "measure: FAIL, no BENCH PASS in $(MEASURE_DIR)/lanes$(1)-$(2).log"; exit 1; }
+endef
+
+measure-step-timing: eco-source $(foreach lanes,$(MEASURE_LANES),$(MEASURE_DIR)/lanes$(lanes)/copied) \
+                     $(MEASURE_DIR)/long/workload/info.txt
+	$(foreach lanes,$(MEASURE_LANES),$(call measure_run,$(lanes),workload,$(ECO_SRC)/tests/cases)$(newline)$(call measure_run,$(lanes),long,$(MEASURE_DIR)/long)$(newline))
+	@$(PYTHON) scripts/step_timing.py summary $(foreach lanes,$(MEASURE_LANES),$(MEASURE_DIR)/lanes$(lanes)-workload.log \
+	  $(MEASURE_DIR)/lanes$(lanes)-long.log) >$(MEASURE_DIR)/step_timing.txt
+	@cat $(MEASURE_DIR)/step_timing.txt
