@@ -350,9 +350,8 @@ Test access
 TAP
 ~~~
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, except that
-``MBIST_CTRL`` and the instruction take the shifted value on the rising edge
-of ``tck`` that leaves Update-DR or Update-IR. After ``tap_trst_n`` or five
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, except for
+the edge on which it updates (Chipinge-VA interface, Memory BIST). After ``tap_trst_n`` or five
 ``tck`` cycles with ``tap_tms`` high the instruction is ``IDCODE``. Data
 registers shift least significant bit first.
 

@@ -64,6 +64,12 @@ Verdict                   SIGNOFF PASS, 30 checks       SIGNOFF OPEN, 30 checks
                                                         passed, goals open
 ========================  ============================  ============================
 
+The sign-off reports end with::
+
+    SIGNOFF PASS va_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+    OPEN  goals        4 of 6 items passed, 0 s
+    SIGNOFF OPEN chipinge_va_eco (not signed off): 30 passed; open: goals; not applicable: rebuilt, faults, record
+
 Every figure equals that of run metal-eco, and ``--record`` left
 ``runs/signoff.csv`` unchanged. The mutant survivors are the ten that
 Top-level testbench, Mutants that no run catches, argues (its ``skid_push`` line of
@@ -77,6 +83,15 @@ figures before the whole run. The review's directed runs also passed on the
 1.3 RTL with the mended bench (``make sim-eco-tb-rtl``, 7 of 7), and on release
 1.2's RTL those of findings 31 to 34 failed and the rest passed, as before
 (``make sim-eco-base-tb-rtl``).
+
+Failed on the way
+-----------------
+
+The first build of the run, ``make -j2 all`` from the empty ``build/``,
+stopped at once: ``spare-map: no build/va_slice/final.def``. The spare maps'
+rule reads the final DEFs without making them, so with two jobs it ran
+before the layouts. ``make all`` with one job built everything. The README
+lists this among the known weaknesses.
 
 Not checked
 -----------

@@ -5,7 +5,8 @@ The throughput figures of the plan came from the workload run alone, whose
 one pass of 48 steps gives a single mean. This run measures where the output
 idles inside a step, what a step takes inside a long pass, and what a pass
 boundary costs. It ran ``make measure-step-timing`` on commit ``59ef3b2``
-(release 1.3's sources), at ``LANES`` 2 as built and at ``LANES`` 3 in a copy
+(release 1.3's sources), and again with the same lines on ``ec430c6``, whose
+rule lists the sources as the other simulation rules do, at ``LANES`` 2 as built and at ``LANES`` 3 in a copy
 of the RTL with only ``va_pkg``'s ``LANES`` changed.
 
 Method
@@ -49,6 +50,16 @@ The last 15 steps of a pass write no lines and take 512 cycles, so the
 workload's 48-step figure lies below a long pass's. The shortest pass that
 averages 600 cycles follows from the boundary's cost beyond the pass's own
 steps (4,104 cycles at 2 lanes) and the mean inside the pass.
+
+Failed on the way
+-----------------
+
+The first long case held three passes of 128 steps. The bench keeps 131,072
+output beats, 256 steps, so it stopped with ``out.hex has no end-of-file
+marker within 131072 beats`` and ``BENCH FAIL``. A case of 96, 128 and 16
+steps that read the registers after the last pass was refused by the model,
+because those reads fell where the result depends on timing. The case now
+ends with ``end_pass`` alone.
 
 Not checked
 -----------
