@@ -720,7 +720,7 @@ Write ``start`` only once the core has left reset. The start synchronizer is
 reset only with the TAP, and the core's reset holds the previous level at 1,
 so a rising level that reaches the core while it is in reset starts no run. A
 ``start`` bit left at 1 through a core reset starts no new run either. A start
-written while the core is in reset leaves ``done`` 0 until the next start. A
+written while ``rst_n`` is low leaves ``done`` 0 until the next start. A
 ``start`` left at 1 through a core reset keeps what ``MBIST_STATUS`` showed,
 ``done`` 0 if the reset aborted the run. In both cases writing ``start`` 0 and
 then 1 starts a run.
@@ -780,7 +780,7 @@ last three rows are behaviour that 1.3 keeps and that this page now states.
        and spoil every later run until a core reset.
      - Write the next start only once ``MBIST_STATUS`` reads ``done`` 1, or
        apply a core reset before it.
-   * - ``start`` written while the core is in reset
+   * - ``start`` written while ``rst_n`` is low
      - No run starts, as in 1.3.
      - Write ``start`` 0 and then 1 once the core has left reset.
    * - Replies queued when a BIST run starts
