@@ -73,7 +73,7 @@ yet, the entry says so.
        SRAM falls 16 writes behind on every patch line.
      - minor
      - Inside the patch band the distributor writes one beat every second
-       cycle, after its two input registers have taken the first three.
+       cycle (interface, Patch band).
      - Every run compares the voxels and replies, match results included,
        with the model. ``+test=workload`` passed.
    * - 6

@@ -536,8 +536,9 @@ Patch band
 
 The beats of the registration blocks in the first ``P`` lines are written
 into the patch memories one every second cycle, because each of them is
-written into a 32-bit memory in two halves. The two input registers can
-accept the first three beats of a band back to back.
+written into a 32-bit memory in two halves. Whenever the two input registers
+are empty, as at the start of a band, they can accept three block beats back
+to back.
 
 Replies against voxels
 ~~~~~~~~~~~~~~~~~~~~~~
