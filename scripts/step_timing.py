@@ -7,19 +7,30 @@ import importlib
 import os
 import re
 import sys
+import tomllib
 
 STEP_LINE = re.compile(r"^step_timing: pass (\d+) step (\d+) first (\d+) last (\d+) idle (\d+) gaps((?: \d+:\d+)*)$")
 LONG_STEPS = (96, 128, 16)
-TARGET = 600
+LIMITS = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "chipinge_va.limits.toml")
+
+
+def step_target(path):
+    with open(path, "rb") as handle:
+        goals = [goal for goal in tomllib.load(handle).get("goal", []) if goal.get("figure") == "bench_step_cycles"]
+    if len(goals) != 1 or "max" not in goals[0]:
+        raise SystemExit(f"step_timing: FAIL, no single bench_step_cycles limit in {path}")
+    return goals[0]["max"]
 
 
 def write_cases(model_dir, out):
     sys.path.insert(0, os.path.abspath(model_dir))
     mc = importlib.import_module("make_cases")
     vm = mc.vm
-    stream = mc.Stream()
-    stream.packet(mc.write(vm.REG_GEOMETRY, 0xB040), mc.write(vm.REG_WEIGHTS_A, 0x3070_B0E8),
-                  mc.write(vm.REG_WEIGHTS_B, 0xE0A0_6030))
+    # the workload case's configuration packet, up to its closing beat
+    stream = mc.workload()
+    closing = next(index for index, beat in enumerate(stream.beats) if beat.user == 1 and beat.last == 1)
+    stream.beats = stream.beats[:closing + 1]
+    stream.tag = 0x0100 + len(stream.beats)
     for index, steps in enumerate(LONG_STEPS):
         frame_a, frame_b = mc.breast_pass(11 + index, steps, mc.depth_shift(1.0, 0.6))
         stream.run_pass(frame_a, frame_b)
@@ -45,7 +56,7 @@ def read_steps(path):
     return steps
 
 
-def summary(path):
+def summary(path, target):
     steps = read_steps(path)
     passes = collections.OrderedDict()
     for record in steps:
@@ -84,10 +95,10 @@ def summary(path):
         records = passes[current]
         within = (records[-1]["last"] - records[0]["last"]) / (len(records) - 1)
         boundary = (records[-1]["last"] - passes[previous][-1]["last"]) - within * len(records)
-        if within < TARGET:
+        if within < target:
             print(f"  pass {current}: {within:.1f} cycles a step from its step 0 on, and the boundary before it "
-                  f"costs {boundary:.0f} cycles more, so passes of {boundary / (TARGET - within):.0f} steps or "
-                  f"more average {TARGET} cycles a step or less")
+                  f"costs {boundary:.0f} cycles more, so passes of {boundary / (target - within):.0f} steps or "
+                  f"more average {target} cycles a step or less")
 
 
 def main():
@@ -99,13 +110,15 @@ def main():
     cases.add_argument("out")
     logs = commands.add_parser("summary", help="sum up the step lines of tests/measure/step_timing.sv; a log "
                                "without step lines, or with one that cannot be read, fails")
+    logs.add_argument("--limits", default=LIMITS, help="the top's locked limits, which hold the step target")
     logs.add_argument("logs", nargs="+")
     args = parser.parse_args()
     if args.command == "cases":
         write_cases(args.model_dir, args.out)
     else:
+        target = step_target(args.limits)
         for path in args.logs:
-            summary(path)
+            summary(path, target)
     return 0
 
 

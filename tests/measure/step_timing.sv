@@ -4,8 +4,6 @@ module step_timing;
   // testbench, unchanged
   chipinge_va_tb tb ();
 
-  localparam int STEP_BEATS = 512;
-
   longint cycle = 0;
   longint previous = 0;
   longint first = 0;
@@ -34,7 +32,7 @@ module step_timing;
         gaps = {gaps, $sformatf(" %0d:%0d", beat, cycle - previous - 1)};
       end
       previous = cycle;
-      if (beat == STEP_BEATS - 1) begin
+      if (beat == tb.STEP_BEATS - 1) begin
         $display("step_timing: pass %0d step %0d first %0d last %0d idle %0d gaps%s", pass, step, first, cycle,
                  idle, gaps);
         step = step + 1;
