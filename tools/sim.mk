@@ -231,18 +231,24 @@ define newline
 
 endef
 
-# Run the top testbench once: log name, tree, test. Prints the run's
-# summary lines and gives its verdict in $(ECO_SIM_DIR)/NAME.verdict.
-define eco_tb_run
-	@mkdir -p $(ECO_SIM_DIR)
-	@printf '%s\n' $(SIM_MODELS) $(call eco_rtl,$(2)) $(2)/tb/chipinge_va_tb.sv >$(ECO_SIM_DIR)/$(1).f
+# Run a testbench top once: name, log folder, sources, top, test, cases
+# folder. Writes NAME.f and NAME.log there and the verdict in NAME.verdict.
+define bench_run
+	@mkdir -p $(2)
+	@printf '%s\n' $(3) >$(2)/$(1).f
 	@start=$$(date +%s); \
-	timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(ECO_SIM_DIR)/$(1).f --top chipinge_va_tb $(SIM_OPTIONS) \
-	  +test=$(3) +cases=$(2)/tests/cases >$(ECO_SIM_DIR)/$(1).log 2>&1; \
+	timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(2)/$(1).f --top $(4) $(SIM_OPTIONS) \
+	  +test=$(5) +cases=$(6) >$(2)/$(1).log 2>&1; \
 	status=$$?; seconds=$$(( $$(date +%s) - start )); \
-	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(ECO_SIM_DIR)/$(1).log)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
-	echo $$verdict >$(ECO_SIM_DIR)/$(1).verdict; \
-	echo "sim: $(1), test $(3) on $(2): $$verdict in $$seconds s, log in $(ECO_SIM_DIR)/$(1).log"
+	if [ $$status -eq 0 ] && [ "$$(tail -n 1 $(2)/$(1).log)" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; fi; \
+	echo $$verdict >$(2)/$(1).verdict; \
+	echo "sim: $(1), test $(5) with cases $(6): $$verdict in $$seconds s, log in $(2)/$(1).log"
+endef
+
+# Run the top testbench once: log name, tree, test; verdict in
+# $(ECO_SIM_DIR)/NAME.verdict
+define eco_tb_run
+$(call bench_run,$(1),$(ECO_SIM_DIR),$(SIM_MODELS) $(call eco_rtl,$(2)) $(2)/tb/chipinge_va_tb.sv,chipinge_va_tb,$(3),$(2)/tests/cases)
 endef
 
 # Every directed run of the review on the 1.3 RTL must pass
@@ -333,14 +339,9 @@ $(MEASURE_DIR)/long/workload/info.txt: $(ECO_SRC)/applied scripts/step_timing.py
 
 # Run one case with the step-timing top: lanes, run name, cases folder
 define measure_run
-	@printf '%s\n' $(SIM_MODELS) $(call eco_rtl,$(MEASURE_DIR)/lanes$(1)) $(MEASURE_DIR)/lanes$(1)/tb/chipinge_va_tb.sv \
-	  tests/measure/step_timing.sv >$(MEASURE_DIR)/lanes$(1)/sim.f
-	@echo "measure: LANES $(1), $(2), log in $(MEASURE_DIR)/lanes$(1)-$(2).log"
-	@timeout $(SIM_TIME_LIMIT) $(SIM_TOOL) sim -f $(MEASURE_DIR)/lanes$(1)/sim.f --top step_timing $(SIM_OPTIONS) \
-	  +test=workload +cases=$(3) >$(MEASURE_DIR)/lanes$(1)-$(2).log 2>&1 || \
+$(call bench_run,lanes$(1)-$(2),$(MEASURE_DIR),$(SIM_MODELS) $(call eco_rtl,$(MEASURE_DIR)/lanes$(1)) $(MEASURE_DIR)/lanes$(1)/tb/chipinge_va_tb.sv tests/measure/step_timing.sv,step_timing,workload,$(3))
+	@grep -q PASS $(MEASURE_DIR)/lanes$(1)-$(2).verdict || \
 	  { tail -n 5 $(MEASURE_DIR)/lanes$(1)-$(2).log; echo "measure: FAIL, $(MEASURE_DIR)/lanes$(1)-$(2).log"; exit 1; }
-	@test "$$(tail -n 1 $(MEASURE_DIR)/lanes$(1)-$(2).log)" = "BENCH PASS" || \
-	  { echo "measure: FAIL, no BENCH PASS in $(MEASURE_DIR)/lanes$(1)-$(2).log"; exit 1; }
 endef
 
 measure-step-timing: eco-source $(foreach lanes,$(MEASURE_LANES),$(MEASURE_DIR)/lanes$(lanes)/copied) \
