@@ -5,9 +5,13 @@ The throughput figures of the plan came from the workload run alone, whose
 one pass of 48 steps gives a single mean. This run measures where the output
 idles inside a step, what a step takes inside a long pass, and what a pass
 boundary costs. It ran ``make measure-step-timing`` on commit ``59ef3b2``
-(release 1.3's sources), and again with the same lines on ``ec430c6``, whose
-rule lists the sources as the other simulation rules do, at ``LANES`` 2 as built and at ``LANES`` 3 in a copy
-of the RTL with only ``va_pkg``'s ``LANES`` changed.
+(release 1.3's sources), again with the same lines on ``ec430c6``, whose
+rule lists the sources as the other simulation rules do, and again on
+``1f31678``, whose runs go through the revised bench's run macro and whose
+script reads the target of 600 cycles a step from the top's locked limits,
+with the same lines and the same summary, byte for byte. Each ran at
+``LANES`` 2 as built and at ``LANES`` 3 in a copy of the RTL with only
+``va_pkg``'s ``LANES`` changed.
 
 Method
 ------
