@@ -36,14 +36,17 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("start", help="released final DEF")
     parser.add_argument("result", help="final DEF of the change")
-    parser.add_argument("--changed", required=True, help="file of the changed nets' names, one a line")
+    parser.add_argument("--changed", required=True, action="append",
+                        help="file of the changed nets' names, one a line; may be given more than once")
     parser.add_argument("--lef", required=True, help="technology LEF, for the vias' layers")
     parser.add_argument("--layers", required=True, help="layers that the change may touch, comma-separated")
     parser.add_argument("-o", "--output", help="report file")
     arguments = parser.parse_args()
 
-    with open(arguments.changed) as stream:
-        changed = [line.strip() for line in stream if line.strip()]
+    changed = []
+    for path in arguments.changed:
+        with open(path) as stream:
+            changed += [line.strip() for line in stream if line.strip() and line.strip() not in changed]
     allowed = arguments.layers.split(",")
     print(f"eco_compare: {arguments.result} against {arguments.start}, {len(changed)} changed nets")
 

@@ -47,13 +47,19 @@ define eco_stage
 	exit $$status
 endef
 
-# Stages of a level: the edits and their routing in a session of their own,
-# spliced into the released DEF; the database of the spliced layout; the
-# level's own final stage on it; and the comparison with the release
+# Stages of a level: the drawn wiring of the edit file applied to the
+# released DEF; the edits and their routing in a session of their own,
+# spliced into that DEF; the database of the spliced layout; the level's own
+# final stage on it; and the comparison with the release
 define eco_level
 eco-$(1): $(ECO_DIR)/$(1)/reports/eco_compare.txt
 
-$(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_EDITS_$(1)) $(ECO_SCRIPTS) scripts/eco_layout.mk scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
+$(ECO_DIR)/$(1)/start.def: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_EDITS_$(1)) scripts/eco_wire.py scripts/eco_def.py)
+	@mkdir -p $(ECO_DIR)/$(1)
+	@$(PYTHON) scripts/eco_wire.py build/$(1)/final.def $(ECO_EDITS_$(1)) -o $$@ --drawn $(ECO_DIR)/$(1)/eco_drawn.txt || \
+	  { rm -f $$@; exit 1; }
+
+$(ECO_DIR)/$(1)/route.def: $(call content,$(ECO_DIR)/$(1)/start.def $(ECO_EDITS_$(1)) $(ECO_SCRIPTS) scripts/eco_layout.mk scripts/eco_splice.py scripts/eco_def.py flow/$(1)/setup.tcl $(FLOW_COMMON))
 	@rm -f $$@ $(ECO_DIR)/$(1)/eco_routed.def $(ECO_DIR)/$(1)/eco_changed.txt
 	@mkdir -p $(ECO_DIR)/$(1)/logs $(ECO_DIR)/$(1)/reports
 	@for layer in $(ECO_TOP_LAYERS); do \
@@ -61,7 +67,7 @@ $(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call conte
 	  echo "eco: $(1) eco_route up to $$$$layer, log in $$$$log"; \
 	  start=$$$$(date +%s); \
 	  ECO_LEVEL=$(1) FLOW_BUILD=$(ECO_DIR)/$(1) $(ECO_ENV_$(1)) ECO_EDITS=$(ECO_EDITS_$(1)) ECO_TOP_LAYER=$$$$layer \
-	    THREADS=$(PNR_THREADS) $(PNR) flow/eco/route.tcl >$$$$log 2>&1; \
+	    ECO_START=$(ECO_DIR)/$(1)/start.def THREADS=$(PNR_THREADS) $(PNR) flow/eco/route.tcl >$$$$log 2>&1; \
 	  status=$$$$?; \
 	  grep -E '^(eco:|Error|\[ERROR)' $$$$log; \
 	  echo "eco: $(1) eco_route up to $$$$layer took $$$$(($$$$(date +%s) - start)) s"; \
@@ -69,7 +75,7 @@ $(ECO_DIR)/$(1)/route.def: $(call eco_release,build/$(1)/final.def) $(call conte
 	  echo "eco: $(1) eco_route up to $$$$layer failed with status $$$$status"; \
 	done; \
 	test $$$$status -eq 0
-	@$(PYTHON) scripts/eco_splice.py build/$(1)/final.def $(ECO_DIR)/$(1)/eco_routed.def \
+	@$(PYTHON) scripts/eco_splice.py $(ECO_DIR)/$(1)/start.def $(ECO_DIR)/$(1)/eco_routed.def \
 	  --changed $(ECO_DIR)/$(1)/eco_changed.txt -o $$@ || { rm -f $$@; exit 1; }
 
 $(ECO_DIR)/$(1)/route.odb: $(call content,$(ECO_DIR)/$(1)/route.def flow/eco/load.tcl)
@@ -86,6 +92,7 @@ $(ECO_DIR)/$(1)/final.def $(ECO_DIR)/$(1)/final.v: $(ECO_DIR)/$(1)/final.odb
 $(ECO_DIR)/$(1)/reports/eco_compare.txt: $(call eco_release,build/$(1)/final.def) $(call content,$(ECO_DIR)/$(1)/final.def scripts/eco_compare.py scripts/eco_def.py)
 	@echo "eco: $(1) final layout against the release, report in $$@"
 	@$(PYTHON) scripts/eco_compare.py build/$(1)/final.def $(ECO_DIR)/$(1)/final.def --changed $(ECO_DIR)/$(1)/eco_changed.txt \
+	  --changed $(ECO_DIR)/$(1)/eco_drawn.txt \
 	  --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS_$(1)) -o $$@.part >$(ECO_DIR)/$(1)/logs/eco_compare.log; \
 	status=$$$$?; grep -E '^(figures|layers|FAIL|eco_compare)' $(ECO_DIR)/$(1)/logs/eco_compare.log; \
 	if [ $$$$status -ne 0 ]; then rm -f $$@.part; exit 1; fi
@@ -133,7 +140,7 @@ eco-gds: $(foreach level,$(ECO_LEVELS),$(ECO_DIR)/$(level)/final.gds)
 
 # The comparison must fail on copies of the top's final DEF of the change
 # with a held net's wire longer, a cell moved and a changed net's wire lifted
-# onto Metal4. Each case is FAULT:the start of its failure line, + for a space.
+# onto TopMetal1. Each case is FAULT:the start of its failure line, + for a space.
 ECO_FAULTS := held:held+nets+changed moved:cells_moved layer:layers+touched+outside
 ECO_SELFTEST_DIR := build/checks/selftest/eco
 
@@ -143,9 +150,10 @@ eco-compare-selftest: $(ECO_DIR)/chipinge_va/reports/eco_compare.txt
 	  fault=$${case%%:*}; rule=$$(echo $${case#*:} | tr + ' '); \
 	  echo "eco-compare-selftest: expecting 'FAIL $$rule' with the $$fault fault"; \
 	  $(PYTHON) tests/cases/eco/break_def.py $(ECO_DIR)/chipinge_va/final.def $(ECO_SELFTEST_DIR)/$$fault.def --fault $$fault \
-	    --changed $(ECO_DIR)/chipinge_va/eco_changed.txt || exit 1; \
+	    --changed $(ECO_DIR)/chipinge_va/eco_changed.txt --changed $(ECO_DIR)/chipinge_va/eco_drawn.txt || exit 1; \
 	  if $(PYTHON) scripts/eco_compare.py build/chipinge_va/final.def $(ECO_SELFTEST_DIR)/$$fault.def \
-	      --changed $(ECO_DIR)/chipinge_va/eco_changed.txt --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS_chipinge_va) \
+	      --changed $(ECO_DIR)/chipinge_va/eco_changed.txt --changed $(ECO_DIR)/chipinge_va/eco_drawn.txt \
+	      --lef $(ECO_TECH_LEF) --layers $(ECO_LAYERS_chipinge_va) \
 	      >$(ECO_SELFTEST_DIR)/$$fault.log; then \
 	    echo "eco-compare-selftest: FAIL, the $$fault fault passed"; exit 1; fi; \
 	  grep "^FAIL $$rule" $(ECO_SELFTEST_DIR)/$$fault.log || \
@@ -173,7 +181,8 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_signoff,$(level))))
 
 # The routing session must stop on an edit that names a missing instance, one
 # that moves a cell and one that gives a net two drivers. Each case is
-# NAME:the start of the error it must give, + for a space.
+# NAME:the start of the error it must give, + for a space. The drawn wiring
+# must stop on a box that holds none of the net's wiring.
 ECO_EDIT_FAULTS := bad_name:no+instance bad_moved:cells+changed+after+the+edits bad_drivers:net+u_tap.version
 .PHONY: eco-edits-selftest
 
@@ -188,4 +197,10 @@ eco-edits-selftest:
 	  grep "eco: $$message" $(ECO_SELFTEST_DIR)/edits/$$name.log || \
 	    { echo "eco-edits-selftest: FAIL, no 'eco: $$message' for $$name"; tail -3 $(ECO_SELFTEST_DIR)/edits/$$name.log; exit 1; }; \
 	done
+	@echo "eco-edits-selftest: expecting 'no wiring of clknet_2_1_0_clk' from tests/cases/eco/bad_wire.eco"
+	@if $(PYTHON) scripts/eco_wire.py build/chipinge_va/final.def tests/cases/eco/bad_wire.eco -o $(ECO_SELFTEST_DIR)/edits/bad_wire.def \
+	    --drawn $(ECO_SELFTEST_DIR)/edits/bad_wire.txt >$(ECO_SELFTEST_DIR)/edits/bad_wire.log 2>&1; then \
+	  echo "eco-edits-selftest: FAIL, bad_wire passed"; exit 1; fi
+	@grep "no wiring of clknet_2_1_0_clk" $(ECO_SELFTEST_DIR)/edits/bad_wire.log || \
+	  { echo "eco-edits-selftest: FAIL, no 'no wiring of clknet_2_1_0_clk' for bad_wire"; tail -3 $(ECO_SELFTEST_DIR)/edits/bad_wire.log; exit 1; }
 	@echo "eco-edits-selftest: PASS, every bad edit stopped the session"

@@ -20,6 +20,9 @@ def read_edits(path):
             if not line:
                 continue
             words = [word.strip("{}") for word in shlex.split(line.replace("{", "'").replace("}", "'"))]
+            if words[0] in ("eco_wire_clear", "eco_wire"):
+                # Drawn wiring leaves the netlist as it is
+                continue
             if words[0] not in ("eco_net", "eco_connect", "eco_disconnect"):
                 sys.exit(f"eco_netlist: {path}:{number}: unknown edit {words[0]}")
             edits.append((words[0], words[1:]))

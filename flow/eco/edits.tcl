@@ -1,9 +1,10 @@
 # Netlist edits of a metal-only change
 
 # Nets whose pins an edit changed, by name, those of them that lost a pin,
-# and the edits as read
+# the nets whose wiring is drawn, and the edits as read
 set ::eco_changed {}
 set ::eco_lost {}
+set ::eco_drawn {}
 set ::eco_edits {}
 
 proc eco_fail {message} {
@@ -89,6 +90,32 @@ proc eco_disconnect {inst_name pin_name} {
   $iterm disconnect
   lappend ::eco_edits [list disconnect $inst_name $pin_name]
   puts "eco: $inst_name/$pin_name from [$old getName] to no net"
+}
+
+# Drawn wiring of a net whose pins stay as they are. scripts/eco_wire.py
+# applies these calls to the released DEF before this session, which reads
+# the result and holds the net's wiring with every other net's. Here they
+# check the net and record it.
+proc eco_drawn_net {net_name} {
+  set net [eco_find_net $net_name]
+  if {[$net getWire] == "NULL"} {
+    eco_fail "net $net_name has no wiring to draw on"
+  }
+  if {$net_name ni $::eco_drawn} {
+    lappend ::eco_drawn $net_name
+    lappend ::eco_edits [list drawn $net_name]
+    puts "eco: $net_name wiring drawn"
+  }
+}
+
+# Takes off a net's routing elements that lie inside a box, in microns
+proc eco_wire_clear {net_name x0 y0 x1 y1} {
+  eco_drawn_net $net_name
+}
+
+# Adds one routing element to a net, in the DEF's words
+proc eco_wire {net_name element} {
+  eco_drawn_net $net_name
 }
 
 # Every instance as name, cell, place, orientation and status, sorted

@@ -27,7 +27,7 @@ if {![file readable $eco_file]} {
 source $eco_file
 eco_check_drivers
 eco_check_cells $cells_before "after the edits"
-puts "eco: [llength $eco_edits] edits, [llength $eco_changed] nets changed"
+puts "eco: [llength $eco_edits] edits, [llength $eco_changed] nets changed, [llength $eco_drawn] nets with drawn wiring held"
 
 # Layers of a net's wiring, as the DEF names them
 proc wire_layers {net} {

@@ -11,10 +11,12 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output")
     parser.add_argument("--fault", required=True, choices=["held", "moved", "layer"])
-    parser.add_argument("--changed", required=True, help="file of the changed nets' names")
+    parser.add_argument("--changed", required=True, action="append", help="file of the changed nets' names")
     arguments = parser.parse_args()
-    with open(arguments.changed) as stream:
-        changed = {line.strip() for line in stream if line.strip()}
+    changed = set()
+    for path in arguments.changed:
+        with open(path) as stream:
+            changed |= {line.strip() for line in stream if line.strip()}
     lines = open(arguments.def_file).read().split("\n")
     nets = next(index for index, line in enumerate(lines) if line.startswith("NETS"))
     components = next(index for index, line in enumerate(lines) if line.startswith("COMPONENTS"))
@@ -39,12 +41,12 @@ def main():
         lines[index] = re.sub(r"PLACED \( (\d+) ", lambda hit: f"PLACED ( {int(hit.group(1)) + 480} ", lines[index], count=1)
         print(f"break_def: {lines[index].split()[1]} moved by one site")
     else:
-        # Lift one wire of a changed net onto Metal5
+        # Lift one wire of a changed net onto TopMetal1, which every change holds
         index = next((index for index in owner if owner[index] in changed and re.search(r"(ROUTED|NEW) Metal[23] \(", lines[index])), None)
         if index is None:
             sys.exit("break_def: no Metal2 or Metal3 wire on a changed net")
-        lines[index] = re.sub(r"(ROUTED|NEW) Metal[23] ", r"\1 Metal5 ", lines[index], count=1)
-        print(f"break_def: a wire of changed net {owner[index]} lifted onto Metal5")
+        lines[index] = re.sub(r"(ROUTED|NEW) Metal[23] ", r"\1 TopMetal1 ", lines[index], count=1)
+        print(f"break_def: a wire of changed net {owner[index]} lifted onto TopMetal1")
 
     with open(arguments.output, "w") as stream:
         stream.write("\n".join(lines))
