@@ -5,9 +5,10 @@ ECO_LEVELS := va_slice chipinge_va
 # lowest top layer that routes: Metal2 alone, then up to Metal3. A net that
 # loses a pin is routed anew, so the top's nets that lose a pin and had
 # Metal4 in the release lose that wiring, and the top's change also remakes
-# Via3 and Metal4.
+# Via3 and Metal4. The top's clock net clknet_2_1_0_clk has its east branch
+# drawn on Metal5, which adds Via4 and Metal5.
 ECO_LAYERS_va_slice := Metal1,Via1,Metal2,Via2,Metal3
-ECO_LAYERS_chipinge_va := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4
+ECO_LAYERS_chipinge_va := Metal1,Via1,Metal2,Via2,Metal3,Via3,Metal4,Via4,Metal5
 ECO_TOP_LAYERS := Metal2 Metal3
 ECO_TECH_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 ECO_SCRIPTS := flow/eco/setup.tcl flow/eco/edits.tcl flow/eco/slice_views.tcl flow/eco/route.tcl

@@ -14,11 +14,12 @@ gds = "build/eco/va_slice/final.gds"
 lib = { slow = "build/eco/va_slice/views/va_slice_slow.lib", typical = "build/eco/va_slice/views/va_slice_typ.lib", fast = "build/eco/va_slice/views/va_slice_fast.lib" }
 
 # Metal revision of release 1.2's top: spare gates and the version tie
-# rewired, every cell and the upper layers as released
+# rewired, and the east branch of the clock net clknet_2_1_0_clk drawn on
+# Metal5; every cell, the contacts and the top metals as released
 [frozen]
 start = "build/chipinge_va/final.def"
 keep = ["base_layers", "clock_tree", "pins", "pin_order", "outline", "ports"]
-layers = ["Cont", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+layers = ["Cont", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.3 remakes only the masks of the rewired layers"
 
 [[goal]]
