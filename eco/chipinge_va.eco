@@ -61,18 +61,23 @@ eco_connect spare_10_nand2 Y eco_armed_keep_n
 eco_connect _21219_ B eco_armed_keep_n
 
 # Clock: the east branch of clknet_2_1_0_clk, from its driver
-# clkbuf_2_1_0_clk to clkbuf_3_3_0_clk, runs on Metal5 along y = 1227.24 um,
-# a track of the north band that no supply via stack crosses, with one Via4
-# at each end, so that the load's input keeps the 0.5 ns clock transition
-# limit at the slow corner. The box takes off the branch as release 1.2
-# routes it; the driver's Metal3 stub and the load's Via3 lie inside the box
-# and are drawn again.
+# clkbuf_2_1_0_clk to clkbuf_3_3_0_clk, runs on Metal5 clear of the supply
+# via stacks that the TopMetal1 straps bring down across the north band: up
+# from the driver's Metal3 stub to y = 1227.24 um, east to x = 4070.40 um
+# past scan_hop_183_net, then at y = 1227.03 um, 0.43 um from
+# clknet_1_1__f_clk above and clknet_6_6_0_clk below (the clock rule's
+# spacing), to a Via4 over the load. The load's input then keeps the 0.5 ns
+# clock transition limit at the slow corner. The box takes off the branch as
+# release 1.2 routes it; the driver's Metal3 stub and the load's Via3 lie
+# inside the box and are drawn again.
 eco_wire_clear clknet_2_1_0_clk 3961.8 1213.38 5386.35 1229.16
 eco_wire clknet_2_1_0_clk {Metal3 ( 3961800 1225560 ) ( 3966220 * )}
 eco_wire clknet_2_1_0_clk {Metal3 ( 3966220 1225560 ) Via3_XY}
 eco_wire clknet_2_1_0_clk {Metal4 ( 3966220 1225560 ) ( * 1227240 )}
 eco_wire clknet_2_1_0_clk {Metal4 ( 3966220 1227240 ) Via4_YX}
-eco_wire clknet_2_1_0_clk {Metal5 ( 3966220 1227240 ) ( 5386350 * )}
-eco_wire clknet_2_1_0_clk {Metal4 ( 5386350 1223880 ) ( * 1227240 )}
-eco_wire clknet_2_1_0_clk {Metal4 ( 5386350 1227240 ) Via4_YX}
+eco_wire clknet_2_1_0_clk {Metal5 ( 3966220 1227240 ) ( 4070400 * )}
+eco_wire clknet_2_1_0_clk {Metal5 ( 4070400 1227240 ) ( * 1227030 )}
+eco_wire clknet_2_1_0_clk {Metal5 ( 4070400 1227030 ) ( 5386350 * )}
+eco_wire clknet_2_1_0_clk {Metal4 ( 5386350 1223880 ) ( * 1227030 )}
+eco_wire clknet_2_1_0_clk {Metal4 ( 5386350 1227030 ) Via4_YX}
 eco_wire clknet_2_1_0_clk {Metal3 ( 5386350 1223880 ) Via3_XY}
