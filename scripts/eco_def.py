@@ -86,6 +86,21 @@ def routing(text):
     return text[hit.start():] if hit else ""
 
 
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def element_points(element):
+    """Absolute points of one routing element (the text after ROUTED or NEW),
+    in database units: a RECT patch counts by its anchor alone, and '*'
+    repeats the previous point's value"""
+    points = []
+    for x, y in POINT.findall(element.split(" RECT ", 1)[0]):
+        if not points and "*" in (x, y):
+            sys.exit(f"eco_def: a routing element starts with '*': {element}")
+        points.append((points[-1][0] if x == "*" else int(x), points[-1][1] if y == "*" else int(y)))
+    return points
+
+
 def via_layers(tech_lef, def_parts):
     """Layers of each via, from the LEF's VIA blocks and the DEF's VIAS"""
     layers = {}

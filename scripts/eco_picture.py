@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+import eco_def
 from check_floorplan import read_lef_sizes
 from spare_def import read_def, unescape
 from spare_picture import box_filler, write_png
@@ -33,10 +34,7 @@ def changed_wiring(path, names, dbu):
             continue
         for statement in re.findall(r"(?:ROUTED|NEW)\s+(\w+)\s+([^\n]*)", entry):
             layer, rest = statement
-            points = []
-            for x, y in re.findall(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)", rest):
-                last = points[-1] if points else (0, 0)
-                points.append((last[0] if x == "*" else int(x) / dbu, last[1] if y == "*" else int(y) / dbu))
+            points = [(x / dbu, y / dbu) for x, y in eco_def.element_points(rest)]
             for first, second in zip(points, points[1:]):
                 segments.append((layer, *first, *second))
             if re.search(r"\)\s*\w*Via\w*|\)\s+\w+_\w+\s*$", rest) and points:

@@ -9,9 +9,6 @@ import sys
 
 import eco_def
 
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-
-
 def read_calls(path):
     """The drawn-wiring calls of an edit file, in order: (command, words, line number)"""
     calls = []
@@ -62,21 +59,11 @@ def split_entry(text):
 
 
 def points(element, units):
-    """Absolute points of a routing element in microns: a RECT patch counts
-    by its anchor alone, and '*' repeats the previous point's value"""
-    before_rect = element.split(" RECT ", 1)[0]
-    found = POINT.findall(before_rect)
+    """Absolute points of a routing element in microns"""
+    found = eco_def.element_points(element)
     if not found:
         sys.exit(f"eco_wire: no point in routing element: {element}")
-    result = []
-    x = y = None
-    for px, py in found:
-        x = x if px == "*" else int(px)
-        y = y if py == "*" else int(py)
-        if x is None or y is None:
-            sys.exit(f"eco_wire: a routing element starts with '*': {element}")
-        result.append((x / units, y / units))
-    return result
+    return [(x / units, y / units) for x, y in found]
 
 
 def main():
