@@ -89,7 +89,6 @@ eco-pictures: eco-handoff
 	  $(PYTHON) scripts/spare_picture.py $(ECO_DIR)/$$level/final.def $(ECO_DIR)/views/$$level/$${level}_spares.csv \
 	    $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --used $(ECO_DIR)/$$level/spares_used.txt -o doc/images/$${level}_eco_spares.png || exit 1; \
 	  $(PYTHON) scripts/eco_picture.py $(ECO_DIR)/$$level/final.def --changed $(ECO_DIR)/$$level/eco_changed.txt \
-	    --changed $(ECO_DIR)/$$level/eco_drawn.txt \
 	    --used $(ECO_DIR)/$$level/spares_used.txt $(addprefix --lef ,$(ECO_PICTURE_LEFS)) --title $$level \
 	    --width $$([ $$level = va_slice ] && echo 1400 || echo 700) -o doc/images/$${level}_eco_change.png || exit 1; \
 	done

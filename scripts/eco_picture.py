@@ -45,8 +45,7 @@ def changed_wiring(path, names, dbu):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--changed", required=True, action="append",
-                        help="file of names of the changed nets, one a line; may be given more than once")
+    parser.add_argument("--changed", required=True, help="names of the changed nets, one a line")
     parser.add_argument("--used", required=True, help="used spares, one a line")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--title", default="")
@@ -58,7 +57,7 @@ def main():
     # Read the layout, the changed nets and the used spares
     dbu, components, nets = read_def(args.def_file)
     sizes = read_lef_sizes(args.lef)
-    names = {unescape(line.strip()) for path in args.changed for line in open(path) if line.strip()}
+    names = {unescape(line.strip()) for line in open(args.changed) if line.strip()}
     used = {line.split("#")[0].strip() for line in open(args.used)} - {""}
     segments, vias = changed_wiring(args.def_file, names, dbu)
     if not segments or not used:
