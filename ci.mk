@@ -61,12 +61,12 @@ ci-layout-checks:
 	$(MAKE) check-spares check-spares-selftest
 
 # Hold the rebuilt layouts to release 1.2, run the metal-only change of both
-# levels on them, the slice's trial edit and the self-tests of its comparison
-# and edit checks, and prove the revised netlists equal to the patched RTL
+# levels on them, the slice's trial edit and the self-tests of its comparison,
+# edit and slew checks, and prove the revised netlists equal to the patched RTL
 ci-eco: eco-source
 	$(MAKE) check-base-defs check-base-defs-selftest
 	$(MAKE) eco-va_slice eco-chipinge_va eco-trial
-	$(MAKE) eco-compare-selftest eco-edits-selftest
+	$(MAKE) eco-compare-selftest eco-edits-selftest eco-slew-selftest
 	$(ECO_MAKE) equiv-va_slice equiv-chipinge_va
 	$(ECO_MAKE) check-version-ties sim-idcode-netlist
 

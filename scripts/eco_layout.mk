@@ -162,6 +162,23 @@ eco-compare-selftest: $(ECO_DIR)/chipinge_va/reports/eco_compare.txt
 	done
 	@echo "eco-compare-selftest: PASS, every planted fault failed the comparison"
 
+# The final stage's slew check must stop on release 1.2's top, whose
+# clkbuf_3_3_0_clk/A misses the 0.5 ns clock limit: the stage runs on a copy
+# of the release's routed database in a folder of its own
+ECO_SLEW_SELFTEST_DIR := build/checks/selftest/eco_slew
+.PHONY: eco-slew-selftest
+
+eco-slew-selftest: $(call eco_release,build/chipinge_va/route.odb) $(ECO_SLICE_VIEWS)
+	@mkdir -p $(ECO_SLEW_SELFTEST_DIR)/reports
+	@cp build/chipinge_va/route.odb $(ECO_SLEW_SELFTEST_DIR)/route.odb
+	@echo "eco-slew-selftest: expecting 'check slew failed' on clkbuf_3_3_0_clk/A of release 1.2's top"
+	@if ECO_LEVEL=chipinge_va FLOW_BUILD=$(ECO_SLEW_SELFTEST_DIR) $(ECO_ENV_chipinge_va) THREADS=$(PNR_THREADS) \
+	    $(PNR) flow/eco/final.tcl >$(ECO_SLEW_SELFTEST_DIR)/final.log 2>&1; then \
+	  echo "eco-slew-selftest: FAIL, release 1.2's top passed the slew check"; exit 1; fi
+	@grep -E "check slew failed on .*clkbuf_3_3_0_clk/A" $(ECO_SLEW_SELFTEST_DIR)/final.log || \
+	  { echo "eco-slew-selftest: FAIL, no 'check slew failed' on clkbuf_3_3_0_clk/A"; tail -3 $(ECO_SLEW_SELFTEST_DIR)/final.log; exit 1; }
+	@echo "eco-slew-selftest: PASS, release 1.2's top failed the slew check"
+
 # Trial of the slice's machinery on an edit that stays out of
 # eco/va_slice.eco, in a folder of its own
 eco-trial:
