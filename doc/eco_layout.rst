@@ -24,17 +24,32 @@ Call                                Effect
 ``eco_connect INST PIN NET``        Connects a pin to a net, taking it off its
                                     present net first
 ``eco_disconnect INST PIN``         Leaves a pin open
+``eco_wire_clear NET X0 Y0 X1 Y1``  Takes off the net's routing elements whose
+                                    points all lie inside the box, in microns
+``eco_wire NET {ELEMENT}``          Adds one routing element to the net, in the
+                                    DEF's words: a wire, a via or a patch
 ==================================  ============================================
 
 Every call fails on an instance, pin or net that does not exist, on a supply
 pin, and on a connection that is already made. After the edits, each changed
-net must have one driver if it has loads, and never two.
+net must have one driver if it has loads, and never two. The last two calls
+draw a net's wiring by hand and leave its pins as they are; a box that holds
+none of the net's wiring, or all of it, stops the change.
 
 The top's file steps the IDCODE version from 2 to 3. Net ``u_tap.version[0]``
 is taken from ``u_tap.u_version.u_bit0`` (``sg13g2_tielo``, pin ``L_LO``),
 whose output is left open, and given to ``spare_version_0_tiehi`` (pin
 ``L_HI``). The other edits of both files are the fixes of release 1.3, which
 Chipinge-VA design plan, Metal revision, lists with the spares they use.
+
+The top's file also draws the east branch of the clock net
+``clknet_2_1_0_clk``, from ``clkbuf_2_1_0_clk`` to ``clkbuf_3_3_0_clk``, on
+Metal5 where no supply via stack crosses the north band: on the track at
+y = 1227.24 um past ``scan_hop_183_net``, then off the track grid at
+y = 1227.03 um, the clock rule's spacing from the nets above and below, with
+a Via4 at each end (run clock-slew). The box takes off the
+branch as release 1.2 routes it, and the calls after it draw the new one and
+the driver's Metal3 stub and the load's Via3 that lie inside the box.
 
 Running
 -------
@@ -55,6 +70,8 @@ Command                            Result
 ``make eco-trial``                 The slice's change on the trial edit in
                                    ``tests/cases/eco``, in build/eco-trial
 ``make eco-compare-selftest``      The comparison fails on three planted faults
+``make eco-slew-selftest``         The final stage's slew check fails on
+                                   release 1.2's top
 =================================  ===========================================
 
 Each stage is redone when the content of its inputs changes: the released
@@ -66,8 +83,11 @@ output gives the time of each.
 How the change is routed
 ------------------------
 
-The routing session (``flow/eco/route.tcl``) reads the released DEF, applies
-the edits and checks that the cells are unchanged. It then turns the wiring
+``scripts/eco_wire.py`` first applies the drawn wiring of the edit file to
+the released DEF and writes ``build/eco/LEVEL/start.def``, which equals the
+released DEF where the file draws nothing, as in the slice. The routing
+session (``flow/eco/route.tcl``) reads that DEF, applies the other edits and
+checks that the cells are unchanged. It then turns the wiring
 of every net that no edit touched into special wires of that net, which the
 routers take as fixed metal. The routers move ordinary wires to make way for
 new ones, even when they are FIXED or dont_touch (sign-off's notes on ECOs),
@@ -84,13 +104,18 @@ wire above it. The make rule tries Metal2 alone first and then up to Metal3
 the changed nets are cured with metal bridges only, never with cells.
 
 The routed nets are written to a DEF, and ``scripts/eco_splice.py`` puts their
-entries into the released DEF in place of the old ones. A session reads that
+entries into the start DEF in place of the old ones. A net with drawn wiring
+is held in the session like any net that no edit touched. A session reads that
 DEF into ``route.odb``, and the level's own final stage runs on it
 unchanged, with ``FLOW_BUILD=build/eco/LEVEL``. For the top,
 ``flow/eco/slice_views.tcl`` points the settings at the slice's views of the
 change. The final stage writes ``final.odb``, ``final.def``, ``final.v``
 without fillers and a SPEF of each corner, and checks placement, supplies,
-wiring, the router's rules, antennas and timing.
+wiring, the router's rules, antennas and timing. ``flow/eco/final.tcl`` then
+fails the stage on any pin over a transition limit in the func or shift mode
+at either corner, the constraints' 0.5 ns limit on clock paths included,
+since the level's own final stage only lists such pins and sign-off's
+electrical check holds every pin to the 1.2 ns data limit alone.
 
 Checks
 ------
@@ -99,7 +124,8 @@ Checks
 released one. Every section but the nets must be identical, every net that no
 edit touched must keep its pins and wiring exactly, and the changed nets'
 wiring may differ only on the level's allowed layers (Metal1 to Metal3 and
-Via1 and Via2 in the slice, up to Metal4 and Via3 at the top). It reports the figures in ``build/eco/LEVEL/reports/eco_compare.txt``.
+Via1 and Via2 in the slice, up to Metal5 and Via4 at the top). Nets with drawn
+wiring count as changed nets. It reports the figures in ``build/eco/LEVEL/reports/eco_compare.txt``.
 
 Each level's change has its own sign-off configuration,
 ``signoff/va_slice_eco.toml`` and ``signoff/chipinge_va_eco.toml``, with the
@@ -116,11 +142,14 @@ Results
 -------
 
 Run metal-eco (``runs/metal-eco.rst``) gives the figures of release 1.3's
-edits: no cell added, removed, moved or resized at either level, no held net
-changed, 860.1 um of wire added in the slice on Metal1 to Metal3 and 1,404.4
-um at the top on Metal1 to Metal4, and the flow's final slack of release 1.2
-at both levels. Each level's change takes under a minute with eight threads,
-GDS and views included.
+edits in the slice: no cell added, removed, moved or resized, no held net
+changed, 860.1 um of wire added on Metal1 to Metal3, and the flow's final
+slack of release 1.2. Run clock-slew (``runs/clock-slew.rst``) gives those of
+the top with the drawn clock branch: no cell added, removed, moved or
+resized, no held net changed, 1,348.9 um of wire added on Metal1 to Metal5,
+and setup +0.029 ns and hold +0.105 ns in the flow's final stage. Each
+level's change takes under a minute with eight threads, GDS and views
+included.
 
 Sign-off's frozen check passes at both levels with the layers that the change
 does not touch held. Its cell counts read one cell added and one removed at
@@ -146,8 +175,8 @@ Limits
 * A changed net that loses a pin is routed anew on the low layers, so upper
   wiring that it had is taken off. The layers allowed to change are set for
   each level (``ECO_LAYERS_LEVEL`` in ``scripts/eco_layout.mk``), and the top's
-  include Via3 and Metal4 for this reason. Trimming only the branch to the
-  lost pin would keep them.
+  include Via3 and Metal4 for this reason (and Via4 and Metal5 for the drawn
+  clock branch). Trimming only the branch to the lost pin would keep them.
 * A pin that the release left open can lie under other nets' Metal1 and
   Metal2 wires. The session frees such neighbours when they are wired on
   Metal1 to Metal3 alone and are not clock nets, and routes them again with
@@ -157,3 +186,9 @@ Limits
   changed. A net that gained a branch is counted.
 * The routing session reads no Liberty and routes without timing. The final
   stage times the result at every corner.
+* Drawn wiring is checked only by the final stage (router rules, wiring,
+  antennas) and by the comparison. The drawn clock branch keeps the kit's
+  spacing but not the clock rule's double spacing beside
+  ``clknet_1_1__f_clk`` for 104 um near the driver; the router check reports
+  such places as warnings, not violations. The router's tracks do not bind
+  drawn wiring: the branch's long run lies between two Metal5 tracks.

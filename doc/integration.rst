@@ -502,8 +502,14 @@ open. The outline, the pins and their order, the ports and every cell are
 those of release 1.2, and sign-off's frozen check holds them. The slice's
 abstract and timing views are written again from its revised layout; its
 pins are unchanged. The four slice instances take the slice's new masks
-(Metal1 to Metal3, Via1 and Via2), and the top remakes Metal1 to Metal4 and
-Via1 to Via3. The behaviour that the revision mends, and what parts of
+(Metal1 to Metal3, Via1 and Via2), and the top remakes Metal1 to Metal5 and
+Via1 to Via4. Inside the top, the east branch of the clock net
+``clknet_2_1_0_clk`` is drawn anew, so that ``clkbuf_3_3_0_clk/A`` keeps the
+0.5 ns clock transition limit; on the flow's parasitics at the slow corner
+the output of ``clkbuf_3_3_0_clk`` rises 0.165 ns earlier and that of
+``clkbuf_3_2_0_clk`` 0.107 ns later than in release 1.2, with the registers
+below them (run clock-slew). The port budgets count from the registers' mean clock arrival,
+and sign-off holds them. The behaviour that the revision mends, and what parts of
 releases 1.0 to 1.2 do in those cases, are in Chipinge-VA interface,
 Releases 1.0 to 1.2.
 

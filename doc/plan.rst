@@ -1066,11 +1066,12 @@ Metal revision
 --------------
 
 Release 1.3 is a revision of release 1.2's metal layers alone. It mends the
-faults of the review of release 1.2's RTL (Chipinge-VA design review) and
-steps the IDCODE version from 2 to 3. No cell is added, removed, moved or
-resized, fill included, so the base layers, the clock tree, the pins and the
-outline stay as released, and the four slice instances share the slice's new
-masks.
+faults of the review of release 1.2's RTL (Chipinge-VA design review), steps
+the IDCODE version from 2 to 3, and draws one clock branch of the top anew
+(Layers remade, below). No cell is added, removed, moved or
+resized, fill included, so the base layers, the clock tree's cells and
+connections, the pins and the outline stay as released, and the four slice
+instances share the slice's new masks.
 
 Sources and edits
 ~~~~~~~~~~~~~~~~~
@@ -1085,7 +1086,9 @@ scan-pins (``eco/release-1.2.sha256``). The changes of release 1.3 stand in
 stand in ``eco/LEVEL.eco`` as calls of ``eco_net``, ``eco_connect`` and
 ``eco_disconnect`` on release 1.2's instances and nets, and ``make
 eco-edits-equiv`` applies them to release 1.2's netlists and proves the
-result equal to the patched RTL before any layout.
+result equal to the patched RTL before any layout. The top's file also
+draws the clock branch with ``eco_wire_clear`` and ``eco_wire``, which leave
+the netlist as it is.
 
 Spares used
 ~~~~~~~~~~~
@@ -1127,9 +1130,20 @@ masks of the slice to remake. At the top, three nets that lose a pin
 (``u_config_decoder.matching``, ``_02358_`` and ``net1349``) had wiring on
 Metal4, and the session routes a net that loses a pin anew on the low layers,
 while the router joins ``net1739``, which gains a pin, to its Metal4 wire. The
-top therefore also remakes Via3 and Metal4. Cont, Via4, Metal5 and the top
-metals stay as released at both levels, and sign-off's frozen check holds
-them.
+top therefore also remakes Via3 and Metal4.
+
+The top also remakes Via4 and Metal5 for one clock net. In release 1.2 the
+second-level net ``clknet_2_1_0_clk`` (an ``sg13g2_buf_8`` driving two
+``sg13g2_buf_4`` about 1.43 mm west and east along the north band) runs its
+east branch on a Metal5 track that every TopMetal1 strap's via stack
+crosses, and the clock transition at ``clkbuf_3_3_0_clk/A`` reads 0.634 ns
+at the slow corner against the constraints' 0.5 ns. Release 1.3 draws that
+branch on Metal5 where no via stack crosses, at the clock rule's spacing
+from its neighbours past the driver (Chipinge-VA metal-only changes):
+0.434 ns there and 0.422 ns at the west load in the flow's final stage, and
+0.429 ns and 0.415 ns on sign-off's parasitics (run clock-slew). Cont and the top metals stay
+as released at both levels, Via3 to Metal5 in the slice, and sign-off's
+frozen check holds them.
 
 A further revision
 ~~~~~~~~~~~~~~~~~~

@@ -66,6 +66,12 @@ Run                  Level                         Stage         WNS      TNS   
 `metal-eco`_         flat, both levels, round 9    final         +0.13    0.00    +0.09   --        --     --
 `bench-markers`_     ``va_slice_eco``              sign-off      +0.24    0.00    +0.12   --        0      498,730
 `bench-markers`_     ``chipinge_va_eco``           sign-off      +0.23    0.00    +0.11   --        0      309,370
+`clock-slew`_        ``chipinge_va_eco``, branch   final         +0.07    0.00    +0.11   --        0      309,370
+                     at y = 1227.24 um
+`clock-slew`_        ``chipinge_va_eco``           final         +0.03    0.00    +0.11   --        0      309,370
+`clock-slew`_        flat, both levels             final         +0.03    0.00    +0.09   --        --     --
+`clock-slew`_        ``va_slice_eco``              sign-off      +0.24    0.00    +0.12   --        0      498,730
+`clock-slew`_        ``chipinge_va_eco``           sign-off      +0.11    0.00    +0.11   --        0      309,370
 ===================  ============================  ============  =======  ======  ======  ========  =====  =======
 
 .. _synth-first: synth-first.rst
@@ -86,6 +92,7 @@ Run                  Level                         Stage         WNS      TNS   
 .. _scan-pins: scan-pins.rst
 .. _metal-eco: metal-eco.rst
 .. _bench-markers: bench-markers.rst
+.. _clock-slew: clock-slew.rst
 .. _timing-correlation: timing-correlation.rst
 
 Other records: `early-signoff`_ (the early sign-off of both placed levels), `netlist-final`_ (netlist simulations on the routed levels), `gatesim-fd69b78`_ (the cause of an earlier top netlist's gate-level failures), `equiv-top`_ (the top's equivalence with its registered scan enable), `bist-netlist`_ (memory BIST on the routed netlists with a fault in each macro) `mutants-second`_ (the bench's answer to the mutants that run signoff-first left alive) `timing-correlation`_ (the flow's final timing beside sign-off's, and the via resistance that parted them) and `step-timing`_ (idle cycles inside a step, long passes and the pass boundary at the output port).
@@ -103,4 +110,5 @@ row a figure for each configuration: ``va_slice`` and ``chipinge_va`` from the
 clean-clone ``make signoff`` of run scan-pins (release 1.2), and
 ``va_slice_eco`` and ``chipinge_va_eco`` from that of run metal-eco (release
 1.3), which run bench-markers, with every voxel beat compared again, wrote
-unchanged.
+unchanged; run clock-slew then changed the top's setup slack, power and wire
+length.

@@ -22,11 +22,11 @@ chipinge_va_eco,exceptions,21
 chipinge_va_eco,hold_slack_ns,0.107749
 chipinge_va_eco,max_delays_ns,78
 chipinge_va_eco,period_ns,8
-chipinge_va_eco,power_mw,143.508
-chipinge_va_eco,setup_slack_ns,0.228963
+chipinge_va_eco,power_mw,143.53
+chipinge_va_eco,setup_slack_ns,0.114469
 chipinge_va_eco,synth_cells,12976
 chipinge_va_eco,timed_endpoints,30613
-chipinge_va_eco,wire_length_um,906701
+chipinge_va_eco,wire_length_um,906645
 va_slice,bench_step_cycles,549
 va_slice,cell_area_um2,498731
 va_slice,core_area_um2,1.6651e+06
