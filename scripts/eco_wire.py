@@ -9,6 +9,7 @@ import sys
 
 import eco_def
 
+
 def read_calls(path):
     """The drawn-wiring calls of an edit file, in order: (command, words, line number)"""
     calls = []
