@@ -45,10 +45,11 @@ The net's wire capacitance was 0.414 pF.
 What was tried
 --------------
 
-Each try ran in a scratch session on the top of run metal-eco with every
-other net held as fixed metal, and was read with the flow's timer at the
-slow corner, on the flow's extraction and, for the drawn branches, also on
-an extraction made as sign-off makes its own (the kit's extraction rules in
+The router's tries ran in a scratch session on the top of run metal-eco
+with every other net held as fixed metal; the drawn branches were applied
+to its DEF with ``scripts/eco_wire.py``. Each was read with the flow's timer
+at the slow corner, on the flow's extraction and, for the drawn branches,
+also on an extraction made as sign-off makes its own (the kit's extraction rules in
 OpenROAD, with the same cut resistances), which gives the same reading as
 sign-off's parasitics of the same layout.
 
@@ -213,7 +214,8 @@ y = 1227.24 um, gave the same verdicts with the top's setup at +0.153 ns;
 its parasitics, read with the flow's timer, gave the 0.523 ns that moved the
 branch. In CI, ``.ci/run`` on clean clones with an empty HOME passed every
 step on ``d2d2e66`` (1,213 s) and on ``edae599`` (1,159 s), each beside a
-sign-off run.
+sign-off run, and on ``40237be`` (1,343 s) and ``42e0690`` (1,513 s) with
+the slew check's self-test, alone.
 
 Not checked
 -----------
