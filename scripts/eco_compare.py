@@ -53,11 +53,7 @@ def main():
     old_parts, old_nets = eco_def.read_nets(arguments.start)
     new_parts, new_nets = eco_def.read_nets(arguments.result)
     vias = eco_def.via_layers(arguments.lef, old_parts)
-    header = "".join("".join(lines) if isinstance(lines, list) else str(lines) for name, lines in old_parts if name == "HEADER")
-    found = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", header)
-    if found is None:
-        sys.exit(f"eco_compare: no UNITS line in {arguments.start}")
-    units = float(found.group(1))
+    units = eco_def.def_units(old_parts, arguments.start)
     faults = []
     report = []
 

@@ -1,6 +1,7 @@
 """DEF sections, nets and wiring for the metal-only change"""
 
 import re
+import shlex
 import sys
 from collections import Counter
 
@@ -57,6 +58,41 @@ def net_entries(lines):
     if name is not None:
         sys.exit(f"eco_def: net {name} has no end")
     return entries
+
+
+def edit_calls(path):
+    """Calls of a metal revision's edit file, one a line, as (line number,
+    words): comments and blank lines left out, braced names unwrapped"""
+    calls = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#", 1)[0].strip()
+            if line:
+                calls.append((number, shlex.split(line.replace("{", "'").replace("}", "'"))))
+    return calls
+
+
+def def_units(parts, path):
+    """Database units a micron, from the UNITS line of a DEF's header"""
+    header = "".join("".join(lines) for name, lines in parts if name == "HEADER")
+    found = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", header)
+    if found is None:
+        sys.exit(f"eco_def: no UNITS line in {path}")
+    return float(found.group(1))
+
+
+def write_def(parts, nets, path):
+    """Write a DEF's parts with the given {name: text} as its NETS section,
+    whose count is set to the number of nets"""
+    with open(path, "w") as stream:
+        for section, lines in parts:
+            if section != "NETS":
+                stream.writelines(lines)
+                continue
+            stream.write(re.sub(r"\d+", str(len(nets)), lines[0], count=1))
+            for text in nets.values():
+                stream.write(text)
+            stream.write(lines[-1])
 
 
 def read_nets(path):

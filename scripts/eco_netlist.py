@@ -3,8 +3,9 @@
 
 import argparse
 import re
-import shlex
 import sys
+
+import eco_def
 
 
 def escape(name):
@@ -14,18 +15,13 @@ def escape(name):
 def read_edits(path):
     """Edit calls of the file: (command, arguments), with braced names unwrapped"""
     edits = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.split("#", 1)[0].strip()
-            if not line:
-                continue
-            words = [word.strip("{}") for word in shlex.split(line.replace("{", "'").replace("}", "'"))]
-            if words[0] in ("eco_wire_clear", "eco_wire"):
-                # Drawn wiring leaves the netlist as it is
-                continue
-            if words[0] not in ("eco_net", "eco_connect", "eco_disconnect"):
-                sys.exit(f"eco_netlist: {path}:{number}: unknown edit {words[0]}")
-            edits.append((words[0], words[1:]))
+    for number, words in eco_def.edit_calls(path):
+        if words[0] in ("eco_wire_clear", "eco_wire"):
+            # Drawn wiring leaves the netlist as it is
+            continue
+        if words[0] not in ("eco_net", "eco_connect", "eco_disconnect"):
+            sys.exit(f"eco_netlist: {path}:{number}: unknown edit {words[0]}")
+        edits.append((words[0], words[1:]))
     return edits
 
 

@@ -2,7 +2,6 @@
 """Splice the changed nets of a metal-only change into the released DEF"""
 
 import argparse
-import re
 import sys
 
 import eco_def
@@ -36,15 +35,7 @@ def main():
         nets[name] = routed_nets[name]
 
     # Write the released DEF with the new NETS section
-    with open(arguments.output, "w") as stream:
-        for section, lines in parts:
-            if section != "NETS":
-                stream.writelines(lines)
-                continue
-            stream.write(re.sub(r"\d+", str(len(nets)), lines[0], count=1))
-            for text in nets.values():
-                stream.write(text)
-            stream.write(lines[-1])
+    eco_def.write_def(parts, nets, arguments.output)
     print(f"eco_splice: {len(changed) - added} nets replaced, {added} added, {len(nets)} nets in {arguments.output}")
 
 

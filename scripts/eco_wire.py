@@ -4,7 +4,6 @@ eco_wire_clear and eco_wire calls, before the routing session"""
 
 import argparse
 import re
-import shlex
 import sys
 
 import eco_def
@@ -13,23 +12,20 @@ import eco_def
 def read_calls(path):
     """The drawn-wiring calls of an edit file, in order: (command, words, line number)"""
     calls = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            line = line.split("#", 1)[0].strip()
-            if not line.startswith("eco_wire"):
-                continue
-            words = shlex.split(line.replace("{", "'").replace("}", "'"))
-            if words[0] == "eco_wire_clear" and len(words) == 6:
-                try:
-                    box = [float(word) for word in words[2:]]
-                except ValueError:
-                    sys.exit(f"eco_wire: {path}:{number}: the box of eco_wire_clear is not four numbers")
-                calls.append((words[0], [words[1], box], number))
-            elif words[0] == "eco_wire" and len(words) == 3:
-                calls.append((words[0], [words[1], words[2].strip()], number))
-            else:
-                sys.exit(f"eco_wire: {path}:{number}: expected 'eco_wire_clear NET X0 Y0 X1 Y1' or "
-                         f"'eco_wire NET {{ELEMENT}}', got: {line}")
+    for number, words in eco_def.edit_calls(path):
+        if not words[0].startswith("eco_wire"):
+            continue
+        if words[0] == "eco_wire_clear" and len(words) == 6:
+            try:
+                box = [float(word) for word in words[2:]]
+            except ValueError:
+                sys.exit(f"eco_wire: {path}:{number}: the box of eco_wire_clear is not four numbers")
+            calls.append((words[0], [words[1], box], number))
+        elif words[0] == "eco_wire" and len(words) == 3:
+            calls.append((words[0], [words[1], words[2].strip()], number))
+        else:
+            sys.exit(f"eco_wire: {path}:{number}: expected 'eco_wire_clear NET X0 Y0 X1 Y1' or "
+                     f"'eco_wire NET {{ELEMENT}}', got: {' '.join(words)}")
     return calls
 
 
@@ -77,11 +73,7 @@ def main():
 
     calls = read_calls(arguments.edits)
     parts, nets = eco_def.read_nets(arguments.start)
-    header = "".join("".join(lines) for name, lines in parts if name == "HEADER")
-    found = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", header)
-    if found is None:
-        sys.exit(f"eco_wire: no UNITS line in {arguments.start}")
-    units = float(found.group(1))
+    units = eco_def.def_units(parts, arguments.start)
 
     drawn = []
     for command, (net, argument), number in calls:
@@ -111,15 +103,7 @@ def main():
         if net not in drawn:
             drawn.append(net)
 
-    with open(arguments.output, "w") as stream:
-        for section, lines in parts:
-            if section != "NETS":
-                stream.writelines(lines)
-                continue
-            stream.write(lines[0])
-            for text in nets.values():
-                stream.write(text)
-            stream.write(lines[-1])
+    eco_def.write_def(parts, nets, arguments.output)
     with open(arguments.drawn, "w") as stream:
         stream.write("".join(net + "\n" for net in drawn))
     print(f"eco_wire: {len(calls)} calls, wiring of {len(drawn)} nets drawn, written to {arguments.output}")
