@@ -68,6 +68,8 @@ Run                  Level                         Stage         WNS      TNS   
 `bench-markers`_     ``chipinge_va_eco``           sign-off      +0.23    0.00    +0.11   --        0      309,370
 `clock-slew`_        ``chipinge_va_eco``, branch   final         +0.07    0.00    +0.11   --        0      309,370
                      at y = 1227.24 um
+`clock-slew`_        ``chipinge_va_eco``, branch   sign-off      +0.15    0.00    +0.11   --        0      309,370
+                     at y = 1227.24 um
 `clock-slew`_        ``chipinge_va_eco``           final         +0.03    0.00    +0.11   --        0      309,370
 `clock-slew`_        flat, both levels             final         +0.03    0.00    +0.09   --        --     --
 `clock-slew`_        ``va_slice_eco``              sign-off      +0.24    0.00    +0.12   --        0      498,730
